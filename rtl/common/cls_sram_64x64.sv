@@ -1,0 +1,24 @@
+// Key store piece: one 64x64 two-port register file.
+module cls_sram_64x64 (
+  input  logic        clk,
+  input  logic        wen,
+  input  logic [5:0] waddr,
+  input  logic [63:0] wdata,
+  input  logic        ren,
+  input  logic [5:0] raddr,
+  output logic [63:0] rdata
+);
+
+  fakeregfile_64x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (ren),
+    .raddr_in  (raddr),
+    .rdata_out (rdata),
+    .wclk      (clk),
+    .wen_in    (wen),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  ({64{1'b1}})
+  );
+
+endmodule
