@@ -1,0 +1,176 @@
+===================================
+Lobatse-CLS design review findings
+===================================
+
+The plan was reviewed before design work by reading the requirements and the plan alone and working concrete cases
+through it. R1 to R13 are the faults that review showed. R14 to R17 are cases from a second reading of the plan, which
+the specification now settles. R18 was found while the interface was written. Each row gives the failing case, its
+severity, the fix or the reason for none, and the run that covers it.
+
+Testbench runs are named by their ``+test=`` value in ``tb/cls_tb.sv`` (top) or by their task in
+``tb/cls_bank_tb.sv`` (bank). The state column says whether that run is written, not yet written, or whether the case
+is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 29 28 19 10
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - high
+     - A four-subtable leaf that hits in its third subtable, with the fourth's best rule ID above the hit. Two
+       fetches, three probes, a descriptor read to decide the stop and a key-store read for the tag make seven port
+       passes a key against six, a ceiling of 514 Mkeys/s.
+     - The stop test runs at receipt against a threshold from the best-rule-ID flops, and the tag comes from a flop
+       array. A key of the stated workload costs five port passes.
+     - ``workload`` (four-subtable leaves with early stops, ``FIGURE mkeys_per_s``). The bench counts accesses per
+       walked key.
+     - run written
+   * - R2
+     - high
+     - One flow of minimum-size frames. Its five accesses always hit the same banks, three on one bank in 41% of
+       flows, which caps the block at 400 Mkeys/s and then stalls all three ports on credits.
+     - A key equal to one of the last four accepted keys is merged and takes the earlier result. Every commit clears
+       the window. The specification states the key spread behind 600 Mkeys/s, including the five to sixteen flows in
+       strict rotation that stay below it for some flow sets.
+     - ``flows`` (single-flow and four-flow streams, ``FIGURE single_flow_mkeys_per_s`` and
+       ``few_flow_mkeys_per_s``), ``commit`` (no merge across a commit)
+     - run written
+   * - R3
+     - high
+     - About 640 nets from the top logic under the walker climb the 12 um channel to bank 0, which has about 530
+       usable vertical tracks (121%).
+     - The walker brings each bank's request, credit and response pins out on the side edge facing that bank, and
+       each bank's fan-out and return registers sit in the channel segment facing it.
+     - top global route without overflow, with its congestion map
+     - open. The port list carries the request data once, so the far banks' copy still climbs a channel at about
+       107%. A second request data port on the walker is recommended in the specification.
+   * - R4
+     - high
+     - Seven macros in one row take 127 to 135 um of a 158 um bank, the strip left is too small for the cells, and
+       about 1,550 row nets cross the inner macro (117%).
+     - The ECC and compare of each way sit between the macros that hold it, the masked key is broadcast, rows are
+       staged per macro, and the bank is sized from its row and strip.
+     - bank global route without overflow at the first placement, and the bank layout picture
+     - flow run not yet made
+   * - R5
+     - high
+     - The base at 50% leaves 6 points for the stash (4.3 to 5.3 points) plus hold buffers on about 845 SRAM inputs and
+       the clock tree (8 to 24% growth), so a figure read on the routed layout fails.
+     - Utilization is read at one point, the placed design with scan before the clock tree, over the core less macros
+       and halos. The stash has at most 6 points.
+     - CI floorplan check of utilization at that point on every landing
+     - check not yet written
+   * - R6
+     - high
+     - Word 13 of a row has been acknowledged when a core reset alone clears the staging. Words 14 to 23 and the
+       commit follow, and the row is written with a stale word 13.
+     - Each staging buffer keeps a written-word mask, cleared by a core reset. A commit with an incomplete mask writes
+       nothing and returns SLVERR. STATUS bit 0 tells software that a core reset happened.
+     - ``staging`` (a core reset between staged words and the commit, in each ``aclk`` phase, with and without a new
+       SELECT)
+     - run written
+   * - R7
+     - medium
+     - Final revision. A probe granted in cycle c-1 reads the row before a rule moves into it at c, and compares the
+       stash at c+3, after the rule left it at c+1, so it misses the rule.
+     - A stash write is granted like a row write and applied as its marker leaves stage 7.
+     - final-revision run moving rules between the stash and their rows under traffic
+     - not built yet, test not yet written
+   * - R8
+     - medium
+     - Two adjacent flips in one way drop the way, and a lower-priority rule wins with no trace in the result. Events
+       reach 16 a cycle, which counters on ``aclk`` behind a handshake would lose.
+     - The key ends with the error result (hit 0, rule ID 0xFFFF). Saturating counters per bank and kind run on
+       ``clk`` and keep the first failing index. Only AXI reads cross.
+     - ``ecc`` (single and double flips in values, rule IDs, check bits and empty ways of rows, and in nodes, with
+       exact counts and first-fail registers)
+     - run written
+   * - R9
+     - medium
+     - A node whose child base points back to itself loops for ever, and in-order retirement then blocks every result.
+     - A walk may fetch at most ``MAX_DEPTH`` nodes and then ends with the error result. Nodes carry SEC-DED.
+     - ``ecc`` (a subtree that loops until the depth limit, node double flips, ERR_DEPTH)
+     - run written
+   * - R10
+     - medium
+     - At 0.15 um2 a cell, the bank's own 7,800 flops would take 86% of its cell area.
+     - Areas are estimated with flops weighted apart from logic, and every outline is derived again from the first
+       synthesis.
+     - first synthesis area report of each level, in ``runs/``
+     - not yet run
+   * - R11
+     - medium
+     - At 2.2 to 2.5 W/mm2 the top's drop is 1.8 to 4.2% depending on its feed, while a partition fed over its M6 pins
+       drops about 0.2%.
+     - 0.5% to each partition and 2.5% to the top. The top has M5 and M6 straps in its own regions, via stacks from M8
+       to the partitions' M6 pins are counted in the M7 budget, and sign-off gets the real feed points.
+     - ``signoff`` IR check at each level
+     - not yet run
+   * - R12
+     - low
+     - After a random start a gated slot holds a stale pending fetch. Its gate never opens during reset, so it issues
+       a phantom access after reset.
+     - The local reset is part of every clock gate's enable.
+     - ``reset_core`` and ``reset_both`` at the minimum length. A start from a random state is not in them yet.
+     - random start not yet written
+   * - R13
+     - low
+     - The root registers have no defined reset value. A four-state run shows unknown bank selects, or keys walk from
+       a zero root without software knowing.
+     - A core reset sets the empty root, on which every key misses, and sets STATUS bit 0.
+     - ``basic`` (a key on the empty root, STATUS after reset), ``reset_core`` (keys right after the reset), and the
+       four-state Icarus run
+     - four-state run not yet written
+   * - R14
+     - high
+     - Key A is every fourth key and the banks are busy. A commit of the leaf that the root selects clears the merge
+       window before the node write is performed. A is accepted in between, reads the old leaf, and every later A
+       merges with the one before it, so the old result outlives the write response.
+     - The window is cleared only after the bank reports the write performed, and the COMMIT's write response follows
+       the clear. Keys accepted after the response see the new leaf.
+     - ``commit`` (flow A every fourth key among random keys, across six commits of that leaf)
+     - run written
+   * - R15
+     - medium
+     - A core reset alone that cleared the stash would lose a rule held there and return a lower-priority rule after
+       software rewrites the root. A best-rule-ID table cleared to 0xFFFF would stop walks early, and one cleared to 0
+       would disable the early stop and fill the ports.
+     - Stash entries and the best-rule-ID table have no reset and survive a core reset, like the SRAMs. Software
+       initialises them after power-up, before the first root write.
+     - ``reset_core`` (results after a core reset and a root rewrite checked against the kept tables). The stash part
+       needs the final revision.
+     - run written, stash part not built yet
+   * - R16
+     - high
+     - Key A in slot 0 and an equal key merged in slot 1. Slot 0 retires, the result port stalls, slot 0 is reused by
+       key B, and slot 1 then returns A's tag with B's result.
+     - The walker keeps the last four retired results in registers and records each merged key's distance at intake.
+     - ``backpressure`` (merges at distances 1 to 4 across a 400-cycle result stall while slots are reused)
+     - run written
+   * - R17
+     - high
+     - A row commit is under way on the ``clk`` side when an AXI reset alone drops the request. A new write raises the
+       request again, the old commit's acknowledge answers it with OKAY, and the new write is lost.
+     - After an AXI reset the port stays not ready until the ``clk`` side has finished the old operation and its
+       acknowledge is low. The reset length stays 4 ``aclk`` cycles, and this wait follows it.
+     - ``reset_axi`` (an AXI reset at twelve points of a commit behind busy banks, and in each cycle of a commit,
+       then a write read back)
+     - run written
+   * - R18
+     - medium
+     - A core reset falls between the SELECT write and the first DATA write. SELECT returns to row 0, all 24 words are
+       staged after the reset, and the COMMIT writes row 0 with another row's contents and returns OKAY.
+     - The driver reads STATUS before every COMMIT and starts the item again if bit 0 is set. A SELECT that resets to
+       an invalid kind would remove this driver rule, but it is not adopted.
+     - a ``staging`` case with the reset before the first DATA write
+     - test not yet written
+
+Several budgets of the plan were recomputed and close: the grant cycle, stage 4, stage 7 with LVT compare logic, the
+request wire across the channel, the port budgets with slices at the mouths, and the 10-cycle round trip. The
+specification gives their figures.

@@ -1,0 +1,1011 @@
+==========================
+Lobatse-CLS specification
+==========================
+
+The design
+==========
+
+Lobatse-CLS is one of the two packet classifiers of a 400G SmartNIC. It takes a 128-bit key and a 24-bit tag from
+the parser, walks an equal-size cutting tree to a leaf, probes up to four masked hash subtables that the leaf lists,
+and returns the tag, a hit bit and a 16-bit rule ID in arrival order. Software writes the tree, the subtable
+descriptors and the rule rows over a 32-bit AXI4-Lite port.
+
+The block is built in ASAP7 at 1.20 GHz as a hierarchy of three levels. The walker holds the keys in flight and does
+the walk. Four copies of one bank partition hold the tree nodes and the rule rows. The top joins them, holds the port
+slices and the AXI4-Lite register port, and carries requests, responses and credits between the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Holds
+   * - Walker partition
+     - ``cls_walker``
+     - ``u_walker``
+     - 64 key slots, three issue ports, key stores and descriptor copies, root, best-rule-ID table
+   * - Bank partition
+     - ``cls_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - 256 nodes, 256 rows of four rule ways, three request queues, SEC-DED and compare
+   * - Top
+     - ``cls_top``
+     - the block
+     - key and result slices, fan-out and return registers, AXI4-Lite slave, configuration master, counters
+
+Every port, register and driver sequence is in the interface document (``doc/interface.rst``). The sizes below are
+the parameters of ``cls_pkg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``SLOTS``
+     - 64
+     - keys in flight in the walker
+   * - ``PORTS``
+     - 3
+     - walker issue ports
+   * - ``BANKS``
+     - 4
+     - bank partitions
+   * - ``QUEUE_DEPTH``
+     - 8
+     - entries of each bank request queue, accepted from 6 to 12
+   * - ``MAX_DEPTH``
+     - 8
+     - node fetches allowed in one walk
+   * - ``MERGE_KEYS``
+     - 4
+     - length of the repeat-key window
+   * - ``REQ_W``, ``RSP_W``
+     - 149, 66
+     - request and response buses
+   * - ``RULE_ERROR``
+     - 0xFFFF
+     - rule ID of the error result
+
+The walker
+==========
+
+Intake and slots
+----------------
+
+A key is accepted when ``key_valid`` and ``key_ready`` are both high at the walker. It takes the slot at the tail of
+a circular buffer of 64 slots, so slots are allocated in acceptance order and results retire in that order from the
+head. ``key_ready`` is low while all 64 slots are in use.
+
+At intake the walker:
+
+* writes the key and tag into the key store of the issue port that serves the slot (each port has three 64x64
+  register files, 192 bits, of which the key and tag take 152)
+* writes the tag into a 64 x 24 flop array, read at retirement
+* compares the key with the repeat-key window and, on a match, marks the slot merged with its distance
+* otherwise applies the root, held in registers, to the key. An internal root gives the address of the first node
+  to fetch. A leaf root gives the subtables to probe, and a leaf with no subtables completes the key at once.
+
+A slot holds the state of one walk: the next access due, the current cut (offset, width and child base) or the leaf's
+subtable list and probe index, the number of nodes fetched, the best hit so far and the error flag. A slot has at
+most one access outstanding.
+
+Issue ports
+-----------
+
+Slot ``s`` is served by port ``s`` mod 3, so every access of a key goes through one port and each field of a slot has
+one writer. Each cycle a port picks the oldest of its own slots with an access due. The choice changes no result.
+
+A port pass reads the key from the port's own key store and, for a probe, the subtable descriptor from the port's own
+copy (one 64x256 macro a port). For a node fetch the port extracts the cut field from the key and forms the child
+address. For a probe it masks the key, computes the CRC and forms the bucket row. The target bank is known only then,
+so the credit check is made at the issue register. A port with no credit for its target bank holds its request there
+and stalls. The other two ports go on.
+
+The issue register drives ``req_valid`` and ``req_data`` directly. It is stage 0 of the round trip.
+
+Receipt and the stop test
+-------------------------
+
+The walker has one receipt register per bank. Up to four responses arrive in a cycle, always for different slots,
+and every one is applied in that cycle. A node response gives the next cut or the leaf. A probe response updates the
+best hit and then runs the stop test, so the walk ends as soon as no remaining subtable can win (see the walk below).
+
+The stop threshold is the lowest best rule ID of the subtables that the leaf lists after the one being probed. The port
+forms it during the probe's pass from the best-rule-ID table, 64 entries of 16 bits in flops written with each
+descriptor commit, and the slot keeps it until the response. The stop test spends no port pass.
+
+Retirement
+----------
+
+The head slot retires when its walk is complete and the result output is free. It returns its own tag with the
+walk's result. A merged slot returns the result of the key at its recorded distance, taken from four registers that
+hold the last four results retired. At most one result retires a cycle. ``evt_depth`` pulses when a key whose own walk
+ended at the maximum depth retires, and ``evt_error`` pulses for every error result retired, merged ones included.
+
+The bank
+========
+
+Queues
+------
+
+Each bank has an input register and a request queue of ``QUEUE_DEPTH`` entries for each issue port. The walker holds
+one credit per entry, so a queue never overflows. The configuration port stages rows and nodes in the bank and keeps
+one commit register, which is the configuration queue. A commit wins the grant in the cycle after it is registered,
+so one entry is enough.
+
+Arbiter
+-------
+
+One access is granted a cycle. The order is:
+
+#. a configuration write
+#. any queue head that has waited eight cycles without a grant, round robin among such heads
+#. node fetches at the heads, round robin
+#. probes at the heads, round robin
+
+Round robin starts after the port granted last. A head is therefore granted at most 11 cycles after it reaches the
+head of its queue (eight cycles of waiting, two other aged heads and one configuration write).
+
+Grant, dequeue and the SRAM address select happen in one cycle. The SRAM captures the address at the end of that
+cycle. ``crd_return`` for the granted port is registered at the same edge.
+
+SRAM stage, ECC, compare and pick
+---------------------------------
+
+A node fetch reads the 256x64. A probe reads one row of 768 bits from the six 256x128 macros. The row holds four ways
+of 192 bits, each with its own SEC-DED code, and all four are corrected and compared at once. The ECC and compare of
+each way sit beside the macros that hold it, and the masked key is carried along the bank pipeline and broadcast to
+them. Only each way's hit, rule ID and ECC status reach the pick, so the 768-bit row never crosses the bank.
+
+A way hits when it is valid, its subtable ID equals the probe's and its value equals the masked key. The pick takes
+the lowest rule ID among the hitting ways, and a tie goes to the lower way index. A way with an uncorrectable error
+never hits.
+
+Response
+--------
+
+The response register drives ``rsp_valid`` and ``rsp_data``. The ECC events of the access (``evt_*``) are registered
+outputs valid in the same cycle. A row's ECC status is 2 if any way is uncorrectable, else 1 if any way was corrected,
+else 0.
+
+The top
+=======
+
+The key slice sits at the west mouth of the middle channel and the result slice at the east mouth. Each is a
+two-entry register slice, so both ports are registered in both directions and run at one transfer a cycle.
+
+The fan-out register of each bank and port sits in the channel segment facing that bank. It registers the walker's
+request data and the valid bit of that bank and port. The return register of each bank, in the same segment,
+registers the bank's response, credits and ECC events.
+
+The AXI4-Lite slave and the STATUS bit run on ``aclk``. Everything else on the register side (SELECT, the
+configuration master, the error counters) runs on ``clk``, and the two meet through a request and acknowledge pair.
+The configuration master turns register writes into operations on the configuration bus of the walker and of each
+bank. It sends one operation at a time and waits for the done of a commit before it takes the next.
+
+The error counters take the banks' ECC events after the return registers and the walker's ``evt_depth`` and
+``evt_error``. Each is a 16-bit saturating counter. The first failing access of each bank since the last clear is kept
+with its index.
+
+The core reset enters a two-flop pipeline in the top, which resets the top's own logic and drives ``rst_n`` of the
+partitions. Each partition registers it once more before use.
+
+Round trip and grant
+====================
+
+The bank round trip, from the walker's issue register to its receipt register, is 10 cycles without contention. The
+specification's limit is 12 cycles, and neither this figure nor the one-cycle grant may grow in either revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Level
+   * - 0
+     - issue register (``req_*`` outputs are flops)
+     - walker
+   * - 1
+     - fan-out register, one per bank and port
+     - top
+   * - 2
+     - input register, enqueue
+     - bank
+   * - 3
+     - grant, dequeue, SRAM address select, ``crd_return`` registered
+     - bank
+   * - 4
+     - SRAM read, data registered (macro clock-to-output 218 ps, typical view)
+     - bank
+   * - 5
+     - ECC syndrome of four ways, or of the node
+     - bank
+   * - 6
+     - ECC correction
+     - bank
+   * - 7
+     - compare four ways, pick (and two stash entries in the final revision)
+     - bank
+   * - 8
+     - response register (``rsp_*`` outputs are flops)
+     - bank
+   * - 9
+     - return register
+     - top
+   * - 10
+     - receipt register
+     - walker
+
+The testbench asserts both figures on every access that meets no other request in its bank. The estimated slack at
+SS with RVT cells is 183 ps in the grant cycle and about 480 ps in stage 4. Stage 7 has about 20 ps in the base
+revision and -14 ps with the stash, so its compare logic is built with LVT cells. These figures rest on the typical
+SRAM view and are estimates.
+
+Data formats
+============
+
+Addresses
+---------
+
+A node address and a row address are both 10 bits wide (1,024 nodes and 1,024 rows of four ways, so 4,096 rules).
+Bits [1:0] select the bank and bits [9:2] the index inside it. Siblings of a node therefore interleave across the
+banks, and so do the buckets of a subtable.
+
+Node
+----
+
+A node word is 64 bits: 56 data bits ``d[55:0]`` and 8 check bits in [63:56]. ``d[55]`` is the leaf flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Bits
+     - Field
+   * - internal (``d[55]`` = 0)
+     - ``d[6:0]``
+     - cut offset in the key, 0 to 127
+   * -
+     - ``d[9:7]``
+     - cut width minus one (width 1 to 8, so 2 to 256 children)
+   * -
+     - ``d[19:10]``
+     - child base, a node address
+   * -
+     - ``d[54:20]``
+     - zero
+   * - leaf (``d[55]`` = 1)
+     - ``d[2:0]``
+     - subtable count, 0 to 4 (5 to 7 are read as 4)
+   * -
+     - ``d[8:3]``, ``d[14:9]``, ``d[20:15]``, ``d[26:21]``
+     - subtables 0 to 3, in priority order
+   * -
+     - ``d[54:27]``
+     - zero
+
+The field of a key is ``(key >> offset) & ((1 << width) - 1)``, with key bits above 127 read as 0. The child address
+is ``(child base + field) mod 1024``.
+
+The root is a 56-bit node in walker registers, without check bits. Its reset value is the empty root
+``56'h80_0000_0000_0000``, a leaf with no subtables, on which every key misses.
+
+Descriptor
+----------
+
+A descriptor is 256 bits, one per subtable ID (0 to 63), stored in the walker's three 64x256 copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [127:0]
+     - mask
+   * - [137:128]
+     - bucket base, a row address
+   * - [141:138]
+     - bucket count log2, 0 to 10 (11 to 15 are read as 10)
+   * - [157:142]
+     - best rule ID, the lowest rule ID in the subtable
+   * - [255:158]
+     - zero
+
+The best rule ID is copied into the best-rule-ID table when the descriptor is committed. It must never be above the
+lowest rule ID that the subtable holds. A lower value is safe and only delays the stop.
+
+Rule way and row
+----------------
+
+A way is 192 bits, 183 data bits in [182:0] and 9 check bits in [191:183].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [127:0]
+     - value, already masked
+   * - [133:128]
+     - subtable ID
+   * - [149:134]
+     - rule ID
+   * - [150]
+     - valid
+   * - [182:151]
+     - zero
+
+Way ``w`` of a row occupies row bits ``[192w+191:192w]``, and macro ``m`` of the six 256x128 holds row bits
+``[128m+127:128m]``. Way 0 is macro 0 and the low half of macro 1, way 1 the high half of macro 1 and macro 2, way 2
+macro 3 and the low half of macro 4, and way 3 the high half of macro 4 and macro 5. An all-zero way is a valid empty
+way.
+
+SEC-DED
+-------
+
+Both codes are Hsiao codes with odd-weight columns. The driver computes the check bits and writes them with the data.
+The hardware only decodes.
+
+* Node code, 56 data and 8 check bits. The column of data bit ``i`` is the ``i``-th 8-bit value of weight 3 in
+  increasing order (there are exactly 56, from 0x07, 0x0B, 0x0D, 0x0E, 0x13 up to 0xE0).
+* Way code, 183 data and 9 check bits. Data bits 0 to 83 take the 9-bit values of weight 3 in increasing order (0x007
+  to 0x1C0). Data bits 84 to 182 take the first 99 of the 9-bit values of weight 5 in increasing order (0x01F to
+  0x199).
+* The column of check bit ``j`` is ``1 << j`` in both codes. Check bit ``j`` is stored at bit 56 + ``j`` of a node
+  and at bit 183 + ``j`` of a way.
+* Encoding sets check bit ``j`` to the XOR of every data bit whose column has bit ``j`` set.
+* Decoding forms the syndrome, the stored check bits XOR the check bits encoded from the stored data. A zero syndrome
+  is clean. A syndrome equal to a column is corrected by flipping that bit (a check bit alone leaves the data as
+  read). Any other syndrome is uncorrectable.
+
+Examples for the testbench and the driver, as stored words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Data
+     - Stored word
+   * - leaf, one subtable (ID 5)
+     - ``56'h80_0000_0000_0029``
+     - ``64'hFC80_0000_0000_0029``
+   * - internal, offset 100, width 3, child base 0x155
+     - ``56'h00_0000_0005_5564``
+     - ``64'h3E00_0000_0005_5564``
+   * - way, value 0x0A000001 in bits [127:96], subtable 5, rule 1234, valid
+     - ``183'h41_3485_0A00_0001_0000_0000_0000_0000_0000_0000``
+     - check bits 0x07C
+
+CRC
+---
+
+The bucket hash is CRC-32C (polynomial 0x1EDC6F41), initial value 0xFFFFFFFF, without reflection and without a final
+XOR, over the 128-bit masked key from bit 127 down to bit 0. For each bit ``i``, ``fb = crc[31] ^ mk[i]`` and then
+``crc = (crc << 1) ^ (fb ? 0x1EDC6F41 : 0)`` in 32 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Masked key
+     - CRC
+   * - all zero
+     - 0xA8A6F1BD
+   * - 1
+     - 0xB67A9EFC
+   * - all ones
+     - 0xF7CD0B08
+   * - 0x000102030405060708090A0B0C0D0E0F
+     - 0x8A3B08C1
+
+The bucket row is ``(base + (crc & ((1 << size) - 1))) mod 1024``, with ``base`` and ``size`` from the descriptor.
+
+Request and response
+--------------------
+
+.. list-table:: Request, walker to bank (149 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [127:0]
+     - masked key for a probe, zero for a node fetch
+   * - [133:128]
+     - subtable ID for a probe, zero for a fetch
+   * - [141:134]
+     - index in the bank, the bank row of a probe or the node index of a fetch
+   * - [147:142]
+     - slot
+   * - [148]
+     - kind, 1 for a probe and 0 for a node fetch
+
+.. list-table:: Response, bank to walker (66 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [55:0]
+     - corrected node data ``d[55:0]`` for a fetch, ``{40'b0, rule ID}`` for a probe (0 on a miss)
+   * - [56]
+     - hit, probes only
+   * - [58:57]
+     - ECC status, 0 clean, 1 corrected, 2 uncorrectable (3 is not used, and the walker reads it as uncorrectable)
+   * - [59]
+     - kind, copied from the request
+   * - [65:60]
+     - slot, copied from the request
+
+The walk
+========
+
+The walker computes exactly this result for every key. The reference model does the same.
+
+#. Merge. If the key equals one of the last four accepted keys since the last window clear, it is merged with the
+   nearest of them (distance 1 to 4 in acceptance order). It issues nothing and returns that key's result with its own
+   tag.
+#. Start with the root and a fetch count of zero.
+#. While the node is internal, end with the error result if the fetch count has reached ``MAX_DEPTH``. Otherwise
+   fetch the child for this key and add one to the count. An uncorrectable node ends the walk with the error result.
+#. At a leaf, take ``n`` = the subtable count (at most 4) and no best hit. For ``i`` from 0 to ``n`` - 1, probe
+   subtable ``sub[i]``: mask the key, hash it, read the bucket row. An uncorrectable way in the row ends the walk with
+   the error result. Otherwise the best hit becomes the lower of itself and the lowest hitting rule ID. After the
+   response of probe ``i``, stop if a best hit exists and every later subtable ``j`` has a best rule ID at or above it.
+#. The result is hit 1 with the best rule ID, or hit 0 with rule ID 0 when nothing hit.
+
+The error result is hit 0 with rule ID ``RULE_ERROR`` (0xFFFF). It ends a walk that meets an uncorrectable node or way
+or that would fetch more than ``MAX_DEPTH`` nodes, so a looping node or a corrupted child base can never hold a slot
+for ever. A tree may therefore have at most nine levels, the root and eight fetched nodes, and the last of them must
+be a leaf. A correctable error is corrected, counted, and changes nothing else.
+
+Repeat-key merge
+================
+
+The window holds the last four keys accepted since the last clear, merged keys included, so a run of equal keys
+merges each key with the one before it. A merged slot records its distance at intake and issues nothing.
+
+At retirement the walker keeps the results of the last four keys retired. Because results retire in acceptance order,
+the key at distance ``d`` retired exactly ``d`` results before the merged key, so the merged key reads its result from
+those registers. It never reads the earlier key's slot, which may already hold a newer key.
+
+The window is cleared by a core reset and by every commit, in this order:
+
+#. The bank reports the row or node write performed (``cfg_done``), or the walker has written the descriptor or the
+   root.
+#. The window is cleared. For a bank commit the configuration master sends CLEAR_MERGE to the walker and waits for its
+   done. A walker commit clears the window itself before its done.
+#. The AXI4-Lite write response of the COMMIT is returned.
+
+A key that reaches intake after the cycle of the clear is never merged with a key accepted before it, so it walks the
+new content. A key at intake in the cycle of the clear was compared with the window before the clear and may merge,
+but it does not stay in the window. Keys accepted after the COMMIT's write response therefore see the new content,
+whether they are merged or not. A refused commit clears the window too. Nothing was written, so no result changes,
+although keys that would have merged now walk and are counted on their own.
+
+Throughput
+==========
+
+Accesses, ports and banks
+-------------------------
+
+The block must sustain one key every two cycles, 600 Mkeys/s at 1.20 GHz, against 595 Mpps of minimum-size 400GbE.
+The stated workload is a three-level tree (the root in registers, then two fetched nodes, the second a leaf) and three
+probes a key on average, so five bank accesses a key and 2.5 a cycle. That takes 83% of the three issue ports and
+62.5% of the four banks, each of which grants one access a cycle.
+
+Port reads per key
+------------------
+
+Every port pass issues one bank access and reads the port's key store once, plus its descriptor copy for a probe.
+Nothing else takes a port pass. The tag reaches retirement from its flop array, and the stop test runs at receipt
+against a threshold taken from the best-rule-ID flops. A key of the stated workload therefore costs five port passes,
+against six available in its two cycles (three ports). A four-subtable leaf that hits in its third subtable, whose
+fourth subtable's best rule ID is above the hit, also costs five, because the stop test skips the fourth probe. A leaf
+that probes all four costs six, the whole port budget, so the workload's average of three probes is what leaves the
+margin. A merged key costs nothing.
+
+Key spread
+----------
+
+A bank grants one access a cycle, so the block keeps up only while no bank is asked for more than that on average.
+The bank of an access is the low two bits of a node or row address. We treat it as uniform and independent over
+keys, since child bases add the key's field and bucket rows add its CRC.
+
+Many flows. Accesses spread evenly, 0.625 a cycle on each bank, and the queues absorb the bursts. This is the
+sustained workload of the testbench and the case behind the 600 Mkeys/s figure.
+
+One flow. All its keys are equal, so its five accesses always land on the same banks. Without merging, the most
+loaded bank sets the rate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Accesses on the busiest bank
+     - Share of flows
+     - Rate without merging
+   * - 2
+     - 58.6%
+     - 600 Mkeys/s
+   * - 3
+     - 35.2%
+     - 400 Mkeys/s
+   * - 4
+     - 5.9%
+     - 300 Mkeys/s
+   * - 5
+     - 0.4%
+     - 240 Mkeys/s
+
+So 41% of single flows would fall to 400 Mkeys/s or less, and once the busy bank's credits are spent all three ports
+stall behind it. With merging, only the first key after a window clear walks. Every later key merges at distance 1,
+and the flow runs at the intake rate of one key a cycle.
+
+Few flows. A key merges whenever its flow appears among the four keys before it. Up to four flows in strict rotation
+merge completely. In random order a key of one of n flows walks with probability ((n - 1)/n)^4, which is
+6%, 20% and 32% for two, three and four flows. Even if every walk of those flows lands on one bank, that bank then
+sees at most 0.8 accesses a cycle, so up to four flows in any order keep 600 Mkeys/s.
+
+Five to sixteen flows in strict rotation never merge, and their fixed banks add up. We computed the busiest bank's
+load over the five accesses of each flow in one rotation for random flow sets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flows in rotation
+     - Flow sets below 600 Mkeys/s
+     - Mean rate
+   * - 5
+     - 12%
+     - 591 Mkeys/s
+   * - 6
+     - 9%
+     - 594 Mkeys/s
+   * - 8
+     - 5%
+     - 597 Mkeys/s
+   * - 16
+     - 0.4%
+     - 600 Mkeys/s
+
+We state the throughput for many flows and for one to four flows. Five to about sixteen flows in strict rotation are
+the weak spot, where an unlucky flow set loses up to a few percent on average and more in the worst case. These
+figures are static bounds from bank load alone. The testbench measures the sustained workload, one flow and a few
+flows.
+
+Slots and latency
+-----------------
+
+Each access spends the 10-cycle round trip plus the port pipeline ahead of the issue register (about four cycles) and
+one cycle from receipt to the next schedule, so about 15 cycles. A key of five accesses then takes about 80 cycles
+with intake and retirement, and at one key every two cycles about 40 slots are in use. The 64 slots allow 128 cycles a
+key, which leaves about 10 cycles of queueing per access on average. The port pipeline depth is an estimate until
+the walker is synthesized.
+
+Queue depth and credits
+-----------------------
+
+The walker starts with ``QUEUE_DEPTH`` credits for each port and bank. A request in the issue register spends one,
+and each grant returns one through ``crd_return``. The credit loop is eight cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 0
+     - request in the walker's issue register, credit spent
+   * - 3
+     - granted and dequeued in the bank, ``crd_return`` registered
+   * - 4
+     - ``crd_return`` at the bank output
+   * - 5
+     - top return register
+   * - 6
+     - walker receipt register, credit counter updated at the end of the cycle
+   * - 7
+     - the issue decision sees the credit
+   * - 8
+     - the next request that uses it is in the issue register
+
+Eight requests are in the loop when one port sends one request a cycle to one bank and the bank grants each at once,
+so with ``QUEUE_DEPTH`` = 8 a port never waits for a credit without contention. The walker must not add a cycle to
+this loop. At the lower bound of 6, such a port would stall two cycles in eight. The average load is far lower (each
+port sends about 0.21 requests a cycle to each bank), so depth buys tolerance to bursts and to one hot bank. Each step
+of ``QUEUE_DEPTH`` adds 447 flops and their read multiplexer to every bank, about 900 cells a bank and 3,600 in the
+block (estimate). It is the sizing parameter. It is set after the first synthesis to bring the block nearest 118,000
+placed cells, and throughput is stated at 8.
+
+Configuration path
+==================
+
+A row, a node, a descriptor or the root is staged word by word and committed whole, so a lookup sees either the old
+or the new item, never a mix. Rows and nodes are staged in the bank that owns them, each 128-bit slice beside its
+macro, because the 256x128 has no write mask. Descriptors and the root are staged in the walker.
+
+Each staging buffer keeps a mask of the words written. A commit with an incomplete mask writes nothing and is
+refused. Every commit, performed or refused, clears the mask, and so does a core reset. A row commit writes all six
+256x128 in one cycle and a node commit the 256x64, both at their grant. A descriptor commit writes the best-rule-ID
+table at once and the three 64x256 copies each in a cycle that its port yields, and it is done when the last copy is
+written. A root commit loads the root registers.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Drives
+   * - ``clk``
+     - 0.833 ns (1.20 GHz)
+     - everything except the AXI4-Lite slave
+   * - ``aclk``
+     - 1.666 ns (600 MHz)
+     - the AXI4-Lite slave and STATUS
+
+``aclk`` is divided from the core clock outside the block, and its rising edges are aligned with every other ``clk``
+edge. The design never needs to know which. The two clocks are related, so no crossing is asynchronous. In ``shift``
+every clock runs at 10 ns with ``scan_en`` held at 1.
+
+Transfers between the slave and the ``clk`` side use a four-phase request and acknowledge pair. The slave raises
+``op_req`` with the operation held still. The ``clk`` side performs it and raises ``op_ack`` with the result. The
+slave takes the result and lowers ``op_req``, and the ``clk`` side then lowers ``op_ack``. Each side holds its signal
+until the other has taken it, so neither needs the ``aclk`` phase. The paths are timed as ordinary synchronous paths,
+one ``clk`` period in each direction, without exceptions. The slave handles one transfer at a time.
+
+Each partition has its own clock tree. The SRAM clock pins hang on the register tree rather than on a tree of their
+own, to avoid clocking them early, and each SRAM input leaves room for about five hold buffers. The top tree is built
+to the partitions' measured insertion delay, and a flat timing run across the hierarchy checks the paths that cross
+partition edges.
+
+Clock gates are ``cls_clock_gate``, an ICG with its test enable on ``scan_en``. They gate the queue entries, the slot
+state and the bank pipeline stages. The local reset is part of every gate's enable, so a synchronous reset reaches
+gated flops.
+
+Resets
+======
+
+Both resets are synchronous and active low: ``rst_n`` on ``clk`` and ``aresetn`` on ``aclk``. No port accepts a
+transfer while the logic behind it is in reset.
+
+Core reset alone
+----------------
+
+A core reset clears every key in flight and every result not yet taken, the merge window, the staging masks, SELECT,
+the configuration master, the request queues, the credits and the error counters. The root becomes the empty root.
+It keeps the table memories (rows, nodes, descriptors) and the best-rule-ID table, which has no reset at all. In the
+final revision the stash entries are kept in the same way. Software initialises all of these after power-up, before
+the first root write, and after a core reset alone it writes only the root again.
+
+``key_ready`` and the AXI4-Lite ready signals are held low from the first edge of their clock at which the core reset
+is seen until the partitions have left it. The top builds this from the ``rst_n`` input and both of its reset flops,
+so the ports close one cycle after ``rst_n`` is first sampled low and open only after the partition stage has
+released. The slave sets STATUS bit 0 while it sees the core reset, so software learns that the root is empty. A
+transfer that the slave took before the core reset and had not answered is held and performed after it (see the
+interface).
+
+AXI reset alone
+---------------
+
+An AXI reset returns the slave to idle and drops its request. The ``clk`` side finishes any operation it had already
+taken, and its acknowledge falls once it sees the request low. After ``aresetn`` rises, the slave keeps its ready
+signals low until the ``clk`` side reports that it holds no operation and its acknowledge is low, so an old
+acknowledge can never answer a new transfer. STATUS bit 0 is set by an AXI reset. The tables and the traffic are not
+affected.
+
+Both together
+-------------
+
+Each reset has the effect it has alone. The ports open once both have ended and the ``clk`` side is idle, which it is
+after a core reset.
+
+Minimum lengths
+---------------
+
+``rst_n`` must be low for at least 16 ``clk`` cycles, and ``aresetn`` for at least 4 ``aclk`` cycles. We derive what
+each must cover from the pipeline depths.
+
+.. list-table:: Core reset
+   :header-rows: 1
+
+   * - What must be covered
+     - Need
+   * - two reset flops in the top and one in each partition, so the partitions enter and leave reset one cycle after
+       the top, and every crossing between them is one register
+     - the top's and the partitions' resets overlap by a cycle, 2 ``clk`` cycles
+   * - the ``aclk`` phase, an ``aclk`` edge on every other ``clk`` edge
+     - the slave's view of the reset (input and both top flops) lasts the pulse plus 2 cycles, so 1 ``clk`` cycle is
+       enough for an ``aclk`` edge to see it
+   * - the request and acknowledge pair
+     - nothing more, because the reset does not abort the exchange. The ``clk`` side restarts idle and takes the held
+       request again. An acknowledge that the slave saw before the reset has already dropped its request, which the
+       ``clk`` side sees low when it restarts.
+   * - a random start state
+     - nothing more, because gates open on the reset term and the reset flops fill with the input value in 2 cycles
+       that do not count toward the length
+
+The design needs 2 ``clk`` cycles. We keep the specification's 16, which leaves room for further reset stages on
+either clock without changing the figure.
+
+.. list-table:: AXI reset
+   :header-rows: 1
+
+   * - What must be covered
+     - Need
+   * - the slave's own flops, reset at the first ``aclk`` edge that samples ``aresetn`` low
+     - 1 ``aclk`` cycle
+   * - an operation that the slave raised at the last ``aclk`` edge before the reset
+     - the ``clk`` side takes it one ``clk`` edge later and reports itself busy at once, which the slave reads when it
+       leaves reset, so nothing more
+   * - the wait for the ``clk`` side after the reset
+     - not part of the length. The ports stay closed for as long as the ``clk`` side's operation lasts.
+
+We keep the specification's 4 ``aclk`` cycles. The wait that follows is bounded because configuration writes take a
+bank's arbiter first and a descriptor commit needs only one yielded cycle from each port.
+
+Scan
+====
+
+Every level uses full scan, with chains of at most 300 flops kept within the level and within one clock. The top
+therefore has separate chains for its ``clk`` flops and its ``aclk`` flops. ASAP7 scan flops have only a QN output,
+so chains invert. Flops are swapped and chains stitched by location with the project's own OpenROAD scripts.
+
+Scan ports are declared in the RTL of every level (``scan_en``, ``scan_in``, ``scan_out``), with the outputs tied low
+until the flow stitches the chains, so the LEF and the RTL of each partition agree. The chain counts
+(``WALKER_CHAINS``, ``BANK_CHAINS``, ``TOP_CHAINS``) are set after the first synthesis as the flop count over 300
+rounded up, plus one or two spare chains. The package holds 32, 28 and 10 until then. The top's flop estimate below
+(about 3,300) would need 12 chains plus spares, so ``TOP_CHAINS`` must be revisited at the first synthesis.
+
+Floorplan
+=========
+
+The outline is a rectangle near 2:1. Keys enter on the west edge, results leave on the east, and AXI4-Lite, scan,
+clocks and resets are on the south. The banks sit at the four corners and the walker in the centre column, so each
+bank faces the walker across one channel. Over a partition the top may use M7 only, and M7 is vertical, so the top
+cannot run a bus east or west over a partition. Every long top-level bus crosses a channel rather than running
+along it.
+
+::
+
+   west (keys)                                                  east (results)
+   +------------------+---+-----------+---+------------------+
+   | u_bank0          | F | u_walker  | F | u_bank1   (MY)   |
+   |  macro row on    |   |           |   |                  |
+   |  the outer side  |   | issue and |   |                  |
+   +------------------+   | receipt   |   +------------------+
+     middle channel:      | pins on   |     middle channel:
+     key slice            | both side |     result slice
+   +------------------+   | edges     |   +------------------+
+   | u_bank2   (MX)   | F |           | F | u_bank3   (R180) |
+   |                  |   +-----------+   |                  |
+   |                  |   | AXI4-Lite,|   |                  |
+   |                  |   | config    |   |                  |
+   +------------------+---+-----------+---+------------------+
+                  south (AXI4-Lite, scan, clocks, resets)
+   F: fan-out and return registers of the bank that the channel segment faces
+
+* The walker brings each bank's request valid, credit and response pins out on the side edge facing that bank, at
+  the bank's height. Each bank's fan-out and return registers sit in the channel segment facing it. Only the
+  configuration bus, scan, clock and reset of a bank (about 100 nets) climb a channel.
+* Every bank pin is on the bank's inner edge, on M4 and M6, in the half of that edge nearest the middle channel. The
+  copies are placed mirrored, so the pins of all four face the walker.
+* Inside a bank the six 256x128 macros and the 256x64 (16.72 um wide, 84 um and 42 um tall) stand side by side in one
+  row along the edge away from the middle channel, in facing pairs, because each has all its pins on one long edge
+  (M4). The ECC
+  and compare of each way lie between the macros that hold it. The queues, arbiter and pick lie in a strip at the pin
+  edge, and the bank is sized from that strip. The compare region keeps room for the stash.
+* The AXI4-Lite slave, the configuration master and the counters sit in the top region under the walker. The key
+  slice sits at the west mouth of the middle channel with its 154 pins on M4 and M6, and the result slice at the east
+  mouth.
+* Channels between facing partition edges are at most 12 um.
+
+Request data to the far banks
+-----------------------------
+
+This item is open. The port list carries each issue port's request data once (``req_data``, 447 bits), and every
+bank needs all of it. With one copy of the pins, the data for the two banks on the far side must cross the walker
+column in the top region under the walker and then climb the far channel to the fan-out registers. A 12 um channel
+has about 530 usable vertical tracks (M3, M5 and two thirds of M7, at 75%). The climb to a north bank would carry the
+447 request nets, about 110 configuration, scan, clock and reset nets and the bank's 16 event nets, about 570 nets or
+107% of the tracks. The wire itself, about 230 um from the walker's pins to the far fan-out register, fits in a cycle
+(see the port budgets).
+
+We recommend that the walker drive its request data from two copies of the issue register, one on each side edge,
+which needs a second request data port on ``cls_walker`` (447 pins and 447 flops, about 160 um2). The alternative is
+to route one copy around the walker and accept the channel overflow that the top global route will show. The choice
+is to be made before the walker's pins are placed.
+
+Sizes and outlines
+------------------
+
+Cell areas are estimated with flops weighted apart from logic (0.36 um2 for a scan flop, 0.085 um2 for other cells).
+Every figure in this table is an estimate, to be replaced by the first synthesis of each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flops
+     - Cell area
+     - Macros
+     - Macro area
+   * - walker
+     - 20,000
+     - 9,000
+     - 4,175 um2
+     - 9 x 64x64 (8.36 x 28 um), 3 x 64x256 (33.25 x 46.8 um)
+     - 6,775 um2
+   * - bank, each
+     - 22,000
+     - 7,800
+     - 4,015 um2
+     - 6 x 256x128 (16.72 x 84 um), 1 x 256x64 (16.72 x 42 um)
+     - 9,129 um2
+   * - top, own logic
+     - 10,000
+     - 3,300
+     - 1,760 um2
+     - none
+     -
+   * - block
+     - 118,000
+     - 43,500
+     - 21,995 um2
+     - 40
+     - 43,291 um2
+
+The top's flops are mostly the fan-out registers (12 x 150), the return registers (4 x 86), the two slices (about
+390), the counters (about 330) and the configuration master and slave (about 400).
+
+Utilization is standard-cell area over the core area less the macros and their keep-out halos. Taps, ties and repair
+buffers are counted, fill and decap are not. It is read on the placed design with scan flops, after detailed placement
+and before the clock tree. That is the figure that CI holds, and the routed figure is reported for information. At
+RTL freeze it must be 50% in the bank and 53% in the walker. The final revision must read at most 56% in the same
+outlines, so the stash has at most 6 points of bank utilization (about 2,300 cells).
+
+The core of a partition is its cell area over the target utilization, plus the macros, plus their 2 um keep-out
+halos. In the bank the macros stand in one row with a 20 um channel between the pin edges of each facing pair, for the
+staging, ECC and compare of the ways they hold. That row is 7 x 16.72 + 3 x 20 + 4 = 181 um long and sets the bank's
+least width. Macros that stand back to back share no halo.
+
+.. list-table:: Outlines (estimates)
+   :header-rows: 1
+
+   * - Level
+     - Cells over utilization
+     - Macros
+     - Halos
+     - Core
+     - Outline
+   * - bank
+     - 8,030 um2 at 50%
+     - 9,129 um2
+     - about 1,900 um2
+     - 19,060 um2
+     - 185 x 103 um
+   * - walker
+     - 7,877 um2 at 53%
+     - 6,775 um2
+     - about 2,000 um2
+     - 16,650 um2
+     - 90 x 185 um
+   * - die
+     -
+     -
+     -
+     - 109,400 um2
+     - 484 x 226 um (2.14:1)
+
+The die width is two banks, two 12 um channels and the walker column (2 x 185 + 2 x 12 + 90 = 484 um). The height is
+two banks and the 12 um middle channel, with 4 um at the north and south edges (226 um). The walker column leaves
+about 90 x 41 um under the walker for the top's own region, which needs about 500 um2 of cells there. Each outline is
+derived again from the first synthesis.
+
+Partition port budgets
+----------------------
+
+Every partition port is a flop at both ends. Inside a partition the port register sits at the pin, and across the
+top there is exactly one register on each path: the fan-out register between the walker's issue register and a
+bank's input register, the return register between a bank's response register and the walker's receipt register, and
+a slice, configuration or counter register for the other ports. Each boundary path therefore runs from a flop in one
+level to a flop in the next, and we split the 833 ps period, less 25 ps of setup uncertainty, between them.
+
+The top's share is set by the length of its wire. A register in the channel segment facing the partition is at most
+about 60 um from the pin. A register at a channel mouth or in the region under the walker is up to about 230 um away.
+We give the top about twice what such a wire takes with its clock-to-output (estimated at 100 ps and 200 ps), because
+the top's clock tree is matched to the partitions' insertion delay only after they are built. The partition takes the
+rest.
+
+.. list-table:: Partition port budgets, ``func``
+   :header-rows: 1
+   :widths: 30 34 12 12 12
+
+   * - Ports
+     - Top register
+     - Input delay
+     - Output delay
+     - Partition keeps
+   * - bank ``req_valid``, ``req_data``
+     - fan-out register facing the bank
+     - 250 ps
+     -
+     - 558 ps
+   * - bank ``rsp_*``, ``crd_return``, ``evt_*``
+     - return register facing the bank
+     -
+     - 200 ps
+     - 608 ps
+   * - bank ``cfg_*``, ``rst_n``, ``scan_*``
+     - configuration master under the walker
+     - 400 ps
+     - 400 ps
+     - 408 ps
+   * - walker ``req_valid``
+     - fan-out register facing each bank
+     -
+     - 200 ps
+     - 608 ps
+   * - walker ``req_data``
+     - fan-out registers of all four banks
+     -
+     - 400 ps
+     - 408 ps
+   * - walker ``rsp_*``, ``crd_return``
+     - return register facing each bank
+     - 250 ps
+     -
+     - 558 ps
+   * - walker ``key_*``
+     - key slice at the west mouth
+     - 400 ps
+     - 400 ps
+     - 408 ps
+   * - walker ``res_*``
+     - result slice at the east mouth
+     - 400 ps
+     - 400 ps
+     - 408 ps
+   * - walker ``cfg_*``, ``rst_n``, ``evt_*``, ``scan_*``
+     - configuration master and counters under the walker
+     - 400 ps
+     - 400 ps
+     - 408 ps
+
+Delays are counted from the mean clock arrival at the partition's port registers, with a minimum of 0 for hold. The
+walker's ``req_data`` takes the longer figure because one copy drives all four fan-out registers. It drops to 200 ps if
+the walker gains a second copy (see above). In ``shift`` every port takes 2.5 ns in and out, as at the top.
+
+The top's own ports keep the specification's limits (keys 290 ps in, results 330 ps out, AXI4-Lite 830 ps each way).
+The slices at the mouths keep the long top wires off the port paths, which leaves about 460 ps on the key inputs.
+
+Power grid and IR drop
+======================
+
+The partitions route signals and power on M1 to M6, with their power pins on M6. The top routes signals up to M7 and
+keeps every third M7 track free for chip nets passing over the block. M8 and M9 carry the top's power grid over the
+whole die and reach the partitions' M6 pins through via stacks, whose M7 landings are counted in the M7 signal budget.
+The top's own regions (channels and the area under the walker) also get M5 and M6 straps.
+
+The static IR-drop limit is 3% per rail. A partition cell sees the top's drop and its own in series, so we give
+2.5% to the top, which carries the whole block's current, and 0.5% to each partition, which is fed over its M6 pins
+and drops little. The macros draw 27 mW in each bank (six 256x128 at 4 mW, one 256x64 at 3 mW) and 18 mW in the
+walker (three 64x256 at 3 mW, nine 64x64 at 1 mW), 126 mW in all. The logic's power comes from the activity of the
+sustained-workload run, and the real feed points are given to sign-off.
+
+Final revision
+==============
+
+Each bank gains a two-entry stash for rules whose bucket is full. An entry has the rule way format and is compared on
+every probe of its bank in stage 7, beside the ways. The pick then takes the lowest rule ID among the hitting ways and
+stash entries, with ties to the ways before the stash and to the lower entry. A stash write is granted like a row
+write and applied as its marker leaves stage 7, so every probe sees the row and the stash as of its own grant, and a
+rule moved between them is never missed.
+
+Stash entries are flops without a reset. They survive a core reset like the SRAMs, and software writes all eight
+after power-up before the first root write. The stash adds about 2,300 cells a bank. The bank outline and pins, the
+walker, and the top outline and pins stay as they are, so the base revision keeps room for it: the register map
+reserves the stash registers, stage 7 keeps slack for two more compares and a wider pick, and the compare region
+keeps placement headroom to reach at most 56%. Both revisions are built from one tree, chosen by a make variable and
+the ``REVISION`` parameter of ``cls_pkg``, with identical limits.
