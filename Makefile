@@ -1,0 +1,106 @@
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_HOME   ?= /opt/orfs/flow
+PROJECT_DIR := $(CURDIR)
+BUILD       := build
+NUM_CORES   ?= 4
+
+# The platform sets DONT_USE_CELLS itself, so the list only holds on the
+# command line. DFFHQx4 has no scan twin, SLVT is kept out of sequential
+# cells, and latches are never wanted.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFL* DHL* DLL* DFFHQx4* \
+            *DFF*_ASAP7_75t_SL SDFH*_ASAP7_75t_SL
+
+include flow/cls_bank/sources.mk
+include flow/cls_walker/sources.mk
+-include flow/cls_top/sources.mk
+-include flow/cls_top/top.mk
+
+.PHONY: all
+all: bank-place walker-place bank-congestion
+
+# STAGES OF A LEVEL
+# A stage key hashes the stage's own inputs and the key of the stage before,
+# so a stage is redone when the content of its inputs changes. The hand-made
+# copies under build/LEVEL/ are what signoff and the checks read.
+define level
+$(1)_orfs = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$$(CURDIR)/flow/$(2)/config.mk WORK_HOME=$$(CURDIR)/$$(BUILD)/$(2) \
+  NUM_CORES=$$(NUM_CORES) DONT_USE_CELLS='$$(DONT_USE)'
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-congestion
+$(1)-synth: $$(BUILD)/$(2)/synth.done
+$(1)-floorplan: $$(BUILD)/$(2)/floorplan.done
+$(1)-place: $$(BUILD)/$(2)/place.done
+$(1)-congestion: $$(BUILD)/$(2)/congestion.done
+
+$$(BUILD)/$(2)/synth.key: FORCE
+	@scripts/stage_key.sh $$@ "=$$(DONT_USE)" $$($(2)_sources) \
+	  flow/common.mk@DESIGN flow/common.mk@CORNERS flow/common.mk@SYNTHESIS \
+	  flow/$(2)/config.mk@DESIGN flow/$(2)/sources.mk
+
+$$(BUILD)/$(2)/floorplan.key: $$(BUILD)/$(2)/synth.key FORCE
+	@scripts/stage_key.sh $$@ $$< flow/$(2)/$(2).func.sdc \
+	  flow/common.mk@FLOORPLAN flow/$(2)/config.mk@FLOORPLAN \
+	  flow/scripts/scan_swap.tcl flow/scripts/pdn_partition.tcl flow/$(2)/macros.tcl
+
+$$(BUILD)/$(2)/place.key: $$(BUILD)/$(2)/floorplan.key FORCE
+	@scripts/stage_key.sh $$@ $$< flow/common.mk@PLACEMENT flow/$(2)/config.mk@PLACEMENT \
+	  flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/$(2)/pins.tcl
+
+$$(BUILD)/$(2)/synth.done: $$(BUILD)/$(2)/synth.key
+	$$($(1)_orfs) do-yosys-canonicalize do-yosys do-1_synth
+	ln -sf results/asap7/$(2)/base/1_2_yosys.v $$(BUILD)/$(2)/synth.v
+	cp $$< $$@
+
+# The SDC is an input of the floorplan, so its copy in the synthesis
+# results is renewed here rather than by synthesis.
+$$(BUILD)/$(2)/floorplan.done: $$(BUILD)/$(2)/floorplan.key $$(BUILD)/$(2)/synth.done
+	cp flow/$(2)/$(2).func.sdc $$(BUILD)/$(2)/results/asap7/$(2)/base/1_2_yosys.sdc
+	$$($(1)_orfs) do-1_synth do-floorplan
+	cp $$< $$@
+
+$$(BUILD)/$(2)/place.done: $$(BUILD)/$(2)/place.key $$(BUILD)/$(2)/floorplan.done
+	$$($(1)_orfs) do-place
+	ln -sf results/asap7/$(2)/base/3_place.odb $$(BUILD)/$(2)/placed.odb
+	cp $$< $$@
+
+$$(BUILD)/$(2)/congestion.key: $$(BUILD)/$(2)/place.key FORCE
+	@scripts/stage_key.sh $$@ $$< flow/scripts/place_congestion.tcl
+
+$$(BUILD)/$(2)/congestion.done: $$(BUILD)/$(2)/congestion.key $$(BUILD)/$(2)/place.done
+	$$($(1)_orfs) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/place_congestion.tcl RUN_LOG_NAME_STEM=3_place_congestion
+	cp $$< $$@
+endef
+
+$(eval $(call level,bank,cls_bank))
+$(eval $(call level,walker,cls_walker))
+$(if $(wildcard flow/cls_top/config.mk),$(eval $(call level,top,cls_top)))
+
+.PHONY: FORCE
+FORCE:
+
+# CHECKS
+.PHONY: check-floorplan check-faults ci ci-flow ci-bench
+check-floorplan: bank-place walker-place
+	scripts/check_floorplan.sh cls_bank
+	scripts/check_floorplan.sh cls_walker
+
+check-faults: bank-place
+	scripts/check_floorplan_faults.sh cls_bank
+	scripts/ci_place_checks_faults.sh
+
+ci: ci-bench ci-flow
+
+ci-bench:
+	for level in cls_walker cls_bank cls_top; do \
+	  signoff run signoff/$$level.toml --only lock,design,bench; \
+	done
+
+ci-flow:
+	scripts/ci_flow.sh
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/cls_bank $(BUILD)/cls_walker

@@ -1,0 +1,31 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# MODE
+# Scan enable is held high while the chains shift.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have only a typical view.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$core -max 2500 $inputs
+set_input_delay {*}$core -min 0 $inputs
+set_output_delay {*}$core -max 2500 [all_outputs]
+set_output_delay {*}$core -min 0 [all_outputs]

@@ -1,0 +1,29 @@
+# DESIGN
+export DESIGN_NAME     = cls_bank
+export DESIGN_NICKNAME = cls_bank
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+include $(FLOW_DIR)/cls_bank/sources.mk
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(cls_bank_sources))
+export SDC_FILE      = $(FLOW_DIR)/cls_bank/cls_bank.func.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# FLOORPLAN
+export DIE_AREA  = 0 0 189.216 102.06
+export CORE_AREA = 1.08 1.08 188.136 100.98
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/cls_bank/macros.tcl
+export PDN_TCL   = $(FLOW_DIR)/scripts/pdn_partition.tcl
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/cls_bank/pins.tcl
+export IO_PLACER_H   = M4 M6
+export IO_PLACER_V   = M5
+export PLACE_DENSITY = 0.62
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

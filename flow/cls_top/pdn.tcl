@@ -1,0 +1,57 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STRAP PITCH
+# Every stack from M9 lands on M7 with one column of cuts, which keeps the
+# two M7 tracks on either side of it. The M9 straps are centred between
+# the two signal tracks of a group of three, so no landing reaches a track
+# kept for chip nets: the pitch is a whole number of 0.192 um groups, and
+# the offset puts the first centre at 0.048 um from the track origin.
+set pitch 10.752
+set width 1.6
+set spacing [expr {$pitch / 2 - $width}]
+set offset [expr {0.048 + 0.192 * 10 - 1.08 - $width / 2}]
+
+# TOP GRID
+# Rails and M5/M6 straps as in the partitions, cut back wherever a partition
+# stands, so they cover only the channels and the region under the walker.
+# M9 runs over the whole die and is the block's pin layer. M8 is parallel
+# to the M6 straps, so those rise to M9 by stacks where an M9 strap crosses.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M9 -width $width -spacing $spacing -pitch $pitch -offset $offset
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# The wide V6 rule cuts bars that no single column holds, so it is left out.
+# The cut pitch keeps V6 cuts 52 nm apart and V8 cuts 74 nm.
+add_pdn_connect -grid top -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 1 \
+  -dont_use_vias M7_M6widePWR1p152
+
+# M8 GRID
+# A grid of its own, since pdngen cannot repair the top grid's channels
+# with M8 above M6 and parallel to it. pdngen keeps it off the partitions,
+# where it would stand in the way of the stacks.
+define_pdn_grid -name upper -voltage_domains CORE
+add_pdn_stripe -grid upper -layer M8 -width $width -spacing $spacing -pitch $pitch -offset 2.0
+add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITION GRID
+# Every partition has its supply pins on its M6 straps. The same stacks drop
+# onto them from each M9 strap that crosses the partition.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {cls_bank cls_walker} \
+  -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 1 \
+  -dont_use_vias M7_M6widePWR1p152
+
+# M8 and M9 have no resistance in the platform, which stops the flow's own
+# drop analysis. These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,40 @@
+# PARTITION ABSTRACTS
+# LEF and one Liberty view a corner, each written in an OpenROAD session of
+# its own from the partition's placed database.
+abstract_corners = WC BC TC
+abstract_files = $(foreach level,cls_bank cls_walker,$(BUILD)/abstracts/$(level).lef \
+  $(foreach corner,$(abstract_corners),$(BUILD)/abstracts/$(level)_$(corner).lib))
+
+define abstract
+$$(BUILD)/abstracts/$(3): $$(BUILD)/$(1)/place.done flow/scripts/abstract_view.tcl
+	$$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$(CURDIR)/$$(BUILD)/abstracts/$(1) \
+	  NUM_CORES=$$(NUM_CORES) DONT_USE_CELLS='$$(DONT_USE)' run \
+	  RUN_SCRIPT=$$(CURDIR)/flow/scripts/abstract_view.tcl RUN_LOG_NAME_STEM=abstract_$(2) \
+	  ABSTRACT_VIEW=$(2) ABSTRACT_ODB=$$(CURDIR)/$$(BUILD)/$(1)/placed.odb \
+	  ABSTRACT_NAME=$(basename $(3)) ABSTRACT_OUTPUT=$$(CURDIR)/$$@.tmp
+	mv $$@.tmp $$@
+endef
+
+$(foreach level,cls_bank cls_walker,\
+  $(eval $(call abstract,$(level),lef,$(level).lef)) \
+  $(foreach corner,$(abstract_corners),$(eval $(call abstract,$(level),$(corner),$(level)_$(corner).lib))))
+
+.PHONY: top-abstracts
+top-abstracts: $(abstract_files)
+
+# PARTITION STUBS
+$(BUILD)/cls_top/partition_stubs.v: $(cls_top_partition_sources) flow/scripts/abstract_stubs.tcl
+	mkdir -p $(@D)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/cls_walker/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/abstracts/cls_walker \
+	  run-yosys RUN_YOSYS_ARGS="-c $(CURDIR)/flow/scripts/abstract_stubs.tcl" \
+	  STUB_SOURCES="$(addprefix $(CURDIR)/,$(cls_top_partition_sources))" STUB_OUTPUT=$(CURDIR)/$@.tmp
+	mv $@.tmp $@
+
+# TOP STAGES
+# The stage keys hash the top's own sources and scripts. The partitions come
+# in through their stubs and abstracts, which are files of the build.
+$(BUILD)/cls_top/synth.done: $(BUILD)/cls_top/partition_stubs.v $(abstract_files)
+$(BUILD)/cls_top/floorplan.done: flow/cls_top/tracks.tcl flow/cls_top/pdn.tcl flow/scripts/top_tapcell.tcl
+$(BUILD)/cls_top/place.done: flow/scripts/top_scan_stitch.tcl

@@ -1,0 +1,29 @@
+# DESIGN
+export DESIGN_NAME     = cls_walker
+export DESIGN_NICKNAME = cls_walker
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+include $(FLOW_DIR)/cls_walker/sources.mk
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(cls_walker_sources))
+export SDC_FILE      = $(FLOW_DIR)/cls_walker/cls_walker.func.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# FLOORPLAN
+export DIE_AREA  = 0 0 139.32 183.33
+export CORE_AREA = 1.08 1.08 138.24 182.25
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/cls_walker/macros.tcl
+export PDN_TCL   = $(FLOW_DIR)/scripts/pdn_partition.tcl
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/cls_walker/pins.tcl
+export IO_PLACER_H   = M4 M6
+export IO_PLACER_V   = M5
+export PLACE_DENSITY = 0.62
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,61 @@
+# PINS
+# Heights on the side edges are counted from the walker's south edge, which
+# the top floorplan sets 36 um above the die's. The banks are 103.68 um tall
+# with a 12 um middle channel, and every bank has its pins on the half of its
+# inner edge nearest that channel. Each bank's request valids, credits and
+# responses face it: banks 0 and 2 on the west edge, 1 and 3 on the east,
+# the north banks above the channel and the south banks below it. The request
+# data has one copy a bank, which goes with that bank's pins. Keys enter west
+# and results leave east at the channel. Configuration, events, scan, clock
+# and reset leave south, towards the top's region under the walker.
+
+set walker_base 36.0
+set bank_height 103.68
+set channel 12.0
+set banks 4
+set ports 3
+set request_width 149
+set response_width 66
+
+set channel_low [expr {$bank_height - $walker_base}]
+set channel_high [expr {$channel_low + $channel}]
+set band(south) [list [expr {$channel_low - $bank_height / 2.0}] $channel_low]
+set band(north) [list $channel_high [expr {$channel_high + $bank_height / 2.0}]]
+set band(middle) [list [expr {$channel_low - 10.0}] [expr {$channel_high + 10.0}]]
+
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^(\w+)(?:\[(\d+)\])?$} $name -> base index]} {
+    continue
+  }
+  switch -glob $base {
+    req_valid  { set bank [expr {$index % $banks}] }
+    req_data   { set bank [expr {$index / ($ports * $request_width)}] }
+    crd_return { set bank [expr {$index / $ports}] }
+    rsp_valid  { set bank $index }
+    rsp_data   { set bank [expr {$index / $response_width}] }
+    key_*      { lappend group(key) $name; continue }
+    res_*      { lappend group(result) $name; continue }
+    VDD - VSS  { continue }
+    default    { lappend group(south) $name; continue }
+  }
+  lappend group(bank$bank) $name
+}
+
+proc constrain {edge range pins} {
+  if {$range eq "*"} {
+    set region "$edge:*"
+  } else {
+    set region [format "%s:%.3f-%.3f" $edge {*}$range]
+  }
+  set_io_pin_constraint -region $region -pin_names $pins
+}
+
+constrain left $band(north) $group(bank0)
+constrain right $band(north) $group(bank1)
+constrain left $band(south) $group(bank2)
+constrain right $band(south) $group(bank3)
+constrain left $band(middle) $group(key)
+constrain right $band(middle) $group(result)
+constrain bottom * $group(south)

@@ -1,0 +1,40 @@
+# DESIGN
+export PLATFORM            = asap7
+export PROJECT_DIR        := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR            = $(PROJECT_DIR)/flow
+export SYNTH_HDL_FRONTEND  = slang
+
+# LVT comes first, so flops, ties and hold buffers are LVT. SLVT is kept out of
+# sequential and clock cells by DONT_USE_CELLS in the root Makefile.
+export ASAP7_USE_VT        = LVT RVT SLVT
+
+# CORNERS
+# Synthesis maps at the slow corner. Every later stage loads both corners, and
+# the macros have only a typical view, so that view goes into both lists.
+export CORNER              = WC
+export CORNERS             = WC BC
+export WC_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY     = fake.*
+
+# SYNTHESIS
+export ABC_CLOCK_PERIOD_IN_PS = 833
+export ADDER_MAP_FILE      =
+export SYNTH_ARGS          = -noabc
+export SYNTH_REPEATABLE_BUILD = 1
+
+# FLOORPLAN
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_swap.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
+export TNS_END_PERCENT     = 100
+export SKIP_REPORT_METRICS = 0
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN   = 15

@@ -1,0 +1,35 @@
+# ABSTRACT OF A PLACED PARTITION
+# One view a session. With several corners loaded, write_timing_model gives
+# the fast view the slow corner's clock-to-output, which hides hold misses
+# at the top, so each Liberty corner runs alone.
+
+set view $::env(ABSTRACT_VIEW)
+set odb $::env(ABSTRACT_ODB)
+set output $::env(ABSTRACT_OUTPUT)
+
+if {$view eq "lef"} {
+  read_db $odb
+  write_abstract_lef -bloat_occupied_layers $output
+  exit
+}
+
+# LIBRARIES OF ONE CORNER
+# The SRAMs have a typical view only, which stands in at every corner.
+set corner $view
+define_corners $corner
+foreach lib [concat $::env(${corner}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner $corner $lib
+}
+read_db $odb
+
+# CONSTRAINTS
+# The partition SDC drives no clock port, so no driving cell enters the
+# arcs. Scan enable is freed so that one view serves both top modes.
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_clock_latency -source 0 [all_clocks]
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name $::env(ABSTRACT_NAME) $output

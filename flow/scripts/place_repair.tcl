@@ -1,0 +1,25 @@
+# SETUP REPAIR AFTER DETAILED PLACEMENT
+# The stock place stage only buffers for slew and load, so the placed database
+# would show unrepaired setup. Hold waits for the clock tree.
+
+estimate_parasitics -placement
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Cells added since the grid was built have no supply yet.
+global_connect
+
+# REPORTS
+sta::redirect_file_begin $::env(REPORTS_DIR)/3_place_timing.rpt
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+check_setup -verbose
+sta::redirect_file_end

@@ -1,0 +1,2 @@
+# TAPS
+source $::env(PLATFORM_DIR)/openRoad/tapcell.tcl

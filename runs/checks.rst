@@ -1,0 +1,50 @@
+Own flow checks seen failing
+============================
+
+Floorplan and scan check
+------------------------
+
+``scripts/check_floorplan_faults.sh cls_bank`` plants each fault of
+``tests/cases/floorplan_faults.tcl`` in a copy of the placed bank and runs
+``scripts/check_floorplan.sh`` on it. On the clean bank-5 database the check
+passes all 45 items. Every planted fault failed it:
+
+======================= ===============================================================
+Fault                   Failing item
+======================= ===============================================================
+``macro_orientation``   ``g_row[0].u_sram.u_macro is MY in facing pairs (R0)``
+``pin_side``            ``644 pins on their sides (1 off: rst_n (left at 50.6 um))``
+``pin_layer``           ``pins on their layers (1 off: rst_n (M7))``
+``broken_chain``        ``each chain runs from scan_in[i] to scan_out[i]``
+``joined_chains``       ``each chain runs from scan_in[i] to scan_out[i]``
+``halo``                ``no cell inside a 2.0 um macro halo (1 found)``
+``utilization``         ``utilization 67.8% ... target 50.0%``
+======================= ===============================================================
+
+The same check failed for real twice: on bank-2 at 47.2% utilization and on
+bank-4 at 51.1%, outside the one-point tolerance, and both times the outline
+was corrected.
+
+CI report checks
+----------------
+
+``scripts/ci_place_checks.tcl`` found a real fault on its first run, on the
+bank-6 database:
+
+::
+
+   unconnected supply pin place2605/VDD
+   unconnected supply pin place2605/VSS
+   ...
+   supply pins without a net: 3472
+
+The 1,736 buffers and resized cells added by placement and timing repair had
+no supply connection, because the flow connects supplies only when it builds
+the grid. The setup repair step now ends with ``global_connect``, and the
+check passes on bank-7.
+
+Not yet seen failing: the SDC name check, the unconstrained endpoint check
+and the macro legality check of ``scripts/ci_place_checks.tcl``. The first
+two were tried by hand with an SDC naming ``nonexist_port`` and
+``nothing_here``, which gave ``STA-0366``, ``STA-0349`` and ``STA-0471``
+warnings in the SDC section.

@@ -1,0 +1,366 @@
+# Holds a placed partition and its flow settings to the floorplan and scan
+# targets. Run by scripts/check_floorplan.sh, which sets CHECK_LEVEL and
+# CHECK_ODB. Utilization is read at the point the specification defines:
+# standard cells with scan, taps and repair buffers, fill and decap left out,
+# over the rows, which are the core less the macros and their halos.
+
+set level $::env(CHECK_LEVEL)
+set project [file normalize [file dirname [info script]]/..]
+
+# TARGETS
+# Pin heights on the walker follow the top floorplan: the walker's south edge
+# 36 um above the die's, banks 103.68 um tall, a 12 um middle channel.
+set target(cls_bank,utilization) 50.0
+set target(cls_bank,chains) BANK_CHAINS
+set target(cls_walker,utilization) 53.0
+set target(cls_walker,chains) WALKER_CHAINS
+set utilization_tolerance 1.0
+set halo 2.0
+set target(cls_bank,pin_clear) 16.0
+set target(cls_walker,pin_clear) 3.9
+set max_chain 300
+set max_slvt 35.0
+set side_layers {M4 M6}
+set south_layers {M3 M5}
+set walker_base 36.0
+set bank_height 103.68
+set middle_channel 12.0
+
+set failures 0
+set passes 0
+proc check {condition what} {
+  if {[uplevel 1 [list expr $condition]]} {
+    incr ::passes
+    puts "PASS $what"
+  } else {
+    incr ::failures
+    puts "FAIL $what"
+  }
+}
+
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set die_height [expr {[$die dy] / $dbu}]
+check {[$block getName] eq $level} "design is $level ([$block getName])"
+
+# UTILIZATION
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [$box dx] * [$box dy] / $dbu / $dbu}]
+}
+set utilization [expr {100.0 * $cell_area / $row_area}]
+check {abs($utilization - $target($level,utilization)) <= $utilization_tolerance} \
+  [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2 of rows), target %.1f%%" \
+    $utilization $cell_area $row_area $target($level,utilization)]
+
+# MACRO KEEP-OUTS
+# No macro overlaps another or the halo of one whose pins face it, and no
+# standard cell lies inside a halo.
+proc grown {box margin} {
+  global dbu
+  set d [expr {round($margin * $dbu)}]
+  return [list [expr {[$box xMin] - $d}] [expr {[$box yMin] - $d}] [expr {[$box xMax] + $d}] [expr {[$box yMax] + $d}]]
+}
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+# The pin edge of a fakeram is west at R0 and east at MY.
+proc pin_zone {inst depth} {
+  global dbu
+  set box [$inst getBBox]
+  set d [expr {round($depth * $dbu)}]
+  if {[$inst getOrient] eq "MY"} {
+    return [list [$box xMax] [$box yMin] [expr {[$box xMax] + $d}] [$box yMax]]
+  }
+  return [list [expr {[$box xMin] - $d}] [$box yMin] [$box xMin] [$box yMax]]
+}
+
+set core [$block getCoreArea]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+foreach macro $macros {
+  set box [$macro getBBox]
+  set name [$macro getName]
+  lassign [grown $box 0] x0 y0 x1 y1
+  lassign $core_box cx0 cy0 cx1 cy1
+  check {$x0 >= $cx0 - 50 && $y0 >= $cy0 - 50 && $x1 <= $cx1 + 50 && $y1 <= $cy1 + 50} "$name inside the core"
+  check {[$macro getPlacementStatus] in {FIRM LOCKED COVER}} "$name fixed ([$macro getPlacementStatus])"
+  set clear 1
+  foreach other $macros {
+    if {$other eq $macro} continue
+    if {[overlap [grown $box 0] [grown [$other getBBox] 0]] || [overlap [pin_zone $macro $target($level,pin_clear)] [grown [$other getBBox] 0]]} {
+      set clear 0
+    }
+  }
+  check $clear "$name keeps $target($level,pin_clear) um clear in front of its pins and overlaps no macro"
+}
+
+set intruders {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  set cell [grown [$inst getBBox] 0]
+  foreach macro $macros {
+    if {[overlap $cell [grown [$macro getBBox] [expr {$halo - 0.01}]]]} {
+      lappend intruders [$inst getName]
+    }
+  }
+}
+check {[llength $intruders] == 0} "no cell inside a ${halo} um macro halo ([llength $intruders] found: [lrange $intruders 0 4])"
+
+# MACRO ORIENTATION
+proc by_x {a b} {
+  return [expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}]
+}
+proc of_master {macros name} {
+  set found {}
+  foreach macro $macros {
+    if {[[$macro getMaster] getName] eq $name} {
+      lappend found $macro
+    }
+  }
+  return $found
+}
+
+if {$level eq "cls_bank"} {
+  set rows [lsort -command by_x [of_master $macros fakeram_256x128]]
+  set nodes [of_master $macros fakeram_256x64]
+  check {[llength $rows] == 6 && [llength $nodes] == 1} "six row SRAMs and one node SRAM"
+  set index 0
+  foreach macro $rows {
+    set want [expr {$index % 2 ? "R0" : "MY"}]
+    check {[$macro getOrient] eq $want} "[$macro getName] is $want in facing pairs ([$macro getOrient])"
+    incr index
+  }
+  foreach node $nodes {
+    check {[$node getOrient] eq "MY"} "[$node getName] faces the pin strip ([$node getOrient])"
+    check {[by_x $node [lindex $rows end]] > 0} "[$node getName] lies east of the row SRAMs"
+  }
+}
+
+if {$level eq "cls_walker"} {
+  foreach macro $macros {
+    regexp {g_port\\?\[(\d+)\\?\]} [$macro getName] -> port
+    dict lappend ports $port $macro
+  }
+  check {[dict size $ports] == 3} "macros in three port groups"
+  set previous_y ""
+  foreach port [lsort -integer [dict keys $ports]] {
+    set group [dict get $ports $port]
+    set descriptor [of_master $group fakeram7_64x256]
+    set stores [of_master $group fakeregfile_64x64]
+    check {[llength $descriptor] == 1 && [llength $stores] >= 2} "port $port has a descriptor SRAM and its key store"
+    set band [[lindex $descriptor 0] getBBox]
+    check {[[lindex $descriptor 0] getOrient] eq "MY"} "port $port descriptor SRAM faces its key store"
+    foreach store $stores {
+      set box [$store getBBox]
+      check {[$store getOrient] eq "R0" && [$box xMin] > [$band xMax] && [$box yMin] >= [$band yMin] && [$box yMax] <= [$band yMax] + 100} \
+        "[$store getName] is R0 in the band of port $port, east of its descriptor"
+    }
+    if {$previous_y ne ""} {
+      check {[$band yMax] < $previous_y} "port $port lies south of port [expr {$port - 1}]"
+    }
+    set previous_y [$band yMin]
+  }
+}
+
+# PINS
+# An expected side per pin and, on the side edges, a height range in um.
+proc pin_rule {level name} {
+  global die_height walker_base bank_height middle_channel
+  if {$level eq "cls_bank"} {
+    return [list right 0 [expr {$die_height / 2.0}]]
+  }
+  regexp {^(\w+)(?:\[(\d+)\])?$} $name -> base index
+  set low [expr {$bank_height - $walker_base}]
+  set high [expr {$low + $middle_channel}]
+  switch -glob $base {
+    req_valid  { set bank [expr {$index % 4}] }
+    req_data   { set bank [expr {$index / (3 * 149)}] }
+    crd_return { set bank [expr {$index / 3}] }
+    rsp_valid  { set bank $index }
+    rsp_data   { set bank [expr {$index / 66}] }
+    key_*      { return [list left [expr {$low - 10}] [expr {$high + 10}]] }
+    res_*      { return [list right [expr {$low - 10}] [expr {$high + 10}]] }
+    default    { return [list bottom 0 0] }
+  }
+  set side [expr {$bank % 2 ? "right" : "left"}]
+  if {$bank < 2} {
+    return [list $side $high [expr {$high + $bank_height / 2.0}]]
+  }
+  return [list $side [expr {$low - $bank_height / 2.0}] $low]
+}
+
+set misplaced {}
+set bad_layers {}
+set pin_count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  incr pin_count
+  set name [$bterm getName]
+  lassign [pin_rule $level $name] side low high
+  set pins [$bterm getBPins]
+  if {[llength $pins] != 1} {
+    lappend misplaced "$name (no single pin)"
+    continue
+  }
+  set pin [lindex $pins 0]
+  set box [lindex [$pin getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set edge ""
+  if {[$box xMin] <= [$die xMin]} { set edge left }
+  if {[$box xMax] >= [$die xMax]} { set edge right }
+  if {[$box yMin] <= [$die yMin]} { set edge bottom }
+  if {[$box yMax] >= [$die yMax]} { set edge top }
+  set height [expr {($y - [$die yMin]) / $dbu}]
+  if {$edge ne $side || ($side in {left right} && ($height < $low || $height > $high))} {
+    lappend misplaced [format "%s (%s at %.1f um)" $name $edge $height]
+  }
+  set allowed [expr {$side in {left right} ? $side_layers : $south_layers}]
+  if {$layer ni $allowed} {
+    lappend bad_layers "$name ($layer)"
+  }
+}
+check {[llength $misplaced] == 0} "$pin_count pins on their sides ([llength $misplaced] off: [lrange $misplaced 0 4])"
+check {[llength $bad_layers] == 0} "pins on their layers ([llength $bad_layers] off: [lrange $bad_layers 0 4])"
+
+# ROUTING LAYERS
+set settings [read [open $project/flow/$level/config.mk]]
+check {[regexp -line {^export MAX_ROUTING_LAYER\s*=\s*M6\s*$} $settings]} "flow routes signals up to M6"
+set supply_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend supply_pins [[$box getTechLayer] getName]
+    }
+  }
+}
+check {[llength $supply_pins] > 0 && [lsort -unique $supply_pins] eq "M6"} "supply pins on M6 only ([lsort -unique $supply_pins])"
+set high_wires {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      set layer [$wire getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > 6} {
+        lappend high_wires [$net getName]
+      }
+    }
+  }
+}
+check {[llength $high_wires] == 0} "no supply wire above M6"
+
+# VT MIX
+set cells 0
+set slvt 0
+set slvt_sequential {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[$inst isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL $name]} {
+    incr slvt
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $name]} {
+      lappend slvt_sequential [$inst getName]
+    }
+  }
+}
+check {100.0 * $slvt / $cells <= $max_slvt} [format "SLVT %.1f%% of %d cells, at most %.0f%%" [expr {100.0 * $slvt / $cells}] $cells $max_slvt]
+check {[llength $slvt_sequential] == 0} "no SLVT flop or clock gate ([llength $slvt_sequential])"
+
+# SCAN CHAINS
+# A chain is traced from scan_in[i] through buffers and the SI-QN link of
+# every scan flop until it reaches a scan_out port.
+set package [read [open $project/rtl/common/cls_pkg.sv]]
+regexp "localparam int $target($level,chains)\\s*=\\s*(\\d+)" $package -> chains_wanted
+
+# Every SI pin or scan_out port reached from a net through buffers.
+proc scan_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set scan_flops 0
+set non_scan {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match SDFH* $name]} {
+    incr scan_flops
+  } elseif {[regexp {^(DFF|DHL|DLL)} $name]} {
+    lappend non_scan [$inst getName]
+  }
+}
+check {[llength $non_scan] == 0} "every flop is a scan flop ([llength $non_scan] are not: [lrange $non_scan 0 4])"
+
+set chained 0
+set chain 0
+set lengths {}
+set broken {}
+while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
+  set net [$port getNet]
+  set length 0
+  set end ""
+  while {$net ne "NULL" && $length <= $scan_flops} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      set end "[llength $loads] scan loads"
+      break
+    }
+    lassign [lindex $loads 0] kind object
+    if {$kind eq "port"} {
+      set end $object
+      break
+    }
+    incr length
+    set net [[$object findITerm QN] getNet]
+  }
+  if {$end ne "scan_out\[$chain\]"} {
+    lappend broken "scan_in\[$chain\] ends at '$end' after $length flops"
+  }
+  lappend lengths $length
+  incr chained $length
+  incr chain
+}
+check {$chain == $chains_wanted} "$chain chains, $target($level,chains) = $chains_wanted"
+check {[llength $broken] == 0} "each chain runs from scan_in\[i\] to scan_out\[i\] ([lrange $broken 0 2])"
+check {[llength $lengths] > 0 && [tcl::mathfunc::max {*}$lengths] <= $max_chain} \
+  "chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, at most $max_chain"
+check {$chained == $scan_flops} "$chained of $scan_flops scan flops on a chain"
+
+puts "check_floorplan $level: $passes passed, $failures failed"
+exit [expr {$failures > 0}]

@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Writes KEY, the hash of a stage's inputs, and touches it only when the hash
+# changes, so make redoes a stage on a change of content and never of date.
+#   stage_key.sh KEY ITEM...
+# ITEM is a file, FILE@SECTION for the lines of FILE under the comment
+# '# SECTION' up to the next capitalised section comment, or =TEXT.
+set -euo pipefail
+
+key=$1
+shift
+
+digest() {
+  local item
+  for item in "$@"; do
+    case $item in
+      =*)
+        printf 'text %s\n' "${item#=}"
+        ;;
+      *@*)
+        local file=${item%@*} section=${item#*@}
+        [ -f "$file" ] || { echo "stage_key: missing $file" >&2; exit 1; }
+        printf 'section %s %s\n' "$file" "$section"
+        awk -v want="# $section" '
+          /^# [A-Z][A-Z ]*$/ { inside = ($0 == want); next }
+          inside' "$file"
+        ;;
+      *)
+        [ -f "$item" ] || { echo "stage_key: missing $item" >&2; exit 1; }
+        printf 'file %s\n' "$item"
+        cat "$item"
+        ;;
+    esac
+  done
+}
+
+hash=$(digest "$@" | sha256sum | cut -d' ' -f1)
+mkdir -p "$(dirname "$key")"
+if [ ! -f "$key" ] || [ "$(cat "$key")" != "$hash" ]; then
+  echo "$hash" >"$key"
+fi
