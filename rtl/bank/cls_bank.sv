@@ -13,7 +13,7 @@ module cls_bank
   output logic                   cfg_ready,
   input  logic [2:0]             cfg_op,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [CFG_ADDR_W-1:0]  cfg_addr,                 // bits 9:8 select the bank in the top
+  input  logic [CFG_ADDR_W-1:0]  cfg_addr,                 // bits 9:8 unused in the bank
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0]            cfg_data,
   output logic                   cfg_done,

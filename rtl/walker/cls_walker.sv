@@ -158,6 +158,7 @@ module cls_walker
   logic [BANKS-1:0]           receipt_hit;
   logic [BANKS-1:0]           receipt_error;
   logic [BANKS-1:0]           receipt_leaf;
+  logic [BANKS-1:0]           receipt_empty;
   logic [BANKS*PAYLOAD_W-1:0] receipt_payload;
   logic [BANKS*PORTS-1:0]     credit_return;
 
@@ -174,6 +175,7 @@ module cls_walker
     logic                 hit;
     logic                 error;
     logic                 leaf;
+    logic                 empty;
     logic [PAYLOAD_W-1:0] payload;
     logic                 receipt_clk;
 
@@ -200,6 +202,7 @@ module cls_walker
       hit     <= response[RSP_HIT];
       error   <= response[RSP_ECC_LSB + 1];
       leaf    <= response[RSP_PAY_LSB + NODE_LEAF];
+      empty   <= (response[RSP_PAY_LSB + LEAF_CNT_LSB +: 3] == 3'd0);
       payload <= response[RSP_PAY_LSB +: PAYLOAD_W];
     end
 
@@ -208,6 +211,7 @@ module cls_walker
     assign receipt_hit[b]                            = hit;
     assign receipt_error[b]                          = error;
     assign receipt_leaf[b]                           = leaf;
+    assign receipt_empty[b]                          = empty;
     assign receipt_payload[b*PAYLOAD_W +: PAYLOAD_W] = payload;
   end
 
@@ -234,7 +238,7 @@ module cls_walker
       .init            (init_valid & (init_slot == SLOT_W'(s))),
       .init_merged     (init_merged),
       .root_leaf       (root[NODE_LEAF]),
-      .root_count      (root[LEAF_CNT_LSB +: 3]),
+      .root_empty      (root[NODE_LEAF] & (root[LEAF_CNT_LSB +: 3] == 3'd0)),
       .pick            (slot_pick[s]),
       .threshold_write (slot_threshold_write[s]),
       .threshold_value (port_threshold_value[s % PORTS]),
@@ -243,6 +247,7 @@ module cls_walker
       .rsp_hit         (receipt_hit),
       .rsp_error       (receipt_error),
       .rsp_leaf        (receipt_leaf),
+      .rsp_empty       (receipt_empty),
       .rsp_payload     (receipt_payload),
       .retire          (slot_retire[s]),
       .ready           (slot_ready[s]),

@@ -89,11 +89,13 @@ module cls_walker_config
       .gclk    (word_clk)
     );
 
+    // Held inverted, so the input register feeds it from QN and its own QN
+    // drives the descriptor data without an inverter.
     always_ff @(posedge word_clk) begin
-      word <= in_data;
+      word <= ~in_data;
     end
 
-    assign desc_data[w*32 +: 32] = word;
+    assign desc_data[w*32 +: 32] = ~word;
   end
 
   // Every commit clears the mask whatever its outcome.

@@ -124,11 +124,15 @@ module cls_walker_port
   assign sel_payload = sel_at_root ? root_payload : sel_stored;
 
   // LEAF LIST
-  logic [SUB_W-1:0] subtable [4];
-  logic [SUB_W-1:0] sub_now;
-  logic [2:0]       count;
-  logic [3:1]       lookup_valid;
-  logic [RULE_W-1:0] lookup [4];
+  // Subtables are listed by ascending best rule ID, so the next one in the
+  // list alone decides the stop test after this probe's response.
+  logic [SUB_W-1:0]     subtable [4];
+  logic [SUB_W-1:0]     sub_now;
+  logic [SUB_W-1:0]     sub_next;
+  logic [2:0]           count;
+  logic                 last;
+  logic [SUBTABLES-1:0] next_select;
+  logic [RULE_W-1:0]    next_best;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -136,25 +140,16 @@ module cls_walker_port
     end
   end
 
-  assign sub_now = subtable[sel_index];
-  assign count   = (sel_payload[LEAF_CNT_LSB +: 3] > 3'd4) ? 3'd4 : sel_payload[LEAF_CNT_LSB +: 3];
-
-  // Best rule IDs of the later subtables in the list, for the stop test
-  // made when this probe's response arrives.
-  logic [SUBTABLES-1:0] lookup_select [4];
+  assign sub_now  = subtable[sel_index];
+  assign sub_next = subtable[sel_index + 2'd1];
+  assign count    = sel_payload[LEAF_CNT_LSB +: 3];
+  assign last     = (sel_index == 2'd3) || ({1'b0, sel_index} + 3'd1 >= count);
 
   always_comb begin
-    lookup[0]        = '0;
-    lookup_select[0] = '0;
-    for (int j = 1; j < 4; j++) begin
-      lookup_valid[j] = (2'(j) > sel_index) && (3'(j) < count);
-      for (int t = 0; t < SUBTABLES; t++) begin
-        lookup_select[j][t] = (subtable[j] == SUB_W'(t));
-      end
-      lookup[j] = '0;
-      for (int t = 0; t < SUBTABLES; t++) begin
-        lookup[j] = lookup[j] | (best_id[t*RULE_W +: RULE_W] & {RULE_W{lookup_select[j][t]}});
-      end
+    next_best = '0;
+    for (int t = 0; t < SUBTABLES; t++) begin
+      next_select[t] = (sub_next == SUB_W'(t));
+      next_best      = next_best | (best_id[t*RULE_W +: RULE_W] & {RULE_W{next_select[t]}});
     end
   end
 
@@ -227,8 +222,8 @@ module cls_walker_port
   logic [LOCAL_W-1:0] read_local;
   logic [SUB_W-1:0]  read_sub;
   logic [CUT_W-1:0]  read_cut;
-  logic [3:1]        read_lookup_valid;
-  logic [RULE_W-1:0] read_lookup [4];
+  logic              read_last;
+  logic [RULE_W-1:0] read_next;
   logic              read_best_valid;
   logic [RULE_W-1:0] read_best;
   logic              read_clk;
@@ -254,12 +249,10 @@ module cls_walker_port
     read_local        <= sel_local;
     read_sub          <= sub_now;
     read_cut          <= sel_payload[CUT_W-1:0];
-    read_lookup_valid <= lookup_valid;
+    read_last         <= last;
+    read_next         <= next_best;
     read_best_valid   <= sel_best_valid;
     read_best         <= sel_best;
-    for (int j = 1; j < 4; j++) begin
-      read_lookup[j] <= lookup[j];
-    end
   end
 
   // MASK AND PARTIAL HASH
@@ -304,33 +297,8 @@ module cls_walker_port
   end
 
   // STOP THRESHOLD
-  logic [RULE_W-1:0] candidate [4];
-  logic              first_low;
-  logic              second_low;
-  logic [3:1]        best_at_or_below;
-
-  always_comb begin
-    candidate[0] = '0;
-    for (int j = 1; j < 4; j++) begin
-      candidate[j]        = read_lookup_valid[j] ? read_lookup[j] : '1;
-      best_at_or_below[j] = (read_best <= candidate[j]);
-    end
-  end
-
-  assign first_low  = (candidate[1] <= candidate[2]) && (candidate[1] <= candidate[3]);
-  assign second_low = (candidate[2] <= candidate[3]);
-
-  always_comb begin
-    if (first_low) begin
-      threshold_value = candidate[1];
-    end else if (second_low) begin
-      threshold_value = candidate[2];
-    end else begin
-      threshold_value = candidate[3];
-    end
-  end
-
-  assign threshold_met = read_best_valid & (&best_at_or_below);
+  assign threshold_value = read_next;
+  assign threshold_met   = read_last | (read_best_valid & (read_best <= read_next));
 
   always_comb begin
     for (int l = 0; l < LOCAL; l++) begin
@@ -439,12 +407,19 @@ module cls_walker_port
     .gclk    (issue_clk)
   );
 
+  // The request is held inverted because the kit's flops have only a QN
+  // output. The hash register then feeds it from QN and QN drives the port,
+  // which saves two inverters a bit.
+  logic [REQ_W-1:0] request_inverted;
+
   always_ff @(posedge issue_clk) begin
-    req_data[REQ_KIND]                    <= hash_probe;
-    req_data[REQ_SLOT_LSB +: SLOT_W]      <= hash_slot;
-    req_data[REQ_IDX_LSB +: INDEX_W]      <= address[ADDR_W-1:2];
-    req_data[REQ_SUB_LSB +: SUB_W]        <= hash_probe ? hash_sub : '0;
-    req_data[REQ_KEY_LSB +: KEY_W]        <= hash_key;
+    request_inverted[REQ_KIND]               <= ~hash_probe;
+    request_inverted[REQ_SLOT_LSB +: SLOT_W] <= ~hash_slot;
+    request_inverted[REQ_IDX_LSB +: INDEX_W] <= ~address[ADDR_W-1:2];
+    request_inverted[REQ_SUB_LSB +: SUB_W]   <= ~(hash_probe ? hash_sub : '0);
+    request_inverted[REQ_KEY_LSB +: KEY_W]   <= ~hash_key;
   end
+
+  assign req_data = ~request_inverted;
 
 endmodule

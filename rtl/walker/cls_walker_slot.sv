@@ -11,17 +11,18 @@ module cls_walker_slot
   input  logic                       init,
   input  logic                       init_merged,
   input  logic                       root_leaf,
-  input  logic [2:0]                 root_count,
+  input  logic                       root_empty,     // leaf with no subtables
 
   input  logic                       pick,
   input  logic                       threshold_write,
   input  logic [RULE_W-1:0]          threshold_value,
-  input  logic                       threshold_met,
+  input  logic                       threshold_met,  // walk ends at this probe's response
 
   input  logic [BANKS-1:0]           rsp_match,
   input  logic [BANKS-1:0]           rsp_hit,
   input  logic [BANKS-1:0]           rsp_error,
   input  logic [BANKS-1:0]           rsp_leaf,
+  input  logic [BANKS-1:0]           rsp_empty,
   input  logic [BANKS*PAYLOAD_W-1:0] rsp_payload,
 
   input  logic                       retire,
@@ -39,31 +40,33 @@ module cls_walker_slot
   output logic                       depth_error
 );
 
-  localparam int DEPTH_W = $clog2(MAX_DEPTH);
+  localparam int STEP_W = $clog2(MAX_DEPTH);
 
   localparam logic [1:0] IDLE  = 2'd0;
   localparam logic [1:0] READY = 2'd1;
   localparam logic [1:0] BUSY  = 2'd2;
   localparam logic [1:0] DONE  = 2'd3;
 
-  logic [1:0]         state;
-  logic [1:0]         state_next;
-  logic               leaf_next;
-  logic [1:0]         index_next;
-  logic [DEPTH_W-1:0] depth;
-  logic [DEPTH_W-1:0] depth_next;
-  logic               best_valid_next;
-  logic               error_next;
-  logic               depth_error_next;
-  logic               at_root_next;
-  logic [RULE_W-1:0]  threshold;
-  logic               met;            // best so far already at or below the threshold
+  // Nodes fetched while walking the tree, then the probe index at the leaf.
+  logic [STEP_W-1:0] step;
+
+  logic [1:0]        state;
+  logic [1:0]        state_next;
+  logic              leaf_next;
+  logic [STEP_W-1:0] step_next;
+  logic              best_valid_next;
+  logic              error_next;
+  logic              depth_error_next;
+  logic              at_root_next;
+  logic [RULE_W-1:0] threshold;
+  logic              met;
 
   // RESPONSE SELECT
   logic                 responded;
   logic                 hit;
   logic                 uncorrectable;
   logic                 node_leaf;
+  logic                 node_empty;
   logic [PAYLOAD_W-1:0] response;
   logic [RULE_W-1:0]    rule;
 
@@ -78,33 +81,21 @@ module cls_walker_slot
   assign hit           = |(rsp_match & rsp_hit);
   assign uncorrectable = |(rsp_match & rsp_error);
   assign node_leaf     = |(rsp_match & rsp_leaf);
+  assign node_empty    = |(rsp_match & rsp_empty);
   assign rule          = response[RULE_W-1:0];
 
   // PROBE OUTCOME
-  logic       better;
-  logic       stop;
-  logic [2:0] count;
-  logic       last;
+  logic better;
+  logic stop;
 
   assign better = ~best_valid | (rule < best);
   assign stop   = met | (hit & (rule <= threshold));
-  assign count  = at_root ? root_count : payload[LEAF_CNT_LSB +: 3];
-
-  always_comb begin
-    case (count)
-      3'd0, 3'd1: last = 1'b1;
-      3'd2:       last = (index == 2'd1);
-      3'd3:       last = (index == 2'd2);
-      default:    last = (index == 2'd3);
-    endcase
-  end
 
   // NEXT STATE
   always_comb begin
     state_next       = state;
     leaf_next        = leaf;
-    index_next       = index;
-    depth_next       = depth;
+    step_next        = step;
     best_valid_next  = best_valid;
     error_next       = error;
     depth_error_next = depth_error;
@@ -121,12 +112,11 @@ module cls_walker_slot
     if (init) begin
       leaf_next        = root_leaf;
       at_root_next     = 1'b1;
-      index_next       = '0;
-      depth_next       = '0;
+      step_next        = '0;
       best_valid_next  = 1'b0;
       error_next       = 1'b0;
       depth_error_next = 1'b0;
-      if (init_merged | (root_leaf & (root_count == 3'd0))) begin
+      if (init_merged | root_empty) begin
         state_next = DONE;
       end else begin
         state_next = READY;
@@ -140,18 +130,18 @@ module cls_walker_slot
       end else if (!leaf) begin
         at_root_next = 1'b0;
         if (!node_leaf) begin
-          if (depth == DEPTH_W'(MAX_DEPTH - 1)) begin
+          if (step == STEP_W'(MAX_DEPTH - 1)) begin
             state_next       = DONE;
             error_next       = 1'b1;
             depth_error_next = 1'b1;
           end else begin
             state_next = READY;
-            depth_next = depth + 1'b1;
+            step_next  = step + 1'b1;
           end
         end else begin
-          leaf_next  = 1'b1;
-          index_next = '0;
-          if (response[LEAF_CNT_LSB +: 3] == 3'd0) begin
+          leaf_next = 1'b1;
+          step_next = '0;
+          if (node_empty) begin
             state_next = DONE;
           end else begin
             state_next = READY;
@@ -161,11 +151,11 @@ module cls_walker_slot
         if (hit & better) begin
           best_valid_next = 1'b1;
         end
-        if (stop | last) begin
+        if (stop) begin
           state_next = DONE;
         end else begin
           state_next = READY;
-          index_next = index + 1'b1;
+          step_next  = step + 1'b1;
         end
       end
     end
@@ -188,8 +178,7 @@ module cls_walker_slot
   always_ff @(posedge control_clk) begin
     state       <= state_next;
     leaf        <= leaf_next;
-    index       <= index_next;
-    depth       <= depth_next;
+    step        <= step_next;
     best_valid  <= best_valid_next;
     error       <= error_next;
     depth_error <= depth_error_next;
@@ -199,6 +188,7 @@ module cls_walker_slot
   assign ready      = (state == READY);
   assign done       = (state == DONE);
   assign holds_root = at_root & ((state == READY) | (state == BUSY));
+  assign index      = step[1:0];
 
   // NODE PAYLOAD
   // Written by node responses only; a probe response leaves the leaf list in
