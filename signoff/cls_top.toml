@@ -1,0 +1,2 @@
+include = ["signoff/cls_top.limits.toml", "signoff/cls_top.flow.toml"]
+design = "designs/cls_top.json"
