@@ -9,7 +9,7 @@ package cls_pkg;
   localparam int SLOT_W      = 6;
   localparam int PORTS       = 3;
   localparam int BANKS       = 4;
-  localparam int QUEUE_DEPTH = 8;            // bank request queue entries, 6 to 12
+  localparam int QUEUE_DEPTH = 6;            // bank request queue entries, 6 to 12; set from the first synthesis
   localparam int MAX_DEPTH   = 8;            // node fetches in one walk
   localparam int MERGE_KEYS  = 4;
   localparam int SUBTABLES   = 64;
@@ -22,9 +22,9 @@ package cls_pkg;
   localparam int STASH_ENTRIES = 0;
 
   // SCAN CHAINS
-  localparam int WALKER_CHAINS = 32;
-  localparam int BANK_CHAINS   = 28;
-  localparam int TOP_CHAINS    = 10;
+  localparam int WALKER_CHAINS = 31;
+  localparam int BANK_CHAINS   = 23;
+  localparam int TOP_CHAINS    = 13;
   localparam int TOP_SCAN_W    = TOP_CHAINS + WALKER_CHAINS + BANKS * BANK_CHAINS;
 
   // NODE WORD
