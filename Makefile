@@ -91,12 +91,11 @@ check-faults: bank-place
 	scripts/check_floorplan_faults.sh cls_bank
 	scripts/ci_place_checks_faults.sh
 
-ci: ci-bench ci-flow
+ci:
+	scripts/ci.sh
 
 ci-bench:
-	for level in cls_walker cls_bank cls_top; do \
-	  signoff run signoff/$$level.toml --only lock,design,bench; \
-	done
+	scripts/ci_bench.sh
 
 ci-flow:
 	scripts/ci_flow.sh

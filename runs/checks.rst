@@ -6,7 +6,7 @@ Floorplan and scan check
 
 ``scripts/check_floorplan_faults.sh cls_bank`` plants each fault of
 ``tests/cases/floorplan_faults.tcl`` in a copy of the placed bank and runs
-``scripts/check_floorplan.sh`` on it. On the clean bank-5 database the check
+``scripts/check_floorplan.sh`` on it. On the clean bank-7 database the check
 passes all 45 items. Every planted fault failed it:
 
 ======================= ===============================================================
@@ -43,8 +43,19 @@ no supply connection, because the flow connects supplies only when it builds
 the grid. The setup repair step now ends with ``global_connect``, and the
 check passes on bank-7.
 
-Not yet seen failing: the SDC name check, the unconstrained endpoint check
-and the macro legality check of ``scripts/ci_place_checks.tcl``. The first
-two were tried by hand with an SDC naming ``nonexist_port`` and
-``nothing_here``, which gave ``STA-0366``, ``STA-0349`` and ``STA-0471``
-warnings in the SDC section.
+``scripts/ci_place_checks_faults.sh`` repeats the report checks on bad
+inputs and each fails its item:
+
+===================================== =====================================================
+Input                                 Failing item
+===================================== =====================================================
+``tests/cases/cls_bank.bad.sdc``      ``every SDC name of cls_bank matches an object``
+                                      (``STA-0366 port 'req_spare' not found``)
+``tests/cases/cls_bank.bad.sdc``      ``cls_bank has no unconstrained endpoint``
+                                      (86 endpoints without the response budgets)
+``macro_overlap`` planted             ``every cls_bank macro is legal``
+``supply_open`` planted               ``every cls_bank supply pin is connected to the grid``
+===================================== =====================================================
+
+Both fault scripts run in CI after the clean checks, so a check that stops
+seeing its fault fails CI too.

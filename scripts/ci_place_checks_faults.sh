@@ -9,7 +9,7 @@ mkdir -p "$work"
 
 # case, SDC, planted fault, and the item that must fail
 cases=(
-  "bad_sdc|tests/cases/cls_bank.bad.sdc||SDC names"
+  "bad_sdc|tests/cases/cls_bank.bad.sdc||SDC name"
   "bad_sdc|tests/cases/cls_bank.bad.sdc||unconstrained endpoint"
   "macro_overlap|flow/cls_bank/cls_bank.func.sdc|macro_overlap|macro is legal"
   "supply_open|flow/cls_bank/cls_bank.func.sdc|supply_open|supply pin"

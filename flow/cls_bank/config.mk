@@ -13,8 +13,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # FLOORPLAN
-export DIE_AREA  = 0 0 189.216 102.06
-export CORE_AREA = 1.08 1.08 188.136 100.98
+export DIE_AREA  = 0 0 189.216 97.47
+export CORE_AREA = 1.08 1.08 188.136 96.39
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/cls_bank/macros.tcl
 export PDN_TCL   = $(FLOW_DIR)/scripts/pdn_partition.tcl
 

@@ -2,7 +2,8 @@
 create_clock -name clk -period 833 [get_ports clk]
 
 # aclk is divided from clk outside the block, its rising edges on every other
-# clk edge, so the two are timed together as one synchronous pair.
+# clk edge, so the two are timed together as one synchronous pair. Sign-off
+# is told the same by the top configuration's related clocks.
 create_clock -name aclk -period 1666 -waveform {0 833} [get_ports aclk]
 
 set_clock_uncertainty -setup 25 [all_clocks]
@@ -17,6 +18,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # DERATES
+# The partitions' views are written for each corner, so no instance here
+# has a typical view only.
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

@@ -18,16 +18,22 @@ export WC_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(abstracts)/cls_bank_WC.lib $(abs
 export BC_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(abstracts)/cls_bank_BC.lib $(abstracts)/cls_walker_BC.lib
 
 # FLOORPLAN
-# Two banks, two 11.88 um channels and the walker across. Up the die, the
-# walker from the region under it to its top edge, 1.8 um above the north
-# banks. The core is 1.08 um inside the die, with 0.1 um to spare in x.
-export DIE_AREA  = 0 0 551.556 219.24
-export CORE_AREA = 1.08 1.08 550.476 218.16
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/top_floorplan_dont_use.tcl
+
+# The die follows the outlines of the partitions as placed, read from their
+# abstracts: two banks, two 11.88 um channels and the walker across, with
+# 0.108 um to spare; two banks and the middle channel up, with 2.16 um for
+# the walker to sit at the height of its pins. The core is 1.08 um inside.
+partition_outlines := $(foreach level,cls_bank cls_walker,\
+  $(shell sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;/\1 \2/p' $(abstracts)/$(level).lef))
+die_size := $(shell echo $(partition_outlines) | \
+  awk 'NF == 4 { printf "%.3f %.3f", 2 * 1.08 + 2 * $$1 + $$3 + 2 * 11.88 + 0.108, 2 * 1.08 + 2 * $$2 + 11.88 + 2.16 }')
+export DIE_AREA  = 0 0 $(die_size)
+export CORE_AREA = 1.08 1.08 $(shell echo $(die_size) | awk '{ printf "%.3f %.3f", $$1 - 1.08, $$2 - 1.08 }')
 export MAKE_TRACKS = $(FLOW_DIR)/cls_top/tracks.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/cls_top/macros.tcl
 export MACRO_ROWS_HALO_X   = 1.0
 export MACRO_ROWS_HALO_Y   = 1.0
-export TAPCELL_TCL = $(FLOW_DIR)/scripts/top_tapcell.tcl
 export PDN_TCL     = $(FLOW_DIR)/cls_top/pdn.tcl
 
 # PLACEMENT
@@ -36,6 +42,10 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/cls_top/pins.tcl
 export IO_PLACER_H   = M4 M6
 export IO_PLACER_V   = M5
 export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/cls_top/regions.tcl
+# Timing-driven placement is off: its virtual repair stops on the scan
+# enable net, which spans the die between the partitions (RSZ-2008).
+export GPL_TIMING_DRIVEN = 0
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

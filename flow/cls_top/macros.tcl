@@ -32,9 +32,9 @@ set walker_width [expr {[$walker_master getWidth] / $dbu}]
 set walker_height [expr {[$walker_master getHeight] / $dbu}]
 
 # WALKER HEIGHT
-# The walker's response pins of the north banks start above the middle
-# channel and those of the south banks end below it, so the midpoint between
-# the two groups goes on the channel's centre line.
+# The walker's response pins of the north banks lie above the middle
+# channel and those of the south banks below it. The walker sits as low as
+# the north group allows, its lowest pin level with the channel's top edge.
 set south_top -1e9
 set north_bottom 1e9
 foreach mterm [$walker_master getMTerms] {
@@ -52,10 +52,6 @@ foreach mterm [$walker_master getMTerms] {
     }
   }
 }
-if {$south_top >= $north_bottom} {
-  utl::error FLW 942 "Walker response pins of the south banks reach $south_top um, above those of the north banks at $north_bottom um."
-}
-set walker_centre [expr {($south_top + $north_bottom) / 2.0}]
 
 # PLACEMENT
 # Each partition is placed from the measured edge of the one before it, so
@@ -95,25 +91,39 @@ proc place_mirrored {name x y orientation} {
   set x [expr {ceil($x / $site - 1e-6) * $site}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
 
+  # Of the four M4-aligned heights within one M6 pitch, take the one that
+  # brings the M6 pins closest to their tracks.
   set inst [$block findInst $name]
   lassign [track_offset $inst M4] offset step
-  set box [$inst getBBox]
-  $inst setPlacementStatus PLACED
-  $inst setLocation [$box xMin] [expr {[$box yMin] + ($step - $offset) % $step}]
+  lassign [$inst getLocation] left base
+  set best ""
+  for {set shift 0} {$shift < 4} {incr shift} {
+    set bottom [expr {$base + ($step - $offset) % $step + $shift * $step}]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $left $bottom
+    lassign [track_offset $inst M6] m6_offset m6_step
+    set miss [expr {min($m6_offset, $m6_step - $m6_offset)}]
+    if {$best eq "" || $miss < [lindex $best 1]} {
+      set best [list $bottom $miss]
+    }
+  }
+  $inst setLocation $left [lindex $best 0]
   $inst setPlacementStatus LOCKED
-
-  lassign [track_offset $inst M6] offset step
-  set miss [expr {min($offset, $step - $offset)}]
   utl::warn FLW 948 [format "%s %s has its M4 pins on track and its M6 pins %.0f nm off." \
-    $name $orientation [expr {$miss * 1000.0 / $dbu}]]
+    $name $orientation [expr {[lindex $best 1] * 1000.0 / $dbu}]]
 }
 
 place_mirrored u_bank2 $core_left $core_bottom MX
 place_macro -macro_name u_bank0 -location [list $core_left [expr {$middle + $channel_target / 2.0}]] -orientation R0
 set west [expr {max([lindex [placed_box u_bank2] 2], [lindex [placed_box u_bank0] 2])}]
 
+set walker_bottom [expr {$middle + $channel_target / 2.0 - $north_bottom}]
+if {$walker_bottom + $south_top > $middle - $channel_target / 2.0} {
+  utl::error FLW 942 [format "Walker response pins of the south banks reach %.2f um, into the middle channel." \
+    [expr {$walker_bottom + $south_top}]]
+}
 place_macro -macro_name [$walker getName] \
-  -location [list [expr {$west + $channel_target}] [expr {$middle - $walker_centre}]] -orientation R0
+  -location [list [expr {$west + $channel_target}] $walker_bottom] -orientation R0
 set walker_box [placed_box [$walker getName]]
 set east [expr {[lindex $walker_box 2] + $channel_target}]
 
@@ -145,81 +155,3 @@ foreach name [array names bounds] {
     utl::error FLW 945 "$name at {$bounds($name)} lies outside the core {$core_box}."
   }
 }
-
-# TOP REGIONS
-# Each group of the top's own logic is held to the region that the data flow
-# gives it. The regions are inclusive, so repair buffers may share them.
-proc add_region {name region_box pattern} {
-  set block [ord::get_db_block]
-  set dbu [expr {double([$block getDbUnitsPerMicron])}]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  lassign $region_box left bottom right top
-  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
-    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
-  set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[regexp $pattern [$inst getName]]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  if {$members == 0} {
-    utl::error FLW 946 "Region $name matches no instance of $pattern."
-  }
-  utl::info FLW 947 [format "Region %s holds %d instances in {%.2f %.2f %.2f %.2f}." $name $members {*}$region_box]
-}
-
-proc group_area {pattern} {
-  set block [ord::get_db_block]
-  set dbu [expr {double([$block getDbUnitsPerMicron])}]
-  set area 0.0
-  foreach inst [$block getInsts] {
-    if {[regexp $pattern [$inst getName]]} {
-      set master [$inst getMaster]
-      set area [expr {$area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
-    }
-  }
-  return $area
-}
-
-# Fan-out and return registers of each bank, in the channel segment that
-# faces it, over the height that the bank and the walker share.
-foreach {bank side} {0 west 1 east 2 west 3 east} {
-  lassign $bounds(u_bank$bank) bank_left bank_bottom bank_right bank_top
-  lassign $bounds(walker) walker_left walker_bottom walker_right walker_top
-  if {$side eq "west"} {
-    set left $bank_right
-    set right $walker_left
-  } else {
-    set left $walker_right
-    set right $bank_left
-  }
-  add_region bank${bank}_channel \
-    [list $left [expr {max($bank_bottom, $walker_bottom)}] $right [expr {min($bank_top, $walker_top)}]] \
-    "^u_(fanout|return)$bank\\."
-}
-
-# Key and result slices at the mouths of the middle channel, each as long
-# as its cells need at half the channel's rows.
-set slice_density 0.5
-set middle_bottom [expr {max([lindex $bounds(u_bank2) 3], [lindex $bounds(u_bank3) 3])}]
-set middle_top [expr {min([lindex $bounds(u_bank0) 1], [lindex $bounds(u_bank1) 1])}]
-set middle_height [expr {$middle_top - $middle_bottom - 2 * $::env(MACRO_ROWS_HALO_Y)}]
-foreach {slice side} {key west result east} {
-  set pattern "^u_${slice}_slice\\."
-  set length [expr {max(10.0, [group_area $pattern] / $slice_density / $middle_height)}]
-  if {$side eq "west"} {
-    set region_box [list $core_left $middle_bottom [expr {$core_left + $length}] $middle_top]
-  } else {
-    set region_box [list [expr {$core_right - $length}] $middle_bottom $core_right $middle_top]
-  }
-  add_region ${slice}_slice $region_box $pattern
-}
-
-# AXI4-Lite slave, configuration master, error counters and the reset
-# pipeline under the walker, between the south banks.
-add_region under_walker \
-  [list [lindex $bounds(u_bank2) 2] $core_bottom [lindex $bounds(u_bank3) 0] [lindex $bounds(walker) 1]] \
-  {^u_(axi|config|errors|reset)\.}

@@ -5,15 +5,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STRAP PITCH
-# Every stack from M9 lands on M7 with one column of cuts, which keeps the
-# two M7 tracks on either side of it. The M9 straps are centred between
-# the two signal tracks of a group of three, so no landing reaches a track
-# kept for chip nets: the pitch is a whole number of 0.192 um groups, and
-# the offset puts the first centre at 0.048 um from the track origin.
+# Every stack from M9 lands on M7 with one column of cuts, which blocks the
+# M7 track on either side of it. The M9 straps are centred between the two
+# signal tracks of a group of three, so no landing reaches a track kept for
+# chip nets. The pitch is 56 groups of 0.192 um, and pdngen puts the first
+# centre half a pitch past the core edge and the offset, at 0.048 um past
+# the start of a group.
 set pitch 10.752
 set width 1.6
 set spacing [expr {$pitch / 2 - $width}]
-set offset [expr {0.048 + 0.192 * 10 - 1.08 - $width / 2}]
+set offset 0.12
 
 # TOP GRID
 # Rails and M5/M6 straps as in the partitions, cut back wherever a partition

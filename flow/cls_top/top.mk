@@ -36,5 +36,5 @@ $(BUILD)/cls_top/partition_stubs.v: $(cls_top_partition_sources) flow/scripts/ab
 # The stage keys hash the top's own sources and scripts. The partitions come
 # in through their stubs and abstracts, which are files of the build.
 $(BUILD)/cls_top/synth.done: $(BUILD)/cls_top/partition_stubs.v $(abstract_files)
-$(BUILD)/cls_top/floorplan.done: flow/cls_top/tracks.tcl flow/cls_top/pdn.tcl flow/scripts/top_tapcell.tcl
-$(BUILD)/cls_top/place.done: flow/scripts/top_scan_stitch.tcl
+$(BUILD)/cls_top/floorplan.done: flow/cls_top/tracks.tcl flow/cls_top/pdn.tcl flow/scripts/top_floorplan_dont_use.tcl
+$(BUILD)/cls_top/place.done: flow/scripts/top_scan_stitch.tcl flow/cls_top/regions.tcl

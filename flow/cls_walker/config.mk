@@ -13,8 +13,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 # FLOORPLAN
-export DIE_AREA  = 0 0 139.32 183.33
-export CORE_AREA = 1.08 1.08 138.24 182.25
+export DIE_AREA  = 0 0 133.002 183.33
+export CORE_AREA = 1.08 1.08 131.922 182.25
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/cls_walker/macros.tcl
 export PDN_TCL   = $(FLOW_DIR)/scripts/pdn_partition.tcl
 

@@ -28,8 +28,16 @@ read_db $odb
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 set_clock_latency -source 0 [all_clocks]
-
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# CLOCK TREE OF THE SESSION
+# The placed partition has no clock tree, and its unbuffered gated clock
+# nets would put over a nanosecond into every arc. A tree is built in this
+# session alone, never saved, so that the arcs and the insertion delay are
+# those of a partition with a tree.
+set_dont_use $::env(DONT_USE_CELLS)
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 write_timing_model -library_name $::env(ABSTRACT_NAME) $output

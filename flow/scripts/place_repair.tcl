@@ -2,6 +2,10 @@
 # The stock place stage only buffers for slew and load, so the placed database
 # would show unrepaired setup. Hold waits for the clock tree.
 
+# The detailed placement session has not read the dont-use list, which keeps
+# SLVT out of flops and the x1p and xp cells out of the design.
+set_dont_use $::env(DONT_USE_CELLS)
+
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
 

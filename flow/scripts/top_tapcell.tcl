@@ -1,2 +1,0 @@
-# TAPS
-source $::env(PLATFORM_DIR)/openRoad/tapcell.tcl
