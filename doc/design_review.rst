@@ -8,8 +8,10 @@ the specification now settles. R18 was found while the interface was written. Ea
 severity, the fix or the reason for none, and the run that covers it.
 
 Testbench runs are named by their ``+test=`` value in ``tb/cls_tb.sv`` (top) or by their task in
-``tb/cls_bank_tb.sv`` (bank). The state column says whether that run is written, not yet written, or whether the case
-is still open.
+``tb/cls_bank_tb.sv`` (bank). The top runs ``workload``, ``flows``, ``ecc``, ``backpressure``, ``commit``,
+``staging``, ``reset_core``, ``reset_axi``, ``reset_both`` and ``basic`` all pass in the testbench's sign-off run
+(``signoff run signoff/cls_top.toml --only bench``) on the landed commit. The state column says whether the case is
+covered, and names what is still missing.
 
 .. list-table::
    :header-rows: 1
@@ -26,11 +28,12 @@ is still open.
      - A four-subtable leaf that hits in its third subtable, with the fourth's best rule ID above the hit. Two
        fetches, three probes, a descriptor read to decide the stop and a key-store read for the tag make seven port
        passes a key against six, a ceiling of 514 Mkeys/s.
-     - The stop test runs at receipt against a threshold from the best-rule-ID flops, and the tag comes from a flop
-       array. A key of the stated workload costs five port passes.
-     - ``workload`` (four-subtable leaves with early stops, ``FIGURE mkeys_per_s``). The bench counts accesses per
-       walked key.
-     - run written
+     - Leaves list their subtables by ascending best rule ID. The stop test runs at receipt against the next listed
+       subtable's best rule ID, looked up from a flop table during the probe's own pass. The tag is read at
+       retirement from the third key-store register file, whose read port no pass uses. The case costs five port
+       passes, as does a key of the stated workload.
+     - ``workload`` (four-subtable leaves with early stops), 688 Mkeys/s
+     - covered
    * - R2
      - high
      - One flow of minimum-size frames. Its five accesses always hit the same banks, three on one bank in 41% of
@@ -38,34 +41,33 @@ is still open.
      - A key equal to one of the last four accepted keys is merged and takes the earlier result. Every commit clears
        the window. The specification states the key spread behind 600 Mkeys/s, including the five to sixteen flows in
        strict rotation that stay below it for some flow sets.
-     - ``flows`` (single-flow and four-flow streams, ``FIGURE single_flow_mkeys_per_s`` and
-       ``few_flow_mkeys_per_s``), ``commit`` (no merge across a commit)
-     - run written
+     - ``flows`` (one flow 1,165.8 Mkeys/s, four flows 807.4 Mkeys/s), ``commit`` (no merge across a commit)
+     - covered
    * - R3
      - high
      - About 640 nets from the top logic under the walker climb the 12 um channel to bank 0, which has about 530
        usable vertical tracks (121%).
-     - The walker brings each bank's request, credit and response pins out on the side edge facing that bank, and
-       each bank's fan-out and return registers sit in the channel segment facing it.
+     - The walker brings each bank's request, credit and response pins out on the side edge facing that bank, with
+       one copy of the request data per bank from the same issue register flops. Each bank's fan-out and return
+       registers sit in the channel segment facing it.
      - top global route without overflow, with its congestion map
-     - open. The port list carries the request data once, so the far banks' copy still climbs a channel at about
-       107%. A second request data port on the walker is recommended in the specification.
+     - fixed in the RTL and placed so in run walker-2, top route not yet run
    * - R4
      - high
      - Seven macros in one row take 127 to 135 um of a 158 um bank, the strip left is too small for the cells, and
        about 1,550 row nets cross the inner macro (117%).
      - The ECC and compare of each way sit between the macros that hold it, the masked key is broadcast, rows are
        staged per macro, and the bank is sized from its row and strip.
-     - bank global route without overflow at the first placement, and the bank layout picture
-     - flow run not yet made
+     - bank global route of run bank-10, without overflow
+     - covered, bank layout picture not yet made
    * - R5
      - high
      - The base at 50% leaves 6 points for the stash (4.3 to 5.3 points) plus hold buffers on about 845 SRAM inputs and
        the clock tree (8 to 24% growth), so a figure read on the routed layout fails.
      - Utilization is read at one point, the placed design with scan before the clock tree, over the core less macros
        and halos. The stash has at most 6 points.
-     - CI floorplan check of utilization at that point on every landing
-     - check not yet written
+     - CI floorplan check (``scripts/check_floorplan.sh``), seen failing on planted faults
+     - check written. The bank reads 49.9% (bank-10), the walker 57.1% against 53% (walker-2)
    * - R6
      - high
      - Word 13 of a row has been acknowledged when a core reset alone clears the staging. Words 14 to 23 and the
@@ -74,14 +76,14 @@ is still open.
        nothing and returns SLVERR. STATUS bit 0 tells software that a core reset happened.
      - ``staging`` (a core reset between staged words and the commit, in each ``aclk`` phase, with and without a new
        SELECT)
-     - run written
+     - covered
    * - R7
      - medium
      - Final revision. A probe granted in cycle c-1 reads the row before a rule moves into it at c, and compares the
        stash at c+3, after the rule left it at c+1, so it misses the rule.
      - A stash write is granted like a row write and applied as its marker leaves stage 7.
      - final-revision run moving rules between the stash and their rows under traffic
-     - not built yet, test not yet written
+     - not covered. The final revision is not built
    * - R8
      - medium
      - Two adjacent flips in one way drop the way, and a lower-priority rule wins with no trace in the result. Events
@@ -90,20 +92,21 @@ is still open.
        ``clk`` and keep the first failing index. Only AXI reads cross.
      - ``ecc`` (single and double flips in values, rule IDs, check bits and empty ways of rows, and in nodes, with
        exact counts and first-fail registers)
-     - run written
+     - covered
    * - R9
      - medium
      - A node whose child base points back to itself loops for ever, and in-order retirement then blocks every result.
      - A walk may fetch at most ``MAX_DEPTH`` nodes and then ends with the error result. Nodes carry SEC-DED.
      - ``ecc`` (a subtree that loops until the depth limit, node double flips, ERR_DEPTH)
-     - run written
+     - covered
    * - R10
      - medium
      - At 0.15 um2 a cell, the bank's own 7,800 flops would take 86% of its cell area.
      - Areas are estimated with flops weighted apart from logic, and every outline is derived again from the first
        synthesis.
-     - first synthesis area report of each level, in ``runs/``
-     - not yet run
+     - first synthesis of each level (``runs/first_synthesis.rst``) and the placed runs in ``runs/``
+     - covered. The block is about 15% over 118,000 cells at ``QUEUE_DEPTH`` = 6, and the specification gives the
+       counts per level
    * - R11
      - medium
      - At 2.2 to 2.5 W/mm2 the top's drop is 1.8 to 4.2% depending on its feed, while a partition fed over its M6 pins
@@ -117,16 +120,16 @@ is still open.
      - After a random start a gated slot holds a stale pending fetch. Its gate never opens during reset, so it issues
        a phantom access after reset.
      - The local reset is part of every clock gate's enable.
-     - ``reset_core`` and ``reset_both`` at the minimum length. A start from a random state is not in them yet.
-     - random start not yet written
+     - ``reset_core`` and ``reset_both`` at the minimum length, from a known state
+     - not covered. A reset from a random start state is covered only by signoff's gate-level runs from random
+       starts, if those run it at all
    * - R13
      - low
      - The root registers have no defined reset value. A four-state run shows unknown bank selects, or keys walk from
        a zero root without software knowing.
      - A core reset sets the empty root, on which every key misses, and sets STATUS bit 0.
-     - ``basic`` (a key on the empty root, STATUS after reset), ``reset_core`` (keys right after the reset), and the
-       four-state Icarus run
-     - four-state run not yet written
+     - ``basic`` (a key on the empty root, STATUS after reset), ``reset_core`` (keys right after the reset)
+     - partly covered. The four-state Icarus run is not written yet
    * - R14
      - high
      - Key A is every fourth key and the banks are busy. A commit of the leaf that the root selects clears the merge
@@ -135,7 +138,7 @@ is still open.
      - The window is cleared only after the bank reports the write performed, and the COMMIT's write response follows
        the clear. Keys accepted after the response see the new leaf.
      - ``commit`` (flow A every fourth key among random keys, across six commits of that leaf)
-     - run written
+     - covered
    * - R15
      - medium
      - A core reset alone that cleared the stash would lose a rule held there and return a lower-priority rule after
@@ -143,16 +146,15 @@ is still open.
        would disable the early stop and fill the ports.
      - Stash entries and the best-rule-ID table have no reset and survive a core reset, like the SRAMs. Software
        initialises them after power-up, before the first root write.
-     - ``reset_core`` (results after a core reset and a root rewrite checked against the kept tables). The stash part
-       needs the final revision.
-     - run written, stash part not built yet
+     - ``reset_core`` (results after a core reset and a root rewrite checked against the kept tables)
+     - covered for the table. The stash part needs the final revision
    * - R16
      - high
      - Key A in slot 0 and an equal key merged in slot 1. Slot 0 retires, the result port stalls, slot 0 is reused by
        key B, and slot 1 then returns A's tag with B's result.
      - The walker keeps the last four retired results in registers and records each merged key's distance at intake.
      - ``backpressure`` (merges at distances 1 to 4 across a 400-cycle result stall while slots are reused)
-     - run written
+     - covered
    * - R17
      - high
      - A row commit is under way on the ``clk`` side when an AXI reset alone drops the request. A new write raises the
@@ -161,16 +163,18 @@ is still open.
        acknowledge is low. The reset length stays 4 ``aclk`` cycles, and this wait follows it.
      - ``reset_axi`` (an AXI reset at twelve points of a commit behind busy banks, and in each cycle of a commit,
        then a write read back)
-     - run written
+     - covered
    * - R18
      - medium
      - A core reset falls between the SELECT write and the first DATA write. SELECT returns to row 0, all 24 words are
        staged after the reset, and the COMMIT writes row 0 with another row's contents and returns OKAY.
-     - The driver reads STATUS before every COMMIT and starts the item again if bit 0 is set. A SELECT that resets to
-       an invalid kind would remove this driver rule, but it is not adopted.
-     - a ``staging`` case with the reset before the first DATA write
-     - test not yet written
+     - A core reset sets SELECT to 0x0007_0000 (kind 7, invalid), so DATA and COMMIT answer SLVERR until software
+       writes SELECT again.
+     - ``staging`` (SELECT read after each reset, and the words and COMMIT after it refused without a new SELECT)
+     - fixed in the RTL. In ``staging`` the reset always follows at least one DATA write, so the case as stated is
+       not run
 
-Several budgets of the plan were recomputed and close: the grant cycle, stage 4, stage 7 with LVT compare logic, the
-request wire across the channel, the port budgets with slices at the mouths, and the 10-cycle round trip. The
-specification gives their figures.
+Several budgets of the plan were recomputed and close: the grant cycle, stage 4, the compare in stage 6 and the pick in
+stage 7, the request wire across the channel, the port budgets with slices at the mouths, and the 10-cycle round
+trip. The specification gives their figures. The round trip between the walker's issue and receipt registers is not
+yet asserted in the top testbench, which times accesses only at the block ports.

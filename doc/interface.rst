@@ -119,9 +119,10 @@ Every output is driven by a flop and every input is captured by a flop at the pa
    * - ``req_valid[PORTS*BANKS-1:0]``
      - out
      - request valid, bit ``p*BANKS+b`` for port ``p`` and bank ``b``
-   * - ``req_data[PORTS*REQ_W-1:0]``
+   * - ``req_data[BANKS*PORTS*REQ_W-1:0]``
      - out
-     - request of port ``p`` at ``[p*REQ_W +: REQ_W]``, for whichever bank its valid bit names
+     - one copy per bank, the request of port ``p`` for bank ``b`` at ``[(b*PORTS+p)*REQ_W +: REQ_W]``, meaningful
+       when its valid bit is set. The four copies carry the same data and leave at their banks' heights
    * - ``crd_return[BANKS*PORTS-1:0]``
      - in
      - one credit back, bit ``b*PORTS+p``
@@ -257,7 +258,7 @@ Addresses are byte addresses on 16 bits, and every register is 32 bits wide.
    * - 0x0004
      - PARAMS
      - RO
-     - [3:0] ``QUEUE_DEPTH``, [10:4] ``SLOTS``, [15:11] ``MAX_DEPTH``. 0x0000_4408 with the values in the
+     - [3:0] ``QUEUE_DEPTH``, [10:4] ``SLOTS``, [15:11] ``MAX_DEPTH``. 0x0000_4406 with the values in the
        specification
    * - 0x0008
      - STATUS
@@ -266,7 +267,7 @@ Addresses are byte addresses on 16 bits, and every register is 32 bits wide.
    * - 0x0010
      - SELECT
      - RW
-     - [18:16] kind, [9:0] index. Reset to 0 by a core reset
+     - [18:16] kind, [9:0] index. Reset to 0x0007_0000 (kind 7, invalid) by a core reset
    * - 0x0014
      - COMMIT
      - WO
@@ -361,7 +362,8 @@ SELECT
      -
      -
 
-Index bits above those listed are ignored. SELECT is read back through the pair.
+Index bits above those listed are ignored. SELECT is read back through the pair. After a core reset it holds kind 7,
+so DATA and COMMIT answer SLVERR until software writes SELECT again.
 
 DATA and COMMIT
 ---------------
@@ -408,9 +410,11 @@ Every item is written the same way.
 
 #. Write SELECT with the kind and index.
 #. Write DATA[0] up to the last staging word of the kind, in any order.
-#. Read STATUS. If bit 0 is set, a core reset has happened since the item was begun, so clear the bit and start the
-   item again from step 1 (a core reset sets SELECT to 0, and words staged after it would go to row 0).
-#. Write COMMIT and wait for its response. On SLVERR, write the item again.
+#. Write COMMIT and wait for its response. If it, or any DATA write of the item, answered SLVERR, write the item
+   again from step 1.
+
+A core reset during an item clears the staging and sets SELECT to an invalid kind, so the rest of the item is
+refused and the COMMIT answers SLVERR.
 
 A row is 24 words, the four ways with their check bits (way ``w`` in bits ``[192w+191:192w]``). A node is two words,
 the 64-bit node with its check bits. A descriptor is eight words. The root is two words, the 56-bit node without check
@@ -422,9 +426,12 @@ orders its commits:
 
 * A subtable is added by writing its rows, then its descriptor, then the leaves that list it. It is removed in the
   reverse order.
+* A leaf lists its subtables by ascending best rule ID (equal IDs in any order). The stop test looks only at the next
+  listed subtable, so an unsorted list can miss a rule.
 * A rule whose ID is below its subtable's best rule ID is added by lowering the best rule ID in the descriptor first,
-  then writing the row. A rule is removed by writing the row first, then raising the best rule ID. The best rule ID
-  must never be above the lowest rule ID in the subtable, or the stop test can end a walk early and miss it.
+  then rewriting every leaf that lists the subtable in the new order, then writing the row. A rule is removed by
+  writing the row first, then rewriting the leaves, then raising the best rule ID. The best rule ID must never be
+  above the lowest rule ID in the subtable, or the stop test can end a walk early and miss it.
 * Rule ID 0xFFFF is kept for the error result and is not given to a rule.
 
 After power-up
@@ -520,9 +527,9 @@ Core reset alone
 * STATUS bit 0 is set.
 * A transfer in progress when the core reset starts is held by the slave and performed after the reset ends. If the
   ``clk`` side had already performed it but the slave had not yet seen the acknowledge, it is performed again. A
-  SELECT write takes effect after the reset. A DATA write is staged for the item that SELECT names after the reset,
-  which is row 0 until SELECT is written again. A read returns the value after the reset (0 for a counter). A COMMIT
-  finds the staging cleared and returns SLVERR, whether or not the item was written before the reset.
+  SELECT write takes effect after the reset. A DATA write answers SLVERR unless SELECT has been written after the
+  reset. A read returns the value after the reset (0 for a counter). A COMMIT finds SELECT invalid and the staging
+  cleared, so it returns SLVERR whether or not the item was written before the reset.
 * A write response or read data already presented before the reset stays valid until it is taken.
 
 AXI reset alone
@@ -535,9 +542,10 @@ again.
   progress gets no response.
 * The ``clk`` side finishes an operation that it had already taken, so a DATA, SELECT, COMMIT or ERR_CLEAR in progress
   may or may not take effect.
-* The ready signals are 0 at every ``aclk`` edge from G up to and including the first edge at or after H at which the
-  ``clk`` side is idle with its acknowledge low. A new transfer therefore can never be answered by the old
-  operation.
+* The ready signals are registered. They are 0 at every ``aclk`` edge from G+1 up to and including the first edge at
+  or after H at which the ``clk`` side is idle with its acknowledge low. Edge G may still show the old value, which
+  AXI4-Lite allows because the master holds its valid signals low during reset. A new transfer therefore can never
+  be answered by the old operation.
 * STATUS bit 0 reads 1. The key and result streams and the tables are not affected.
 
 Both resets

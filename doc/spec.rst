@@ -53,7 +53,7 @@ the parameters of ``cls_pkg``.
      - 4
      - bank partitions
    * - ``QUEUE_DEPTH``
-     - 8
+     - 6
      - entries of each bank request queue, accepted from 6 to 12
    * - ``MAX_DEPTH``
      - 8
@@ -80,9 +80,9 @@ head. ``key_ready`` is low while all 64 slots are in use.
 
 At intake the walker:
 
-* writes the key and tag into the key store of the issue port that serves the slot (each port has three 64x64
-  register files, 192 bits, of which the key and tag take 152)
-* writes the tag into a 64 x 24 flop array, read at retirement
+* writes the key into two of the three 64x64 register files of the key store of the port that serves the slot, and
+  the tag, the merge flag and the merge distance into the third. Each port has its own key store, and the other two
+  are not written.
 * compares the key with the repeat-key window and, on a match, marks the slot merged with its distance
 * otherwise applies the root, held in registers, to the key. An internal root gives the address of the first node
   to fetch. A leaf root gives the subtables to probe, and a leaf with no subtables completes the key at once.
@@ -103,26 +103,34 @@ address. For a probe it masks the key, computes the CRC and forms the bucket row
 so the credit check is made at the issue register. A port with no credit for its target bank holds its request there
 and stalls. The other two ports go on.
 
-The issue register drives ``req_valid`` and ``req_data`` directly. It is stage 0 of the round trip.
+The issue register drives ``req_valid`` and ``req_data`` directly. It is stage 0 of the round trip. ``req_data``
+carries four copies of the three ports' requests, one for each bank (port ``p`` for bank ``b`` at
+``[(b*PORTS+p)*REQ_W +: REQ_W]``). All four copies are driven by the same issue register flops, so each bank's
+request pins can sit on the walker edge at that bank's height without extra flops.
 
 Receipt and the stop test
 -------------------------
 
 The walker has one receipt register per bank. Up to four responses arrive in a cycle, always for different slots,
 and every one is applied in that cycle. A node response gives the next cut or the leaf. A probe response updates the
-best hit and then runs the stop test, so the walk ends as soon as no remaining subtable can win (see the walk below).
+best hit and then runs the stop test.
 
-The stop threshold is the lowest best rule ID of the subtables that the leaf lists after the one being probed. The port
-forms it during the probe's pass from the best-rule-ID table, 64 entries of 16 bits in flops written with each
-descriptor commit, and the slot keeps it until the response. The stop test spends no port pass.
+A leaf lists its subtables in priority order, by ascending best rule ID, and software must keep that order. The next
+listed subtable alone then decides whether a later probe can still win. During the pass of probe ``i`` the port
+looks up ``best_id[sub[i+1]]`` in the best-rule-ID table (64 entries of 16 bits in flops, written at each descriptor
+commit), one lookup a pass, and the slot keeps it with a flag for the last probe. When the response of probe ``i``
+arrives, the slot ends the walk if probe ``i`` was the last, or if a hit exists and ``best_id[sub[i+1]]`` is at or
+above the best hit. The stop test spends no port pass.
 
 Retirement
 ----------
 
-The head slot retires when its walk is complete and the result output is free. It returns its own tag with the
-walk's result. A merged slot returns the result of the key at its recorded distance, taken from four registers that
-hold the last four results retired. At most one result retires a cycle. ``evt_depth`` pulses when a key whose own walk
-ended at the maximum depth retires, and ``evt_error`` pulses for every error result retired, merged ones included.
+The head slot retires when its walk is complete and the result output is free. It returns its own tag with the walk's
+result. The tag, merge flag and distance are read from the third key-store register file of the slot's own port, whose
+read port is used only at retirement, so no port pass is spent on them. A merged slot returns the result of the key at
+its recorded distance, taken from four registers that hold the last four results retired. At most one result retires a
+cycle. ``evt_depth`` pulses when a key whose own walk ended at the maximum depth retires, and ``evt_error`` pulses for
+every error result retired, merged ones included.
 
 The bank
 ========
@@ -220,13 +228,13 @@ specification's limit is 12 cycles, and neither this figure nor the one-cycle gr
      - SRAM read, data registered (macro clock-to-output 218 ps, typical view)
      - bank
    * - 5
-     - ECC syndrome of four ways, or of the node
+     - ECC syndrome of four ways, or of the node, and the probe XORed with each way's value and subtable ID
      - bank
    * - 6
-     - ECC correction
+     - ECC correction, key compare of four ways
      - bank
    * - 7
-     - compare four ways, pick (and two stash entries in the final revision)
+     - pick (with two stash entries in the final revision)
      - bank
    * - 8
      - response register (``rsp_*`` outputs are flops)
@@ -238,10 +246,14 @@ specification's limit is 12 cycles, and neither this figure nor the one-cycle gr
      - receipt register
      - walker
 
-The testbench asserts both figures on every access that meets no other request in its bank. The estimated slack at
-SS with RVT cells is 183 ps in the grant cycle and about 480 ps in stage 4. Stage 7 has about 20 ps in the base
-revision and -14 ps with the stash, so its compare logic is built with LVT cells. These figures rest on the typical
-SRAM view and are estimates.
+The bank testbench checks the bank's share on an idle bank, 7 cycles from a request at the bank pins to its response
+and 3 cycles to its credit, and that three requests arriving together are granted in three consecutive cycles. The
+10-cycle figure between the walker's issue and receipt registers is not yet asserted in the top testbench, which
+measures an access only at the block ports (15 cycles or less, with the port pipeline and the rescheduling).
+
+We estimated 183 ps of slack at SS with RVT cells in the grant cycle and about 480 ps in stage 4, on the typical SRAM
+view. Moving the key compare into stage 6 leaves stage 7 to the pick, which keeps room for the stash. The placed bank
+meets setup at the slow corner with 129 ps (run bank-10), and its worst path is the one-cycle grant.
 
 Data formats
 ============
@@ -281,7 +293,7 @@ A node word is 64 bits: 56 data bits ``d[55:0]`` and 8 check bits in [63:56]. ``
      - subtable count, 0 to 4 (5 to 7 are read as 4)
    * -
      - ``d[8:3]``, ``d[14:9]``, ``d[20:15]``, ``d[26:21]``
-     - subtables 0 to 3, in priority order
+     - subtables 0 to 3, by ascending best rule ID
    * -
      - ``d[54:27]``
      - zero
@@ -313,8 +325,9 @@ A descriptor is 256 bits, one per subtable ID (0 to 63), stored in the walker's 
    * - [255:158]
      - zero
 
-The best rule ID is copied into the best-rule-ID table when the descriptor is committed. It must never be above the
-lowest rule ID that the subtable holds. A lower value is safe and only delays the stop.
+The best rule ID is copied into the best-rule-ID table when the descriptor is committed. The table has no reset and
+keeps its contents through a core reset. The best rule ID must never be above the lowest rule ID that the subtable
+holds. A lower value is safe and only delays the stop.
 
 Rule way and row
 ----------------
@@ -450,8 +463,13 @@ The walker computes exactly this result for every key. The reference model does 
 #. At a leaf, take ``n`` = the subtable count (at most 4) and no best hit. For ``i`` from 0 to ``n`` - 1, probe
    subtable ``sub[i]``: mask the key, hash it, read the bucket row. An uncorrectable way in the row ends the walk with
    the error result. Otherwise the best hit becomes the lower of itself and the lowest hitting rule ID. After the
-   response of probe ``i``, stop if a best hit exists and every later subtable ``j`` has a best rule ID at or above it.
+   response of probe ``i``, stop if ``i`` is ``n`` - 1, or if a best hit exists and ``best_id[sub[i+1]]`` is at or
+   above it.
 #. The result is hit 1 with the best rule ID, or hit 0 with rule ID 0 when nothing hit.
+
+The stop test looks only at the next listed subtable, which is exact when the leaf lists its subtables by ascending
+best rule ID. For a leaf whose list is not sorted, the result is still defined by this rule, and the model follows it,
+although a lower rule further down the list can then be missed.
 
 The error result is hit 0 with rule ID ``RULE_ERROR`` (0xFFFF). It ends a walk that meets an uncorrectable node or way
 or that would fetch more than ``MAX_DEPTH`` nodes, so a looping node or a corrupted child base can never hold a slot
@@ -497,10 +515,11 @@ Port reads per key
 ------------------
 
 Every port pass issues one bank access and reads the port's key store once, plus its descriptor copy for a probe.
-Nothing else takes a port pass. The tag reaches retirement from its flop array, and the stop test runs at receipt
-against a threshold taken from the best-rule-ID flops. A key of the stated workload therefore costs five port passes,
-against six available in its two cycles (three ports). A four-subtable leaf that hits in its third subtable, whose
-fourth subtable's best rule ID is above the hit, also costs five, because the stop test skips the fourth probe. A leaf
+Nothing else takes a port pass. The tag is read at retirement from the third key-store register file, and the stop
+test runs at receipt against the next subtable's best rule ID, looked up from the flop table during the probe's own
+pass. A key of the stated workload therefore costs five port passes, against six available in its two cycles (three
+ports). A four-subtable leaf that hits in its third subtable, whose fourth subtable's best rule ID is above the hit,
+also costs five, because the stop test skips the fourth probe. A leaf
 that probes all four costs six, the whole port budget, so the workload's average of three probes is what leaves the
 margin. A merged key costs nothing.
 
@@ -569,8 +588,32 @@ load over the five accesses of each flow in one rotation for random flow sets:
 
 We state the throughput for many flows and for one to four flows. Five to about sixteen flows in strict rotation are
 the weak spot, where an unlucky flow set loses up to a few percent on average and more in the worst case. These
-figures are static bounds from bank load alone. The testbench measures the sustained workload, one flow and a few
-flows.
+figures are static bounds from bank load alone.
+
+Measured throughput
+-------------------
+
+The top testbench measures the rate of accepted keys at 1.20 GHz, with ``QUEUE_DEPTH`` = 6, in its ``workload`` and
+``flows`` runs (``signoff run signoff/cls_top.toml --only bench`` on the landed commit). The result port is always
+ready in these streams.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Run
+     - Rate
+   * - stated workload, many flows
+     - ``workload``
+     - 688 Mkeys/s
+   * - one flow
+     - ``flows``
+     - 1,165.8 Mkeys/s
+   * - four flows
+     - ``flows``
+     - 807.4 Mkeys/s
+
+All three are above the required 600 Mkeys/s.
 
 Slots and latency
 -----------------
@@ -608,12 +651,15 @@ and each grant returns one through ``crd_return``. The credit loop is eight cycl
      - the next request that uses it is in the issue register
 
 Eight requests are in the loop when one port sends one request a cycle to one bank and the bank grants each at once,
-so with ``QUEUE_DEPTH`` = 8 a port never waits for a credit without contention. The walker must not add a cycle to
-this loop. At the lower bound of 6, such a port would stall two cycles in eight. The average load is far lower (each
-port sends about 0.21 requests a cycle to each bank), so depth buys tolerance to bursts and to one hot bank. Each step
-of ``QUEUE_DEPTH`` adds 447 flops and their read multiplexer to every bank, about 900 cells a bank and 3,600 in the
-block (estimate). It is the sizing parameter. It is set after the first synthesis to bring the block nearest 118,000
-placed cells, and throughput is stated at 8.
+so with a depth of 8 a port never waits for a credit without contention. The walker must not add a cycle to this
+loop. At a depth of 6 such a port stalls two cycles in eight. The average load is far lower (each port sends about
+0.21 requests a cycle to each bank), so depth buys tolerance to bursts and to one hot bank. Each step of
+``QUEUE_DEPTH`` adds 447 flops and their read multiplexer to every bank.
+
+``QUEUE_DEPTH`` is the sizing parameter, set after the first synthesis to bring the block nearest 118,000 placed
+cells. The first synthesis put the block well above that figure (see the sizes below), so the depth is 6, the lowest
+allowed. The placed bank fell from 22,648 cells (run bank-8) to 20,773 (run bank-10), and the measured throughput
+above is at this depth.
 
 Configuration path
 ==================
@@ -672,25 +718,28 @@ transfer while the logic behind it is in reset.
 Core reset alone
 ----------------
 
-A core reset clears every key in flight and every result not yet taken, the merge window, the staging masks, SELECT,
-the configuration master, the request queues, the credits and the error counters. The root becomes the empty root.
+A core reset clears every key in flight and every result not yet taken, the merge window, the staging masks, the
+configuration master, the request queues, the credits and the error counters. The root becomes the empty root, and
+SELECT becomes 0x0007_0000 (kind 7, invalid), so DATA and COMMIT answer SLVERR until software writes SELECT again.
 It keeps the table memories (rows, nodes, descriptors) and the best-rule-ID table, which has no reset at all. In the
 final revision the stash entries are kept in the same way. Software initialises all of these after power-up, before
 the first root write, and after a core reset alone it writes only the root again.
 
-``key_ready`` and the AXI4-Lite ready signals are held low from the first edge of their clock at which the core reset
-is seen until the partitions have left it. The top builds this from the ``rst_n`` input and both of its reset flops,
-so the ports close one cycle after ``rst_n`` is first sampled low and open only after the partition stage has
-released. The slave sets STATUS bit 0 while it sees the core reset, so software learns that the root is empty. A
-transfer that the slave took before the core reset and had not answered is held and performed after it (see the
-interface).
+``key_ready`` and the AXI4-Lite ready signals are registered. The top builds their hold term from the ``rst_n`` input
+and both of its reset flops, so each ready is loaded low at the first edge of its clock at which ``rst_n`` is sampled
+low and stays low until the partitions have left reset. That first edge may still show the old value, and the ports
+are closed from the next one. The slave sets STATUS bit 0 while it sees the core reset, so software learns that the
+root is empty. A transfer that the slave took before the core reset and had not answered is held and performed after
+it (see the interface).
 
 AXI reset alone
 ---------------
 
 An AXI reset returns the slave to idle and drops its request. The ``clk`` side finishes any operation it had already
-taken, and its acknowledge falls once it sees the request low. After ``aresetn`` rises, the slave keeps its ready
-signals low until the ``clk`` side reports that it holds no operation and its acknowledge is low, so an old
+taken, and its acknowledge falls once it sees the request low. The ready signals are registered, so they are low from
+the second ``aclk`` edge at which ``aresetn`` is sampled low. The first such edge may still show the old value, which
+AXI4-Lite allows because a master holds its valid signals low during reset. After ``aresetn`` rises, the slave keeps
+its ready signals low until the ``clk`` side reports that it holds no operation and its acknowledge is low, so an old
 acknowledge can never answer a new transfer. STATUS bit 0 is set by an AXI reset. The tables and the traffic are not
 affected.
 
@@ -752,10 +801,28 @@ therefore has separate chains for its ``clk`` flops and its ``aclk`` flops. ASAP
 so chains invert. Flops are swapped and chains stitched by location with the project's own OpenROAD scripts.
 
 Scan ports are declared in the RTL of every level (``scan_en``, ``scan_in``, ``scan_out``), with the outputs tied low
-until the flow stitches the chains, so the LEF and the RTL of each partition agree. The chain counts
-(``WALKER_CHAINS``, ``BANK_CHAINS``, ``TOP_CHAINS``) are set after the first synthesis as the flop count over 300
-rounded up, plus one or two spare chains. The package holds 32, 28 and 10 until then. The top's flop estimate below
-(about 3,300) would need 12 chains plus spares, so ``TOP_CHAINS`` must be revisited at the first synthesis.
+until the flow stitches the chains, so the LEF and the RTL of each partition agree. Each chain count is the level's
+synthesized flop count over 300, rounded up, plus two spare chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flops
+     - Parameter
+     - Chains
+   * - walker
+     - 8,673 (run walker-2)
+     - ``WALKER_CHAINS``
+     - 31
+   * - bank
+     - 6,129 (run bank-10)
+     - ``BANK_CHAINS``
+     - 23
+   * - top
+     - about 3,150
+     - ``TOP_CHAINS``
+     - 13
 
 Floorplan
 =========
@@ -785,8 +852,8 @@ along it.
                   south (AXI4-Lite, scan, clocks, resets)
    F: fan-out and return registers of the bank that the channel segment faces
 
-* The walker brings each bank's request valid, credit and response pins out on the side edge facing that bank, at
-  the bank's height. Each bank's fan-out and return registers sit in the channel segment facing it. Only the
+* The walker brings each bank's request valid, request data, credit and response pins out on the side edge facing that
+  bank, at the bank's height. Each bank's fan-out and return registers sit in the channel segment facing it. Only the
   configuration bus, scan, clock and reset of a bank (about 100 nets) climb a channel.
 * Every bank pin is on the bank's inner edge, on M4 and M6, in the half of that edge nearest the middle channel. The
   copies are placed mirrored, so the pins of all four face the walker.
@@ -803,24 +870,18 @@ along it.
 Request data to the far banks
 -----------------------------
 
-This item is open. The port list carries each issue port's request data once (``req_data``, 447 bits), and every
-bank needs all of it. With one copy of the pins, the data for the two banks on the far side must cross the walker
-column in the top region under the walker and then climb the far channel to the fan-out registers. A 12 um channel
-has about 530 usable vertical tracks (M3, M5 and two thirds of M7, at 75%). The climb to a north bank would carry the
-447 request nets, about 110 configuration, scan, clock and reset nets and the bank's 16 event nets, about 570 nets or
-107% of the tracks. The wire itself, about 230 um from the walker's pins to the far fan-out register, fits in a cycle
-(see the port budgets).
-
-We recommend that the walker drive its request data from two copies of the issue register, one on each side edge,
-which needs a second request data port on ``cls_walker`` (447 pins and 447 flops, about 160 um2). The alternative is
-to route one copy around the walker and accept the channel overflow that the top global route will show. The choice
-is to be made before the walker's pins are placed.
+Every bank needs the request data of all three ports (447 bits). With one copy of the pins, the copy for the two banks
+on the far side would cross the walker column under the walker and climb the far channel, about 570 nets against
+about 530 usable vertical tracks of a 12 um channel (107%). The walker therefore drives ``req_data`` as one copy per
+bank, port ``p`` for bank ``b`` at ``[(b*PORTS+p)*REQ_W +: REQ_W]``, and each copy leaves on the side edge facing its
+bank at that bank's height. All four copies hang on the same issue register flops, so the walker has 1,341 more pins
+and no more flops, and no request bus climbs a channel (R3).
 
 Sizes and outlines
 ------------------
 
-Cell areas are estimated with flops weighted apart from logic (0.36 um2 for a scan flop, 0.085 um2 for other cells).
-Every figure in this table is an estimate, to be replaced by the first synthesis of each level.
+Cell areas were estimated before the RTL with flops weighted apart from logic (0.36 um2 for a scan flop, 0.085 um2
+for other cells). The measured cell counts that replace them follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -858,6 +919,52 @@ Every figure in this table is an estimate, to be replaced by the first synthesis
 
 The top's flops are mostly the fan-out registers (12 x 150), the return registers (4 x 86), the two slices (about
 390), the counters (about 330) and the configuration master and slave (about 400).
+
+The first synthesis put the block above the 118,000 cells of the estimate, mostly because of the walker, whose
+issue ports and slot array came out far larger than estimated. The corrected counts per level are:
+
+.. list-table:: Cell counts, estimate and measured
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Measured
+     - Where measured
+     - Over the estimate
+   * - walker
+     - 20,000
+     - 43,655
+     - flow synthesis after the area work
+     - +23,655 (+118%)
+   * - bank, each, ``QUEUE_DEPTH`` = 8
+     - 22,000
+     - 22,635
+     - first synthesis
+     - +635 (+3%)
+   * - bank, each, ``QUEUE_DEPTH`` = 6
+     - 22,000
+     - 20,773
+     - placed, run bank-10
+     - -1,227 (-6%)
+   * - top, own logic
+     - 10,000
+     - about 8,500
+     - synthesis
+     - about -1,500
+   * - block, ``QUEUE_DEPTH`` = 8
+     - 118,000
+     - about 142,700
+     -
+     - about +24,700 (+21%)
+   * - block, ``QUEUE_DEPTH`` = 6
+     - 118,000
+     - about 135,250
+     -
+     - about +17,250 (+15%)
+
+At the lowest queue depth the design is still about 17,000 cells (15%) over the specification's figure. Note that the
+walker and top counts are from synthesis, and placement added 22% to the walker's cell area in run walker-2, so the
+placed block will be further over.
 
 Utilization is standard-cell area over the core area less the macros and their keep-out halos. Taps, ties and repair
 buffers are counted, fill and decap are not. It is read on the placed design with scan flops, after detailed placement
@@ -942,16 +1049,11 @@ rest.
      - 400 ps
      - 400 ps
      - 408 ps
-   * - walker ``req_valid``
+   * - walker ``req_valid``, ``req_data``
      - fan-out register facing each bank
      -
      - 200 ps
      - 608 ps
-   * - walker ``req_data``
-     - fan-out registers of all four banks
-     -
-     - 400 ps
-     - 408 ps
    * - walker ``rsp_*``, ``crd_return``
      - return register facing each bank
      - 250 ps
@@ -973,9 +1075,8 @@ rest.
      - 400 ps
      - 408 ps
 
-Delays are counted from the mean clock arrival at the partition's port registers, with a minimum of 0 for hold. The
-walker's ``req_data`` takes the longer figure because one copy drives all four fan-out registers. It drops to 200 ps if
-the walker gains a second copy (see above). In ``shift`` every port takes 2.5 ns in and out, as at the top.
+Delays are counted from the mean clock arrival at the partition's port registers, with a minimum of 0 for hold. In
+``shift`` every port takes 2.5 ns in and out, as at the top.
 
 The top's own ports keep the specification's limits (keys 290 ps in, results 330 ps out, AXI4-Lite 830 ps each way).
 The slices at the mouths keep the long top wires off the port paths, which leaves about 460 ps on the key inputs.
@@ -997,15 +1098,15 @@ sustained-workload run, and the real feed points are given to sign-off.
 Final revision
 ==============
 
-Each bank gains a two-entry stash for rules whose bucket is full. An entry has the rule way format and is compared on
-every probe of its bank in stage 7, beside the ways. The pick then takes the lowest rule ID among the hitting ways and
-stash entries, with ties to the ways before the stash and to the lower entry. A stash write is granted like a row
+Each bank gains a two-entry stash for rules whose bucket is full. An entry has the rule way format and is compared
+with every probe of its bank beside the ways. The pick of stage 7 then takes the lowest rule ID among the hitting ways
+and stash entries, with ties to the ways before the stash and to the lower entry. A stash write is granted like a row
 write and applied as its marker leaves stage 7, so every probe sees the row and the stash as of its own grant, and a
 rule moved between them is never missed.
 
 Stash entries are flops without a reset. They survive a core reset like the SRAMs, and software writes all eight
 after power-up before the first root write. The stash adds about 2,300 cells a bank. The bank outline and pins, the
 walker, and the top outline and pins stay as they are, so the base revision keeps room for it: the register map
-reserves the stash registers, stage 7 keeps slack for two more compares and a wider pick, and the compare region
+reserves the stash registers, stage 7 keeps slack for a wider pick, and the compare region
 keeps placement headroom to reach at most 56%. Both revisions are built from one tree, chosen by a make variable and
 the ``REVISION`` parameter of ``cls_pkg``, with identical limits.
