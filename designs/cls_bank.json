@@ -70,7 +70,9 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both",
-      "+test=basic"
+      "+test=basic",
+      "+test=stop_merge",
+      "+test=ecc_queues"
     ],
     "instance": "dut.u_bank0"
   },

@@ -21,9 +21,14 @@ Fault                   Failing item
 ``utilization``         ``utilization 67.8% ... target 50.0%``
 ======================= ===============================================================
 
-The same check failed for real twice: on bank-2 at 47.2% utilization and on
-bank-4 at 51.1%, outside the one-point tolerance, and both times the outline
-was corrected.
+On the walker (walker-5) the same seven faults failed it too, the
+orientation fault as ``port 0 descriptor SRAM faces its key store``.
+
+The same check failed for real several times: on bank-2 at 47.2%
+utilization, on bank-4 at 51.1% and on bank-9 at 44.7%, outside the
+one-point tolerance, on walker-2 at 57.1% with 78 SLVT scan flops, and on
+walker-4 with 355 pins off their bands after the bank became lower. Each
+time the outline, the flow or the pin plan was corrected.
 
 CI report checks
 ----------------

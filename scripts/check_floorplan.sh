@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# check_floorplan.sh LEVEL [ODB]: the floorplan and scan check of a placed partition.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 level=$1

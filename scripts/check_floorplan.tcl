@@ -1,15 +1,9 @@
-# Holds a placed partition and its flow settings to the floorplan and scan
-# targets. Run by scripts/check_floorplan.sh, which sets CHECK_LEVEL and
-# CHECK_ODB. Utilization is read at the point the specification defines:
-# standard cells with scan, taps and repair buffers, fill and decap left out,
-# over the rows, which are the core less the macros and their halos.
-
 set level $::env(CHECK_LEVEL)
 set project [file normalize [file dirname [info script]]/..]
 
 # TARGETS
-# Pin heights on the walker follow the top floorplan: the walker's south edge
-# 36 um above the die's, banks 103.68 um tall, a 12 um middle channel.
+# Pin heights on the walker follow the top floorplan: banks 97.47 um tall, an
+# 11.88 um middle channel, the walker's north edge level with the banks'.
 set target(cls_bank,utilization) 50.0
 set target(cls_bank,chains) BANK_CHAINS
 set target(cls_walker,utilization) 53.0
@@ -22,9 +16,8 @@ set max_chain 300
 set max_slvt 35.0
 set side_layers {M4 M6}
 set south_layers {M3 M5}
-set walker_base 36.0
-set bank_height 103.68
-set middle_channel 12.0
+set bank_height 97.47
+set middle_channel 11.88
 
 set failures 0
 set passes 0
@@ -43,9 +36,12 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set die_height [expr {[$die dy] / $dbu}]
+set walker_base [expr {2 * $bank_height + $middle_channel - $die_height}]
 check {[$block getName] eq $level} "design is $level ([$block getName])"
 
 # UTILIZATION
+# Standard cells with scan, taps and repair buffers, fill and decap left out,
+# over the rows, which are the core less the macros and their halos.
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {

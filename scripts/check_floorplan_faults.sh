@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# check_floorplan_faults.sh LEVEL: plants each fault of tests/cases/floorplan_faults.tcl
-# in a copy of the placed partition and expects the floorplan check to fail on it.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 level=$1

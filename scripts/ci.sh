@@ -6,7 +6,7 @@ mkdir -p build/ci
 
 NUM_CORES=${NUM_CORES:-8} scripts/ci_flow.sh > build/ci/flow.out 2>&1 &
 flow=$!
-BENCH_CORES=${BENCH_CORES:-4} scripts/ci_bench.sh > build/ci/bench.out 2>&1
+BENCH_CORES=${BENCH_CORES:-3} scripts/ci_bench.sh > build/ci/bench.out 2>&1
 wait $flow
 
 cat build/ci/bench.out build/ci/flow.out

@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# The flow part of CI: the bank through placement with its report checks and
-# the floorplan check, then signoff's early run at every level.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 export NUM_CORES=${NUM_CORES:-8}

@@ -1,8 +1,4 @@
-# Reads a placed partition with its functional SDC and prints the reports
-# that CI judges, each under a SECTION line: SDC warnings, unconstrained
-# endpoints, illegal macros and supply connections. scripts/ci_flow.sh
-# parses them. Environment: CHECK_LEVEL, CHECK_ODB.
-
+# Each report goes between SECTION and END lines for judge_place_report.sh.
 set level $::env(CHECK_LEVEL)
 set libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {L R SL} {

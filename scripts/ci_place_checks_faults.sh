@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# ci_place_checks_faults.sh: gives the CI report checks of the placed bank a
-# bad SDC and two planted faults, and expects each to fail its item.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 placed=build/cls_bank/placed.odb

@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# judge_place_report.sh REPORT LEVEL: judges the sections that
-# scripts/ci_place_checks.tcl wrote. A missing section fails.
 set -uo pipefail
 report=$1
 level=$2

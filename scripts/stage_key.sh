@@ -1,14 +1,11 @@
 #!/usr/bin/env bash
-# Writes KEY, the hash of a stage's inputs, and touches it only when the hash
-# changes, so make redoes a stage on a change of content and never of date.
-#   stage_key.sh KEY ITEM...
-# ITEM is a file, FILE@SECTION for the lines of FILE under the comment
-# '# SECTION' up to the next capitalised section comment, or =TEXT.
 set -euo pipefail
 
 key=$1
 shift
 
+# An item is a file, FILE@SECTION for the lines under the comment '# SECTION'
+# up to the next capitalised one, or =TEXT.
 digest() {
   local item
   for item in "$@"; do
@@ -33,6 +30,8 @@ digest() {
   done
 }
 
+# The key is rewritten only when the hash changes, so make redoes a stage on a
+# change of content and never on a change of date.
 hash=$(digest "$@" | sha256sum | cut -d' ' -f1)
 mkdir -p "$(dirname "$key")"
 if [ ! -f "$key" ] || [ "$(cat "$key")" != "$hash" ]; then

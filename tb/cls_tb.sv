@@ -468,6 +468,7 @@ module cls_tb;
   endfunction
 
   // CLK DOMAIN: FEEDER, CHECKER AND PORT RULES
+  bit     judging;                          // outputs are judged once the first reset has ended
   int     core_age;                         // 1 at edge F
   int     release_age;                      // 1 at edge R
   int     axi_core_state;                   // 1 after F, 2 while the AXI port must be closed
@@ -491,13 +492,16 @@ module cls_tb;
       core_age++;
       release_age = 0;
     end else begin
-      if (core_age != 0) release_age = 1;
+      if (core_age != 0) begin
+        release_age = 1;
+        judging = 1'b1;
+      end
       else if (release_age != 0 && release_age < 100) release_age++;
       core_age = 0;
     end
 
     // AXI port closed by the core reset
-    if (core_age == 1) axi_core_state = 1;
+    if (core_age == 1 && judging) axi_core_state = 1;
     if (!aclk) begin
       if (axi_core_state == 2) begin
         if (axi_awready || axi_wready || axi_arready) fail("AXI port ready while the core reset is in effect");
@@ -508,7 +512,7 @@ module cls_tb;
     end
 
     // results
-    if (res_valid && res_ready) begin
+    if (res_valid && res_ready && judging) begin
       if (!rst_n && core_age > RESULT_LAST + 1) begin
         fail("result delivered while the core is in reset");
       end else if (owed.size() == 0) begin
@@ -532,7 +536,7 @@ module cls_tb;
     end
 
     // result port holds a stalled result
-    if (rst_n && core_age == 0 && last_res_stall) begin
+    if (judging && rst_n && core_age == 0 && last_res_stall) begin
       if (!res_valid) fail("res_valid fell before res_ready");
       else if ({res_tag, res_hit, res_rule} != last_res_word) fail("result changed while stalled");
     end
@@ -551,7 +555,7 @@ module cls_tb;
       presenting = 1'b0;
       gap = (gap_percent > 0 && below(feed_random, 100) < gap_percent) ? 1 + below(feed_random, 6) : 0;
     end
-    if (((!rst_n && core_age >= KEY_CLOSED) || (release_age != 0 && release_age <= 3)) && key_ready)
+    if (judging && ((!rst_n && core_age >= KEY_CLOSED) || (release_age != 0 && release_age <= 3)) && key_ready)
       fail("key_ready high while the core reset is in effect");
 
     // Results not delivered by edge F+2 are dropped.
@@ -596,7 +600,7 @@ module cls_tb;
 
   always @(pre_aclk) begin
     // The readies are registered, so the first edge with aresetn low still shows the old value; AXI masters hold their valids low in reset.
-    if (axi_age != 0 && (axi_awready || axi_wready || axi_arready))
+    if (judging && axi_age != 0 && (axi_awready || axi_wready || axi_arready))
       fail($sformatf("AXI port ready (aw %0b w %0b ar %0b) at edge %s of the AXI reset", axi_awready, axi_wready, axi_arready, !aresetn ? $sformatf("G+%0d", axi_age) : "H"));
     if (!aresetn) axi_age++;
     else axi_age = 0;
@@ -1518,6 +1522,8 @@ module cls_tb;
     check_counters(-1);
   endtask
 
+  `include "cls_tb_directed.svh"
+
   // MAIN
   string test;
   int    seed;
@@ -1564,6 +1570,8 @@ module cls_tb;
     results_taken = 0;
     keys_accepted = 0;
     sequence_number = 0;
+    judging = 1'b0;
+    ready_next = 1'b0;
     core_age = 0;
     release_age = 0;
     axi_core_state = 0;
@@ -1608,6 +1616,8 @@ module cls_tb;
       "reset_axi":    run_reset_axi();
       "reset_both":   run_reset_both();
       "basic":        run_basic();
+      "stop_merge":   run_stop_merge();
+      "ecc_queues":   run_ecc_queues();
       default:        fail($sformatf("unknown test %s", test));
     endcase
     drain();

@@ -8,9 +8,11 @@ export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(cls_top_sources)) \
                        $(PROJECT_DIR)/build/cls_top/partition_stubs.v
 export SDC_FILE      = $(FLOW_DIR)/cls_top/cls_top.func.sdc
 
-# PARTITIONS
-# Both partitions come in as abstracts of their placed databases. Synthesis
-# reads the slow view, and every later stage reads the view of its corner.
+# The partitions come in as abstracts of their placed databases. Synthesis
+# reads the slow view, which makes them black boxes, and every later stage
+# reads the view of its corner. With black boxes from the stubs alone, the
+# netlist joins bus slices of the top's ports to the partitions, and
+# OpenROAD leaves those pins unconnected.
 abstracts = $(PROJECT_DIR)/build/abstracts
 export ADDITIONAL_LEFS = $(abstracts)/cls_bank.lef $(abstracts)/cls_walker.lef
 export ADDITIONAL_LIBS = $(abstracts)/cls_bank_WC.lib $(abstracts)/cls_walker_WC.lib
@@ -43,6 +45,7 @@ export IO_PLACER_H   = M4 M6
 export IO_PLACER_V   = M5
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/cls_top/regions.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/top_channel_crossings.tcl
 # Timing-driven placement is off: its virtual repair stops on the scan
 # enable net, which spans the die between the partitions (RSZ-2008).
 export GPL_TIMING_DRIVEN = 0

@@ -1,11 +1,16 @@
 # TOP REGIONS
 # Each group of the top's own logic belongs in the region that the data flow
-# gives it. The regions serve as placement guides: after global placement
-# every member that lies outside its region is moved to the nearest point
-# inside, and detailed placement legalizes from there. Fences would not do,
-# since global placement does not converge with fences this narrow and the
-# detailed placer keeps every other cell out of a fence, which fills the
-# channels.
+# gives it. The regions are placement guides applied after global placement.
+# In a channel segment or under the walker, every member that lies outside
+# its region moves to the nearest point inside. The members of a slice are
+# spread over the whole of theirs, in the order that the placer gave them,
+# since the placer pulls them towards the walker, away from the mouth. The
+# logic that drives members of one group alone (multiplexers and port
+# buffers) then moves to the mean place of its loads. Detailed placement
+# legalizes from there.
+# Fences and held members were tried and do not do: global placement
+# diverges with either in channels this narrow, and the detailed placer
+# keeps every other cell out of a fence, which fills the channels.
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -25,31 +30,101 @@ foreach name {u_bank0 u_bank1 u_bank2 u_bank3 u_walker} {
 }
 set bounds(walker) $bounds(u_walker)
 
-proc add_region {name region_box pattern} {
+proc clamp {inst x y left bottom right top} {
+  set master [$inst getMaster]
+  set inside_x [expr {round(min(max($x, $left), $right - [$master getWidth]))}]
+  set inside_y [expr {round(min(max($y, $bottom), $top - [$master getHeight]))}]
+  lassign [$inst getLocation] old_x old_y
+  if {$inside_x == $old_x && $inside_y == $old_y} {
+    return 0
+  }
+  $inst setLocation $inside_x $inside_y
+  return 1
+}
+
+proc add_region {name region_box pattern {spread 0}} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   lassign [lmap value $region_box {expr {round($value * $dbu)}}] left bottom right top
-  set members 0
-  set moved 0
+
+  set members {}
+  set order {}
   foreach inst [$block getInsts] {
-    if {![regexp $pattern [$inst getName]]} {
-      continue
-    }
-    incr members
-    set master [$inst getMaster]
-    lassign [$inst getLocation] x y
-    set inside_x [expr {min(max($x, $left), $right - [$master getWidth])}]
-    set inside_y [expr {min(max($y, $bottom), $top - [$master getHeight])}]
-    if {$inside_x != $x || $inside_y != $y} {
-      $inst setLocation $inside_x $inside_y
-      incr moved
+    if {[regexp $pattern [$inst getName]]} {
+      dict set members $inst 1
+      lassign [$inst getLocation] x y
+      lappend order [list $x $y $inst]
     }
   }
-  if {$members == 0} {
+  if {[dict size $members] == 0} {
     utl::error FLW 946 "Region $name matches no instance of $pattern."
   }
-  utl::info FLW 947 [format "Region %s {%.2f %.2f %.2f %.2f}: %d members, %d moved into it." \
-    $name {*}$region_box $members $moved]
+
+  set moved 0
+  if {$spread} {
+    # Columns from west to east in the order of x, each filled up its rows.
+    set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+    set rows [expr {max(1, ($top - $bottom) / $row_height - 1)}]
+    set columns [expr {int(ceil([llength $order] / double($rows)))}]
+    set pitch [expr {($right - $left) / double($columns)}]
+    set index 0
+    foreach member [lsort -integer -index 0 $order] {
+      set column [expr {$index / $rows}]
+      set row [expr {$index % $rows}]
+      incr moved [clamp [lindex $member 2] [expr {$left + $column * $pitch}] \
+        [expr {$bottom + ($row + 0.5) * $row_height}] $left $bottom $right $top]
+      incr index
+    }
+  } else {
+    foreach member $order {
+      lassign $member x y inst
+      incr moved [clamp $inst $x $y $left $bottom $right $top]
+    }
+  }
+
+  # Two levels of logic whose outputs reach only this group join it.
+  set drivers 0
+  for {set level 0} {$level < 2} {incr level} {
+    foreach inst [$block getInsts] {
+      if {[dict exists $members $inst] || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set loads {}
+      set inside 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        if {[llength [[$iterm getNet] getBTerms]] > 0} {
+          set inside 0
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads [$load getInst]
+            if {![dict exists $members [$load getInst]]} {
+              set inside 0
+            }
+          }
+        }
+      }
+      if {!$inside || [llength $loads] == 0} {
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach load $loads {
+        lassign [$load getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      dict set members $inst 1
+      incr drivers
+      incr moved [clamp $inst [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}] \
+        $left $bottom $right $top]
+    }
+  }
+  utl::info FLW 947 [format "Region %s {%.2f %.2f %.2f %.2f}: %d members with %d drivers, %d moved." \
+    $name {*}$region_box [dict size $members] $drivers $moved]
 }
 
 proc group_area {pattern} {
@@ -83,8 +158,10 @@ foreach {bank side} {0 west 1 east 2 west 3 east} {
 }
 
 # Key and result slices at the mouths of the middle channel, each as long
-# as its cells need at 30% of the channel's rows.
-set slice_density 0.3
+# as its registers need at 15% of the channel's rows. That leaves room for
+# their multiplexers and port buffers, and for the port wires, which enter
+# the slice across its short edge.
+set slice_density 0.15
 set middle_bottom [expr {max([lindex $bounds(u_bank2) 3], [lindex $bounds(u_bank3) 3])}]
 set middle_top [expr {min([lindex $bounds(u_bank0) 1], [lindex $bounds(u_bank1) 1])}]
 set middle_height 0.0
@@ -102,7 +179,7 @@ foreach {slice side} {key west result east} {
   } else {
     set region_box [list [expr {$core_right - $length}] $middle_bottom $core_right $middle_top]
   }
-  add_region ${slice}_slice $region_box $pattern
+  add_region ${slice}_slice $region_box $pattern 1
 }
 
 # AXI4-Lite slave, configuration master, error counters and the reset

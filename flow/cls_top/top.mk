@@ -36,5 +36,24 @@ $(BUILD)/cls_top/partition_stubs.v: $(cls_top_partition_sources) flow/scripts/ab
 # The stage keys hash the top's own sources and scripts. The partitions come
 # in through their stubs and abstracts, which are files of the build.
 $(BUILD)/cls_top/synth.done: $(BUILD)/cls_top/partition_stubs.v $(abstract_files)
-$(BUILD)/cls_top/floorplan.done: flow/cls_top/tracks.tcl flow/cls_top/pdn.tcl flow/scripts/top_floorplan_dont_use.tcl
-$(BUILD)/cls_top/place.done: flow/scripts/top_scan_stitch.tcl flow/cls_top/regions.tcl
+$(BUILD)/cls_top/floorplan.done: flow/cls_top/tracks.tcl flow/cls_top/pdn.tcl \
+  flow/scripts/top_floorplan_dont_use.tcl
+$(BUILD)/cls_top/place.done: flow/scripts/top_scan_stitch.tcl flow/cls_top/regions.tcl \
+  flow/scripts/top_channel_crossings.tcl
+
+# CONGESTION OF THE PLACED TOP
+.PHONY: top-global-route
+top-global-route: $(BUILD)/cls_top/global_route.done
+
+$(BUILD)/cls_top/global_route.done: $(BUILD)/cls_top/place.done flow/scripts/top_congestion.tcl
+	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_congestion.tcl RUN_LOG_NAME_STEM=3_place_congestion
+	touch $@
+
+# PICTURES
+# The placed layout for the documents and the congestion map for the runs.
+.PHONY: top-images
+top-images: $(BUILD)/cls_top/global_route.done flow/scripts/top_images.py
+	klayout -zz -r flow/scripts/top_images.py \
+	  -rd outlines=$(BUILD)/cls_top/results/asap7/cls_top/base/3_place_outlines.txt \
+	  -rd congestion=$(BUILD)/cls_top/reports/asap7/cls_top/base/3_place_congestion.rpt \
+	  -rd placed_png=doc/top_placed.png -rd congestion_png=runs/top_congestion.png

@@ -1,17 +1,20 @@
 # PINS
-# Heights on the side edges are counted from the walker's south edge, which
-# the top floorplan sets 36 um above the die's. The banks are 103.68 um tall
-# with a 12 um middle channel, and every bank has its pins on the half of its
-# inner edge nearest that channel. Each bank's request valids, credits and
-# responses face it: banks 0 and 2 on the west edge, 1 and 3 on the east,
-# the north banks above the channel and the south banks below it. The request
-# data has one copy a bank, which goes with that bank's pins. Keys enter west
-# and results leave east at the channel. Configuration, events, scan, clock
-# and reset leave south, towards the top's region under the walker.
+# The walker's north edge is level with the north banks' and its south edge
+# stands above the die's, so heights on the side edges follow from the bank
+# height (97.47 um) and the 11.88 um middle channel. Every bank has its pins
+# on the half of its inner edge nearest that channel. Each bank's request
+# valids, request data copy, credits and responses face it: banks 0 and 2 on
+# the west edge, 1 and 3 on the east, the north banks above the channel and
+# the south banks below it. Keys enter west and results leave east at the
+# channel. Configuration, events, scan, clock and reset leave south, towards
+# the top's region under the walker.
 
-set walker_base 36.0
-set bank_height 103.68
-set channel 12.0
+set bank_height 97.47
+set channel 11.88
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set walker_height [expr {[$die dy] / double([$block getDbUnitsPerMicron])}]
+set walker_base [expr {2 * $bank_height + $channel - $walker_height}]
 set banks 4
 set ports 3
 set request_width 149
@@ -23,7 +26,6 @@ set band(south) [list [expr {$channel_low - $bank_height / 2.0}] $channel_low]
 set band(north) [list $channel_high [expr {$channel_high + $bank_height / 2.0}]]
 set band(middle) [list [expr {$channel_low - 10.0}] [expr {$channel_high + 10.0}]]
 
-set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![regexp {^(\w+)(?:\[(\d+)\])?$} $name -> base index]} {

@@ -1,7 +1,3 @@
-# Plants one fault, named by FAULT, in a copy of a placed partition. Each
-# fault must make scripts/check_floorplan.tcl fail on the check named in
-# scripts/check_floorplan_faults.sh.
-
 read_db $::env(FAULT_IN)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
