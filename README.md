@@ -57,3 +57,22 @@ The project needs these installed tools:
 - OpenROAD-flow-scripts with OpenROAD and Yosys (`FLOW_HOME`), and the ASAP7
   kit that it carries,
 - Verilator and Icarus Verilog, and Python 3.11.
+
+## Open items
+
+- The top misses its placed timing by 565 ps and overflows in the channels
+  (top-1); the walker's global route overflows (walker-5). Routing, the clock
+  trees, GDS and the whole `signoff run` have not been run at any level.
+- The bank's own mutant draw catches 25 of 30 (bar 26); the item stands in
+  `signoff/pending` with its survivors.
+- The locked top limits give no func budget for `rst_n`, `aresetn` and the
+  partitions' scan ports; the early run lists them in `signoff/pending`.
+- Three testbench checks of the `stop_merge` and `ecc_queues` runs have not
+  yet been seen to fail on a bad input: the staging refusal, the 2-to-4-flow
+  rate bound and the retirement time limit.
+- Not yet written: a reset from a random start state in the testbench, the
+  four-state Icarus run, and the round-trip assertion at the walker's issue
+  and receipt registers.
+- The early stop relies on software listing each leaf's subtables by
+  ascending best rule ID; an unsorted list is defined by the same rule and can
+  miss a lower rule.
