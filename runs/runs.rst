@@ -27,11 +27,21 @@ walker-3 walker 3   133.00 x 183.33 stopped                                     
 walker-4 walker 4   133.00 x 183.33 placed        53,641 7,725    53.1% -25.4  -95     -12.4   cut      not run
 walker-5 walker 4   133.00 x 183.33 placed        52,984 7,651    52.6% -3.7   -8      -12.7   197,072  not run
 top-1    top    4   see below       placed                              -565.5 -75,898         yes      not run
+top-2    top    4   551.56 x 219.24 placed                              -1597  -513719 -1653            not run
+top-3    top    4   543.78 x 220.32 placed        13,501 2,246    17.3% +0.47  0       -59.2   42,009   not run
+top-4    top    4   543.78 x 220.32 placed                              +0.10  0       -59.2   18,155   not run
+top-5    top    4   543.78 x 220.32 placed        13,780 2,297    17.7% -105.3 -1,646  -59.2   956      not run
+top-6    top    4   537.46 x 211.14 placed        13,813 2,318    20.5% -126.4 -1,937  -25.4   16,744   not run
 ======== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
 
 top-1 is the first placed top on the walker-4 and bank-10 abstracts, in the die that
 flow/cls_top/config.mk derives from them (11,391 cells at synthesis); its
 timing and channel overflow are open.
+
+top-2    top    4   551.56 x 219.24 placed                              -1597  -513719 -1653            not run
+full global route for top-3 and top-5 and the router's first pass for the
+others; the top's area and utilization count its own cells and taps over its
+own rows.
 
 RTL numbers count the netlists of each level. Walker RTL 3 has one best rule
 ID lookup a port pass, and RTL 4 of both levels is the package with a queue

@@ -9,6 +9,8 @@ partition placed four times, and a top with the AXI4-Lite port that writes
 rules and nodes. The banks hold 4,096 rules and 1,024 nodes in 40 SRAM macros
 in all.
 
+![Placed top: banks at the corners, walker in the centre column (top-1)](doc/top_placed.png)
+
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
