@@ -38,7 +38,6 @@ top-1 is the first placed top on the walker-4 and bank-10 abstracts, in the die 
 flow/cls_top/config.mk derives from them (11,391 cells at synthesis); its
 timing and channel overflow are open.
 
-top-2    top    4   551.56 x 219.24 placed                              -1597  -513719 -1653            not run
 full global route for top-3 and top-5 and the router's first pass for the
 others; the top's area and utilization count its own cells and taps over its
 own rows.

@@ -9,7 +9,7 @@ partition placed four times, and a top with the AXI4-Lite port that writes
 rules and nodes. The banks hold 4,096 rules and 1,024 nodes in 40 SRAM macros
 in all.
 
-![Placed top: banks at the corners, walker in the centre column (top-1)](doc/top_placed.png)
+![Placed top: banks at the corners, walker in the centre column ](doc/top_placed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
@@ -29,10 +29,10 @@ the whole `signoff run` are the next work. Figures come from the runs in
 | Single flow, four flows | line rate | 1,165.8 and 807.4 Mkeys/s | testbench `flows` | met |
 | Bank placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | +129.1 ps, TNS 0 | bank-10 | met |
 | Walker placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | -3.7 ps, TNS -8 ps (global route of walker-5 still overflows) | walker-5 | met at placement |
-| Top placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | -565.5 ps, TNS -75.9 ns, global-route overflow in the channels | top-1 | open |
+| Top placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | -126.4 ps, TNS -1.9 ns in 537.46 x 211.14 um, global-route overflow 16,744 | top-6 | open |
 | Bank utilization (placed, before the tree) | 50% | 49.9% in 189.22 x 97.47 um | bank-10 | met |
 | Walker utilization | 53% | 52.6% in 133.00 x 183.33 um | walker-5 | met |
-| Placed cells, whole block | about 118,000 | about 147,500 (walker 52,984, banks 4 x 20,773, top 11,391 synthesized) | bank-10, walker-5, top-1 | over, estimate corrected in the specification |
+| Placed cells, whole block | about 118,000 | about 149,900 (walker 52,984, banks 4 x 20,773, top 13,813 placed) | bank-10, walker-5, top-6 | over, estimate corrected in the specification |
 | Scan chains | at most 300 flops, within each level | bank 23 chains of 266 to 267 | bank-10 | met at the bank |
 | Mutants (26 of 30, 14 of 20 control) | every level | top 86.7% and 90%, walker 96.7% and 95%, bank 83.3% and 100% | signoff mutants at each level | bank open |
 | Routing, clock trees, IR drop, DRC, LVS, signoff | SIGNOFF PASS at every level | not run | | open |
@@ -62,8 +62,8 @@ The project needs these installed tools:
 
 ## Open items
 
-- The top misses its placed timing by 565 ps and overflows in the channels
-  (top-1); the walker's global route overflows (walker-5). Routing, the clock
+- The top misses its placed timing by 126 ps and overflows in the channels
+  (top-6); the walker's global route overflows (walker-5). Routing, the clock
   trees, GDS and the whole `signoff run` have not been run at any level.
 - The bank's own mutant draw catches 25 of 30 (bar 26); the item stands in
   `signoff/pending` with its survivors.
