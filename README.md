@@ -32,6 +32,7 @@ the whole `signoff run` are the next work. Figures come from the runs in
 | Top placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | -126.4 ps, TNS -1.9 ns in 537.46 x 211.14 um, global-route overflow 16,744 | top-6 | open |
 | Bank utilization (placed, before the tree) | 50% | 49.9% in 189.22 x 97.47 um | bank-10 | met |
 | Walker utilization | 53% | 52.6% in 133.00 x 183.33 um | walker-5 | met |
+| Die outline | rectangular, near 2:1, channels at most 12 um | 537.46 x 211.14 um (2.55:1), 11.88 um channels | top-6 | aspect open |
 | Placed cells, whole block | about 118,000 | about 149,900 (walker 52,984, banks 4 x 20,773, top 13,813 placed) | bank-10, walker-5, top-6 | over, estimate corrected in the specification |
 | Scan chains | at most 300 flops, within each level | bank 23 chains of 266 to 267 | bank-10 | met at the bank |
 | Mutants (26 of 30, 14 of 20 control) | every level | top 86.7% and 90%, walker 96.7% and 95%, bank 83.3% and 100% | signoff mutants at each level | bank open |
@@ -63,7 +64,9 @@ The project needs these installed tools:
 ## Open items
 
 - The top misses its placed timing by 126 ps and overflows in the channels
-  (top-6); the walker's global route overflows (walker-5). Routing, the clock
+  (top-6); the walker's global route overflows (walker-5, 197,072 at 84% of M2 to M6
+  tracks, also in a 20% wider trial outline), so its slot selects and
+  response fan-in need less wiring. Routing, the clock
   trees, GDS and the whole `signoff run` have not been run at any level.
 - The bank's own mutant draw catches 25 of 30 (bar 26); the item stands in
   `signoff/pending` with its survivors.
