@@ -26,12 +26,13 @@ walker-2 walker 2   139.32 x 183.33 placed        64,478 8,961    57.1% -41.3  -
 walker-3 walker 3   133.00 x 183.33 stopped                                                             not run
 walker-4 walker 4   133.00 x 183.33 placed        53,641 7,725    53.1% -25.4  -95     -12.4   cut      not run
 walker-5 walker 4   133.00 x 183.33 placed        52,984 7,651    52.6% -3.7   -8      -12.7   197,072  not run
+walker-6 walker 4   153.31 x 183.33 placed        54,604 7,844    43.1% -14.6  -58     -9.3    124,459  not run
 top-1    top    4   see below       placed                              -565.5 -75,898         yes      not run
 top-2    top    4   551.56 x 219.24 placed                              -1597  -513719 -1653            not run
 top-3    top    4   543.78 x 220.32 placed        13,501 2,246    17.3% +0.47  0       -59.2   42,009   not run
 top-4    top    4   543.78 x 220.32 placed                              +0.10  0       -59.2   18,155   not run
 top-5    top    4   543.78 x 220.32 placed        13,780 2,297    17.7% -105.3 -1,646  -59.2   956      not run
-top-6    top    4   537.46 x 211.14 placed        13,813 2,318    20.5% -126.4 -1,937  -25.4   16,744   not run
+top-6    top    4   537.46 x 211.14 placed        13,813 2,318    20.5% -126.4 -1,937  -25.4   382      not run
 ======== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
 
 top-1 is the first placed top on the walker-4 and bank-10 abstracts, in the die that
@@ -50,7 +51,9 @@ bank-6 repeats bank-5 with a driving cell on the clock port and gave the
 same figures. bank-7 adds the supply connection of the cells that placement
 adds, and bank-8 the dont-use list in the repair after detailed placement,
 which the bank did not need. walker-3 was stopped when the package changed.
-The global route of walker-4 was cut after 14 passes on overflow.
+The global route of walker-4 was cut after 14 passes on overflow. walker-6
+is walker-5's netlist in a wider outline, only to see whether area would
+route it (``walker-5.rst``).
 
 Records: ``first_synthesis.rst`` (cell counts), ``bank-1.rst`` (outline),
 ``bank-4.rst`` (scan enable), ``bank-10.rst`` (queue depth 6 and the bank's

@@ -104,7 +104,15 @@ route (31 minutes) ended with 956 cells of overflow::
 
 top-6 is top-5 on the bank-10 and walker-5 abstracts. The banks now stand
 against both core edges, since placing the east pair from the walker left a
-1.08 um sliver of rows that pdngen could not connect (PDN-0179).
+1.08 um sliver of rows that pdngen could not connect (PDN-0179). Its full
+global route (39 minutes) ends with 382 cells of overflow::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              471082        202058           42.89%             2 /  1 / 84
+   M3              594909        165491           27.82%             1 /  2 / 105
+   M4              447902        156133           34.86%             3 /  1 / 107
+   M7              205205         16799            8.19%             0 /  1 / 23
+   Total          2415487        659079           27.29%             9 /  7 / 382
 
 =========================== ========== ======= ======= ========= =========
 Figure                      top-2      top-3   top-4   top-5     top-6
@@ -117,7 +125,7 @@ Over the partitions                    7,741   7,499   2,816     4,580
 At partition edges                     7,973   8,025   7,445     10,734
 In the channels                        4,805   2,620   2,333     1,422
 In the key slice                       6,199   11      9         8
-Overflow, full global route            42,009          956
+Overflow, full global route            42,009          956       382
 =========================== ========== ======= ======= ========= =========
 
 The endpoints that fail in top-5 (20) and top-6 (30) all start at the core
@@ -128,15 +136,17 @@ tree. The slice's data registers need no reset, since ``out_valid`` and
 ``skid_valid`` qualify them, or a reset stage of their own at the mouth
 would do.
 
-R3 asks for no overflow. What is left lies along the partition edges, most
-of it where the south banks' pin halves face the walker's pins for those
-banks. The global routing cells at a bank's edge lie mostly inside the bank,
-whose abstract blocks M1 to M6, and 640 pins share half an edge, which the
-shorter bank-10 outline has made denser (7,445 to 10,734 in the first pass).
+R3 asks for no overflow. Of the 382 left in top-6, 256 lie in the channels
+(most in the west half of the middle channel, where the key slice's 153
+outputs run to the walker, and where the south banks' pin halves face the
+walker's pins for those banks) and 106 along the partition edges. The global
+routing cells at a bank's edge lie mostly inside the bank, whose abstract
+blocks M1 to M6, and 640 pins share half an edge, which the shorter bank-10
+outline has made denser (7,445 to 10,734 in the first pass).
 The router counts tracks by pitch and does not see the M7 tracks left out of
 the grid, so ``top_congestion.tcl`` gives M7 a reduction of 0.5 where the
 other layers take 0.25. The congestion map is ``top_congestion.png`` and the
-placement ``doc/top_placed.png``, both of top-5.
+placement ``doc/top_placed.png``, both of top-6.
 
 top-6 has 13,813 cells, 3,142 of them flops, and 3,536 taps and end caps.
 Its 2,215.3 um2 of cells fill 19.6% of the top's rows (20.5% with taps), and
@@ -146,8 +156,8 @@ members, 90 lie outside theirs: 86 within 2.9 um, and four of bank 2's event
 return registers up to 48 um away, by the error counters that read them.
 
 Run times on four cores: synthesis 0.5 min, floorplan 1.3 min, placement
-6 to 7 min, the first pass of the global route 16 s and the full one 31
-minutes. The six partition views and two LEFs take 4 minutes.
+6 to 7 min, the first pass of the global route 16 s and the full one 31 to
+39 minutes. The six partition views and two LEFs take 4 minutes.
 
 Not run: clock tree, hold repair, detailed routing and the drop analysis.
 On top-3, 50 rounds of rip-up raised the total overflow from its first pass,

@@ -49,3 +49,25 @@ placement also spent 26 minutes on its routability passes:
 
    [INFO GPL-0047] Routability iteration weighted routing congestion: 1.6817
    [INFO GPL-1014] Final placement area: 12736.93 (+72.42%)
+
+A wider outline does not clear it
+---------------------------------
+
+To see whether area alone would route the walker, we placed the same netlist
+once more in a 153.31 x 183.33 um outline (``DIE_AREA`` and ``CORE_AREA``
+given to the flow on the command line, in a build folder of its own). It
+read 43.1% utilization and -14.6 ps of setup, and its global route still
+ended with overflow on every layer:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M3              736069        635491           86.34%             2 / 12 / 23158
+   M5              616108        445268           72.27%             3 / 15 / 37601
+   Total          2917576       2240060           76.78%            48 / 33 / 124459
+   [INFO GRT-0018] Total wirelength: 1565929 um
+
+20% more rows took the demand from 84% to 77% of the tracks and the overflow
+from 197,072 to 124,459, while the wire grew by 7%. The walker would need
+well over twice its outline to route at this wiring, so the fix has to come
+from the RTL.
