@@ -17,10 +17,15 @@ def polynomial_mod(value, poly):
     return value
 
 
+# CRC-32C (Castagnoli) generator and the specification's initial register, typed in here
+# so that the reference is independent of the model's constants.
+CASTAGNOLI = 0x1_1EDC_6F41
+INITIAL = 0xFFFF_FFFF
+
+
 def crc_by_division(message, length):
     # Unreflected CRC with an initial register: (M(x) x^32 + I(x) x^n) mod P(x).
-    poly = (1 << 32) | m.CRC_POLY
-    return polynomial_mod((message << 32) ^ (m.CRC_INIT << length), poly)
+    return polynomial_mod((message << 32) ^ (INITIAL << length), CASTAGNOLI)
 
 
 def test_crc_matches_polynomial_division():
