@@ -69,7 +69,7 @@
       "+test=staging",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_both",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=basic",
       "+test=stop_merge",
       "+test=ecc_queues"

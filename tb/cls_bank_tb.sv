@@ -574,6 +574,56 @@ module cls_bank_tb;
     end
   endtask
 
+  // Every single flip of every way and of a node is corrected, and neighbouring double flips
+  // are flagged. Each way hits its own probe, so a wrongly corrected bit changes the rule.
+  task automatic flip_sweep();
+    logic [767:0] clean;
+    logic [767:0] data;
+    logic [127:0] value [4];
+    logic [127:0] wide;
+    logic [63:0]  node;
+    int row;
+    wait_idle();
+    request_percent = 100;
+    row = 77;
+    clean = '0;
+    for (int w = 0; w < 4; w++) begin
+      value[w] = draw_wide();
+      clean[192 * w +: 192] = way_word(way_data(value[w], w, 1000 + 37 * w));
+    end
+    for (int w = 0; w < 4; w++) begin
+      for (int b = 0; b < 192; b++) begin
+        data = clean;
+        data[192 * w + b] = ~data[192 * w + b];
+        if (b % 3 == 0 && b < 191) data[192 * w + b + 1] = ~data[192 * w + b + 1];
+        write_row_word(row, data);
+        queue_request(b % 3, 1'b1, value[w], w, row);
+        wait_idle();
+      end
+    end
+    write_row_word(row, clean);
+
+    wide = draw_wide();
+    node = node_word(wide[55:0]);
+    for (int b = 0; b < 64; b++) begin
+      write_node_word(row, node ^ (64'd1 << b));
+      queue_request(b % 3, 1'b0, '0, 0, row);
+      wait_idle();
+    end
+
+    // every double flip of the node word, four fetches in flight at a time
+    for (int a = 0; a < 64; a++) begin
+      for (int b = a + 1; b < 64; b += 4) begin
+        for (int k = 0; k < 4 && b + k < 64; k++)
+          write_node_word(128 + k, node ^ (64'd1 << a) ^ (64'd1 << (b + k)));
+        for (int k = 0; k < 4 && b + k < 64; k++) queue_request(k % 3, 1'b0, '0, 0, 128 + k);
+        wait_idle();
+      end
+    end
+    for (int k = 0; k < 4; k++) write_node_word(128 + k, random_node());
+    write_node_word(row, node);
+  endtask
+
   // MAIN
   int      seed;
 
@@ -624,6 +674,7 @@ module cls_bank_tb;
     cfg_send(CFG_COMMIT_STASH, 0, 32'h0, error);
     if (error != (REVISION == 0)) fail("stash commit answer does not match the revision");
 
+    flip_sweep();
     timing_checks();
     saturation();
     aging();

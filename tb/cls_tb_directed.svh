@@ -271,6 +271,12 @@
     merged_flows();
     check_counters(-1);
     root_swaps(40);
+
+    // Keys in flight across a root commit may walk either root, so the swaps leave no exact
+    // count. The counts are checked again over traffic with the root held.
+    clear_counters();
+    for (int i = 0; i < 256; i++) feed_key(pool[below(main_random, pool_size)]);
+    retire_within(20000, "settled traffic");
     check_counters(-1);
   endtask
 
