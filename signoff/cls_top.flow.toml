@@ -48,18 +48,18 @@ name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
 # Feed points stand for the chip's bumps: one a rail every four M9 strap
-# pairs (43.008 um) across and every 54 um up, VSS half a pitch from VDD
+# pairs (43.008 um) across and every 52 um up, VSS half a pitch from VDD
 # both ways. Each lies on the centre line of an M9 strap of its rail.
 [power]
 sources.VDD = [
-  ["M9", 17.328, 27.0], ["M9", 60.336, 27.0], ["M9", 103.344, 27.0], ["M9", 146.352, 27.0], ["M9", 189.36, 27.0], ["M9", 232.368, 27.0], ["M9", 275.376, 27.0], ["M9", 318.384, 27.0], ["M9", 361.392, 27.0], ["M9", 404.4, 27.0], ["M9", 447.408, 27.0], ["M9", 490.416, 27.0], ["M9", 533.424, 27.0],
-  ["M9", 17.328, 81.0], ["M9", 60.336, 81.0], ["M9", 103.344, 81.0], ["M9", 146.352, 81.0], ["M9", 189.36, 81.0], ["M9", 232.368, 81.0], ["M9", 275.376, 81.0], ["M9", 318.384, 81.0], ["M9", 361.392, 81.0], ["M9", 404.4, 81.0], ["M9", 447.408, 81.0], ["M9", 490.416, 81.0], ["M9", 533.424, 81.0],
-  ["M9", 17.328, 135.0], ["M9", 60.336, 135.0], ["M9", 103.344, 135.0], ["M9", 146.352, 135.0], ["M9", 189.36, 135.0], ["M9", 232.368, 135.0], ["M9", 275.376, 135.0], ["M9", 318.384, 135.0], ["M9", 361.392, 135.0], ["M9", 404.4, 135.0], ["M9", 447.408, 135.0], ["M9", 490.416, 135.0], ["M9", 533.424, 135.0],
-  ["M9", 17.328, 189.0], ["M9", 60.336, 189.0], ["M9", 103.344, 189.0], ["M9", 146.352, 189.0], ["M9", 189.36, 189.0], ["M9", 232.368, 189.0], ["M9", 275.376, 189.0], ["M9", 318.384, 189.0], ["M9", 361.392, 189.0], ["M9", 404.4, 189.0], ["M9", 447.408, 189.0], ["M9", 490.416, 189.0], ["M9", 533.424, 189.0],
+  ["M9", 17.328, 26.0], ["M9", 60.336, 26.0], ["M9", 103.344, 26.0], ["M9", 146.352, 26.0], ["M9", 189.36, 26.0], ["M9", 232.368, 26.0], ["M9", 275.376, 26.0], ["M9", 318.384, 26.0], ["M9", 361.392, 26.0], ["M9", 404.4, 26.0], ["M9", 447.408, 26.0], ["M9", 490.416, 26.0], ["M9", 533.424, 26.0],
+  ["M9", 17.328, 78.0], ["M9", 60.336, 78.0], ["M9", 103.344, 78.0], ["M9", 146.352, 78.0], ["M9", 189.36, 78.0], ["M9", 232.368, 78.0], ["M9", 275.376, 78.0], ["M9", 318.384, 78.0], ["M9", 361.392, 78.0], ["M9", 404.4, 78.0], ["M9", 447.408, 78.0], ["M9", 490.416, 78.0], ["M9", 533.424, 78.0],
+  ["M9", 17.328, 130.0], ["M9", 60.336, 130.0], ["M9", 103.344, 130.0], ["M9", 146.352, 130.0], ["M9", 189.36, 130.0], ["M9", 232.368, 130.0], ["M9", 275.376, 130.0], ["M9", 318.384, 130.0], ["M9", 361.392, 130.0], ["M9", 404.4, 130.0], ["M9", 447.408, 130.0], ["M9", 490.416, 130.0], ["M9", 533.424, 130.0],
+  ["M9", 17.328, 182.0], ["M9", 60.336, 182.0], ["M9", 103.344, 182.0], ["M9", 146.352, 182.0], ["M9", 189.36, 182.0], ["M9", 232.368, 182.0], ["M9", 275.376, 182.0], ["M9", 318.384, 182.0], ["M9", 361.392, 182.0], ["M9", 404.4, 182.0], ["M9", 447.408, 182.0], ["M9", 490.416, 182.0], ["M9", 533.424, 182.0],
 ]
 sources.VSS = [
-  ["M9", 44.208, 54.0], ["M9", 87.216, 54.0], ["M9", 130.224, 54.0], ["M9", 173.232, 54.0], ["M9", 216.24, 54.0], ["M9", 259.248, 54.0], ["M9", 302.256, 54.0], ["M9", 345.264, 54.0], ["M9", 388.272, 54.0], ["M9", 431.28, 54.0], ["M9", 474.288, 54.0], ["M9", 517.296, 54.0],
-  ["M9", 44.208, 108.0], ["M9", 87.216, 108.0], ["M9", 130.224, 108.0], ["M9", 173.232, 108.0], ["M9", 216.24, 108.0], ["M9", 259.248, 108.0], ["M9", 302.256, 108.0], ["M9", 345.264, 108.0], ["M9", 388.272, 108.0], ["M9", 431.28, 108.0], ["M9", 474.288, 108.0], ["M9", 517.296, 108.0],
-  ["M9", 44.208, 162.0], ["M9", 87.216, 162.0], ["M9", 130.224, 162.0], ["M9", 173.232, 162.0], ["M9", 216.24, 162.0], ["M9", 259.248, 162.0], ["M9", 302.256, 162.0], ["M9", 345.264, 162.0], ["M9", 388.272, 162.0], ["M9", 431.28, 162.0], ["M9", 474.288, 162.0], ["M9", 517.296, 162.0],
-  ["M9", 44.208, 216.0], ["M9", 87.216, 216.0], ["M9", 130.224, 216.0], ["M9", 173.232, 216.0], ["M9", 216.24, 216.0], ["M9", 259.248, 216.0], ["M9", 302.256, 216.0], ["M9", 345.264, 216.0], ["M9", 388.272, 216.0], ["M9", 431.28, 216.0], ["M9", 474.288, 216.0], ["M9", 517.296, 216.0],
+  ["M9", 44.208, 52.0], ["M9", 87.216, 52.0], ["M9", 130.224, 52.0], ["M9", 173.232, 52.0], ["M9", 216.24, 52.0], ["M9", 259.248, 52.0], ["M9", 302.256, 52.0], ["M9", 345.264, 52.0], ["M9", 388.272, 52.0], ["M9", 431.28, 52.0], ["M9", 474.288, 52.0], ["M9", 517.296, 52.0],
+  ["M9", 44.208, 104.0], ["M9", 87.216, 104.0], ["M9", 130.224, 104.0], ["M9", 173.232, 104.0], ["M9", 216.24, 104.0], ["M9", 259.248, 104.0], ["M9", 302.256, 104.0], ["M9", 345.264, 104.0], ["M9", 388.272, 104.0], ["M9", 431.28, 104.0], ["M9", 474.288, 104.0], ["M9", 517.296, 104.0],
+  ["M9", 44.208, 156.0], ["M9", 87.216, 156.0], ["M9", 130.224, 156.0], ["M9", 173.232, 156.0], ["M9", 216.24, 156.0], ["M9", 259.248, 156.0], ["M9", 302.256, 156.0], ["M9", 345.264, 156.0], ["M9", 388.272, 156.0], ["M9", 431.28, 156.0], ["M9", 474.288, 156.0], ["M9", 517.296, 156.0],
+  ["M9", 44.208, 208.0], ["M9", 87.216, 208.0], ["M9", 130.224, 208.0], ["M9", 173.232, 208.0], ["M9", 216.24, 208.0], ["M9", 259.248, 208.0], ["M9", 302.256, 208.0], ["M9", 345.264, 208.0], ["M9", 388.272, 208.0], ["M9", 431.28, 208.0], ["M9", 474.288, 208.0], ["M9", 517.296, 208.0],
 ]

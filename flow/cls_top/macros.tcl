@@ -24,12 +24,8 @@ if {[lsort $banks] ne {u_bank0 u_bank1 u_bank2 u_bank3} || $walker eq "NULL"} {
   utl::error FLW 941 "Expected u_bank0 to u_bank3 and one walker, found banks {$banks}."
 }
 
-set bank_master [[$block findInst u_bank0] getMaster]
+set bank_height [expr {[[[$block findInst u_bank0] getMaster] getHeight] / $dbu}]
 set walker_master [$walker getMaster]
-set bank_width [expr {[$bank_master getWidth] / $dbu}]
-set bank_height [expr {[$bank_master getHeight] / $dbu}]
-set walker_width [expr {[$walker_master getWidth] / $dbu}]
-set walker_height [expr {[$walker_master getHeight] / $dbu}]
 
 # WALKER HEIGHT
 # The walker's response pins of the north banks lie above the middle
@@ -54,9 +50,11 @@ foreach mterm [$walker_master getMTerms] {
 }
 
 # PLACEMENT
-# Each partition is placed from the measured edge of the one before it, so
-# that track snapping cannot widen a channel unseen.
+# The banks stand against the core's west and east edges, so that no sliver
+# of rows is left beside them, and the walker in the middle of the column
+# between. Each channel is then measured from the placed edges.
 set middle [expr {$core_bottom + $bank_height + $channel_target / 2.0}]
+set bank_width [expr {[[[$block findInst u_bank0] getMaster] getWidth] / $dbu}]
 
 proc placed_box {name} {
   set box [[[ord::get_db_block] findInst $name] getBBox]
@@ -88,7 +86,7 @@ proc place_mirrored {name x y orientation} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set site [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / $dbu}]
-  set x [expr {ceil($x / $site - 1e-6) * $site}]
+  set x [expr {floor($x / $site + 1e-6) * $site}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
 
   # Of the four M4-aligned heights within one M6 pitch, take the one that
@@ -117,18 +115,20 @@ place_mirrored u_bank2 $core_left $core_bottom MX
 place_macro -macro_name u_bank0 -location [list $core_left [expr {$middle + $channel_target / 2.0}]] -orientation R0
 set west [expr {max([lindex [placed_box u_bank2] 2], [lindex [placed_box u_bank0] 2])}]
 
+place_mirrored u_bank3 [expr {$core_right - $bank_width}] $core_bottom R180
+place_macro -macro_name u_bank1 -location [list [expr {$core_right - $bank_width}] \
+  [expr {$middle + $channel_target / 2.0}]] -orientation MY
+set east [expr {min([lindex [placed_box u_bank3] 0], [lindex [placed_box u_bank1] 0])}]
+
 set walker_bottom [expr {$middle + $channel_target / 2.0 - $north_bottom}]
 if {$walker_bottom + $south_top > $middle - $channel_target / 2.0} {
   utl::error FLW 942 [format "Walker response pins of the south banks reach %.2f um, into the middle channel." \
     [expr {$walker_bottom + $south_top}]]
 }
+set walker_width [expr {[$walker_master getWidth] / $dbu}]
 place_macro -macro_name [$walker getName] \
-  -location [list [expr {$west + $channel_target}] $walker_bottom] -orientation R0
+  -location [list [expr {($west + $east - $walker_width) / 2.0}] $walker_bottom] -orientation R0
 set walker_box [placed_box [$walker getName]]
-set east [expr {[lindex $walker_box 2] + $channel_target}]
-
-place_mirrored u_bank3 $east $core_bottom R180
-place_macro -macro_name u_bank1 -location [list $east [expr {$middle + $channel_target / 2.0}]] -orientation MY
 
 foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
   set bounds($name) [placed_box $name]

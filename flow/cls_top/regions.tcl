@@ -8,9 +8,9 @@
 # logic that drives members of one group alone (multiplexers and port
 # buffers) then moves to the mean place of its loads. Detailed placement
 # legalizes from there.
-# Fences and held members were tried and do not do: global placement
-# diverges with either in channels this narrow, and the detailed placer
-# keeps every other cell out of a fence, which fills the channels.
+# Fences would not do: global placement diverges with them in channels this
+# narrow, and the detailed placer keeps every other cell out of a fence,
+# which fills the channels.
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
