@@ -29,8 +29,11 @@ $(1)_orfs = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$$(CURDIR)/flow/$(2)/config.mk WORK_HOME=$$(CURDIR)/$$(BUILD)/$(2) \
   NUM_CORES=$$(NUM_CORES) DONT_USE_CELLS='$$(DONT_USE)'
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-congestion
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-congestion $(1)-cts $(1)-route $(1)-final
 $(1)-synth: $$(BUILD)/$(2)/synth.done
+$(1)-cts: $$(BUILD)/$(2)/cts.done
+$(1)-route: $$(BUILD)/$(2)/route.done
+$(1)-final: $$(BUILD)/$(2)/final.done
 $(1)-floorplan: $$(BUILD)/$(2)/floorplan.done
 $(1)-place: $$(BUILD)/$(2)/place.done
 $(1)-congestion: $$(BUILD)/$(2)/congestion.done
@@ -43,7 +46,8 @@ $$(BUILD)/$(2)/synth.key: FORCE
 $$(BUILD)/$(2)/floorplan.key: $$(BUILD)/$(2)/synth.key FORCE
 	@scripts/stage_key.sh $$@ $$< flow/$(2)/$(2).func.sdc \
 	  flow/common.mk@FLOORPLAN flow/$(2)/config.mk@FLOORPLAN \
-	  flow/scripts/scan_swap.tcl flow/scripts/pdn_partition.tcl flow/$(2)/macros.tcl
+	  flow/scripts/scan_swap.tcl flow/scripts/pdn_partition.tcl flow/$(2)/macros.tcl \
+	  flow/scripts/floorplan_dont_use.tcl
 
 $$(BUILD)/$(2)/place.key: $$(BUILD)/$(2)/floorplan.key FORCE
 	@scripts/stage_key.sh $$@ $$< flow/common.mk@PLACEMENT flow/$(2)/config.mk@PLACEMENT \
@@ -66,6 +70,30 @@ $$(BUILD)/$(2)/place.done: $$(BUILD)/$(2)/place.key $$(BUILD)/$(2)/floorplan.don
 	ln -sf results/asap7/$(2)/base/3_place.odb $$(BUILD)/$(2)/placed.odb
 	cp $$< $$@
 
+$$(BUILD)/$(2)/cts.key: $$(BUILD)/$(2)/place.key FORCE
+	@scripts/stage_key.sh $$@ $$< flow/common.mk@CLOCK\ TREE \
+	  flow/scripts/cts_sram_detach.tcl flow/scripts/cts_repair.tcl
+
+$$(BUILD)/$(2)/route.key: $$(BUILD)/$(2)/cts.key FORCE
+	@scripts/stage_key.sh $$@ $$< flow/common.mk@ROUTING flow/$(2)/config.mk@ROUTING
+
+$$(BUILD)/$(2)/final.key: $$(BUILD)/$(2)/route.key FORCE
+	@scripts/stage_key.sh $$@ $$< flow/common.mk@FINISH
+
+$$(BUILD)/$(2)/cts.done: $$(BUILD)/$(2)/cts.key $$(BUILD)/$(2)/place.done
+	$$($(1)_orfs) do-cts
+	cp $$< $$@
+
+$$(BUILD)/$(2)/route.done: $$(BUILD)/$(2)/route.key $$(BUILD)/$(2)/cts.done
+	$$($(1)_orfs) do-route
+	cp $$< $$@
+
+$$(BUILD)/$(2)/final.done: $$(BUILD)/$(2)/final.key $$(BUILD)/$(2)/route.done
+	$$($(1)_orfs) do-finish do-gds
+	ln -sf results/asap7/$(2)/base/6_final.odb $$(BUILD)/$(2)/final.odb
+	ln -sf results/asap7/$(2)/base/6_final.gds $$(BUILD)/$(2)/final.gds
+	cp $$< $$@
+
 $$(BUILD)/$(2)/congestion.key: $$(BUILD)/$(2)/place.key FORCE
 	@scripts/stage_key.sh $$@ $$< flow/scripts/place_congestion.tcl
 
@@ -82,6 +110,18 @@ $(if $(wildcard flow/cls_top/config.mk),$(eval $(call level,top,cls_top)))
 FORCE:
 
 # CHECKS
+.PHONY: xcheck scan-flush
+xcheck:
+	scripts/xcheck.sh
+	scripts/xcheck_fault.sh
+
+# A level's chains are flushed on its placed database, or on another given
+# as ODB (for example build/cls_bank/final.odb).
+LEVEL ?= cls_bank
+ODB   ?= $(BUILD)/$(LEVEL)/placed.odb
+scan-flush:
+	scripts/scan_flush.sh $(LEVEL) $(ODB)
+
 .PHONY: check-floorplan check-faults ci ci-flow ci-bench
 check-floorplan: bank-place walker-place
 	scripts/check_floorplan.sh cls_bank

@@ -40,6 +40,12 @@ result $? "floorplan check fails on every planted fault ($(tail -1 build/cls_ban
 scripts/ci_place_checks_faults.sh > build/cls_bank/ci_place_checks_faults.log 2>&1
 result $? "report checks fail on a bad SDC and planted faults ($(tail -1 build/cls_bank/ci_place_checks_faults.log))"
 
+# SCAN FLUSH
+scripts/scan_flush.sh cls_bank build/cls_bank/placed.odb > build/cls_bank/scan_flush.log 2>&1
+result $? "cls_bank scan chains flushed ($(tail -1 build/cls_bank/scan_flush.log))"
+scripts/scan_flush_fault.sh > build/cls_bank/scan_flush_fault.log 2>&1
+result $? "scan flush fails on a cut and a swapped chain ($(tail -1 build/cls_bank/scan_flush_fault.log))"
+
 # EARLY SIGNOFF AT EVERY LEVEL
 signoff run signoff/cls_bank.toml --early build/cls_bank/placed.odb > build/ci_early_cls_bank.log 2>&1
 result $? "signoff --early cls_bank on its placed database ($(tail -1 build/ci_early_cls_bank.log))"
@@ -48,7 +54,7 @@ make walker-synth > build/ci_walker_synth.log 2>&1 \
   && signoff run signoff/cls_walker.toml --early build/cls_walker/synth.v > build/ci_early_cls_walker.log 2>&1
 result $? "signoff --early cls_walker on its synthesized netlist ($(tail -1 build/ci_early_cls_walker.log 2>/dev/null))"
 
-make top-synth > build/ci_top_synth.log 2>&1 \
+make top-synth ABSTRACT_STAGE=place > build/ci_top_synth.log 2>&1 \
   && signoff run signoff/cls_top.toml --early build/cls_top/synth.v > build/ci_early_cls_top.log 2>&1
 result $? "signoff --early cls_top on its synthesized netlist ($(tail -1 build/ci_early_cls_top.log 2>/dev/null))"
 
