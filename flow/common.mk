@@ -36,5 +36,19 @@ export TNS_END_PERCENT     = 100
 export SKIP_REPORT_METRICS = 0
 
 # CLOCK TREE
+# Timing is repaired in the POST_CTS hook, after the SDC is read again with
+# the tree's arrivals. The flow unsets SDC_FILE by then, so the hook takes
+# it as CLS_SDC.
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN   = 15
+export PRE_CTS_TCL         = $(FLOW_DIR)/scripts/cts_sram_detach.tcl
+export POST_CTS_TCL        = $(FLOW_DIR)/scripts/cts_repair.tcl
+export CLS_SDC             = $(SDC_FILE)
+export CTS_BUF_LIST        = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN   = 6
+
+# ROUTING
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FINISH
+export USE_FILL            = 1

@@ -17,6 +17,7 @@ export DIE_AREA  = 0 0 189.216 97.47
 export CORE_AREA = 1.08 1.08 188.136 96.39
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/cls_bank/macros.tcl
 export PDN_TCL   = $(FLOW_DIR)/scripts/pdn_partition.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan_dont_use.tcl
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/cls_bank/pins.tcl

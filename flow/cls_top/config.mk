@@ -20,7 +20,7 @@ export WC_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(abstracts)/cls_bank_WC.lib $(abs
 export BC_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(abstracts)/cls_bank_BC.lib $(abstracts)/cls_walker_BC.lib
 
 # FLOORPLAN
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/top_floorplan_dont_use.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan_dont_use.tcl
 
 # The die follows the outlines of the partitions as placed, read from their
 # abstracts: two banks, two 11.88 um channels and the walker across, with

@@ -1,17 +1,23 @@
 # PARTITION ABSTRACTS
 # LEF and one Liberty view a corner, each written in an OpenROAD session of
-# its own from the partition's placed database.
+# its own, from the routed partition and its extracted parasitics. CI, which
+# routes no partition, takes them from the placed databases
+# (ABSTRACT_STAGE=place).
+ABSTRACT_STAGE ?= final
 abstract_corners = WC BC TC
 abstract_files = $(foreach level,cls_bank cls_walker,$(BUILD)/abstracts/$(level).lef \
   $(foreach corner,$(abstract_corners),$(BUILD)/abstracts/$(level)_$(corner).lib))
+abstract_odb = $(if $(filter final,$(ABSTRACT_STAGE)),final.odb,placed.odb)
+abstract_spef = $(if $(filter final,$(ABSTRACT_STAGE)),$$(CURDIR)/$$(BUILD)/$(1)/results/asap7/$(1)/base/6_final.spef)
 
 define abstract
-$$(BUILD)/abstracts/$(3): $$(BUILD)/$(1)/place.done flow/scripts/abstract_view.tcl
+$$(BUILD)/abstracts/$(3): $$(BUILD)/$(1)/$(ABSTRACT_STAGE).done flow/scripts/abstract_view.tcl
 	$$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$(CURDIR)/$$(BUILD)/abstracts/$(1) \
 	  NUM_CORES=$$(NUM_CORES) DONT_USE_CELLS='$$(DONT_USE)' run \
 	  RUN_SCRIPT=$$(CURDIR)/flow/scripts/abstract_view.tcl RUN_LOG_NAME_STEM=abstract_$(2) \
-	  ABSTRACT_VIEW=$(2) ABSTRACT_ODB=$$(CURDIR)/$$(BUILD)/$(1)/placed.odb \
+	  ABSTRACT_VIEW=$(2) ABSTRACT_ODB=$$(CURDIR)/$$(BUILD)/$(1)/$(abstract_odb) \
+	  ABSTRACT_SPEF=$(call abstract_spef,$(1)) \
 	  ABSTRACT_NAME=$(basename $(3)) ABSTRACT_OUTPUT=$$(CURDIR)/$$@.tmp
 	mv $$@.tmp $$@
 endef
@@ -37,7 +43,7 @@ $(BUILD)/cls_top/partition_stubs.v: $(cls_top_partition_sources) flow/scripts/ab
 # in through their stubs and abstracts, which are files of the build.
 $(BUILD)/cls_top/synth.done: $(BUILD)/cls_top/partition_stubs.v $(abstract_files)
 $(BUILD)/cls_top/floorplan.done: flow/cls_top/tracks.tcl flow/cls_top/pdn.tcl \
-  flow/scripts/top_floorplan_dont_use.tcl
+  flow/scripts/floorplan_dont_use.tcl
 $(BUILD)/cls_top/place.done: flow/scripts/top_scan_stitch.tcl flow/cls_top/regions.tcl \
   flow/scripts/top_channel_crossings.tcl
 
@@ -57,3 +63,4 @@ top-images: $(BUILD)/cls_top/global_route.done flow/scripts/top_images.py
 	  -rd outlines=$(BUILD)/cls_top/results/asap7/cls_top/base/3_place_outlines.txt \
 	  -rd congestion=$(BUILD)/cls_top/reports/asap7/cls_top/base/3_place_congestion.rpt \
 	  -rd placed_png=doc/top_placed.png -rd congestion_png=runs/top_congestion.png
+

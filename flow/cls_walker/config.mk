@@ -13,10 +13,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 # FLOORPLAN
-export DIE_AREA  = 0 0 133.002 183.33
-export CORE_AREA = 1.08 1.08 131.922 182.25
+export DIE_AREA  = 0 0 133.002 177.93
+export CORE_AREA = 1.08 1.08 131.922 176.85
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/cls_walker/macros.tcl
 export PDN_TCL   = $(FLOW_DIR)/scripts/pdn_partition.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan_dont_use.tcl
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/cls_walker/pins.tcl

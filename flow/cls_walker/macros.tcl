@@ -1,18 +1,25 @@
-# MACRO COLUMN
-# Each issue port has its own band in a column at the middle of the walker,
-# port 0 at the north. In a band the descriptor SRAM (MY, pins east) faces
-# the key store register files (R0, pins west) across the channel where the
-# key is masked and hashed. The column stays clear of the west and east
-# edges, which carry the bank and key pins, and ends above the south edge,
-# which carries the request bus.
+# MACRO TIERS
+# The SRAMs stand along the north and south edges so that the slots, ports
+# and retirement logic share one open region between them. The side edges
+# carry the bank pins only between the two tiers. The descriptor SRAMs form
+# the north tier, west to east by port, each MY with its pins facing a
+# channel on its east that opens south into the logic. The nine register
+# files form the south tier, in facing pairs (MY then R0) across channels
+# that open north, grouped by port from west to east. The last descriptor
+# faces the wider pocket at the east edge, where the bank pins and port 2
+# also meet, so the two inner channels are kept to 8 um.
 
-set channel 18.0   ;# descriptor to key store, 14 um of rows
-set gap 4.0        ;# between register files, halos only, for their pin escapes
-set band_gap 8.0   ;# between port bands
+set descriptor_channel 8.0
+set store_channel 8.4
+set back_gap 4.0      ;# two halos between the backs of neighbouring pairs
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+set core_west [expr {[$core xMin] / double($dbu)}]
+set core_east [expr {[$core xMax] / double($dbu)}]
+set core_south [expr {[$core yMin] / double($dbu)}]
+set core_north [expr {[$core yMax] / double($dbu)}]
 
 set descriptors {}
 set key_stores {}
@@ -26,8 +33,8 @@ foreach inst [$block getInsts] {
     fakeregfile_64x64 { dict lappend key_stores $port $name }
   }
 }
-if {[dict size $descriptors] != 3} {
-  utl::error FLW 931 "Expected one descriptor SRAM for each of three ports, found $descriptors."
+if {[dict size $descriptors] != 3 || [llength [concat {*}[dict values $key_stores]]] != 9} {
+  utl::error FLW 931 "Expected one descriptor SRAM and three register files for each of three ports, found $descriptors and $key_stores."
 }
 
 proc macro_size {block name} {
@@ -36,22 +43,44 @@ proc macro_size {block name} {
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
-set top [expr {[$core yMax] / double($dbu) - 0.048}]
+# NORTH TIER
+set x $core_west
 foreach port [lsort -integer [dict keys $descriptors]] {
   set descriptor [dict get $descriptors $port]
-  set stores [lsort -dictionary [dict get $key_stores $port]]
-  lassign [macro_size $block $descriptor] desc_width desc_height
-  lassign [macro_size $block [lindex $stores 0]] store_width store_height
+  lassign [macro_size $block $descriptor] width height
+  place_macro -macro_name $descriptor -location [list $x [expr {$core_north - $height - 0.048}]] -orientation MY
+  set x [expr {$x + $width + $descriptor_channel}]
+}
+if {$x - $descriptor_channel > $core_east} {
+  utl::error FLW 932 "The descriptor tier is wider than the core."
+}
 
-  set band_width [expr {$desc_width + $channel + [llength $stores] * ($store_width + $gap) - $gap}]
-  set x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu - $band_width / 2.0}]
-  set y [expr {$top - $desc_height}]
-  place_macro -macro_name $descriptor -location [list $x $y] -orientation MY
+# SOUTH TIER
+set stores {}
+foreach port [lsort -integer [dict keys $key_stores]] {
+  lappend stores {*}[lsort -dictionary [dict get $key_stores $port]]
+}
+lassign [macro_size $block [lindex $stores 0]] width height
+set pairs [expr {[llength $stores] / 2}]
+set single [expr {[llength $stores] % 2}]
+set tier_width [expr {[llength $stores] * $width + ($pairs + $single) * $store_channel + ($pairs - 1) * $back_gap}]
+if {$tier_width > $core_east - $core_west} {
+  utl::error FLW 933 "The register file tier needs $tier_width um, wider than the core."
+}
 
-  set x [expr {$x + $desc_width + $channel}]
-  foreach store $stores {
-    place_macro -macro_name $store -location [list $x [expr {$top - $store_height}]] -orientation R0
-    set x [expr {$x + $store_width + $gap}]
+# A lone last register file is R0 and faces a channel of its own.
+set x [expr {$core_west + ($core_east - $core_west - $tier_width) / 2.0}]
+set y [expr {$core_south + 0.048}]
+for {set index 0} {$index < [llength $stores]} {incr index} {
+  set store [lindex $stores $index]
+  if {$index == 2 * $pairs} {
+    set x [expr {$x - $back_gap + $store_channel}]
+    place_macro -macro_name $store -location [list $x $y] -orientation R0
+  } elseif {$index % 2 == 0} {
+    place_macro -macro_name $store -location [list $x $y] -orientation MY
+    set x [expr {$x + $width + $store_channel}]
+  } else {
+    place_macro -macro_name $store -location [list $x $y] -orientation R0
+    set x [expr {$x + $width + $back_gap}]
   }
-  set top [expr {$y - $band_gap}]
 }

@@ -26,6 +26,36 @@ set band(south) [list [expr {$channel_low - $bank_height / 2.0}] $channel_low]
 set band(north) [list $channel_high [expr {$channel_high + $bank_height / 2.0}]]
 set band(middle) [list [expr {$channel_low - 10.0}] [expr {$channel_high + 10.0}]]
 
+# The bank bands stop 2.5 um short of the SRAM tiers, which stand flush with
+# the side edges. The south pins use the register files' channels, the only
+# parts of the south edge that the tier leaves open.
+set dbu [$block getDbUnitsPerMicron]
+set clearance 2.5
+set openings {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set south [expr {[$box yMin] / double($dbu)}]
+  set north [expr {[$box yMax] / double($dbu)}]
+  if {$south > $channel_high} {
+    lset band(north) 1 [expr {min([lindex $band(north) 1], $south - $clearance)}]
+  } elseif {$north < $channel_low} {
+    lset band(south) 0 [expr {max([lindex $band(south) 0], $north + $clearance)}]
+    lappend openings [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  }
+}
+set openings [lsort -real -index 0 $openings]
+set gaps {}
+for {set i 1} {$i < [llength $openings]} {incr i} {
+  set west [expr {[lindex $openings [expr {$i - 1}] 1] + 1.0}]
+  set east [expr {[lindex $openings $i 0] - 1.0}]
+  if {$east - $west >= 2.0} {
+    lappend gaps [list $west $east]
+  }
+}
+
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![regexp {^(\w+)(?:\[(\d+)\])?$} $name -> base index]} {
@@ -60,4 +90,15 @@ constrain left $band(south) $group(bank2)
 constrain right $band(south) $group(bank3)
 constrain left $band(middle) $group(key)
 constrain right $band(middle) $group(result)
-constrain bottom * $group(south)
+if {[llength $gaps] == 0} {
+  utl::error FLW 941 "No opening in the register file tier for the south pins."
+}
+set south_pins [lsort -dictionary $group(south)]
+set share [expr {int(ceil([llength $south_pins] / double([llength $gaps])))}]
+foreach gap $gaps {
+  set pins [lrange $south_pins 0 [expr {$share - 1}]]
+  set south_pins [lrange $south_pins $share end]
+  if {[llength $pins] > 0} {
+    constrain bottom $gap $pins
+  }
+}

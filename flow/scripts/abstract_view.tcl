@@ -1,7 +1,8 @@
-# ABSTRACT OF A PLACED PARTITION
+# ABSTRACT OF A PARTITION
 # One view a session. With several corners loaded, write_timing_model gives
 # the fast view the slow corner's clock-to-output, which hides hold misses
-# at the top, so each Liberty corner runs alone.
+# at the top, so each Liberty corner runs alone. A routed partition comes
+# with its extracted parasitics; a placed one gets a tree in the session.
 
 set view $::env(ABSTRACT_VIEW)
 set odb $::env(ABSTRACT_ODB)
@@ -23,21 +24,39 @@ foreach lib [concat $::env(${corner}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 read_db $odb
 
 # CONSTRAINTS
-# The partition SDC drives no clock port, so no driving cell enters the
-# arcs. Scan enable is freed so that one view serves both top modes.
-read_sdc $::env(SDC_FILE)
+# The views are written from the partition SDC without its driving cell,
+# which write_timing_model would count into every arc from the clock port.
+# Scan enable is freed so that one view serves both top modes.
+set sdc [open $::env(SDC_FILE)]
+set text [read $sdc]
+close $sdc
+set view_sdc $output.sdc
+set copy [open $view_sdc w]
+foreach line [split $text "\n"] {
+  if {![string match "set_driving_cell *" [string trim $line]]} {
+    puts $copy $line
+  }
+}
+close $copy
+read_sdc $view_sdc
+file delete $view_sdc
 unset_case_analysis [get_ports scan_en]
 set_clock_latency -source 0 [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# CLOCK TREE OF THE SESSION
-# The placed partition has no clock tree, and its unbuffered gated clock
-# nets would put over a nanosecond into every arc. A tree is built in this
-# session alone, never saved, so that the arcs and the insertion delay are
-# those of a partition with a tree.
-set_dont_use $::env(DONT_USE_CELLS)
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  # CLOCK TREE OF THE SESSION
+  # The placed partition has no clock tree, and its unbuffered gated clock
+  # nets would put over a nanosecond into every arc. A tree is built in this
+  # session alone, never saved, so that the arcs and the insertion delay are
+  # those of a partition with a tree.
+  set_dont_use $::env(DONT_USE_CELLS)
+  clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name $::env(ABSTRACT_NAME) $output

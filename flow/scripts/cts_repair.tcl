@@ -1,0 +1,134 @@
+# SRAM CLOCK PINS
+# Each SRAM clock pin hangs on the ungated register tree at the level of the
+# nearest leaf buffer, so that it is clocked with the registers around it.
+set block [ord::get_db_block]
+
+proc ungated {net} {
+  global ungated_net
+  set name [$net getName]
+  if {[info exists ungated_net($name)]} {
+    return $ungated_net($name)
+  }
+  set result 0
+  if {[llength [$net getBTerms]] > 0} {
+    set result 1
+  } else {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            set result [ungated [$input getNet]]
+          }
+        }
+      }
+    }
+  }
+  set ungated_net($name) $result
+  return $result
+}
+
+# Leaf buffers are listed with their input nets.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL"} continue
+    if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+    if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+  }
+  if {$input eq "" || $output eq "" || [$output getSigType] ne "CLOCK"} continue
+  set drives_register 0
+  foreach load [$output getITerms] {
+    if {[regexp {^(DFF|SDF)} [[[$load getInst] getMaster] getName]]} {
+      set drives_register 1
+      break
+    }
+  }
+  if {$drives_register && [ungated $input]} {
+    lassign [$inst getLocation] x y
+    lappend leaves [list $x $y $input [$inst getName]]
+  }
+}
+if {[llength $::sram_clock_pins] > 0 && [llength $leaves] == 0} {
+  utl::error FLW 953 "No leaf buffer of the ungated register tree found for the SRAMs."
+}
+
+# A buffer of its own for each SRAM, at its clock pin, takes the place of a
+# leaf buffer: a shared leaf net with several SRAM clock pins on it was 300
+# ps late.
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+foreach entry $::sram_clock_pins {
+  lassign $entry name pin original
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm $pin]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign $leaf x y net buffer
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+      set best_buffer $buffer
+    }
+  }
+  set buffer_name "sram_clkbuf_[regsub -all {[^A-Za-z0-9]+} $name _]_$pin"
+  set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+  set sram_net [odb::dbNet_create $block "${buffer_name}_net"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  set offset [expr {([$inst getOrient] eq "MY" ? 3 : -3) * [$block getDbUnitsPerMicron]}]
+  $buffer setLocation [expr {$pin_x + $offset}] $pin_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 954 "$name $pin gets $buffer_name on [$best getName], beside $best_buffer (was $original)."
+}
+
+# TIMING REPAIR ON THE BUILT TREE
+# Port budgets follow the tree's mean arrival, so the SDC is read again now.
+set ::clock_tree_built 1
+read_sdc $::env(CLS_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+sta::redirect_file_begin $::env(REPORTS_DIR)/4_cts_before_repair.rpt
+report_clock_skew
+report_clock_latency
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+sta::redirect_file_end
+if {[info exists ::env(CLS_CTS_DIAGNOSE)]} {
+  write_db $::env(RESULTS_DIR)/4_1_diagnose.odb
+  write_sdc $::env(RESULTS_DIR)/4_1_diagnose.sdc
+  exit
+}
+
+# Hold is repaired with the kit's delay cells, which the platform's dont-use
+# list bars with every xp cell. A BUFx2 buys about 12 ps at the fast
+# corner, and buffers alone ran out at 8,851 on the bank.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+repair_timing_helper -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+sta::redirect_file_begin $::env(REPORTS_DIR)/4_cts_timing.rpt
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_clock_skew
+report_clock_latency
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
+sta::redirect_file_end
