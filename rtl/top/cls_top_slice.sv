@@ -46,6 +46,8 @@ module cls_top_slice #(
   end
 
   // DATA REGISTERS
+  // The data registers have no reset because the valid bits qualify them. A
+  // reset on every slice bit was the longest path of the placed top.
   cls_clock_gate u_out_gate (
     .clk     (clk),
     .en      (load_out | ~rst_n),
@@ -61,9 +63,7 @@ module cls_top_slice #(
   );
 
   always_ff @(posedge out_clk) begin
-    if (!rst_n) begin
-      out_data <= '0;
-    end else if (skid_valid) begin
+    if (skid_valid) begin
       out_data <= skid_data;
     end else begin
       out_data <= in_data;
@@ -71,11 +71,7 @@ module cls_top_slice #(
   end
 
   always_ff @(posedge skid_clk) begin
-    if (!rst_n) begin
-      skid_data <= '0;
-    end else begin
-      skid_data <= in_data;
-    end
+    skid_data <= in_data;
   end
 
 endmodule
