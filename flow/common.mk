@@ -51,4 +51,5 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # FINISH
-export USE_FILL            = 1
+# The platform has no metal fill rules (FILL_CONFIG), so the finish stage
+# adds filler cells only.

@@ -16,10 +16,17 @@ digest() {
       *@*)
         local file=${item%@*} section=${item#*@}
         [ -f "$file" ] || { echo "stage_key: missing $file" >&2; exit 1; }
-        printf 'section %s %s\n' "$file" "$section"
-        awk -v want="# $section" '
+        # A section that a file lacks adds nothing, so a level may add one
+        # without changing the keys of the others.
+        local text
+        text=$(awk -v want="# $section" '
           /^# [A-Z][A-Z ]*$/ { inside = ($0 == want); next }
-          inside' "$file"
+          inside' "$file"; echo .)
+        text=${text%.}
+        if [ -n "$text" ]; then
+          printf 'section %s %s\n' "$file" "$section"
+          printf '%s' "$text"
+        fi
         ;;
       *)
         [ -f "$item" ] || { echo "stage_key: missing $item" >&2; exit 1; }

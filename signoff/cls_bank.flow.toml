@@ -1,6 +1,7 @@
 [files]
 synth = "build/cls_bank/synth.v"
-odb = "build/cls_bank/placed.odb"
+odb = "build/cls_bank/final.odb"
+gds = "build/cls_bank/final.gds"
 
 [[mode]]
 name = "func"
@@ -74,3 +75,10 @@ output_ns = [0.0, 2.5]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# The configuration bus has one width at every level. A bank's widest
+# operand is a row or node index of 8 bits, so bits 9:8 are never read.
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[8]", "cfg_addr[9]"]
+reason = "the configuration bus is 10 bits wide at every level; a bank's operands (staging word, row and node index) use bits 7:0 only"

@@ -52,14 +52,14 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 # both ways. Each lies on the centre line of an M9 strap of its rail.
 [power]
 sources.VDD = [
-  ["M9", 17.328, 26.0], ["M9", 60.336, 26.0], ["M9", 103.344, 26.0], ["M9", 146.352, 26.0], ["M9", 189.36, 26.0], ["M9", 232.368, 26.0], ["M9", 275.376, 26.0], ["M9", 318.384, 26.0], ["M9", 361.392, 26.0], ["M9", 404.4, 26.0], ["M9", 447.408, 26.0], ["M9", 490.416, 26.0], ["M9", 533.424, 26.0],
-  ["M9", 17.328, 78.0], ["M9", 60.336, 78.0], ["M9", 103.344, 78.0], ["M9", 146.352, 78.0], ["M9", 189.36, 78.0], ["M9", 232.368, 78.0], ["M9", 275.376, 78.0], ["M9", 318.384, 78.0], ["M9", 361.392, 78.0], ["M9", 404.4, 78.0], ["M9", 447.408, 78.0], ["M9", 490.416, 78.0], ["M9", 533.424, 78.0],
-  ["M9", 17.328, 130.0], ["M9", 60.336, 130.0], ["M9", 103.344, 130.0], ["M9", 146.352, 130.0], ["M9", 189.36, 130.0], ["M9", 232.368, 130.0], ["M9", 275.376, 130.0], ["M9", 318.384, 130.0], ["M9", 361.392, 130.0], ["M9", 404.4, 130.0], ["M9", 447.408, 130.0], ["M9", 490.416, 130.0], ["M9", 533.424, 130.0],
-  ["M9", 17.328, 182.0], ["M9", 60.336, 182.0], ["M9", 103.344, 182.0], ["M9", 146.352, 182.0], ["M9", 189.36, 182.0], ["M9", 232.368, 182.0], ["M9", 275.376, 182.0], ["M9", 318.384, 182.0], ["M9", 361.392, 182.0], ["M9", 404.4, 182.0], ["M9", 447.408, 182.0], ["M9", 490.416, 182.0], ["M9", 533.424, 182.0],
+  ["M9", 10.8, 26.0], ["M9", 53.808, 26.0], ["M9", 96.816, 26.0], ["M9", 139.824, 26.0], ["M9", 182.832, 26.0], ["M9", 225.84, 26.0], ["M9", 268.848, 26.0], ["M9", 311.856, 26.0], ["M9", 354.864, 26.0], ["M9", 397.872, 26.0], ["M9", 440.88, 26.0], ["M9", 483.888, 26.0], ["M9", 526.896, 26.0],
+  ["M9", 10.8, 78.0], ["M9", 53.808, 78.0], ["M9", 96.816, 78.0], ["M9", 139.824, 78.0], ["M9", 182.832, 78.0], ["M9", 225.84, 78.0], ["M9", 268.848, 78.0], ["M9", 311.856, 78.0], ["M9", 354.864, 78.0], ["M9", 397.872, 78.0], ["M9", 440.88, 78.0], ["M9", 483.888, 78.0], ["M9", 526.896, 78.0],
+  ["M9", 10.8, 130.0], ["M9", 53.808, 130.0], ["M9", 96.816, 130.0], ["M9", 139.824, 130.0], ["M9", 182.832, 130.0], ["M9", 225.84, 130.0], ["M9", 268.848, 130.0], ["M9", 311.856, 130.0], ["M9", 354.864, 130.0], ["M9", 397.872, 130.0], ["M9", 440.88, 130.0], ["M9", 483.888, 130.0], ["M9", 526.896, 130.0],
+  ["M9", 10.8, 182.0], ["M9", 53.808, 182.0], ["M9", 96.816, 182.0], ["M9", 139.824, 182.0], ["M9", 182.832, 182.0], ["M9", 225.84, 182.0], ["M9", 268.848, 182.0], ["M9", 311.856, 182.0], ["M9", 354.864, 182.0], ["M9", 397.872, 182.0], ["M9", 440.88, 182.0], ["M9", 483.888, 182.0], ["M9", 526.896, 182.0],
 ]
 sources.VSS = [
-  ["M9", 44.208, 52.0], ["M9", 87.216, 52.0], ["M9", 130.224, 52.0], ["M9", 173.232, 52.0], ["M9", 216.24, 52.0], ["M9", 259.248, 52.0], ["M9", 302.256, 52.0], ["M9", 345.264, 52.0], ["M9", 388.272, 52.0], ["M9", 431.28, 52.0], ["M9", 474.288, 52.0], ["M9", 517.296, 52.0],
-  ["M9", 44.208, 104.0], ["M9", 87.216, 104.0], ["M9", 130.224, 104.0], ["M9", 173.232, 104.0], ["M9", 216.24, 104.0], ["M9", 259.248, 104.0], ["M9", 302.256, 104.0], ["M9", 345.264, 104.0], ["M9", 388.272, 104.0], ["M9", 431.28, 104.0], ["M9", 474.288, 104.0], ["M9", 517.296, 104.0],
-  ["M9", 44.208, 156.0], ["M9", 87.216, 156.0], ["M9", 130.224, 156.0], ["M9", 173.232, 156.0], ["M9", 216.24, 156.0], ["M9", 259.248, 156.0], ["M9", 302.256, 156.0], ["M9", 345.264, 156.0], ["M9", 388.272, 156.0], ["M9", 431.28, 156.0], ["M9", 474.288, 156.0], ["M9", 517.296, 156.0],
-  ["M9", 44.208, 208.0], ["M9", 87.216, 208.0], ["M9", 130.224, 208.0], ["M9", 173.232, 208.0], ["M9", 216.24, 208.0], ["M9", 259.248, 208.0], ["M9", 302.256, 208.0], ["M9", 345.264, 208.0], ["M9", 388.272, 208.0], ["M9", 431.28, 208.0], ["M9", 474.288, 208.0], ["M9", 517.296, 208.0],
+  ["M9", 37.68, 52.0], ["M9", 80.688, 52.0], ["M9", 123.696, 52.0], ["M9", 166.704, 52.0], ["M9", 209.712, 52.0], ["M9", 252.72, 52.0], ["M9", 295.728, 52.0], ["M9", 338.736, 52.0], ["M9", 381.744, 52.0], ["M9", 424.752, 52.0], ["M9", 467.76, 52.0], ["M9", 510.768, 52.0],
+  ["M9", 37.68, 104.0], ["M9", 80.688, 104.0], ["M9", 123.696, 104.0], ["M9", 166.704, 104.0], ["M9", 209.712, 104.0], ["M9", 252.72, 104.0], ["M9", 295.728, 104.0], ["M9", 338.736, 104.0], ["M9", 381.744, 104.0], ["M9", 424.752, 104.0], ["M9", 467.76, 104.0], ["M9", 510.768, 104.0],
+  ["M9", 37.68, 156.0], ["M9", 80.688, 156.0], ["M9", 123.696, 156.0], ["M9", 166.704, 156.0], ["M9", 209.712, 156.0], ["M9", 252.72, 156.0], ["M9", 295.728, 156.0], ["M9", 338.736, 156.0], ["M9", 381.744, 156.0], ["M9", 424.752, 156.0], ["M9", 467.76, 156.0], ["M9", 510.768, 156.0],
+  ["M9", 37.68, 208.0], ["M9", 80.688, 208.0], ["M9", 123.696, 208.0], ["M9", 166.704, 208.0], ["M9", 209.712, 208.0], ["M9", 252.72, 208.0], ["M9", 295.728, 208.0], ["M9", 338.736, 208.0], ["M9", 381.744, 208.0], ["M9", 424.752, 208.0], ["M9", 467.76, 208.0], ["M9", 510.768, 208.0],
 ]

@@ -1,6 +1,7 @@
 [files]
 synth = "build/cls_walker/synth.v"
-odb = "build/cls_walker/placed.odb"
+odb = "build/cls_walker/final.odb"
+gds = "build/cls_walker/final.gds"
 
 [[mode]]
 name = "func"

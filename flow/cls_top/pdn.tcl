@@ -8,13 +8,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Every stack from M9 lands on M7 with one column of cuts, which blocks the
 # M7 track on either side of it. The M9 straps are centred between the two
 # signal tracks of a group of three, so no landing reaches a track kept for
-# chip nets. The pitch is 56 groups of 0.192 um, and pdngen puts the first
-# centre half a pitch past the core edge and the offset, at 0.048 um past
-# the start of a group.
+# chip nets. The pitch is 56 groups of 0.192 um, and pdngen centres the
+# straps at the core edge plus the offset plus multiples of half the pitch,
+# 0.048 um past the start of a group.
+#
+# The cut column sits in the middle of the overlap of strap and pin, so a
+# strap across the end of a partition's M6 pins can put it on a kept track.
+# An offset 22 groups past 0.12 leaves every pin end of the placed
+# partitions between two straps, the walker's east end by only 34 nm.
 set pitch 10.752
 set width 1.6
 set spacing [expr {$pitch / 2 - $width}]
-set offset 0.12
+set offset 4.344   ;# no M9 strap across a partition's pin ends
 
 # TOP GRID
 # Rails and M5/M6 straps as in the partitions, cut back wherever a partition

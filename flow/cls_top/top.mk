@@ -38,6 +38,12 @@ $(BUILD)/cls_top/partition_stubs.v: $(cls_top_partition_sources) flow/scripts/ab
 	  STUB_SOURCES="$(addprefix $(CURDIR)/,$(cls_top_partition_sources))" STUB_OUTPUT=$(CURDIR)/$@.tmp
 	mv $@.tmp $@
 
+# PLATFORM OVERRIDES
+# The platform sets MAKE_TRACKS after the design's settings, so the top's
+# track script, which keeps every third M7 track free, is given on the
+# command line.
+top_overrides = MAKE_TRACKS=$(CURDIR)/flow/cls_top/tracks.tcl
+
 # TOP STAGES
 # The stage keys hash the top's own sources and scripts. The partitions come
 # in through their stubs and abstracts, which are files of the build.

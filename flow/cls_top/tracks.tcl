@@ -1,5 +1,5 @@
 # ROUTING TRACKS
-source $::env(PLATFORM_DIR)/make_tracks.tcl
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Every third M7 track is left out of the grid and so of the top's routing.
 # Those tracks are kept for chip nets that pass over the block.

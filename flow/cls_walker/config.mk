@@ -25,6 +25,12 @@ export IO_PLACER_H   = M4 M6
 export IO_PLACER_V   = M5
 export PLACE_DENSITY = 0.62
 
+# CLOCK TREE
+export POST_CTS_TCL = $(FLOW_DIR)/cls_walker/cts_repair.tcl
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+# The placed walker leaves about 900 global-route overflow in one corner,
+# which the detailed router takes over rather than failing the stage.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

@@ -2,14 +2,14 @@
 # The SRAMs stand along the north and south edges so that the slots, ports
 # and retirement logic share one open region between them. The side edges
 # carry the bank pins only between the two tiers. The descriptor SRAMs form
-# the north tier, west to east by port, each MY with its pins facing a
-# channel on its east that opens south into the logic. The nine register
-# files form the south tier, in facing pairs (MY then R0) across channels
-# that open north, grouped by port from west to east. The last descriptor
-# faces the wider pocket at the east edge, where the bank pins and port 2
-# also meet, so the two inner channels are kept to 8 um.
+# the north tier, west to east by port. The first two are MY, each with its
+# pins facing a channel on its east that opens south into the logic. The
+# third is R0 against the east edge and shares the second channel, because
+# its pins facing the east edge met the bank 1 pins there and overflowed.
+# The nine register files form the south tier, in facing pairs (MY then R0)
+# across channels that open north, grouped by port from west to east.
 
-set descriptor_channel 8.0
+set descriptor_channel 10.0
 set store_channel 8.4
 set back_gap 4.0      ;# two halos between the backs of neighbouring pairs
 
@@ -45,14 +45,17 @@ proc macro_size {block name} {
 
 # NORTH TIER
 set x $core_west
-foreach port [lsort -integer [dict keys $descriptors]] {
+set ports [lsort -integer [dict keys $descriptors]]
+foreach port $ports {
   set descriptor [dict get $descriptors $port]
   lassign [macro_size $block $descriptor] width height
-  place_macro -macro_name $descriptor -location [list $x [expr {$core_north - $height - 0.048}]] -orientation MY
-  set x [expr {$x + $width + $descriptor_channel}]
-}
-if {$x - $descriptor_channel > $core_east} {
-  utl::error FLW 932 "The descriptor tier is wider than the core."
+  set y [expr {$core_north - $height - 0.048}]
+  if {$port == [lindex $ports end]} {
+    place_macro -macro_name $descriptor -location [list [expr {$core_east - $width}] $y] -orientation R0
+  } else {
+    place_macro -macro_name $descriptor -location [list $x $y] -orientation MY
+    set x [expr {$x + $width + $descriptor_channel}]
+  }
 }
 
 # SOUTH TIER

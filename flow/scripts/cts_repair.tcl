@@ -59,8 +59,8 @@ if {[llength $::sram_clock_pins] > 0 && [llength $leaves] == 0} {
 
 # A buffer of its own for each SRAM, at its clock pin, takes the place of a
 # leaf buffer: a shared leaf net with several SRAM clock pins on it was 300
-# ps late.
-set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+# ps late. It drives the long wire from the tree, so it is a strong one.
+set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 foreach entry $::sram_clock_pins {
   lassign $entry name pin original
   set inst [$block findInst $name]
@@ -97,6 +97,7 @@ foreach entry $::sram_clock_pins {
 set ::clock_tree_built 1
 read_sdc $::env(CLS_SDC)
 set_propagated_clock [all_clocks]
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 

@@ -32,3 +32,6 @@ utl::info FLW 952 "[llength $::sram_clock_pins] SRAM clock pins taken off the cl
 # The platform's clock wire estimate is 51 ohm/um; the tree is routed on M5
 # and above.
 set_wire_rc -clock -layer M5
+
+# Clock-tree cells, dummy loads among them, are never SLVT.
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
