@@ -136,6 +136,14 @@ ODB   ?= $(BUILD)/$(LEVEL)/placed.odb
 scan-flush:
 	scripts/scan_flush.sh $(LEVEL) $(ODB)
 
+# Layout targets that signoff does not measure, on a level's final database.
+.PHONY: check-layout clock-report
+check-layout:
+	scripts/check_layout.sh $(LEVEL) $(BUILD)/$(LEVEL)/final.odb
+
+clock-report:
+	scripts/clock_report.sh $(LEVEL) $(BUILD)/$(LEVEL)/final.odb
+
 .PHONY: check-floorplan check-faults ci ci-flow ci-bench
 check-floorplan: bank-place walker-place
 	scripts/check_floorplan.sh cls_bank

@@ -19,17 +19,7 @@ set south_layers {M3 M5}
 set bank_height 97.47
 set middle_channel 11.88
 
-set failures 0
-set passes 0
-proc check {condition what} {
-  if {[uplevel 1 [list expr $condition]]} {
-    incr ::passes
-    puts "PASS $what"
-  } else {
-    incr ::failures
-    puts "FAIL $what"
-  }
-}
+source $project/scripts/floorplan_rules.tcl
 
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
@@ -40,24 +30,11 @@ set walker_base [expr {2 * $bank_height + $middle_channel - $die_height}]
 check {[$block getName] eq $level} "design is $level ([$block getName])"
 
 # UTILIZATION
-# Standard cells with scan, taps and repair buffers, fill and decap left out,
-# over the rows, which are the core less the macros and their halos.
-set cell_area 0.0
-set macros {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    lappend macros $inst
-  } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
-  }
-}
-set row_area 0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set row_area [expr {$row_area + [$box dx] * [$box dy] / $dbu / $dbu}]
-}
-set utilization [expr {100.0 * $cell_area / $row_area}]
+set usage [utilization $block]
+set cell_area [dict get $usage cells]
+set row_area [dict get $usage rows]
+set macros [dict get $usage macros]
+set utilization [dict get $usage percent]
 check {abs($utilization - $target($level,utilization)) <= $utilization_tolerance} \
   [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2 of rows), target %.1f%%" \
     $utilization $cell_area $row_area $target($level,utilization)]
@@ -119,122 +96,10 @@ foreach inst [$block getInsts] {
 check {[llength $intruders] == 0} "no cell inside a ${halo} um macro halo ([llength $intruders] found: [lrange $intruders 0 4])"
 
 # MACRO ORIENTATION
-proc by_x {a b} {
-  return [expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}]
-}
-proc of_master {macros name} {
-  set found {}
-  foreach macro $macros {
-    if {[[$macro getMaster] getName] eq $name} {
-      lappend found $macro
-    }
-  }
-  return $found
-}
-
-if {$level eq "cls_bank"} {
-  set rows [lsort -command by_x [of_master $macros fakeram_256x128]]
-  set nodes [of_master $macros fakeram_256x64]
-  check {[llength $rows] == 6 && [llength $nodes] == 1} "six row SRAMs and one node SRAM"
-  set index 0
-  foreach macro $rows {
-    set want [expr {$index % 2 ? "R0" : "MY"}]
-    check {[$macro getOrient] eq $want} "[$macro getName] is $want in facing pairs ([$macro getOrient])"
-    incr index
-  }
-  foreach node $nodes {
-    check {[$node getOrient] eq "MY"} "[$node getName] faces the pin strip ([$node getOrient])"
-    check {[by_x $node [lindex $rows end]] > 0} "[$node getName] lies east of the row SRAMs"
-  }
-}
-
-if {$level eq "cls_walker"} {
-  foreach macro $macros {
-    regexp {g_port\\?\[(\d+)\\?\]} [$macro getName] -> port
-    dict lappend ports $port $macro
-  }
-  check {[dict size $ports] == 3} "macros in three port groups"
-  set previous_y ""
-  foreach port [lsort -integer [dict keys $ports]] {
-    set group [dict get $ports $port]
-    set descriptor [of_master $group fakeram7_64x256]
-    set stores [of_master $group fakeregfile_64x64]
-    check {[llength $descriptor] == 1 && [llength $stores] >= 2} "port $port has a descriptor SRAM and its key store"
-    set band [[lindex $descriptor 0] getBBox]
-    check {[[lindex $descriptor 0] getOrient] eq "MY"} "port $port descriptor SRAM faces its key store"
-    foreach store $stores {
-      set box [$store getBBox]
-      check {[$store getOrient] eq "R0" && [$box xMin] > [$band xMax] && [$box yMin] >= [$band yMin] && [$box yMax] <= [$band yMax] + 100} \
-        "[$store getName] is R0 in the band of port $port, east of its descriptor"
-    }
-    if {$previous_y ne ""} {
-      check {[$band yMax] < $previous_y} "port $port lies south of port [expr {$port - 1}]"
-    }
-    set previous_y [$band yMin]
-  }
-}
+check_macro_orientation $level $macros
 
 # PINS
-# An expected side per pin and, on the side edges, a height range in um.
-proc pin_rule {level name} {
-  global die_height walker_base bank_height middle_channel
-  if {$level eq "cls_bank"} {
-    return [list right 0 [expr {$die_height / 2.0}]]
-  }
-  regexp {^(\w+)(?:\[(\d+)\])?$} $name -> base index
-  set low [expr {$bank_height - $walker_base}]
-  set high [expr {$low + $middle_channel}]
-  switch -glob $base {
-    req_valid  { set bank [expr {$index % 4}] }
-    req_data   { set bank [expr {$index / (3 * 149)}] }
-    crd_return { set bank [expr {$index / 3}] }
-    rsp_valid  { set bank $index }
-    rsp_data   { set bank [expr {$index / 66}] }
-    key_*      { return [list left [expr {$low - 10}] [expr {$high + 10}]] }
-    res_*      { return [list right [expr {$low - 10}] [expr {$high + 10}]] }
-    default    { return [list bottom 0 0] }
-  }
-  set side [expr {$bank % 2 ? "right" : "left"}]
-  if {$bank < 2} {
-    return [list $side $high [expr {$high + $bank_height / 2.0}]]
-  }
-  return [list $side [expr {$low - $bank_height / 2.0}] $low]
-}
-
-set misplaced {}
-set bad_layers {}
-set pin_count 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  incr pin_count
-  set name [$bterm getName]
-  lassign [pin_rule $level $name] side low high
-  set pins [$bterm getBPins]
-  if {[llength $pins] != 1} {
-    lappend misplaced "$name (no single pin)"
-    continue
-  }
-  set pin [lindex $pins 0]
-  set box [lindex [$pin getBoxes] 0]
-  set layer [[$box getTechLayer] getName]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  set edge ""
-  if {[$box xMin] <= [$die xMin]} { set edge left }
-  if {[$box xMax] >= [$die xMax]} { set edge right }
-  if {[$box yMin] <= [$die yMin]} { set edge bottom }
-  if {[$box yMax] >= [$die yMax]} { set edge top }
-  set height [expr {($y - [$die yMin]) / $dbu}]
-  if {$edge ne $side || ($side in {left right} && ($height < $low || $height > $high))} {
-    lappend misplaced [format "%s (%s at %.1f um)" $name $edge $height]
-  }
-  set allowed [expr {$side in {left right} ? $side_layers : $south_layers}]
-  if {$layer ni $allowed} {
-    lappend bad_layers "$name ($layer)"
-  }
-}
-check {[llength $misplaced] == 0} "$pin_count pins on their sides ([llength $misplaced] off: [lrange $misplaced 0 4])"
-check {[llength $bad_layers] == 0} "pins on their layers ([llength $bad_layers] off: [lrange $bad_layers 0 4])"
+check_pins $level $block
 
 # ROUTING LAYERS
 set settings [read [open $project/flow/$level/config.mk]]
@@ -286,31 +151,6 @@ check {[llength $slvt_sequential] == 0} "no SLVT flop or clock gate ([llength $s
 set package [read [open $project/rtl/common/cls_pkg.sv]]
 regexp "localparam int $target($level,chains)\\s*=\\s*(\\d+)" $package -> chains_wanted
 
-# Every SI pin or scan_out port reached from a net through buffers.
-proc scan_loads {net} {
-  set found {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} {
-        lappend found [list port [$bterm getName]]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-        lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|HB)} $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $found
-}
-
 set scan_flops 0
 set non_scan {}
 foreach inst [$block getInsts] {
@@ -328,23 +168,8 @@ set chain 0
 set lengths {}
 set broken {}
 while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
-  set net [$port getNet]
-  set length 0
-  set end ""
-  while {$net ne "NULL" && $length <= $scan_flops} {
-    set loads [scan_loads $net]
-    if {[llength $loads] != 1} {
-      set end "[llength $loads] scan loads"
-      break
-    }
-    lassign [lindex $loads 0] kind object
-    if {$kind eq "port"} {
-      set end $object
-      break
-    }
-    incr length
-    set net [[$object findITerm QN] getNet]
-  }
+  lassign [trace_chain $port $scan_flops] flops end
+  set length [llength $flops]
   if {$end ne "scan_out\[$chain\]"} {
     lappend broken "scan_in\[$chain\] ends at '$end' after $length flops"
   }
