@@ -21,12 +21,16 @@ bank-7   bank   3   189.22 x 102.06 placed        22,648 4,051    50.1% +100.1 0
 bank-8   bank   3   189.22 x 102.06 placed        22,648 4,051    50.1% +100.1 0       -15.7   0        not run
 bank-9   bank   4   189.22 x 102.06 placed        20,848 3,611    44.7% +80.3  0       -14.5   0        not run
 bank-10  bank   4   189.22 x 97.47  placed        20,773 3,608    49.9% +129.1 0       -14.4   0        not run
+bank-11  bank   4   189.22 x 97.47  routed        25,244 4,346    49.9% +38.5  0       -23.5   0        clean
 walker-1 walker 1   147.10 x 183.33 repair cut                          -52.5  -33,739                  not run
 walker-2 walker 2   139.32 x 183.33 placed        64,478 8,961    57.1% -41.3  -125    -16.8            not run
 walker-3 walker 3   133.00 x 183.33 stopped                                                             not run
 walker-4 walker 4   133.00 x 183.33 placed        53,641 7,725    53.1% -25.4  -95     -12.4   cut      not run
 walker-5 walker 4   133.00 x 183.33 placed        52,984 7,651    52.6% -3.7   -8      -12.7   197,072  not run
 walker-6 walker 4   153.31 x 183.33 placed        54,604 7,844    43.1% -14.6  -58     -9.3    124,459  not run
+walker-7 walker 4   133.00 x 183.33 placed               7,569    50.3% -0.6   -2      -16.6   1,002    not run
+walker-8 walker 4   133.00 x 177.93 placed               7,509    52.4% +0.1   0       -20.7   878      not run
+walker-9 walker 4   133.00 x 177.93 placed               7,547    52.3% -1.0   -2      -18.8   2        not run
 top-1    top    4   see below       placed                              -565.5 -75,898         yes      not run
 top-2    top    4   551.56 x 219.24 placed                              -1597  -513719 -1653            not run
 top-3    top    4   543.78 x 220.32 placed        13,501 2,246    17.3% +0.47  0       -59.2   42,009   not run
@@ -55,9 +59,15 @@ The global route of walker-4 was cut after 14 passes on overflow. walker-6
 is walker-5's netlist in a wider outline, only to see whether area would
 route it (``walker-5.rst``).
 
+bank-11 is routed: its timing is signoff's (setup at SS, hold at FF, on
+extracted parasitics), its area the placed cells', and DRC the router's and
+signoff's deck. walker-7 to walker-9 move the walker's SRAMs from a central
+column into north and south tiers (``walker-7.rst``).
+
 Records: ``first_synthesis.rst`` (cell counts), ``bank-1.rst`` (outline),
 ``bank-4.rst`` (scan enable), ``bank-10.rst`` (queue depth 6 and the bank's
 global route), ``walker-1.rst``, ``walker-2.rst``, ``walker-4.rst``,
-``walker-5.rst`` (the walker's global route), and
+``walker-5.rst`` (the walker's global route), ``walker-7.rst`` (SRAM tiers),
+``bank-11.rst`` (first routed bank and its signoff run), and
 ``checks.rst`` (the flow's own checks failing on bad inputs, and the supply
 fault of bank-6).

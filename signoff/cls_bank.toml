@@ -1,4 +1,4 @@
-include = ["signoff/cls_bank.limits.toml", "signoff/cls_bank.flow.toml"]
+include = ["signoff/cls_bank.limits.toml", "signoff/cls_bank.flow.toml", "signoff/cls_bank.power.toml"]
 design = "designs/cls_bank.json"
 
 [[macro]]

@@ -70,3 +70,13 @@ top-images: $(BUILD)/cls_top/global_route.done flow/scripts/top_images.py
 	  -rd congestion=$(BUILD)/cls_top/reports/asap7/cls_top/base/3_place_congestion.rpt \
 	  -rd placed_png=doc/top_placed.png -rd congestion_png=runs/top_congestion.png
 
+
+# PARTITION FEED POINTS
+# Generated from the top's floorplan: the via stacks from its M9 straps onto
+# each partition's M6 pins are that partition's supply sources in signoff.
+.PHONY: partition-feeds
+partition-feeds: $(BUILD)/cls_top/floorplan.done flow/scripts/partition_feeds.tcl
+	FEEDS_ODB=$(BUILD)/cls_top/results/asap7/cls_top/base/2_floorplan.odb FEEDS_INSTANCE=u_bank0 \
+	  FEEDS_OUTPUT=signoff/cls_bank.power.toml openroad -no_init -exit flow/scripts/partition_feeds.tcl
+	FEEDS_ODB=$(BUILD)/cls_top/results/asap7/cls_top/base/2_floorplan.odb FEEDS_INSTANCE=u_walker \
+	  FEEDS_OUTPUT=signoff/cls_walker.power.toml openroad -no_init -exit flow/scripts/partition_feeds.tcl

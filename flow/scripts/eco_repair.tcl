@@ -86,9 +86,7 @@ utl::info FLW 971 "$touched nets to route again after the ECO."
 global_route -end_incremental
 
 # ROUTE THE TOUCHED NETS
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 global_connect
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
