@@ -29,11 +29,10 @@ $(1)_orfs = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$$(CURDIR)/flow/$(2)/config.mk WORK_HOME=$$(CURDIR)/$$(BUILD)/$(2) \
   NUM_CORES=$$(NUM_CORES) DONT_USE_CELLS='$$(DONT_USE)' $$($(1)_overrides)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-congestion $(1)-cts $(1)-route $(1)-eco $(1)-final
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-congestion $(1)-cts $(1)-route $(1)-final
 $(1)-synth: $$(BUILD)/$(2)/synth.done
 $(1)-cts: $$(BUILD)/$(2)/cts.done
 $(1)-route: $$(BUILD)/$(2)/route.done
-$(1)-eco: $$(BUILD)/$(2)/eco.done
 $(1)-final: $$(BUILD)/$(2)/final.done
 $(1)-floorplan: $$(BUILD)/$(2)/floorplan.done
 $(1)-place: $$(BUILD)/$(2)/place.done
@@ -78,10 +77,7 @@ $$(BUILD)/$(2)/cts.key: $$(BUILD)/$(2)/place.key FORCE
 $$(BUILD)/$(2)/route.key: $$(BUILD)/$(2)/cts.key FORCE
 	@scripts/stage_key.sh $$@ $$< flow/common.mk@ROUTING flow/$(2)/config.mk@ROUTING
 
-$$(BUILD)/$(2)/eco.key: $$(BUILD)/$(2)/route.key FORCE
-	@scripts/stage_key.sh $$@ $$< flow/scripts/eco_repair.tcl
-
-$$(BUILD)/$(2)/final.key: $$(BUILD)/$(2)/eco.key FORCE
+$$(BUILD)/$(2)/final.key: $$(BUILD)/$(2)/route.key FORCE
 	@scripts/stage_key.sh $$@ $$< flow/common.mk@FINISH
 
 $$(BUILD)/$(2)/cts.done: $$(BUILD)/$(2)/cts.key $$(BUILD)/$(2)/place.done
@@ -90,19 +86,9 @@ $$(BUILD)/$(2)/cts.done: $$(BUILD)/$(2)/cts.key $$(BUILD)/$(2)/place.done
 
 $$(BUILD)/$(2)/route.done: $$(BUILD)/$(2)/route.key $$(BUILD)/$(2)/cts.done
 	$$($(1)_orfs) do-route
-	cp $$(BUILD)/$(2)/results/asap7/$(2)/base/5_2_route.odb $$(BUILD)/$(2)/results/asap7/$(2)/base/5_2_route_pre_eco.odb
 	cp $$< $$@
 
-# The ECO starts from the routed database as the router left it, so that it
-# repeats when only its own script changes.
-$$(BUILD)/$(2)/eco.done: $$(BUILD)/$(2)/eco.key $$(BUILD)/$(2)/route.done
-	rm -f $$(BUILD)/$(2)/results/asap7/$(2)/base/5_2_eco.done
-	$$($(1)_orfs) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco
-	test -f $$(BUILD)/$(2)/results/asap7/$(2)/base/5_2_eco.done
-	$$($(1)_orfs) do-5_3_fillcell do-5_route do-5_route.sdc
-	cp $$< $$@
-
-$$(BUILD)/$(2)/final.done: $$(BUILD)/$(2)/final.key $$(BUILD)/$(2)/eco.done
+$$(BUILD)/$(2)/final.done: $$(BUILD)/$(2)/final.key $$(BUILD)/$(2)/route.done
 	$$($(1)_orfs) do-finish do-gds
 	ln -sf results/asap7/$(2)/base/6_final.odb $$(BUILD)/$(2)/final.odb
 	ln -sf results/asap7/$(2)/base/6_final.gds $$(BUILD)/$(2)/final.gds

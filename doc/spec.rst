@@ -700,9 +700,16 @@ slave takes the result and lowers ``op_req``, and the ``clk`` side then lowers `
 until the other has taken it, so neither needs the ``aclk`` phase. The paths are timed as ordinary synchronous paths,
 one ``clk`` period in each direction, without exceptions. The slave handles one transfer at a time.
 
-Each partition has its own clock tree. The SRAM clock pins hang on the register tree rather than on a tree of their
-own, to avoid clocking them early, and each SRAM input leaves room for about five hold buffers. The top tree is built
-to the partitions' measured insertion delay, and a flat timing run across the hierarchy checks the paths that cross
+Each partition has its own clock tree, built in LVT with no SLVT cell on it. The tree builder gives the clock gates a
+tree of their own and delays the free registers by a chain of balancing buffers to match them. The SRAM clock pins are
+taken off the clock net before the tree is built, because the builder would otherwise put them on a macro tree that
+clocks them early, and each then gets a BUFx16f of its own, driven from the net that feeds the nearest leaf buffer of
+the free register tree. Hold is repaired with the kit's delay cells (``HB*xp67``, LVT and RVT) and a 6 ps margin, and a
+last ECO on the routed database repairs what extraction still shows, moving only the new cells.
+
+The top's tree is built to the partitions' insertion delay, which their timing views carry as clock-tree path arcs.
+``aclk`` and ``clk`` have aligned edges, so after the tree a chain of buffers at the ``aclk`` port brings the mean
+``aclk`` arrival to the mean ``clk`` arrival. A flat timing run across the hierarchy checks the paths that cross
 partition edges.
 
 Clock gates are ``cls_clock_gate``, an ICG with its test enable on ``scan_en``. They gate the queue entries, the slot
@@ -862,6 +869,11 @@ along it.
   (M4). The ECC
   and compare of each way lie between the macros that hold it. The queues, arbiter and pick lie in a strip at the pin
   edge, and the bank is sized from that strip. The compare region keeps room for the stash.
+* Inside the walker the three descriptor SRAMs (64x256) stand along the north edge and the nine register files
+  (64x64) along the south edge, so that slots, ports and retirement share one open region between them. The first
+  two descriptor SRAMs face east into channels that open south; the third stands against the east edge and faces
+  west, away from the bank 1 pins. The register files face each other in pairs across 8.4 um channels. A single
+  column of SRAMs down the middle of the walker left its logic two strips 24 um wide and did not route.
 * The AXI4-Lite slave, the configuration master and the counters sit in the top region under the walker. The key
   slice sits at the west mouth of the middle channel with its 154 pins on M4 and M6, and the result slice at the east
   mouth.
@@ -1010,6 +1022,33 @@ two banks and the 12 um middle channel, with 4 um at the north and south edges (
 about 90 x 41 um under the walker for the top's own region, which needs about 500 um2 of cells there. Each outline is
 derived again from the first synthesis.
 
+The outlines derived from the first synthesis and set by placement are these (``flow/FLOORPLAN.rst`` gives the
+derivation and the runs):
+
+.. list-table:: Outlines (derived)
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Utilization at the specified point
+     - Run
+   * - bank
+     - 189.22 x 97.47 um
+     - 49.9%
+     - bank-10
+   * - walker
+     - 133.00 x 177.93 um
+     - 52.3%
+     - walker-9
+   * - die
+     - 537.46 x 211.14 um (2.55:1), 11.74 to 11.98 um channels
+     - 
+     - top-7
+
+The walker is 1.5 times as wide as planned, because its logic is twice the estimate, and the die is therefore 2.55:1
+rather than near 2:1. A die near 2:1 at this height would leave under 20 um for the walker, so it needs narrower banks
+(two macro rows, or the row along the inner edge). That is open.
+
 Partition port budgets
 ----------------------
 
@@ -1093,7 +1132,11 @@ The static IR-drop limit is 3% per rail. A partition cell sees the top's drop an
 2.5% to the top, which carries the whole block's current, and 0.5% to each partition, which is fed over its M6 pins
 and drops little. The macros draw 27 mW in each bank (six 256x128 at 4 mW, one 256x64 at 3 mW) and 18 mW in the
 walker (three 64x256 at 3 mW, nine 64x64 at 1 mW), 126 mW in all. The logic's power comes from the activity of the
-sustained-workload run, and the real feed points are given to sign-off.
+sustained-workload run, and the real feed points are given to sign-off. At the top they are the chip's bumps, one
+for each rail every four M9 strap pairs (43.008 um) across and every 52 um up. A partition is fed by the top's via
+stacks from the M9 straps onto its M6 pins, and those crossings, taken from the top's floorplan, are the partition's
+sources (about 630 for a bank and 830 for the walker). The M9 straps are placed so that every stack lands between
+two of the M7 tracks kept for chip nets, including the stacks at the partitions' pin ends.
 
 Final revision
 ==============

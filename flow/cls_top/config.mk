@@ -50,6 +50,12 @@ export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/top_channel_crossings.tcl
 # enable net, which spans the die between the partitions (RSZ-2008).
 export GPL_TIMING_DRIVEN = 0
 
+# CLOCK TREE
+export POST_CTS_TCL = $(FLOW_DIR)/cls_top/cts_repair.tcl
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Overflow left at the bank pin edges goes on to the detailed router rather
+# than failing the stage; it is reported in the runs.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

@@ -1,0 +1,60 @@
+# FLAT TIMING ACROSS THE HIERARCHY
+# Reads the final netlist and extracted parasitics of every level, links the
+# top with the walker and the four banks as their own netlists, and times the
+# whole block at one corner in one mode. Run by scripts/flat_timing.sh.
+#   FLAT_CORNER (SS or FF), FLAT_MODE (func or shift), FLAT_BUILD, FLAT_REPORT
+
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set build $::env(FLAT_BUILD)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# LIBRARIES OF THE CORNER
+set pattern [dict get {SS {*_SS_*} FF {*_FF_*}} $corner]
+foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*]] {
+  if {[string match $pattern [file tail $lib]] && [regexp {_(L|R|SL)VT_} $lib]} {
+    read_liberty $lib
+  }
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64 fakeram7_64x256} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# NETLISTS
+proc final {level suffix} {
+  global build
+  return $build/$level/results/asap7/$level/base/6_final.$suffix
+}
+foreach level {cls_bank cls_walker cls_top} {
+  if {![file exists [final $level v]] || ![file exists [final $level spef]]} {
+    puts "FAIL flat timing: no final netlist or parasitics of $level"
+    exit 1
+  }
+  read_verilog [final $level v]
+}
+link_design cls_top
+
+# PARASITICS
+read_spef [final cls_top spef]
+read_spef -path u_walker [final cls_walker spef]
+foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+  read_spef -path $bank [final cls_bank spef]
+}
+
+# CONSTRAINTS
+# The top's SDC names only top ports and leaf pins, so it serves the flat
+# netlist as written; its port budgets then count from the mean arrival at
+# every register of the block.
+set ::clock_tree_built 1
+read_sdc flow/cls_top/cls_top.$mode.sdc
+set_propagated_clock [all_clocks]
+
+set report [open $::env(FLAT_REPORT) w]
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts $report [format "flat %s %s setup_slack_ps %.1f hold_slack_ps %.1f" $mode $corner \
+  [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+close $report
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
