@@ -51,15 +51,18 @@ covered, and names what is still missing.
        one copy of the request data per bank from the same issue register flops. Each bank's fan-out and return
        registers sit in the channel segment facing it.
      - top global route without overflow, with its congestion map
-     - fixed in the RTL and placed so in run walker-2, top route not yet run
+     - open. The global route of the placed top (top-7) leaves 2,571 overflow, almost all in the west and east
+       channel segments that face the south banks, where the walker's pin band for each south bank is 37 um tall
+       (it was 48.7 um before the walker's SRAM tiers). The top is routed with the overflow handed to the detailed
+       router
    * - R4
      - high
      - Seven macros in one row take 127 to 135 um of a 158 um bank, the strip left is too small for the cells, and
        about 1,550 row nets cross the inner macro (117%).
      - The ECC and compare of each way sit between the macros that hold it, the masked key is broadcast, rows are
        staged per macro, and the bank is sized from its row and strip.
-     - bank global route of run bank-10, without overflow
-     - covered, bank layout picture not yet made
+     - bank global route of run bank-10, without overflow, and the routed bank (bank-12, no router violation)
+     - covered, with the bank layout picture ``doc/bank_routed.png``
    * - R5
      - high
      - The base at 50% leaves 6 points for the stash (4.3 to 5.3 points) plus hold buffers on about 845 SRAM inputs and
@@ -67,7 +70,7 @@ covered, and names what is still missing.
      - Utilization is read at one point, the placed design with scan before the clock tree, over the core less macros
        and halos. The stash has at most 6 points.
      - CI floorplan check (``scripts/check_floorplan.sh``), seen failing on planted faults
-     - check written. The bank reads 49.9% (bank-10), the walker 57.1% against 53% (walker-2)
+     - check written. The bank reads 49.9% (bank-10), the walker 52.3% (walker-9)
    * - R6
      - high
      - Word 13 of a row has been acknowledged when a core reset alone clears the staging. Words 14 to 23 and the
@@ -114,22 +117,24 @@ covered, and names what is still missing.
      - 0.5% to each partition and 2.5% to the top. The top has M5 and M6 straps in its own regions, via stacks from M8
        to the partitions' M6 pins are counted in the M7 budget, and sign-off gets the real feed points.
      - ``signoff`` IR check at each level
-     - not yet run
+     - open. Fed over its 18 M6 pin shapes alone, the routed bank dropped 0.54% against 0.5% (bank-11). Its real
+       feed points, the top's via stacks, are given to sign-off from bank-12 on
    * - R12
      - low
      - After a random start a gated slot holds a stale pending fetch. Its gate never opens during reset, so it issues
        a phantom access after reset.
      - The local reset is part of every clock gate's enable.
-     - ``reset_core`` and ``reset_both`` at the minimum length, from a known state
-     - not covered. A reset from a random start state is covered only by signoff's gate-level runs from random
-       starts, if those run it at all
+     - ``reset_core`` and ``reset_both`` at the minimum length; ``reset_both`` from random flop values
+     - covered
    * - R13
      - low
      - The root registers have no defined reset value. A four-state run shows unknown bank selects, or keys walk from
        a zero root without software knowing.
      - A core reset sets the empty root, on which every key misses, and sets STATUS bit 0.
-     - ``basic`` (a key on the empty root, STATUS after reset), ``reset_core`` (keys right after the reset)
-     - partly covered. The four-state Icarus run is not written yet
+     - ``basic`` (a key on the empty root, STATUS after reset), ``reset_core`` (keys right after the reset), and the
+       four-state Icarus run (``scripts/xcheck.sh``), in which no control output of the top or of a partition pin is
+       unknown from the first cycle after reset
+     - covered
    * - R14
      - high
      - Key A is every fourth key and the banks are busy. A commit of the leaf that the root selects clears the merge

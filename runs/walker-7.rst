@@ -50,3 +50,37 @@ same cells read 50.3% against the 53% target. walker-8 therefore narrows the
 two inner descriptor channels from 10 to 8 um, which widens the east pocket
 to 15 um, and lowers the outline by 5.4 um (20 rows) to 177.93 um, which should
 bring the utilization to about 52.8%.
+
+walker-8 and walker-9
+---------------------
+
+walker-8 lowered the outline and narrowed the two inner descriptor channels,
+and read 52.4% and +0.1 ps, but still left 878 overflow, now concentrated at
+x 110 to 131 um and y 110 to 140 um: just below the third descriptor SRAM,
+where its pins met the bank 1 pin band at the east edge. walker-9 turns that
+SRAM to R0 and stands it against the east edge, so that it faces west into
+the second channel, which it shares with the second SRAM (21 um wide), and
+keeps the inner channel at 10 um. The east edge then carries only bank 1's
+pins.
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M3              580670        425852           73.34%             0 /  1 /  1
+   M5              501705        255071           50.84%             0 /  1 /  1
+   Total          2331262       1337610           57.38%             0 /  2 /  2
+   [INFO GRT-0018] Total wirelength: 902404 um
+
+========================= ============ ============ ============
+Figure                    walker-7     walker-8     walker-9
+========================= ============ ============ ============
+Outline (um)              133 x 183.33 133 x 177.93 133 x 177.93
+Utilization               50.3%        52.4%        52.3%
+Placed WNS (SS)           -0.6 ps      +0.1 ps      -1.0 ps
+Global-route overflow     1,002        878          2
+Wire                      0.98 m       0.93 m       0.90 m
+========================= ============ ============ ============
+
+walker-9 was placed in a scratch build folder with the SRAM script given on
+the command line, and its results were taken into the walker's build once
+the script was committed unchanged, so that the stage keys match.
