@@ -68,3 +68,46 @@ The tree of bank-11 also held 157 SLVT dummy loads, which the project's own
 layout check caught. bank-12 repeats the tree with SLVT barred from it and a
 stronger buffer at each SRAM, and adds the ECO stage for the hold and slew
 misses.
+
+bank-12
+-------
+
+bank-12 repeats the tree with SLVT barred from it (the project's layout
+check then passes, 26 of 26) and a BUFx16f at each SRAM, and the whole
+signoff run was repeated with the partition's real feed points.
+
+::
+
+   SIGNOFF FAIL cls_bank (not signed off): 23 passed; failed: ir, slack, clocks, electrical, record
+   fail hold/func/FF: -0.025391 ns (at least 0), req_data[389] to g_queue[2].u_queue.in_data[91]$_DFF_P_/D; 42 of 13226 endpoints miss
+   fail slew/func/SS: 7 pins over; worst input58/A 0.4086 ns (at most 0.32), hold5446/Y 0.4071 ns (at most 0.32)
+   fail port_skew/func/SS/clk: 0.050816 ns (at most 0.04165); 40 of 610 port registers over
+   fail slew/func/TT: 209.73 ps (at most 60); 1078 of 6129 pins over
+   fail drop/VDD: 0.72514 % (at most 0.5), 5.08 mV at sram_clkbuf_g_row_1_u_sram_u_macro_clk
+   fail drop/VSS: 0.76329 % (at most 0.5), 5.34 mV at sram_clkbuf_g_row_1_u_sram_u_macro_clk
+   error run: runs/signoff.csv has no row for cls_bank: run once with --record, and commit it
+
+========================== ================ ================
+Figure                     bank-11          bank-12
+========================== ================ ================
+Setup slack, SS            +38.5 ps         +13.0 ps
+Hold slack, FF             -23.5 ps (56)    -25.4 ps (42)
+Slew misses (SS)           21 pins          7 pins
+Port registers over        65 of 610        40 of 610
+Clock-pin slew over 60 ps  1,171 pins       1,078 pins
+IR drop                    0.54% (pins)     0.76% (feeds)
+SLVT clock cells           157              0
+========================== ================ ================
+
+The clock report on the routed bank (``scripts/clock_report.sh`` with the
+flow's own extraction) reads a mean register arrival of 406 ps at SS and 240
+ps at FF, a spread of 153 and 110 ps, and the SRAMs 30 ps after the mean. The
+scan flush passes on the routed bank (23 chains of 266 to 267). With the
+real feed points the drop is higher than over whole pin shapes, since the
+stacks stand 10.75 um apart along each M6 strap; the worst is at the SRAM
+clock buffers on the north edge.
+
+What bank-12 leaves open stands in ``signoff/pending``. The next changes are
+a tree with less spread between the clock gates' branches, which would also
+relieve the hold, port-skew and slew items, and a look at the grid over the
+macro row.

@@ -22,6 +22,7 @@ bank-8   bank   3   189.22 x 102.06 placed        22,648 4,051    50.1% +100.1 0
 bank-9   bank   4   189.22 x 102.06 placed        20,848 3,611    44.7% +80.3  0       -14.5   0        not run
 bank-10  bank   4   189.22 x 97.47  placed        20,773 3,608    49.9% +129.1 0       -14.4   0        not run
 bank-11  bank   4   189.22 x 97.47  routed        25,244 4,346    49.9% +38.5  0       -23.5   0        clean
+bank-12  bank   4   189.22 x 97.47  routed        25,152 4,351    49.9% +13.0  0       -25.4   0        clean
 walker-1 walker 1   147.10 x 183.33 repair cut                          -52.5  -33,739                  not run
 walker-2 walker 2   139.32 x 183.33 placed        64,478 8,961    57.1% -41.3  -125    -16.8            not run
 walker-3 walker 3   133.00 x 183.33 stopped                                                             not run
@@ -59,7 +60,8 @@ The global route of walker-4 was cut after 14 passes on overflow. walker-6
 is walker-5's netlist in a wider outline, only to see whether area would
 route it (``walker-5.rst``).
 
-bank-11 is routed: its timing is signoff's (setup at SS, hold at FF, on
+bank-11 and bank-12 are routed: their timing is signoff's (setup at SS, hold at FF, on
+bank-12  bank   4   189.22 x 97.47  routed        25,152 4,351    49.9% +13.0  0       -25.4   0        clean
 extracted parasitics), its area the placed cells', and DRC the router's and
 signoff's deck. walker-7 to walker-9 move the walker's SRAMs from a central
 column into north and south tiers (``walker-7.rst``).

@@ -9,18 +9,21 @@ partition placed four times, and a top with the AXI4-Lite port that writes
 rules and nodes. The banks hold 4,096 rules and 1,024 nodes in 40 SRAM macros
 in all.
 
-![Placed top: banks at the corners, walker in the centre column ](doc/top_placed.png)
+![Routed bank partition (bank-12): the six row SRAMs and the node SRAM along the north edge, with the way logic in the channels between them and the queues in the strip along the south](doc/bank_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
-[runs/](runs/runs.rst).
+[runs/](runs/runs.rst), and the floorplan derivation in
+[flow/FLOORPLAN.rst](flow/FLOORPLAN.rst).
 
 ## Status
 
-The block is not signed off. This revision has its full RTL, testbench,
-constraints and a flow that places every level; routing, the clock trees and
-the whole `signoff run` are the next work. Figures come from the runs in
+The block is not signed off. Every level is placed on its designed floorplan
+within the placed timing target. The bank partition is routed to GDS and has
+a whole signoff run, which fails on hold, clock slew and port-register skew
+(listed in `signoff/pending`). The walker and the top are past their clock
+trees and are being routed. Figures come from the runs in
 [runs/runs.rst](runs/runs.rst) on the commit that carries this README.
 
 | Target | Specification | Measured | Run | State |
@@ -28,16 +31,21 @@ the whole `signoff run` are the next work. Figures come from the runs in
 | Throughput, stated workload | 600 Mkeys/s or more | 688 Mkeys/s | testbench `workload` (signoff bench, cls_top) | met |
 | Single flow, four flows | line rate | 1,165.8 and 807.4 Mkeys/s | testbench `flows` | met |
 | Bank placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | +129.1 ps, TNS 0 | bank-10 | met |
-| Walker placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | -3.7 ps, TNS -8 ps (global route of walker-5 still overflows) | walker-5 | met at placement |
-| Top placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | -126.4 ps, TNS -1.9 ns in 537.46 x 211.14 um, global-route overflow 16,744 | top-6 | open |
+| Walker placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | -1.0 ps, TNS -2 ps | walker-9 | met |
+| Top placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | -6.2 ps, TNS -20 ps | top-8 | met |
 | Bank utilization (placed, before the tree) | 50% | 49.9% in 189.22 x 97.47 um | bank-10 | met |
-| Walker utilization | 53% | 52.6% in 133.00 x 183.33 um | walker-5 | met |
-| Die outline | rectangular, near 2:1, channels at most 12 um | 537.46 x 211.14 um (2.55:1), 11.88 um channels | top-6 | aspect open |
-| Placed cells, whole block | about 118,000 | about 149,900 (walker 52,984, banks 4 x 20,773, top 13,813 placed) | bank-10, walker-5, top-6 | over, estimate corrected in the specification |
-| Scan chains | at most 300 flops, within each level | bank 23 chains of 266 to 267 | bank-10 | met at the bank |
-| Mutants (26 of 30, 14 of 20 control) | every level | top 86.7% and 90%, walker 96.7% and 95%, bank 83.3% and 100% | signoff mutants at each level | bank open |
-| Routing, clock trees, IR drop, DRC, LVS, signoff | SIGNOFF PASS at every level | not run | | open |
-
+| Walker utilization | 53% | 52.3% in 133.00 x 177.93 um | walker-9 | met |
+| Die outline | rectangular, near 2:1, channels at most 12 um | 537.46 x 211.14 um (2.55:1), 11.74 to 11.98 um channels | top-8 | aspect open |
+| Global route | no overflow | bank 0 (bank-12), walker 2 (walker-9), top 2,571 (top-7) | | top open (R3) |
+| Placed cells, whole block | about 118,000 | about 149,900 | bank-10, walker-5, top-6 | over, estimate corrected in the specification |
+| Scan chains | at most 300 flops, within each level | bank 23 chains of 266 to 267 flushed on the routed bank; walker 31 chains of 272 to 273 flushed on the placed walker; top 13 own chains of 96 to 254 | bank-12, walker-9, top-6 | met |
+| Bank signoff, setup | 0 or more | +38 ps at SS | bank-12 | met |
+| Bank signoff, hold | 0 or more | -25.4 ps at FF, 42 of 13,226 endpoints (request inputs) | bank-12 | open |
+| Bank clocks | clock-pin slew at TT at most 60 ps, port registers within 41.65 ps of the mean | slew up to 210 ps on 1,078 pins, port registers up to 50.8 ps | bank-12 | open |
+| Bank routing, DRC, LVS | clean | router and deck clean, LVS clean (traced metal) | bank-12 | met |
+| Mutants (26 of 30, 14 of 20 control) | every level | top 86.7% and 90%, walker 96.7% and 95%, bank 27 of 30 and 100% | signoff mutants at each level | met |
+| Coverage | 90% of lines and branches | bank 100% and 98.6% (in CI at every level) | signoff coverage | met at the bank |
+| Four-state reset run | no control output unknown after reset | none unknown over 148 cycles and 12 keys | `scripts/xcheck.sh` | met |
 
 ## Building
 
@@ -47,9 +55,15 @@ the whole `signoff run` are the next work. Figures come from the runs in
 |---|---|
 | `make ci` | the test command: the checks that `.ci/run` runs on every landing |
 | `make bank-place`, `make walker-place`, `make top-place` | each level through placement |
-| `make bench` | the top testbench in Verilator, every run |
+| `make bank-final`, `make walker-final`, `make top-final` | each level through the clock tree, routing and GDS (the top reads the partitions' abstracts) |
+| `make top-abstracts` | LEF and one Liberty view a corner of each routed partition |
+| `make partition-feeds` | the partitions' signoff feed points from the top's grid |
+| `make xcheck` | the four-state reset run and its planted fault |
+| `make scan-flush LEVEL=cls_bank ODB=...` | a scan flush of every chain of a level |
+| `make check-layout LEVEL=...`, `make clock-report LEVEL=...` | the project's own layout and clock checks on a final database |
 
-The test command is `make ci` (called by `.ci/run`).
+The test command is `make ci` (called by `.ci/run`). `scripts/flat_timing.sh`
+times the whole block flat from every level's final netlist and parasitics.
 
 ## Tools
 
@@ -63,21 +77,25 @@ The project needs these installed tools:
 
 ## Open items
 
-- The top misses its placed timing by 126 ps and overflows in the channels
-  (top-6); the walker's global route overflows (walker-5, 197,072 at 84% of M2 to M6
-  tracks, also in a 20% wider trial outline), so its slot selects and
-  response fan-in need less wiring. Routing, the clock
-  trees, GDS and the whole `signoff run` have not been run at any level.
-- The bank's own mutant draw catches 25 of 30 (bar 26); the item stands in
-  `signoff/pending` with its survivors.
+- Bank: hold at the fast corner misses by up to 25 ps on 42 request-input
+  endpoints, the clock-pin slew at the typical corner reaches 210 ps on the
+  queue entries' leaf nets, and 40 port registers lie up to 51 ps from the
+  mean clock arrival. The tree builder gives the clock gates a tree of their
+  own and the register arrivals spread over 150 ps. A scripted ECO on the
+  routed database was tried and withdrawn (its detailed route reported
+  397,928 violations in its first pass).
+- The walker and the top are not yet routed, so their signoff runs, the flat
+  timing run and the hierarchy clock report are still to come. After the
+  tree the walker is at -65 ps setup (the slot clock gates' enables), the
+  top at -101 ps (the rst_n input into the aclk side).
+- The top's global route overflows 2,571, in the channel segments facing the
+  south banks (R3), and the die is 2.55:1, not near 2:1.
 - The locked top limits give no func budget for `rst_n`, `aresetn` and the
   partitions' scan ports; the early run lists them in `signoff/pending`.
 - Three testbench checks of the `stop_merge` and `ecc_queues` runs have not
   yet been seen to fail on a bad input: the staging refusal, the 2-to-4-flow
   rate bound and the retirement time limit.
-- Not yet written: a reset from a random start state in the testbench, the
-  four-state Icarus run, and the round-trip assertion at the walker's issue
-  and receipt registers.
 - The early stop relies on software listing each leaf's subtables by
   ascending best rule ID; an unsorted list is defined by the same rule and can
   miss a lower rule.
+- The final revision (the stash) is not built, and the RTL is not frozen.
