@@ -39,7 +39,8 @@ trees and are being routed. Figures come from the runs in
 | Global route | no overflow | bank 0 (bank-12), walker 2 (walker-9), top 2,571 (top-7) | | top open (R3) |
 | Placed cells, whole block | about 118,000 | about 149,900 | bank-10, walker-5, top-6 | over, estimate corrected in the specification |
 | Scan chains | at most 300 flops, within each level | bank 23 chains of 266 to 267 flushed on the routed bank; walker 31 chains of 272 to 273 flushed on the placed walker; top 13 own chains of 96 to 254 | bank-12, walker-9, top-6 | met |
-| Bank signoff, setup | 0 or more | +38 ps at SS | bank-12 | met |
+| Bank signoff, setup | 0 or more | +13.0 ps at SS | bank-12 | met |
+| Bank IR drop | 0.5% (the partition's share of 3%) | 0.76% at the top's feed points | bank-12 | open |
 | Bank signoff, hold | 0 or more | -25.4 ps at FF, 42 of 13,226 endpoints (request inputs) | bank-12 | open |
 | Bank clocks | clock-pin slew at TT at most 60 ps, port registers within 41.65 ps of the mean | slew up to 210 ps on 1,078 pins, port registers up to 50.8 ps | bank-12 | open |
 | Bank routing, DRC, LVS | clean | router and deck clean, LVS clean (traced metal) | bank-12 | met |
