@@ -38,6 +38,8 @@ top-3    top    4   543.78 x 220.32 placed        13,501 2,246    17.3% +0.47  0
 top-4    top    4   543.78 x 220.32 placed                              +0.10  0       -59.2   18,155   not run
 top-5    top    4   543.78 x 220.32 placed        13,780 2,297    17.7% -105.3 -1,646  -59.2   956      not run
 top-6    top    4   537.46 x 211.14 placed        13,813 2,318    20.5% -126.4 -1,937  -25.4   382      not run
+top-7    top    5   537.46 x 211.14 placed                              -28.0  -204    -26.1   2,571    not run
+top-8    top    5   537.46 x 211.14 clock tree                          -88.7  -1,198  +5.7             not run
 ======== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
 
 top-1 is the first placed top on the walker-4 and bank-10 abstracts, in the die that
@@ -47,6 +49,10 @@ timing and channel overflow are open.
 full global route for top-3 and top-5 and the router's first pass for the
 others; the top's area and utilization count its own cells and taps over its
 own rows.
+
+top-8's figures are after its clock tree, on placement parasitics; its placed
+figures are -6.2 ps and TNS -20 ps. RTL 5 of the top has no reset on the
+slices' data registers.
 
 RTL numbers count the netlists of each level. Walker RTL 3 has one best rule
 ID lookup a port pass, and RTL 4 of both levels is the package with a queue

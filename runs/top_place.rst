@@ -162,3 +162,55 @@ Run times on four cores: synthesis 0.5 min, floorplan 1.3 min, placement
 Not run: clock tree, hold repair, detailed routing and the drop analysis.
 On top-3, 50 rounds of rip-up raised the total overflow from its first pass,
 so the first pass is the figure compared between runs.
+
+top-7 and top-8: the slices without reset, the walker's SRAM tiers, a tree
+-------------------------------------------------------------------------
+
+top-7 places the top with the slices' data registers free of reset, on the
+walker-9 abstract (SRAM tiers, 133.00 x 177.93 um) and the placed bank-10
+abstract. All 30 failing paths of top-6 ran from the core reset register to
+the key slice's data registers; with that reset gone the placed top reads
+-28.0 ps, TNS -204 ps. top-8 repeats it on the abstract of the routed bank
+(bank-12, with its extracted parasitics): -6.2 ps, TNS -20 ps, within the
+-42 ps target.
+
+The global route of the placed top-7 overflows more than top-6 did:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              491094        183169           37.30%             2 /  0 / 521
+   M3              618572        151877           24.55%             0 /  3 / 1301
+   M4              466516        126478           27.11%             2 /  0 / 242
+   M5              445027         58725           13.20%             0 /  3 / 342
+   M6              282519         24794            8.78%             1 /  0 / 91
+   M7              157983         12450            7.88%             0 /  2 / 74
+   Total          2461711        557493           22.65%             5 /  8 / 2571
+
+Nearly all of it lies in the west and east channel segments facing the south
+banks (x 180 to 210 um and 320 to 350 um, y 50 to 80 um). The walker's pin
+band for each south bank is 37 um tall now that its register files stand
+along its south edge, against 48.7 um before, so each segment's fan-out and
+return registers meet more pins in a shorter stretch. R3 stays open; the
+next floorplan change is to let those bands run down past the register file
+tier on M6 (which the SRAMs do not block) or to lower the tier.
+
+The clock tree
+--------------
+
+The tree builder balances the top's registers to the partitions' insertion
+delay, which their views carry as clock-tree path arcs, and the clk tree of
+top-7 ended 763 ps after the small aclk tree. The rst_n input (budgeted
+against clk) and the clk to aclk transfer paths then missed by 450 ps. After
+the tree a chain of BUFx8 at the aclk port now takes up the difference of
+the mean arrivals (30 buffers in top-8):
+
+::
+
+   [INFO FLW-0981] clk ends 715.2 ps after aclk at WC: 30 buffers at the aclk port.
+   worst slack max -88.73
+   tns max -1198.19
+   worst slack min 5.70
+
+The worst remaining paths run from the rst_n input, budgeted at 290 ps after
+the mean clk arrival, through the AXI slave's ready logic to aclk registers.
