@@ -45,7 +45,7 @@ trees and are being routed. Figures come from the runs in
 | Bank clocks | clock-pin slew at TT at most 60 ps, port registers within 41.65 ps of the mean | slew up to 210 ps on 1,078 pins, port registers up to 50.8 ps | bank-12 | open |
 | Bank routing, DRC, LVS | clean | router and deck clean, LVS clean (traced metal) | bank-12 | met |
 | Mutants (26 of 30, 14 of 20 control) | every level | top 86.7% and 90%, walker 96.7% and 95%, bank 27 of 30 and 100% | signoff mutants at each level | met |
-| Coverage | 90% of lines and branches | bank 100% and 98.6% (in CI at every level) | signoff coverage | met at the bank |
+| Coverage | 90% of lines and branches | top 98.9% and 97.7%, walker 100% and 100%, bank 100% and 98.6% | signoff coverage in CI at every level | met |
 | Four-state reset run | no control output unknown after reset | none unknown over 148 cycles and 12 keys | `scripts/xcheck.sh` | met |
 
 ## Building
