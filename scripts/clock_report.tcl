@@ -3,17 +3,7 @@ set project [file normalize [file dirname [info script]]/..]
 set corners $::env(CLOCK_CORNERS)
 set limits $::env(CLOCK_LIMITS)
 
-set failures 0
-set passes 0
-proc check {condition what} {
-  if {[uplevel 1 [list expr $condition]]} {
-    incr ::passes
-    puts "PASS $what"
-  } else {
-    incr ::failures
-    puts "FAIL $what"
-  }
-}
+source $project/scripts/floorplan_rules.tcl
 
 # LIBERTY, DATABASE AND CONSTRAINTS
 define_corners {*}$corners
