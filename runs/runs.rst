@@ -32,6 +32,7 @@ walker-6 walker 4   153.31 x 183.33 placed        54,604 7,844    43.1% -14.6  -
 walker-7 walker 4   133.00 x 183.33 placed               7,569    50.3% -0.6   -2      -16.6   1,002    not run
 walker-8 walker 4   133.00 x 177.93 placed               7,509    52.4% +0.1   0       -20.7   878      not run
 walker-9 walker 4   133.00 x 177.93 placed               7,547    52.3% -1.0   -2      -18.8   2        not run
+walker-9 walker 4   133.00 x 177.93 clock tree                          -64.6  -7,168  +4.9             not run
 top-1    top    4   see below       placed                              -565.5 -75,898         yes      not run
 top-2    top    4   551.56 x 219.24 placed                              -1597  -513719 -1653            not run
 top-3    top    4   543.78 x 220.32 placed        13,501 2,246    17.3% +0.47  0       -59.2   42,009   not run

@@ -84,3 +84,27 @@ Wire                      0.98 m       0.93 m       0.90 m
 walker-9 was placed in a scratch build folder with the SRAM script given on
 the command line, and its results were taken into the walker's build once
 the script was committed unchanged, so that the stage keys match.
+
+The walker's clock tree (walker-9)
+----------------------------------
+
+The tree builder gave the walker's 349 clock gates a tree of their own and
+delayed the free registers to match, and the register arrivals spread over
+about 290 ps. After the tree the worst setup paths end at the slot clock
+gates' enables (the best-rule gate of each slot), whose clock arrives well
+ahead of the registers that compute the enable. A repair over every failing
+endpoint ran for 45 minutes without moving the worst slack, so the walker's
+repair on the tree is held to the worst tenth of the endpoints
+(``flow/cls_walker/cts_repair.tcl``):
+
+::
+
+   worst slack max -64.61
+   tns max -7167.85
+   worst slack min 4.89
+   [INFO RSZ-0032] Inserted 3690 hold buffers.
+
+The global route after the tree (1,928 clock nets, each with the tree
+builder's double-spacing rule) kept iterating on overflow and dropping that
+rule net by net (GRT-0273) for over an hour; it had not finished when this
+revision was landed, so the walker is not routed yet.
