@@ -23,7 +23,7 @@ The block is not signed off. Every level is placed on its designed floorplan
 within the placed timing target. The bank partition is routed to GDS and has
 a whole signoff run, which fails on hold, clock slew and port-register skew
 (listed in `signoff/pending`). The walker and the top are past their clock
-trees and are being routed. Figures come from the runs in
+trees; their routing and signoff runs are the next work. Figures come from the runs in
 [runs/runs.rst](runs/runs.rst) on the commit that carries this README.
 
 | Target | Specification | Measured | Run | State |
@@ -88,7 +88,9 @@ The project needs these installed tools:
 - The walker and the top are not yet routed, so their signoff runs, the flat
   timing run and the hierarchy clock report are still to come. After the
   tree the walker is at -65 ps setup (the slot clock gates' enables), the
-  top at -101 ps (the rst_n input into the aclk side).
+  top at -89 ps (the rst_n input into the aclk side). The walker's global
+  route after its tree had not converged (1,928 clock nets with the tree's
+  double-spacing rule).
 - The top's global route overflows 2,571, in the channel segments facing the
   south banks (R3), and the die is 2.55:1, not near 2:1.
 - The locked top limits give no func budget for `rst_n`, `aresetn` and the
