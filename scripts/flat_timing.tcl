@@ -54,6 +54,27 @@ set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts $report [format "flat %s %s setup_slack_ps %.1f hold_slack_ps %.1f" $mode $corner \
   [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+
+# CLOCK ARRIVALS ACROSS THE HIERARCHY
+# Register clock pins are grouped by the level that holds them.
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set level top
+  regexp {^(u_walker|u_bank[0-3])/} $name -> level
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    puts $report "clock $name has no arrival"
+    continue
+  }
+  lappend arrivals($level) $arrival
+}
+foreach level [lsort [array names arrivals]] {
+  set values [lsort -real $arrivals($level)]
+  set sum 0.0
+  foreach value $values { set sum [expr {$sum + $value}] }
+  puts $report [format "clock %s registers %d min_ps %.1f mean_ps %.1f max_ps %.1f" $level [llength $values] \
+    [lindex $values 0] [expr {$sum / [llength $values]}] [lindex $values end]]
+}
 close $report
 report_tns
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
