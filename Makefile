@@ -51,7 +51,8 @@ $$(BUILD)/$(2)/floorplan.key: $$(BUILD)/$(2)/synth.key FORCE
 
 $$(BUILD)/$(2)/place.key: $$(BUILD)/$(2)/floorplan.key FORCE
 	@scripts/stage_key.sh $$@ $$< flow/common.mk@PLACEMENT flow/$(2)/config.mk@PLACEMENT \
-	  flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/$(2)/pins.tcl
+	  flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/$(2)/pins.tcl \
+	  $$(wildcard flow/$(2)/bank_pins.txt)
 
 $$(BUILD)/$(2)/synth.done: $$(BUILD)/$(2)/synth.key
 	$$($(1)_orfs) do-yosys-canonicalize do-yosys do-1_synth
@@ -75,7 +76,7 @@ $$(BUILD)/$(2)/cts.key: $$(BUILD)/$(2)/place.key FORCE
 	  flow/scripts/cts_sram_detach.tcl flow/scripts/cts_repair.tcl $$(wildcard flow/$(2)/cts_repair.tcl)
 
 $$(BUILD)/$(2)/route.key: $$(BUILD)/$(2)/cts.key FORCE
-	@scripts/stage_key.sh $$@ $$< flow/common.mk@ROUTING flow/$(2)/config.mk@ROUTING
+	@scripts/stage_key.sh $$@ $$< flow/common.mk@ROUTING flow/$(2)/config.mk@ROUTING $$($(2)_route_inputs)
 
 $$(BUILD)/$(2)/final.key: $$(BUILD)/$(2)/route.key FORCE
 	@scripts/stage_key.sh $$@ $$< flow/common.mk@FINISH
@@ -102,12 +103,24 @@ $$(BUILD)/$(2)/congestion.done: $$(BUILD)/$(2)/congestion.key $$(BUILD)/$(2)/pla
 	cp $$< $$@
 endef
 
+# Scripts that a level's routing settings name, beyond the shared ones.
+cls_walker_route_inputs = flow/scripts/grt_allow_congestion.tcl
+cls_top_route_inputs    = flow/scripts/grt_allow_congestion.tcl
+
 $(eval $(call level,bank,cls_bank))
 $(eval $(call level,walker,cls_walker))
 $(if $(wildcard flow/cls_top/config.mk),$(eval $(call level,top,cls_top)))
 
 .PHONY: FORCE
 FORCE:
+
+# BANK PIN TABLE
+# The walker's bank-facing pins follow the placed bank's pins. The table is
+# committed and is written again only by hand, after the bank's pins move.
+.PHONY: bank-pin-table
+bank-pin-table: $(BUILD)/cls_bank/place.done
+	PINS_ODB=$(BUILD)/cls_bank/placed.odb PINS_OUTPUT=flow/cls_walker/bank_pins.txt \
+	  openroad -no_init -exit scripts/bank_pin_table.tcl
 
 # CHECKS
 .PHONY: xcheck scan-flush

@@ -5,7 +5,9 @@
 # on the half of its inner edge nearest that channel. Each bank's request
 # valids, request data copy, credits and responses face it: banks 0 and 2 on
 # the west edge, 1 and 3 on the east, the north banks above the channel and
-# the south banks below it. Keys enter west and results leave east at the
+# the south banks below it. A pin beside the register file tier leaves on M5
+# and M6 over it, since the register files block M1 to M4 only and stand
+# 1.9 um in from the side edges. Keys enter west and results leave east at the
 # channel. Configuration, events, scan, clock and reset leave south, towards
 # the top's region under the walker.
 
@@ -22,27 +24,18 @@ set response_width 66
 
 set channel_low [expr {$bank_height - $walker_base}]
 set channel_high [expr {$channel_low + $channel}]
-set band(south) [list [expr {$channel_low - $bank_height / 2.0}] $channel_low]
-set band(north) [list $channel_high [expr {$channel_high + $bank_height / 2.0}]]
 set band(middle) [list [expr {$channel_low - 10.0}] [expr {$channel_high + 10.0}]]
 
-# The bank bands stop 2.5 um short of the SRAM tiers, which stand flush with
-# the side edges. The south pins use the register files' channels, the only
-# parts of the south edge that the tier leaves open.
+# The south pins use the register files' channels, the only parts of the
+# south edge that the register file tier leaves open.
 set dbu [$block getDbUnitsPerMicron]
-set clearance 2.5
 set openings {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
-  set south [expr {[$box yMin] / double($dbu)}]
-  set north [expr {[$box yMax] / double($dbu)}]
-  if {$south > $channel_high} {
-    lset band(north) 1 [expr {min([lindex $band(north) 1], $south - $clearance)}]
-  } elseif {$north < $channel_low} {
-    lset band(south) 0 [expr {max([lindex $band(south) 0], $north + $clearance)}]
+  if {[$box yMax] / double($dbu) < $channel_low} {
     lappend openings [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
   }
 }
@@ -56,23 +49,72 @@ for {set i 1} {$i < [llength $openings]} {incr i} {
   }
 }
 
+# BANK-FACING PINS
+# Every request, credit and response pin of the walker stands at the height
+# of the bank pin that its net reaches, on the same layer, so that each of
+# these nets crosses the channel straight. Heights come from the bank pin
+# table and are snapped to the walker's own tracks.
+set tech [[ord::get_db] getTech]
+set die_width [expr {[$die dx] / double($dbu)}]
+foreach layer {M4 M6} {
+  set tracks($layer) [lsort -integer -unique [[$block findTrackGrid [$tech findLayer $layer]] getGridY]]
+}
+proc snap {grid height dbu} {
+  set target [expr {round($height * $dbu)}]
+  set index [lsearch -sorted -integer -bisect $grid $target]
+  set best [lindex $grid [expr {max($index, 0)}]]
+  set next [lindex $grid [expr {$index + 1}]]
+  if {$next ne "" && abs($next - $target) < abs($best - $target)} {
+    set best $next
+  }
+  return [expr {$best / double($dbu)}]
+}
+
+set table [open $::env(FLOW_DIR)/cls_walker/bank_pins.txt]
+foreach line [split [read $table] "\n"] {
+  if {[regexp {^(\S+) (M\d) ([\d.]+) ([\d.]+) ([\d.]+)$} $line -> name layer height width depth]} {
+    set bank_pin($name) [list $layer $height $width $depth]
+  }
+}
+close $table
+
+set taken {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![regexp {^(\w+)(?:\[(\d+)\])?$} $name -> base index]} {
     continue
   }
   switch -glob $base {
-    req_valid  { set bank [expr {$index % $banks}] }
-    req_data   { set bank [expr {$index / ($ports * $request_width)}] }
-    crd_return { set bank [expr {$index / $ports}] }
-    rsp_valid  { set bank $index }
-    rsp_data   { set bank [expr {$index / $response_width}] }
+    req_valid  { set bank [expr {$index % $banks}]; set facing "req_valid\[[expr {$index / $banks}]\]" }
+    req_data   { set bank [expr {$index / ($ports * $request_width)}]; set facing "req_data\[[expr {$index % ($ports * $request_width)}]\]" }
+    crd_return { set bank [expr {$index / $ports}]; set facing "crd_return\[[expr {$index % $ports}]\]" }
+    rsp_valid  { set bank $index; set facing rsp_valid }
+    rsp_data   { set bank [expr {$index / $response_width}]; set facing "rsp_data\[[expr {$index % $response_width}]\]" }
     key_*      { lappend group(key) $name; continue }
     res_*      { lappend group(result) $name; continue }
     VDD - VSS  { continue }
     default    { lappend group(south) $name; continue }
   }
-  lappend group(bank$bank) $name
+  if {![info exists bank_pin($facing)]} {
+    utl::error FLW 942 "No bank pin $facing in the bank pin table for $name."
+  }
+  lassign $bank_pin($facing) layer height width depth
+  if {$bank < 2} {
+    set height [expr {$channel_high + $height}]
+  } else {
+    set height [expr {$channel_low - $height}]
+  }
+  if {![info exists tracks($layer)]} {
+    utl::error FLW 944 "Bank pin $facing is on $layer, which the walker does not use for side pins."
+  }
+  set height [snap $tracks($layer) $height $dbu]
+  set x [expr {$bank % 2 == 0 ? 0.0 : $die_width}]
+  if {"$x $layer $height" in $taken} {
+    utl::error FLW 943 "$name lands on a track already taken ($layer at $height um)."
+  }
+  lappend taken "$x $layer $height"
+  place_pin -pin_name $name -layer $layer -location [list $x $height] -pin_size [list $width $depth] \
+    -force_to_die_boundary
 }
 
 proc constrain {edge range pins} {
@@ -84,10 +126,6 @@ proc constrain {edge range pins} {
   set_io_pin_constraint -region $region -pin_names $pins
 }
 
-constrain left $band(north) $group(bank0)
-constrain right $band(north) $group(bank1)
-constrain left $band(south) $group(bank2)
-constrain right $band(south) $group(bank3)
 constrain left $band(middle) $group(key)
 constrain right $band(middle) $group(result)
 if {[llength $gaps] == 0} {
