@@ -52,10 +52,17 @@ export GPL_TIMING_DRIVEN = 0
 
 # CLOCK TREE
 export POST_CTS_TCL = $(FLOW_DIR)/cls_top/cts_repair.tcl
+# The stock arguments without the tree builder's double-spacing rule, as in
+# the walker: the global route after the tree otherwise drops it net by net
+# (GRT-0273) in the crowded channels.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -buf_list "$(CTS_BUF_LIST)"
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # Overflow left at the bank pin edges goes on to the detailed router rather
-# than failing the stage; it is reported in the runs.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# than failing the stage; it is reported in the runs. Further rounds of
+# rip-up pushed it into the partitions, where no layer but M7 is free.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_allow_congestion.tcl

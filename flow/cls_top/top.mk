@@ -2,12 +2,13 @@
 # LEF and one Liberty view a corner, each written in an OpenROAD session of
 # its own, from the routed partition and its extracted parasitics. CI, which
 # routes no partition, takes them from the placed databases
-# (ABSTRACT_STAGE=place).
+# (ABSTRACT_STAGE=place). A top may also start on the partitions' clock-tree
+# databases (ABSTRACT_STAGE=cts) while they are routed.
 ABSTRACT_STAGE ?= final
 abstract_corners = WC BC TC
 abstract_files = $(foreach level,cls_bank cls_walker,$(BUILD)/abstracts/$(level).lef \
   $(foreach corner,$(abstract_corners),$(BUILD)/abstracts/$(level)_$(corner).lib))
-abstract_odb = $(if $(filter final,$(ABSTRACT_STAGE)),final.odb,placed.odb)
+abstract_odb = $(if $(filter final,$(ABSTRACT_STAGE)),final.odb,$(if $(filter cts,$(ABSTRACT_STAGE)),results/asap7/$(1)/base/4_cts.odb,placed.odb))
 abstract_spef = $(if $(filter final,$(ABSTRACT_STAGE)),$$(CURDIR)/$$(BUILD)/$(1)/results/asap7/$(1)/base/6_final.spef)
 
 define abstract
@@ -17,7 +18,7 @@ $$(BUILD)/abstracts/$(3): $$(BUILD)/$(1)/$(ABSTRACT_STAGE).done flow/scripts/abs
 	  NUM_CORES=$$(NUM_CORES) DONT_USE_CELLS='$$(DONT_USE)' run \
 	  RUN_SCRIPT=$$(CURDIR)/flow/scripts/abstract_view.tcl RUN_LOG_NAME_STEM=abstract_$(2) \
 	  ABSTRACT_VIEW=$(2) ABSTRACT_ODB=$$(CURDIR)/$$(BUILD)/$(1)/$(abstract_odb) \
-	  ABSTRACT_SPEF=$(call abstract_spef,$(1)) \
+	  ABSTRACT_SPEF=$(call abstract_spef,$(1)) ABSTRACT_TREE=$(if $(filter place,$(ABSTRACT_STAGE)),session,built) \
 	  ABSTRACT_NAME=$(basename $(3)) ABSTRACT_OUTPUT=$$(CURDIR)/$$@.tmp
 	mv $$@.tmp $$@
 endef

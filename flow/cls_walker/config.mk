@@ -27,10 +27,27 @@ export PLACE_DENSITY = 0.62
 
 # CLOCK TREE
 export POST_CTS_TCL = $(FLOW_DIR)/cls_walker/cts_repair.tcl
+# The stock arguments, without the tree builder's double-spacing rule on the
+# clock nets: with it, the global route after the tree spent over an hour
+# dropping the rule net by net (GRT-0273) among 1,928 clock nets.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -buf_list "$(CTS_BUF_LIST)"
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-# The placed walker leaves about 900 global-route overflow in one corner,
-# which the detailed router takes over rather than failing the stage.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Overflow that the global router leaves, at the SRAM pin edges where hold
+# repair puts its delay cells, goes on to the detailed router rather than
+# failing the stage. Each extra round of the global router took 3 to 4
+# minutes after the tree, so it gets 10 rather than 30.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_allow_congestion.tcl
+# The repair after the global route ends with a detailed placement that
+# found no site within 27 um for three cells beside the configuration
+# registers (DPL-0036), so the walker goes from the tree's repair straight
+# to routing.
+export SKIP_INCREMENTAL_REPAIR = 1
+# Antenna repair after an overflowing global route leaves no routes for the
+# parasitics that follow (EST-0005), and the kit has no diode cell for it to
+# insert. The detailed router's antenna repair stays.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =

@@ -47,6 +47,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
   set_propagated_clock [all_clocks]
   read_spef $::env(ABSTRACT_SPEF)
+} elseif {$::env(ABSTRACT_TREE) eq "built"} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
 } else {
   # CLOCK TREE OF THE SESSION
   # The placed partition has no clock tree, and its unbuffered gated clock
