@@ -123,10 +123,16 @@ bank-pin-table: $(BUILD)/cls_bank/place.done
 	  openroad -no_init -exit scripts/bank_pin_table.tcl
 
 # CHECKS
-.PHONY: xcheck scan-flush
+.PHONY: xcheck scan-flush bench-check-faults
 xcheck:
 	scripts/xcheck.sh
 	scripts/xcheck_fault.sh
+
+# The top testbench's staging refusal, flow-rate bound and retirement time
+# limit, each run on a planted RTL fault. It fails while a refused commit
+# that is still written goes unseen, so it is not part of CI.
+bench-check-faults:
+	scripts/bench_check_faults.sh
 
 # A level's chains are flushed on its placed database, or on another given
 # as ODB (for example build/cls_bank/final.odb).
