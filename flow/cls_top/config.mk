@@ -5,15 +5,17 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 include $(FLOW_DIR)/cls_top/sources.mk
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(cls_top_sources)) \
-                       $(PROJECT_DIR)/build/cls_top/partition_stubs.v
+                       $(CLS_BUILD)/cls_top/partition_stubs.v
 export SDC_FILE      = $(FLOW_DIR)/cls_top/cls_top.func.sdc
+# The build folder that holds the partitions' abstracts (make's BUILD).
+CLS_BUILD ?= $(PROJECT_DIR)/build
 
 # The partitions come in as abstracts of their placed databases. Synthesis
 # reads the slow view, which makes them black boxes, and every later stage
 # reads the view of its corner. With black boxes from the stubs alone, the
 # netlist joins bus slices of the top's ports to the partitions, and
 # OpenROAD leaves those pins unconnected.
-abstracts = $(PROJECT_DIR)/build/abstracts
+abstracts = $(CLS_BUILD)/abstracts
 export ADDITIONAL_LEFS = $(abstracts)/cls_bank.lef $(abstracts)/cls_walker.lef
 export ADDITIONAL_LIBS = $(abstracts)/cls_bank_WC.lib $(abstracts)/cls_walker_WC.lib
 export WC_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(abstracts)/cls_bank_WC.lib $(abstracts)/cls_walker_WC.lib
@@ -66,3 +68,6 @@ export MAX_ROUTING_LAYER = M7
 # rip-up pushed it into the partitions, where no layer but M7 is free.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_allow_congestion.tcl
+# As in the walker: the kit has no diode cell, and the antenna pass after an
+# overflowing global route left no routes for the parasitics (EST-0005).
+export MAX_REPAIR_ANTENNAS_ITER_GRT =

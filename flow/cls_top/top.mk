@@ -43,7 +43,7 @@ $(BUILD)/cls_top/partition_stubs.v: $(cls_top_partition_sources) flow/scripts/ab
 # The platform sets MAKE_TRACKS after the design's settings, so the top's
 # track script, which keeps every third M7 track free, is given on the
 # command line.
-top_overrides = MAKE_TRACKS=$(CURDIR)/flow/cls_top/tracks.tcl
+top_overrides = MAKE_TRACKS=$(CURDIR)/flow/cls_top/tracks.tcl CLS_BUILD=$(CURDIR)/$(BUILD)
 
 # TOP STAGES
 # The stage keys hash the top's own sources and scripts. The partitions come
