@@ -860,7 +860,8 @@ along it.
    F: fan-out and return registers of the bank that the channel segment faces
 
 * The walker brings each bank's request valid, request data, credit and response pins out on the side edge facing that
-  bank, at the bank's height. Each bank's fan-out and return registers sit in the channel segment facing it. Only the
+  bank, each at the height and on the layer of the bank pin that its net reaches, so these nets cross the channel
+  straight. Each bank's fan-out and return registers sit in the channel segment facing it. Only the
   configuration bus, scan, clock and reset of a bank (about 100 nets) climb a channel.
 * Every bank pin is on the bank's inner edge, on M4 and M6, in the half of that edge nearest the middle channel. The
   copies are placed mirrored, so the pins of all four face the walker.
