@@ -141,9 +141,12 @@ module cls_tb;
   endfunction
 
   // RANDOM NUMBERS
-  logic [63:0] main_random;
-  logic [63:0] feed_random;
-  logic [63:0] ready_random;
+  // The states are public because Verilator 5.046 with --output-split-cfuncs otherwise turns
+  // them into locals of each split process, which restart from zero on every call and leave
+  // the feeder with all-zero traffic keys, no gaps and no result backpressure.
+  logic [63:0] main_random /*verilator public_flat_rw*/;
+  logic [63:0] feed_random /*verilator public_flat_rw*/;
+  logic [63:0] ready_random /*verilator public_flat_rw*/;
 
   function automatic logic [31:0] draw(inout logic [63:0] state);
     state ^= state << 13;
@@ -382,6 +385,7 @@ module cls_tb;
   int    epoch;
   int    results_taken;
   int    keys_accepted;
+  int    hits_accepted;
   int    sequence_number;
 
   function automatic logic [23:0] tag_of(int number);
@@ -425,6 +429,7 @@ module cls_tb;
     end
     owed.push_back(entry);
     keys_accepted++;
+    if (entry.hit) hits_accepted++;
   endfunction
 
   // KEY FEEDER
@@ -788,14 +793,19 @@ module cls_tb;
     logic [1:0] resp;
     bit aborted;
     settle();
-    change_valid = 1'b1;
+
+    // A refused commit writes nothing, so keys in flight across it get no second result.
+    change_valid = want == RESP_OKAY;
     change_kind = kind;
     change_index = index;
     change_data = data;
-    foreach (owed[i]) begin
-      owed[i].alt = 1'b1;
-      walk(owed[i].key, 1'b1, 1'b0, owed[i].alt_hit, owed[i].alt_rule);
+    if (change_valid) begin
+      foreach (owed[i]) begin
+        owed[i].alt = 1'b1;
+        walk(owed[i].key, 1'b1, 1'b0, owed[i].alt_hit, owed[i].alt_rule);
+      end
     end
+
     axi_write(REG_COMMIT, 32'h0, 4'hF, resp, aborted);
     if (aborted) fail("COMMIT aborted");
     else if (resp != want) fail($sformatf("COMMIT of kind %0d index %0d: response %0d, expected %0d",
@@ -1250,6 +1260,7 @@ module cls_tb;
     logic [767:0] row_new;
     logic [767:0] node_new;
     logic [767:0] desc_new;
+    int           hits_before;
     build_table();
     load_table();
     ready_percent = 100;
@@ -1258,6 +1269,12 @@ module cls_tb;
     row_new = image_row(hot_row, hot_way);
     node_new = {704'b0, node_word(node6_version[1])};
     desc_new = {512'b0, image_desc(3, 1)};
+
+    // traffic that hits, so a lookup can show a changed table
+    hits_before = hits_accepted;
+    wait_cycles(200);
+    if (hits_accepted == hits_before) fail("staging traffic never hits, so no lookup could show a changed table");
+
     for (int phase = 0; phase < 2; phase++) begin
       for (int reselect = 0; reselect < 2; reselect++) begin
         staged_reset(KIND_ROW, hot_row, row_new, 12, phase, reselect);
@@ -1274,8 +1291,45 @@ module cls_tb;
     write_expect(REG_SELECT, select_word(KIND_NODE, 6));
     stage_words(KIND_NODE, node_new, 1, 1);
     commit(KIND_NODE, 6, node_new, RESP_SLVERR);
+    refused_lookups(KIND_NODE, 6, node_new);
     wait_cycles(200);
     drain();
+  endtask
+
+  // Pool keys whose result would change, had the refused item been written, are looked up
+  // before the item is written again. Other traffic is held off until they have retired.
+  task automatic refused_lookups(int kind, int index, logic [767:0] data);
+    logic        hit;
+    logic [15:0] rule;
+    logic        changed_hit;
+    logic [15:0] changed_rule;
+    int          witnesses;
+    bit          traffic;
+
+    witnesses = 0;
+    change_valid = 1'b1;
+    change_kind = kind;
+    change_index = index;
+    change_data = data;
+    for (int p = 0; p < pool_size; p++) begin
+      walk(pool[p], 1'b0, 1'b0, hit, rule);
+      walk(pool[p], 1'b1, 1'b0, changed_hit, changed_rule);
+      if (changed_hit != hit || changed_rule != rule) begin
+        feed_key(pool[p]);
+        witnesses++;
+      end
+    end
+    change_valid = 1'b0;
+    if (witnesses == 0) begin
+      fail($sformatf("bench: no pool key tells the refused item of kind %0d index %0d from the stored one",
+                     kind, index));
+      return;
+    end
+
+    traffic = traffic_on;
+    traffic_on = 1'b0;
+    retire_within(4000, $sformatf("lookups after a refused commit of kind %0d index %0d", kind, index));
+    traffic_on = traffic;
   endtask
 
   task automatic staged_reset(int kind, int index, logic [767:0] data, int last_before,
@@ -1289,8 +1343,12 @@ module cls_tb;
     if (reselect) write_expect(REG_SELECT, select_word(kind, index));
     stage_words(kind, data, last_before + 1, words_of(kind) - 1, reselect ? RESP_OKAY : RESP_SLVERR);
     commit(kind, index, data, RESP_SLVERR);
+
+    // The root stays empty until it is written again, so only a root commit can be seen before.
+    if (kind == KIND_ROOT) refused_lookups(kind, index, data);
     wait_cycles(100);
     recover_core(1'b0);
+    if (kind != KIND_ROOT) refused_lookups(kind, index, data);
     wait_cycles(100);
   endtask
 
@@ -1569,6 +1627,7 @@ module cls_tb;
     epoch = 0;
     results_taken = 0;
     keys_accepted = 0;
+    hits_accepted = 0;
     sequence_number = 0;
     judging = 1'b0;
     ready_next = 1'b0;

@@ -282,11 +282,14 @@
 
   // BANK STAGING
   // A commit must leave the word mask empty, whatever its index, so a later commit that misses
-  // exactly the word named by that index is refused.
+  // exactly the word named by that index is refused. The refused row and node already hold
+  // other content, and lookups read them before they are written again.
   task automatic staging_refusals();
     logic [767:0] first_row;
     logic [767:0] second_row;
+    logic [767:0] old_row;
     logic [55:0]  leaf;
+    logic [127:0] key;
     int           bank_row;
     int           row;
     int           word;
@@ -304,19 +307,39 @@
         first_row[192 * w +: 192] = way_word(way_data(w == 0 ? '0 : draw_key(main_random), 31, 810 + w));
         second_row[192 * w +: 192] = way_word(way_data(w == 0 ? '0 : draw_key(main_random), 31, 800 + w));
       end
+      old_row = {576'b0, way_word(way_data('0, 31, 820))};
+      write_item(KIND_ROW, row + 4, old_row);
       write_item(KIND_ROW, row, first_row);
       write_expect(REG_SELECT, select_word(KIND_ROW, row + 4));
       stage_words(KIND_ROW, second_row, 0, word - 1);
       stage_words(KIND_ROW, second_row, word + 1, 23);
       commit(KIND_ROW, row + 4, second_row, RESP_SLVERR);
+
+      // the refused row still reads rule 820
+      write_item(KIND_DESC, 31, {512'b0, descriptor('0, row + 4, 0, 820)});
+      for (int i = 0; i < 6; i++) feed_key(draw_key(feed_random));
+      retire_within(4000, "refused row lookups");
       write_item(KIND_ROW, row + 4, second_row);
 
+      // The old node is a leaf without subtables, on which keys miss, and the refused one
+      // lists subtable 31 (rule 800 on row + 4).
       node = 4 * (32 + b % 2) + b;
       leaf = node_leaf(1, 31, 0, 0, 0);
+      write_item(KIND_NODE, node + 8, {704'b0, node_word(node_leaf(0, 0, 0, 0, 0))});
       write_item(KIND_NODE, node, {704'b0, node_word(leaf)});
       write_expect(REG_SELECT, select_word(KIND_NODE, node + 8));
       stage_words(KIND_NODE, {704'b0, node_word(leaf)}, 1 - b % 2, 1 - b % 2);
       commit(KIND_NODE, node + 8, {704'b0, node_word(leaf)}, RESP_SLVERR);
+
+      // the refused node read through a root that cuts key[127]
+      write_item(KIND_ROOT, 0, {712'b0, node_internal(127, 1, node + 8)});
+      for (int i = 0; i < 6; i++) begin
+        key = draw_key(feed_random);
+        key[127] = 1'b0;
+        feed_key(key);
+      end
+      retire_within(4000, "refused node lookups");
+      write_item(KIND_ROOT, 0, {712'b0, image_root});
 
       // both rows read back through lookups
       write_item(KIND_DESC, 31, {512'b0, descriptor('0, row + 4, 0, 800)});
