@@ -129,8 +129,7 @@ xcheck:
 	scripts/xcheck_fault.sh
 
 # The top testbench's staging refusal, flow-rate bound and retirement time
-# limit, each run on a planted RTL fault. It fails while a refused commit
-# that is still written goes unseen, so it is not part of CI.
+# limit, each run on a planted RTL fault.
 bench-check-faults:
 	scripts/bench_check_faults.sh
 
