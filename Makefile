@@ -105,7 +105,7 @@ endef
 
 # Scripts that a level's routing settings name, beyond the shared ones.
 cls_walker_route_inputs = flow/scripts/grt_allow_congestion.tcl
-cls_top_route_inputs    = flow/scripts/grt_allow_congestion.tcl
+cls_top_route_inputs    = flow/scripts/grt_allow_congestion.tcl flow/cls_top/route_tracks.tcl
 
 $(eval $(call level,bank,cls_bank))
 $(eval $(call level,walker,cls_walker))

@@ -67,7 +67,7 @@ export MAX_ROUTING_LAYER = M7
 # than failing the stage; it is reported in the runs. Further rounds of
 # rip-up pushed it into the partitions, where no layer but M7 is free.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_allow_congestion.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cls_top/route_tracks.tcl
 # As in the walker: the kit has no diode cell, and the antenna pass after an
 # overflowing global route left no routes for the parasitics (EST-0005).
 export MAX_REPAIR_ANTENNAS_ITER_GRT =

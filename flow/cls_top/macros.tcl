@@ -66,10 +66,10 @@ proc placed_box {name} {
 # place_macro without -exact puts the pins of an R0 or MY copy on track. A
 # copy mirrored about x cannot have both its M4 and its M6 pins on track,
 # since the two grids' offsets differ by a quarter of their common pitch
-# and mirroring doubles that. Such a copy is placed exactly with its M6
-# pins on track, and its M4 pins land 8 nm off, within their 24 nm height.
-# With the M4 pins on track instead, the detailed router found no path to
-# the M6 pins 8 nm off (DRT-0255).
+# and mirroring doubles that. Such a copy is placed exactly with its M4
+# pins on track, and its M6 pins land 8 nm off, within their 32 nm width;
+# route_tracks.tcl adds M6 tracks through them. With the M6 pins on track instead,
+# the router found no access point for the M4 pins 8 nm off (DRT-0073).
 proc track_offset {inst layer_name} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $layer_name]
@@ -91,25 +91,25 @@ proc place_mirrored {name x y orientation} {
   set x [expr {floor($x / $site + 1e-6) * $site}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
 
-  # Of the three M6-aligned heights within one common pitch, take the one
-  # that brings the M4 pins closest to their tracks.
+  # Of the four M4-aligned heights within one M6 pitch, take the one that
+  # brings the M6 pins closest to their tracks.
   set inst [$block findInst $name]
-  lassign [track_offset $inst M6] offset step
+  lassign [track_offset $inst M4] offset step
   lassign [$inst getLocation] left base
   set best ""
-  for {set shift 0} {$shift < 3} {incr shift} {
+  for {set shift 0} {$shift < 4} {incr shift} {
     set bottom [expr {$base + ($step - $offset) % $step + $shift * $step}]
     $inst setPlacementStatus PLACED
     $inst setLocation $left $bottom
-    lassign [track_offset $inst M4] m4_offset m4_step
-    set miss [expr {min($m4_offset, $m4_step - $m4_offset)}]
+    lassign [track_offset $inst M6] m6_offset m6_step
+    set miss [expr {min($m6_offset, $m6_step - $m6_offset)}]
     if {$best eq "" || $miss < [lindex $best 1]} {
       set best [list $bottom $miss]
     }
   }
   $inst setLocation $left [lindex $best 0]
   $inst setPlacementStatus LOCKED
-  utl::warn FLW 948 [format "%s %s has its M6 pins on track and its M4 pins %.0f nm off." \
+  utl::warn FLW 948 [format "%s %s has its M4 pins on track and its M6 pins %.0f nm off." \
     $name $orientation [expr {[lindex $best 1] * 1000.0 / $dbu}]]
 }
 

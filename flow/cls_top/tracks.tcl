@@ -8,3 +8,4 @@ set layer [[ord::get_db_tech] findLayer M7]
 odb::dbTrackGrid_destroy [$block findTrackGrid $layer]
 make_tracks M7 -x_offset 0.016 -x_pitch 0.192 -y_offset 0.016 -y_pitch 0.064
 make_tracks M7 -x_offset 0.080 -x_pitch 0.192 -y_offset 0.016 -y_pitch 0.064
+
