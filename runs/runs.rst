@@ -33,6 +33,9 @@ walker-7 walker 4   133.00 x 183.33 placed               7,569    50.3% -0.6   -
 walker-8 walker 4   133.00 x 177.93 placed               7,509    52.4% +0.1   0       -20.7   878      not run
 walker-9 walker 4   133.00 x 177.93 placed               7,547    52.3% -1.0   -2      -18.8   2        not run
 walker-9 walker 4   133.00 x 177.93 clock tree                          -64.6  -7,168  +4.9             not run
+walker-10 walker 4  133.00 x 177.93 route stopped                       -89.4  -16,445 +2.1    887      not run
+walker-11 walker 4  133.00 x 177.93 placed               7,552    52.3% -1.8   -2      -17.6            not run
+walker-11 walker 4  133.00 x 177.93 routed        see below         -259.2 -48,560 -51.3   680      clean
 top-1    top    4   see below       placed                              -565.5 -75,898         yes      not run
 top-2    top    4   551.56 x 219.24 placed                              -1597  -513719 -1653            not run
 top-3    top    4   543.78 x 220.32 placed        13,501 2,246    17.3% +0.47  0       -59.2   42,009   not run
@@ -41,6 +44,9 @@ top-5    top    4   543.78 x 220.32 placed        13,780 2,297    17.7% -105.3 -
 top-6    top    4   537.46 x 211.14 placed        13,813 2,318    20.5% -126.4 -1,937  -25.4   382      not run
 top-7    top    5   537.46 x 211.14 placed                              -28.0  -204    -26.1   2,571    not run
 top-8    top    5   537.46 x 211.14 clock tree                          -88.7  -1,198  +5.7             not run
+top-9    top    5   537.46 x 211.14 global route                        -93.2  -852    +4.4    25,018   not run
+top-10   top    5   537.46 x 211.14 route stopped                       -90.3  -361    -24.8   1,110    not run
+top-11   top    5   537.46 x 211.14 global route                                               1,113    not run
 ======== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
 
 top-1 is the first placed top on the walker-4 and bank-10 abstracts, in the die that
@@ -54,6 +60,15 @@ own rows.
 top-8's figures are after its clock tree, on placement parasitics; its placed
 figures are -6.2 ps and TNS -20 ps. RTL 5 of the top has no reset on the
 slices' data registers.
+
+From walker-10 and top-9 on, the figures of a run past its tree are the
+last timing of the flow (walker-10 after the tree, top-9 after the tree,
+top-10 at global route) with the global-route overflow after the tree;
+walker-11's routed figures are signoff's (setup at SS, hold at FF) and its
+DRC is signoff's deck (clean), with LVS open on a cut VSS grid
+(``runs/walker-11.rst``). top-10 stopped in detailed routing on the mirrored
+banks' M6 pins and top-11 adds M6 tracks through them
+(``runs/top_route.rst``).
 
 RTL numbers count the netlists of each level. Walker RTL 3 has one best rule
 ID lookup a port pass, and RTL 4 of both levels is the package with a queue

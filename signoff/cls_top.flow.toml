@@ -3,7 +3,8 @@ related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/cls_top/synth.v"
-odb = "build/cls_top/placed.odb"
+odb = "build/cls_top/final.odb"
+gds = "build/cls_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -19,15 +20,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan flops are swapped in after floorplan and chained by location after global placement"
 
-# Hardened partitions, by the abstracts of their placed databases
+# Hardened partitions, by their routed layouts and abstracts
 [[macro]]
 name = "cls_bank"
 lef = "build/abstracts/cls_bank.lef"
+gds = "build/cls_bank/final.gds"
 lib = { slow = "build/abstracts/cls_bank_WC.lib", typical = "build/abstracts/cls_bank_TC.lib", fast = "build/abstracts/cls_bank_BC.lib" }
 
 [[macro]]
 name = "cls_walker"
 lef = "build/abstracts/cls_walker.lef"
+gds = "build/cls_walker/final.gds"
 lib = { slow = "build/abstracts/cls_walker_WC.lib", typical = "build/abstracts/cls_walker_TC.lib", fast = "build/abstracts/cls_walker_BC.lib" }
 
 # SRAMs inside the partitions

@@ -19,11 +19,10 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 ## Status
 
-The block is not signed off. Every level is placed on its designed floorplan
-within the placed timing target. The bank partition is routed to GDS and has
-a whole signoff run, which fails on hold, clock slew and port-register skew
-(listed in `signoff/pending`). The walker and the top are past their clock
-trees; their routing and signoff runs are the next work. Figures come from the runs in
+The block is not signed off. Every level has been taken past its clock
+tree and routed except the top, and the bank and the walker have whole
+signoff runs, which fail on the items listed in `signoff/pending`. The top's
+routing is the next work. Figures come from the runs in
 [runs/runs.rst](runs/runs.rst) on the commit that carries this README.
 
 | Target | Specification | Measured | Run | State |
@@ -31,19 +30,19 @@ trees; their routing and signoff runs are the next work. Figures come from the r
 | Throughput, stated workload | 600 Mkeys/s or more | 688 Mkeys/s | testbench `workload` (signoff bench, cls_top) | met |
 | Single flow, four flows | line rate | 1,165.8 and 807.4 Mkeys/s | testbench `flows` | met |
 | Bank placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | +129.1 ps, TNS 0 | bank-10 | met |
-| Walker placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | -1.0 ps, TNS -2 ps | walker-9 | met |
+| Walker placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | -1.8 ps, TNS -2 ps | walker-11 | met |
 | Top placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | -6.2 ps, TNS -20 ps | top-8 | met |
 | Bank utilization (placed, before the tree) | 50% | 49.9% in 189.22 x 97.47 um | bank-10 | met |
-| Walker utilization | 53% | 52.3% in 133.00 x 177.93 um | walker-9 | met |
+| Walker utilization | 53% | 52.3% in 133.00 x 177.93 um | walker-11 | met |
 | Die outline | rectangular, near 2:1, channels at most 12 um | 537.46 x 211.14 um (2.55:1), 11.74 to 11.98 um channels | top-8 | aspect open |
-| Global route | no overflow | bank 0 (bank-12), walker 2 (walker-9), top 2,571 (top-7) | | top open (R3) |
+| Global route after the tree | no overflow | bank 0 (bank-12), walker 680 (walker-11), top 1,024 (top-11) | | walker and top open |
 | Placed cells, whole block | about 118,000 | about 149,900 | bank-10, walker-5, top-6 | over, estimate corrected in the specification |
-| Scan chains | at most 300 flops, within each level | bank 23 chains of 266 to 267 flushed on the routed bank; walker 31 chains of 272 to 273 flushed on the placed walker; top 13 own chains of 96 to 254 | bank-12, walker-9, top-6 | met |
-| Bank signoff, setup | 0 or more | +13.0 ps at SS | bank-12 | met |
-| Bank IR drop | 0.5% (the partition's share of 3%) | 0.76% at the top's feed points | bank-12 | open |
-| Bank signoff, hold | 0 or more | -25.4 ps at FF, 42 of 13,226 endpoints (request inputs) | bank-12 | open |
-| Bank clocks | clock-pin slew at TT at most 60 ps, port registers within 41.65 ps of the mean | slew up to 210 ps on 1,078 pins, port registers up to 50.8 ps | bank-12 | open |
-| Bank routing, DRC, LVS | clean | router and deck clean, LVS clean (traced metal) | bank-12 | met |
+| Scan chains | at most 300 flops, within each level | bank 23 chains of 266 to 267 flushed on the routed bank; walker 31 chains of 272 to 273; top 13 own chains of 96 to 254 | bank-12, walker-11, top-6 | met |
+| Signoff setup at SS | 0 or more | bank +13.0 ps; walker -259.2 ps (737 endpoints) | bank-12, walker-11 | walker open |
+| Signoff hold | 0 or more | bank -25.4 ps at FF (42 endpoints); walker -51.3 ps at FF (94) | bank-12, walker-11 | open |
+| IR drop | 0.5% in each partition | bank 0.76% (0.73% VDD in the recorded run); walker 2.62% VDD, and its VSS grid is cut in one register file channel | bank-12, walker-11 | open |
+| Clocks | clock-pin slew at TT at most 60 ps, port registers within 41.65 ps of the mean | bank up to 210 ps and 50.8 ps; walker up to 195 ps and 70.0 ps | bank-12, walker-11 | open |
+| Routing, DRC, LVS | clean | bank clean; walker routed with no router violation, LVS open on VSS (the cut grid) | bank-12, walker-11 | walker open |
 | Mutants (26 of 30, 14 of 20 control) | every level | top 86.7% and 90%, walker 96.7% and 95%, bank 27 of 30 and 100% | signoff mutants at each level | met |
 | Coverage | 90% of lines and branches | top 98.9% and 97.7%, walker 100% and 100%, bank 100% and 98.6% | signoff coverage in CI at every level | met |
 | Four-state reset run | no control output unknown after reset | none unknown over 148 cycles and 12 keys | `scripts/xcheck.sh` | met |
@@ -60,6 +59,8 @@ trees; their routing and signoff runs are the next work. Figures come from the r
 | `make top-abstracts` | LEF and one Liberty view a corner of each routed partition |
 | `make partition-feeds` | the partitions' signoff feed points from the top's grid |
 | `make xcheck` | the four-state reset run and its planted fault |
+| `make bench-check-faults` | the top testbench's staging refusal, flow-rate bound and retirement time limit, each on a planted RTL fault |
+| `make bank-pin-table` | the bank pin table that the walker's bank-facing pins follow, from the placed bank |
 | `make scan-flush LEVEL=cls_bank ODB=...` | a scan flush of every chain of a level |
 | `make check-layout LEVEL=...`, `make clock-report LEVEL=...` | the project's own layout and clock checks on a final database |
 
@@ -78,27 +79,34 @@ The project needs these installed tools:
 
 ## Open items
 
-- Bank: hold at the fast corner misses by up to 25 ps on 42 request-input
-  endpoints, the clock-pin slew at the typical corner reaches 210 ps on the
-  queue entries' leaf nets, and 40 port registers lie up to 51 ps from the
-  mean clock arrival. The tree builder gives the clock gates a tree of their
-  own and the register arrivals spread over 150 ps. A scripted ECO on the
-  routed database was tried and withdrawn (its detailed route reported
-  397,928 violations in its first pass).
-- The walker and the top are not yet routed, so their signoff runs, the flat
-  timing run and the hierarchy clock report are still to come. After the
-  tree the walker is at -65 ps setup (the slot clock gates' enables), the
-  top at -89 ps (the rst_n input into the aclk side). The walker's global
-  route after its tree had not converged (1,928 clock nets with the tree's
-  double-spacing rule).
-- The top's global route overflows 2,571, in the channel segments facing the
-  south banks (R3), and the die is 2.55:1, not near 2:1.
+- Walker (walker-11): setup misses by 259 ps at SS on 737 endpoints after
+  routing (the slot clock gates' enables and the ports' threshold
+  registers, -48 ps after the tree; the repair after global routing was
+  skipped because its detailed placement found no site, DPL-0036), hold by
+  51 ps at FF on 94 scan links, and 347 pins exceed the slew limit. Its VSS
+  grid is cut in the register file channel at x = 102 um (1,112 pins, and
+  one open net in LVS), and VDD drops 2.62% at the register files.
+- Bank (bank-12): hold at the fast corner misses by up to 25 ps on 42
+  request-input endpoints, the clock-pin slew at the typical corner reaches
+  210 ps on the queue entries' leaf nets, and 40 port registers lie up to
+  51 ps from the mean clock arrival. The routed bank predates the current
+  stage keys, so `make bank-final` builds it again.
+- Both partitions' trees spread the register clock arrivals over 125 to
+  150 ps: the tree builder puts the clock gates on a tree of their own and
+  balances them only coarsely against the free registers.
+- Top: routing is in progress (top-11). The mirrored south banks cannot have
+  both their M4 and M6 pins on the top's tracks; a second M6 track pattern
+  runs through their M6 pins. After the tree the top reads -152 ps, from the
+  `rst_n` input through the AXI slave's `open` term, which takes the core
+  hold term combinationally; the aclk registers' arrivals spread over 445 ps.
+  The die is 2.55:1, not near 2:1.
+- The top's signoff run, flat timing across the hierarchy and the
+  hierarchy clock report wait for the routed top.
 - The locked top limits give no func budget for `rst_n`, `aresetn` and the
   partitions' scan ports; the early run lists them in `signoff/pending`.
-- Three testbench checks of the `stop_merge` and `ecc_queues` runs have not
-  yet been seen to fail on a bad input: the staging refusal, the 2-to-4-flow
-  rate bound and the retirement time limit.
 - The early stop relies on software listing each leaf's subtables by
   ascending best rule ID; an unsorted list is defined by the same rule and can
   miss a lower rule.
-- The final revision (the stash) is not built, and the RTL is not frozen.
+- The RTL is not frozen: the top's `open` term and the walker's slot gate
+  enables are the changes that these runs call for. The final revision (the
+  stash) is not built.
