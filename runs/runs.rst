@@ -8,48 +8,48 @@ any hold repair. Utilization is read at the specification's point. Overflow
 is from a global route of the placed database. DRC has not been run at this
 stage. Area is the placed standard-cell area with taps.
 
-======== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
-Run      Level  RTL Outline (um)    Stage reached Cells  Area um2 Util. WNS ps TNS ps  Hold ps Overflow DRC
-======== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
-bank-1   bank   1   200.23 x 110.16 placed        26,091 4,199    38.9% +27.2  0       -15.7            not run
-bank-2   bank   2   189.22 x 103.68 placed        21,805 3,958    47.2% +101.8 0       -15.9            not run
-bank-3   bank   3   189.22 x 101.25 placed        22,514 4,037    50.9% +138.9 0       -16.3   0        not run
-bank-4   bank   3   189.22 x 101.25 placed        22,665 4,052    51.1% +136.1 0       -14.9   0        not run
-bank-5   bank   3   189.22 x 102.06 placed               4,051    50.1% +100.1 0       -15.7   0        not run
-bank-6   bank   3   189.22 x 102.06 placed               4,051    50.1% +100.1 0       -15.7   0        not run
-bank-7   bank   3   189.22 x 102.06 placed        22,648 4,051    50.1% +100.1 0       -15.7   0        not run
-bank-8   bank   3   189.22 x 102.06 placed        22,648 4,051    50.1% +100.1 0       -15.7   0        not run
-bank-9   bank   4   189.22 x 102.06 placed        20,848 3,611    44.7% +80.3  0       -14.5   0        not run
-bank-10  bank   4   189.22 x 97.47  placed        20,773 3,608    49.9% +129.1 0       -14.4   0        not run
-bank-11  bank   4   189.22 x 97.47  routed        25,244 4,346    49.9% +38.5  0       -23.5   0        clean
-bank-12  bank   4   189.22 x 97.47  routed        25,152 4,351    49.9% +13.0  0       -25.4   0        clean
-walker-1 walker 1   147.10 x 183.33 repair cut                          -52.5  -33,739                  not run
-walker-2 walker 2   139.32 x 183.33 placed        64,478 8,961    57.1% -41.3  -125    -16.8            not run
-walker-3 walker 3   133.00 x 183.33 stopped                                                             not run
-walker-4 walker 4   133.00 x 183.33 placed        53,641 7,725    53.1% -25.4  -95     -12.4   cut      not run
-walker-5 walker 4   133.00 x 183.33 placed        52,984 7,651    52.6% -3.7   -8      -12.7   197,072  not run
-walker-6 walker 4   153.31 x 183.33 placed        54,604 7,844    43.1% -14.6  -58     -9.3    124,459  not run
-walker-7 walker 4   133.00 x 183.33 placed               7,569    50.3% -0.6   -2      -16.6   1,002    not run
-walker-8 walker 4   133.00 x 177.93 placed               7,509    52.4% +0.1   0       -20.7   878      not run
-walker-9 walker 4   133.00 x 177.93 placed               7,547    52.3% -1.0   -2      -18.8   2        not run
-walker-9 walker 4   133.00 x 177.93 clock tree                          -64.6  -7,168  +4.9             not run
-walker-10 walker 4  133.00 x 177.93 route stopped                       -89.4  -16,445 +2.1    887      not run
-walker-11 walker 4  133.00 x 177.93 placed               7,552    52.3% -1.8   -2      -17.6            not run
-walker-11 walker 4  133.00 x 177.93 routed        see below         -259.2 -48,560 -51.3   680      clean
-top-1    top    4   see below       placed                              -565.5 -75,898         yes      not run
-top-2    top    4   551.56 x 219.24 placed                              -1597  -513719 -1653            not run
-top-3    top    4   543.78 x 220.32 placed        13,501 2,246    17.3% +0.47  0       -59.2   42,009   not run
-top-4    top    4   543.78 x 220.32 placed                              +0.10  0       -59.2   18,155   not run
-top-5    top    4   543.78 x 220.32 placed        13,780 2,297    17.7% -105.3 -1,646  -59.2   956      not run
-top-6    top    4   537.46 x 211.14 placed        13,813 2,318    20.5% -126.4 -1,937  -25.4   382      not run
-top-7    top    5   537.46 x 211.14 placed                              -28.0  -204    -26.1   2,571    not run
-top-8    top    5   537.46 x 211.14 clock tree                          -88.7  -1,198  +5.7             not run
-top-9    top    5   537.46 x 211.14 global route                        -93.2  -852    +4.4    25,018   not run
-top-10   top    5   537.46 x 211.14 route stopped                       -90.3  -361    -24.8   1,110    not run
-top-11   top    5   537.46 x 211.14 global route                                               1,113    not run
-======== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
+========== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
+Run        Level  RTL Outline (um)    Stage reached Cells  Area um2 Util. WNS ps TNS ps  Hold ps Overflow DRC
+========== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
+bank-1     bank   1   200.23 x 110.16 placed        26,091 4,199    38.9% +27.2  0       -15.7            not run
+bank-2     bank   2   189.22 x 103.68 placed        21,805 3,958    47.2% +101.8 0       -15.9            not run
+bank-3     bank   3   189.22 x 101.25 placed        22,514 4,037    50.9% +138.9 0       -16.3   0        not run
+bank-4     bank   3   189.22 x 101.25 placed        22,665 4,052    51.1% +136.1 0       -14.9   0        not run
+bank-5     bank   3   189.22 x 102.06 placed               4,051    50.1% +100.1 0       -15.7   0        not run
+bank-6     bank   3   189.22 x 102.06 placed               4,051    50.1% +100.1 0       -15.7   0        not run
+bank-7     bank   3   189.22 x 102.06 placed        22,648 4,051    50.1% +100.1 0       -15.7   0        not run
+bank-8     bank   3   189.22 x 102.06 placed        22,648 4,051    50.1% +100.1 0       -15.7   0        not run
+bank-9     bank   4   189.22 x 102.06 placed        20,848 3,611    44.7% +80.3  0       -14.5   0        not run
+bank-10    bank   4   189.22 x 97.47  placed        20,773 3,608    49.9% +129.1 0       -14.4   0        not run
+bank-11    bank   4   189.22 x 97.47  routed        25,244 4,346    49.9% +38.5  0       -23.5   0        clean
+bank-12    bank   4   189.22 x 97.47  routed        25,152 4,351    49.9% +13.0  0       -25.4   0        clean
+walker-1   walker 1   147.10 x 183.33 repair cut                          -52.5  -33,739                  not run
+walker-2   walker 2   139.32 x 183.33 placed        64,478 8,961    57.1% -41.3  -125    -16.8            not run
+walker-3   walker 3   133.00 x 183.33 stopped                                                             not run
+walker-4   walker 4   133.00 x 183.33 placed        53,641 7,725    53.1% -25.4  -95     -12.4   cut      not run
+walker-5   walker 4   133.00 x 183.33 placed        52,984 7,651    52.6% -3.7   -8      -12.7   197,072  not run
+walker-6   walker 4   153.31 x 183.33 placed        54,604 7,844    43.1% -14.6  -58     -9.3    124,459  not run
+walker-7   walker 4   133.00 x 183.33 placed               7,569    50.3% -0.6   -2      -16.6   1,002    not run
+walker-8   walker 4   133.00 x 177.93 placed               7,509    52.4% +0.1   0       -20.7   878      not run
+walker-9   walker 4   133.00 x 177.93 placed               7,547    52.3% -1.0   -2      -18.8   2        not run
+walker-9   walker 4   133.00 x 177.93 clock tree                          -64.6  -7,168  +4.9             not run
+walker-10  walker 4   133.00 x 177.93 route stopped                       -89.4  -16,445 +2.1    887      not run
+walker-11  walker 4   133.00 x 177.93 placed               7,552    52.3% -1.8   -2      -17.6            not run
+walker-11  walker 4   133.00 x 177.93 routed                              -259.2 -48,560 -51.3   680      clean
+top-1      top    4   see below       placed                              -565.5 -75,898         yes      not run
+top-2      top    4   551.56 x 219.24 placed                              -1597  -513719 -1653            not run
+top-3      top    4   543.78 x 220.32 placed        13,501 2,246    17.3% +0.47  0       -59.2   42,009   not run
+top-4      top    4   543.78 x 220.32 placed                              +0.10  0       -59.2   18,155   not run
+top-5      top    4   543.78 x 220.32 placed        13,780 2,297    17.7% -105.3 -1,646  -59.2   956      not run
+top-6      top    4   537.46 x 211.14 placed        13,813 2,318    20.5% -126.4 -1,937  -25.4   382      not run
+top-7      top    5   537.46 x 211.14 placed                              -28.0  -204    -26.1   2,571    not run
+top-8      top    5   537.46 x 211.14 clock tree                          -88.7  -1,198  +5.7             not run
+top-9      top    5   537.46 x 211.14 global route                        -93.2  -852    +4.4    25,018   not run
+top-10     top    5   537.46 x 211.14 route stopped                       -90.3  -361    -24.8   1,110    not run
+top-11     top    5   537.46 x 211.14 global route                                               1,113    not run
+========== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
 
-top-1 is the first placed top on the walker-4 and bank-10 abstracts, in the die that
+top-1      the first placed top on the walker-4 and bank-10 abstracts, in the die that
 flow/cls_top/config.mk derives from them (11,391 cells at synthesis); its
 timing and channel overflow are open.
 
@@ -61,20 +61,20 @@ top-8's figures are after its clock tree, on placement parasitics; its placed
 figures are -6.2 ps and TNS -20 ps. RTL 5 of the top has no reset on the
 slices' data registers.
 
-From walker-10 and top-9 on, the figures of a run past its tree are the
-last timing of the flow (walker-10 after the tree, top-9 after the tree,
-top-10 at global route) with the global-route overflow after the tree;
-walker-11's routed figures are signoff's (setup at SS, hold at FF) and its
-DRC is signoff's deck (clean), with LVS open on a cut VSS grid
+From walker-10 and top-9 on, a run past its tree gives the flow's last
+timing (walker-10 and top-9 after the tree, top-10 at global route) and the
+global-route overflow after the tree. walker-11's routed figures are
+signoff's (setup at SS, hold at FF, TNS in ps at SS), and its DRC column is
+signoff's deck (clean); its LVS is open on a cut VSS grid
 (``runs/walker-11.rst``). top-10 stopped in detailed routing on the mirrored
-banks' M6 pins and top-11 adds M6 tracks through them
+banks' M6 pins, and top-11 adds M6 tracks through them
 (``runs/top_route.rst``).
 
 RTL numbers count the netlists of each level. Walker RTL 3 has one best rule
 ID lookup a port pass, and RTL 4 of both levels is the package with a queue
 depth of 6 and the chain counts from the first synthesis.
 
-bank-6 repeats bank-5 with a driving cell on the clock port and gave the
+bank-6     peats bank-5 with a driving cell on the clock port and gave the
 same figures. bank-7 adds the supply connection of the cells that placement
 adds, and bank-8 the dont-use list in the repair after detailed placement,
 which the bank did not need. walker-3 was stopped when the package changed.
@@ -82,8 +82,8 @@ The global route of walker-4 was cut after 14 passes on overflow. walker-6
 is walker-5's netlist in a wider outline, only to see whether area would
 route it (``walker-5.rst``).
 
-bank-11 and bank-12 are routed: their timing is signoff's (setup at SS, hold at FF, on
-bank-12  bank   4   189.22 x 97.47  routed        25,152 4,351    49.9% +13.0  0       -25.4   0        clean
+bank-11    nd bank-12 are routed: their timing is signoff's (setup at SS, hold at FF, on
+bank-12    bank   4   189.22 x 97.47  routed        25,152 4,351    49.9% +13.0  0       -25.4   0        clean
 extracted parasitics), its area the placed cells', and DRC the router's and
 signoff's deck. walker-7 to walker-9 move the walker's SRAMs from a central
 column into north and south tiers (``walker-7.rst``).
