@@ -71,9 +71,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cls_top/route_tracks.tcl
 # As in the walker: the kit has no diode cell, and the antenna pass after an
 # overflowing global route left no routes for the parasitics (EST-0005).
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-# In top-11 the detailed router held at 186 to 211 violations from its
-# eighth round to its sixteenth. The first full pass stops it after six
-# rounds, without the antenna rounds that would repeat them, and the
-# violations left stand in the DRC record.
+# In top-11 the detailed router's violations fell only from 278 to 186
+# between its seventh and sixteenth rounds. The first full pass stops it
+# after six rounds, without the antenna rounds that would repeat them, and
+# the violations left stand in the DRC record.
 export DETAILED_ROUTE_END_ITERATION = 6
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
