@@ -79,7 +79,7 @@ $$(BUILD)/$(2)/route.key: $$(BUILD)/$(2)/cts.key FORCE
 	@scripts/stage_key.sh $$@ $$< flow/common.mk@ROUTING flow/$(2)/config.mk@ROUTING $$($(2)_route_inputs)
 
 $$(BUILD)/$(2)/final.key: $$(BUILD)/$(2)/route.key FORCE
-	@scripts/stage_key.sh $$@ $$< flow/common.mk@FINISH
+	@scripts/stage_key.sh $$@ $$< flow/common.mk@FINISH flow/$(2)/config.mk@FINISH
 
 $$(BUILD)/$(2)/cts.done: $$(BUILD)/$(2)/cts.key $$(BUILD)/$(2)/place.done
 	$$($(1)_orfs) do-cts

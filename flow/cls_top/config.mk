@@ -77,3 +77,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # the violations left stand in the DRC record.
 export DETAILED_ROUTE_END_ITERATION = 6
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# FINISH
+# The partitions' layouts go into the top's GDS.
+export ADDITIONAL_GDS = $(CLS_BUILD)/cls_bank/final.gds $(CLS_BUILD)/cls_walker/final.gds
