@@ -88,8 +88,8 @@ foreach crossing $crossings {
       [dict values $feet] $location($driver) channel_foot_${index}_$driver]
   }
   # Timing repair would take the buffers out again as detours, so they are
-  # kept from it. They join the supply nets first: global_connect leaves a
-  # cell that is already kept from change on no supply net (top-11).
+  # kept from it. They join the supply nets here, since in top-11 the
+  # eight of them ended on no supply net.
   global_connect
   dict for {side input} $feet {
     [$input getInst] setDoNotTouch 1
