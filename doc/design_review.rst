@@ -51,10 +51,10 @@ covered, and names what is still missing.
        one copy of the request data per bank from the same issue register flops. Each bank's fan-out and return
        registers sit in the channel segment facing it.
      - top global route without overflow, with its congestion map
-     - open. The global route of the placed top (top-7) leaves 2,571 overflow, almost all in the west and east
-       channel segments that face the south banks, where the walker's pin band for each south bank is 37 um tall
-       (it was 48.7 um before the walker's SRAM tiers). The top is routed with the overflow handed to the detailed
-       router
+     - open. With the walker's bank-facing pins placed freely in their bands, the top's global route after the
+       tree (top-9) pushed 25,018 overflow into the partitions. walker-11 puts each of them at the height and on the
+       layer of the bank pin that its net reaches, and the top's global route after the tree then ends with 1,113
+       (top-11); the detailed router, stopped after six rounds, leaves 278 violations
    * - R4
      - high
      - Seven macros in one row take 127 to 135 um of a 158 um bank, the strip left is too small for the cells, and
