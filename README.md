@@ -19,11 +19,14 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 ## Status
 
-The block is not signed off. Every level has been taken past its clock
-tree and routed except the top, and the bank and the walker have whole
-signoff runs, which fail on the items listed in `signoff/pending`. The top's
-routing is the next work. Figures come from the runs in
-[runs/runs.rst](runs/runs.rst) on the commit that carries this README.
+The block is not signed off. Every level is routed to GDS (bank-12,
+walker-11, top-11) and has a whole signoff run, and each run fails on the
+items listed in `signoff/pending`. Flat timing across the hierarchy has run
+on the routed netlists. The next work is timing and clock closure at every
+level. Figures come from the runs in [runs/runs.rst](runs/runs.rst) on the
+commit that carries this README.
+
+![Routed top (top-11): the four banks at the corners, the walker in the middle column, the fan-out and return registers in the channels](doc/top_routed.png)
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -35,14 +38,17 @@ routing is the next work. Figures come from the runs in
 | Bank utilization (placed, before the tree) | 50% | 49.9% in 189.22 x 97.47 um | bank-10 | met |
 | Walker utilization | 53% | 52.3% in 133.00 x 177.93 um | walker-11 | met |
 | Die outline | rectangular, near 2:1, channels at most 12 um | 537.46 x 211.14 um (2.55:1), 11.74 to 11.98 um channels | top-8 | aspect open |
-| Global route after the tree | no overflow | bank 0 (bank-12), walker 680 (walker-11), top 1,024 (top-11) | | walker and top open |
+| Global route after the tree | no overflow | bank 0 (bank-12), walker 680 (walker-11), top 1,113 (top-11) | | walker and top open |
 | Placed cells, whole block | about 118,000 | about 149,900 | bank-10, walker-5, top-6 | over, estimate corrected in the specification |
 | Scan chains | at most 300 flops, within each level | bank 23 chains of 266 to 267 flushed on the routed bank; walker 31 chains of 272 to 273; top 13 own chains of 96 to 254 | bank-12, walker-11, top-6 | met |
-| Signoff setup at SS | 0 or more | bank +13.0 ps; walker -259.2 ps (737 endpoints) | bank-12, walker-11 | walker open |
-| Signoff hold | 0 or more | bank -25.4 ps at FF (42 endpoints); walker -51.3 ps at FF (94) | bank-12, walker-11 | open |
+| Signoff setup at SS | 0 or more | bank +13.0 ps; walker -259.2 ps (737 endpoints); top -220.8 ps (49) | bank-12, walker-11, top-11 | walker and top open |
+| Signoff hold | 0 or more | bank -25.4 ps at FF (42 endpoints); walker -51.3 ps at FF (94); top -70.6 ps at SS (280) | bank-12, walker-11, top-11 | open |
+| Flat timing, whole block | 0 or more | func SS setup -269.0 ps, hold -65.3 ps; func FF setup +111.3 ps, hold -59.5 ps; shift hold -34.7 ps (SS) and -45.2 ps (FF) | top-11 on walker-11 and bank-12 | open |
+| Clock skew across the hierarchy | reported; port registers within 41.65 ps of the mean | 208 ps across the partitions and 256 ps with the top's registers at SS | top-11 | open |
 | IR drop | 0.5% in each partition | bank 0.76% (0.73% VDD in the recorded run); walker 2.62% VDD, and its VSS grid is cut in one register file channel | bank-12, walker-11 | open |
 | Clocks | clock-pin slew at TT at most 60 ps, port registers within 41.65 ps of the mean | bank up to 210 ps and 50.8 ps; walker up to 195 ps and 70.0 ps | bank-12, walker-11 | open |
-| Routing, DRC, LVS | clean | bank clean; walker routed with no router violation, LVS open on VSS (the cut grid) | bank-12, walker-11 | walker open |
+| Routing, DRC, LVS | clean | bank clean; walker DRC clean, LVS open on VSS (the cut grid); top router stopped with 278 violations | bank-12, walker-11, top-11 | walker and top open |
+| Reserved M7 tracks on the routed top | every third track free | 2,799 reserved tracks, no signal or supply shape on them | top-11 (`scripts/check_layout.sh`) | met |
 | Mutants (26 of 30, 14 of 20 control) | every level | top 86.7% and 90%, walker 96.7% and 95%, bank 27 of 30 and 100% | signoff mutants at each level | met |
 | Coverage | 90% of lines and branches | top 98.9% and 97.7%, walker 100% and 100%, bank 100% and 98.6% | signoff coverage in CI at every level | met |
 | Four-state reset run | no control output unknown after reset | none unknown over 148 cycles and 12 keys | `scripts/xcheck.sh` | met |
@@ -83,27 +89,35 @@ The project needs these installed tools:
   routing (the slot clock gates' enables and the ports' threshold
   registers, -48 ps after the tree; the repair after global routing was
   skipped because its detailed placement found no site, DPL-0036), hold by
-  51 ps at FF on 94 scan links, and 347 pins exceed the slew limit. Its VSS
-  grid is cut in the register file channel at x = 102 um (1,112 pins, and
-  one open net in LVS), and VDD drops 2.62% at the register files.
+  51 ps at FF on 94 endpoints (worst a scan link), and 347 pins exceed the
+  slew limit. Its VSS grid is cut in the register file channel at
+  x = 102 um (1,112 pins, and one open net in LVS), and VDD drops 2.62% at
+  the register files. Seven clock buffers are SLVT (the layout check's one
+  miss).
+- Top (top-11): the detailed router was stopped after six rounds with 278
+  violations (151 shorts): 134 at the four banks' pin edges, half of them
+  at the mirrored south banks, whose M4 and M6 pins cannot all stand on the
+  top's tracks, and most of the rest over the walker near the middle
+  channel. Setup misses by 221 ps (scan
+  inputs into the walker) and hold by 71 ps at SS on 280 endpoints (the
+  walker's request outputs into the fan-out registers). Eight channel
+  crossing buffers were left on no supply net, so the drop analysis could
+  not run; the crossing script now joins them. The `rst_n` input reaches
+  the AXI slave's `open` term combinationally, and flat timing misses by
+  269 ps on the clk to aclk transfer into `axi_rvalid`.
 - Bank (bank-12): hold at the fast corner misses by up to 25 ps on 42
   request-input endpoints, the clock-pin slew at the typical corner reaches
   210 ps on the queue entries' leaf nets, and 40 port registers lie up to
   51 ps from the mean clock arrival. The routed bank predates the current
   stage keys, so `make bank-final` builds it again.
-- Both partitions' trees spread the register clock arrivals over 125 to
-  150 ps: the tree builder puts the clock gates on a tree of their own and
-  balances them only coarsely against the free registers.
-- Top: routing is in progress (top-11). The mirrored south banks cannot have
-  both their M4 and M6 pins on the top's tracks; a second M6 track pattern
-  runs through their M6 pins. After the tree the top reads -152 ps, from the
-  `rst_n` input through the AXI slave's `open` term, which takes the core
-  hold term combinationally; the aclk registers' arrivals spread over 445 ps.
-  The die is 2.55:1, not near 2:1.
-- The top's signoff run, flat timing across the hierarchy and the
-  hierarchy clock report wait for the routed top.
+- Every tree spreads its register clock arrivals over 125 to 220 ps: the
+  tree builder puts the clock gates on a tree of their own and balances them
+  only coarsely against the free registers, and the top's fan-out registers
+  stand along 100 um of channel.
+- The die is 2.55:1, not near 2:1.
 - The locked top limits give no func budget for `rst_n`, `aresetn` and the
-  partitions' scan ports; the early run lists them in `signoff/pending`.
+  partitions' scan ports; the early and the whole runs list them in
+  `signoff/pending`.
 - The early stop relies on software listing each leaf's subtables by
   ascending best rule ID; an unsorted list is defined by the same rule and can
   miss a lower rule.
