@@ -21,8 +21,9 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 The block is not signed off. Every level is routed to GDS (bank-12,
 walker-11, top-11) and has a whole signoff run, and each run fails on the
-items listed in `signoff/pending`. Flat timing across the hierarchy has run
-on the routed netlists. The next work is timing and clock closure at every
+items listed in `signoff/pending` (the top's run was made in two parts on
+one commit: lock, design, bench, coverage and mutants, then the rest). Flat
+timing across the hierarchy has run on the routed netlists. The next work is timing and clock closure at every
 level. Figures come from the runs in [runs/runs.rst](runs/runs.rst) on the
 commit that carries this README.
 
@@ -40,7 +41,7 @@ commit that carries this README.
 | Die outline | rectangular, near 2:1, channels at most 12 um | 537.46 x 211.14 um (2.55:1), 11.74 to 11.98 um channels | top-8 | aspect open |
 | Global route after the tree | no overflow | bank 0 (bank-12), walker 680 (walker-11), top 1,113 (top-11) | | walker and top open |
 | Placed cells, whole block | about 118,000 | about 149,900 | bank-10, walker-5, top-6 | over, estimate corrected in the specification |
-| Scan chains | at most 300 flops, within each level | bank 23 chains of 266 to 267 flushed on the routed bank; walker 31 chains of 272 to 273; top 13 own chains of 96 to 254 | bank-12, walker-11, top-6 | met |
+| Scan chains | at most 300 flops, within each level | flushed on the routed layouts: bank 23 chains of 266 to 267; walker 31 of 272 to 273; top 136 through the hierarchy, its own 13 of 96 to 254 | bank-12, walker-11, top-11 | met |
 | Signoff setup at SS | 0 or more | bank +13.0 ps; walker -259.2 ps (737 endpoints); top -220.8 ps (49) | bank-12, walker-11, top-11 | walker and top open |
 | Signoff hold | 0 or more | bank -25.4 ps at FF (42 endpoints); walker -51.3 ps at FF (94); top -70.6 ps at SS (280) | bank-12, walker-11, top-11 | open |
 | Flat timing, whole block | 0 or more | func SS setup -269.0 ps, hold -65.3 ps; func FF setup +111.3 ps, hold -59.5 ps; shift hold -34.7 ps (SS) and -45.2 ps (FF) | top-11 on walker-11 and bank-12 | open |
