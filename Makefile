@@ -114,6 +114,29 @@ $(if $(wildcard flow/cls_top/config.mk),$(eval $(call level,top,cls_top)))
 .PHONY: FORCE
 FORCE:
 
+# SIGNOFF AND HAND-OFF
+# signoff rebuilds every level to GDS, then runs signoff at each level and
+# the project's own checks; it fails while any of them fails.
+.PHONY: signoff handoff
+signoff: bank-final walker-final top-final
+	scripts/signoff_all.sh
+
+# The views a chip team takes: GDS, LEF, Liberty at each corner, netlist,
+# SPEF and SDC of every level, under build/handoff/.
+handoff: bank-final walker-final top-final top-abstracts
+	rm -rf $(BUILD)/handoff
+	for level in cls_bank cls_walker cls_top; do \
+	  mkdir -p $(BUILD)/handoff/$$level; \
+	  base=$(BUILD)/$$level/results/asap7/$$level/base; \
+	  cp $$base/6_final.gds $(BUILD)/handoff/$$level/$$level.gds; \
+	  cp $$base/6_final.v $(BUILD)/handoff/$$level/$$level.v; \
+	  cp $$base/6_final.spef $(BUILD)/handoff/$$level/$$level.spef; \
+	  cp $$base/6_final.sdc $(BUILD)/handoff/$$level/$$level.sdc; \
+	done
+	for level in cls_bank cls_walker; do \
+	  cp $(BUILD)/abstracts/$$level.lef $(BUILD)/abstracts/$${level}_*.lib $(BUILD)/handoff/$$level/; \
+	done
+
 # BANK PIN TABLE
 # The walker's bank-facing pins follow the placed bank's pins. The table is
 # committed and is written again only by hand, after the bank's pins move.

@@ -63,7 +63,9 @@ commit that carries this README.
 | `make ci` | the test command: the checks that `.ci/run` runs on every landing |
 | `make bank-place`, `make walker-place`, `make top-place` | each level through placement |
 | `make bank-final`, `make walker-final`, `make top-final` | each level through the clock tree, routing and GDS (the top reads the partitions' abstracts) |
-| `make top-abstracts` | LEF and one Liberty view a corner of each routed partition |
+| `make top-abstracts` | LEF and one Liberty view a corner of each routed partition (`ABSTRACT_STAGE=place` or `cts` for earlier databases) |
+| `make signoff` | every level to GDS, then signoff at each level and the project's own checks on the routed layouts (`scripts/signoff_all.sh`); not yet run end to end from a clean checkout |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level under `build/handoff/` |
 | `make partition-feeds` | the partitions' signoff feed points from the top's grid |
 | `make xcheck` | the four-state reset run and its planted fault |
 | `make bench-check-faults` | the top testbench's staging refusal, flow-rate bound and retirement time limit, each on a planted RTL fault |
