@@ -47,6 +47,7 @@ top-8      top    5   537.46 x 211.14 clock tree                          -88.7 
 top-9      top    5   537.46 x 211.14 global route                        -93.2  -852    +4.4    25,018   not run
 top-10     top    5   537.46 x 211.14 route stopped                       -90.3  -361    -24.8   1,110    not run
 top-11     top    5   537.46 x 211.14 global route                                               1,113    not run
+top-11     top    5   537.46 x 211.14 routed        15,559                -220.8 -1,986  -70.6   1,113    278
 ========== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
 
 top-1      the first placed top on the walker-4 and bank-10 abstracts, in the die that
@@ -67,7 +68,9 @@ global-route overflow after the tree. walker-11's routed figures are
 signoff's (setup at SS, hold at FF, TNS in ps at SS), and its DRC column is
 signoff's deck (clean); its LVS is open on a cut VSS grid
 (``runs/walker-11.rst``). top-10 stopped in detailed routing on the mirrored
-banks' M6 pins, and top-11 adds M6 tracks through them
+banks' M6 pins, and top-11 adds M6 tracks through them; its routed figures
+are signoff's (setup at SS, hold at SS), its cells those of the routed top,
+and its DRC column the router's violations left after six rounds
 (``runs/top_route.rst``).
 
 RTL numbers count the netlists of each level. Walker RTL 3 has one best rule
