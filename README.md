@@ -23,9 +23,9 @@ The block is not signed off. Every level is routed to GDS (bank-12,
 walker-11, top-11) and has a whole signoff run, and each run fails on the
 items listed in `signoff/pending` (the top's run was made in two parts on
 one commit: lock, design, bench, coverage and mutants, then the rest). Flat
-timing across the hierarchy has run on the routed netlists. The next work is timing and clock closure at every
-level. Figures come from the runs in [runs/runs.rst](runs/runs.rst) on the
-commit that carries this README.
+timing across the hierarchy has run on the routed netlists. The next work is
+timing and clock closure at every level. Figures come from the runs in
+[runs/runs.rst](runs/runs.rst) on the commit that carries this README.
 
 ![Routed top (top-11): the four banks at the corners, the walker in the middle column, the fan-out and return registers in the channels](doc/top_routed.png)
 
@@ -46,8 +46,8 @@ commit that carries this README.
 | Signoff hold | 0 or more | bank -25.4 ps at FF (42 endpoints); walker -51.3 ps at FF (94); top -70.6 ps at SS (280) | bank-12, walker-11, top-11 | open |
 | Flat timing, whole block | 0 or more | func SS setup -269.0 ps, hold -65.3 ps; func FF setup +111.3 ps, hold -59.5 ps; shift hold -34.7 ps (SS) and -45.2 ps (FF) | top-11 on walker-11 and bank-12 | open |
 | Clock skew across the hierarchy | reported; port registers within 41.65 ps of the mean | 208 ps across the partitions and 256 ps with the top's registers at SS | top-11 | open |
-| IR drop | 0.5% in each partition | bank 0.76% (0.73% VDD in the recorded run); walker 2.62% VDD, and its VSS grid is cut in one register file channel | bank-12, walker-11 | open |
-| Clocks | clock-pin slew at TT at most 60 ps, port registers within 41.65 ps of the mean | bank up to 210 ps and 50.8 ps; walker up to 195 ps and 70.0 ps | bank-12, walker-11 | open |
+| IR drop | 0.5% in each partition, 2.5% at the top | bank 0.76% (0.73% VDD in the recorded run); walker 2.62% VDD, and its VSS grid is cut in one register file channel; top not analysed (eight buffers on no supply net) | bank-12, walker-11, top-11 | open |
+| Clocks | clock-pin slew at TT at most 60 ps, port registers within 41.65 ps of the mean | bank up to 210 ps and 50.8 ps; walker up to 195 ps and 70.0 ps; top slew met, port registers up to 109.4 ps | bank-12, walker-11, top-11 | open |
 | Routing, DRC, LVS | clean | bank clean; walker DRC clean, LVS open on VSS (the cut grid); top router stopped with 278 violations | bank-12, walker-11, top-11 | walker and top open |
 | Reserved M7 tracks on the routed top | every third track free | 2,799 reserved tracks, no signal or supply shape on them | top-11 (`scripts/check_layout.sh`) | met |
 | Mutants (26 of 30, 14 of 20 control) | every level | top 86.7% and 90%, walker 96.7% and 95%, bank 27 of 30 and 100% | signoff mutants at each level | met |
