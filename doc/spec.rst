@@ -111,14 +111,18 @@ request pins can sit on the walker edge at that bank's height without extra flop
 Receipt and the stop test
 -------------------------
 
-The walker has one receipt register per bank. Up to four responses arrive in a cycle, always for different slots,
+The walker has one receipt register per bank for each port's slots: a response loads the copy of the port that
+serves its slot, and the slot number is kept there as a one-hot match over that port's slots, so that each copy stands
+among the 21 or 22 slots that it serves. Up to four responses arrive in a cycle, always for different slots,
 and every one is applied in that cycle. A node response gives the next cut or the leaf. A probe response updates the
 best hit and then runs the stop test.
 
 A leaf lists its subtables in priority order, by ascending best rule ID, and software must keep that order. The next
 listed subtable alone then decides whether a later probe can still win. During the pass of probe ``i`` the port
 looks up ``best_id[sub[i+1]]`` in the best-rule-ID table (64 entries of 16 bits in flops, written at each descriptor
-commit), one lookup a pass, and the slot keeps it with a flag for the last probe. When the response of probe ``i``
+commit), one lookup a pass, and the slot keeps it with a flag for the last probe. The lookup runs in the port's hash
+stage, from the subtable number kept in the read register, and the slot's copy is written as the request enters the
+issue register, well ahead of the response. When the response of probe ``i``
 arrives, the slot ends the walk if probe ``i`` was the last, or if a hit exists and ``best_id[sub[i+1]]`` is at or
 above the best hit. The stop test spends no port pass.
 

@@ -153,66 +153,72 @@ module cls_walker
   );
 
   // RECEIPT REGISTERS
-  logic [7:0]                 receipt_slot_low [BANKS];
-  logic [SLOTS/8-1:0]         receipt_slot_high [BANKS];
-  logic [BANKS-1:0]           receipt_hit;
-  logic [BANKS-1:0]           receipt_error;
-  logic [BANKS-1:0]           receipt_leaf;
-  logic [BANKS-1:0]           receipt_empty;
-  logic [BANKS*PAYLOAD_W-1:0] receipt_payload;
+  // Each port's slots have their own copy of every bank's receipt register,
+  // loaded only by responses for those slots, so that a copy stands among the
+  // 21 or 22 slots it serves. The slot number is registered as a one-hot match
+  // over those slots, qualified by the valid. In walker-11, with one register a
+  // bank whose two one-hot halves reached all 64 slots, the paths from it into
+  // the slots missed setup by up to 168 ps in signoff (over 500 endpoints).
+  localparam int COPY_SLOTS = (SLOTS + PORTS - 1) / PORTS;
+
+  logic [COPY_SLOTS-1:0]      receipt_match [PORTS][BANKS];
+  logic [BANKS-1:0]           receipt_hit [PORTS];
+  logic [BANKS-1:0]           receipt_error [PORTS];
+  logic [BANKS-1:0]           receipt_leaf [PORTS];
+  logic [BANKS-1:0]           receipt_empty [PORTS];
+  logic [BANKS*PAYLOAD_W-1:0] receipt_payload [PORTS];
   logic [BANKS*PORTS-1:0]     credit_return;
 
   // Node bits above the leaf list are zero in every response and the kind
-  // is known from the slot, so neither is registered. The slot number is
-  // registered as two one-hot halves, the low half qualified by the valid,
-  // to shorten the match in every slot.
-  for (genvar b = 0; b < BANKS; b++) begin : g_receipt
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [RSP_W-1:0]     response;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic [7:0]           slot_low;
-    logic [SLOTS/8-1:0]   slot_high;
-    logic                 hit;
-    logic                 error;
-    logic                 leaf;
-    logic                 empty;
-    logic [PAYLOAD_W-1:0] payload;
-    logic                 receipt_clk;
+  // is known from the slot, so neither is registered.
+  for (genvar p = 0; p < PORTS; p++) begin : g_receipt
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [RSP_W-1:0]     response;
+      /* verilator lint_on UNUSEDSIGNAL */
+      logic [SLOT_W-1:0]    slot;
+      logic                 mine;
+      logic [COPY_SLOTS-1:0] match;
+      logic                 hit;
+      logic                 error;
+      logic                 leaf;
+      logic                 empty;
+      logic [PAYLOAD_W-1:0] payload;
+      logic                 receipt_clk;
 
-    assign response = rsp_data[b*RSP_W +: RSP_W];
+      assign response = rsp_data[b*RSP_W +: RSP_W];
+      assign slot     = response[RSP_SLOT_LSB +: SLOT_W];
+      assign mine     = (slot % SLOT_W'(PORTS)) == SLOT_W'(p);
 
-    always_ff @(posedge clk) begin
-      for (int k = 0; k < 8; k++) begin
-        slot_low[k] <= rsp_valid[b] & ~rst & (response[RSP_SLOT_LSB +: 3] == 3'(k));
+      always_ff @(posedge clk) begin
+        for (int l = 0; l < COPY_SLOTS; l++) begin
+          match[l] <= (l * PORTS + p < SLOTS) && rsp_valid[b] && !rst && (slot == SLOT_W'(l * PORTS + p));
+        end
       end
-    end
 
-    cls_clock_gate u_gate_receipt (
-      .clk     (clk),
-      .en      (rsp_valid[b] | rst),
-      .test_en (scan_en),
-      .gclk    (receipt_clk)
-    );
+      cls_clock_gate u_gate_receipt (
+        .clk     (clk),
+        .en      ((rsp_valid[b] & mine) | rst),
+        .test_en (scan_en),
+        .gclk    (receipt_clk)
+      );
 
-    // Status 3 is unused and is taken as uncorrectable.
-    always_ff @(posedge receipt_clk) begin
-      for (int k = 0; k < SLOTS / 8; k++) begin
-        slot_high[k] <= (response[RSP_SLOT_LSB + 3 +: SLOT_W - 3] == (SLOT_W-3)'(k));
+      // Status 3 is unused and is taken as uncorrectable.
+      always_ff @(posedge receipt_clk) begin
+        hit     <= response[RSP_HIT];
+        error   <= response[RSP_ECC_LSB + 1];
+        leaf    <= response[RSP_PAY_LSB + NODE_LEAF];
+        empty   <= (response[RSP_PAY_LSB + LEAF_CNT_LSB +: 3] == 3'd0);
+        payload <= response[RSP_PAY_LSB +: PAYLOAD_W];
       end
-      hit     <= response[RSP_HIT];
-      error   <= response[RSP_ECC_LSB + 1];
-      leaf    <= response[RSP_PAY_LSB + NODE_LEAF];
-      empty   <= (response[RSP_PAY_LSB + LEAF_CNT_LSB +: 3] == 3'd0);
-      payload <= response[RSP_PAY_LSB +: PAYLOAD_W];
-    end
 
-    assign receipt_slot_low[b]                       = slot_low;
-    assign receipt_slot_high[b]                      = slot_high;
-    assign receipt_hit[b]                            = hit;
-    assign receipt_error[b]                          = error;
-    assign receipt_leaf[b]                           = leaf;
-    assign receipt_empty[b]                          = empty;
-    assign receipt_payload[b*PAYLOAD_W +: PAYLOAD_W] = payload;
+      assign receipt_match[p][b]                          = match;
+      assign receipt_hit[p][b]                            = hit;
+      assign receipt_error[p][b]                          = error;
+      assign receipt_leaf[p][b]                           = leaf;
+      assign receipt_empty[p][b]                          = empty;
+      assign receipt_payload[p][b*PAYLOAD_W +: PAYLOAD_W] = payload;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -225,7 +231,7 @@ module cls_walker
 
     always_comb begin
       for (int b = 0; b < BANKS; b++) begin
-        match[b] = receipt_slot_low[b][s % 8] & receipt_slot_high[b][s / 8];
+        match[b] = receipt_match[s % PORTS][b][s / PORTS];
       end
     end
 
@@ -244,11 +250,11 @@ module cls_walker
       .threshold_value (port_threshold_value[s % PORTS]),
       .threshold_met   (port_threshold_met[s % PORTS]),
       .rsp_match       (match),
-      .rsp_hit         (receipt_hit),
-      .rsp_error       (receipt_error),
-      .rsp_leaf        (receipt_leaf),
-      .rsp_empty       (receipt_empty),
-      .rsp_payload     (receipt_payload),
+      .rsp_hit         (receipt_hit[s % PORTS]),
+      .rsp_error       (receipt_error[s % PORTS]),
+      .rsp_leaf        (receipt_leaf[s % PORTS]),
+      .rsp_empty       (receipt_empty[s % PORTS]),
+      .rsp_payload     (receipt_payload[s % PORTS]),
       .retire          (slot_retire[s]),
       .ready           (slot_ready[s]),
       .done            (slot_done[s]),

@@ -130,9 +130,6 @@ module cls_walker_port
   logic [SUB_W-1:0]     sub_now;
   logic [SUB_W-1:0]     sub_next;
   logic [2:0]           count;
-  logic                 last;
-  logic [SUBTABLES-1:0] next_select;
-  logic [RULE_W-1:0]    next_best;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -143,15 +140,6 @@ module cls_walker_port
   assign sub_now  = subtable[sel_index];
   assign sub_next = subtable[sel_index + 2'd1];
   assign count    = sel_payload[LEAF_CNT_LSB +: 3];
-  assign last     = (sel_index == 2'd3) || ({1'b0, sel_index} + 3'd1 >= count);
-
-  always_comb begin
-    next_best = '0;
-    for (int t = 0; t < SUBTABLES; t++) begin
-      next_select[t] = (sub_next == SUB_W'(t));
-      next_best      = next_best | (best_id[t*RULE_W +: RULE_W] & {RULE_W{next_select[t]}});
-    end
-  end
 
   // KEY STORE
   logic [KEY_W-1:0] key;
@@ -222,8 +210,9 @@ module cls_walker_port
   logic [LOCAL_W-1:0] read_local;
   logic [SUB_W-1:0]  read_sub;
   logic [CUT_W-1:0]  read_cut;
-  logic              read_last;
-  logic [RULE_W-1:0] read_next;
+  logic [1:0]        read_index;
+  logic [2:0]        read_count;
+  logic [SUB_W-1:0]  read_sub_next;
   logic              read_best_valid;
   logic [RULE_W-1:0] read_best;
   logic              read_clk;
@@ -249,8 +238,9 @@ module cls_walker_port
     read_local        <= sel_local;
     read_sub          <= sub_now;
     read_cut          <= sel_payload[CUT_W-1:0];
-    read_last         <= last;
-    read_next         <= next_best;
+    read_index        <= sel_index;
+    read_count        <= count;
+    read_sub_next     <= sub_next;
     read_best_valid   <= sel_best_valid;
     read_best         <= sel_best;
   end
@@ -297,12 +287,23 @@ module cls_walker_port
   end
 
   // STOP THRESHOLD
-  assign threshold_value = read_next;
-  assign threshold_met   = read_last | (read_best_valid & (read_best <= read_next));
+  // The next subtable's best rule ID is looked up from the read register and
+  // the stop test's operands are kept in the hash register, from which the
+  // slot's threshold is written. The slot needs them only at the probe's
+  // response, ten cycles after the issue register, which the hash register
+  // feeds. In walker-11 the lookup behind the slot read missed setup by
+  // 259 ps in signoff, and the compare behind the read register by 93 ps.
+  logic                 last;
+  logic [SUBTABLES-1:0] next_select;
+  logic [RULE_W-1:0]    next_best;
+
+  assign last = (read_index == 2'd3) || ({1'b0, read_index} + 3'd1 >= read_count);
 
   always_comb begin
-    for (int l = 0; l < LOCAL; l++) begin
-      threshold_write[l] = read_valid & read_probe & (read_local == LOCAL_W'(l));
+    next_best = '0;
+    for (int t = 0; t < SUBTABLES; t++) begin
+      next_select[t] = (read_sub_next == SUB_W'(t));
+      next_best      = next_best | (best_id[t*RULE_W +: RULE_W] & {RULE_W{next_select[t]}});
     end
   end
 
@@ -317,6 +318,9 @@ module cls_walker_port
   logic [ADDR_W-1:0]        hash_limit;
   logic [15:0]              hash_window;
   logic [2:0]               hash_offset;
+  logic [LOCAL_W-1:0]       hash_local;
+  logic [RULE_W-1:0]        hash_next;
+  logic                     hash_met;
   logic                     hash_clk;
 
   always_ff @(posedge clk) begin
@@ -344,6 +348,18 @@ module cls_walker_port
     hash_limit   <= read_probe ? size_mask : {2'b00, width_mask};
     hash_window  <= window;
     hash_offset  <= read_cut[CUT_OFF_LSB +: 3];
+    hash_local   <= read_local;
+    hash_next    <= next_best;
+    hash_met     <= last | (read_best_valid & (read_best <= next_best));
+  end
+
+  assign threshold_value = hash_next;
+  assign threshold_met   = hash_met;
+
+  always_comb begin
+    for (int l = 0; l < LOCAL; l++) begin
+      threshold_write[l] = hash_valid & hash_probe & (hash_local == LOCAL_W'(l));
+    end
   end
 
   // BUCKET ROW OR CHILD ADDRESS
