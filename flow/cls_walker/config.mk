@@ -13,10 +13,18 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 # FLOORPLAN
-export DIE_AREA  = 0 0 133.002 177.93
-export CORE_AREA = 1.08 1.08 131.922 176.85
+# The height is twelve rows lower than walker-11's (177.93 um): with the
+# receipt registers of each port's slots and the stop threshold in the hash
+# stage, walker-12 placed 7,426 um2 of cells over 14,429 um2 of rows (51.5%).
+export DIE_AREA  = 0 0 133.002 174.69
+export CORE_AREA = 1.08 1.08 131.922 173.61
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/cls_walker/macros.tcl
 export PDN_TCL   = $(FLOW_DIR)/scripts/pdn_partition.tcl
+# The register files' channels hold rows 4.37 um wide, less than the stock
+# M5 pitch of 5.4 um: in walker-11 the rows of the channel at x = 102 um met
+# no VSS strap (1,112 pins cut off in signoff). At 3.6 um a VDD and a VSS
+# strap cross every such row.
+export PDN_M5_PITCH = 3.6
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan_dont_use.tcl
 
 # PLACEMENT
