@@ -104,8 +104,10 @@ $$(BUILD)/$(2)/congestion.done: $$(BUILD)/$(2)/congestion.key $$(BUILD)/$(2)/pla
 endef
 
 # Scripts that a level's routing settings name, beyond the shared ones.
+cls_bank_route_inputs   = flow/scripts/grt_hold_margin.tcl
 cls_walker_route_inputs = flow/scripts/grt_allow_congestion.tcl
-cls_top_route_inputs    = flow/scripts/grt_allow_congestion.tcl flow/cls_top/route_tracks.tcl
+cls_top_route_inputs    = flow/scripts/grt_allow_congestion.tcl flow/scripts/grt_hold_margin.tcl \
+                          flow/cls_top/route_tracks.tcl
 
 $(eval $(call level,bank,cls_bank))
 $(eval $(call level,walker,cls_walker))

@@ -44,9 +44,15 @@ export PRE_CTS_TCL         = $(FLOW_DIR)/scripts/cts_sram_detach.tcl
 export POST_CTS_TCL        = $(FLOW_DIR)/scripts/cts_repair.tcl
 export CLS_SDC             = $(SDC_FILE)
 export CTS_BUF_LIST        = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN   = 6
+# The flow's hold figures, with both corners in one session, read up to
+# 25 ps better than signoff's one corner at a time (bank-12: -25.4 ps at FF
+# in signoff where the flow closed at its margin of 6 ps).
+export HOLD_SLACK_MARGIN   = 30
 
 # ROUTING
+# The repair at global route keeps hold to a smaller margin than the tree
+# stage, since nothing repairs slew after it (flow/scripts/grt_hold_margin.tcl).
+export GRT_HOLD_SLACK_MARGIN = 6
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

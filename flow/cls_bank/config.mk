@@ -28,3 +28,4 @@ export PLACE_DENSITY = 0.62
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_hold_margin.tcl

@@ -14,3 +14,4 @@ set last [expr {round(98.7 * $dbu)}]
 [$block findTrackGrid $m6] addGridPatternY $first [expr {($last - $first) / $pitch + 1}] $pitch
 
 source $::env(FLOW_DIR)/scripts/grt_allow_congestion.tcl
+source $::env(FLOW_DIR)/scripts/grt_hold_margin.tcl
