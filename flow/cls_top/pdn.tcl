@@ -45,8 +45,16 @@ add_pdn_connect -grid top -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 1
 # A grid of its own, since pdngen cannot repair the top grid's channels
 # with M8 above M6 and parallel to it. pdngen keeps it off the partitions,
 # where it would stand in the way of the stacks.
+#
+# Its straps keep to the 5.4 um pitch of the M6 straps and stand in the
+# middle of the gaps between their pairs. Where an M8 strap lay over an M6
+# strap under an M9 strap, the stack from M6 and the M8 grid's own cuts
+# both put V8 cuts there, 37 to 57 nm apart (top-11: 260 V8.S.1-2 markers
+# in the channels at y = 104 and 206 um).
+set m8_pitch 10.8
 define_pdn_grid -name upper -voltage_domains CORE
-add_pdn_stripe -grid upper -layer M8 -width $width -spacing $spacing -pitch $pitch -offset 2.0
+add_pdn_stripe -grid upper -layer M8 -width $width -spacing [expr {$m8_pitch / 2 - $width}] \
+  -pitch $m8_pitch -offset 3.0
 add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITION GRID
