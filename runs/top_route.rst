@@ -130,6 +130,9 @@ shift  SS     +6,872.9   -34.7
 shift  FF     +7,101.4   -45.2
 ====== ====== ========== ==========
 
-The worst setup path runs from the clk side's ``op_ack`` into the AXI
-slave's ``axi_rvalid`` (aclk), TNS -59.3 ns at SS; the worst hold paths end
-at the AXI slave's registers from ``rst_n`` and ``axi_awvalid``.
+The worst setup path at SS is the walker's own best-rule-ID lookup from
+``g_port[2].u_port.pick_onehot[4]`` into ``threshold_value[5]``, as in the
+walker's signoff, and the TNS is -59.3 ns. The clk to aclk transfer from
+``op_ack`` into the AXI slave's ``axi_rvalid``, which the report lists first
+as the worst of the aclk group, meets with +126.0 ps. The worst hold paths
+end at the AXI slave's registers from ``rst_n`` and ``axi_awvalid``.

@@ -35,6 +35,10 @@ export PLACE_DENSITY = 0.62
 
 # CLOCK TREE
 export POST_CTS_TCL = $(FLOW_DIR)/cls_walker/cts_repair.tcl
+# At the shared 30 ps, hold repair on the tree added 6.3% of area in delay
+# cells and the detailed placement after it left 140 cells around the
+# configuration registers without a site (DPL-0036, walker-13).
+export HOLD_SLACK_MARGIN = 6
 # The stock arguments, without the tree builder's double-spacing rule on the
 # clock nets: with it, the global route after the tree spent over an hour
 # dropping the rule net by net (GRT-0273) among 1,928 clock nets.

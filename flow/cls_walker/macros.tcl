@@ -87,3 +87,16 @@ for {set index 0} {$index < [llength $stores]} {incr index} {
     set x [expr {$x + $width + $back_gap}]
   }
 }
+
+# CONFIGURATION CHANNEL
+# The descriptor write data pull the configuration registers into the
+# channel east of port 0's descriptor SRAM. In walker-13 the tree's hold
+# repair then found no site for 68 cells there (DPL-0036), 65 of them
+# between 35 and 45 um across and 150 and 170 um up. A soft blockage keeps
+# the global placer out of the channel and leaves it to the buffers that
+# the SRAM pins and the repairs add.
+set first [$block findInst [dict get $descriptors [lindex $ports 0]]]
+set second [$block findInst [dict get $descriptors [lindex $ports 1]]]
+set blockage [odb::dbBlockage_create $block [[$first getBBox] xMax] [[$first getBBox] yMin] \
+  [[$second getBBox] xMin] [$core yMax]]
+$blockage setSoft
