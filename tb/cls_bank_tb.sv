@@ -285,14 +285,11 @@ module cls_bank_tb;
         if (check_exact && cycle - r.presented != RSP_CYCLES)
           fail($sformatf("response after %0d cycles on an idle bank, expected %0d",
                          cycle - r.presented, RSP_CYCLES));
-        if (r.probe || got[58:57] != 2'd2) begin
-          if (!r.probe) got[56] = 1'b0;
-          if (got != r.response && !(r.either && got == r.other))
-            fail($sformatf("%s index %0d slot %0d: response %h, expected %h",
-                           r.probe ? "probe" : "fetch", r.index, slot, got, r.response));
-        end else if (got[65:57] != r.response[65:57]) begin
-          fail($sformatf("fetch index %0d: status %h, expected %h", r.index, got[65:57], r.response[65:57]));
-        end
+        // A syndrome that is no column flips nothing, so an uncorrectable node returns its data as read.
+        if (!r.probe) got[56] = 1'b0;
+        if (got != r.response && !(r.either && got == r.other))
+          fail($sformatf("%s index %0d slot %0d: response %h, expected %h",
+                         r.probe ? "probe" : "fetch", r.index, slot, got, r.response));
         if (r.probe) begin
           ce = int'(evt_row_ce);
           ue = int'(evt_row_ue);
@@ -336,6 +333,12 @@ module cls_bank_tb;
   end
 
   // CONFIGURATION
+  // A commit ignores its data, so each one sends a word of its own, which must never reach a staging
+  // word.
+  function automatic logic [31:0] commit_data(int index);
+    return 32'h6D2B_79F5 ^ (32'(index + 1) * 32'h9E37_79B1);
+  endfunction
+
   task automatic cfg_send(logic [2:0] op, int address, logic [31:0] data, output bit error);
     int waited;
     bit taken;
@@ -385,7 +388,7 @@ module cls_bank_tb;
         sent[s].other = expect_probe(data, sent[s].key, sent[s].sub, s, ce, ue);
       end
     end
-    cfg_send(CFG_COMMIT_A, index, 32'h0, error);
+    cfg_send(CFG_COMMIT_A, index, commit_data(index), error);
     if (error != want_error) fail($sformatf("row %0d commit error %0b, expected %0b", index, error, want_error));
     if (!error) rows[index] = data;
     write_open = 1'b0;
@@ -394,7 +397,7 @@ module cls_bank_tb;
   task automatic write_node_word(int index, logic [63:0] data, bit want_error = 1'b0, int skip = -1);
     bit error;
     for (int w = 0; w < 2; w++) if (w != skip) cfg_send(CFG_STAGE, w, data[32 * w +: 32], error);
-    cfg_send(CFG_COMMIT_B, index, 32'h0, error);
+    cfg_send(CFG_COMMIT_B, index, commit_data(index), error);
     if (error != want_error) fail($sformatf("node %0d commit error %0b, expected %0b", index, error, want_error));
     if (!error) nodes[index] = data;
   endtask
@@ -533,23 +536,29 @@ module cls_bank_tb;
     wait_idle();
   endtask
 
-  // A lone probe behind a stream of node fetches is granted once its head has aged.
+  // A lone probe behind streams of node fetches on the two other ports is granted once its head
+  // has aged, on each port in turn, so every port's age counter is seen to reach the limit.
   task automatic aging();
-    wait_idle();
-    request_percent = 100;
-    max_latency = 0;
-    for (int i = 0; i < 300; i++) begin
-      queue_request(0, 1'b0, '0, 0, below(256));
-      queue_request(1, 1'b0, '0, 0, below(256));
+    int worst;
+    worst = 0;
+    for (int lone = 0; lone < PORTS; lone++) begin
+      wait_idle();
+      request_percent = 100;
+      max_latency = 0;
+      for (int i = 0; i < 200; i++) begin
+        queue_request((lone + 1) % PORTS, 1'b0, '0, 0, below(256));
+        queue_request((lone + 2) % PORTS, 1'b0, '0, 0, below(256));
+      end
+      for (int i = 0; i < 8; i++) begin
+        repeat (RSP_CYCLES + AGE_LIMIT + 8) @(post_clk);
+        random_request(lone, 0);
+      end
+      wait_idle();
+      if (max_latency > RSP_CYCLES + AGE_LIMIT + 2)
+        fail($sformatf("a probe on port %0d took %0d cycles behind streams of node fetches", lone, max_latency));
+      if (max_latency > worst) worst = max_latency;
     end
-    for (int i = 0; i < 12; i++) begin
-      repeat (RSP_CYCLES + AGE_LIMIT + 8) @(post_clk);
-      random_request(2, 0);
-    end
-    wait_idle();
-    $display("FIGURE bank_probe_latency_behind_fetches %0d", max_latency);
-    if (max_latency > RSP_CYCLES + AGE_LIMIT + 2)
-      fail($sformatf("a probe took %0d cycles behind a stream of node fetches", max_latency));
+    $display("FIGURE bank_probe_latency_behind_fetches %0d", worst);
   endtask
 
   // Probes of one row while it is rewritten see the old or the new content, and the new one

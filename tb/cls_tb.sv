@@ -383,6 +383,7 @@ module cls_tb;
 
   owed_t owed [$];
   int    epoch;
+  int    slot_tail;                        // walker slot of the next key, counted from the last core reset
   int    results_taken;
   int    keys_accepted;
   int    hits_accepted;
@@ -429,6 +430,7 @@ module cls_tb;
     end
     owed.push_back(entry);
     keys_accepted++;
+    slot_tail = (slot_tail + 1) % SLOTS;
     if (entry.hit) hits_accepted++;
   endfunction
 
@@ -566,6 +568,7 @@ module cls_tb;
     // Results not delivered by edge F+2 are dropped.
     if (!rst_n && core_age == RESULT_LAST + 1) begin
       owed.delete();
+      slot_tail = 0;
       shadow_root = EMPTY_ROOT;
       window_fill = 0;
       clear_expected_counts();
@@ -777,6 +780,12 @@ module cls_tb;
     for (int w = first; w <= last; w++) write_expect(REG_DATA + 16'(4 * w), data[32 * w +: 32], want);
   endtask
 
+  // COMMIT ignores its write data, so each commit sends a word of its own, which must never reach a
+  // staging word.
+  function automatic logic [31:0] commit_data();
+    return 32'h6D2B_79F5 ^ (32'(epoch + 1) * 32'h9E37_79B1);
+  endfunction
+
   // A commit waits for every key accepted before the previous commit to retire, so each
   // key in flight has at most the old and the new content to choose from.
   task automatic settle();
@@ -806,7 +815,7 @@ module cls_tb;
       end
     end
 
-    axi_write(REG_COMMIT, 32'h0, 4'hF, resp, aborted);
+    axi_write(REG_COMMIT, commit_data(), 4'hF, resp, aborted);
     if (aborted) fail("COMMIT aborted");
     else if (resp != want) fail($sformatf("COMMIT of kind %0d index %0d: response %0d, expected %0d",
                                           kind, index, resp, want));
@@ -1144,6 +1153,7 @@ module cls_tb;
     ready_percent = 60;
     gap_percent = 20;
     run_stream(2, "");
+    issue_rates();
   endtask
 
   task automatic run_ecc();
@@ -1247,6 +1257,9 @@ module cls_tb;
     end
     wait_cycles(200);
     drain();
+    check_counters(-1);
+
+    root_hold_sweep();
     check_counters(-1);
   endtask
 
@@ -1625,6 +1638,7 @@ module cls_tb;
     for (int i = 0; i < 4; i++) recent[i] = '0;
     change_valid = 1'b0;
     epoch = 0;
+    slot_tail = 0;
     results_taken = 0;
     keys_accepted = 0;
     hits_accepted = 0;

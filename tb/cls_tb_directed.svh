@@ -6,7 +6,7 @@
   localparam int ECC_SUB      = 32;
   localparam int ECC_ROWS     = 64;
   localparam int UE_SUB       = 10;
-  localparam int ECC_BASE     = 640;
+  localparam int ECC_BASE     = 704;    // bank rows 176 to 191, whose commits name row staging words 16 to 23
   localparam int BURST_NODE   = 280;    // plus the bank
   localparam int BURST_ROW    = 480;    // plus the bank
   localparam int BURST_SUB    = 40;
@@ -596,4 +596,157 @@
     for (int x = 0; x < 4; x++) bursts(x, x == 0);
     check_counters(-1);
     read_across_reset();
+  endtask
+
+  // ISSUE RATE OF EACH PORT
+  // Every key loops on a node for its eight fetches, and the node's bank follows the port that
+  // serves the key's slot, so each port sends one stream of fetches to a bank that no other port
+  // uses. At a depth of six such a port issues six requests in eight cycles, so a batch takes no
+  // longer than its busiest port's fetches at that rate plus the fill and drain around them.
+  // Four batches give every port each bank.
+  localparam int RATE_NODE  = 800;      // looping node of bank b at RATE_NODE + b
+  localparam int RATE_KEYS  = 63;
+  localparam int RATE_SLACK = 96;       // cycles of fill and drain around a batch (about 65 in the design)
+
+  task automatic issue_rates();
+    logic [127:0] key;
+    int           fetches [PORTS];
+    int           port;
+    int           busiest;
+    int           limit;
+    int           accepted;
+    int           waited;
+    longint       start;
+
+    ready_percent = 100;
+    gap_percent = 0;
+    for (int b = 0; b < 4; b++)
+      write_item(KIND_NODE, RATE_NODE + b, {704'b0, node_word(node_internal(100, 1, RATE_NODE + b))});
+    write_item(KIND_ROOT, 0, {712'b0, node_internal(120, 2, RATE_NODE)});
+
+    for (int shift = 0; shift < 4; shift++) begin
+      retire_within(4000, "keys before an issue-rate batch");
+      for (int p = 0; p < PORTS; p++) fetches[p] = 0;
+      accepted = keys_accepted;
+      for (int i = 0; i < RATE_KEYS; i++) begin
+        port = ((slot_tail + i) % SLOTS) % PORTS;
+        key = draw_key(main_random);
+        key[121:120] = 2'((port + shift) % 4);
+        key[100] = 1'b0;
+        feed_key(key);
+        fetches[port] += MAX_DEPTH;
+      end
+
+      while (keys_accepted == accepted) @(post_clk);
+      start = cycle;
+      waited = 0;
+      while (owed.size() != 0 || feed_queue.size() != 0 || presenting) begin
+        @(post_clk);
+        if (++waited > 4000) break;
+      end
+      busiest = 0;
+      for (int p = 0; p < PORTS; p++) if (fetches[p] > busiest) busiest = fetches[p];
+      limit = busiest * 8 / (QUEUE_DEPTH < 8 ? QUEUE_DEPTH : 8) + RATE_SLACK;
+      $display("issue-rate batch %0d: %0d cycles for %0d fetches on the busiest port, limit %0d",
+               shift, cycle - start, busiest, limit);
+      if (cycle - start > limit)
+        fail($sformatf("issue-rate batch %0d took %0d cycles, limit %0d", shift, cycle - start, limit));
+    end
+  endtask
+
+  // ROOT COMMIT BEHIND A STALLED PORT
+  // A key whose slot waits for its first pick still reads the root registers, so a new root must
+  // wait for it. The target is the last key accepted before the COMMIT, on a port kept stalled by
+  // older keys of the batch, which probe a row of bank 0 under a stream of node fetches that keys
+  // of the other two ports loop on in bank 0, and which the arbiter grants first. The rest of
+  // the batch is merged, so the target alone can still be at the root when the COMMIT arrives.
+  // Keys accepted at the block before the COMMIT's handshake have reached the walker before the
+  // root can load, so the target must walk the old root, whose leaf misses where the new one hits
+  // and the other way round. A batch moves the target 37 slots on, so 64 batches target every slot.
+  localparam int HOLD_NODE   = 808;     // root version v: HOLD_NODE + 4v + 0 loop, 1 long leaf, 2 target leaf
+  localparam int HOLD_SUB    = 56;      // long leaf subtables 56 to 59, target subtable 60
+  localparam int HOLD_EMPTY  = 920;     // bank 0
+  localparam int HOLD_HIT    = 926;     // bank 2
+  localparam int HOLD_ROUNDS = 12;      // rounds of three slots ahead of the target
+  localparam int HOLD_LOOPS  = 5;       // looping keys on each other port, below its credits
+  localparam int HOLD_GAP    = 40;      // cycles for the batch to leave the root
+  localparam logic [15:0] HOLD_RULE = 16'h0777;
+
+  function automatic logic [55:0] hold_root(int version);
+    return node_internal(120, 2, HOLD_NODE + 4 * version);
+  endfunction
+
+  task automatic hold_table();
+    logic [55:0] target_leaf;
+    write_item(KIND_ROW, HOLD_EMPTY, '0);
+    write_item(KIND_ROW, HOLD_HIT, {576'b0, way_word(way_data('0, HOLD_SUB + 4, int'(HOLD_RULE)))});
+    for (int s = 0; s < 4; s++) write_item(KIND_DESC, HOLD_SUB + s, {512'b0, descriptor('0, HOLD_EMPTY, 0, 16'hFFF0)});
+    write_item(KIND_DESC, HOLD_SUB + 4, {512'b0, descriptor('0, HOLD_HIT, 0, int'(HOLD_RULE))});
+    for (int v = 0; v < 2; v++) begin
+      target_leaf = (v == 0) ? node_leaf(0, 0, 0, 0, 0) : node_leaf(1, HOLD_SUB + 4, 0, 0, 0);
+      write_item(KIND_NODE, HOLD_NODE + 4 * v, {704'b0, node_word(node_internal(100, 1, HOLD_NODE + 4 * v))});
+      write_item(KIND_NODE, HOLD_NODE + 4 * v + 1,
+                 {704'b0, node_word(node_leaf(4, HOLD_SUB, HOLD_SUB + 1, HOLD_SUB + 2, HOLD_SUB + 3))});
+      write_item(KIND_NODE, HOLD_NODE + 4 * v + 2, {704'b0, node_word(target_leaf)});
+    end
+    write_item(KIND_ROOT, 0, {712'b0, hold_root(0)});
+  endtask
+
+  task automatic root_hold_batch(int version);
+    logic [127:0] key;
+    logic [127:0] last;
+    logic [767:0] data;
+    logic [1:0]   resp;
+    int           loops [PORTS];
+    int           target_port;
+    int           port;
+    int           accepted;
+    bit           aborted;
+
+    retire_within(8000, "keys before a root commit batch");
+    data = {712'b0, hold_root(1 - version)};
+    write_expect(REG_SELECT, select_word(KIND_ROOT, 0));
+    stage_words(KIND_ROOT, data, 0, 1);
+
+    target_port = ((slot_tail + 3 * HOLD_ROUNDS) % SLOTS) % PORTS;
+    for (int p = 0; p < PORTS; p++) loops[p] = 0;
+    last = '0;
+    accepted = keys_accepted;
+    for (int i = 0; i < 3 * HOLD_ROUNDS; i++) begin
+      port = ((slot_tail + i) % SLOTS) % PORTS;
+      key = draw_key(main_random);
+      if (port == target_port) begin
+        key[121:120] = 2'd1;
+      end else if (loops[port] < HOLD_LOOPS) begin
+        key[121:120] = 2'd0;
+        key[100] = 1'b0;
+        loops[port]++;
+      end else begin
+        key = last;
+      end
+      feed_key(key);
+      last = key;
+    end
+    while (keys_accepted < accepted + 3 * HOLD_ROUNDS) @(post_clk);
+    wait_cycles(HOLD_GAP);
+
+    key = draw_key(main_random);
+    key[121:120] = 2'd2;
+    feed_key(key);
+    while (keys_accepted < accepted + 3 * HOLD_ROUNDS + 1) @(post_clk);
+    wait_cycles(2);
+
+    axi_write(REG_COMMIT, commit_data(), 4'hF, resp, aborted);
+    if (aborted || resp != RESP_OKAY) fail($sformatf("root COMMIT behind a stalled port answered %0d", resp));
+    apply_item(KIND_ROOT, 0, data);
+    window_fill = 0;
+    epoch++;
+  endtask
+
+  task automatic root_hold_sweep();
+    ready_percent = 100;
+    gap_percent = 0;
+    hold_table();
+    for (int batch = 0; batch < SLOTS; batch++) root_hold_batch(batch % 2);
+    retire_within(8000, "root commit batches");
   endtask

@@ -1,0 +1,236 @@
+================================
+Lobatse-CLS verification notes
+================================
+
+Two self-checking testbenches verify the block. The top testbench (``tb/cls_tb.sv``, with its directed runs in
+``tb/cls_tb_directed.svh``) drives the block's ports. It checks every result against a walk of the tables it has
+written and against the reference model's vectors in ``tests/cases``, and it reads back the error registers. It
+also tests the walker and the four banks where they stand, so signoff runs it at all three levels. The bank
+testbench (``tb/cls_bank_tb.sv``) drives one bank's pins and checks each response, credit and ECC event cycle by
+cycle. Signoff runs it at the bank level beside the top testbench.
+
+Signoff's mutant check inverts or sticks one bit of the RTL at a time and counts a mutant as caught when some run
+fails. We answer a surviving mutant with a better test. Where no input that the interface allows can tell the
+mutant from the design, we write down why. The design and the draw are never changed to remove a mutant.
+
+Tests added for the survivors
+=============================
+
+* Commit data, both testbenches. A commit ignores the data that comes with it (the write data of COMMIT, and
+  ``cfg_data`` with a commit on the configuration bus). Both testbenches used to send zero there, so a staging
+  word written from it by mistake was not seen. Every commit now sends a word of its own. The ECC rows of the
+  ``ecc_queues`` run moved to bank rows 176 to 191, whose commits name staging words 16 to 23. Words 0 to 15 are
+  named by the rows of the stop-test table in ``stop_merge``. So every staging word of every bank is named by a
+  commit whose row is read afterwards.
+* Node data on an uncorrectable fetch, bank testbench. Decoding flips a bit only for a syndrome equal to a column
+  (``doc/spec.rst``, SEC-DED), so an uncorrectable node is returned as read. The check of a fetch response now
+  covers this case too. The sweep of every double flip of a node word gives every syndrome that one data bit and
+  one check bit can make.
+* Age rule on every port, bank testbench. The lone probe behind two streams of node fetches is now sent on each
+  port in turn, where it was sent on port 2 alone.
+* Issue rate of each port, ``flows``. Keys loop on one node for their eight fetches, in a bank chosen by the port
+  that serves their slot, so each port sends one stream of fetches to a bank that no other port uses. The credit
+  loop of the specification (``doc/spec.rst``, Queue depth and credits) lets such a port issue six requests in eight
+  cycles at a depth of 6. Four batches of 63 keys give every port each bank once, and each batch must end within its
+  busiest port's fetches at that rate plus 96 cycles of fill and drain. The design takes 286 to 291 cycles against
+  limits of 320 and 330. A port that stalls at two credits left takes 429 to 432.
+* Root commit behind a stalled port, ``commit``. The last key before a root COMMIT sits unpicked at a port that
+  older keys of its batch keep stalled. They probe a row of bank 0 under a stream of node fetches, which the keys of
+  the other two ports loop on in bank 0 and which the arbiter grants first. The rest of the batch is merged, so the
+  last key alone still reads the root. A key accepted at the block before the COMMIT's handshake is at the walker
+  before the root registers can load, so it must walk the old root (``doc/interface.rst``, Where requests meet). The
+  two roots send it to a leaf that misses and to one that hits. Each batch moves the target 37 slots on, so 64
+  batches make every slot the target once.
+
+The twelve runs of the top testbench now simulate 301 us, against 287 us before (``commit`` went from 12 to 25
+us, ``flows`` from 34 to 35 us), and took 28 s together in the sign-off run below. The bank testbench still
+simulates 56 us a run.
+
+Survivors and their outcome
+===========================
+
+Numbers are signoff's for the draw of signoff 1.6d on the present RTL. The top's survivors are those of the run
+made after the walker gained its receipt registers. An earlier top run listed the same two staging mutants as 8
+and 92, with the same outcome.
+
+.. list-table:: Bank level (``cls_bank``)
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - Survivor
+     - Mutant
+     - Outcome
+   * - 1
+     - ``cls_bank_arbiter.sv:35``: port 0's age counter counts from port 2's age
+     - Killed by the age rule on every port. Port 0's lone probe waits 76 cycles behind the fetch streams
+       against a limit of 17.
+   * - 14
+     - ``cls_bank_secded.sv:66``: ``u_node`` syndrome line 17 ignores syndrome bit 7
+     - Killed by the node data check. A data bit whose column has bits 7:6 at 01 and check bit 7 flipped
+       together give an uncorrectable syndrome, which the mutant turns into a flip of that data bit.
+   * - 17
+     - ``cls_bank_queue.sv:59``: ``push`` of queue 0 ignores ``full``
+     - Equivalent under the interface. A push finds the queue full only if the walker sends more requests than it
+       holds credits. It holds one credit per entry and gets it back at the dequeue (``doc/interface.rst``, Bank
+       ports), so a request never meets a full queue.
+
+.. list-table:: Top level (``cls_top``)
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - Survivor
+     - Mutant
+     - Outcome
+   * - 5
+     - ``cls_walker_port.sv:393``: port 0 reads its credit count for bank 2 as zero at 2
+     - Killed by the issue rate test: batch 2 takes 432 cycles against 330.
+   * - 7, 92
+     - ``cls_bank_config.sv:67``: ``u_bank3`` writes staging word 21 (7) or 19 (92) from every operation that
+       names it, not only from STAGE
+     - Killed by the commit data. The commit of bank 3's rows 181 and 179 of the ECC table writes its own data
+       into the word, and keys of those rows return the error result where they expect rules 0x0444 and 0x0424
+       (``ecc_queues``).
+   * - 13
+     - ``cls_bank_pipe.sv:97``: ``u_bank1`` stage 6 register loads every cycle
+     - Equivalent. Stage 5's index and slot load only in the cycle after a grant, and stage 6 takes them one
+       cycle later. In any other cycle stage 5 still holds what stage 6 took last, so loading stage 6 stores the
+       same value. The reset term opens both gates, so this holds from the first reset cycle.
+   * - 17
+     - ``cls_bank_arbiter.sv:40``: ``u_bank2`` counts queue 0's head as old without its valid bit
+     - Equivalent. The age clears in any cycle in which the head is invalid or granted, so an age of 8 means the
+       head was valid and not granted a cycle earlier. The queue still holds that entry, so the head is valid.
+   * - 25
+     - ``cls_top_slice.sv:29``: the key slice loads its output register in every cycle that it may advance
+     - Equivalent. The extra loads happen only in cycles that leave the output valid low, so the register
+       differs only while the walker's key valid is low, and the walker uses a captured key only with a transfer.
+   * - 93
+     - ``cls_walker_slot.sv:127``: slot 63 inverts step bit 2 on an uncorrectable response
+     - Equivalent. That response ends the walk with the error flag. A finished slot is never picked, and its step
+       is next read after its next intake, which clears it.
+
+.. list-table:: Walker level (``cls_walker``)
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - Survivor
+     - Mutant
+     - Outcome
+   * - 29
+     - ``cls_walker_slot.sv:190``: slot 56 does not hold the root while it waits for its first pick
+     - Killed by the root commit test (``commit``). The new root loads while slot 56 still waits, and its key
+       misses under the new root where the old one hits rule 0x0777.
+   * - 107
+     - ``cls_walker.sv:331``: port 0's key store also takes the keys of slots that ports 1 and 2 serve
+     - Equivalent. The store is addressed by slot, and port 0 reads it only at slots that it serves (its picks,
+       and retirement of a head that it serves), so the extra entries are never read.
+
+How the tests were shown
+========================
+
+Each mutant was written by hand into a copy of the RTL, switched on at run time by a plusarg and limited to the
+instance that signoff names, so that one Verilator build, made as signoff's bench makes it, holds them all. The
+testbench was run on that build with the mutant on and off, and the testbench before these changes was run on it
+for the bank mutants. The runs with every mutant off match the sign-off runs on the real RTL below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 14 14 28
+
+   * - Mutant
+     - Run
+     - Mutant on
+     - Mutant off
+     - Earlier testbench, mutant on
+   * - bank 1
+     - bank testbench, seeds 1 and 2
+     - fail
+     - pass
+     - pass
+   * - bank 14
+     - bank testbench, seeds 1 and 2
+     - fail
+     - pass
+     - pass
+   * - bank 17
+     - bank testbench, seeds 1 and 2
+     - pass
+     - pass
+     - pass
+   * - top 5
+     - ``flows``
+     - fail
+     - pass
+     - survived in signoff
+   * - top 7, 92
+     - ``ecc_queues``
+     - fail
+     - pass
+     - survived in signoff
+   * - top 13, 17, 25, 93
+     - all twelve runs
+     - pass
+     - pass
+     - survived in signoff
+   * - walker 29
+     - ``commit``
+     - fail
+     - pass
+     - survived in signoff
+   * - walker 107
+     - all twelve runs
+     - pass
+     - pass
+     - survived in signoff
+
+The same copy swept the killed mutants' neighbours. The root commit test catches the root-hold mutant in every one
+of the 64 slots, and the issue rate test catches the credit mutant for every one of the 12 ports and banks. The
+staging mutant was tried on every word of every bank with ``stop_merge``, ``ecc_queues`` and ``commit``, and 95 of
+the 96 are caught. Bank 2's word 6 is not. Of the rows that these runs read, only row 26 names it, and the word
+falls in a way that only key 1 of leaf 44 hits, in its first probe. That key goes on to a lower rule in any case,
+so losing the way changes neither its result nor its ECC counts. The bank testbench catches the staging mutant on
+all 24 words.
+
+Sign-off runs
+=============
+
+``signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants -j 3`` on the changed testbenches:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Level
+     - Mutants, all
+     - Mutants, control
+     - Survivors left
+   * - ``cls_bank``
+     - 29 of 30 caught
+     - 20 of 20 caught
+     - 17 (equivalent under the interface)
+   * - ``cls_top``
+     - 27 of 30 caught, 1 set aside
+     - 19 of 20 caught
+     - 13, 17, 25 and 93 (equivalent)
+   * - ``cls_walker``
+     - 30 of 30 caught, 1 set aside, 1 proved equivalent
+     - 19 of 20 caught, 1 proved equivalent
+     - 107 (equivalent)
+
+Every level gives ``PASS`` for lock, design, bench, coverage and mutants, and the verdict line ``SIGNOFF
+PARTIAL`` (5 passed), as ``--only`` leaves the other checks out. The top went from ``FAIL mutants`` (25 of 30)
+to ``PASS``. The bench figures are unchanged: 688 Mkeys/s for the stated workload, 1,165.8 and 807.4 Mkeys/s for
+one and four flows.
+
+Open items
+==========
+
+* The six survivors marked equivalent stay in signoff's notes. Each is redundant logic, a value that no output
+  reads or a case that the interface rules out, and the bars allow for them.
+* At a release only a level's own testbench counts, and the bank's is the top testbench. Run on signoff's
+  mutated build, it catches 25 of the 30 drawn bank mutants (83.3%, below the 85% bar). Mutants 1, 2, 14 and 22
+  are caught by the bank testbench alone. Mutant 14 changes only data that the walker discards, so only the bank
+  testbench can catch it. Mutants 2 and 22 need single errors that the top ECC table does not hold (check bit 1
+  alone in way 3, for mutant 2), and mutant 1 a bound on a probe's latency under fetch streams. With those
+  cases the top testbench would catch 28 of the 30 on its own. Otherwise the bank must be released on a
+  configuration whose own testbench is the bank testbench.
+* Bank 2's staging word 6, which the draw did not pick, is caught only by the bank testbench (see above).
