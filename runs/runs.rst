@@ -23,6 +23,8 @@ bank-9     bank   4   189.22 x 102.06 placed        20,848 3,611    44.7% +80.3 
 bank-10    bank   4   189.22 x 97.47  placed        20,773 3,608    49.9% +129.1 0       -14.4   0        not run
 bank-11    bank   4   189.22 x 97.47  routed        25,244 4,346    49.9% +38.5  0       -23.5   0        clean
 bank-12    bank   4   189.22 x 97.47  routed        25,152 4,351    49.9% +13.0  0       -25.4   0        clean
+bank-13    bank   4   189.22 x 97.47  route stopped                       -294.7 -1,029          0        not run
+bank-14    bank   4   189.22 x 97.47  routed        28,581 4,719    49.9% -21.0  -89     -11.7   0        clean
 walker-1   walker 1   147.10 x 183.33 repair cut                          -52.5  -33,739                  not run
 walker-2   walker 2   139.32 x 183.33 placed        64,478 8,961    57.1% -41.3  -125    -16.8            not run
 walker-3   walker 3   133.00 x 183.33 stopped                                                             not run
@@ -36,6 +38,12 @@ walker-9   walker 4   133.00 x 177.93 clock tree                          -64.6 
 walker-10  walker 4   133.00 x 177.93 route stopped                       -89.4  -16,445 +2.1    887      not run
 walker-11  walker 4   133.00 x 177.93 placed               7,552    52.3% -1.8   -2      -17.6            not run
 walker-11  walker 4   133.00 x 177.93 routed                              -259.2 -48,560 -51.3   680      clean
+walker-12  walker 5   133.00 x 177.93 placed               7,426    51.5% -32.2  -37                      not run
+walker-13  walker 5   133.00 x 174.69 placed               7,392    52.8% +4.2   0                        not run
+walker-13  walker 5   133.00 x 174.69 tree failed                                                         not run
+walker-14  walker 5   133.00 x 174.69 placed               7,387    52.7% +3.6   0                        not run
+walker-14  walker 5   133.00 x 174.69 clock tree                          -0.1           +6.0             not run
+walker-14  walker 5   133.00 x 174.69 global route                        -265.1                 971      not run
 top-1      top    4   see below       placed                              -565.5 -75,898         yes      not run
 top-2      top    4   551.56 x 219.24 placed                              -1597  -513719 -1653            not run
 top-3      top    4   543.78 x 220.32 placed        13,501 2,246    17.3% +0.47  0       -59.2   42,009   not run
@@ -48,6 +56,8 @@ top-9      top    5   537.46 x 211.14 global route                        -93.2 
 top-10     top    5   537.46 x 211.14 route stopped                       -90.3  -361    -24.8   1,110    not run
 top-11     top    5   537.46 x 211.14 global route                                               1,113    not run
 top-11     top    5   537.46 x 211.14 routed        15,559                -220.8 -1,986  -70.6   1,113    278
+top-12     top    5   537.46 x 211.14 route stopped                                       2,034    8,930
+top-13     top    5   537.46 x 211.14 routed        16,445                -233.3 -16,980 -66.8   1,054    283
 ========== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
 
 top-1      the first placed top on the walker-4 and bank-10 abstracts, in the die that
@@ -72,6 +82,17 @@ banks' M6 pins, and top-11 adds M6 tracks through them; its routed figures
 are signoff's (setup at SS, hold at SS), its cells those of the routed top,
 and its DRC column the router's violations left after six rounds
 (``runs/top_route.rst``).
+
+bank-13 stopped in detailed routing; its figures are at global route. bank-14's routed figures
+are signoff's (setup at SS, hold at FF, TNS in ps at SS), with the placement of
+bank-10. Walker RTL 5 has the receipt registers of each port's slots and the
+stop-threshold lookup in the hash stage; it is the RTL at freeze. walker-13's
+tree stage failed in detailed placement (``runs/walker-12.rst``), and walker-14's
+global-route figure is the flow's on the global route's parasitics, with no
+repair after it. top-12 stopped in detailed routing with 8,930 violations after
+the router's second round. top-13's routed figures are signoff's, timed on
+bank-14's routed and walker-14's clock-tree views (``runs/top-13.rst``), and its
+DRC column is the router's violations.
 
 RTL numbers count the netlists of each level. Walker RTL 3 has one best rule
 ID lookup a port pass, and RTL 4 of both levels is the package with a queue
