@@ -9,7 +9,7 @@ partition placed four times, and a top with the AXI4-Lite port that writes
 rules and nodes. The banks hold 4,096 rules and 1,024 nodes in 40 SRAM macros
 in all.
 
-![Routed bank partition (bank-12): the six row SRAMs and the node SRAM along the north edge, with the way logic in the channels between them and the queues in the strip along the south](doc/bank_routed.png)
+![Routed bank partition (bank-14): the six row SRAMs and the node SRAM along the north edge, with the way logic in the channels between them and the queues in the strip along the south](doc/bank_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
