@@ -45,3 +45,30 @@ walker-14 adds a soft placement blockage over that channel at the
 floorplan, so the global placer keeps the configuration registers out of
 it and the buffers of the SRAM pins and the repairs can still be placed
 there.
+
+walker-14
+---------
+
+With the blockage the tree stage passed: setup repair on the tree ended at
+-0.1 ps, and hold repair at the walker's 6 ps left +6.0 ps, both on
+placement parasitics. The global route overflowed 971 times (walker-11:
+680), and on its parasitics the flow read -265.1 ps:
+
+::
+
+   Startpoint: g_port[1].u_port.read_sub_next[5]$_DFF_P_
+   Endpoint: g_port[1].u_port.threshold_met$_DFF_P_
+   [INFO FLW-0009] Clock clk slack -265.140
+
+This is the moved lookup itself. The decoded subtable number fans out to
+the 64 entries of the best-rule-ID table among the configuration
+registers, and the selected word comes back across the walker to the
+port's hash register, so the path is mostly wire, which the placement
+estimate (-0.1 ps) did not see. No repair runs after the global route in
+the walker (DPL-0036 in walker-11), so this figure goes on to routing.
+
+The detailed router converged more slowly than walker-11's, one round
+every three to five minutes on 6 threads (violations after each round
+from the fourth on: 2,402, 2,003, 1,818, 1,567, 1,324, 1,095, 913, 742,
+597, 506, 393, 301, 203, 184). It had not ended when the session's runs
+were stopped, so walker-14 has no signoff run.
