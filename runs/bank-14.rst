@@ -46,3 +46,9 @@ hold against the port budget and the port skew check fail together.
 The same run's bench, coverage and mutants read a testbench that was being
 changed at the time and failed in the ``flows`` test; they are run again on
 the committed testbench.
+
+The project's own checks on the routed bank-14: the layout check passes 26
+of 26, the scan flush runs all 23 chains (266 to 267 flops), and the clock
+report reads register arrivals from 330.8 to 497.7 ps at SS (mean 412.5,
+spread 166.8 ps) and 195.8 to 320.6 ps at FF (spread 124.9 ps), against
+the port-register limit of 41.65 ps that it is held to.

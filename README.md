@@ -57,7 +57,7 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | Die outline | rectangular, near 2:1, channels at most 12 um | 537.46 x 211.14 um (2.55:1), 11.74 to 11.98 um channels | top-8 | aspect open |
 | Global route after the tree | no overflow | bank 0 (bank-14), walker 971 (walker-14), top 1,054 (top-13) | | walker and top open |
 | Placed cells, whole block | about 118,000 | about 149,900 | bank-10, walker-5, top-6 | over, estimate corrected in the specification |
-| Scan chains | at most 300 flops, within each level | flushed on the routed layouts: bank 23 chains of 266 to 267; walker 31 of 272 to 273; top 136 through the hierarchy, its own 13 of 96 to 254 | bank-12, walker-11, top-11 | met |
+| Scan chains | at most 300 flops, within each level | flushed on the routed layouts: bank 23 chains of 266 to 267; walker 31 of 272 to 273; top 136 through the hierarchy, its own 13 of 96 to 254 | bank-14, walker-11, top-11 | met |
 | Signoff setup at SS | 0 or more | bank -21.0 ps (7 endpoints); walker -259.2 ps (737); top -233.3 ps (353, TNS -17.0 ns) | bank-14, walker-11, top-13 | open |
 | Signoff hold | 0 or more | bank -11.7 ps at FF (20 endpoints); walker -51.3 ps at FF (94); top -66.8 ps at SS (31) | bank-14, walker-11, top-13 | open |
 | Flat timing, whole block | 0 or more | func SS setup -269.0 ps, hold -65.3 ps; func FF setup +111.3 ps, hold -59.5 ps; shift hold -34.7 ps (SS) and -45.2 ps (FF) | top-11 on walker-11 and bank-12 | open |
