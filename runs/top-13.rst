@@ -39,3 +39,8 @@ Flow's last setup          -71.1 ps                  -199.1 ps
 The top's signoff was run in parts on the same databases, with the walker
 read from its clock-tree abstract while the walker's detailed routing ran
 on (see the runs table for the figures and what each part left out).
+
+The layout check passes 34 of 34 on the routed top-13: every third M7 track
+is kept free (2,799 reserved tracks, none of the 4,296 M7 shapes on one),
+SLVT is 7.6% of the cells by count and 6.0% by area, and no flop, clock gate
+or clock buffer is SLVT.

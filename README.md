@@ -65,7 +65,7 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | IR drop | 0.5% in each partition, 2.5% at the top | bank 0.74% VDD, 0.78% VSS; walker 2.62% VDD, and its VSS grid was cut in one register file channel (M5 pitch now 3.6 um, every channel reached); top 7.03% VDD, 13.45% VSS | bank-14, walker-11, top-13 | open |
 | Clocks | clock-pin slew at TT at most 60 ps, port registers within 41.65 ps of the mean | bank up to 238 ps and 79.9 ps; walker up to 195 ps and 70.0 ps; top 160 ps on one pin, port registers up to 75.3 ps | bank-14, walker-11, top-13 | open |
 | Routing, DRC, LVS | clean | bank clean; walker DRC clean, LVS open on VSS (the cut grid); top router stopped with 283 violations (DRC and LVS of top-11: 278 router violations, 4 shorts) | bank-14, walker-11, top-13 | walker and top open |
-| Reserved M7 tracks on the routed top | every third track free | 2,799 reserved tracks, no signal or supply shape on them | top-11 (`scripts/check_layout.sh`) | met |
+| Reserved M7 tracks on the routed top | every third track free | 2,799 reserved tracks, none of 4,296 M7 shapes on them | top-13 (`scripts/check_layout.sh`, 34 of 34) | met |
 | Mutants (26 of 30, 14 of 20 control) | every level | top 27 of 30 and 19 of 20, walker 30 of 30 and 19 of 20, bank 29 of 30 and 20 of 20; every survivor has a test or an equivalence argument ([doc/verification.rst](doc/verification.rst)) | signoff mutants at each level, function part on the frozen RTL | met |
 | Coverage | 90% of lines and branches | top 98.9% and 97.7%, walker 100% and 100%, bank 100% and 98.6% | signoff coverage in CI at every level | met |
 | Four-state reset run | no control output unknown after reset | none unknown over 148 cycles and 12 keys | `scripts/xcheck.sh` | met |
