@@ -59,6 +59,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/cls_top/cts_repair.tcl
 # (GRT-0273) in the crowded channels.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -buf_list "$(CTS_BUF_LIST)"
+# At the shared 30 ps, hold repair on the tree put 5,552 delay cells on the
+# partitions' ports in the channels (top-12), the global route overflowed
+# 2,034 times against top-11's 1,113, and the router still had 8,930
+# violations after its second round (top-11: 1,072).
+export HOLD_SLACK_MARGIN = 6
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
