@@ -44,3 +44,29 @@ The layout check passes 34 of 34 on the routed top-13: every third M7 track
 is kept free (2,799 reserved tracks, none of the 4,296 M7 shapes on one),
 SLVT is 7.6% of the cells by count and 6.0% by area, and no flop, clock gate
 or clock buffer is SLVT.
+
+Power grid
+----------
+
+The first drop analysis of the top (the channel crossing buffers are now on
+the supply) reads 7.03% on VDD and 13.45% on VSS against 2.5%. signoff
+counts each partition with the power of its own run (53.1 mW a bank,
+97.9 mW the walker, 315.7 mW in all) drawn at its supply pins. The worst
+points are those pins:
+
+========== ========== ==========
+Where      VDD drop   VSS drop
+========== ========== ==========
+u_bank0    49.2 mV    80.0 mV
+u_bank1    48.4 mV    81.4 mV
+u_bank2    48.7 mV    93.1 mV
+u_bank3    47.8 mV    94.1 mV
+u_walker   48.9 mV    80.6 mV
+top cells  30.7 mV    48.7 mV
+========== ========== ==========
+
+So the partitions' current through the stacks from the top's M9 straps onto
+their M6 pins, and the M9 mesh between feed points 43 by 52 um apart, set
+the drop, and VSS fares worse than VDD throughout. The grid from M6 up
+(strap width and pitch, the stacks' cut count, and the feed points) is the
+first power item for closure.
