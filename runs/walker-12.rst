@@ -70,5 +70,5 @@ the walker (DPL-0036 in walker-11), so this figure goes on to routing.
 The detailed router converged more slowly than walker-11's, one round
 every three to five minutes on 6 threads (violations after each round
 from the fourth on: 4,303, 2,843, 2,402, 2,003, 1,818, 1,567, 1,324, 1,095,
-913, 742, 597, 506, 393, 301, 300, 203, 184). It had not ended when the runs
+913, 742, 597, 506, 393, 301, 300, 203, 184, 174, 171, 165). It had not ended when the runs
 were stopped, so walker-14 has no signoff run.

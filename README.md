@@ -110,7 +110,7 @@ The project needs these installed tools:
   subtable number through the 64-entry best-rule-ID table to the hash
   register, whose wires cross the walker to the configuration registers. No
   repair runs after the global route (DPL-0036 in walker-11). Detailed
-  routing converged slowly (184 violations after 20 rounds) and had not
+  routing converged slowly (165 violations after 24 rounds) and had not
   ended when this README was written, so its signoff is not run; walker-11's
   misses stand in `signoff/pending`.
 - Top (top-13): the detailed router stopped after six rounds with 283
