@@ -105,7 +105,8 @@ endef
 
 # Scripts that a level's routing settings name, beyond the shared ones.
 cls_bank_route_inputs   = flow/scripts/grt_hold_margin.tcl
-cls_walker_route_inputs = flow/scripts/grt_allow_congestion.tcl
+cls_walker_route_inputs = flow/scripts/grt_allow_congestion.tcl flow/scripts/grt_hold_margin.tcl \
+                          flow/cls_walker/grt_pre.tcl
 cls_top_route_inputs    = flow/scripts/grt_allow_congestion.tcl flow/scripts/grt_hold_margin.tcl \
                           flow/cls_top/route_tracks.tcl
 

@@ -64,3 +64,34 @@ Input                                 Failing item
 
 Both fault scripts run in CI after the clean checks, so a check that stops
 seeing its fault fails CI too.
+
+Layout check
+------------
+
+``scripts/check_layout_faults.sh cls_bank`` plants each fault in a copy of
+the routed bank (bank-14) and runs ``scripts/check_layout.sh`` on it. On the
+clean database the check passes all 28 items, and each planted fault failed
+its item:
+
+================= ==========================================================================================
+Fault             Failing item
+================= ==========================================================================================
+``slvt_cap``      ``SLVT 36.0% of 28581 cells by count, at most 35%``
+``slvt_area``     ``SLVT 36.0% of 4719 um2 of cells by area, at most 35%``
+``slvt_flop``     ``no SLVT flop or clock gate (1: g_queue[0].u_queue.count[0]...)``
+``slvt_clock``    ``no SLVT cell among 1409 clock network cells (1: delaybuf_24_clk)``
+``chain_cut``     ``each chain runs from scan_in[i] to scan_out[i] (scan_in[12] ends ... after 234 flops)``
+``chain_long``    ``chains of 0 to 1065 flops, at most 300``
+``chain_clock``   ``each chain on one clock (chain 12 on clk and scan_en)``
+``macro_flip``    ``g_row[0].u_sram.u_macro is MY in facing pairs (R0)``
+``pin_side``      ``634 pins on their sides (1 off: rst_n (left at 48.7 um))``
+``scan_leak``     ``scan_in ports reach only SI pins and partition scan inputs (1 other loads: ... /D)``
+``enable_stray``  ``every scan flop's SE is driven from scan_en through buffers (1 not: ...)``
+``high_layer``    ``no signal wire above M6 (2: _00000_ (M7))``
+================= ==========================================================================================
+
+The two scan isolation items (``scan_leak`` and ``enable_stray``) are the
+proof behind the top's func-mode false path from its scan inputs: with
+scan_en held low no SI pin is selected, and nothing else loads a scan input.
+At the top the same faults and the reserved M7 track and channel faults
+apply; that run is listed with the top's records.

@@ -489,5 +489,31 @@ if {$level eq "cls_top"} {
     "[llength $passing] of $partition_chains partition chains pass through u_walker and u_bank0 to u_bank3 in order"
 }
 
+# SCAN ISOLATION
+# The func mode's false paths from the scan inputs and to the SI pins rest on
+# these two items: every load behind a scan_in port is an SI pin or a
+# partition's scan input, and every scan flop's SE comes from scan_en, which
+# the func mode holds low, so no SI is ever selected there.
+set leaks {}
+foreach port [$block getBTerms] {
+  if {![string match scan_in* [$port getName]] || [$port getNet] eq "NULL"} continue
+  foreach load [other_loads [$port getNet]] {
+    lappend leaks "[$port getName] -> $load"
+  }
+}
+check {[llength $leaks] == 0} "scan_in ports reach only SI pins and partition scan inputs ([llength $leaks] other loads: [lrange $leaks 0 2])"
+
+set enable [$block findBTerm scan_en]
+set enable_nets [expr {$enable eq "NULL" ? {} : [buffered_nets [$enable getNet]]}]
+set stray {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL" || [lsearch -exact $enable_nets $net] < 0} {
+    lappend stray [$inst getName]
+  }
+}
+check {$enable ne "NULL" && [llength $stray] == 0} "every scan flop's SE is driven from scan_en through buffers ([llength $stray] not: [lrange $stray 0 2])"
+
 puts "check_layout $level: $passes passed, $failures failed"
 exit [expr {$failures > 0}]

@@ -20,6 +20,8 @@ faults=(
   "chain_clock|each chain on one clock"
   "macro_flip|(is MY|is R0|faces the pin strip|faces its key store)"
   "pin_side|pins on their sides"
+  "scan_leak|scan_in ports reach only SI pins"
+  "enable_stray|SE is driven from scan_en"
 )
 if [ "$level" = cls_top ]; then
   faults+=("m7_reserved|no signal wire or via on a reserved M7 track" "channel|channel u_bank2-u_bank0")
@@ -84,7 +86,7 @@ switch $::env(FAULT) {
       incr cells
       if {[string match *_SL $name]} {
         incr slvt
-      } elseif {![regexp {^(DFF|SDF|ICG)} $name] && [slvt_twin $inst] ne "NULL"} {
+      } elseif {![regexp {^(DFF|SDF|ICG)} $name] && ![$inst isDoNotTouch] && [slvt_twin $inst] ne "NULL"} {
         lappend candidates $inst
       }
     }
@@ -107,7 +109,7 @@ switch $::env(FAULT) {
       set area [expr {$area + $size}]
       if {[string match *_SL $name]} {
         set slvt [expr {$slvt + $size}]
-      } elseif {![regexp {^(DFF|SDF|ICG)} $name] && [slvt_twin $inst] ne "NULL"} {
+      } elseif {![regexp {^(DFF|SDF|ICG)} $name] && ![$inst isDoNotTouch] && [slvt_twin $inst] ne "NULL"} {
         lappend candidates [list $size $inst]
       }
     }
@@ -178,15 +180,24 @@ switch $::env(FAULT) {
     }
   }
   chain_clock {
+    # scan_en is no clock, so the flop's chain gets a second source. At the
+    # top a move to aclk can land on a chain that is already on aclk.
     set flop [first_scan_flop $block]
-    set other [expr {[$block findBTerm aclk] ne "NULL" ? "aclk" : "scan_en"}]
-    set clock [[$flop findITerm CLK] getNet]
-    set target [[$block findBTerm $other] getNet]
-    if {[$clock getName] eq [$target getName]} {
-      set target [[$block findBTerm clk] getNet]
-    }
+    set target [[$block findBTerm scan_en] getNet]
     [$flop findITerm CLK] connect $target
     puts "[$flop getName] clocked by [$target getName]"
+  }
+  scan_leak {
+    # The D pin of the first scan flop moves onto the net of scan_in[0].
+    set flop [first_scan_flop $block]
+    [$flop findITerm D] connect [[$block findBTerm "scan_in\[0\]"] getNet]
+    puts "[$flop getName]/D on scan_in\[0\]"
+  }
+  enable_stray {
+    # The SE pin of the first scan flop moves onto the net of its own D pin.
+    set flop [first_scan_flop $block]
+    [$flop findITerm SE] connect [[$flop findITerm D] getNet]
+    puts "[$flop getName]/SE on its D net"
   }
   macro_flip {
     foreach inst [$block getInsts] {

@@ -229,6 +229,42 @@ proc scan_loads {net} {
   return $found
 }
 
+# A net and every net that buffers drive from it.
+proc buffered_nets {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [lsearch -exact $found $net] >= 0} continue
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Every input pin behind a net and its buffers that is neither an SI pin, a
+# partition scan_in pin nor a buffer.
+proc other_loads {net} {
+  set found {}
+  foreach each [buffered_nets $net] {
+    foreach iterm [$each getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^(BUF|HB)} $master] || ([string match SDFH* $master] && $pin eq "SI")
+          || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])} continue
+      lappend found "[$inst getName]/$pin"
+    }
+  }
+  return $found
+}
+
 # A chain is traced from a scan_in port through the SI-QN link of every scan
 # flop until it reaches a scan_out port. Returns the flops and where the
 # trace ended: a scan_out port, a partition scan_in pin or the reason it

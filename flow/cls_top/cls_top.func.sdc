@@ -42,6 +42,12 @@ set_input_delay {*}$core -min 0 [get_ports {rst_n scan_in*}]
 set_output_delay {*}$core -max 330 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
+# scan_en is held low here, so no SI pin is selected and the scan inputs
+# carry no functional data. Every load behind a scan_in port is an SI pin
+# or a partition's scan input, and every SE is driven from scan_en (scan
+# isolation in scripts/check_layout.tcl). Hold stays timed, as in shift.
+set_false_path -setup -from [get_ports scan_in*]
+
 # AXI4-Lite and its reset
 set axi_inputs [get_ports {aresetn axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}]
 set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp*}]

@@ -57,13 +57,88 @@ add_pdn_stripe -grid upper -layer M8 -width $width -spacing [expr {$m8_pitch / 2
   -pitch $m8_pitch -offset 3.0
 add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch 0.114
 
-# PARTITION GRID
+# PARTITION GRIDS
 # Every partition has its supply pins on its M6 straps. The same stacks drop
 # onto them from each M9 strap that crosses the partition.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {cls_bank cls_walker} \
-  -halo {0 0 0 0}
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 1 \
-  -dont_use_vias M7_M6widePWR1p152
+#
+# M8 straps run over the partitions as well, so current spreads from the M9
+# straps that carry the feeds to every M9 strap and its stacks. They carry
+# V8 cuts only, so no M7 track is used. Each stands in the middle of a gap
+# between two M6 pairs, clear of the stacks' M8 pads, and the pairs' phase
+# differs between the north banks, the mirrored south banks and the walker,
+# so every partition gets a grid of its own with the offset read from its
+# lowest M6 pin pair. Only the gaps between two of its own pairs get a
+# strap, because the top's M6 pairs along the die edge overlap the south
+# and north bank outlines and their stacks would be dropped.
+#
+# 2.0 um is the widest M8 that needs no second cut, and it leaves 1.36 um
+# to the pads. pdngen drops a stack whose M8 pad is closer than 1.0 um to
+# a strap of this width.
+set m8_width 2.0
+set m6_pitch 5.4
+
+proc pair_gap_offset {inst m6_pitch} {
+  set ymin [[$inst getBBox] yMin]
+  set pair_top {}
+  set pairs 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set master [$inst getMaster]
+    set lowest {}
+    set count 0
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M6"} {
+          continue
+        }
+        incr count
+        # top edge of the pin box on the die
+        if {[$inst getOrient] in {MX R180}} {
+          set top [expr {$ymin + [$master getHeight] - [$box yMin]}]
+        } else {
+          set top [expr {$ymin + [$box yMax]}]
+        }
+        if {$lowest eq "" || $top < $lowest} {
+          set lowest $top
+        }
+      }
+    }
+    if {$pair_top eq "" || $lowest > $pair_top} {
+      set pair_top $lowest
+    }
+    set pairs $count
+  }
+  if {$pair_top eq ""} {
+    utl::error PDN 9001 "[$inst getName] has no M6 supply pins"
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set pair_top [expr {double($pair_top) / $dbu}]
+  set pair_gap [expr {$m6_pitch - 2 * 0.288 - 0.096}]
+  set centre [expr {$pair_top + $pair_gap / 2}]
+  # pdngen counts a VDD and VSS strap together
+  return [list [expr {$centre - double($ymin) / $dbu}] [expr {($pairs - 1) / 2}]]
+}
+
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni {cls_bank cls_walker}} {
+    continue
+  }
+  set name [$inst getName]
+  lassign [pair_gap_offset $inst $m6_pitch] m8_offset m8_count
+  utl::info PDN 9002 "$name: $m8_count M8 strap pairs from [format %.3f $m8_offset] um"
+
+  define_pdn_grid -name partition_$name -voltage_domains CORE -macro -instances "^$name\$" \
+    -halo {0 0 0 0}
+  add_pdn_stripe -grid partition_$name -layer M8 -width $m8_width \
+    -spacing [expr {$m6_pitch - $m8_width}] -pitch [expr {2 * $m6_pitch}] -offset $m8_offset \
+    -number_of_straps $m8_count
+  add_pdn_connect -grid partition_$name -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 1 \
+    -dont_use_vias M7_M6widePWR1p152
+  add_pdn_connect -grid partition_$name -layers {M8 M9} -cut_pitch 0.114
+}
 
 # M8 and M9 have no resistance in the platform, which stops the flow's own
 # drop analysis. These are the extraction rules' values.

@@ -22,9 +22,13 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/cls_walker/macros.tcl
 export PDN_TCL   = $(FLOW_DIR)/scripts/pdn_partition.tcl
 # The register files' channels hold rows 4.37 um wide, less than the stock
 # M5 pitch of 5.4 um: in walker-11 the rows of the channel at x = 102 um met
-# no VSS strap (1,112 pins cut off in signoff). At 3.6 um a VDD and a VSS
-# strap cross every such row.
-export PDN_M5_PITCH = 3.6
+# no VSS strap (1,112 pins cut off in signoff). walker-14 set a 3.6 um
+# pitch, and its M2-to-M5 via stacks, half as many again, took M3 to 78%
+# use at global route and stood beside most of the detailed router's last
+# violations. At the stock pitch, offsets from 2.54 to 3.31 um put a VDD and
+# a VSS strap across each of the six channels under 12 um wide (read off
+# walker-14's floorplan); the middle one is taken.
+export PDN_M5_OFFSET = 2.928
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan_dont_use.tcl
 
 # PLACEMENT
@@ -53,12 +57,15 @@ export MAX_ROUTING_LAYER = M6
 # failing the stage. Each extra round of the global router took 3 to 4
 # minutes after the tree, so it gets 10 rather than 30.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_allow_congestion.tcl
-# The repair after the global route ends with a detailed placement that
-# found no site within 27 um for three cells beside the configuration
-# registers (DPL-0036), so the walker goes from the tree's repair straight
-# to routing.
-export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cls_walker/grt_pre.tcl
+# walker-11's repair after the global route ended with a detailed placement
+# that found no site within 27 um for three cells beside the configuration
+# registers (DPL-0036), and walker-12 to walker-14 skipped it. The soft
+# blockage over the configuration channel (from walker-14) cleared the same
+# failure after the tree, and walker-14 went to routing with -265 ps and
+# 546 ps of slew on unbuffered global-route wires of the best-rule-ID
+# lookup, so the repair runs again, with the global-route hold margin.
+export SKIP_INCREMENTAL_REPAIR = 0
 # Antenna repair after an overflowing global route leaves no routes for the
 # parasitics that follow (EST-0005), and the kit has no diode cell for it to
 # insert. The detailed router's antenna repair stays.

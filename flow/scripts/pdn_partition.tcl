@@ -13,8 +13,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # The M5 pitch may be set smaller for a level whose macro channels hold rows
 # narrower than 5.4 um: such a row is cut off unless a VDD and a VSS strap
 # both cross it (PDN_M5_PITCH).
+# Or the offset may be set so that at the stock pitch a strap pair falls in
+# every such channel (PDN_M5_OFFSET, from the core's west edge to the first
+# strap's centre).
 set m5_pitch [expr {[info exists ::env(PDN_M5_PITCH)] && $::env(PDN_M5_PITCH) ne "" ? $::env(PDN_M5_PITCH) : 5.4}]
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.300
+set m5_offset [expr {[info exists ::env(PDN_M5_OFFSET)] && $::env(PDN_M5_OFFSET) ne "" ? $::env(PDN_M5_OFFSET) : 0.300}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -293,6 +293,10 @@ module cls_walker_port
   // response, ten cycles after the issue register, which the hash register
   // feeds. In walker-11 the lookup behind the slot read missed setup by
   // 259 ps in signoff, and the compare behind the read register by 93 ps.
+  // In walker-14 the lookup and the compare behind it missed by 265 ps at
+  // global route, so the compare's operands are kept in the hash register
+  // and the compare drives the slots' threshold registers from there. The
+  // threshold written is the same value in the same cycle as before.
   logic                 last;
   logic [SUBTABLES-1:0] next_select;
   logic [RULE_W-1:0]    next_best;
@@ -320,7 +324,9 @@ module cls_walker_port
   logic [2:0]               hash_offset;
   logic [LOCAL_W-1:0]       hash_local;
   logic [RULE_W-1:0]        hash_next;
-  logic                     hash_met;
+  logic                     hash_last;
+  logic                     hash_best_valid;
+  logic [RULE_W-1:0]        hash_best;
   logic                     hash_clk;
 
   always_ff @(posedge clk) begin
@@ -350,11 +356,13 @@ module cls_walker_port
     hash_offset  <= read_cut[CUT_OFF_LSB +: 3];
     hash_local   <= read_local;
     hash_next    <= next_best;
-    hash_met     <= last | (read_best_valid & (read_best <= next_best));
+    hash_last    <= last;
+    hash_best_valid <= read_best_valid;
+    hash_best    <= read_best;
   end
 
   assign threshold_value = hash_next;
-  assign threshold_met   = hash_met;
+  assign threshold_met   = hash_last | (hash_best_valid & (hash_best <= hash_next));
 
   always_comb begin
     for (int l = 0; l < LOCAL; l++) begin
