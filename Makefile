@@ -195,3 +195,37 @@ ci-flow:
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/cls_bank $(BUILD)/cls_walker
+
+# BANK TIMING ECO
+# The routed bank is repaired on the parasitics that signoff extracted from
+# it, and the changed nets lose their wires before the router runs again.
+# The ECO's database and GDS then take the place of the routed bank's as the
+# level's final views.
+bank_eco_home     = $(BUILD)/cls_bank_eco
+bank_eco_results  = $(bank_eco_home)/results/asap7/cls_bank/base
+bank_eco_routed   = $(BUILD)/cls_bank/results/asap7/cls_bank/base/6_final.odb
+bank_eco_spef     = $(BUILD)/so_bank14/parasitics
+bank_eco_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R
+bank_eco_orfs     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/cls_bank/config.mk WORK_HOME=$(CURDIR)/$(bank_eco_home) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(bank_eco_settings) \
+  ECO_ODB=$(CURDIR)/$(bank_eco_routed) \
+  ECO_SPEF="WC $(CURDIR)/$(bank_eco_spef)/SS.spef BC $(CURDIR)/$(bank_eco_spef)/FF.spef"
+
+.PHONY: bank-eco
+bank-eco: $(bank_eco_home)/eco.done
+
+$(bank_eco_home)/eco.key: FORCE
+	@scripts/stage_key.sh $@ flow/scripts/eco_timing.tcl "=$(DONT_USE)" "=$(bank_eco_settings)"
+
+# The script writes 6_1_fill.odb only once placement and routing are clean.
+$(bank_eco_home)/eco.done: $(bank_eco_home)/eco.key $(bank_eco_routed) \
+  $(bank_eco_spef)/SS.spef $(bank_eco_spef)/FF.spef
+	rm -f $(bank_eco_results)/6_1_fill.odb
+	$(bank_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco
+	test -f $(bank_eco_results)/6_1_fill.odb
+	cp $(bank_eco_results)/6_1_fill.sdc $(bank_eco_results)/6_final.sdc
+	$(bank_eco_orfs) do-6_report do-gds
+	ln -sfn ../cls_bank_eco/results/asap7/cls_bank/base/6_final.odb $(BUILD)/cls_bank/final.odb
+	ln -sfn ../cls_bank_eco/results/asap7/cls_bank/base/6_final.gds $(BUILD)/cls_bank/final.gds
+	cp $< $@

@@ -1131,7 +1131,9 @@ Power grid and IR drop
 The partitions route signals and power on M1 to M6, with their power pins on M6. The top routes signals up to M7 and
 keeps every third M7 track free for chip nets passing over the block. M8 and M9 carry the top's power grid over the
 whole die and reach the partitions' M6 pins through via stacks, whose M7 landings are counted in the M7 signal budget.
-The top's own regions (channels and the area under the walker) also get M5 and M6 straps.
+The M8 straps run parallel to the partitions' M6 pins, between their pairs, and join every M9 strap that they cross,
+so current spreads from the straps that carry a feed to all the stacks. The top's own regions (channels and the area
+under the walker) also get M5 and M6 straps.
 
 The static IR-drop limit is 3% per rail. A partition cell sees the top's drop and its own in series, so we give
 2.5% to the top, which carries the whole block's current, and 0.5% to each partition, which is fed over its M6 pins

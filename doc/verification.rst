@@ -41,10 +41,22 @@ Tests added for the survivors
   before the root registers can load, so it must walk the old root (``doc/interface.rst``, Where requests meet). The
   two roots send it to a leaf that misses and to one that hits. Each batch moves the target 37 slots on, so 64
   batches make every slot the target once.
+* Probes under fetch streams, ``flows``. Keys of two ports loop on a node of bank 0 while two keys of the third
+  port read a leaf and probe a row of bank 0 four times each. Node fetches are granted ahead of probes, so these
+  probes win only by the age rule, within 11 cycles of reaching the head of their queue (``doc/spec.rst``,
+  Arbiter). The first key may therefore take at most 44 cycles more than the same walk on an idle block (82
+  cycles), and the second, whose probes can wait behind the first key's, at most 88 more. Each port takes the
+  probing role once. The design takes 107 cycles for the first key and 114 to 116 for the second, against limits
+  of 126 and 170.
+* Check bits alone, ``ecc_queues``. A subtable whose four buckets are one row in each bank is rewritten ten
+  times. In rewrite ``k`` below 9, way ``w`` of every row carries check bit (k + w) mod 9 flipped alone, so every
+  check bit of every way of every bank is flipped once. The ECC table did not do this, as its three check-bit
+  rows give way 3 only check bits 2, 3 and 7. The tenth rewrite flips value bit 64 in every way, which the ECC
+  table holds in way 0 of bank 0 alone. Each key hits its own way, and each probe must count four corrected ways.
 
-The twelve runs of the top testbench now simulate 301 us, against 287 us before (``commit`` went from 12 to 25
-us, ``flows`` from 34 to 35 us), and took 28 s together in the sign-off run below. The bank testbench still
-simulates 56 us a run.
+The twelve runs of the top testbench now simulate 318 us, against 287 us before (``commit`` went from 12 to 25
+us, ``flows`` from 34 to 38 us and ``ecc_queues`` from 68 to 82 us), and took 26 s together in the sign-off run
+below. The bank testbench still simulates 56 us a run.
 
 Survivors and their outcome
 ===========================
@@ -124,13 +136,55 @@ and 92, with the same outcome.
      - Equivalent. The store is addressed by slot, and port 0 reads it only at slots that it serves (its picks,
        and retirement of a head that it serves), so the extra entries are never read.
 
+At a release only a level's own testbench counts, and the bank's own is the top testbench, which tests
+``u_bank0`` where it stands. A mutant of the bank is then placed in all four copies. These are the survivors of
+the bank's draw without the bank testbench.
+
+.. list-table:: Bank at a release, top testbench alone (``cls_bank``)
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - Survivor
+     - Mutant
+     - Outcome
+   * - 1
+     - ``cls_bank_arbiter.sv:35``: port 0's age counter counts from port 2's age
+     - Killed by the probes under fetch streams. Port 0's age stays near port 2's, which the fetch stream keeps
+       low, so its probes never age, and its keys take 326 cycles against limits of 126 and 170.
+   * - 2
+     - ``cls_bank_secded.sv:92``: way 3 ignores syndrome bit 1 when it tests for a check-bit error
+     - Killed by the check-bit rows. Rewrite 7 flips check bit 1 of way 3, which the mutant reads as
+       uncorrectable, so the keys of those rows return the error result where they expect their rules.
+   * - 14
+     - ``cls_bank_secded.sv:66``: ``u_node`` syndrome line 17 ignores syndrome bit 7
+     - Not observable at the block's ports. The extra flip needs an uncorrectable syndrome, and an uncorrectable
+       node ends the walk with the error result whatever data the response carries (``doc/spec.rst``, The walk).
+       The node's ECC status, and with it every counter and FIRST_FAIL, is decoded from the syndrome and does not
+       change. The bank testbench, which checks the response data, catches it.
+   * - 17
+     - ``cls_bank_queue.sv:59``: ``push`` of queue 0 ignores ``full``
+     - Equivalent under the interface, as at the bank level. The walker holds one credit per queue entry.
+   * - 22
+     - ``cls_bank_secded.sv:80``: way 1 flips data bit 64 for syndromes whose bits 8:6 differ from its column
+     - Killed by the tenth check-bit rewrite. Signoff names the gate after ``g_flip[140]``, but in its mutated
+       netlist the inverted AND reads syndrome lines 20, 10 and 4, which is the column of data bit 64 (0x114),
+       and the gate of bit 140 is unchanged. Value bit 64 flipped alone in way 1 is left uncorrected, so the keys
+       of way 1 miss.
+   * - 96 (control)
+     - ``cls_bank_arbiter.sv:32``: port 2's age clears while its head is valid and counts while the queue is
+       empty
+     - Killed by the probes under fetch streams. A probe that arrives at an empty queue is old at once, but one
+       queued behind another never ages, and port 2's keys take 369 and 380 cycles against 126 and 170.
+
 How the tests were shown
 ========================
 
 Each mutant was written by hand into a copy of the RTL, switched on at run time by a plusarg and limited to the
 instance that signoff names, so that one Verilator build, made as signoff's bench makes it, holds them all. The
 testbench was run on that build with the mutant on and off, and the testbench before these changes was run on it
-for the bank mutants. The runs with every mutant off match the sign-off runs on the real RTL below.
+for the bank mutants. The runs with every mutant off match the sign-off runs on the real RTL below. The bank's
+release survivors were tried instead on signoff's own mutated build of the bank, rebuilt with the changed
+testbench, in which a plusarg chooses the mutant.
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +235,16 @@ for the bank mutants. The runs with every mutant off match the sign-off runs on 
      - pass
      - pass
      - survived in signoff
+   * - bank release 1, 96
+     - ``flows``
+     - fail
+     - pass
+     - survived in signoff
+   * - bank release 2, 22
+     - ``ecc_queues``
+     - fail
+     - pass
+     - survived in signoff
 
 The same copy swept the killed mutants' neighbours. The root commit test catches the root-hold mutant in every one
 of the 64 slots, and the issue rate test catches the credit mutant for every one of the 12 ports and banks. The
@@ -211,26 +275,37 @@ Sign-off runs
      - 27 of 30 caught, 1 set aside
      - 19 of 20 caught
      - 13, 17, 25 and 93 (equivalent)
+   * - ``cls_bank``, top testbench alone
+     - 28 of 30 caught (93.3%)
+     - 20 of 20 caught
+     - 14 (not observable at the block's ports) and 17
    * - ``cls_walker``
      - 30 of 30 caught, 1 set aside, 1 proved equivalent
      - 19 of 20 caught, 1 proved equivalent
      - 107 (equivalent)
 
-Every level gives ``PASS`` for lock, design, bench, coverage and mutants, and the verdict line ``SIGNOFF
+The bank and top rows are from runs on the present testbench, and the walker row from the previous one. Every
+level gives ``PASS`` for lock, design, bench, coverage and mutants, and the verdict line ``SIGNOFF
 PARTIAL`` (5 passed), as ``--only`` leaves the other checks out. The top went from ``FAIL mutants`` (25 of 30)
 to ``PASS``. The bench figures are unchanged: 688 Mkeys/s for the stated workload, 1,165.8 and 807.4 Mkeys/s for
 one and four flows.
+
+The bank row for the top testbench alone is the rule that binds at a release, where a level's extra bench does
+not count. A release cannot be limited to some checks, but the bank's function run above prints the figure in
+its notes ("93.3% by the design's own bench alone"), and a run of the bank's mutants on a copy of its
+configuration without the extra bench gives the same 28 of 30. Before the probes under fetch streams and the
+check-bit rows the top testbench caught 25 of the 30 (83.3%, below the 85% bar) and 19 of the 20 in control
+logic. Line and branch coverage of the bank by the top testbench alone are 100.0% and 98.6%.
 
 Open items
 ==========
 
 * The six survivors marked equivalent stay in signoff's notes. Each is redundant logic, a value that no output
   reads or a case that the interface rules out, and the bars allow for them.
-* At a release only a level's own testbench counts, and the bank's is the top testbench. Run on signoff's
-  mutated build, it catches 25 of the 30 drawn bank mutants (83.3%, below the 85% bar). Mutants 1, 2, 14 and 22
-  are caught by the bank testbench alone. Mutant 14 changes only data that the walker discards, so only the bank
-  testbench can catch it. Mutants 2 and 22 need single errors that the top ECC table does not hold (check bit 1
-  alone in way 3, for mutant 2), and mutant 1 a bound on a probe's latency under fetch streams. With those
-  cases the top testbench would catch 28 of the 30 on its own. Otherwise the bank must be released on a
-  configuration whose own testbench is the bank testbench.
+* At a release the bank's mutant 14 is caught by the bank testbench alone, since it changes only response data
+  that the walker discards. A full single-error sweep of every data bit in every way (183 rows a bank) is also
+  left to the bank testbench. The top testbench's ECC table flips data bits 0 to 175 once each, in one way of
+  one bank, and its check-bit rows flip value bit 64 in every way.
+* The walker level was not run again on the changed top testbench. Its row above is from the previous
+  testbench.
 * Bank 2's staging word 6, which the draw did not pick, is caught only by the bank testbench (see above).

@@ -93,5 +93,12 @@ Fault             Failing item
 The two scan isolation items (``scan_leak`` and ``enable_stray``) are the
 proof behind the top's func-mode false path from its scan inputs: with
 scan_en held low no SI pin is selected, and nothing else loads a scan input.
-At the top the same faults and the reserved M7 track and channel faults
-apply; that run is listed with the top's records.
+On the routed top-13, ``scripts/check_layout_faults.sh cls_top`` plants the
+same faults, less ``high_layer``, and two of the top's own: an M7 wire on a
+reserved track (``no signal wire or via on a reserved M7 track``, 2
+offending) and the bank u_bank0 moved up by 1 um (``channel u_bank2-u_bank0
+12.736 um, in (0, 12.0]``). All 13 failed their items, the clean top passing
+36 of 36. The first top run missed two: the SLVT area plant tried to swap a
+channel crossing buffer, which is kept from change (ODB-0368), and the clock
+plant moved a flop onto aclk that was already on an aclk chain. Both plants
+now skip such cells and move the flop's clock pin onto scan_en.

@@ -58,6 +58,11 @@ top-11     top    5   537.46 x 211.14 global route                              
 top-11     top    5   537.46 x 211.14 routed        15,559                -220.8 -1,986  -70.6   1,113    278
 top-12     top    5   537.46 x 211.14 route stopped                                       2,034    8,930
 top-13     top    5   537.46 x 211.14 routed        16,445                -233.3 -16,980 -66.8   1,054    283
+walker-15  walker 6   133.00 x 174.69 placed        49,302 7,414    52.9% +27.8  0       -15.4            not run
+walker-15  walker 6   133.00 x 174.69 clock tree                          +0.02          +6.0             not run
+walker-15  walker 6   133.00 x 174.69 global route                        -22.7  -39             461      not run
+walker-15  walker 6   133.00 x 174.69 routed        53,519 8,205    52.9% -59.3  -3,603  -4.1    461      clean
+top-14     top    5   537.46 x 211.14 routed        15,553 2,419          -83.4  -1,663  -29.4   890      68
 ========== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
 
 top-1      the first placed top on the walker-4 and bank-10 abstracts, in the die that
@@ -94,11 +99,20 @@ the router's second round. top-13's routed figures are signoff's, timed on
 bank-14's routed and walker-14's clock-tree views (``runs/top-13.rst``), and its
 DRC column is the router's violations.
 
+Walker RTL 6 keeps the stop test's operands in the hash register and compares
+them on the way to the slots (``runs/walker-15.rst``). walker-15's global-route
+figures follow the repair after the global route, and its routed figures are
+signoff's, with 0 router violations and a clean deck. top-14 was placed and
+routed on walker-15's clock-tree views and signed off on its routed views; its
+DRC column is signoff's deck (68 markers, 310 router violations), and the M6
+shorts along the walker's north edge come from the clock-tree view's lower
+obstruction (``runs/top-14.rst``).
+
 RTL numbers count the netlists of each level. Walker RTL 3 has one best rule
 ID lookup a port pass, and RTL 4 of both levels is the package with a queue
 depth of 6 and the chain counts from the first synthesis.
 
-bank-6     peats bank-5 with a driving cell on the clock port and gave the
+bank-6 repeats bank-5 with a driving cell on the clock port and gave the
 same figures. bank-7 adds the supply connection of the cells that placement
 adds, and bank-8 the dont-use list in the repair after detailed placement,
 which the bank did not need. walker-3 was stopped when the package changed.
@@ -106,8 +120,7 @@ The global route of walker-4 was cut after 14 passes on overflow. walker-6
 is walker-5's netlist in a wider outline, only to see whether area would
 route it (``walker-5.rst``).
 
-bank-11    nd bank-12 are routed: their timing is signoff's (setup at SS, hold at FF, on
-bank-12    bank   4   189.22 x 97.47  routed        25,152 4,351    49.9% +13.0  0       -25.4   0        clean
+bank-11 and bank-12 are routed: their timing is signoff's (setup at SS, hold at FF, on
 extracted parasitics), its area the placed cells', and DRC the router's and
 signoff's deck. walker-7 to walker-9 move the walker's SRAMs from a central
 column into north and south tiers (``walker-7.rst``).

@@ -20,6 +20,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan flops are swapped in after floorplan and chained by location after global placement"
 
+# In func mode scan_en is held low, so the scan inputs select no SI pin.
+# The SDC takes their setup check into the partitions away, which makes
+# them asynchronous here. The layout check shows that they reach nothing
+# but SI pins and partition scan inputs, and that every SE comes from
+# scan_en.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_bank*.scan_in", "u_walker.scan_in"]
+modes = ["func"]
+reason = "scan inputs are held still in functional operation, with scan_en low"
+
 # Hardened partitions, by their routed layouts and abstracts
 [[macro]]
 name = "cls_bank"

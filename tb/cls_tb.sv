@@ -1154,6 +1154,7 @@ module cls_tb;
     gap_percent = 20;
     run_stream(2, "");
     issue_rates();
+    probe_ages();
   endtask
 
   task automatic run_ecc();

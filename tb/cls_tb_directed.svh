@@ -528,6 +528,59 @@
     end
   endtask
 
+  // CHECK BITS ALONE
+  // A subtable of four buckets, one row in each bank, is rewritten ten times. In rewrite k below 9,
+  // way w of every row carries check bit (k + w) mod 9 flipped alone, so every check bit of every
+  // way of every bank is seen once. Rewrite 9 flips value bit CHECK_VALUE_BIT in every way, which the
+  // ECC table holds in way 0 of bank 0 alone. Each key hits its own way, and each probe counts
+  // four corrected ways.
+  localparam int CHECK_SUB       = 62;
+  localparam int CHECK_BASE      = 960;   // rewrite k at CHECK_BASE + 4k, bank rows 240 to 249
+  localparam int CHECK_VALUE_BIT = 64;
+
+  task automatic check_bit_rows();
+    logic [127:0] keys [4][4];
+    logic [127:0] key;
+    logic [767:0] word;
+    logic [191:0] stored;
+    logic [255:0] desc;
+    int           fill [4];
+    int           bank;
+    int           best;
+    int           flip;
+
+    image_root = node_leaf(1, CHECK_SUB, 0, 0, 0);
+    write_item(KIND_ROOT, 0, {712'b0, image_root});
+    for (int k = 0; k < 10; k++) begin
+      desc = descriptor('1, CHECK_BASE + 4 * k, 2, 0);
+      for (int b = 0; b < 4; b++) fill[b] = 0;
+      while (fill[0] + fill[1] + fill[2] + fill[3] < 16) begin
+        key = draw_key(main_random);
+        bank = int'(bucket_row(desc, key)) % 4;
+        if (fill[bank] < 4) begin
+          keys[bank][fill[bank]] = key;
+          fill[bank]++;
+        end
+      end
+
+      best = 1600 + 16 * k;
+      for (int b = 0; b < 4; b++) begin
+        word = '0;
+        for (int w = 0; w < 4; w++) begin
+          stored = way_word(way_data(keys[b][w], CHECK_SUB, best + 4 * b + w));
+          flip = (k < 9) ? 183 + (k + w) % 9 : CHECK_VALUE_BIT;
+          stored[flip] = ~stored[flip];
+          word[192 * w +: 192] = stored;
+        end
+        write_item(KIND_ROW, CHECK_BASE + 4 * k + b, word);
+      end
+      write_item(KIND_DESC, CHECK_SUB, {512'b0, descriptor('1, CHECK_BASE + 4 * k, 2, best)});
+      for (int b = 0; b < 4; b++)
+        for (int w = 0; w < 4; w++) feed_key(keys[b][w]);
+      retire_within(4000, "check-bit rows");
+    end
+  endtask
+
   // REQUEST QUEUES AND ARBITER
   // Every access of a key lands on one bank, a node fetch and four probes, so the bank is asked
   // for five times what it grants and queues drain one entry at a time after each burst.
@@ -592,6 +645,9 @@
     clear_counters();
     check_counters(-1);
     first_failures();
+    clear_counters();
+    check_bit_rows();
+    check_counters(-1);
     clear_counters();
     for (int x = 0; x < 4; x++) bursts(x, x == 0);
     check_counters(-1);
@@ -749,4 +805,85 @@
     hold_table();
     for (int batch = 0; batch < SLOTS; batch++) root_hold_batch(batch % 2);
     retire_within(8000, "root commit batches");
+  endtask
+
+  // PROBES UNDER FETCH STREAMS
+  // Node fetches are granted ahead of probes, so a probe behind the fetch streams of the other two
+  // ports wins only by the age rule, at most 11 cycles after it reaches the head of its queue. Keys
+  // of two ports loop on node HOLD_NODE of bank 0, while two keys of the third port read the long
+  // leaf and probe row HOLD_EMPTY of bank 0 four times each. The first may take at most 11 cycles a
+  // probe longer than on an idle block, and the second, whose probes can queue behind the first
+  // key's, twice that. The two keys that follow the first are merged with it, so both retire ahead
+  // of the looping keys. Each port takes the probing role in turn.
+  localparam int AGE_GRANT = 11;        // cycles from the head of a queue to the grant, at most
+  localparam int AGE_KEYS  = 62;        // keys of a batch, which moves the next batch to another port
+
+  task automatic probe_ages();
+    logic [127:0] key;
+    logic [127:0] last;
+    int           idle;
+    int           idle_worst;
+    int           probe_port;
+    int           accepted;
+    int           taken;
+    int           latency [2];
+    longint       start [2];
+    bit           probed [PORTS];
+
+    ready_percent = 100;
+    gap_percent = 0;
+    hold_table();
+
+    // the same walk on an idle block, once on each port
+    idle_worst = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      key = draw_key(main_random);
+      key[121:120] = 2'd1;
+      key_latency(key, idle);
+      if (idle > idle_worst) idle_worst = idle;
+    end
+
+    for (int p = 0; p < PORTS; p++) probed[p] = 1'b0;
+    for (int round = 0; round < 2 * PORTS && !(probed[0] && probed[1] && probed[2]); round++) begin
+      retire_within(4000, "keys before a probe-age batch");
+      probe_port = slot_tail % PORTS;
+      probed[probe_port] = 1'b1;
+      accepted = keys_accepted;
+      taken = results_taken;
+      last = '0;
+      for (int i = 0; i < AGE_KEYS; i++) begin
+        if (i == 0 || i == 3) begin
+          key = draw_key(main_random);
+          key[121:120] = 2'd1;
+          last = key;
+        end else if (i < 3 || ((slot_tail + i) % SLOTS) % PORTS == probe_port) begin
+          key = last;
+        end else begin
+          key = draw_key(main_random);
+          key[121:120] = 2'd0;
+          key[100] = 1'b0;
+          last = key;
+        end
+        feed_key(key);
+      end
+
+      while (keys_accepted < accepted + 1) @(post_clk);
+      start[0] = cycle;
+      while (keys_accepted < accepted + 4) @(post_clk);
+      start[1] = cycle;
+      while (results_taken < taken + 1) @(post_clk);
+      latency[0] = int'(cycle - start[0]);
+      while (results_taken < taken + 4) @(post_clk);
+      latency[1] = int'(cycle - start[1]);
+      for (int k = 0; k < 2; k++) begin
+        $display("probe-age batch %0d: key %0d of port %0d probes in %0d cycles under fetch streams, limit %0d",
+                 round, k, probe_port, latency[k], idle_worst + 4 * (k + 1) * AGE_GRANT);
+        if (latency[k] > idle_worst + 4 * (k + 1) * AGE_GRANT)
+          fail($sformatf("key %0d of port %0d took %0d cycles for four probes under fetch streams, limit %0d",
+                         k, probe_port, latency[k], idle_worst + 4 * (k + 1) * AGE_GRANT));
+      end
+      retire_within(40 * AGE_KEYS + 1000, "probe-age batch");
+    end
+    if (!(probed[0] && probed[1] && probed[2])) fail("bench: a port never took the probing role");
+    check_counters(-1);
   endtask

@@ -45,8 +45,10 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # scan_en is held low here, so no SI pin is selected and the scan inputs
 # carry no functional data. Every load behind a scan_in port is an SI pin
 # or a partition's scan input, and every SE is driven from scan_en (scan
-# isolation in scripts/check_layout.tcl). Hold stays timed, as in shift.
-set_false_path -setup -from [get_ports scan_in*]
+# isolation in scripts/check_layout.tcl). The partitions' scan input arcs
+# carry the delay cells of their own hold budgets, so their setup check is
+# taken away. Hold stays timed, as in shift, and so do the top's own SI pins.
+set_false_path -setup -from [get_ports scan_in*] -to [get_pins {u_bank*/scan_in* u_walker/scan_in*}]
 
 # AXI4-Lite and its reset
 set axi_inputs [get_ports {aresetn axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}]

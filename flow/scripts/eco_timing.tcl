@@ -1,0 +1,230 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# DATABASE AND PARASITICS
+# The routed database is timed on signoff's extracted parasitics, one file
+# a corner, rather than on estimates.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(ECO_ODB)
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(CLS_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+foreach {corner spef} $::env(ECO_SPEF) {
+  log_cmd read_spef -corner $corner $spef
+}
+
+set block [ord::get_db_block]
+set slow [lindex $::env(CORNERS) 0]
+set fast [lindex $::env(CORNERS) end]
+
+proc report_slack {file} {
+  sta::redirect_file_begin $file
+  foreach corner $::env(CORNERS) {
+    report_checks -scenes $corner -path_delay max -group_path_count 20 -format end
+    report_checks -scenes $corner -path_delay min -group_path_count 40 -format end
+  }
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators
+  sta::redirect_file_end
+}
+
+# Endpoint pins below a slack at one corner, from the end-format report.
+proc failing_ends {corner side limit} {
+  set file $::env(OBJECTS_DIR)/eco_ends.rpt
+  report_checks -scenes $corner -path_delay $side -group_path_count 100000 \
+    -slack_max $limit -format end > $file
+  set ends {}
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> pin slack]} {
+      lappend ends $pin
+    }
+  }
+  close $channel
+  return $ends
+}
+
+report_slack $::env(REPORTS_DIR)/6_eco_before.rpt
+
+# STATE BEFORE THE CHANGES
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set pins_before([$net getName]) [net_pins $net]
+}
+foreach inst [$block getInsts] {
+  set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# REPAIR
+remove_fillers
+set cells_before [llength [$block getInsts]]
+log_cmd global_route -start_incremental
+
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+
+log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -max_buffer_percent 2 -verbose
+log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -max_buffer_percent 2 -verbose
+
+# Hold repair can stop with endpoints left (RSZ-0064). Each gets a delay
+# cell of its own in front of the endpoint pin.
+set delay_cell [get_lib_cells $::env(ECO_DELAY_CELL)]
+set added 0
+foreach pin [failing_ends $fast min 0] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set name eco_hold_$added
+  log_cmd insert_buffer -buffer_cell $delay_cell -net $net -load_pins [get_pins $pin] \
+    -buffer_name $name -net_name ${name}_net
+  incr added
+}
+utl::info FLW 981 "$added delay cells added where hold repair left endpoints."
+
+# PLACEMENT
+# Cells that were already placed are held, so only new and resized cells
+# move and few routed nets are disturbed.
+if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![info exists cell_before($name)]} continue
+  if {[lindex $cell_before($name) 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
+}
+log_cmd detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# NETS TO ROUTE AGAIN
+# A net loses its wires when its pins changed, or when one of its cells
+# was added, moved or given another master. Cells that abut a changed one
+# count as changed too, since their pins' access points can move with it
+# (DRT-1231 on nets that were not touched otherwise).
+set changed_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {![info exists cell_before($name)] || $cell_before($name) ne $now} {
+    set box [$inst getBBox]
+    lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set reach [expr {[$block getDbUnitsPerMicron] / 2}]
+set row_reach [expr {[$block getDbUnitsPerMicron] * 27 / 100}]
+set changed_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} continue
+  set box [$inst getBBox]
+  set left [$box xMin]
+  set right [$box xMax]
+  set bottom [$box yMin]
+  set top [$box yMax]
+  foreach changed $changed_boxes {
+    lassign $changed x0 y0 x1 y1
+    if {$right >= $x0 - $reach && $left <= $x1 + $reach && $top >= $y0 - $row_reach && $bottom <= $y1 + $row_reach} {
+      dict set changed_cells [$inst getName] 1
+      break
+    }
+  }
+}
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set changed [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+      set changed 1
+      break
+    }
+  }
+  if {!$changed} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted $net
+}
+utl::info FLW 982 "[llength $changed_boxes] cells added or changed, [expr {[llength [$block getInsts]] - $cells_before}] cells added, [dict size $changed_cells] cells around them, [llength $rerouted] nets to route again."
+log_cmd global_route -end_incremental
+
+# ROUTING
+# A pin left without an access point (DRT-1231) stops the router. The nets
+# of that cell and of the cells within 1 um of it lose their wires, and the
+# router runs again, at most three times.
+set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
+set route_log $::env(LOG_DIR)/6_eco_route.log
+set attempt 0
+while {[catch {tee -file $route_log [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]} message]} {
+  incr attempt
+  set text [read [set channel [open $route_log]]]
+  close $channel
+  if {$attempt > 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $text -> stuck]} {
+    error $message
+  }
+  set inst [$block findInst $stuck]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $stuck]]
+  }
+  if {$inst eq "NULL"} {
+    error "$message (no instance $stuck)"
+  }
+  set box [$inst getBBox]
+  set margin [$block getDbUnitsPerMicron]
+  set cleared 0
+  foreach other [$block getInsts] {
+    if {[$other isBlock]} continue
+    set near [$other getBBox]
+    if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin
+        || [$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  utl::warn FLW 985 "Routing stopped on $stuck (DRT-1231): $cleared nets around it lose their wires, attempt [expr {$attempt + 1}]."
+}
+set violations [llength [regexp -all -inline -line {^violation type:} [read [set channel [open $drc_report]]]]]
+close $channel
+if {$violations > 0} {
+  utl::error FLW 983 "$violations routing violations left after the ECO ($drc_report)."
+}
+if {![design_is_routed]} {
+  utl::error FLW 984 "Nets are left unrouted after the ECO."
+}
+
+# FILL AND SUPPLIES
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# TIMING AFTER THE ECO
+# The flow's own extraction, for a first look; signoff extracts again.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/6_eco.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+report_slack $::env(REPORTS_DIR)/6_eco_after.rpt
+
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
