@@ -280,11 +280,11 @@ Sign-off runs
      - 20 of 20 caught
      - 14 (not observable at the block's ports) and 17
    * - ``cls_walker``
-     - 30 of 30 caught, 1 set aside, 1 proved equivalent
+     - 29 of 30 caught, 1 set aside, 1 proved equivalent
      - 19 of 20 caught, 1 proved equivalent
      - 107 (equivalent)
 
-The bank and top rows are from runs on the present testbench, and the walker row from the previous one. Every
+Every row is from a run on the present testbench and RTL (walker RTL 6). Every
 level gives ``PASS`` for lock, design, bench, coverage and mutants, and the verdict line ``SIGNOFF
 PARTIAL`` (5 passed), as ``--only`` leaves the other checks out. The top went from ``FAIL mutants`` (25 of 30)
 to ``PASS``. The bench figures are unchanged: 688 Mkeys/s for the stated workload, 1,165.8 and 807.4 Mkeys/s for
@@ -306,6 +306,4 @@ Open items
   that the walker discards. A full single-error sweep of every data bit in every way (183 rows a bank) is also
   left to the bank testbench. The top testbench's ECC table flips data bits 0 to 175 once each, in one way of
   one bank, and its check-bit rows flip value bit 64 in every way.
-* The walker level was not run again on the changed top testbench. Its row above is from the previous
-  testbench.
 * Bank 2's staging word 6, which the draw did not pick, is caught only by the bank testbench (see above).

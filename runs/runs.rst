@@ -63,6 +63,7 @@ walker-15  walker 6   133.00 x 174.69 clock tree                          +0.02 
 walker-15  walker 6   133.00 x 174.69 global route                        -22.7  -39             461      not run
 walker-15  walker 6   133.00 x 174.69 routed        53,519 8,205    52.9% -59.3  -3,603  -4.1    461      clean
 top-14     top    5   537.46 x 211.14 routed        15,553 2,419          -83.4  -1,663  -29.4   890      68
+top-15     top    5   537.46 x 211.14 routed        15,695 2,436          -124.0 -930    -14.2   897      61
 ========== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
 
 top-1      the first placed top on the walker-4 and bank-10 abstracts, in the die that
@@ -103,10 +104,11 @@ Walker RTL 6 keeps the stop test's operands in the hash register and compares
 them on the way to the slots (``runs/walker-15.rst``). walker-15's global-route
 figures follow the repair after the global route, and its routed figures are
 signoff's, with 0 router violations and a clean deck. top-14 was placed and
-routed on walker-15's clock-tree views and signed off on its routed views; its
-DRC column is signoff's deck (68 markers, 310 router violations), and the M6
-shorts along the walker's north edge come from the clock-tree view's lower
-obstruction (``runs/top-14.rst``).
+routed on walker-15's clock-tree views and signed off on its routed views,
+and top-15 on the routed views throughout; their DRC columns are signoff's
+deck (68 and 61 markers, against 310 and 305 router markers, most of them
+two clock nets that cross the walker on M6 where the router stopped)
+(``runs/top-14.rst``).
 
 RTL numbers count the netlists of each level. Walker RTL 3 has one best rule
 ID lookup a port pass, and RTL 4 of both levels is the package with a queue

@@ -69,7 +69,7 @@ Signoff of top-14
 top-14's whole signoff run (``build/so_top14``) read -83.4 ps setup at SS
 (70 endpoints, TNS -1.66 ns), -29.4 ps hold at FF, 5.54% and 6.94% drop,
 and 310 router markers, 147 of them M6 shorts of two clock nets with the
-walker and VDD along the walker's north edge:
+walker and VDD:
 
 ::
 
@@ -77,12 +77,14 @@ walker and VDD along the walker's north edge:
    macros: lef/cls_walker: 12 differences from the LEF that the layout was
    made with: the obstructions on LVTN, ...
 
-The walker's clock-tree view obstructs M6 only up to 173.633 um of its
-174.69 um height, since nothing was routed above that before the tree, and
-the routed view up to 174.434 um. The top's router used that strip, where
-the routed walker has its own wires. The scan input crossings also failed:
-with the setup check from the scan inputs taken away, signoff takes them as
-asynchronous, and one of them reached an aclk register's SI pin unbounded.
+Both nets (``clknet_3_3_1_clk_regs`` and ``delaynet_30_clk``) have sinks in
+the channels on both sides of the walker, so they must cross it on M7, and
+the router, stopped after six rounds, left them on M6 across the walker at
+y = 156.4 um. The LEF item is the walker's clock-tree view, which differs
+from its routed view in the obstructions. The scan input crossings also
+failed: with the setup check from the scan inputs taken away, signoff takes
+them as asynchronous, and one of them reached an aclk register's SI pin
+unbounded.
 
 top-15
 ------
@@ -101,12 +103,13 @@ Router violations (6th)    265          260
 Signoff setup at SS        -83.4 ps     -124.0 ps
 Signoff TNS at SS          -1.66 ns     -0.93 ns
 Signoff hold, worst        -29.4 ps FF  -14.2 ps FF
-Router markers (signoff)   310          161
+Router markers (signoff)   310          305
 IR drop VDD / VSS          5.54 / 6.94% 5.85 / 7.84%
 ========================== ============ ============
 
-The M6 shorts along the walker's edge are gone. The worst setup path still
-runs from key_valid into a clock gate enable of the key slice. Flat timing
+The same two clock nets still cross the walker on M6 (143 of the 305
+router markers), since the router stops after six rounds. The worst setup
+path still runs from key_valid into a clock gate enable of the key slice. Flat timing
 on the routed netlists of top-15, walker-15 and bank-14
 (``scripts/flat_timing.sh``):
 

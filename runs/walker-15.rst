@@ -62,4 +62,31 @@ on the path that the SRAM's 50 ps address hold called for. Hold misses by
 4.1 ps at FF on 9 input registers of the key stream. 127 pins exceed the
 slew limit at SS, worst on the scan enable of the configuration words
 (0.570 ns). Port registers spread up to 45.8 ps from the mean (20 of 1,386),
-and 79 clock pins exceed 60 ps of slew at TT (113.5 ps).
+and 79 clock pins exceed 60 ps of slew at TT (113.5 ps). The grid drops
+2.34% on VDD and 2.51% on VSS against the 0.5% share, worst at the register
+files of the south tier (y = 15 um); walker-11 read 2.62% on VDD and could
+not analyse its cut VSS grid. The function parts pass (bench 15 of 15,
+mutants 29 of 30, gate-level simulation), and the walker draws 98.0 mW on
+the stated workload.
+
+========================== ============ ============
+Figure                     walker-11    walker-15
+========================== ============ ============
+Setup at SS, WNS           -259.2 ps    -59.3 ps
+Setup at SS, TNS           -48.6 ns     -3.6 ns
+Hold, worst                -51.3 ps FF  -4.1 ps FF
+Slew, pins over at SS      347          127
+Clock-pin slew at TT       195.4 ps     113.5 ps
+Port register skew         70.0 ps      45.8 ps
+Grid, LVS                  VSS cut      clean
+IR drop VDD / VSS          2.62% / -    2.34% / 2.51%
+========================== ============ ============
+
+The project's own checks on the routed walker-15 pass: the layout check 37
+of 37 (SLVT 11.5% of cells by count and 8.2% by area), the scan flush of
+its 31 chains of 289 and 290 flops, and the clock report, which reads
+register arrivals of 361.5 to 474.6 ps at SS (113.0 ps of spread) on the
+flow's parasitics.
+
+Not done on walker-15: an ECO for the address path of the descriptor
+SRAMs, whose hold cells stand on the setup-critical part of the path.
