@@ -128,8 +128,11 @@ The project needs these installed tools:
   reset register, hold by 12 ps at FF on 20 request inputs. The timing ECO
   stage (`make bank-eco`, `flow/scripts/eco_timing.tcl`) closes both in its
   own session on signoff's parasitics (+19.7 ps and +3.1 ps), but its
-  router has stopped twice on a pin without an access point (DRT-1231) and
-  it has not produced a database. The clock-pin slew at TT reaches 238 ps,
+  router has stopped on a pin without an access point (DRT-1231) in each of
+  its runs, and it has not produced a database. The stage now clears the
+  wires of the nets around such a pin and routes again; in its last run it
+  cleared 51 nets and was in the second attempt when this README was
+  written. The clock-pin slew at TT reaches 238 ps,
   80 port registers lie up to 80 ps from the mean arrival, and the grid
   drops 0.78% against the 0.5% share.
 - Every tree spreads its register clock arrivals over 75 to 210 ps: the
