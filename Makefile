@@ -6,6 +6,13 @@ PROJECT_DIR := $(CURDIR)
 BUILD       := build
 NUM_CORES   ?= 4
 
+# Thread counts of the routed runs, pinned, since the router's result
+# depends on them.
+bank_CORES    ?= 6
+walker_CORES  ?= 8
+top_CORES     ?= 8
+SIGNOFF_CORES ?= 4
+
 # The platform sets DONT_USE_CELLS itself, so the list only holds on the
 # command line. DFFHQx4 has no scan twin, SLVT is kept out of sequential
 # cells, and latches are never wanted.
@@ -25,9 +32,9 @@ all: bank-place walker-place bank-congestion
 # so a stage is redone when the content of its inputs changes. The hand-made
 # copies under build/LEVEL/ are what signoff and the checks read.
 define level
-$(1)_orfs = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+$(1)_orfs = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$$(CURDIR)/flow/$(2)/config.mk WORK_HOME=$$(CURDIR)/$$(BUILD)/$(2) \
-  NUM_CORES=$$(NUM_CORES) DONT_USE_CELLS='$$(DONT_USE)' $$($(1)_overrides)
+  NUM_CORES=$$($(1)_CORES) DONT_USE_CELLS='$$(DONT_USE)' $$($(1)_overrides)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-congestion $(1)-cts $(1)-route $(1)-final
 $(1)-synth: $$(BUILD)/$(2)/synth.done
@@ -119,10 +126,41 @@ FORCE:
 
 # SIGNOFF AND HAND-OFF
 # signoff rebuilds every level to GDS, then runs signoff at each level and
-# the project's own checks; it fails while any of them fails.
-.PHONY: signoff handoff
-signoff: bank-final walker-final top-final
-	scripts/signoff_all.sh
+# the project's own checks; it fails while any of them fails. Each part
+# records its verdict and the make goes on, so that one failing part does not
+# hide the others. A level's part starts once that level is routed; the top's
+# waits for the partitions' runs, which its levels check reads.
+.PHONY: signoff signoff-bank signoff-walker signoff-top handoff
+step = scripts/signoff_step.sh
+
+signoff: signoff-bank signoff-walker signoff-top
+	scripts/signoff_summary.sh
+
+signoff-bank: bank-final
+	$(step) signoff_cls_bank signoff run signoff/cls_bank.toml -j $(SIGNOFF_CORES)
+	$(step) check_layout_cls_bank scripts/check_layout.sh cls_bank $(BUILD)/cls_bank/final.odb
+	$(step) scan_flush_cls_bank scripts/scan_flush.sh cls_bank $(BUILD)/cls_bank/final.odb
+	$(step) clock_report_cls_bank scripts/clock_report.sh cls_bank $(BUILD)/cls_bank/final.odb \
+	  --spef $(BUILD)/cls_bank/results/asap7/cls_bank/base/6_final.spef \
+	  --skew WC:41.65 --skew BC:41.65 --write $(BUILD)/cls_bank/clock_figures.txt
+
+signoff-walker: walker-final
+	$(step) signoff_cls_walker signoff run signoff/cls_walker.toml -j $(SIGNOFF_CORES)
+	$(step) check_layout_cls_walker scripts/check_layout.sh cls_walker $(BUILD)/cls_walker/final.odb
+	$(step) scan_flush_cls_walker scripts/scan_flush.sh cls_walker $(BUILD)/cls_walker/final.odb
+	$(step) clock_report_cls_walker scripts/clock_report.sh cls_walker $(BUILD)/cls_walker/final.odb \
+	  --spef $(BUILD)/cls_walker/results/asap7/cls_walker/base/6_final.spef \
+	  --skew WC:41.65 --skew BC:41.65 --write $(BUILD)/cls_walker/clock_figures.txt
+
+signoff-top: top-final signoff-bank signoff-walker
+	$(step) signoff_cls_top signoff run signoff/cls_top.toml -j $(top_CORES)
+	$(step) check_layout_cls_top scripts/check_layout.sh cls_top $(BUILD)/cls_top/final.odb
+	$(step) scan_flush_cls_top scripts/scan_flush.sh cls_top $(BUILD)/cls_top/final.odb
+	$(step) clock_report_cls_top scripts/clock_report.sh cls_top $(BUILD)/cls_top/final.odb \
+	  --spef $(BUILD)/cls_top/results/asap7/cls_top/base/6_final.spef --skew WC:41.65 --skew BC:41.65 \
+	  --partition cls_bank=$(BUILD)/cls_bank/clock_figures.txt \
+	  --partition cls_walker=$(BUILD)/cls_walker/clock_figures.txt --hierarchy-skew WC:41.65
+	$(step) flat_timing scripts/flat_timing.sh
 
 # The views a chip team takes: GDS, LEF, Liberty at each corner, netlist,
 # SPEF and SDC of every level, under build/handoff/.
@@ -206,9 +244,9 @@ bank_eco_results  = $(bank_eco_home)/results/asap7/cls_bank/base
 bank_eco_routed   = $(BUILD)/cls_bank/results/asap7/cls_bank/base/6_final.odb
 bank_eco_spef     = $(BUILD)/so_bank14/parasitics
 bank_eco_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R
-bank_eco_orfs     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+bank_eco_orfs     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/cls_bank/config.mk WORK_HOME=$(CURDIR)/$(bank_eco_home) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(bank_eco_settings) \
+  NUM_CORES=$(bank_CORES) DONT_USE_CELLS='$(DONT_USE)' $(bank_eco_settings) \
   ECO_ODB=$(CURDIR)/$(bank_eco_routed) \
   ECO_SPEF="WC $(CURDIR)/$(bank_eco_spef)/SS.spef BC $(CURDIR)/$(bank_eco_spef)/FF.spef"
 

@@ -13,7 +13,7 @@ abstract_spef = $(if $(filter final,$(ABSTRACT_STAGE)),$$(CURDIR)/$$(BUILD)/$(1)
 
 define abstract
 $$(BUILD)/abstracts/$(3): $$(BUILD)/$(1)/$(ABSTRACT_STAGE).done flow/scripts/abstract_view.tcl
-	$$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+	$$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$(CURDIR)/$$(BUILD)/abstracts/$(1) \
 	  NUM_CORES=$$(NUM_CORES) DONT_USE_CELLS='$$(DONT_USE)' run \
 	  RUN_SCRIPT=$$(CURDIR)/flow/scripts/abstract_view.tcl RUN_LOG_NAME_STEM=abstract_$(2) \
@@ -33,7 +33,7 @@ top-abstracts: $(abstract_files)
 # PARTITION STUBS
 $(BUILD)/cls_top/partition_stubs.v: $(cls_top_partition_sources) flow/scripts/abstract_stubs.tcl
 	mkdir -p $(@D)
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/cls_walker/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/abstracts/cls_walker \
 	  run-yosys RUN_YOSYS_ARGS="-c $(CURDIR)/flow/scripts/abstract_stubs.tcl" \
 	  STUB_SOURCES="$(addprefix $(CURDIR)/,$(cls_top_partition_sources))" STUB_OUTPUT=$(CURDIR)/$@.tmp

@@ -84,7 +84,7 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | `make bank-place`, `make walker-place`, `make top-place` | each level through placement |
 | `make bank-final`, `make walker-final`, `make top-final` | each level through the clock tree, routing and GDS (the top reads the partitions' abstracts) |
 | `make top-abstracts` | LEF and one Liberty view a corner of each routed partition (`ABSTRACT_STAGE=place` or `cts` for earlier databases) |
-| `make signoff` | every level to GDS, then signoff at each level and the project's own checks on the routed layouts (`scripts/signoff_all.sh`); not yet run end to end from a clean checkout |
+| `make signoff` | every level to GDS, then signoff at each level and the project's own checks on the routed layouts (`scripts/signoff_step.sh`, `scripts/signoff_summary.sh`); the bank and walker parts run side by side, and the top part waits for both |
 | `make bank-eco` | the bank's timing ECO on its routed database, with signoff's parasitics of bank-14 (`flow/scripts/eco_timing.tcl`); its router has not yet finished clean |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level under `build/handoff/` |
 | `make partition-feeds` | the partitions' signoff feed points from the top's grid |
