@@ -234,36 +234,47 @@ ci-flow:
 clean:
 	rm -rf $(BUILD)/cls_bank $(BUILD)/cls_walker
 
-# BANK TIMING ECO
-# The routed bank is repaired on the parasitics that signoff extracted from
+# TIMING ECO
+# A routed level is repaired on the parasitics that signoff extracts from
 # it, and the changed nets lose their wires before the router runs again.
-# The ECO's database and GDS then take the place of the routed bank's as the
+# The ECO's database and GDS then take the place of the routed ones as the
 # level's final views.
-bank_eco_home     = $(BUILD)/cls_bank_eco
-bank_eco_results  = $(bank_eco_home)/results/asap7/cls_bank/base
-bank_eco_routed   = $(BUILD)/cls_bank/results/asap7/cls_bank/base/6_final.odb
-bank_eco_spef     = $(BUILD)/so_bank14/parasitics
-bank_eco_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R
-bank_eco_orfs     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/cls_bank/config.mk WORK_HOME=$(CURDIR)/$(bank_eco_home) \
-  NUM_CORES=$(bank_CORES) DONT_USE_CELLS='$(DONT_USE)' $(bank_eco_settings) \
-  ECO_ODB=$(CURDIR)/$(bank_eco_routed) \
-  ECO_SPEF="WC $(CURDIR)/$(bank_eco_spef)/SS.spef BC $(CURDIR)/$(bank_eco_spef)/FF.spef"
+bank_eco_settings   = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R
+walker_eco_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
+                      ECO_REPAIR_DESIGN=1
 
-.PHONY: bank-eco
-bank-eco: $(bank_eco_home)/eco.done
+define eco
+$(1)_eco_home    = $$(BUILD)/$(2)_eco
+$(1)_eco_results = $$($(1)_eco_home)/results/asap7/$(2)/base
+$(1)_eco_spef    = $$(BUILD)/so_$(1)_routed/parasitics
+$(1)_eco_orfs    = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$$(CURDIR)/flow/$(2)/config.mk WORK_HOME=$$(CURDIR)/$$($(1)_eco_home) \
+  NUM_CORES=$$($(1)_CORES) DONT_USE_CELLS='$$(DONT_USE)' $$($(1)_eco_settings) \
+  ECO_ODB=$$(CURDIR)/$$(BUILD)/$(2)/results/asap7/$(2)/base/6_final.odb \
+  ECO_SPEF="WC $$(CURDIR)/$$($(1)_eco_spef)/SS.spef BC $$(CURDIR)/$$($(1)_eco_spef)/FF.spef"
 
-$(bank_eco_home)/eco.key: FORCE
-	@scripts/stage_key.sh $@ flow/scripts/eco_timing.tcl "=$(DONT_USE)" "=$(bank_eco_settings)"
+.PHONY: $(1)-eco
+$(1)-eco: $$($(1)_eco_home)/eco.done
 
-# The script writes 6_1_fill.odb only once placement and routing are clean.
-$(bank_eco_home)/eco.done: $(bank_eco_home)/eco.key $(bank_eco_routed) \
-  $(bank_eco_spef)/SS.spef $(bank_eco_spef)/FF.spef
-	rm -f $(bank_eco_results)/6_1_fill.odb
-	$(bank_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco
-	test -f $(bank_eco_results)/6_1_fill.odb
-	cp $(bank_eco_results)/6_1_fill.sdc $(bank_eco_results)/6_final.sdc
-	$(bank_eco_orfs) do-6_report do-gds
-	ln -sfn ../cls_bank_eco/results/asap7/cls_bank/base/6_final.odb $(BUILD)/cls_bank/final.odb
-	ln -sfn ../cls_bank_eco/results/asap7/cls_bank/base/6_final.gds $(BUILD)/cls_bank/final.gds
-	cp $< $@
+$$($(1)_eco_home)/eco.key: $$(BUILD)/$(2)/final.key FORCE
+	@scripts/stage_key.sh $$@ $$< flow/scripts/eco_timing.tcl "=$$(DONT_USE)" "=$$($(1)_eco_settings)"
+
+# Signoff extracts the routed level first, so the level's final views point
+# at the routed database until the ECO has passed. The script writes
+# 6_1_fill.odb only once placement and routing are clean.
+$$($(1)_eco_home)/eco.done: $$($(1)_eco_home)/eco.key $$(BUILD)/$(2)/final.done
+	ln -sfn results/asap7/$(2)/base/6_final.odb $$(BUILD)/$(2)/final.odb
+	ln -sfn results/asap7/$(2)/base/6_final.gds $$(BUILD)/$(2)/final.gds
+	signoff run signoff/$(2).toml --only parasitics -j $$($(1)_CORES) --out $$(BUILD)/so_$(1)_routed
+	rm -f $$($(1)_eco_results)/6_1_fill.odb
+	$$($(1)_eco_orfs) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco
+	test -f $$($(1)_eco_results)/6_1_fill.odb
+	cp $$($(1)_eco_results)/6_1_fill.sdc $$($(1)_eco_results)/6_final.sdc
+	$$($(1)_eco_orfs) do-6_report do-gds
+	ln -sfn ../$(2)_eco/results/asap7/$(2)/base/6_final.odb $$(BUILD)/$(2)/final.odb
+	ln -sfn ../$(2)_eco/results/asap7/$(2)/base/6_final.gds $$(BUILD)/$(2)/final.gds
+	cp $$< $$@
+endef
+
+$(eval $(call eco,bank,cls_bank))
+$(eval $(call eco,walker,cls_walker))

@@ -76,11 +76,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cls_top/route_tracks.tcl
 # As in the walker: the kit has no diode cell, and the antenna pass after an
 # overflowing global route left no routes for the parasitics (EST-0005).
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-# In top-11 the detailed router's violations fell only from 278 to 186
-# between its seventh and sixteenth rounds. The first full pass stops it
-# after six rounds, without the antenna rounds that would repeat them, and
-# the violations left stand in the DRC record.
-export DETAILED_ROUTE_END_ITERATION = 6
+# In top-11 to top-15 the detailed router's violations fell slowly after
+# its sixth round, and the first full pass stopped it there. Most of them
+# were two clock nets across the walker and the M5 straps on the banks' pin
+# edges, both now taken away (cts_repair.tcl, pdn.tcl), so the router gets
+# up to 24 rounds.
+export DETAILED_ROUTE_END_ITERATION = 24
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINISH

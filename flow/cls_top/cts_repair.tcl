@@ -9,7 +9,157 @@ read_sdc $::env(CLS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# CLOCK NETS ACROSS THE WALKER
+# The tree builder's branch points can fall on the walker, and the buffer
+# then lands in one channel while its loads stand in the other. Over the
+# walker only M7 is free, and it runs north to south, so such a net cannot
+# be routed (top-15: 143 M6 shorts of two clock nets across the walker).
+# Each load of such a net moves to the clock net on its own side, with the
+# same root, whose driver's arrival is nearest the load's own. Buffers
+# left without loads are removed.
+set block [ord::get_db_block]
 set corner [lindex $::env(CORNERS) 0]
+set ::walker_box [[$block findInst u_walker] getBBox]
+
+proc pin_point {iterm} {
+  if {[[$iterm getInst] isBlock]} {
+    set box [$iterm getBBox]
+  } else {
+    set box [[$iterm getInst] getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc walker_side {point} {
+  set walker_box $::walker_box
+  lassign $point x y
+  if {$y <= [$walker_box yMin] || $y >= [$walker_box yMax]} {
+    return open
+  }
+  if {$x < [$walker_box xMin]} {
+    return west
+  }
+  if {$x > [$walker_box xMax]} {
+    return east
+  }
+  return open
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# A clock net's root is the first net up the tree that a port or a cell
+# other than a buffer drives, so that gated and ungated branches never mix.
+proc clock_root {net} {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    return [$net getName]
+  }
+  set input [[$driver getInst] findITerm A]
+  return [clock_root [$input getNet]]
+}
+
+proc late_arrival {pin_name corner} {
+  set latest ""
+  foreach vertex [[get_pins $pin_name] vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] ne $corner} continue
+      set value [$path arrival]
+      if {$latest eq "" || $value > $latest} {
+        set latest $value
+      }
+    }
+    $paths finish
+  }
+  return $latest
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+sta::find_timing_cmd 1
+set crossing {}
+set candidates {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [net_driver $net]
+  if {$driver eq ""} continue
+  set side [walker_side [pin_point $driver]]
+  if {$side eq "open"} continue
+  if {[regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    lappend candidates [list $net $side [clock_root $net] [pin_point $driver] \
+      [late_arrival [iterm_name $driver] $corner]]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load_side [walker_side [pin_point $iterm]]
+    if {$load_side ne "open" && $load_side ne $side} {
+      lappend crossing [list $iterm $net $load_side]
+    }
+  }
+}
+
+set moved 0
+set reach [expr {120 * [$block getDbUnitsPerMicron]}]
+foreach entry $crossing {
+  lassign $entry iterm net side
+  set root [clock_root $net]
+  set arrival [late_arrival [iterm_name $iterm] $corner]
+  if {$arrival eq ""} {
+    utl::error FLW 989 "[iterm_name $iterm] has no clock arrival at $corner."
+  }
+  lassign [pin_point $iterm] x y
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate other other_side other_root point other_arrival
+    if {$other_side ne $side || $other_root ne $root || $other_arrival eq ""} continue
+    lassign $point cx cy
+    if {abs($cx - $x) + abs($cy - $y) > $reach} continue
+    set miss [expr {abs($other_arrival - $arrival)}]
+    if {$best eq "" || $miss < [lindex $best 1]} {
+      set best [list $other $miss]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 986 "No clock net of root $root on the $side side near [iterm_name $iterm], which [$net getName] drives across the walker."
+  }
+  set target [lindex $best 0]
+  utl::info FLW 987 [format "%s moves from %s across the walker to %s (arrival %.1f ps off)." \
+    [iterm_name $iterm] [$net getName] [$target getName] [expr {[lindex $best 1] * 1e12}]]
+  $iterm connect $target
+  incr moved
+}
+
+set removed 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} continue
+    if {[llength [$net getITerms]] > 1} continue
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    incr removed
+    set changed 1
+    break
+  }
+}
+utl::info FLW 988 "$moved clock loads moved off nets across the walker, $removed buffers removed."
+if {$moved > 0} {
+  estimate_parasitics -placement
+}
+
 set difference [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival aclk $corner]}]
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set stage_delay 24.0

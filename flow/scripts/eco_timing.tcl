@@ -71,6 +71,11 @@ unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 
+# A level with slew misses repairs them first (ECO_REPAIR_DESIGN = 1).
+if {[env_var_equals ECO_REPAIR_DESIGN 1]} {
+  log_cmd repair_design -verbose
+}
+
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
   -max_buffer_percent 2 -verbose
 log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
@@ -164,42 +169,27 @@ utl::info FLW 982 "[llength $changed_boxes] cells added or changed, [expr {[llen
 log_cmd global_route -end_incremental
 
 # ROUTING
-# A pin left without an access point (DRT-1231) stops the router. The nets
-# of that cell and of the cells within 1 um of it lose their wires, and the
-# router runs again, at most three times.
+# A pin left without an access point (DRT-1231) stops the router on nets
+# that the ECO did not touch. Every signal net then loses its wires, the
+# global route's guides are kept, and the router runs once more on the
+# whole bank.
 set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
 set route_log $::env(LOG_DIR)/6_eco_route.log
-set attempt 0
-while {[catch {tee -file $route_log [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]} message]} {
-  incr attempt
+set route [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+if {[catch {tee -file $route_log $route} message]} {
   set text [read [set channel [open $route_log]]]
   close $channel
-  if {$attempt > 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $text -> stuck]} {
+  if {![regexp {Pin (\S+) does not have access point} $text -> stuck]} {
     error $message
   }
-  set inst [$block findInst $stuck]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $stuck]]
-  }
-  if {$inst eq "NULL"} {
-    error "$message (no instance $stuck)"
-  }
-  set box [$inst getBBox]
-  set margin [$block getDbUnitsPerMicron]
   set cleared 0
-  foreach other [$block getInsts] {
-    if {[$other isBlock]} continue
-    set near [$other getBBox]
-    if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin
-        || [$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
-  utl::warn FLW 985 "Routing stopped on $stuck (DRT-1231): $cleared nets around it lose their wires, attempt [expr {$attempt + 1}]."
+  utl::warn FLW 985 "Routing stopped on $stuck (DRT-1231): all $cleared routed nets lose their wires and are routed again."
+  tee -file $route_log $route
 }
 set violations [llength [regexp -all -inline -line {^violation type:} [read [set channel [open $drc_report]]]]]
 close $channel

@@ -136,7 +136,6 @@ module cls_top
   cls_top_slice #(.WIDTH(KEY_SLICE_W)) u_key_slice (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
     .hold      (core_hold),
     .in_valid  (key_valid),
     .in_ready  (key_ready),
@@ -150,7 +149,6 @@ module cls_top
   cls_top_slice #(.WIDTH(RES_SLICE_W)) u_result_slice (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
     .hold      (1'b0),
     .in_valid  (walker_res_valid),
     .in_ready  (walker_res_ready),

@@ -4,7 +4,6 @@ module cls_top_slice #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  logic             hold,        // keeps in_ready low
   input  logic             in_valid,
   output logic             in_ready,
@@ -21,8 +20,6 @@ module cls_top_slice #(
   logic             load_out;
   logic             load_skid;
   logic             skid_next;
-  logic             out_clk;
-  logic             skid_clk;
 
   assign accept    = in_valid & in_ready;
   assign advance   = ~out_valid | out_ready;
@@ -47,31 +44,24 @@ module cls_top_slice #(
 
   // DATA REGISTERS
   // The data registers have no reset because the valid bits qualify them. A
-  // reset on every slice bit was the longest path of the placed top.
-  cls_clock_gate u_out_gate (
-    .clk     (clk),
-    .en      (load_out | ~rst_n),
-    .test_en (scan_en),
-    .gclk    (out_clk)
-  );
-
-  cls_clock_gate u_skid_gate (
-    .clk     (clk),
-    .en      (load_skid | ~rst_n),
-    .test_en (scan_en),
-    .gclk    (skid_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    if (skid_valid) begin
-      out_data <= skid_data;
-    end else begin
-      out_data <= in_data;
+  // reset on every slice bit was the longest path of the placed top. They
+  // hold by enable rather than behind a clock gate: a gate's enable is due
+  // at the gate, which the tree clocks ahead of the registers that the port
+  // budgets refer to (top-15: key_valid into the key slice's gates, -124 ps).
+  always_ff @(posedge clk) begin
+    if (load_out | ~rst_n) begin
+      if (skid_valid) begin
+        out_data <= skid_data;
+      end else begin
+        out_data <= in_data;
+      end
     end
   end
 
-  always_ff @(posedge skid_clk) begin
-    skid_data <= in_data;
+  always_ff @(posedge clk) begin
+    if (load_skid | ~rst_n) begin
+      skid_data <= in_data;
+    end
   end
 
 endmodule
