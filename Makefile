@@ -80,7 +80,8 @@ $$(BUILD)/$(2)/place.done: $$(BUILD)/$(2)/place.key $$(BUILD)/$(2)/floorplan.don
 
 $$(BUILD)/$(2)/cts.key: $$(BUILD)/$(2)/place.key FORCE
 	@scripts/stage_key.sh $$@ $$< flow/common.mk@CLOCK\ TREE flow/$(2)/config.mk@CLOCK\ TREE \
-	  flow/scripts/cts_sram_detach.tcl flow/scripts/cts_repair.tcl $$(wildcard flow/$(2)/cts_repair.tcl)
+	  flow/scripts/cts_sram_detach.tcl flow/scripts/cts_repair.tcl $$(wildcard flow/$(2)/cts_repair.tcl) \
+	  $$($(2)_cts_inputs)
 
 $$(BUILD)/$(2)/route.key: $$(BUILD)/$(2)/cts.key FORCE
 	@scripts/stage_key.sh $$@ $$< flow/common.mk@ROUTING flow/$(2)/config.mk@ROUTING $$($(2)_route_inputs)
@@ -110,7 +111,9 @@ $$(BUILD)/$(2)/congestion.done: $$(BUILD)/$(2)/congestion.key $$(BUILD)/$(2)/pla
 	cp $$< $$@
 endef
 
-# Scripts that a level's routing settings name, beyond the shared ones.
+# Scripts that a level's tree and routing settings name, beyond the shared
+# ones.
+cls_top_cts_inputs      = flow/scripts/port_skew.tcl
 cls_bank_route_inputs   = flow/scripts/grt_hold_margin.tcl
 cls_walker_route_inputs = flow/scripts/grt_allow_congestion.tcl flow/scripts/grt_hold_margin.tcl \
                           flow/cls_walker/grt_pre.tcl

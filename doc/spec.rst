@@ -186,7 +186,9 @@ The top
 =======
 
 The key slice sits at the west mouth of the middle channel and the result slice at the east mouth. Each is a
-two-entry register slice, so both ports are registered in both directions and run at one transfer a cycle.
+two-entry register slice, so both ports are registered in both directions and run at one transfer a cycle. The
+slices' data registers hold by enable rather than behind clock gates, because a gate's enable would be due at the gate,
+which the tree clocks well ahead of the registers that the port budgets count from.
 
 The fan-out register of each bank and port sits in the channel segment facing that bank. It registers the walker's
 request data and the valid bit of that bank and port. The return register of each bank, in the same segment,
@@ -713,8 +715,11 @@ last ECO on the routed database repairs what extraction still shows, moving only
 
 The top's tree is built to the partitions' insertion delay, which their timing views carry as clock-tree path arcs.
 ``aclk`` and ``clk`` have aligned edges, so after the tree a chain of buffers at the ``aclk`` port brings the mean
-``aclk`` arrival to the mean ``clk`` arrival. A flat timing run across the hierarchy checks the paths that cross
-partition edges.
+``aclk`` arrival to the mean ``clk`` arrival. Over the walker only the vertical M7 is free, so no clock net may join
+the two channels beside it. A load that the tree builder hangs on a buffer across the walker moves to the clock net
+on its own side whose arrival is nearest its own. The port budgets count from the mean register arrival, so a port
+register that the tree clocks more than 15 ps early gets buffers on its clock pin until it is within 15 ps. A flat
+timing run across the hierarchy checks the paths that cross partition edges.
 
 Clock gates are ``cls_clock_gate``, an ICG with its test enable on ``scan_en``. They gate the queue entries, the slot
 state and the bank pipeline stages. The local reset is part of every gate's enable, so a synchronous reset reaches

@@ -395,6 +395,28 @@ if {$level eq "cls_top"} {
     check {$width > 0 && $width <= $max_channel} [format "channel %s %.3f um, in (0, %.1f]" $name $width $max_channel]
   }
 
+  # CLOCK NETS BESIDE THE WALKER
+  # Over the walker only the vertical M7 is free, so a clock net with pins in
+  # both channels beside it, over the height that it spans, has no route.
+  lassign [dict get $partitions u_walker] walker_x0 walker_y0 walker_x1 walker_y1
+  set straddling {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sides {}
+    foreach iterm [$net getITerms] {
+      set box [expr {[[$iterm getInst] isBlock] ? [$iterm getBBox] : [[$iterm getInst] getBBox]}]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$y <= $walker_y0 || $y >= $walker_y1} continue
+      if {$x < $walker_x0} { dict set sides west 1 }
+      if {$x > $walker_x1} { dict set sides east 1 }
+    }
+    if {[dict size $sides] == 2} {
+      lappend straddling [$net getName]
+    }
+  }
+  check {[llength $straddling] == 0} "no clock net has pins in both channels beside the walker ([llength $straddling]: [lrange $straddling 0 2])"
+
   set middle_low [um [expr {max([lindex [dict get $partitions u_bank2] 3], [lindex [dict get $partitions u_bank3] 3]) - [$die yMin]}]]
   set middle_high [um [expr {min([lindex [dict get $partitions u_bank0] 1], [lindex [dict get $partitions u_bank1] 1]) - [$die yMin]}]]
 }

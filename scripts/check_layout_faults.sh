@@ -24,7 +24,8 @@ faults=(
   "enable_stray|SE is driven from scan_en"
 )
 if [ "$level" = cls_top ]; then
-  faults+=("m7_reserved|no signal wire or via on a reserved M7 track" "channel|channel u_bank2-u_bank0")
+  faults+=("m7_reserved|no signal wire or via on a reserved M7 track" "channel|channel u_bank2-u_bank0"
+    "clock_across|no clock net has pins in both channels")
 else
   faults+=("high_layer|no signal wire above M6")
 fi
@@ -234,6 +235,21 @@ switch $::env(FAULT) {
     $bank setPlacementStatus PLACED
     $bank setLocation $x [expr {$y + $dbu}]
     $bank setPlacementStatus LOCKED
+  }
+  clock_across {
+    # A register in the west channel joins a clock net of the east channel.
+    set walker [[$block findInst u_walker] getBBox]
+    set west NULL
+    set east NULL
+    foreach inst [$block getInsts] {
+      if {![string match SDFH* [[$inst getMaster] getName]]} continue
+      lassign [$inst getLocation] x y
+      if {$y <= [$walker yMin] || $y >= [$walker yMax]} continue
+      if {$x < [$walker xMin] && $west eq "NULL"} { set west $inst }
+      if {$x > [$walker xMax] && $east eq "NULL"} { set east $inst }
+    }
+    [$west findITerm CLK] connect [[$east findITerm CLK] getNet]
+    puts "[$west getName] joins the clock net of [$east getName]"
   }
   default {
     error "unknown fault $::env(FAULT)"

@@ -33,6 +33,18 @@ modes = ["func"]
 reason = "scan inputs are held still in functional operation, with scan_en low"
 
 # Hardened partitions, by their routed layouts and abstracts
+# AXI bits that carry nothing
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is a 32-bit word at a word address, so address bits 1:0 are not decoded"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]", "axi_rdata[20]", "axi_rdata[21]", "axi_rdata[23]",
+         "axi_rdata[26]", "axi_rdata[27]", "axi_rdata[28]", "axi_rdata[29]"]
+reason = "bit 0 of a response is 0 in both OKAY and SLVERR, and these read-data bits are reserved in every readable register of the base revision"
+
 [[macro]]
 name = "cls_bank"
 lef = "build/abstracts/cls_bank.lef"

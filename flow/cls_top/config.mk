@@ -64,6 +64,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 # 2,034 times against top-11's 1,113, and the router still had 8,930
 # violations after its second round (top-11: 1,072).
 export HOLD_SLACK_MARGIN = 6
+# Port registers more than this early against their clock's mean arrival
+# get buffers on their clock pins after the tree (port_skew.tcl), in ps.
+export PORT_SKEW_TARGET = 15
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -193,5 +193,8 @@ if {$stages > 0} {
   }
 }
 detailed_placement
+estimate_parasitics -placement
+
+source $::env(FLOW_DIR)/scripts/port_skew.tcl
 
 source $::env(FLOW_DIR)/scripts/cts_repair.tcl

@@ -42,7 +42,7 @@ proc clamp {inst x y left bottom right top} {
   return 1
 }
 
-proc add_region {name region_box pattern {spread 0}} {
+proc add_region {name region_box pattern {spread 0} {levels 2}} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   lassign [lmap value $region_box {expr {round($value * $dbu)}}] left bottom right top
@@ -82,9 +82,9 @@ proc add_region {name region_box pattern {spread 0}} {
     }
   }
 
-  # Two levels of logic whose outputs reach only this group join it.
+  # Levels of logic whose outputs reach only this group join it.
   set drivers 0
-  for {set level 0} {$level < 2} {incr level} {
+  for {set level 0} {$level < $levels} {incr level} {
     foreach inst [$block getInsts] {
       if {[dict exists $members $inst] || [$inst isFixed] || [[$inst getMaster] isBlock]} {
         continue
@@ -179,7 +179,9 @@ foreach {slice side} {key west result east} {
   } else {
     set region_box [list [expr {$core_right - $length}] $middle_bottom $core_right $middle_top]
   }
-  add_region ${slice}_slice $region_box $pattern 1
+  # A slice bit has a hold multiplexer and the skid select ahead of its
+  # register, and the port buffer ahead of those, so three levels join.
+  add_region ${slice}_slice $region_box $pattern 1 3
 }
 
 # AXI4-Lite slave, configuration master, error counters and the reset

@@ -17,13 +17,11 @@ module cls_top_slice #(
   logic [WIDTH-1:0] skid_data;
   logic             accept;
   logic             advance;
-  logic             load_out;
   logic             load_skid;
   logic             skid_next;
 
   assign accept    = in_valid & in_ready;
   assign advance   = ~out_valid | out_ready;
-  assign load_out  = advance & (skid_valid | accept);
   assign load_skid = accept & ~advance;
   assign skid_next = skid_valid ? ~advance : load_skid;
 
@@ -43,13 +41,13 @@ module cls_top_slice #(
   end
 
   // DATA REGISTERS
-  // The data registers have no reset because the valid bits qualify them. A
-  // reset on every slice bit was the longest path of the placed top. They
-  // hold by enable rather than behind a clock gate: a gate's enable is due
-  // at the gate, which the tree clocks ahead of the registers that the port
-  // budgets refer to (top-15: key_valid into the key slice's gates, -124 ps).
+  // The valid bits qualify the data registers, so they have no reset, and
+  // they load on registered state alone: the output register whenever it
+  // may advance, the skid register whenever it is empty. A clock gate, or
+  // an enable from the input valid, missed the key port budget (top-15,
+  // top-16).
   always_ff @(posedge clk) begin
-    if (load_out | ~rst_n) begin
+    if (advance | ~rst_n) begin
       if (skid_valid) begin
         out_data <= skid_data;
       end else begin
@@ -59,7 +57,7 @@ module cls_top_slice #(
   end
 
   always_ff @(posedge clk) begin
-    if (load_skid | ~rst_n) begin
+    if (~skid_valid | ~rst_n) begin
       skid_data <= in_data;
     end
   end

@@ -1,0 +1,94 @@
+# PORT REGISTER ARRIVALS
+# The port budgets count from each clock's mean register arrival, so a port
+# register that the tree clocks early loses that time on its port path and
+# fails the port skew limit. Each such register gets a chain of buffers on
+# its clock pin, shared with the early port registers of its leaf net, one
+# stage a round until it lies within the target of the mean. Registers that
+# are late are only reported, since a clock pin cannot be made earlier
+# without moving it up the tree.
+set port_skew_target [expr {$::env(PORT_SKEW_TARGET) * 1e-12}]
+set port_skew_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set port_skew_corner [lindex $::env(CORNERS) 0]
+set block [ord::get_db_block]
+
+proc port_register_clock_pins {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set register_clock {}
+  foreach pin [sta::all_registers -clock_pins] {
+    dict set register_clock [get_full_name [$pin instance]] [get_full_name $pin]
+  }
+  set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] {^scan_}]
+  set data_inputs [lmap name $data_inputs {expr {$name in $clock_ports ? [continue] : $name}}]
+  set data_outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_full_name $port}] {^scan_}]
+  set pins {}
+  foreach path_end [find_timing_paths -from [get_ports $data_inputs] -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set inst [get_full_name [[$path_end pin] instance]]
+    if {[dict exists $register_clock $inst]} {
+      dict set pins [dict get $register_clock $inst] 1
+    }
+  }
+  foreach path_end [find_timing_paths -to [get_ports $data_outputs] -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set inst [get_full_name [[[[$path_end path] start_path] pin] instance]]
+    if {[dict exists $register_clock $inst]} {
+      dict set pins [dict get $register_clock $inst] 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+set port_pins [port_register_clock_pins]
+utl::info FLW 990 "[llength $port_pins] port register clock pins."
+
+set inserted 0
+for {set round 0} {$round < 8} {incr round} {
+  set early {}
+  set late 0
+  foreach clock [all_clocks] {
+    lassign [::clock_arrival::measure [get_property $clock name]] name pins means
+    if {![dict exists $means $port_skew_corner]} continue
+    set mean [dict get $means $port_skew_corner]
+    dict for {pin corners} $pins {
+      set pin_name [get_full_name $pin]
+      if {$pin_name ni $port_pins || ![dict exists $corners $port_skew_corner]} continue
+      set offset [expr {[dict get $corners $port_skew_corner] - $mean}]
+      if {$offset < -$port_skew_target} {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend early [[$iterm getNet] getName] $iterm
+      } elseif {$offset > $port_skew_target} {
+        incr late
+      }
+    }
+  }
+  utl::info FLW 991 "Round $round: [llength [concat {*}[dict values $early]]] port registers early on [dict size $early] leaf nets, $late late."
+  if {[dict size $early] == 0} break
+
+  dict for {net_name iterms} $early {
+    set net [$block findNet $net_name]
+    set buffer [odb::dbInst_create $block $port_skew_buffer "port_skew_$inserted"]
+    set output [odb::dbNet_create $block "port_skew_net_$inserted"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      $iterm connect $output
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+    $buffer setPlacementStatus PLACED
+    incr inserted
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+utl::info FLW 992 "$inserted buffers added on the clock pins of early port registers."
