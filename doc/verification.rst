@@ -111,10 +111,6 @@ and 92, with the same outcome.
      - ``cls_bank_arbiter.sv:40``: ``u_bank2`` counts queue 0's head as old without its valid bit
      - Equivalent. The age clears in any cycle in which the head is invalid or granted, so an age of 8 means the
        head was valid and not granted a cycle earlier. The queue still holds that entry, so the head is valid.
-   * - 25
-     - ``cls_top_slice.sv:29``: the key slice loads its output register in every cycle that it may advance
-     - Equivalent. The extra loads happen only in cycles that leave the output valid low, so the register
-       differs only while the walker's key valid is low, and the walker uses a captured key only with a transfer.
    * - 93
      - ``cls_walker_slot.sv:127``: slot 63 inverts step bit 2 on an uncorrectable response
      - Equivalent. That response ends the walk with the error flag. A finished slot is never picked, and its step
@@ -272,9 +268,9 @@ Sign-off runs
      - 20 of 20 caught
      - 17 (equivalent under the interface)
    * - ``cls_top``
-     - 27 of 30 caught, 1 set aside
+     - 28 of 30 caught, 1 set aside
      - 19 of 20 caught
-     - 13, 17, 25 and 93 (equivalent)
+     - 13, 17 and 93 (equivalent)
    * - ``cls_bank``, top testbench alone
      - 28 of 30 caught (93.3%)
      - 20 of 20 caught
@@ -284,7 +280,7 @@ Sign-off runs
      - 19 of 20 caught, 1 proved equivalent
      - 107 (equivalent)
 
-Every row is from a run on the present testbench and RTL (walker RTL 6). Every
+Every row is from a run on the present testbench and RTL (walker RTL 6, top RTL 7). Every
 level gives ``PASS`` for lock, design, bench, coverage and mutants, and the verdict line ``SIGNOFF
 PARTIAL`` (5 passed), as ``--only`` leaves the other checks out. The top went from ``FAIL mutants`` (25 of 30)
 to ``PASS``. The bench figures are unchanged: 688 Mkeys/s for the stated workload, 1,165.8 and 807.4 Mkeys/s for

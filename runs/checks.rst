@@ -102,3 +102,15 @@ offending) and the bank u_bank0 moved up by 1 um (``channel u_bank2-u_bank0
 channel crossing buffer, which is kept from change (ODB-0368), and the clock
 plant moved a flop onto aclk that was already on an aclk chain. Both plants
 now skip such cells and move the flop's clock pin onto scan_en.
+
+The top's layout check has an item for clock nets beside the walker: no
+clock net may have pins in both channels beside it over the height that it
+spans, since over the walker only the vertical M7 is free. On the routed
+top-15 it fails with 3 nets (``clknet_3_2_1_clk_regs``,
+``clknet_3_3_1_clk_regs`` and ``delaynet_30_clk``), the nets whose M6
+shorts across the walker signoff had found. It passes on top-16 and top-17,
+and ``scripts/check_layout_faults.sh cls_top`` plants the fault
+``clock_across`` (a register of the west channel moved onto a clock net of
+the east channel), which fails it. On top-16 all 14 plants failed their
+items.
+

@@ -29,11 +29,7 @@ set offset 4.344   ;# no M9 strap across a partition's pin ends
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The M5 offset puts two strap pairs in each channel beside the walker, at
-# least 2.4 um from either edge. At 0.300 a pair stood on each bank's pin
-# edge (x = 190.4 and 347.0 um), and the router met its straps and vias at
-# the pins (top-15: 57 of the router's markers there).
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 3.120
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M9 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid top -layers {M1 M2}
@@ -135,8 +131,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   utl::info PDN 9002 "$name: $m8_count M8 strap pairs from [format %.3f $m8_offset] um"
 
   # The top grid stops 1 um short of the partitions' east and west edges,
-  # where their signal pins stand, so the M6 straps of the channels end
-  # clear of them. The rows keep the same distance.
+  # where their signal pins stand. Without it an M5 strap pair stood on each
+  # bank's pin edge (x = 190.4 and 347.0 um), and the router met its straps
+  # and vias at the pins (top-15: 57 of its markers there). Moving the M5
+  # straps instead put stack landings on kept M7 tracks (top-16).
   define_pdn_grid -name partition_$name -voltage_domains CORE -macro -instances "^$name\$" \
     -halo {1.0 0 1.0 0}
   add_pdn_stripe -grid partition_$name -layer M8 -width $m8_width \

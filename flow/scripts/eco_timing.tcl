@@ -194,6 +194,7 @@ if {[catch {tee -file $route_log $route} message]} {
 set violations [llength [regexp -all -inline -line {^violation type:} [read [set channel [open $drc_report]]]]]
 close $channel
 if {$violations > 0} {
+  write_db $::env(RESULTS_DIR)/6_eco_failed.odb
   utl::error FLW 983 "$violations routing violations left after the ECO ($drc_report)."
 }
 if {![design_is_routed]} {
