@@ -64,6 +64,18 @@ walker-15  walker 6   133.00 x 174.69 global route                        -22.7 
 walker-15  walker 6   133.00 x 174.69 routed        53,519 8,205    52.9% -59.3  -3,603  -4.1    461      clean
 top-14     top    5   537.46 x 211.14 routed        15,553 2,419          -83.4  -1,663  -29.4   890      68
 top-15     top    5   537.46 x 211.14 routed        15,695 2,436          -124.0 -930    -14.2   897      61
+bank-15    bank   4   189.22 x 97.47  route failed                        +19.7          +3.1             618
+top-16     top    6   537.46 x 211.14 placed                              -75.9  -3,439                   not run
+top-16     top    6   537.46 x 211.14 clock tree                          -88.7          +6.0             not run
+top-16     top    6   537.46 x 211.14 global route                        -50.2                  474      not run
+top-16     top    6   537.46 x 211.14 routed                              -28.2  -1,821  -19.6   474      12
+top-17     top    7   537.46 x 211.14 placed                              -0.6   -1                       not run
+top-17     top    7   537.46 x 211.14 clock tree                          -31.0          +6.0             not run
+top-17     top    7   537.46 x 211.14 global route                        -0.02          +3.6    181      not run
+top-17     top    7   537.46 x 211.14 routed        15,526 2,421          -53.7  -82     -15.9   181      5
+release-1  bank   4   189.22 x 97.47  routed               4,719          -21.0  -89     -11.7   0        clean
+release-1  walker 6   133.00 x 174.69 routed               8,205          -59.3  -3,603  -4.1    461      clean
+release-1  top    5   537.46 x 211.14 routed                                                              259
 ========== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
 
 top-1      the first placed top on the walker-4 and bank-10 abstracts, in the die that
@@ -109,6 +121,20 @@ and top-15 on the routed views throughout; their DRC columns are signoff's
 deck (68 and 61 markers, against 310 and 305 router markers, most of them
 two clock nets that cross the walker on M6 where the router stopped)
 (``runs/top-14.rst``).
+
+bank-15 is the timing ECO on bank-14's routed database; its timing figures
+are the repair's own on signoff's parasitics, and its DRC column the
+router's violations when the route ended (``runs/bank-15.rst``). top-16 and
+top-17 are placed and routed on bank-14's and walker-15's routed views, with
+top RTL 6 and 7 (``runs/top-16.rst``). Their placed, tree and global-route
+figures are the flow's after its repair at each stage; their routed figures
+are signoff's. top-16's signoff run was stopped before its deck ran, so its
+DRC column is signoff's 12 router markers.
+
+release-1 is ``make signoff`` on a clean checkout of commit 176d0c1
+(``runs/release-1.rst``). Its bank and walker are bank-14 and walker-15
+again, byte for byte, with the same signoff figures. Its top is top-15's
+design, and its DRC column is the router's violations.
 
 RTL numbers count the netlists of each level. Walker RTL 3 has one best rule
 ID lookup a port pass, and RTL 4 of both levels is the package with a queue

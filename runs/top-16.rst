@@ -71,17 +71,18 @@ early registers; on top-16's and top-17's trees it found 2 and 1, and left
 Flow
 ----
 
-========================== ============ ============ ============
-Figure                     top-15       top-16       top-17
-========================== ============ ============ ============
-Placed WNS at SS           -6.2 (top-8) -75.9 ps     -0.6 ps
-Tree, setup after repair                -88.7 ps     -31.0 ps
-Hold cells, tree           1,889        1,349        1,394
-Global route overflow      897          474          181
-Global route WNS                        -50.2 ps     -0.02 ps
-Router violations, end     260 (6th)    12 (24th)    0 (7th)
-Flow's last WNS / TNS      -63.3 / -1.89 ns  -38.7 / -4.40 ns  -53.7 / -0.32 ns
-========================== ============ ============ ============
+========================== ================ ================ ================
+Figure                     top-15           top-16           top-17
+========================== ================ ================ ================
+Placed WNS at SS           -6.2 ps (top-8)  -75.9 ps         -0.6 ps
+Tree, setup after repair                    -88.7 ps         -31.0 ps
+Hold cells, tree           1,889            1,349            1,394
+Global route overflow      897              474              181
+Global route WNS                            -50.2 ps         -0.02 ps
+Router violations, end     260 (6th round)  12 (24th round)  0 (7th round)
+Flow's last WNS            -63.3 ps         -38.7 ps         -53.7 ps
+Flow's last TNS            -1.89 ns         -4.40 ns         -0.32 ns
+========================== ================ ================ ================
 
 top-16's 12 router violations are one register clock net that reaches
 into bank2's pin edge at y = 45.9 and 54.5 um, and three M4 spacings at the
@@ -118,3 +119,40 @@ and the worst from 40.6 to 57.8 ps, since the mean moved with them and the
 buffers ahead took their load. On the tree's placement estimate the worst
 late port register read 40.6 ps, against 92.6 ps in signoff on the routed
 top, so that estimate does not show the miss.
+
+Signoff of top-17
+-----------------
+
+top-17's whole signoff run (``build/so_top17``), against top-15's:
+
+========================== ============== ==============
+Figure                     top-15         top-17
+========================== ============== ==============
+Setup at SS                -124.0 ps      -53.7 ps
+Setup endpoints, TNS       48, -0.93 ns   6, -0.08 ns
+Output setup at SS         -22.3 ps (3)   -33.2 ps (12)
+Hold, worst                -14.2 ps FF    -15.9 ps SS (45)
+Port registers over 41.65  359 of 376     54 of 376
+Pins over the slew limit   15 at SS       9 at SS
+Router markers (signoff)   305            0
+DRC markers                61             5
+LVS                        2 shorts       clean
+IR drop VDD / VSS          5.85 / 7.84%   5.85 / 7.84%
+Mutants caught, all        27 of 30       28 of 30
+========================== ============== ==============
+
+The worst setup path now runs from the result slice's ``in_ready`` register
+into the walker's ``res_ready`` input, and the output misses from the
+result slice's data registers: those registers are clocked up to 93 ps
+after the mean arrival. The key inputs meet. The hold misses are the
+walker's request outputs into bank 2's fan-out registers at SS. Flat
+timing on top-17, walker-15 and bank-14 reads -119.6 ps setup and -57.6 ps
+hold at SS in func (top-15: -174.3 and -65.1 ps), +71.8 and -25.2 ps at FF,
+and -18.9 and -13.3 ps hold in shift. The layout check passes 37 of 37 on
+top-17, the scan flush runs all 136 chains, and every one of the 14
+planted layout faults fails its item.
+
+The deck's five markers on top-17 are V6 spacings under 45 nm in the grid's
+via stacks in the channels beside the south banks (x = 190.7, 196.5 and
+341.6 um, y = 53 to 57 um), where the halo now ends the channels' M6
+straps; they were read on the 238 of 1,188 windows that the deck samples.

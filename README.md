@@ -20,15 +20,26 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 ## Status
 
 The block is not signed off. The RTL is frozen (below). Every level has
-been routed to GDS on the frozen RTL and has had a whole signoff run:
-bank-14, walker-15 and top-15, the top on the two partitions' routed views.
-Each run fails on the items listed in `signoff/pending`. Flat timing across
-the hierarchy, the scan flush and the clock report have run on those
-routed layouts. The next work is timing, clock and power-grid closure at
-every level, starting with the timing ECO of the bank, whose scripted stage
-is written (`make bank-eco`) but has not yet routed clean. Figures come
-from the runs in [runs/runs.rst](runs/runs.rst) on the commit that carries
-this README.
+been routed to GDS and has had a whole signoff run: bank-14, walker-15 and
+top-17, the top on the two partitions' routed views. Each run fails on the
+items listed in `signoff/pending`. top-17 is the first top to route clean.
+`make signoff` has been run from a clean checkout (release-1, below).
+The bank's timing ECO stage (`make bank-eco`) has not routed clean, so the
+bank's figures are bank-14's. The next work is timing, clock and power-grid
+closure at every level. Figures come from the runs in
+[runs/runs.rst](runs/runs.rst) on the commit that carries this README.
+
+### Release run
+
+`make signoff` was run end to end on a fresh clone of commit 176d0c1 with
+an empty build folder (release-1, `runs/release-1.rst`). It rebuilt every
+level to GDS and ran signoff and the project's own checks on them. The bank
+and the walker came out byte for byte as bank-14 and walker-15; the top
+differs from top-15 from its detailed placer's mirroring step on, and its
+router ended at 259 violations against 260. The bank's and the walker's
+signoff runs end SIGNOFF OPEN (every miss on the pending list), and their
+layout checks and scan flushes pass; the top's part was still running when
+this README was written.
 
 ### RTL freeze
 
@@ -43,11 +54,18 @@ One has been made since: walker RTL 6 (commit 7c656de) keeps the stop
 test's operands in the hash register and compares them on the way to the
 slots, because walker-14's global route read -265.1 ps on the lookup and
 compare together. The slots get the same value in the same cycle
-(`runs/walker-15.rst`).
+(`runs/walker-15.rst`). Top RTL 6 and 7 change the top's register slices,
+because top-15's signoff read -124.0 ps from `key_valid` into the key
+slice's clock gate enables and top-16's -28.2 ps into the enable flops that
+replaced them. The slices' data registers now load on registered state
+alone, the output register whenever it may advance and the skid register
+whenever it is empty, and no longer sit behind clock gates. A register
+differs from before only while its valid bit marks it empty
+(`runs/top-16.rst`).
 The outlines at the freeze are bank 189.22 x 97.47 um, walker
 133.00 x 174.69 um and die 537.46 x 211.14 um.
 
-![Routed top (top-15): the four banks at the corners, the walker in the middle column, the fan-out and return registers in the channels](doc/top_routed.png)
+![Routed top (top-17): the four banks at the corners, the walker in the middle column, the fan-out and return registers in the channels](doc/top_routed.png)
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -55,22 +73,22 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | Single flow, four flows | line rate | 1,165.8 and 807.4 Mkeys/s | testbench `flows` | met |
 | Bank placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | +129.1 ps, TNS 0 | bank-10 | met |
 | Walker placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | +27.8 ps, TNS 0 | walker-15 | met |
-| Top placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | -6.2 ps, TNS -20 ps | top-8 | met |
+| Top placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | -0.6 ps | top-17 | met |
 | Bank utilization (placed, before the tree) | 50% | 49.9% in 189.22 x 97.47 um | bank-10 | met |
 | Walker utilization | 53% | 52.9% in 133.00 x 174.69 um | walker-15 | met |
 | Die outline | rectangular, near 2:1, channels at most 12 um | 537.46 x 211.14 um (2.55:1), 11.74 to 11.98 um channels | top-8 | aspect open |
-| Global route after the tree | no overflow | bank 0 (bank-14), walker 461 (walker-15), top 897 (top-15) | | walker and top open |
+| Global route after the tree | no overflow | bank 0 (bank-14), walker 461 (walker-15), top 181 (top-17) | | walker and top open |
 | Placed cells, whole block | about 118,000 | about 149,900 | bank-10, walker-5, top-6 | over, estimate corrected in the specification |
-| Scan chains | at most 300 flops, within each level | flushed on the routed layouts: bank 23 chains of 266 to 267; walker 31 of 289 to 290; top 136 through the hierarchy, its own 13 of 96 to 254 | bank-14, walker-15, top-15 | met |
-| Signoff setup at SS | 0 or more | bank -21.0 ps (7 endpoints); walker -59.3 ps (178, TNS -3.6 ns); top -124.0 ps (48, TNS -0.93 ns) | bank-14, walker-15, top-15 | open |
-| Signoff hold | 0 or more | bank -11.7 ps at FF (20 endpoints); walker -4.1 ps at FF (9); top -14.2 ps at FF (8), -8.1 ps at SS (13) | bank-14, walker-15, top-15 | open |
-| Flat timing, whole block | 0 or more | func SS setup -174.3 ps, hold -65.1 ps; func FF setup +118.4 ps, hold -28.7 ps; shift hold -35.4 ps (SS) and -16.3 ps (FF) | top-15 on walker-15 and bank-14 | open |
-| Clock skew across the hierarchy | reported; port registers within 41.65 ps of the mean | 245 ps across the partitions and 258 ps with the top's registers at SS; registers within each level spread 113 ps (walker), 153 ps (bank) and 212 ps (top) | top-15 | open |
-| IR drop | 0.5% in each partition, 2.5% at the top | bank 0.74% VDD, 0.78% VSS; walker 2.34% VDD, 2.51% VSS; top 5.85% VDD, 7.84% VSS | bank-14, walker-15, top-15 | open |
-| Clocks | clock-pin slew at TT at most 60 ps, port registers within 41.65 ps of the mean | bank up to 238 ps and 79.9 ps; walker up to 113.5 ps and 45.8 ps; top 72.1 ps on one pin, port registers up to 67.4 ps | bank-14, walker-15, top-15 | open |
-| Routing, DRC, LVS | clean | bank clean; walker clean; top router stopped after six rounds with 260 violations, 61 deck markers and 305 router markers, LVS 2 shorts (one VDD to VSS) at the banks' pin edges | bank-14, walker-15, top-15 | top open |
-| Reserved M7 tracks on the routed top | every third track free | 2,799 reserved tracks, none of 2,576 signal and 7,794 supply M7 shapes on them | top-15 (`scripts/check_layout.sh`, 36 of 36) | met |
-| Mutants (26 of 30, 14 of 20 control) | every level | top 27 of 30 and 19 of 20, walker 29 of 30 and 19 of 20, bank 29 of 30 and 20 of 20 (28 of 30 by the top testbench alone, as at a release); every survivor has a test or an equivalence argument ([doc/verification.rst](doc/verification.rst)) | signoff mutants at each level, function part on the committed testbenches | met |
+| Scan chains | at most 300 flops, within each level | flushed on the routed layouts: bank 23 chains of 266 to 267; walker 31 of 289 to 290; top 136 through the hierarchy, its own 13 of 96 to 254 | bank-14, walker-15, top-17 | met |
+| Signoff setup at SS | 0 or more | bank -21.0 ps (7 endpoints); walker -59.3 ps (178, TNS -3.6 ns); top -53.7 ps (6, TNS -0.08 ns), outputs -33.2 ps (12 of 211) | bank-14, walker-15, top-17 | open |
+| Signoff hold | 0 or more | bank -11.7 ps at FF (20 endpoints); walker -4.1 ps at FF (9); top -15.9 ps at SS (45), -3.2 ps at FF (3) | bank-14, walker-15, top-17 | open |
+| Flat timing, whole block | 0 or more | func SS setup -119.6 ps, hold -57.6 ps; func FF setup +71.8 ps, hold -25.2 ps; shift hold -18.9 ps (SS) and -13.3 ps (FF) | top-17 on walker-15 and bank-14 | open |
+| Clock skew across the hierarchy | reported; port registers within 41.65 ps of the mean | 222 ps across the partitions and 273 ps with the top's registers at SS; registers within each level spread 113 ps (walker), 153 ps (bank) and 202 ps (top) | top-17 | open |
+| IR drop | 0.5% in each partition, 2.5% at the top | bank 0.74% VDD, 0.78% VSS; walker 2.34% VDD, 2.51% VSS; top 5.85% VDD, 7.84% VSS | bank-14, walker-15, top-17 | open |
+| Clocks | clock-pin slew at TT at most 60 ps, port registers within 41.65 ps of the mean | bank up to 238 ps and 79.9 ps; walker up to 113.5 ps and 45.8 ps; top 120.8 ps on two pins, port registers up to 92.6 ps (54 of 376 over) | bank-14, walker-15, top-17 | open |
+| Routing, DRC, LVS | clean | bank clean; walker clean; top routed clean in 7 rounds, LVS clean, 5 V6 spacing markers of the grid's via stacks in the channels beside the south banks | bank-14, walker-15, top-17 | top DRC open |
+| Reserved M7 tracks on the routed top | every third track free | 2,799 reserved tracks, none of 1,544 signal and 7,794 supply M7 shapes on them | top-17 (`scripts/check_layout.sh`, 37 of 37) | met |
+| Mutants (26 of 30, 14 of 20 control) | every level | top 28 of 30 and 19 of 20 (top RTL 7), walker 29 of 30 and 19 of 20, bank 29 of 30 and 20 of 20 (28 of 30 by the top testbench alone, as at a release); every survivor has a test or an equivalence argument ([doc/verification.rst](doc/verification.rst)) | signoff mutants at each level, function part on the committed testbenches | met |
 | Coverage | 90% of lines and branches | top 98.9% and 97.7%, walker 100% and 100%, bank 100% and 98.6% | signoff coverage in CI at every level | met |
 | Four-state reset run | no control output unknown after reset | none unknown over 148 cycles and 12 keys | `scripts/xcheck.sh` | met |
 
@@ -84,8 +102,8 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | `make bank-place`, `make walker-place`, `make top-place` | each level through placement |
 | `make bank-final`, `make walker-final`, `make top-final` | each level through the clock tree, routing and GDS (the top reads the partitions' abstracts) |
 | `make top-abstracts` | LEF and one Liberty view a corner of each routed partition (`ABSTRACT_STAGE=place` or `cts` for earlier databases) |
-| `make signoff` | every level to GDS, then signoff at each level and the project's own checks on the routed layouts (`scripts/signoff_step.sh`, `scripts/signoff_summary.sh`); the bank and walker parts run side by side, and the top part waits for both |
-| `make bank-eco` | the bank's timing ECO on its routed database, with signoff's parasitics of bank-14 (`flow/scripts/eco_timing.tcl`); its router has not yet finished clean |
+| `make signoff` | every level to GDS, then signoff at each level and the project's own checks on the routed layouts (`scripts/signoff_step.sh`, `scripts/signoff_summary.sh`); the bank and walker parts run side by side, and the top part waits for both; run from a clean checkout as release-1 |
+| `make bank-eco`, `make walker-eco` | a level's timing ECO on its routed database, with parasitics from signoff's own extraction of it (`flow/scripts/eco_timing.tcl`); the bank's has not routed clean (bank-15), the walker's has not run |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level under `build/handoff/` |
 | `make partition-feeds` | the partitions' signoff feed points from the top's grid |
 | `make xcheck` | the four-state reset run and its planted fault |
@@ -109,36 +127,36 @@ The project needs these installed tools:
 
 ## Open items
 
-- Walker (walker-15, RTL 6): routed clean, DRC and LVS clean. Setup misses
-  by 59 ps on 178 endpoints, worst into port 1's descriptor SRAM address,
-  where the hold cells that the SRAM's address hold called for stand on the
-  shared path; hold by 4 ps on 9 key inputs; 127 pins over the slew limit,
-  worst on the configuration words' scan enable. The grid drops 2.34% and
-  2.51% against the 0.5% share, at the register files of the south tier.
-- Top (top-15): the detailed router stops after six rounds with 260
-  violations at the banks' pin edges, where the mirrored south banks' M4 and
-  M6 pins cannot all stand on the top's tracks, and they leave two LVS
-  shorts, one of them VDD to VSS. Setup misses by 124 ps from key_valid into
-  the key slice's clock gate enables, which the tree clocks about 290 ps
-  ahead of the registers that the port budget refers to. Flat timing misses
-  by 174 ps on the configuration writes from the top into the banks, which
-  the top's own run times against the banks' views only. The top grid drops
-  5.85% and 7.84% against 2.5% with the M8 straps over the partitions.
 - Bank (bank-14): setup misses by 21 ps on 7 clock gate enables from the
   reset register, hold by 12 ps at FF on 20 request inputs. The timing ECO
-  stage (`make bank-eco`, `flow/scripts/eco_timing.tcl`) closes both in its
-  own session on signoff's parasitics (+19.7 ps and +3.1 ps), but its
-  router has stopped on a pin without an access point (DRT-1231) in each of
-  its runs, and it has not produced a database. The stage now clears the
-  wires of the nets around such a pin and routes again; in its last run it
-  cleared 51 nets and was in the second attempt when this README was
-  written. The clock-pin slew at TT reaches 238 ps,
-  80 port registers lie up to 80 ps from the mean arrival, and the grid
-  drops 0.78% against the 0.5% share.
-- Every tree spreads its register clock arrivals over 75 to 210 ps: the
+  (bank-15) closes both in its own session, but its route ends with 618
+  violations, in the incremental route and again when the whole bank is
+  routed once more, mostly M1 and M2 spacing on nets that bank-14 routed
+  clean; the new cells' legalisation is the likely cause and has not been
+  checked (`runs/bank-15.rst`). The clock-pin slew at TT reaches 238 ps, 80
+  port registers lie up to 80 ps from the mean arrival, and the grid drops
+  0.78% against the 0.5% share.
+- Walker (walker-15, RTL 6): setup misses by 59 ps on 178 endpoints, worst
+  into port 1's descriptor SRAM address behind the hold cells of the SRAM's
+  address hold; hold by 4 ps on 9 key inputs; 127 pins over the slew limit,
+  worst on the configuration words' scan enable. The grid drops 2.34% and
+  2.51% against the 0.5% share. Its timing ECO (`make walker-eco`, with a
+  slew repair) is written and has not run.
+- Top (top-17, RTL 7): setup misses by 54 ps on 6 endpoints, from the
+  result slice's ready register into the walker, and by 33 ps on 12 result
+  outputs. The result slice's registers are clocked up to 93 ps after the
+  mean; the step that balances port registers after the tree only delays
+  early ones, and moving late ones up the tree made the spread worse on the
+  tree's placement estimate, which reads at most 41 ps where signoff reads
+  93 (`runs/top-16.rst`). Hold misses by 16 ps at SS on 45 walker request
+  outputs into the fan-out registers. The grid drops 5.85% and 7.84%
+  against 2.5%.
+- Flat timing misses by 120 ps at SS on the result outputs, since the
+  top's registers are clocked about 90 ps after the partitions' (mean 717
+  against 601 to 658 ps).
+- Every tree spreads its register clock arrivals over 113 to 202 ps: the
   tree builder puts the clock gates on a tree of their own and balances them
-  only coarsely against the free registers, and the top's fan-out registers
-  stand along 100 um of channel.
+  only coarsely against the free registers.
 - The die is 2.55:1, not near 2:1.
 - The locked top limits give no func budget for `rst_n`, `aresetn` and the
   partitions' scan ports; the early and the whole runs list them in
@@ -150,6 +168,4 @@ The project needs these installed tools:
   the middle of the instance (read from the segment currents of top-13's
   run), so the top's figure includes a sideways run along the partition's
   own M6 pins that the partition's own analysis also counts.
-- `make signoff` has not been run end to end from a clean checkout, and the
-  bank ECO stage reads the parasitics of a signoff run that a clean checkout
-  does not have. The final revision (the stash) is not built.
+- The final revision (the stash) is not built.
