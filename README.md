@@ -33,7 +33,7 @@ closure at every level. Figures come from the runs in
 
 `make signoff` was run end to end on a fresh clone of commit 176d0c1 with
 an empty build folder (release-1, `runs/release-1.rst`). It rebuilt every
-level to GDS and ran signoff and the project's own checks on them. The bank
+level to GDS, then ran signoff and the project's own checks on each. The bank
 and the walker came out byte for byte as bank-14 and walker-15; the top
 differs from top-15 from its detailed placer's mirroring step on, and its
 router ended at 259 violations against 260. The bank's and the walker's
@@ -50,11 +50,12 @@ to the hash stage (`runs/walker-12.rst`). The top's `rst_n` term into the AXI
 slave's ready flags was also named as a candidate, but it meets with
 +47.7 ps in top-11's signoff, so it was left as it is. From the freeze on, an
 RTL change needs a reason from a report, a review finding or a failing test.
-One has been made since: walker RTL 6 (commit 7c656de) keeps the stop
+Three have been made since. Walker RTL 6 (commit 7c656de) keeps the stop
 test's operands in the hash register and compares them on the way to the
 slots, because walker-14's global route read -265.1 ps on the lookup and
 compare together. The slots get the same value in the same cycle
-(`runs/walker-15.rst`). Top RTL 6 and 7 change the top's register slices,
+(`runs/walker-15.rst`). Top RTL 6 and 7 (commits 27732e0 and 888ad8d)
+change the top's register slices,
 because top-15's signoff read -124.0 ps from `key_valid` into the key
 slice's clock gate enables and top-16's -28.2 ps into the enable flops that
 replaced them. The slices' data registers now load on registered state
