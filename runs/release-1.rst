@@ -49,5 +49,25 @@ clock_report_cls_walker   6 of 8; register spread and port skew over 41.65 ps
 
 SIGNOFF OPEN means that every failing item stands on the pending list; the
 lock check was not applicable, since the clone has no locked limits beside
-it to compare with. The top's part was still running when this record was
-written.
+it to compare with.
+
+The top's signoff part ended ``SIGNOFF FAIL cls_top``: 18 passed, slack
+failed, and structure, routing, IR, DRC, LVS, clocks, electrical, SDC,
+levels and record open. The failing item is a hold miss of 0.55 ps at SS on
+one output, from the walker's ``scan_out[25]`` to the top's
+``scan_out[38]``, which no pending row of commit 176d0c1 names. The router's
+259 violations left 3 LVS shorts (one VDD to VSS) and 81 deck markers at the
+banks' pin edges and on the clock nets across the walker, as in top-15; the
+bench passed 16 of 16 and the mutants 2 of 2 items. After the top's signoff
+part, ``make signoff`` goes on to the top's layout check, scan flush, clock
+report and flat timing; the session ended while they ran, so the release
+has no recorded verdict for them and no summary. The layout check and the
+clock report were run by hand on the release's top from the same commands,
+while make was still in the signoff part: the layout check passed 36 of 36
+(commit 176d0c1 has no item for clock nets beside the walker), and the clock
+report 9 of 12, with a register spread of 241.7 ps and 286.3 ps across the
+hierarchy at SS.
+
+The top that the repository now builds is top-17 (``runs/top-16.rst``); the
+release shows that a clean checkout rebuilds every level and runs signoff on each with
+``make signoff``, and reproduces the partitions exactly.

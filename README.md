@@ -23,7 +23,8 @@ The block is not signed off. The RTL is frozen (below). Every level has
 been routed to GDS and has had a whole signoff run: bank-14, walker-15 and
 top-17, the top on the two partitions' routed views. Each run fails on the
 items listed in `signoff/pending`. top-17 is the first top to route clean.
-`make signoff` has been run from a clean checkout (release-1, below).
+`make signoff` has been run from a clean checkout up to its last steps
+(release-1, below).
 The bank's timing ECO stage (`make bank-eco`) has not routed clean, so the
 bank's figures are bank-14's. The next work is timing, clock and power-grid
 closure at every level. Figures come from the runs in
@@ -38,8 +39,10 @@ and the walker came out byte for byte as bank-14 and walker-15; the top
 differs from top-15 from its detailed placer's mirroring step on, and its
 router ended at 259 violations against 260. The bank's and the walker's
 signoff runs end SIGNOFF OPEN (every miss on the pending list), and their
-layout checks and scan flushes pass; the top's part was still running when
-this README was written.
+layout checks and scan flushes pass. The top's signoff part ended SIGNOFF
+FAIL on a 0.55 ps output hold miss that that commit's pending list did not
+name; the session ended while the top's own checks and flat timing, the last
+steps of `make signoff`, were running.
 
 ### RTL freeze
 
