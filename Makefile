@@ -3,7 +3,16 @@ SHELL       := /bin/bash
 
 FLOW_HOME   ?= /opt/orfs/flow
 PROJECT_DIR := $(CURDIR)
-BUILD       := build
+
+# REVISION
+# REVISION=final builds the final revision, with the banks' stash, into
+# build/final; the base revision builds into build.
+REVISION    ?= base
+ifeq ($(filter base final,$(REVISION)),)
+$(error REVISION is base or final, not $(REVISION))
+endif
+BUILD       := build$(if $(filter final,$(REVISION)),/final)
+export REVISION
 NUM_CORES   ?= 4
 
 # Thread counts of the routed runs, pinned, since the router's result
@@ -46,7 +55,7 @@ $(1)-place: $$(BUILD)/$(2)/place.done
 $(1)-congestion: $$(BUILD)/$(2)/congestion.done
 
 $$(BUILD)/$(2)/synth.key: FORCE
-	@scripts/stage_key.sh $$@ "=$$(DONT_USE)" $$($(2)_sources) \
+	@scripts/stage_key.sh $$@ "=$$(DONT_USE)" $$(if $$(filter final,$$(REVISION)),=final) $$($(2)_sources) \
 	  flow/common.mk@DESIGN flow/common.mk@CORNERS flow/common.mk@SYNTHESIS \
 	  flow/$(2)/config.mk@DESIGN flow/$(2)/sources.mk
 

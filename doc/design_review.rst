@@ -183,3 +183,88 @@ Several budgets of the plan were recomputed and close: the grant cycle, stage 4,
 stage 7, the request wire across the channel, the port budgets with slices at the mouths, and the 10-cycle round
 trip. The specification gives their figures. The round trip between the walker's issue and receipt registers is not
 yet asserted in the top testbench, which times accesses only at the block ports.
+
+Floorplan review of the near-2:1 die
+====================================
+
+The bank outline of 165.24 x 111.51 um, with 10 um SRAM channels and the way logic in the strip under the macro
+row, was reviewed from the requirements, the specification and the floorplan scripts alone, with measurements on
+the placed bank (bank-16's placement) and the scripts worked through for the walker and the top. F1 to F10 are the
+faults found. The review found harmless: the bank pin table against the placed bank (634 pins, none differ), the
+bank's utilization (49.8%), the SRAM pin escape (0 overflow on a global route of the placed bank, M5 over the macros
+unused), the read data path to the strip (216 ps and more of slack in stages 5 to 7), the channel widths (11.74 to
+11.93 um), the die (2.05:1, 117,100 um2), the M9 straps against every partition pin end, the request fan-out and
+the top's M7 budget once F1 is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 33 28 25
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - high
+     - The top placed the walker with its lowest north response pin level with the channel's top edge. With the
+       walker centred, that pin stands 23.5 um up the bank edge, so every bank-facing walker pin would land 23.5 um
+       below its bank pin and the key and result pins below the middle channel.
+     - ``flow/cls_top/macros.tcl`` sets the walker's bank 0 response valid pin level with bank 0's, and fails if
+       either group of response pins reaches into the middle channel.
+     - the top's floorplan (top-18): the walker's origin and the layout check's pin-height items
+   * - F2
+     - high
+     - The M6 track pattern through the mirrored banks' pins stopped at the old channel edge (98.7 um). 102 of the
+       234 M6 pins of each south bank would have no track.
+     - ``flow/cls_top/route_tracks.tcl`` takes the pattern's extent from the south banks' M6 pins.
+     - top-18's detailed route (no DRT-0255)
+   * - F3
+     - medium
+     - The SRAM channels are 53 to 59% full at placement with the row staging and read registers, before the hold
+       repair of about 830 write data inputs.
+     - none; the SRAMs are clocked at the registers' mean arrival, so the hold repair is the SRAM's own hold
+     - bank-16's tree stage (hold repair with no placement failure) and its global route
+   * - F4
+     - medium
+     - The bank pins were the pin placer's choice inside a region, so the final revision's netlist would move them.
+     - In the final revision the bank's pins are placed from the base revision's bank pin table
+       (``flow/cls_bank/pins.tcl``).
+     - the final bank's trial placement (pins against the table)
+   * - F5
+     - medium
+     - The one-cycle grant is the bank's worst path (+128.5 ps placed), about 188 um from a queue head to the west
+       SRAM's chip enable, and the SRAM clock branch and OCV can take most of it.
+     - none
+     - bank-16's tree stage and signoff run (setup at SS)
+   * - F6
+     - low
+     - The stash fits at 54.7% if about a sixth of its cells are flops, but at the bank's average cell size it would
+       read 56.4%.
+     - none
+     - the final bank's trial placement (utilization at the specified point)
+   * - F7
+     - low
+     - About 30 of each bank's 234 M6 pins stand at the heights of the top's M6 straps in the channels, so those nets
+       change layer in the 1 um gap.
+     - none
+     - the top's detailed route
+   * - F8
+     - low
+     - The bank's input registers lie up to 93 um from the pins (median 22 um); the input budget is still met at
+       placement.
+     - none
+     - flat timing after the top is routed, and the bank's port skew
+   * - F9
+     - low
+     - Stale text: old coordinates in the top grid script's comments, the walker's position in the floorplan notes,
+       and the specification's estimate of 20 um channels beside its derived 10 um.
+     - The floorplan notes and the specification's outline tables are written for the new outline; the estimate
+       stays as the estimate it was.
+     - reading
+   * - F10
+     - low
+     - The north banks' pins beside the walker's descriptor SRAM tier, on the east edge, share a pocket with the third
+       SRAM's pins (not measured).
+     - none
+     - the walker's detailed route

@@ -876,9 +876,9 @@ along it.
   copies are placed mirrored, so the pins of all four face the walker.
 * Inside a bank the six 256x128 macros and the 256x64 (16.72 um wide, 84 um and 42 um tall) stand side by side in one
   row along the edge away from the middle channel, in facing pairs, because each has all its pins on one long edge
-  (M4). The ECC
-  and compare of each way lie between the macros that hold it. The queues, arbiter and pick lie in a strip at the pin
-  edge, and the bank is sized from that strip. The compare region keeps room for the stash.
+  (M4). The channels between facing pairs are 10 um, for pin escape and the SRAM inputs' hold buffers. The staging,
+  ECC, compare and pick of the ways lie in the strip under the row, with the queues and arbiter at the pin edge, and
+  the bank is sized from that strip. The strip keeps room for the stash.
 * Inside the walker the three descriptor SRAMs (64x256) stand along the north edge and the nine register files
   (64x64) along the south edge, so that slots, ports and retirement share one open region between them. The first
   two descriptor SRAMs face east into channels that open south; the third stands against the east edge and faces
@@ -1043,21 +1043,22 @@ derivation and the runs):
      - Utilization at the specified point
      - Run
    * - bank
-     - 189.22 x 97.47 um
-     - 49.9%
-     - bank-10
+     - 165.24 x 111.51 um
+     - 49.8%
+     - bank-16
    * - walker
-     - 133.00 x 177.93 um
-     - 52.3%
-     - walker-9
+     - 133.00 x 174.69 um
+     - 52.9%
+     - walker-15
    * - die
-     - 537.46 x 211.14 um (2.55:1), 11.74 to 11.98 um channels
-     - 
-     - top-7
+     - 489.51 x 239.22 um (2.05:1, 117,100 um2), 11.88 um channels
+     -
+     - FLOORPLAN.rst
 
-The walker is 1.5 times as wide as planned, because its logic is twice the estimate, and the die is therefore 2.55:1
-rather than near 2:1. A die near 2:1 at this height would leave under 20 um for the walker, so it needs narrower banks
-(two macro rows, or the row along the inner edge). That is open.
+The walker is 1.5 times as wide as planned, because its logic is twice the estimate. The first banks, with the way
+logic in 18 um SRAM channels, were 189.22 x 97.47 um and made the die 537.46 x 211.14 um (2.55:1). The way logic
+now lies in the strip under the macro row and the channels are sized for pin escape, so the bank is 24 um narrower
+and 14 um taller at the same utilization and the die comes to 2.05:1.
 
 Partition port budgets
 ----------------------

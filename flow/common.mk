@@ -17,6 +17,10 @@ export WC_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY     = fake.*
 
+# REVISION
+# The final revision's define, from the root Makefile's REVISION.
+export VERILOG_DEFINES = $(if $(filter final,$(REVISION)),-D CLS_FINAL)
+
 # SYNTHESIS
 export ABC_CLOCK_PERIOD_IN_PS = 833
 export ADDER_MAP_FILE      =

@@ -2,21 +2,22 @@ set level $::env(CHECK_LEVEL)
 set project [file normalize [file dirname [info script]]/..]
 
 # TARGETS
-# Pin heights on the walker follow the top floorplan: banks 97.47 um tall, an
-# 11.88 um middle channel, the walker's north edge level with the banks'.
+# Pin heights on the walker follow the top floorplan: banks 111.51 um tall, an
+# 11.88 um middle channel, the walker centred on that channel.
 set target(cls_bank,utilization) 50.0
 set target(cls_bank,chains) BANK_CHAINS
 set target(cls_walker,utilization) 53.0
 set target(cls_walker,chains) WALKER_CHAINS
 set utilization_tolerance 1.0
+set final_bank_utilization 56.0
 set halo 2.0
-set target(cls_bank,pin_clear) 16.0
+set target(cls_bank,pin_clear) 10.0
 set target(cls_walker,pin_clear) 3.9
 set max_chain 300
 set max_slvt 35.0
 set side_layers {M4 M6}
 set south_layers {M3 M5}
-set bank_height 97.47
+set bank_height 111.51
 set middle_channel 11.88
 
 source $project/scripts/floorplan_rules.tcl
@@ -26,7 +27,7 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set die_height [expr {[$die dy] / $dbu}]
-set walker_base [expr {2 * $bank_height + $middle_channel - $die_height}]
+set walker_base [expr {$bank_height + ($middle_channel - $die_height) / 2.0}]
 check {[$block getName] eq $level} "design is $level ([$block getName])"
 
 # UTILIZATION
@@ -35,9 +36,16 @@ set cell_area [dict get $usage cells]
 set row_area [dict get $usage rows]
 set macros [dict get $usage macros]
 set utilization [dict get $usage percent]
-check {abs($utilization - $target($level,utilization)) <= $utilization_tolerance} \
-  [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2 of rows), target %.1f%%" \
-    $utilization $cell_area $row_area $target($level,utilization)]
+# The final revision's bank keeps the base outline and may reach 56%.
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final" && $level eq "cls_bank"} {
+  check {$utilization <= $final_bank_utilization} \
+    [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2 of rows), at most %.1f%% in the final revision" \
+      $utilization $cell_area $row_area $final_bank_utilization]
+} else {
+  check {abs($utilization - $target($level,utilization)) <= $utilization_tolerance} \
+    [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2 of rows), target %.1f%%" \
+      $utilization $cell_area $row_area $target($level,utilization)]
+}
 
 # MACRO KEEP-OUTS
 # No macro overlaps another or the halo of one whose pins face it, and no

@@ -13,7 +13,7 @@ set max_slvt 35.0
 set max_channel 12.0
 set side_layers {M4 M6}
 set south_layers [expr {$level eq "cls_top" ? {M5} : {M3 M5}}]
-set bank_height 97.47                 ;# walker pin heights, as in the placed check
+set bank_height 111.51                 ;# walker pin heights, as in the placed check
 set middle_channel 11.88
 
 source $project/scripts/floorplan_rules.tcl
@@ -24,7 +24,7 @@ set tech [ord::get_db_tech]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set die_height [expr {[$die dy] / $dbu}]
-set walker_base [expr {2 * $bank_height + $middle_channel - $die_height}]
+set walker_base [expr {$bank_height + ($middle_channel - $die_height) / 2.0}]
 check {[$block getName] eq $level} "design is $level ([$block getName])"
 
 proc um {value} {

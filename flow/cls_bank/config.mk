@@ -13,8 +13,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # FLOORPLAN
-export DIE_AREA  = 0 0 189.216 97.47
-export CORE_AREA = 1.08 1.08 188.136 96.39
+export DIE_AREA  = 0 0 165.24 111.51
+export CORE_AREA = 1.08 1.08 164.16 110.43
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/cls_bank/macros.tcl
 export PDN_TCL   = $(FLOW_DIR)/scripts/pdn_partition.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan_dont_use.tcl
@@ -24,6 +24,13 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/cls_bank/pins.tcl
 export IO_PLACER_H   = M4 M6
 export IO_PLACER_V   = M5
 export PLACE_DENSITY = 0.62
+
+# CLOCK TREE
+# Leaf clusters of at most 12 registers within 20 um: at the builder's
+# default diameter of 50 um, bank-14's leaf nets under the queue gates
+# spanned up to 80 um and their clock pins read 238 ps of slew at TT.
+export CTS_CLUSTER_SIZE     = 12
+export CTS_CLUSTER_DIAMETER = 20
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -2,11 +2,13 @@
 # The six row SRAMs and the node SRAM stand in one row along the north edge,
 # away from the pin strip, the row SRAMs west to east in row order and the
 # node SRAM last. An SRAM has all its pins on its west edge at R0, so the row
-# SRAMs face each other in pairs (MY then R0) across a channel that holds the
-# staging, ECC and compare of the ways they store. The node SRAM is MY and
-# faces the strip of queues, arbiter and pick at the east edge.
+# SRAMs face each other in pairs (MY then R0) across a channel. A channel is
+# sized for pin escape and the SRAM inputs' hold buffers: 6 um of rows
+# between the halos, with M5 over the macros for the wires down to the way
+# logic in the strip under the row. The node SRAM is MY and faces the strip
+# of node ECC at the east edge.
 
-set channel 18.0
+set channel 10.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

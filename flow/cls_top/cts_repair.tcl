@@ -160,9 +160,87 @@ if {$moved > 0} {
   estimate_parasitics -placement
 }
 
-set difference [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival aclk $corner]}]
+# PARTITION CLOCK PINS
+# Every port register of the block is clocked at one insertion delay: the
+# mean arrival at the top's own registers. A partition's registers are
+# clocked at the top's arrival at its clock pin plus its own insertion
+# (the mean over its registers in its clock figures), which the tree
+# builder does not see. top-17's own registers came about 90 ps after the
+# partitions', so each partition clock pin gets buffers in front of it until
+# its registers meet the top's mean to within half a buffer delay. A
+# partition that is already late is reported and left as it is.
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set stage_delay 24.0
+set dbu [$block getDbUnitsPerMicron]
+foreach level {cls_bank cls_walker} {
+  set figures $::env(CLS_BUILD)/$level/clock_figures.txt
+  if {![file exists $figures]} {
+    utl::error FLW 1001 "No clock figures of $level ($figures)."
+  }
+  set stream [open $figures]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(\S+) clk register \d+ \S+ (\S+) \S+$} $line -> figure_corner mean]} {
+      set partition_insertion($level,$figure_corner) $mean
+    }
+  }
+  close $stream
+  if {![info exists partition_insertion($level,$corner)]} {
+    utl::error FLW 1002 "$figures has no register figure at $corner."
+  }
+}
+set target [mean_clock_arrival clk $corner]
+foreach inst [$block getInsts] {
+  set level [[$inst getMaster] getName]
+  if {$level ni {cls_bank cls_walker}} continue
+  set name [$inst getName]
+  set pin [$inst findITerm clk]
+  set arrival [expr {[late_arrival $name/clk $corner] * 1e12}]
+  set late [expr {$arrival + $partition_insertion($level,$corner)}]
+  set stages [expr {max(0, int(round(($target - $late) / $stage_delay)))}]
+  utl::info FLW 1003 [format "%s: clock pin at %.1f ps, registers at %.1f ps against %.1f ps: %d buffers." \
+    $name $arrival $late $target $stages]
+  if {$stages == 0} continue
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set inst_box [$inst getBBox]
+  set step_x 0
+  set step_y 0
+  if {$y <= [$inst_box yMin]} {
+    set step_y -$dbu
+  } elseif {$y >= [$inst_box yMax]} {
+    set step_y $dbu
+  } elseif {$x <= [$inst_box xMin]} {
+    set step_x -$dbu
+  } else {
+    set step_x $dbu
+  }
+  set input_net [$pin getNet]
+  $pin disconnect
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $buffer_master "${name}_clk_align_$stage"]
+    set output_net [odb::dbNet_create $block "${name}_clk_align_net_$stage"]
+    $output_net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $output_net
+    $buffer setLocation [expr {$x + 2 * $step_x + $stage * $step_x * 3 / 10}] \
+      [expr {$y + 2 * $step_y + $stage * $step_y * 3 / 10}]
+    $buffer setPlacementStatus PLACED
+    set input_net $output_net
+  }
+  $pin connect $input_net
+}
+detailed_placement
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+  set level [[$inst getMaster] getName]
+  if {$level ni {cls_bank cls_walker}} continue
+  set arrival [expr {[late_arrival [$inst getName]/clk $corner] * 1e12}]
+  utl::info FLW 1004 [format "%s: registers at %.1f ps against the top's %.1f ps after alignment." \
+    [$inst getName] [expr {$arrival + $partition_insertion($level,$corner)}] [mean_clock_arrival clk $corner]]
+}
+
+set difference [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival aclk $corner]}]
 set stages [expr {max(0, int(round($difference / $stage_delay)))}]
 utl::info FLW 981 "clk ends [format %.1f $difference] ps after aclk at $corner: $stages buffers at the aclk port."
 

@@ -29,8 +29,7 @@ set walker_master [$walker getMaster]
 
 # WALKER HEIGHT
 # The walker's response pins of the north banks lie above the middle
-# channel and those of the south banks below it. The walker sits as low as
-# the north group allows, its lowest pin level with the channel's top edge.
+# channel and those of the south banks below it.
 set south_top -1e9
 set north_bottom 1e9
 foreach mterm [$walker_master getMTerms] {
@@ -122,7 +121,18 @@ place_macro -macro_name u_bank1 -location [list [expr {$core_right - $bank_width
   [expr {$middle + $channel_target / 2.0}]] -orientation MY
 set east [expr {min([lindex [placed_box u_bank3] 0], [lindex [placed_box u_bank1] 0])}]
 
-set walker_bottom [expr {$middle + $channel_target / 2.0 - $north_bottom}]
+# The walker's pins stand at the heights of the bank pins that they face
+# (its pins.tcl), so its bank 0 response valid pin is set level with bank
+# 0's, and every other bank-facing pin then meets its own.
+set bank_box [[[$block findInst u_bank0] findITerm rsp_valid] getBBox]
+set bank_pin_y [expr {([$bank_box yMin] + [$bank_box yMax]) / 2.0 / $dbu}]
+set walker_pin [lindex [[$walker_master findMTerm {rsp_valid[0]}] getMPins] 0]
+set walker_pin_box [lindex [$walker_pin getGeometry] 0]
+set walker_bottom [expr {$bank_pin_y - ([$walker_pin_box yMin] + [$walker_pin_box yMax]) / 2.0 / $dbu}]
+if {$walker_bottom + $north_bottom < $middle + $channel_target / 2.0} {
+  utl::error FLW 1006 [format "Walker response pins of the north banks reach down to %.2f um, into the middle channel." \
+    [expr {$walker_bottom + $north_bottom}]]
+}
 if {$walker_bottom + $south_top > $middle - $channel_target / 2.0} {
   utl::error FLW 942 [format "Walker response pins of the south banks reach %.2f um, into the middle channel." \
     [expr {$walker_bottom + $south_top}]]

@@ -54,6 +54,15 @@ $(BUILD)/cls_top/floorplan.done: flow/cls_top/tracks.tcl flow/cls_top/pdn.tcl \
 $(BUILD)/cls_top/place.done: flow/scripts/top_scan_stitch.tcl flow/cls_top/regions.tcl \
   flow/scripts/top_channel_crossings.tcl
 
+# PARTITION CLOCK FIGURES
+# The top's tree aligns each partition's registers with its own, from the
+# insertion that the partition's routed database gives (cts_repair.tcl).
+$(BUILD)/%/clock_figures.txt: $(BUILD)/%/final.done scripts/clock_report.sh scripts/clock_report.tcl
+	scripts/clock_report.sh $* $(BUILD)/$*/final.odb \
+	  --spef $(BUILD)/$*/results/asap7/$*/base/6_final.spef --write $@
+
+$(BUILD)/cls_top/cts.done: $(BUILD)/cls_bank/clock_figures.txt $(BUILD)/cls_walker/clock_figures.txt
+
 # CONGESTION OF THE PLACED TOP
 .PHONY: top-global-route
 top-global-route: $(BUILD)/cls_top/global_route.done

@@ -46,8 +46,10 @@ export HOLD_SLACK_MARGIN = 6
 # The stock arguments, without the tree builder's double-spacing rule on the
 # clock nets: with it, the global route after the tree spent over an hour
 # dropping the rule net by net (GRT-0273) among 1,928 clock nets.
+# Leaf clusters of at most 12 registers within 20 um, as in the bank
+# (walker-15: 113.5 ps of clock-pin slew at TT on 79 pins).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-  -buf_list "$(CTS_BUF_LIST)"
+  -sink_clustering_size 12 -sink_clustering_max_diameter 20 -buf_list "$(CTS_BUF_LIST)"
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -1,7 +1,6 @@
 # PINS
-# The walker's north edge is level with the north banks' and its south edge
-# stands above the die's, so heights on the side edges follow from the bank
-# height (97.47 um) and the 11.88 um middle channel. Every bank has its pins
+# The walker is centred on the middle channel, so heights on the side edges
+# follow from the bank height (111.51 um) and the 11.88 um channel. Every bank has its pins
 # on the half of its inner edge nearest that channel. Each bank's request
 # valids, request data copy, credits and responses face it: banks 0 and 2 on
 # the west edge, 1 and 3 on the east, the north banks above the channel and
@@ -11,12 +10,12 @@
 # channel. Configuration, events, scan, clock and reset leave south, towards
 # the top's region under the walker.
 
-set bank_height 97.47
+set bank_height 111.51
 set channel 11.88
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set walker_height [expr {[$die dy] / double([$block getDbUnitsPerMicron])}]
-set walker_base [expr {2 * $bank_height + $channel - $walker_height}]
+set walker_base [expr {$bank_height + ($channel - $walker_height) / 2.0}]
 set banks 4
 set ports 3
 set request_width 149

@@ -61,6 +61,7 @@ if {[llength $::sram_clock_pins] > 0 && [llength $leaves] == 0} {
 # leaf buffer: a shared leaf net with several SRAM clock pins on it was 300
 # ps late. It drives the long wire from the tree, so it is a strong one.
 set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set sram_buffers {}
 foreach entry $::sram_clock_pins {
   lassign $entry name pin original
   set inst [$block findInst $name]
@@ -89,6 +90,7 @@ foreach entry $::sram_clock_pins {
   set offset [expr {([$inst getOrient] eq "MY" ? 3 : -3) * [$block getDbUnitsPerMicron]}]
   $buffer setLocation [expr {$pin_x + $offset}] $pin_y
   $buffer setPlacementStatus PLACED
+  lappend sram_buffers $buffer_name
   utl::info FLW 954 "$name $pin gets $buffer_name on [$best getName], beside $best_buffer (was $original)."
 }
 
@@ -100,6 +102,68 @@ set_propagated_clock [all_clocks]
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
+
+# SRAM CLOCK ARRIVAL
+# An SRAM clocked after the registers that write it needs that skew again
+# in hold buffers on every input, on top of its 50 ps hold. With the way
+# logic in the strip under the macro row, every bank SRAM found the same
+# far leaf nearest and came 100 ps after the staging registers (bank-16's
+# first tree: 465 ps against 365, and 550 ps of hold cells on a write data
+# input). Each SRAM's buffer moves up its branch, one tree level a step,
+# while that brings the SRAM nearer the mean register arrival.
+proc late_arrival {pin_name corner} {
+  sta::find_timing_cmd 1
+  set latest ""
+  foreach vertex [[get_pins $pin_name] vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] ne $corner} continue
+      set value [$path arrival]
+      if {$latest eq "" || $value > $latest} {
+        set latest $value
+      }
+    }
+    $paths finish
+  }
+  return $latest
+}
+
+set corner [lindex $::env(CORNERS) 0]
+if {[llength $sram_buffers] > 0} {
+  set target [expr {[mean_clock_arrival clk $corner] * 1e-12}]
+}
+foreach buffer_name $sram_buffers {
+  set buffer [$block findInst $buffer_name]
+  # the SRAM's own name is escaped, so its pin is found from the buffer's net
+  set sram_pin [get_full_name [lindex [get_pins -of_objects [get_nets ${buffer_name}_net] \
+    -filter "direction == input"] 0]]
+  set arrival [late_arrival $sram_pin $corner]
+  if {$arrival eq ""} {
+    utl::error FLW 958 "No clock arrival at $sram_pin."
+  }
+  while {$arrival - $target > 10e-12} {
+    set driver [lindex [lmap iterm [[[$buffer findITerm A] getNet] getITerms] \
+      {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+    set parent [[[$driver getInst] findITerm A] getNet]
+    set previous [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] connect $parent
+    estimate_parasitics -placement
+    set moved [late_arrival $sram_pin $corner]
+    if {$moved eq ""} {
+      utl::error FLW 959 "No clock arrival at $sram_pin on [$parent getName]."
+    }
+    if {abs($moved - $target) >= abs($arrival - $target)} {
+      [$buffer findITerm A] connect $previous
+      estimate_parasitics -placement
+      break
+    }
+    set arrival $moved
+  }
+  utl::info FLW 957 [format "%s at %.1f ps, registers' mean %.1f ps, on %s." $sram_pin \
+    [expr {$arrival * 1e12}] [expr {$target * 1e12}] [[[$buffer findITerm A] getNet] getName]]
+}
 
 sta::redirect_file_begin $::env(REPORTS_DIR)/4_cts_before_repair.rpt
 report_clock_skew

@@ -9,6 +9,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
 
+# SCAN ENABLE
+# The SDC holds scan_en at 0, and repair leaves a constant net alone, so its
+# fanout is buffered here with the case analysis lifted (walker-15: 0.570 ns
+# of slew on the configuration words' SE pins in signoff).
+set scan_enable [get_ports -quiet scan_en]
+if {[llength $scan_enable] > 0} {
+  unset_case_analysis $scan_enable
+  repair_design
+  set_case_analysis 0 $scan_enable
+}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
