@@ -71,3 +71,38 @@ hierarchy at SS.
 The top that the repository now builds is top-17 (``runs/top-16.rst``); the
 release shows that a clean checkout rebuilds every level and runs signoff on each with
 ``make signoff``, and reproduces the partitions exactly.
+
+Why the top did not repeat
+--------------------------
+
+The top's detailed placement stage was run again from release-1's
+``3_4_place_resized.odb`` (byte-identical to top-15's) in scratch folders,
+changing one thing at a time: the thread count, the WORK_HOME path and the
+size of the environment (an unused variable of 8 to 5,000 characters).
+
+=============================================== ======= ========== =====================
+Variant, all from the same input                Threads Mirrored   ``3_5_place_dp.odb``
+=============================================== ======= ========== =====================
+release checkout's path, three times            4       5,260      as top-15's
+unused variable of 300 characters               4       5,260      differs
+unused variable of 5,000 characters             4       5,259      as release-1's
+three times                                     8       5,260      differs from 4 threads
+unused variable of 0, 300 and 5,000 characters  1       5,260      two different results
+=============================================== ======= ========== =====================
+
+Every database before the last command of the stage was identical. That
+command is ``optimize_mirroring`` in the project's hook
+(``flow/scripts/place_repair.tcl``), after a ``detailed_placement`` that
+resets every orientation, so the pass alone decides the orientations, and on
+a byte-identical database it flips a different cell or two depending on the
+session's memory layout (the paths, the environment and the thread count).
+It does not vary between runs with all of these fixed. The release's two
+differing cells were scan flops of the fan-out registers. The top now flips
+cells with the seeded improvement pass (``improve_placement`` with the
+flow's displacement limit), which gave the same database in seven runs from
+two clones on different paths, at 4 and 8 threads and with different
+environments, and the same tree and global-route databases after it (those
+at 4 threads). HPWL fell from 207,437 to 206,207 um and the placed WNS went
+from -7.5 to -4.5 ps. Detailed routing was not repeated with the change. The
+bank and the walker repeated under the same variants (five and three), so
+they keep the mirroring pass.

@@ -51,6 +51,9 @@ export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/top_channel_crossings.tcl
 # Timing-driven placement is off: its virtual repair stops on the scan
 # enable net, which spans the die between the partitions (RSZ-2008).
 export GPL_TIMING_DRIVEN = 0
+# The improvement pass replaces the mirroring pass after detailed placement
+# (flow/scripts/place_repair.tcl).
+export CLS_IMPROVE_PLACEMENT = 1
 
 # CLOCK TREE
 export POST_CTS_TCL = $(FLOW_DIR)/cls_top/cts_repair.tcl

@@ -21,7 +21,14 @@ if {[llength $scan_enable] > 0} {
 }
 
 detailed_placement
-optimize_mirroring
+# At the top the mirroring pass gave a different result for the same
+# database with the session's paths and environment (release-1 against
+# top-15), so the top flips cells with the seeded improvement pass instead.
+if {[info exists ::env(CLS_IMPROVE_PLACEMENT)] && $::env(CLS_IMPROVE_PLACEMENT)} {
+  improve_placement -max_displacement $::env(DPO_MAX_DISPLACEMENT)
+} else {
+  optimize_mirroring
+}
 check_placement -verbose
 estimate_parasitics -placement
 
