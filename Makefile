@@ -32,6 +32,7 @@ include flow/cls_bank/sources.mk
 include flow/cls_walker/sources.mk
 -include flow/cls_top/sources.mk
 -include flow/cls_top/top.mk
+include flow/images.mk
 
 .PHONY: all
 all: bank-place walker-place bank-congestion
