@@ -57,3 +57,42 @@ run wrote no database; the stage now keeps a failed route as
 No ECO database exists, and the bank's figures stay bank-14's. The next
 attempt reads the failed database against the new cells, or applies the
 repair before global routing so that the stock route handles it.
+
+Cause, found afterwards
+-----------------------
+
+The ECO was run again on bank-14's routed database in a scratch folder, on
+4 threads, with the failed state read before routing. The new cells were
+clean: all 76 on the site grid in their rows' orientation, no overlaps,
+``check_placement`` clean, no filler left at legalisation, every net to
+route again with guides, and every old pin with the same access points as
+in bank-14. The 618 came from elsewhere:
+
+* The 143 clock nets of the tree carry a non-default rule (double spacing,
+  default width). When the router reloads their wires it checks every
+  shape, the pin vias drawn at the default rule included, against the
+  doubled spacing, so each clock trunk shows spacing errors against the
+  supply rails. 390 of bank-15's 618 violations involve one of these nets,
+  and 131 of the 143 appear. The same happens on the flow's small example
+  design: routing its unchanged routed database again gives 4 M1 spacing
+  violations, all on its clock root, and none with the rule cleared.
+* The tear-up of clean nets around those errors is where DRT-1231 came
+  from: the pin named was on a net the ECO never touched.
+* The whole reroute never happened: the second ``detailed_route`` in the
+  session continued from the router's memory of the stopped run, so it
+  stood at 618 from its first round.
+* The stage also wrote its database after its own extraction, which
+  rewrites every wire and drops the router's patch shapes.
+
+The stage now takes the wires off only the nets whose pins changed or
+whose cells were added, moved or given another master (157 nets against
+1,824), clears the non-default rule of the nets that keep their wires for
+the route and restores it after, stops with ``6_eco_failed.odb`` on a
+router error, and writes ``6_1_fill.odb`` before the extraction. On
+bank-14 the route then went 369, 25, 21, 4, 4 and 0 violations in 16.5
+minutes, and signoff's timing on its own extraction read setup +3.9 ps at
+SS and hold +3.9 ps at FF (+31.2 ps at SS), with 36 of 36 slack items
+passing. Only 119 of bank-14's 29,480 nets changed shape. That run wrote
+its database after extraction (before the last change), so it is no
+deliverable; the stage as committed has not yet run end to end on bank-14,
+and its routing, DRC and LVS were not run.

@@ -118,34 +118,13 @@ check_placement -verbose
 
 # NETS TO ROUTE AGAIN
 # A net loses its wires when its pins changed, or when one of its cells
-# was added, moved or given another master. Cells that abut a changed one
-# count as changed too, since their pins' access points can move with it
-# (DRT-1231 on nets that were not touched otherwise).
-set changed_boxes {}
+# was added, moved or given another master. Every other net keeps its wires.
+set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   if {![info exists cell_before($name)] || $cell_before($name) ne $now} {
-    set box [$inst getBBox]
-    lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set reach [expr {[$block getDbUnitsPerMicron] / 2}]
-set row_reach [expr {[$block getDbUnitsPerMicron] * 27 / 100}]
-set changed_cells {}
-foreach inst [$block getInsts] {
-  if {[$inst isBlock]} continue
-  set box [$inst getBBox]
-  set left [$box xMin]
-  set right [$box xMax]
-  set bottom [$box yMin]
-  set top [$box yMax]
-  foreach changed $changed_boxes {
-    lassign $changed x0 y0 x1 y1
-    if {$right >= $x0 - $reach && $left <= $x1 + $reach && $top >= $y0 - $row_reach && $bottom <= $y1 + $row_reach} {
-      dict set changed_cells [$inst getName] 1
-      break
-    }
+    dict set changed_cells $name 1
   }
 }
 set rerouted {}
@@ -165,31 +144,36 @@ foreach net [$block getNets] {
   }
   lappend rerouted $net
 }
-utl::info FLW 982 "[llength $changed_boxes] cells added or changed, [expr {[llength [$block getInsts]] - $cells_before}] cells added, [dict size $changed_cells] cells around them, [llength $rerouted] nets to route again."
+utl::info FLW 982 "[dict size $changed_cells] cells added or changed, [expr {[llength [$block getInsts]] - $cells_before}] cells added, [llength $rerouted] nets to route again."
 log_cmd global_route -end_incremental
 
 # ROUTING
-# A pin left without an access point (DRT-1231) stops the router on nets
-# that the ECO did not touch. Every signal net then loses its wires, the
-# global route's guides are kept, and the router runs once more on the
-# whole bank.
+# The router checks a clock net's wires read from the database against the
+# net's non-default spacing everywhere, also on the pin vias that the tree's
+# own route drew at the default rule, so every clock trunk shows spacing
+# errors and the router tears up nets that were clean. Nets that keep their
+# wires are routed at the default rule and get their rule back afterwards.
+# The clock tree's rule only doubles the spacing, so no wire changes width.
+set kept_rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$net getWire] eq "NULL"} continue
+  lappend kept_rules $net $rule
+  $net setNonDefaultRule NULL
+}
+utl::info FLW 993 "[expr {[llength $kept_rules] / 2}] nets keep their wires and are routed at the default rule."
+
+# A failed route leaves the database as it was before routing, kept for
+# reading. Routing again in the same session would start from the router's
+# own state of the failed run, not from the database.
 set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
-set route_log $::env(LOG_DIR)/6_eco_route.log
 set route [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]
-if {[catch {tee -file $route_log $route} message]} {
-  set text [read [set channel [open $route_log]]]
-  close $channel
-  if {![regexp {Pin (\S+) does not have access point} $text -> stuck]} {
-    error $message
-  }
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-  utl::warn FLW 985 "Routing stopped on $stuck (DRT-1231): all $cleared routed nets lose their wires and are routed again."
-  tee -file $route_log $route
+if {[catch {tee -file $::env(LOG_DIR)/6_eco_route.log $route} message]} {
+  write_db $::env(RESULTS_DIR)/6_eco_failed.odb
+  error $message
+}
+foreach {net rule} $kept_rules {
+  $net setNonDefaultRule $rule
 }
 set violations [llength [regexp -all -inline -line {^violation type:} [read [set channel [open $drc_report]]]]]
 close $channel
@@ -206,6 +190,11 @@ log_cmd filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
+# The extraction below rewrites every wire in order and drops the router's
+# patch rectangles, so the database is written before it.
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
 # TIMING AFTER THE ECO
 # The flow's own extraction, for a first look; signoff extracts again.
 define_process_corner -ext_model_index 0 X
@@ -216,6 +205,3 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 report_slack $::env(REPORTS_DIR)/6_eco_after.rpt
-
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
