@@ -174,6 +174,7 @@ signoff-top: top-final signoff-bank signoff-walker
 	  --partition cls_bank=$(BUILD)/cls_bank/clock_figures.txt \
 	  --partition cls_walker=$(BUILD)/cls_walker/clock_figures.txt --hierarchy-skew WC:41.65
 	$(step) flat_timing scripts/flat_timing.sh
+	$(step) ir_sum scripts/ir_sum.sh build/signoff/cls_top build/signoff/cls_bank build/signoff/cls_walker
 
 # The views a chip team takes: GDS, LEF, Liberty at each corner, netlist,
 # SPEF and SDC of every level, under build/handoff/.
@@ -233,6 +234,7 @@ check-floorplan: bank-place walker-place
 check-faults: bank-place
 	scripts/check_floorplan_faults.sh cls_bank
 	scripts/ci_place_checks_faults.sh
+	scripts/ir_sum_fault.sh
 
 ci:
 	scripts/ci.sh

@@ -73,20 +73,3 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
-
-# Feed points stand for the chip's bumps: one a rail every four M9 strap
-# pairs (43.008 um) across and every 52 um up, VSS half a pitch from VDD
-# both ways. Each lies on the centre line of an M9 strap of its rail.
-[power]
-sources.VDD = [
-  ["M9", 10.8, 26.0], ["M9", 53.808, 26.0], ["M9", 96.816, 26.0], ["M9", 139.824, 26.0], ["M9", 182.832, 26.0], ["M9", 225.84, 26.0], ["M9", 268.848, 26.0], ["M9", 311.856, 26.0], ["M9", 354.864, 26.0], ["M9", 397.872, 26.0], ["M9", 440.88, 26.0], ["M9", 483.888, 26.0], ["M9", 526.896, 26.0],
-  ["M9", 10.8, 78.0], ["M9", 53.808, 78.0], ["M9", 96.816, 78.0], ["M9", 139.824, 78.0], ["M9", 182.832, 78.0], ["M9", 225.84, 78.0], ["M9", 268.848, 78.0], ["M9", 311.856, 78.0], ["M9", 354.864, 78.0], ["M9", 397.872, 78.0], ["M9", 440.88, 78.0], ["M9", 483.888, 78.0], ["M9", 526.896, 78.0],
-  ["M9", 10.8, 130.0], ["M9", 53.808, 130.0], ["M9", 96.816, 130.0], ["M9", 139.824, 130.0], ["M9", 182.832, 130.0], ["M9", 225.84, 130.0], ["M9", 268.848, 130.0], ["M9", 311.856, 130.0], ["M9", 354.864, 130.0], ["M9", 397.872, 130.0], ["M9", 440.88, 130.0], ["M9", 483.888, 130.0], ["M9", 526.896, 130.0],
-  ["M9", 10.8, 182.0], ["M9", 53.808, 182.0], ["M9", 96.816, 182.0], ["M9", 139.824, 182.0], ["M9", 182.832, 182.0], ["M9", 225.84, 182.0], ["M9", 268.848, 182.0], ["M9", 311.856, 182.0], ["M9", 354.864, 182.0], ["M9", 397.872, 182.0], ["M9", 440.88, 182.0], ["M9", 483.888, 182.0], ["M9", 526.896, 182.0],
-]
-sources.VSS = [
-  ["M9", 37.68, 52.0], ["M9", 80.688, 52.0], ["M9", 123.696, 52.0], ["M9", 166.704, 52.0], ["M9", 209.712, 52.0], ["M9", 252.72, 52.0], ["M9", 295.728, 52.0], ["M9", 338.736, 52.0], ["M9", 381.744, 52.0], ["M9", 424.752, 52.0], ["M9", 467.76, 52.0], ["M9", 510.768, 52.0],
-  ["M9", 37.68, 104.0], ["M9", 80.688, 104.0], ["M9", 123.696, 104.0], ["M9", 166.704, 104.0], ["M9", 209.712, 104.0], ["M9", 252.72, 104.0], ["M9", 295.728, 104.0], ["M9", 338.736, 104.0], ["M9", 381.744, 104.0], ["M9", 424.752, 104.0], ["M9", 467.76, 104.0], ["M9", 510.768, 104.0],
-  ["M9", 37.68, 156.0], ["M9", 80.688, 156.0], ["M9", 123.696, 156.0], ["M9", 166.704, 156.0], ["M9", 209.712, 156.0], ["M9", 252.72, 156.0], ["M9", 295.728, 156.0], ["M9", 338.736, 156.0], ["M9", 381.744, 156.0], ["M9", 424.752, 156.0], ["M9", 467.76, 156.0], ["M9", 510.768, 156.0],
-  ["M9", 37.68, 208.0], ["M9", 80.688, 208.0], ["M9", 123.696, 208.0], ["M9", 166.704, 208.0], ["M9", 209.712, 208.0], ["M9", 252.72, 208.0], ["M9", 295.728, 208.0], ["M9", 338.736, 208.0], ["M9", 381.744, 208.0], ["M9", 424.752, 208.0], ["M9", 467.76, 208.0], ["M9", 510.768, 208.0],
-]

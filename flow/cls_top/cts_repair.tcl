@@ -66,6 +66,7 @@ proc clock_root {net} {
 }
 
 proc late_arrival {pin_name corner} {
+  sta::find_timing_cmd 1
   set latest ""
   foreach vertex [[get_pins $pin_name] vertices] {
     set paths [$vertex path_iterator rise max]
@@ -194,7 +195,11 @@ foreach inst [$block getInsts] {
   if {$level ni {cls_bank cls_walker}} continue
   set name [$inst getName]
   set pin [$inst findITerm clk]
-  set arrival [expr {[late_arrival $name/clk $corner] * 1e12}]
+  set arrival [late_arrival $name/clk $corner]
+  if {$arrival eq ""} {
+    utl::error FLW 1008 "No clock arrival at $name/clk at $corner."
+  }
+  set arrival [expr {$arrival * 1e12}]
   set late [expr {$arrival + $partition_insertion($level,$corner)}]
   set stages [expr {max(0, int(round(($target - $late) / $stage_delay)))}]
   utl::info FLW 1003 [format "%s: clock pin at %.1f ps, registers at %.1f ps against %.1f ps: %d buffers." \

@@ -184,8 +184,12 @@ foreach {slice side} {key west result east} {
   add_region ${slice}_slice $region_box $pattern 1 3
 }
 
-# AXI4-Lite slave, configuration master, error counters and the reset
-# pipeline under the walker, between the south banks.
+# AXI4-Lite slave, configuration master and error counters under the
+# walker, between the south banks. The reset pipeline is left where the
+# placer puts it, among the loads of its core reset across the die: held
+# under the walker, its last register stood at the region's corner and its
+# buffered net missed setup by 233 ps at the key slice (top-18's first
+# placement).
 add_region under_walker \
   [list [lindex $bounds(u_bank2) 2] $core_bottom [lindex $bounds(u_bank3) 0] [lindex $bounds(walker) 1]] \
-  {^u_(axi|config|errors|reset)\.}
+  {^u_(axi|config|errors)\.}

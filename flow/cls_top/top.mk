@@ -1,24 +1,30 @@
 # PARTITION ABSTRACTS
 # LEF and one Liberty view a corner, each written in an OpenROAD session of
-# its own, from the routed partition and its extracted parasitics. CI, which
-# routes no partition, takes them from the placed databases
-# (ABSTRACT_STAGE=place). A top may also start on the partitions' clock-tree
-# databases (ABSTRACT_STAGE=cts) while they are routed.
+# its own, from the routed partition and its extracted parasitics. A top may
+# also start on the partitions' clock-tree databases (ABSTRACT_STAGE=cts)
+# while they are routed, or on their placed ones (place). A partition may be
+# given a stage of its own, as CI does, which places the bank alone:
+# ABSTRACT_STAGE_cls_bank=place ABSTRACT_STAGE_cls_walker=synth. A
+# synthesized partition is read from its netlist with ideal clocks, and its
+# LEF has the outline of its floorplan with pins from the pin placer.
 ABSTRACT_STAGE ?= final
+abstract_stage = $(or $(ABSTRACT_STAGE_$(1)),$(ABSTRACT_STAGE))
 abstract_corners = WC BC TC
 abstract_files = $(foreach level,cls_bank cls_walker,$(BUILD)/abstracts/$(level).lef \
   $(foreach corner,$(abstract_corners),$(BUILD)/abstracts/$(level)_$(corner).lib))
-abstract_odb = $(if $(filter final,$(ABSTRACT_STAGE)),final.odb,$(if $(filter cts,$(ABSTRACT_STAGE)),results/asap7/$(1)/base/4_cts.odb,placed.odb))
-abstract_spef = $(if $(filter final,$(ABSTRACT_STAGE)),$$(CURDIR)/$$(BUILD)/$(1)/results/asap7/$(1)/base/6_final.spef)
+abstract_odb = $(if $(filter final,$(call abstract_stage,$(1))),final.odb,$(if $(filter cts,$(call abstract_stage,$(1))),results/asap7/$(1)/base/4_cts.odb,placed.odb))
+abstract_spef = $(if $(filter final,$(call abstract_stage,$(1))),$$(CURDIR)/$$(BUILD)/$(1)/results/asap7/$(1)/base/6_final.spef)
+abstract_tree = $(if $(filter synth,$(call abstract_stage,$(1))),ideal,$(if $(filter place,$(call abstract_stage,$(1))),session,built))
+abstract_input = $(if $(filter synth,$(call abstract_stage,$(1))),ABSTRACT_NETLIST=$$(CURDIR)/$$(BUILD)/$(1)/synth.v,ABSTRACT_ODB=$$(CURDIR)/$$(BUILD)/$(1)/$(call abstract_odb,$(1)))
 
 define abstract
-$$(BUILD)/abstracts/$(3): $$(BUILD)/$(1)/$(ABSTRACT_STAGE).done flow/scripts/abstract_view.tcl
+$$(BUILD)/abstracts/$(3): $$(BUILD)/$(1)/$(call abstract_stage,$(1)).done flow/scripts/abstract_view.tcl
 	$$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$(CURDIR)/$$(BUILD)/abstracts/$(1) \
 	  NUM_CORES=$$(NUM_CORES) DONT_USE_CELLS='$$(DONT_USE)' run \
 	  RUN_SCRIPT=$$(CURDIR)/flow/scripts/abstract_view.tcl RUN_LOG_NAME_STEM=abstract_$(2) \
-	  ABSTRACT_VIEW=$(2) ABSTRACT_ODB=$$(CURDIR)/$$(BUILD)/$(1)/$(abstract_odb) \
-	  ABSTRACT_SPEF=$(call abstract_spef,$(1)) ABSTRACT_TREE=$(if $(filter place,$(ABSTRACT_STAGE)),session,built) \
+	  ABSTRACT_VIEW=$(2) $(call abstract_input,$(1)) \
+	  ABSTRACT_SPEF=$(call abstract_spef,$(1)) ABSTRACT_TREE=$(call abstract_tree,$(1)) \
 	  ABSTRACT_NAME=$(basename $(3)) ABSTRACT_OUTPUT=$$(CURDIR)/$$@.tmp
 	mv $$@.tmp $$@
 endef
@@ -90,3 +96,5 @@ partition-feeds: $(BUILD)/cls_top/floorplan.done flow/scripts/partition_feeds.tc
 	  FEEDS_OUTPUT=signoff/cls_bank.power.toml openroad -no_init -exit flow/scripts/partition_feeds.tcl
 	FEEDS_ODB=$(BUILD)/cls_top/results/asap7/cls_top/base/2_floorplan.odb FEEDS_INSTANCE=u_walker \
 	  FEEDS_OUTPUT=signoff/cls_walker.power.toml openroad -no_init -exit flow/scripts/partition_feeds.tcl
+	FEEDS_ODB=$(BUILD)/cls_top/results/asap7/cls_top/base/2_floorplan.odb FEEDS_INSTANCE= \
+	  FEEDS_OUTPUT=signoff/cls_top.power.toml openroad -no_init -exit flow/scripts/partition_feeds.tcl

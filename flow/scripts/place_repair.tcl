@@ -13,8 +13,10 @@ repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
 # The SDC holds scan_en at 0, and repair leaves a constant net alone, so its
 # fanout is buffered here with the case analysis lifted (walker-15: 0.570 ns
 # of slew on the configuration words' SE pins in signoff).
+# The top's channel crossings are dont_touch, which stops this repair
+# (RSZ-3006), and its scan enable met the slew limit in top-17.
 set scan_enable [get_ports -quiet scan_en]
-if {[llength $scan_enable] > 0} {
+if {[llength $scan_enable] > 0 && $::env(DESIGN_NAME) ne "cls_top"} {
   unset_case_analysis $scan_enable
   repair_design
   set_case_analysis 0 $scan_enable
