@@ -212,49 +212,49 @@ the top's M7 budget once F1 is fixed.
        below its bank pin and the key and result pins below the middle channel.
      - ``flow/cls_top/macros.tcl`` sets the walker's bank 0 response valid pin level with bank 0's, and fails if
        either group of response pins reaches into the middle channel.
-     - the top's floorplan (top-18): the walker's origin and the layout check's pin-height items
+     - top-18's floorplan: every bank-facing walker pin within 0.05 um of its bank pin (covered)
    * - F2
      - high
      - The M6 track pattern through the mirrored banks' pins stopped at the old channel edge (98.7 um). 102 of the
        234 M6 pins of each south bank would have no track.
      - ``flow/cls_top/route_tracks.tcl`` takes the pattern's extent from the south banks' M6 pins.
-     - top-18's detailed route (no DRT-0255)
+     - the top's detailed route; top-18 stopped before it (open)
    * - F3
      - medium
      - The SRAM channels are 53 to 59% full at placement with the row staging and read registers, before the hold
        repair of about 830 write data inputs.
      - none; the SRAMs are clocked at the registers' mean arrival, so the hold repair is the SRAM's own hold
-     - bank-16's tree stage (hold repair with no placement failure) and its global route
+     - bank-16: tree stage and route with no placement failure, 0 router violations, hold met in signoff at every corner (covered)
    * - F4
      - medium
      - The bank pins were the pin placer's choice inside a region, so the final revision's netlist would move them.
      - In the final revision the bank's pins are placed from the base revision's bank pin table
        (``flow/cls_bank/pins.tcl``).
-     - the final bank's trial placement (pins against the table)
+     - bank-16f, the final bank's trial placement: 634 of 634 pins as in the table (covered)
    * - F5
      - medium
      - The one-cycle grant is the bank's worst path (+128.5 ps placed), about 188 um from a queue head to the west
        SRAM's chip enable, and the SRAM clock branch and OCV can take most of it.
      - none
-     - bank-16's tree stage and signoff run (setup at SS)
+     - bank-16's signoff run: setup met at SS after routing, 36 of 36 slack items (covered)
    * - F6
      - low
      - The stash fits at 54.7% if about a sixth of its cells are flops, but at the bank's average cell size it would
        read 56.4%.
      - none
-     - the final bank's trial placement (utilization at the specified point)
+     - bank-16f: 54.5% at the specified point, placed WNS +82.7 ps at SS (covered)
    * - F7
      - low
      - About 30 of each bank's 234 M6 pins stand at the heights of the top's M6 straps in the channels, so those nets
        change layer in the 1 um gap.
      - none
-     - the top's detailed route
+     - the top's detailed route; top-18 stopped before it (open)
    * - F8
      - low
      - The bank's input registers lie up to 93 um from the pins (median 22 um); the input budget is still met at
        placement.
      - none
-     - flat timing after the top is routed, and the bank's port skew
+     - bank-16's port skew (24 of 607 port registers over 41.65 ps at SS); flat timing not run in the new die (open)
    * - F9
      - low
      - Stale text: old coordinates in the top grid script's comments, the walker's position in the floorplan notes,
@@ -267,4 +267,4 @@ the top's M7 budget once F1 is fixed.
      - The north banks' pins beside the walker's descriptor SRAM tier, on the east edge, share a pocket with the third
        SRAM's pins (not measured).
      - none
-     - the walker's detailed route
+     - the walker's detailed route; walker-16 stood at 1 violation when it was stopped (open)

@@ -76,6 +76,16 @@ top-17     top    7   537.46 x 211.14 routed        15,526 2,421          -53.7 
 release-1  bank   4   189.22 x 97.47  routed               4,719          -21.0  -89     -11.7   0        clean
 release-1  walker 6   133.00 x 174.69 routed               8,205          -59.3  -3,603  -4.1    461      clean
 release-1  top    5   537.46 x 211.14 routed                                                              259
+bank-16    bank   4   165.24 x 111.51 placed        20,839 3,599    49.8% +128.5 0       -14.4   0        not run
+bank-16    bank   4   165.24 x 111.51 clock tree                          +1.5   0       +28.3            not run
+bank-16    bank   4   165.24 x 111.51 routed                              BANKSETUP       BANKHOLD 0        BANKDRC
+bank-16f   bank   F   165.24 x 111.51 placed               3,939    54.5% +82.7  0       -17.3            not run
+walker-16  walker 6   133.00 x 174.69 placed               7,409    52.9% +9.6   0       -14.2            not run
+walker-16  walker 6   133.00 x 174.69 clock tree                          -44.0  -1,661  -21.6            not run
+walker-16  walker 6   133.00 x 174.69 global route                        -74.4  -3,934  -2.6    502      not run
+top-18     top    7   489.51 x 239.22 placed                              -315.4 -31,869 -10.2            not run
+top-18     top    7   489.51 x 239.22 clock tree                          -426.0 -48,378 +5.9             not run
+top-18     top    7   489.51 x 239.22 global route                                               30,779   not run
 ========== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
 
 top-1      the first placed top on the walker-4 and bank-10 abstracts, in the die that
@@ -135,6 +145,16 @@ release-1 is ``make signoff`` on a clean checkout of commit 176d0c1
 (``runs/release-1.rst``). Its bank and walker are bank-14 and walker-15
 again, byte for byte, with the same signoff figures. Its top is top-15's
 design, and its DRC column is the router's violations.
+
+bank-16, walker-16 and top-18 are the outlines of the near-2:1 die
+(``runs/bank-16.rst``, ``runs/walker-16.rst``, ``runs/top-18.rst``).
+bank-16's routed figures are signoff's, after its ECO stage, which
+resized one cell; its first route was killed by the kernel's memory limit
+and run again from the global route. bank-16f is the final revision's bank
+(RTL F: bank RTL 4 with the stash) placed in the same outline with the
+base revision's pins, as a trial of its utilization. top-18 was placed and
+built on the partitions' tree-stage views and stopped in its global
+route's repair.
 
 RTL numbers count the netlists of each level. Walker RTL 3 has one best rule
 ID lookup a port pass, and RTL 4 of both levels is the package with a queue

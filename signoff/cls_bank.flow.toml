@@ -1,7 +1,7 @@
 [files]
-synth = "build/cls_bank/synth.v"
-odb = "build/cls_bank/final.odb"
-gds = "build/cls_bank/final.gds"
+synth = "$build/cls_bank/synth.v"
+odb = "$build/cls_bank/final.odb"
+gds = "$build/cls_bank/final.gds"
 
 [[mode]]
 name = "func"
@@ -82,3 +82,20 @@ load_ff = 10
 what = "unread_input"
 names = ["cfg_addr[8]", "cfg_addr[9]"]
 reason = "the configuration bus is 10 bits wide at every level; a bank's operands (staging word, row and node index) use bits 7:0 only"
+
+# SRAM models
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]

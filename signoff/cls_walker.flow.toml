@@ -1,7 +1,7 @@
 [files]
-synth = "build/cls_walker/synth.v"
-odb = "build/cls_walker/final.odb"
-gds = "build/cls_walker/final.gds"
+synth = "$build/cls_walker/synth.v"
+odb = "$build/cls_walker/final.odb"
+gds = "$build/cls_walker/final.gds"
 
 [[mode]]
 name = "func"
@@ -113,3 +113,20 @@ names = [
   "rsp_data[251]", "rsp_data[252]", "rsp_data[255]", "rsp_data[257]",
 ]
 reason = "of each bank's 66-bit response the walker reads the 27-bit payload, the node's leaf bit, the hit bit, the uncorrectable-error bit and the slot number; the node bits above the payload are zero in a leaf and unused in a cut, the kind is known from the slot, and corrected errors are counted by the banks' own events. The configuration bus is 10 bits wide at every level, and the walker's operands (descriptor index, staging word) use bits 5:0"
+
+# SRAM models
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
