@@ -85,8 +85,11 @@ covered, and names what is still missing.
      - Final revision. A probe granted in cycle c-1 reads the row before a rule moves into it at c, and compares the
        stash at c+3, after the rule left it at c+1, so it misses the rule.
      - A stash write is granted like a row write and applied as its marker leaves stage 7.
-     - final-revision run moving rules between the stash and their rows under traffic
-     - not covered. The final revision is not built
+     - final revision: the top bench's ``commit`` run moves rules between the stash and their rows under traffic, and
+       the bank bench checks that each probe sees the stash as of its own grant (it fails with the write applied a
+       cycle early or late)
+     - covered in function. A write applied one stage earlier answers the same and is not told apart; the stash's
+       timing in stage 7 has no routed run yet (bank-16f is placed only, +82.7 ps)
    * - R8
      - medium
      - Two adjacent flips in one way drop the way, and a lower-priority rule wins with no trace in the result. Events
@@ -152,7 +155,8 @@ covered, and names what is still missing.
      - Stash entries and the best-rule-ID table have no reset and survive a core reset, like the SRAMs. Software
        initialises them after power-up, before the first root write.
      - ``reset_core`` (results after a core reset and a root rewrite checked against the kept tables)
-     - covered for the table. The stash part needs the final revision
+     - covered for the table, and in the final revision for the stash (entries kept across ``reset_core``,
+       ``reset_axi`` and ``reset_both``)
    * - R16
      - high
      - Key A in slot 0 and an equal key merged in slot 1. Slot 0 retires, the result port stalls, slot 0 is reused by

@@ -229,12 +229,14 @@ done of a commit, and STAGE has no done.
    * - 4
      - COMMIT_STASH
      - not used, refused
-     - stash entry ``cfg_addr[0]`` in the final revision. Refused with ``cfg_err`` in the base revision
+     - stash entry ``cfg_addr[0]``, needs words 0 to 5, in the final revision. Refused with ``cfg_err`` in the base
+       revision
 
 Staging word ``w`` holds bits ``[32w+31:32w]`` of the item. The root's word 1 carries root bits [55:32] in its bits
 [23:0], and its bits [31:24] are ignored. Each partition keeps a mask of the words written. A commit whose words are
 not all staged writes nothing and gives ``cfg_done`` with ``cfg_err``. Every commit, performed or refused, clears the
-mask, and so does a core reset. A bank gives ``cfg_done`` after the SRAM write has been clocked. The walker gives it
+mask, and so does a core reset. A bank gives ``cfg_done`` after the SRAM write has been clocked, and after a stash
+entry has been written, which is four cycles later than a row commit's done (see Stash entries). The walker gives it
 after the last of the three descriptor copies has been written, or the root registers loaded, and the merge window
 cleared. It refuses COMMIT_STASH with ``cfg_err``.
 
@@ -299,7 +301,8 @@ Addresses are byte addresses on 16 bits, and every register is 32 bits wide.
    * - 0x0300 to 0x03FC
      - reserved
      -
-     - stash registers of the final revision. SLVERR in the base revision
+     - SLVERR in both revisions. The stash entries of the final revision are items of kind 4, written through
+       SELECT, DATA and COMMIT
 
 Every unlisted bit reads 0 and is ignored on a write. The access rules are:
 
@@ -378,6 +381,44 @@ A write to COMMIT commits the selected item in its owning partition. The write r
 written and the merge window cleared. It is OKAY when the commit was performed. It is SLVERR when the staging was
 incomplete, for an invalid kind, and for a stash entry in the base revision, and then nothing was written.
 
+Stash entries
+-------------
+
+In the final revision each bank holds two stash entries, selected by kind 4 with index ``2b + e`` for entry ``e``
+of bank ``b``. An entry is written as a rule way in DATA[0] to DATA[5], in the way format of the specification,
+and every probe of its bank compares it beside the ways of the row. The bank keeps the value, subtable ID, rule ID
+and valid bit. The other bits of word 4, all of word 5 and the check bits are ignored, and software may write the
+way's check bits there as for a row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - DATA[0] to DATA[3]
+     - all
+     - value, already masked, bits [127:0] (DATA[0] holds bits [31:0])
+   * - DATA[4]
+     - [5:0]
+     - subtable ID
+   * -
+     - [21:6]
+     - rule ID
+   * -
+     - [22]
+     - valid
+   * -
+     - [31:23]
+     - ignored
+   * - DATA[5]
+     - all
+     - ignored (way bits [191:160], zero bits and the check bits)
+
+The COMMIT needs all six words staged, as every commit needs the words of its kind. It is answered SLVERR, and
+nothing is written, when a word is missing and always in the base revision. Entries cannot be read back. They have
+no reset, so a core reset and an AXI reset keep them.
+
 Error registers
 ---------------
 
@@ -418,7 +459,7 @@ refused and the COMMIT answers SLVERR.
 
 A row is 24 words, the four ways with their check bits (way ``w`` in bits ``[192w+191:192w]``). A node is two words,
 the 64-bit node with its check bits. A descriptor is eight words. The root is two words, the 56-bit node without check
-bits. The driver computes every check bit. Rows and nodes cannot be read back, so the driver keeps its own copy of the
+bits. A stash entry is six words, one rule way. The driver computes every check bit. Rows and nodes cannot be read back, so the driver keeps its own copy of the
 tables.
 
 Keys accepted after the COMMIT's write response see the new item. To keep keys in flight consistent, the driver
@@ -432,6 +473,9 @@ orders its commits:
   then rewriting every leaf that lists the subtable in the new order, then writing the row. A rule is removed by
   writing the row first, then rewriting the leaves, then raising the best rule ID. The best rule ID must never be
   above the lowest rule ID in the subtable, or the stop test can end a walk early and miss it.
+* A rule whose bucket is full goes to a stash entry of the bucket's bank (final revision). A rule is moved between
+  its row and the stash by writing its new place first and clearing the old one after that COMMIT's response, so
+  that every lookup finds it in one place or both. The best rule ID rule applies to stash entries as to ways.
 * Rule ID 0xFFFF is kept for the error result and is not given to a rule.
 
 After power-up
@@ -477,6 +521,11 @@ Where requests meet
        node, and one granted after it reads the new one. A row is written in one cycle, so no lookup sees a mix of
        ways. Keys in flight may see either version on each access. Keys accepted after the COMMIT's write response
        see the new one.
+   * - a stash commit and lookups of its bank (final revision)
+     - The commit is granted like a row write, configuration first, and holds off every lookup of the bank for
+       that cycle. A lookup granted before it sees the old entry and one granted after it the new one, on any row
+       of the bank. Keys in flight may see either version on each access. Keys accepted after the COMMIT's write
+       response see the new one. A rule moved in the driver's order is never missed.
    * - a descriptor commit and probes of the same subtable
      - The best-rule-ID table is written when the commit is taken, and each port's copy in a cycle in which that port
        yields, so a port pass reads its copy wholly old or wholly new. A key in flight may use the old or new

@@ -240,7 +240,8 @@ specification's limit is 12 cycles, and neither this figure nor the one-cycle gr
      - ECC correction, key compare of four ways
      - bank
    * - 7
-     - pick (with two stash entries in the final revision)
+     - pick. In the final revision also the compare of the two stash entries, and the write of an entry as its
+       commit leaves the stage
      - bank
    * - 8
      - response register (``rsp_*`` outputs are flops)
@@ -355,6 +356,8 @@ A way is 192 bits, 183 data bits in [182:0] and 9 check bits in [191:183].
      - valid
    * - [182:151]
      - zero
+
+A stash entry of the final revision is written in this format and keeps bits [150:0] (see Final revision).
 
 Way ``w`` of a row occupies row bits ``[192w+191:192w]``, and macro ``m`` of the six 256x128 holds row bits
 ``[128m+127:128m]``. Way 0 is macro 0 and the low half of macro 1, way 1 the high half of macro 1 and macro 2, way 2
@@ -709,11 +712,18 @@ one ``clk`` period in each direction, without exceptions. The slave handles one 
 Each partition has its own clock tree, built in LVT with no SLVT cell on it. The tree builder gives the clock gates a
 tree of their own and delays the free registers by a chain of balancing buffers to match them. The SRAM clock pins are
 taken off the clock net before the tree is built, because the builder would otherwise put them on a macro tree that
-clocks them early, and each then gets a BUFx16f of its own, driven from the net that feeds the nearest leaf buffer of
-the free register tree. Hold is repaired with the kit's delay cells (``HB*xp67``, LVT and RVT) and a 6 ps margin, and a
+clocks them early, and each then gets a BUFx16f of its own at its clock pin, driven from the net that feeds the
+nearest leaf buffer of the free register tree. The buffer's input then moves up the tree, one level a step, while that
+brings the SRAM nearer the mean register arrival: an SRAM clocked after the registers that write it needs the skew
+again in hold cells on every input. Leaf clusters hold at most 12 registers within 20 um. Hold is repaired with the kit's delay cells (``HB*xp67``, LVT and RVT) and a 6 ps margin, and a
 last ECO on the routed database repairs what extraction still shows, moving only the new cells.
 
-The top's tree is built to the partitions' insertion delay, which their timing views carry as clock-tree path arcs.
+Every port register of the block is clocked at one insertion delay, the mean arrival at the top's own registers at
+SS. A partition's registers are clocked at the top's arrival at its clock pin plus the partition's own insertion (the
+mean over its registers in its routed clock figures: about 410 ps in the bank and 420 ps in the walker at SS). After
+the top's tree, each partition clock pin gets buffers in front of it until its registers' mean comes within half a
+buffer delay (12 ps) of the top's. Within each level, port registers must lie within 41.65 ps of the mean at every
+corner.
 ``aclk`` and ``clk`` have aligned edges, so after the tree a chain of buffers at the ``aclk`` port brings the mean
 ``aclk`` arrival to the mean ``clk`` arrival. Over the walker only the vertical M7 is free, so no clock net may join
 the two channels beside it. A load that the tree builder hangs on a buffer across the walker moves to the clock net
@@ -1154,15 +1164,72 @@ two of the M7 tracks kept for chip nets, including the stacks at the partitions'
 Final revision
 ==============
 
-Each bank gains a two-entry stash for rules whose bucket is full. An entry has the rule way format and is compared
-with every probe of its bank beside the ways. The pick of stage 7 then takes the lowest rule ID among the hitting ways
-and stash entries, with ties to the ways before the stash and to the lower entry. A stash write is granted like a row
-write and applied as its marker leaves stage 7, so every probe sees the row and the stash as of its own grant, and a
-rule moved between them is never missed.
+Each bank gains a two-entry stash for rules whose bucket is full. The bank outline and pins, the walker, and the
+top outline and pins stay as they are, so the base revision keeps room for it: the register map reserves the stash
+item kind, stage 7 keeps slack for a wider pick, and the compare region keeps placement headroom to reach at most
+56%. Both revisions are built from one tree with identical limits.
 
-Stash entries are flops without a reset. They survive a core reset like the SRAMs, and software writes all eight
-after power-up before the first root write. The stash adds about 2,300 cells a bank. The bank outline and pins, the
-walker, and the top outline and pins stay as they are, so the base revision keeps room for it: the register map
-reserves the stash registers, stage 7 keeps slack for a wider pick, and the compare region
-keeps placement headroom to reach at most 56%. Both revisions are built from one tree, chosen by a make variable and
-the ``REVISION`` parameter of ``cls_pkg``, with identical limits.
+Selection
+---------
+
+The define ``CLS_FINAL`` sets ``REVISION`` = 1 and ``STASH_ENTRIES`` = 2 in ``cls_pkg``, and the flow passes it
+when its make variable selects the final revision. Without it both are 0.
+The bank adds its stash ports, registers and logic under the same define rather than behind a generate on
+``REVISION``, because even an unused port changes the order of Yosys's netlist. The base revision built from this
+tree therefore gives netlists identical to the frozen ones, which we check at each level by synthesizing it and
+comparing with the frozen netlist. The walker and the top have no stash logic, and the top differs only in the
+revision field of ID.
+
+Entries and compare
+-------------------
+
+An entry has the rule way format (see Rule way and row) and keeps its data bits [150:0]: the masked value, the
+subtable ID, the rule ID and the valid bit. Bits [182:151] and the check bits are written but not kept, because
+the entries are flops. A probe hits an entry when the entry is valid, its subtable ID equals the probe's, and its
+value equals the masked key. Every probe of a bank is compared with both entries of that bank, whatever its row.
+
+The masked key and subtable ID are carried in registers through stages 6 and 7 (268 flops), and the compare is made
+in stage 7 between these registers and the entries. The pick of stage 7 then takes the lowest rule ID among the
+hitting ways and entries. A tie goes to the ways before the stash and to entry 0 before entry 1. Every rule ID
+compare of the pick is made between flops, in parallel with the stash compare, so the stash adds only its match and
+two more candidates to the stage's path. An uncorrectable way still never hits, and the row's ECC status and events
+come from the ways alone. A probe that hits an entry beside an uncorrectable way therefore returns ECC status 2,
+and the walker ends the key with the error result.
+
+Write path
+----------
+
+An entry is written through SELECT kind 4, DATA[0] to DATA[5] and COMMIT (see the interface), which the bank
+receives as STAGE words 0 to 5 and COMMIT_STASH with the entry in ``cfg_addr[0]``. The commit needs staging words
+0 to 5, takes the configuration slot of the arbiter like a row write and so holds off every lookup for that cycle,
+and writes no SRAM. A marker then follows the grant through stages 4 to 7, and the entry is written from staging
+words 0 to 4 as the marker leaves stage 7. ``cfg_done`` follows in the next cycle, four cycles later than for a row
+commit, and the staging words and the entry index stay still until then because the master sends nothing before
+it.
+
+A probe granted in cycle ``g`` compares the stash in cycle ``g`` + 4. A stash commit granted in cycle ``c`` is
+written at the end of cycle ``c`` + 4, and no probe is granted in cycle ``c``. So every probe granted before the
+commit sees the old entry and every probe granted after it the new one, which is also how each probe sees its row.
+The driver moves a rule between its row and the stash by writing the new place first and clearing the old one
+after the first commit's response. Every probe then sees the rule in its row, in the stash or in both, and none
+misses it (R7). Writing the entry at its grant would not do, because a probe granted in cycle ``c`` - 1 reads the
+row in cycle ``c`` and would compare the stash after the entry had changed.
+
+Reset
+-----
+
+The entries are flops without a reset, and their clock gates leave the reset out, so a core reset keeps them like
+the table memories and an AXI reset does not reach them. A core reset clears the marker, so a stash commit caught
+in the pipeline by the reset is lost with the rest of the configuration in flight, and the driver writes it again.
+The entries hold random values after power-up, and software writes all eight, empty (all zero) where unused, before
+the first root write.
+
+Size
+----
+
+The stash adds 575 flops (302 for the entries, 268 for the key registers, the marker and the commit flag), 4 clock
+gates and 1,217 other cells to a bank: 1,796 cells and 293 um2 in synthesis (18,782 cells and 12,220.2 um2 with the
+macros, against 16,986 and 11,926.8 um2 in the base revision). That is within the budget of about 2,300 cells and
+6 points of utilization. Placement grew the base bank's cell area from 2,798 um2 in synthesis to 3,608 um2 at the
+specified point (run bank-14), and at that ratio the stash takes about 380 um2, or 5.3 points, which leaves the
+final bank near 55%. That is an estimate until the final bank's own run reads the figure.

@@ -293,8 +293,157 @@ configuration without the extra bench gives the same 28 of 30. Before the probes
 check-bit rows the top testbench caught 25 of the 30 (83.3%, below the 85% bar) and 19 of the 20 in control
 logic. Line and branch coverage of the bank by the top testbench alone are 100.0% and 98.6%.
 
+Final revision
+==============
+
+Both testbenches follow ``REVISION`` in ``cls_pkg``, so the same runs test either revision, and the final one is
+built with the define ``CLS_FINAL`` (``designs/cls_top_final.json``, ``designs/cls_bank_final.json`` and the
+bank's extra bench in ``signoff/cls_bank_final.toml``). In the final revision every run first writes all eight
+stash entries empty, as the driver does after power-up, and the top testbench's walk compares the two entries of
+the row's bank beside its ways. The base revision refuses a stash commit even when its six words are staged, and
+both refuse one with a word missing.
+
+The bank testbench keeps a copy of both entries. A probe in flight across a stash commit must return the old
+answer when it was granted before the commit and the new one when it was granted after it. The bench finds both
+grants at the pins, because a commit is granted two cycles after its transfer, ahead of every lookup, and a
+probe five cycles before its response. Its final-revision content is:
+
+* Priority. Each entry in turn holds the key of each way with a rule ID below, equal to and above the way's, then
+  a key that no way holds, a key with another subtable ID and an invalid entry. Both entries then hold one key, in
+  both orders of their rule IDs.
+* ECC errors beside a stash hit. A row with an uncorrectable way 0 and a corrected way 2 is probed for each way's
+  key while an entry holds it with a lower rule ID. The answer is the entry's rule with ECC status 2 and the
+  ways' events.
+* Moves under traffic. A rule moves eight times from its row to an entry and back under a stream of probes of its
+  bucket, the new place written before the old one is cleared. No probe misses it
+  (``FIGURE bank_stash_move_misses 0``). Then an entry that alone holds a key changes its answer twelve times
+  under the same stream, so the probes granted next to each commit show whether it was applied in time.
+* Random traffic and the core reset. 15% of the random probes are for an entry's key, on the entry's own row or
+  another, and the reset with requests in flight is followed by such probes, which find the entries as they
+  were.
+
+We showed that the move test fails when the entry is written one cycle earlier or later than the marker's exit
+from stage 7 (write at the end of cycle ``c`` + 2 or ``c`` + 5 for a commit granted in cycle ``c``), each on a
+copy of the RTL. Writing it at the end of cycle ``c`` + 3 gives the same answers as ``c`` + 4, because no probe is
+granted in cycle ``c``, so the bench cannot tell those two apart and need not.
+
+The top testbench adds, in the final revision only:
+
+* ``basic``: a stash commit with nothing staged, with word 5 missing, and with all six words.
+* ``commit``: flow A's rule with a stash copy below, equal to and above its rule ID in each entry of its bank,
+  a key that no row holds hit in one entry and in both, and the hot row's rule moved to the stash and back four
+  times under pool traffic, in the driver's order. Keys in flight across a commit may see either content, and
+  both hold the rule, so a key that misses it fails.
+* ``staging``: a stash item refused after a core reset between its staged words, in each ``aclk`` phase, with and
+  without a new SELECT. A pool key that only the refused entry would hit shows that nothing was written.
+* ``reset_core``, ``reset_axi`` and ``reset_both``: a pool key that only a stash entry holds, so every result of
+  it after each reset shows that the entry was kept.
+* ``ecc_queues``: entry 0 of each bank holds the key of an ECC row's way 0 with a lower rule ID, so the key
+  returns the entry's rule while the way's corrected bit is counted, and entry 1 holds the key of that bank's
+  rows with uncorrectable ways, whose keys still end with the error result. At the end of the run a stash sweep
+  fills one bucket in each bank (a full mask, so the key alone picks the bank) and gives each entry of the bank
+  each way's key with a rule ID one below and one above the way's, so every compare of a way with an entry sees
+  both orders. Both entries then hold a key that no way holds, with rule IDs one apart in both orders, and each
+  entry holds a row's key with its valid bit clear. The keys are chosen so that every value bit of every entry
+  is matched once as 1 and once as 0. The CRC is affine, so a key and its complement always hash one bank apart,
+  and the sweep uses the complement less one key bit whose own CRC term keeps the bank.
+
+Sign-off runs of both revisions
+-------------------------------
+
+``signoff run signoff/LEVEL_final.toml --only lock,design,bench,coverage,mutants -j 3`` for ``cls_top`` and
+``cls_bank``, and ``signoff run signoff/LEVEL.toml`` with the same options on the base revision with the changed
+testbenches:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 18 14 20
+
+   * - Level and revision
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+     - Survivors left
+   * - ``cls_top``, final
+     - 98.9% (979 of 990)
+     - 97.8% (308 of 315)
+     - 28 of 30, 1 set aside
+     - 19 of 20
+     - 15, 18 and 93 (equivalent, as base survivors 13, 17 and 93)
+   * - ``cls_bank``, final
+     - 100.0% (265 of 265)
+     - 98.7% (74 of 75)
+     - 29 of 30 (27 by the top testbench alone)
+     - 20 of 20, 1 set aside
+     - 18 (a push that meets a full queue, equivalent under the interface as base survivor 17)
+   * - ``cls_top``, base
+     - 98.9% (958 of 969)
+     - 97.8% (305 of 312)
+     - 28 of 30, 1 set aside
+     - 19 of 20
+     - 13, 17 and 93 (equivalent, as before)
+   * - ``cls_bank``, base
+     - 100.0% (244 of 244)
+     - 98.6% (71 of 72)
+     - 29 of 30 (28 by the top testbench alone)
+     - 20 of 20, 1 set aside
+     - 17 (equivalent under the interface, as before)
+   * - ``cls_walker``, base
+     - 100.0% (366 of 366)
+     - 100.0% (92 of 92)
+     - 29 of 30, 1 set aside, 1 proved equivalent
+     - 19 of 20, 1 proved equivalent
+     - 20 (port 0 inverts bit 4 of its stop threshold, open) and 107 (equivalent)
+
+Every level gives ``PASS`` for lock, design, bench, coverage and mutants. The final revision's bench figures are
+those of the base: 688.0 Mkeys/s for the stated workload, 1,165.8 and 807.4 Mkeys/s for one and four flows. Its
+twelve runs simulate 348 us and took 30 s together on a loaded machine. The walker is the same in both revisions
+and is signed off in the base one. The bank's final row is from a run before the stash sweep below, and the
+sweep only adds to the top testbench.
+
+A first run of the top's final revision caught 26 of 30 and left two survivors in the new logic. The stash sweep
+of ``ecc_queues`` was written for them, and in the run above both fail ``ecc_queues``:
+
+* 5, ``cls_bank_pick.sv:55``: in ``u_bank0`` bit 2 of way 2's rule ID stuck at 1 in one compare with a later
+  candidate. Only a way and a stash entry that hit one key with rule IDs one apart tell it, and no earlier run
+  had them in every way and entry. Now way 2's key misses where it must return rule 0x2AAA.
+* 10, ``cls_bank_stash.sv:91``: value bit 62 of entry 0 of ``u_bank3`` stuck at 0. The only entry 0 of bank 3
+  that a key hit had that bit clear. Now the entry misses its key, which returns the way's rule 0x5555 where
+  it must return 0x5554.
+
+Survivors 15, 18 and 93 of that run are the equivalents of base survivors 13, 17 and 93 (a stage 6 gate that
+stores the same value, an old head that is always valid, a step bit of a finished slot).
+
+Queue depth
+===========
+
+The define ``CLS_QUEUE_DEPTH`` sets ``QUEUE_DEPTH`` (6 without it), so that other depths can be built from the
+same tree. ``tb/depth_rate.sh DEPTH`` runs the top testbench's ``workload`` run through signoff's bench on the
+base revision at that depth, and prints its figures. Both depths pass the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``QUEUE_DEPTH``
+     - ``FIGURE mkeys_per_s``
+     - Cycles of the stream
+   * - 6
+     - 688.0
+     - 7,113
+   * - 8
+     - 686.8
+     - 7,123
+
+The stated workload gains nothing from the deeper queues. Its average load is far below a port's credit loop
+(see the specification, Queue depth and credits), and the two extra entries only change the order of some grants.
+
 Open items
 ==========
+
+* Walker survivor 20 (``cls_walker_port.sv:347``, port 0's ``hash_best[4]`` inverted) also survived the walker's
+  run on walker RTL 6 before the stash work, so it predates the final revision. It shifts port 0's stop
+  threshold by 16 and has no test yet.
 
 * The six survivors marked equivalent stay in signoff's notes. Each is redundant logic, a value that no output
   reads or a case that the interface rules out, and the bars allow for them.

@@ -15,6 +15,11 @@ NODES = 1024
 ROWS = 1024
 WAYS = 4
 
+# REVISIONS
+BASE = 0
+FINAL = 1
+STASH_ENTRIES = 2                # per bank, final revision only
+
 KEY_MASK = (1 << KEY_W) - 1
 ADDR_MASK = NODES - 1
 RULE_ERROR = 0xFFFF
@@ -220,20 +225,24 @@ class Walk:
 
 
 class Tables:
-    def __init__(self):
+    def __init__(self, revision=BASE):
+        self.revision = revision
         self.nodes = [None] * NODES
         self.rows = [None] * ROWS
         self.descs = [None] * SUBTABLES
         self.best = [None] * SUBTABLES
         self.root = EMPTY_ROOT
+        self.stash = [[None] * STASH_ENTRIES for _ in range(BANKS)] if revision == FINAL else None
 
     def copy(self):
-        other = Tables()
+        other = Tables(self.revision)
         other.nodes = list(self.nodes)
         other.rows = list(self.rows)
         other.descs = list(self.descs)
         other.best = list(self.best)
         other.root = self.root
+        if self.stash is not None:
+            other.stash = [list(entries) for entries in self.stash]
         return other
 
     # writes as committed: stored words with their check bits
@@ -249,6 +258,22 @@ class Tables:
 
     def write_root(self, data):
         self.root = data & ((1 << NODE_DATA_W) - 1)
+
+    # A stash entry is written as a stored way. It keeps the data bits and has no check
+    # bits, and the base revision refuses the write.
+    def write_stash(self, bank, entry, word):
+        if self.revision != FINAL:
+            return False
+        self.stash[bank][entry] = bits(word, 0, WAY_DATA_W)
+        return True
+
+    def stash_entries(self, bank):
+        if self.revision != FINAL:
+            return []
+        entries = self.stash[bank]
+        if None in entries:
+            raise KeyError(f"stash of bank {bank} read before it was written")
+        return entries
 
     def read_node(self, address):
         word = self.nodes[address]
@@ -271,12 +296,17 @@ class Tables:
         corrected = 0
         uncorrectable = 0
         best = None
+        candidates = []
         for status, data in self.read_row(address):
             if status == CORRECTED:
                 corrected += 1
             if status == UNCORRECTABLE:
                 uncorrectable += 1
                 continue
+            candidates.append(data)
+        # The stash entries of the row's bank are compared beside its ways, whatever the row.
+        candidates += self.stash_entries(address & 3)
+        for data in candidates:
             hit = (bits(data, WAY_VALID, 1) == 1
                    and bits(data, WAY_SUB_LSB, 6) == sub
                    and bits(data, 0, KEY_W) == masked)
@@ -332,8 +362,8 @@ class Result:
 
 
 class Classifier:
-    def __init__(self, tables=None):
-        self.tables = tables if tables is not None else Tables()
+    def __init__(self, tables=None, revision=BASE):
+        self.tables = tables if tables is not None else Tables(revision)
         self.window = deque(maxlen=MERGE_KEYS)
         self.clear_counters()
         self.accesses = 0

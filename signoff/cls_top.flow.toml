@@ -2,9 +2,9 @@
 related_clocks = [["clk", "aclk"]]
 
 [files]
-synth = "build/cls_top/synth.v"
-odb = "build/cls_top/final.odb"
-gds = "build/cls_top/final.gds"
+synth = "$build/cls_top/synth.v"
+odb = "$build/cls_top/final.odb"
+gds = "$build/cls_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -43,19 +43,19 @@ reason = "every register is a 32-bit word at a word address, so address bits 1:0
 what = "constant_output"
 names = ["axi_bresp[0]", "axi_rresp[0]", "axi_rdata[20]", "axi_rdata[21]", "axi_rdata[23]",
          "axi_rdata[26]", "axi_rdata[27]", "axi_rdata[28]", "axi_rdata[29]"]
-reason = "bit 0 of a response is 0 in both OKAY and SLVERR, and these read-data bits are reserved in every readable register of the base revision"
+reason = "bit 0 of a response is 0 in both OKAY and SLVERR, and these read-data bits are reserved in every readable register of both revisions"
 
 [[macro]]
 name = "cls_bank"
-lef = "build/abstracts/cls_bank.lef"
-gds = "build/cls_bank/final.gds"
-lib = { slow = "build/abstracts/cls_bank_WC.lib", typical = "build/abstracts/cls_bank_TC.lib", fast = "build/abstracts/cls_bank_BC.lib" }
+lef = "$build/abstracts/cls_bank.lef"
+gds = "$build/cls_bank/final.gds"
+lib = { slow = "$build/abstracts/cls_bank_WC.lib", typical = "$build/abstracts/cls_bank_TC.lib", fast = "$build/abstracts/cls_bank_BC.lib" }
 
 [[macro]]
 name = "cls_walker"
-lef = "build/abstracts/cls_walker.lef"
-gds = "build/cls_walker/final.gds"
-lib = { slow = "build/abstracts/cls_walker_WC.lib", typical = "build/abstracts/cls_walker_TC.lib", fast = "build/abstracts/cls_walker_BC.lib" }
+lef = "$build/abstracts/cls_walker.lef"
+gds = "$build/cls_walker/final.gds"
+lib = { slow = "$build/abstracts/cls_walker_WC.lib", typical = "$build/abstracts/cls_walker_TC.lib", fast = "$build/abstracts/cls_walker_BC.lib" }
 
 # SRAMs inside the partitions
 [[macro]]

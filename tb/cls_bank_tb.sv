@@ -121,6 +121,8 @@ module cls_bank_tb;
   logic [767:0] rows  [256];
   logic [63:0]  nodes [256];
   logic [127:0] row_value [256][4];        // values of the valid ways, for keys that hit
+  logic [182:0] stash [2];                 // final revision: entry data in the rule way format
+  int           stash_row [2];             // row whose way an entry copies, for probes that hit both
 
   // REQUESTS AND RESPONSES OWED
   typedef struct {
@@ -133,6 +135,8 @@ module cls_bank_tb;
     logic [65:0]  response;                // expected, slot included
     logic [65:0]  other;                   // the other content of a row being written
     bit           either;
+    logic [65:0]  stash_other;             // the answer with the stash entry being written
+    bit           stash_either;
     int           ce;
     int           ue;
   } request_t;
@@ -152,9 +156,12 @@ module cls_bank_tb;
   int       max_latency;                   // of probes
   bit       check_exact;                   // idle bank: latency and credit timing are exact
 
-  function automatic logic [65:0] expect_probe(logic [767:0] row_word, logic [127:0] key, int sub,
+  // The stash entries of the final revision are compared beside the ways, whatever the row.
+  function automatic logic [65:0] expect_probe(logic [767:0] row_word, logic [182:0] entry0,
+                                               logic [182:0] entry1, logic [127:0] key, int sub,
                                                int slot, output int ce, output int ue);
     logic [182:0] way;
+    logic [182:0] entry;
     logic [15:0]  best;
     bit           found;
     int           status;
@@ -169,6 +176,13 @@ module cls_bank_tb;
       if (status == 2) ue++;
       if (status != 2 && way[150] && int'(way[133:128]) == sub && way[127:0] == key) begin
         if (!found || way[149:134] < best) best = way[149:134];
+        found = 1'b1;
+      end
+    end
+    for (int e = 0; e < STASH_ENTRIES; e++) begin
+      entry = (e == 0) ? entry0 : entry1;
+      if (entry[150] && int'(entry[133:128]) == sub && entry[127:0] == key) begin
+        if (!found || entry[149:134] < best) best = entry[149:134];
         found = 1'b1;
       end
     end
@@ -203,6 +217,7 @@ module cls_bank_tb;
     r.sub = probe ? sub : 0;
     r.index = index;
     r.either = 1'b0;
+    r.stash_either = 1'b0;
     case (port)
       0: waiting0.push_back(r);
       1: waiting1.push_back(r);
@@ -242,6 +257,15 @@ module cls_bank_tb;
   int           write_row;
   logic [767:0] write_data;
 
+  // Stash entry being written. A probe sees the entry as of its own grant: the commit is granted
+  // two cycles after its transfer, ahead of every lookup, and a probe five cycles before its
+  // response, so a probe in flight must see the new entry exactly when it is answered more than
+  // five cycles after the commit's grant.
+  bit           stash_open;
+  logic [182:0] stash_next [2];
+  longint       stash_grant;
+  int           stash_misses;
+
   // CLK DOMAIN: REQUESTS, CREDITS, RESPONSES
   bit                     pause;
   int                     request_percent;
@@ -257,6 +281,7 @@ module cls_bank_tb;
     request_t r;
     int slot;
     logic [65:0] got;
+    logic [65:0] want;
     int ce;
     int ue;
 
@@ -287,9 +312,11 @@ module cls_bank_tb;
                          cycle - r.presented, RSP_CYCLES));
         // A syndrome that is no column flips nothing, so an uncorrectable node returns its data as read.
         if (!r.probe) got[56] = 1'b0;
-        if (got != r.response && !(r.either && got == r.other))
+        want = (r.stash_either && cycle > stash_grant + 5) ? r.stash_other : r.response;
+        if (r.probe && want[56] && !got[56]) stash_misses++;
+        if (got != want && !(r.either && got == r.other))
           fail($sformatf("%s index %0d slot %0d: response %h, expected %h",
-                         r.probe ? "probe" : "fetch", r.index, slot, got, r.response));
+                         r.probe ? "probe" : "fetch", r.index, slot, got, want));
         if (r.probe) begin
           ce = int'(evt_row_ce);
           ue = int'(evt_row_ue);
@@ -313,10 +340,14 @@ module cls_bank_tb;
         r.slot = next_slot;
         r.presented = cycle + 1;
         if (r.probe) begin
-          r.response = expect_probe(rows[r.index], r.key, r.sub, r.slot, r.ce, r.ue);
+          r.response = expect_probe(rows[r.index], stash[0], stash[1], r.key, r.sub, r.slot, r.ce, r.ue);
           if (write_open && write_row == r.index) begin
             r.either = 1'b1;
-            r.other = expect_probe(write_data, r.key, r.sub, r.slot, ce, ue);
+            r.other = expect_probe(write_data, stash[0], stash[1], r.key, r.sub, r.slot, ce, ue);
+          end
+          if (stash_open) begin
+            r.stash_either = 1'b1;
+            r.stash_other = expect_probe(rows[r.index], stash_next[0], stash_next[1], r.key, r.sub, r.slot, ce, ue);
           end
         end else begin
           r.response = expect_fetch(nodes[r.index], r.slot, r.ce, r.ue);
@@ -353,6 +384,7 @@ module cls_bank_tb;
     do begin
       @(pre_clk);
       taken = cfg_ready;
+      if (taken && op == CFG_COMMIT_STASH) stash_grant = cycle + 2;
       @(post_clk);
       if (++waited > 1000) begin
         fail("cfg_ready never rose");
@@ -385,7 +417,7 @@ module cls_bank_tb;
     for (int s = 0; s < 64; s++) begin
       if (slot_busy[s] && sent[s].probe && sent[s].index == index) begin
         sent[s].either = 1'b1;
-        sent[s].other = expect_probe(data, sent[s].key, sent[s].sub, s, ce, ue);
+        sent[s].other = expect_probe(data, stash[0], stash[1], sent[s].key, sent[s].sub, s, ce, ue);
       end
     end
     cfg_send(CFG_COMMIT_A, index, commit_data(index), error);
@@ -400,6 +432,33 @@ module cls_bank_tb;
     cfg_send(CFG_COMMIT_B, index, commit_data(index), error);
     if (error != want_error) fail($sformatf("node %0d commit error %0b, expected %0b", index, error, want_error));
     if (!error) nodes[index] = data;
+  endtask
+
+  // A stash entry is staged as a rule way in words 0 to 5, check bits included, which the
+  // stash does not use.
+  task automatic write_stash_word(int entry, logic [182:0] data, bit want_error = 1'b0, int skip = -1);
+    bit error;
+    int ce;
+    int ue;
+    logic [191:0] stored;
+    stored = way_word(data);
+    for (int w = 0; w < 6; w++) if (w != skip) cfg_send(CFG_STAGE, w, stored[32 * w +: 32], error);
+    stash_next[0] = stash[0];
+    stash_next[1] = stash[1];
+    if (!want_error) stash_next[entry] = data;
+    stash_grant = 64'h7FFF_FFFF_FFFF_FFFF;
+    stash_open = 1'b1;
+    for (int s = 0; s < 64; s++) begin
+      if (slot_busy[s] && sent[s].probe) begin
+        sent[s].stash_either = 1'b1;
+        sent[s].stash_other = expect_probe(rows[sent[s].index], stash_next[0], stash_next[1], sent[s].key,
+                                           sent[s].sub, s, ce, ue);
+      end
+    end
+    cfg_send(CFG_COMMIT_STASH, entry, commit_data(entry + 256), error);
+    if (error != want_error) fail($sformatf("stash entry %0d commit error %0b, expected %0b", entry, error, want_error));
+    if (!error) stash[entry] = data;
+    stash_open = 1'b0;
   endtask
 
   // TABLE
@@ -453,6 +512,10 @@ module cls_bank_tb;
     index = below(256);
     if (below(100) < fetch_percent) begin
       queue_request(port, 1'b0, '0, 0, index);
+    end else if (REVISION == 1 && below(100) < 15) begin
+      way = below(2);
+      if (below(2) == 0) index = stash_row[way];
+      queue_request(port, 1'b1, stash[way][127:0], int'(stash[way][133:128]), index);
     end else begin
       way = below(4);
       void'(way_decode(rows[index][192 * way +: 192], data));
@@ -633,11 +696,124 @@ module cls_bank_tb;
     write_node_word(row, node);
   endtask
 
+  // STASH
+  // Final revision. Each entry in turn holds the key of a way with a rule ID below, equal to and
+  // above the way's, then a key that no way holds, then one with another subtable ID, and both
+  // entries hold one key. Every probe's answer follows the shadow, so each case is checked as it
+  // is answered.
+  task automatic stash_priority();
+    logic [767:0] data;
+    logic [127:0] value [4];
+    logic [182:0] other;
+    int row;
+    int rules [3] = '{1495, 1500, 1505};
+    wait_idle();
+    request_percent = 100;
+    row = 90;
+    data = '0;
+    for (int w = 0; w < 4; w++) begin
+      value[w] = draw_wide();
+      data[192 * w +: 192] = way_word(way_data(value[w], w, 1200 + 100 * w));
+    end
+    write_row_word(row, data);
+    for (int entry = 0; entry < 2; entry++) begin
+      write_stash_word(1 - entry, '0);
+      for (int w = 0; w < 4; w++) begin
+        foreach (rules[i]) begin
+          write_stash_word(entry, way_data(value[w], w, rules[i] - 300 + 100 * w));
+          for (int p = 0; p < PORTS; p++) queue_request(p, 1'b1, value[w], w, row);
+          wait_idle();
+        end
+      end
+      write_stash_word(entry, way_data(draw_wide(), 2, 77));
+      queue_request(0, 1'b1, stash[entry][127:0], 2, row);
+      queue_request(1, 1'b1, stash[entry][127:0], 3, row);
+      write_stash_word(entry, way_data(value[3], 2, 1000));
+      queue_request(2, 1'b1, value[3], 3, row);
+      other = way_data(value[3], 3, 900);
+      other[150] = 1'b0;
+      write_stash_word(entry, other);
+      queue_request(0, 1'b1, value[3], 3, row);
+      wait_idle();
+    end
+    for (int order = 0; order < 2; order++) begin
+      write_stash_word(order, way_data(value[2], 2, 1250));
+      write_stash_word(1 - order, way_data(value[2], 2, 1240));
+      for (int p = 0; p < PORTS; p++) queue_request(p, 1'b1, value[2], 2, row);
+      write_stash_word(1 - order, way_data(value[2], 2, 1250));
+      for (int p = 0; p < PORTS; p++) queue_request(p, 1'b1, value[2], 2, row);
+      wait_idle();
+    end
+
+    // ECC errors in the ways beside a stash hit: way 0 uncorrectable, way 2 corrected
+    data[5:4] ^= 2'b11;
+    data[384 + 17] ^= 1'b1;
+    write_row_word(row, data);
+    for (int w = 0; w < 4; w++) begin
+      write_stash_word(w % 2, way_data(value[w], w, 1100 + w));
+      queue_request(w % 3, 1'b1, value[w], w, row);
+      wait_idle();
+    end
+  endtask
+
+  // A rule moves between a row and the stash under a stream of probes of its bucket, in the
+  // driver's order: the new place is written before the old one is cleared. Every probe sees
+  // the row and the stash as of its own grant, so none of them misses the rule.
+  task automatic stash_moves();
+    logic [767:0] with_rule;
+    logic [767:0] without_rule;
+    logic [127:0] value;
+    logic [182:0] rule;
+    logic [182:0] empty;
+    int row;
+    int entry;
+    wait_idle();
+    row = 150;
+    value = draw_wide();
+    rule = way_data(value, 9, 4321);
+    empty = rule;
+    empty[150] = 1'b0;
+    without_rule = '0;
+    for (int w = 0; w < 4; w++) without_rule[192 * w +: 192] = way_word(way_data(draw_wide(), 9, 2000 + w));
+    with_rule = without_rule;
+    with_rule[192 * 3 +: 192] = way_word(rule);
+    write_row_word(row, with_rule);
+    stash_misses = 0;
+    request_percent = 80;
+    for (int round = 0; round < 8; round++) begin
+      entry = round % 2;
+      for (int i = 0; i < 270; i++) queue_request(i % 3, 1'b1, value, 9, row);
+      repeat (4 + below(8)) @(post_clk);
+      write_stash_word(entry, rule);
+      write_row_word(row, without_rule);
+      repeat (below(6)) @(post_clk);
+      write_row_word(row, with_rule);
+      write_stash_word(entry, empty);
+      wait_idle();
+    end
+    $display("FIGURE bank_stash_move_misses %0d", stash_misses);
+    if (stash_misses != 0) fail($sformatf("%0d probes missed a rule moved between the stash and its row", stash_misses));
+
+    // An entry that alone holds the key changes its answer under the same stream, so the probes
+    // granted just before and just after each commit tell whether it was applied in time.
+    value = draw_wide();
+    for (int round = 0; round < 12; round++) begin
+      entry = round % 2;
+      rule = way_data(value, 9, 4000 + round);
+      rule[150] = round % 3 != 2;
+      for (int i = 0; i < 60; i++) queue_request(i % 3, 1'b1, value, 9, row);
+      repeat (6 + below(6)) @(post_clk);
+      write_stash_word(entry, rule);
+      wait_idle();
+    end
+  endtask
+
   // MAIN
   int      seed;
 
   initial begin
     bit error;
+    logic [182:0] entry_data;
     init_codes();
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_state = 64'hC0FF_EE12_3456_789B ^ (64'(seed) << 7);
@@ -660,6 +836,12 @@ module cls_bank_tb;
     max_latency = 0;
     check_exact = 1'b0;
     write_open = 1'b0;
+    stash_open = 1'b0;
+    stash_misses = 0;
+    for (int e = 0; e < 2; e++) begin
+      stash[e] = '0;
+      stash_row[e] = 0;
+    end
     for (int p = 0; p < PORTS; p++) begin
       credits[p] = QUEUE_DEPTH;
       last_credit[p] = 0;
@@ -680,14 +862,35 @@ module cls_bank_tb;
     write_node_word(9, random_node());
     cfg_send(CFG_COMMIT_B, 9, 32'h0, error);
     if (!error) fail("a node commit with nothing staged was performed");
-    cfg_send(CFG_COMMIT_STASH, 0, 32'h0, error);
-    if (error != (REVISION == 0)) fail("stash commit answer does not match the revision");
+    // The base revision refuses a stash commit whatever was staged. The final one needs words 0
+    // to 5, and software writes both entries after power-up.
+    for (int e = 0; e < 2; e++) begin
+      void'(way_decode(rows[10 + e][0 +: 192], entry_data));
+      entry_data[149:134] = 16'(below(300));
+      entry_data[150] = 1'b1;
+      stash_row[e] = 10 + e;
+      write_stash_word(e, entry_data, REVISION == 0);
+    end
+    if (REVISION == 1) begin
+      write_stash_word(1, way_data(draw_wide(), 1, 5), 1'b1, 3);
+      cfg_send(CFG_COMMIT_STASH, 1, 32'h0, error);
+      if (!error) fail("a stash commit with nothing staged was performed");
+    end
 
     flip_sweep();
     timing_checks();
     saturation();
     aging();
     write_under_traffic();
+    if (REVISION == 1) begin
+      stash_priority();
+      stash_moves();
+      void'(way_decode(rows[10][0 +: 192], entry_data));
+      entry_data[150] = 1'b1;
+      write_stash_word(0, entry_data);
+      write_stash_word(1, way_data(row_value[11][1], 1, 3));
+      stash_row[1] = 11;
+    end
 
     // random traffic on every port with random rates
     request_percent = 60;

@@ -172,6 +172,7 @@ module cls_tb;
   logic [255:0] shadow_desc [64];
   logic [15:0]  shadow_best [64];
   logic [55:0]  shadow_root;
+  logic [182:0] shadow_stash [8];          // final revision, entry 2b + e of bank b
   bit           node_written [1024];
   bit           row_written  [1024];
   bit           desc_written [64];
@@ -209,6 +210,12 @@ module cls_tb;
     return shadow_best[sub];
   endfunction
 
+  function automatic logic [182:0] stash_at(int index, bit with_change);
+    if (with_change && change_valid && change_kind == KIND_STASH && change_index == index)
+      return change_data[182:0];
+    return shadow_stash[index];
+  endfunction
+
   function automatic logic [55:0] root_at(bit with_change);
     if (with_change && change_valid && change_kind == KIND_ROOT) return change_data[55:0];
     return shadow_root;
@@ -229,6 +236,7 @@ module cls_tb;
         shadow_best[index] = data[157:142];
         desc_written[index] = 1'b1;
       end
+      KIND_STASH: shadow_stash[index] = data[182:0];
       default: shadow_root = data[55:0];
     endcase
   endfunction
@@ -272,6 +280,7 @@ module cls_tb;
     logic [255:0] desc;
     logic [767:0] row_word;
     logic [182:0] way;
+    logic [182:0] entry;
     logic [127:0] masked;
     int           status;
     int           fetched;
@@ -328,6 +337,14 @@ module cls_tb;
         if (status == 2) uncorrectable++;
         if (status != 2 && way[150] && int'(way[133:128]) == sub[i] && way[127:0] == masked) begin
           if (!found || way[149:134] < best) best = way[149:134];
+          found = 1'b1;
+        end
+      end
+      // The two stash entries of the row's bank are compared beside its ways.
+      for (int e = 0; e < STASH_ENTRIES; e++) begin
+        entry = stash_at(2 * int'(address[1:0]) + e, with_change);
+        if (entry[150] && int'(entry[133:128]) == sub[i] && entry[127:0] == masked) begin
+          if (!found || entry[149:134] < best) best = entry[149:134];
           found = 1'b1;
         end
       end
@@ -1256,6 +1273,10 @@ module cls_tb;
       wait_cycles(40 + below(main_random, 80));
       write_item(KIND_NODE, 7, {704'b0, node_word(leaf7_version[(round + 1) % 2])});
     end
+    if (REVISION == 1) begin
+      stash_priority();
+      stash_moves();
+    end
     wait_cycles(200);
     drain();
     check_counters(-1);
@@ -1275,6 +1296,7 @@ module cls_tb;
     logic [767:0] node_new;
     logic [767:0] desc_new;
     int           hits_before;
+    int           lone_index;
     build_table();
     load_table();
     ready_percent = 100;
@@ -1295,6 +1317,10 @@ module cls_tb;
         staged_reset(KIND_NODE, 6, node_new, 0, phase, reselect);
         staged_reset(KIND_DESC, 3, desc_new, 3, phase, reselect);
         staged_reset(KIND_ROOT, 0, {712'b0, root_version[1]}, 0, phase, reselect);
+        if (REVISION == 1) begin
+          lone_index = stash_lone(1, 1, 16'h0ABC);
+          staged_reset(KIND_STASH, lone_index, lone_entry, 2, phase, reselect);
+        end
       end
     end
 
@@ -1371,6 +1397,7 @@ module cls_tb;
     int length;
     build_table();
     load_table();
+    if (REVISION == 1) stash_kept();
     ready_percent = 80;
     gap_percent = 0;
     traffic_mode = 0;
@@ -1390,6 +1417,7 @@ module cls_tb;
     logic [31:0] data;
     build_table();
     load_table();
+    if (REVISION == 1) stash_kept();
     ready_percent = 80;
     traffic_mode = 0;
     traffic_on = 1'b1;
@@ -1412,6 +1440,7 @@ module cls_tb;
   task automatic run_reset_both();
     build_table();
     load_table();
+    if (REVISION == 1) stash_kept();
     ready_percent = 80;
     traffic_mode = 0;
     traffic_on = 1'b1;
@@ -1552,8 +1581,14 @@ module cls_tb;
     read_expect(16'h0020, data, RESP_SLVERR);
     if (data != 0) fail("unmapped read returns data");
     read_check(REG_DATA + 16'd8, 32'h0, "DATA");
+    // A stash entry needs words 0 to 5, and the base revision refuses it even then.
     write_expect(REG_SELECT, select_word(KIND_STASH, 0));
+    commit(KIND_STASH, 0, '0, RESP_SLVERR);
+    stage_words(KIND_STASH, '0, 0, 4);
+    commit(KIND_STASH, 0, '0, RESP_SLVERR);
+    stage_words(KIND_STASH, '0, 0, 5);
     commit(KIND_STASH, 0, '0, REVISION == 0 ? RESP_SLVERR : RESP_OKAY);
+    stash_power_up();
     for (int kind = 5; kind < 8; kind++) begin
       write_expect(REG_SELECT, select_word(kind, 1));
       commit(kind, 1, '0, RESP_SLVERR);
@@ -1663,6 +1698,7 @@ module cls_tb;
       row_written[i] = 1'b0;
     end
     for (int i = 0; i < 64; i++) desc_written[i] = 1'b0;
+    for (int i = 0; i < 8; i++) shadow_stash[i] = '0;
     clear_expected_counts();
 
     // both resets at their minimum length from the first edge
@@ -1679,6 +1715,7 @@ module cls_tb;
     wait_cycles(2);
 
     $display("run %s, seed %0d, period %0.3f ns", test, seed, period_ns);
+    if (test != "basic") stash_power_up();
     case (test)
       "workload":     run_workload();
       "flows":        run_flows();

@@ -639,6 +639,7 @@
     check_counters(-1);
     build_ecc_table();
     load_ecc_table();
+    if (REVISION == 1) stash_ecc();
     clear_counters();
     ecc_traffic(5200);
     check_counters(-1);
@@ -651,6 +652,7 @@
     clear_counters();
     for (int x = 0; x < 4; x++) bursts(x, x == 0);
     check_counters(-1);
+    if (REVISION == 1) stash_sweep();
     read_across_reset();
   endtask
 
@@ -886,4 +888,199 @@
     end
     if (!(probed[0] && probed[1] && probed[2])) fail("bench: a port never took the probing role");
     check_counters(-1);
+  endtask
+
+  // STASH
+  // Final revision. Software writes all eight entries after power-up, empty where unused.
+  logic [767:0] lone_entry;
+
+  task automatic stash_power_up();
+    if (REVISION == 1) begin
+      for (int i = 0; i < 8; i++) write_item(KIND_STASH, i, {576'b0, way_word('0)});
+    end
+  endtask
+
+  function automatic logic [767:0] stash_item(logic [182:0] data);
+    return {576'b0, way_word(data)};
+  endfunction
+
+  function automatic int image_bank(int sub, logic [127:0] key);
+    return int'(bucket_row(image_desc(sub, 0), key)) % 4;
+  endfunction
+
+  // A new key that no row holds replaces pool key p, and lone_entry becomes an entry of the
+  // bank of its first probe that hits it. The function returns the entry's index.
+  function automatic int stash_lone(int entry, int p, logic [15:0] rule);
+    logic [127:0] key;
+    logic [55:0]  leaf;
+    int           sub;
+    do begin
+      key = draw_key(main_random);
+      leaf = image_leaf_of(key);
+    end while (leaf[2:0] == 3'd0);
+    sub = int'(leaf[8:3]);
+    pool[p] = key;
+    lone_entry = stash_item(way_data(key & image_mask[sub], sub, int'(rule)));
+    return 2 * image_bank(sub, key) + entry;
+  endfunction
+
+  // Flow A hits subtable 2 under leaf 7. Each entry of its bank in turn holds flow A's rule
+  // with a rule ID below, equal to and above the way's, and then a key that no row holds is
+  // hit in the stash alone, in one entry and in both.
+  task automatic stash_priority();
+    logic [127:0] masked;
+    logic [127:0] lone;
+    int           bank;
+    int           index;
+    write_item(KIND_NODE, 7, {704'b0, node_word(leaf7_version[0])});
+    masked = flow_a & image_mask[2];
+    bank = image_bank(2, flow_a);
+    ready_percent = 100;
+    traffic_a = flow_a;
+    traffic_mode = 1;
+    for (int e = 0; e < 2; e++) begin
+      for (int offset = -1; offset <= 1; offset++) begin
+        write_item(KIND_STASH, 2 * bank + e, stash_item(way_data(masked, 2, int'(flow_a_rule[0]) + offset)));
+        wait_cycles(60 + below(main_random, 60));
+      end
+      write_item(KIND_STASH, 2 * bank + e, stash_item('0));
+    end
+
+    do lone = draw_key(main_random); while (lone == flow_a);
+    lone[1:0] = 2'b11;
+    masked = lone & image_mask[2];
+    bank = image_bank(2, lone);
+    traffic_a = lone;
+    write_item(KIND_STASH, 2 * bank, stash_item(way_data(masked, 2, 16'h0A60)));
+    wait_cycles(60 + below(main_random, 60));
+    write_item(KIND_STASH, 2 * bank + 1, stash_item(way_data(masked, 2, 16'h0A55)));
+    wait_cycles(60 + below(main_random, 60));
+    write_item(KIND_STASH, 2 * bank, stash_item(way_data(masked, 2, 16'h0A50)));
+    wait_cycles(60 + below(main_random, 60));
+    for (int e = 0; e < 2; e++) write_item(KIND_STASH, 2 * bank + e, stash_item('0));
+    traffic_a = flow_a;
+    traffic_mode = 0;
+  endtask
+
+  // A rule of the hot row moves to the stash and back under pool traffic that hits it, in the
+  // driver's order: the new place is written before the old one is cleared. Keys in flight
+  // across a commit may see the content before or after it, and both hold the rule, so a key
+  // that misses it fails.
+  task automatic stash_moves();
+    logic [767:0] without_rule;
+    int           bank;
+    bank = hot_row % 4;
+    without_rule = image_row(hot_row);
+    without_rule[192 * hot_way +: 192] = '0;
+    traffic_mode = 0;
+    ready_percent = 100;
+    for (int round = 0; round < 4; round++) begin
+      write_item(KIND_STASH, 2 * bank + round % 2, stash_item(image_way[hot_row][hot_way]));
+      write_item(KIND_ROW, hot_row, without_rule);
+      wait_cycles(below(main_random, 40));
+      write_item(KIND_ROW, hot_row, image_row(hot_row));
+      write_item(KIND_STASH, 2 * bank + round % 2, stash_item('0));
+      wait_cycles(below(main_random, 40));
+    end
+  endtask
+
+  // Before the resets of a reset run, pool key 1 is replaced by a key that hits only a stash
+  // entry, so every result of it after a reset shows that the entry was kept.
+  task automatic stash_kept();
+    int index;
+    index = stash_lone(1, 1, 16'h0ABD);
+    write_item(KIND_STASH, index, lone_entry);
+  endtask
+
+  // Entry 0 of each bank holds the key of way 0 of an ECC row of that bank, whose stored way
+  // carries a single flip, with a lower rule ID. Entry 1 holds the key of the rows with
+  // uncorrectable ways in that bank, so those keys still end with the error result.
+  task automatic stash_ecc();
+    int k;
+    for (int b = 0; b < 4; b++) begin
+      write_item(KIND_STASH, 2 * b, stash_item(way_data(ecc_key[b][0] & ecc_mask, ECC_SUB, 100 + b)));
+      k = (b + 3) % 4;
+      write_item(KIND_STASH, 2 * b + 1, stash_item(way_data('0, UE_SUB + k, 5 + k)));
+    end
+  endtask
+
+  // STASH SWEEP
+  // A subtable with a full mask has one bucket in each bank. Way w of the bucket in bank b holds key
+  // K[b][w] with a rule ID of alternating bits, and each entry of that bank in turn holds the same key
+  // one below and one above it, so the pick's compare of every way with every entry sees both orders
+  // by one. Both entries then hold K[b][0] ^ FLIP alone, and the two entries are compared by one.
+  // The CRC is affine, so ~K always hashes one bank away, and FLIP is the complement less one key
+  // bit whose own CRC term keeps the bank. K[b][1] differs from K[b][0] in that bit, so every value
+  // bit of every entry matches once as 1 and once as 0. Last, each entry holds a key of the row with
+  // its valid bit clear.
+  localparam int SWEEP_BASE = 1000;     // bank rows 250
+
+  task automatic stash_sweep();
+    logic [127:0] keys [4][4];
+    logic [767:0] word;
+    logic [255:0] desc;
+    logic [127:0] key;
+    logic [127:0] flip;
+    logic [182:0] data;
+    logic [15:0]  rule;
+    int           fill [4];
+    int           bank;
+    int           kept;
+
+    kept = 0;
+    while (kept < 127 && ((crc32c(128'd1 << kept) ^ crc32c('0)) & 32'h3) != 32'h1) kept++;
+    flip = ~(128'd1 << kept);
+    desc = descriptor('1, SWEEP_BASE, 2, 0);
+    for (int b = 0; b < 4; b++) fill[b] = 0;
+    while (fill[0] + fill[1] + fill[2] + fill[3] < 16) begin
+      key = draw_key(main_random);
+      bank = int'(bucket_row(desc, key)) % 4;
+      if (fill[bank] == 1 && key[kept] == keys[bank][0][kept]) continue;
+      if (fill[bank] < 4) begin
+        keys[bank][fill[bank]] = key;
+        fill[bank]++;
+      end
+    end
+    for (int b = 0; b < 4; b++)
+      if (int'(bucket_row(desc, keys[b][0] ^ flip)) % 4 != b) fail("bench: the sweep's flipped key leaves its bank");
+    image_root = node_leaf(1, CHECK_SUB, 0, 0, 0);
+    write_item(KIND_ROOT, 0, {712'b0, image_root});
+    write_item(KIND_DESC, CHECK_SUB, {512'b0, desc});
+    for (int b = 0; b < 4; b++) begin
+      word = '0;
+      for (int w = 0; w < 4; w++)
+        word[192 * w +: 192] = way_word(way_data(keys[b][w], CHECK_SUB, (w % 2) ? 16'h5555 : 16'h2AAA));
+      write_item(KIND_ROW, SWEEP_BASE + b, word);
+    end
+
+    for (int b = 0; b < 4; b++) begin
+      for (int w = 0; w < 4; w++) begin
+        rule = (w % 2) ? 16'h5555 : 16'h2AAA;
+        for (int e = 0; e < 2; e++) begin
+          for (int offset = -1; offset <= 1; offset += 2) begin
+            write_item(KIND_STASH, 2 * b + e, stash_item(way_data(keys[b][w], CHECK_SUB, int'(rule) + offset)));
+            feed_key(keys[b][w]);
+            retire_within(2000, "stash sweep");
+          end
+        end
+      end
+
+      // K[b][0] ^ FLIP in both entries, in both orders of their rule IDs, then the valid bits clear
+      key = keys[b][0] ^ flip;
+      write_item(KIND_STASH, 2 * b, stash_item(way_data(key, CHECK_SUB, 16'h0F0F)));
+      write_item(KIND_STASH, 2 * b + 1, stash_item(way_data(key, CHECK_SUB, 16'h0F0E)));
+      feed_key(key);
+      retire_within(2000, "stash sweep");
+      write_item(KIND_STASH, 2 * b + 1, stash_item(way_data(key, CHECK_SUB, 16'h0F10)));
+      feed_key(key);
+      retire_within(2000, "stash sweep");
+      for (int e = 0; e < 2; e++) begin
+        data = way_data(keys[b][e], CHECK_SUB, 16'h0001);
+        data[150] = 1'b0;
+        write_item(KIND_STASH, 2 * b + e, stash_item(data));
+        feed_key(keys[b][e]);
+        feed_key(key);
+        retire_within(2000, "stash sweep");
+      end
+    end
   endtask

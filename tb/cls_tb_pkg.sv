@@ -36,8 +36,9 @@ package cls_tb_pkg;
 
   function automatic int words_of(int kind);
     case (kind)
-      KIND_ROW:  return 24;
-      KIND_DESC: return 8;
+      KIND_ROW:   return 24;
+      KIND_DESC:  return 8;
+      KIND_STASH: return 6;
       default:   return 2;
     endcase
   endfunction

@@ -75,6 +75,10 @@ module cls_bank
   logic                   commit_write;
   logic                   commit_node;
   logic [INDEX_W-1:0]     commit_index;
+`ifdef CLS_FINAL
+  logic                   commit_stash;
+  logic                   stash_done;
+`endif
 
   cls_bank_config #(
     .WORDS (STAGE_WORDS)
@@ -93,6 +97,10 @@ module cls_bank
     .stage_data   (stage_data),
     .commit_write (commit_write),
     .commit_node  (commit_node),
+`ifdef CLS_FINAL
+    .commit_stash (commit_stash),
+    .stash_done   (stash_done),
+`endif
     .commit_index (commit_index)
   );
 
@@ -114,6 +122,9 @@ module cls_bank
     .head_index   (head_index),
     .commit_write (commit_write),
     .commit_node  (commit_node),
+`ifdef CLS_FINAL
+    .commit_stash (commit_stash),
+`endif
     .commit_index (commit_index),
     .grant        (grant),
     .crd_return   (crd_return),
@@ -241,6 +252,30 @@ module cls_bank
     .uncorrectable_s7 (node_uncorrectable)
   );
 
+`ifdef CLS_FINAL
+  // STASH
+  // Entries take words 0 to 4 of the first staging slice, in the rule way
+  // format.
+  logic [STASH_ENTRIES-1:0]        stash_hit;
+  logic [STASH_ENTRIES*RULE_W-1:0] stash_rule;
+
+  cls_bank_stash u_stash (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .probe_s5    (probe_s5),
+    .probe_s6    (probe_s6),
+    .key_s5      (key_s5),
+    .sub_s5      (sub_s5),
+    .write       (commit_write & commit_stash),
+    .write_entry (commit_index[0]),
+    .staged      (staged_row[WAY_VALID:0]),
+    .write_s7    (stash_done),
+    .hit_s7      (stash_hit),
+    .rule_s7     (stash_rule)
+  );
+`endif
+
   // PICK AND RESPONSE
   cls_bank_pick u_pick (
     .clk                (clk),
@@ -254,6 +289,10 @@ module cls_bank
     .way_rule           (way_rule),
     .way_corrected      (way_corrected),
     .way_uncorrectable  (way_uncorrectable),
+`ifdef CLS_FINAL
+    .stash_hit          (stash_hit),
+    .stash_rule         (stash_rule),
+`endif
     .node               (node_s7),
     .node_corrected     (node_corrected),
     .node_uncorrectable (node_uncorrectable),

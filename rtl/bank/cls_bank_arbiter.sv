@@ -10,6 +10,9 @@ module cls_bank_arbiter #(
   input  logic [PORTS*INDEX_W-1:0] head_index,
   input  logic                     commit_write,
   input  logic                     commit_node,
+`ifdef CLS_FINAL
+  input  logic                     commit_stash,
+`endif
   input  logic [INDEX_W-1:0]       commit_index,
   output logic [PORTS-1:0]         grant,
   output logic [PORTS-1:0]         crd_return,
@@ -122,7 +125,11 @@ module cls_bank_arbiter #(
   end
 
   assign sram_addr = commit_write ? commit_index : lookup_index;
+`ifdef CLS_FINAL
+  assign row_we    = commit_write & ~commit_node & ~commit_stash;
+`else
   assign row_we    = commit_write & ~commit_node;
+`endif
   assign node_we   = commit_write & commit_node;
   assign row_ce    = row_we | (|(grant & head_probe));
   assign node_ce   = node_we | (|(grant & ~head_probe));

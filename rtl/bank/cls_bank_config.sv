@@ -18,6 +18,10 @@ module cls_bank_config
   output logic [31:0]        stage_data,
   output logic               commit_write,
   output logic               commit_node,
+`ifdef CLS_FINAL
+  output logic               commit_stash,
+  input  logic               stash_done,               // stash entry written at the last edge
+`endif
   output logic [INDEX_W-1:0] commit_index
 );
 
@@ -85,6 +89,9 @@ module cls_bank_config
     case (in_op)
       CFG_COMMIT_A: mask_complete = &mask;
       CFG_COMMIT_B: mask_complete = &mask[1:0];
+`ifdef CLS_FINAL
+      CFG_COMMIT_STASH: mask_complete = &mask[WAY_W/32-1:0];
+`endif
       default:               mask_complete = 1'b0;
     endcase
   end
@@ -107,6 +114,9 @@ module cls_bank_config
   always_ff @(posedge clk) begin
     refused      <= ~mask_complete;
     commit_node  <= (in_op == CFG_COMMIT_B);
+`ifdef CLS_FINAL
+    commit_stash <= (in_op == CFG_COMMIT_STASH);
+`endif
     commit_index <= in_addr;
   end
 
@@ -118,7 +128,12 @@ module cls_bank_config
       cfg_done <= 1'b0;
       cfg_err  <= 1'b0;
     end else begin
+`ifdef CLS_FINAL
+      // A stash write is done once its entry is written, four cycles after the grant.
+      cfg_done <= (pending & ~(commit_write & commit_stash)) | stash_done;
+`else
       cfg_done <= pending;
+`endif
       cfg_err  <= pending & refused;
     end
   end

@@ -1,4 +1,4 @@
-// Pick of the winning way and the response register.
+// Pick of the winning way or stash entry and the response register.
 module cls_bank_pick
   import cls_pkg::*;
 (
@@ -13,6 +13,10 @@ module cls_bank_pick
   input  logic [WAYS*RULE_W-1:0] way_rule,
   input  logic [WAYS-1:0]        way_corrected,
   input  logic [WAYS-1:0]        way_uncorrectable,
+`ifdef CLS_FINAL
+  input  logic [STASH_ENTRIES-1:0]        stash_hit,
+  input  logic [STASH_ENTRIES*RULE_W-1:0] stash_rule,
+`endif
   input  logic [NODE_DATA_W-1:0] node,
   input  logic                   node_corrected,
   input  logic                   node_uncorrectable,
@@ -25,6 +29,42 @@ module cls_bank_pick
   output logic [INDEX_W-1:0]     evt_index
 );
 
+`ifdef CLS_FINAL
+  // LOWEST RULE ID
+  // The stash entries are candidates after the four ways. A candidate wins
+  // when it hits and no other hitting candidate has a lower rule ID, and equal
+  // IDs go to the lower index, so to the ways first and then to entry 0. Every
+  // rule ID compare is made between flops, in parallel with the stash match.
+  localparam int CANDIDATES = WAYS + STASH_ENTRIES;
+
+  logic [CANDIDATES-1:0]        hit;
+  logic [CANDIDATES*RULE_W-1:0] hit_rule;
+  logic [CANDIDATES-1:0]        win;
+  logic [RULE_W-1:0]            rule;
+
+  assign hit      = {stash_hit, way_hit};
+  assign hit_rule = {stash_rule, way_rule};
+
+  always_comb begin
+    for (int a = 0; a < CANDIDATES; a++) begin
+      win[a] = hit[a];
+      for (int b = 0; b < CANDIDATES; b++) begin
+        if (b < a) begin
+          win[a] = win[a] & (~hit[b] | (hit_rule[a*RULE_W +: RULE_W] < hit_rule[b*RULE_W +: RULE_W]));
+        end else if (b > a) begin
+          win[a] = win[a] & (~hit[b] | (hit_rule[a*RULE_W +: RULE_W] <= hit_rule[b*RULE_W +: RULE_W]));
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    rule = '0;
+    for (int a = 0; a < CANDIDATES; a++) begin
+      rule = rule | ({RULE_W{win[a]}} & hit_rule[a*RULE_W +: RULE_W]);
+    end
+  end
+`else
   // LOWEST RULE ID
   // A way wins when it hits and no other hitting way has a lower rule ID.
   // Equal IDs go to the lower way index.
@@ -50,6 +90,7 @@ module cls_bank_pick
       rule = rule | ({RULE_W{win[a]}} & way_rule[a*RULE_W +: RULE_W]);
     end
   end
+`endif
 
   // RESPONSE FIELDS
   logic [1:0]             row_ecc;

@@ -9,7 +9,11 @@ package cls_pkg;
   localparam int SLOT_W      = 6;
   localparam int PORTS       = 3;
   localparam int BANKS       = 4;
+`ifdef CLS_QUEUE_DEPTH
+  localparam int QUEUE_DEPTH = `CLS_QUEUE_DEPTH;
+`else
   localparam int QUEUE_DEPTH = 6;            // bank request queue entries, 6 to 12; set from the first synthesis
+`endif
   localparam int MAX_DEPTH   = 8;            // node fetches in one walk
   localparam int MERGE_KEYS  = 4;
   localparam int SUBTABLES   = 64;
@@ -18,8 +22,16 @@ package cls_pkg;
   localparam int INDEX_W     = 8;            // node or row index inside a bank
 
   // REVISION
+  // The bank adds its stash ports and logic under the same define rather than
+  // behind a generate on REVISION, because an unused port alone reorders the
+  // base netlist, which must stay identical to the frozen one.
+`ifdef CLS_FINAL
+  localparam int REVISION      = 1;          // 0 base, 1 final
+  localparam int STASH_ENTRIES = 2;
+`else
   localparam int REVISION      = 0;          // 0 base, 1 final
   localparam int STASH_ENTRIES = 0;
+`endif
 
   // SCAN CHAINS
   localparam int WALKER_CHAINS = 31;

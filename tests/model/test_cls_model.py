@@ -178,3 +178,77 @@ def test_merge_window_is_four_keys_and_cleared_by_commit():
     c.core_reset()
     assert c.tables.root == m.EMPTY_ROOT
     assert not c.lookup(keys[1], 0).merged
+
+
+# STASH (FINAL REVISION)
+def final_tables(stash=()):
+    """small_tables in the final revision; stash lists (bank, entry, way data), others empty."""
+    t = small_tables()
+    final = m.Tables(m.FINAL)
+    final.nodes, final.rows, final.descs, final.best, final.root = t.nodes, t.rows, t.descs, t.best, t.root
+    for bank in range(m.BANKS):
+        for entry in range(m.STASH_ENTRIES):
+            assert final.write_stash(bank, entry, 0)
+    for bank, entry, data in stash:
+        assert final.write_stash(bank, entry, m.WAY_CODE.word(data))
+    return final
+
+
+def test_base_revision_refuses_the_stash():
+    t = small_tables()
+    assert not t.write_stash(0, 0, m.WAY_CODE.word(m.way(KEY_HIGH, 3, 1)))
+    assert (t.walk(KEY_HIGH | 0x1).hit, t.walk(KEY_HIGH | 0x1).rule) == (1, 40)
+
+
+def test_unwritten_stash_is_an_error():
+    t = small_tables()
+    final = m.Tables(m.FINAL)
+    final.nodes, final.rows, final.descs, final.best, final.root = t.nodes, t.rows, t.descs, t.best, t.root
+    with pytest.raises(KeyError):
+        final.walk(KEY_HIGH | 0x1)
+
+
+@pytest.mark.parametrize("entry", [0, 1])
+def test_stash_hit_over_and_under_a_way(entry):
+    # Key KEY_HIGH probes subtable 3 in row 8 of bank 0, whose way 1 holds rule 40.
+    key = KEY_HIGH | 0x1
+    for rule, want in [(39, 39), (40, 40), (41, 40)]:
+        walk = final_tables([(0, entry, m.way(KEY_HIGH, 3, rule))]).walk(key)
+        assert (walk.hit, walk.rule) == (1, want)
+    walk = final_tables([(0, entry, m.way(KEY_HIGH, 3, 41, valid=0))]).walk(key)
+    assert (walk.hit, walk.rule) == (1, 40)
+
+
+def test_stash_alone_and_both_entries():
+    key = (0x12 << 120) | 0x1
+    walk = final_tables([(0, 1, m.way(0x12 << 120, 3, 77))]).walk(key)
+    assert (walk.hit, walk.rule) == (1, 77)
+    walk = final_tables([(0, 0, m.way(0x12 << 120, 3, 78)), (0, 1, m.way(0x12 << 120, 3, 76))]).walk(key)
+    assert (walk.hit, walk.rule) == (1, 76)
+    # another subtable ID, or another bank's stash, does not hit
+    walk = final_tables([(0, 0, m.way(0x12 << 120, 4, 77)), (1, 0, m.way(0x12 << 120, 3, 77))]).walk(key)
+    assert (walk.hit, walk.rule, walk.probes) == (0, 0, 2)
+
+
+def test_stash_hit_beside_way_errors():
+    key = KEY_HIGH | 0x1
+    t = final_tables([(0, 0, m.way(KEY_HIGH, 3, 10))])
+    t.rows[8] ^= 1 << 3                          # way 0 corrected
+    walk = t.walk(key)
+    assert (walk.hit, walk.rule, walk.accesses[1].corrected) == (1, 10, 1)
+    t.rows[8] ^= (1 << 200) | (1 << 201)         # way 1 uncorrectable
+    walk = t.walk(key)
+    assert (walk.hit, walk.rule, walk.error) == (0, 0xFFFF, "row")
+    assert (walk.accesses[1].corrected, walk.accesses[1].uncorrectable) == (1, 1)
+
+
+def test_stash_is_kept_across_a_core_reset():
+    t = final_tables([(0, 0, m.way(0x12 << 120, 3, 77))])
+    c = m.Classifier(t)
+    key = (0x12 << 120) | 0x1
+    c.core_reset()
+    assert c.lookup(key, 0).hit == 0
+    c.tables.write_root(m.node_internal(0, 2, 4))
+    c.commit()
+    assert (c.lookup(key, 1).hit, c.lookup(key, 2).rule) == (1, 77)
+    assert c.tables.copy().stash == c.tables.stash

@@ -93,6 +93,7 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 |---|---|---|---|---|
 | Throughput, stated workload | 600 Mkeys/s or more | 688 Mkeys/s | testbench `workload` (signoff bench, cls_top) | met |
 | Single flow, four flows | line rate | 1,165.8 and 807.4 Mkeys/s | testbench `flows` | met |
+| Throughput at `QUEUE_DEPTH` 8 | stated beside depth 6 | 686.8 Mkeys/s (688.0 at depth 6) | `tb/depth_rate.sh 8`, testbench `workload` on a depth-8 build | stated |
 | Bank placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | +128.5 ps, TNS 0; final revision +82.7 ps | bank-16, bank-16f | met |
 | Walker placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | +27.8 ps, TNS 0 | walker-15 | met |
 | Top placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | -315.4 ps in the new die (core reset distribution); -0.6 ps in the old | top-18, top-17 | open |
@@ -110,8 +111,8 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | Clocks | clock-pin slew at TT at most 60 ps, port registers within 41.65 ps of the mean | bank 64.1 ps on 4 of 6,129 pins and 65.6 ps on 24 of 607 port registers (bank-16; bank-14: 238.2 ps on 1,159 and 79.9 ps on 80); walker 113.5 ps and 45.8 ps and top 120.8 ps and 92.6 ps in the old die | bank-16, walker-15, top-17 | open |
 | Routing, DRC, LVS | clean | bank clean (bank-16); walker routed to 1 violation and stopped (walker-16); top not routed in the new die (top-18) | bank-16, walker-16, top-18 | walker and top open |
 | Reserved M7 tracks on the routed top | every third track free | 2,799 reserved tracks, none of 1,544 signal and 7,794 supply M7 shapes on them | top-17 (`scripts/check_layout.sh`, 37 of 37) | met |
-| Mutants (26 of 30, 14 of 20 control) | every level | top 28 of 30 and 19 of 20 (top RTL 7), walker 29 of 30 and 19 of 20, bank 29 of 30 and 20 of 20 (28 of 30 by the top testbench alone, as at a release); every survivor has a test or an equivalence argument ([doc/verification.rst](doc/verification.rst)) | signoff mutants at each level, function part on the committed testbenches | met |
-| Coverage | 90% of lines and branches | top 98.9% and 97.7%, walker 100% and 100%, bank 100% and 98.6% | signoff coverage in CI at every level | met |
+| Mutants (26 of 30, 14 of 20 control) | every level | top 28 of 30 and 19 of 20 (top RTL 7), walker 29 of 30 and 19 of 20, bank 29 of 30 and 20 of 20 (28 of 30 by the top testbench alone, as at a release); final revision top 28 of 30 and 19 of 20, bank 29 of 30 and 20 of 20; every survivor has a test or an equivalence argument ([doc/verification.rst](doc/verification.rst)) | signoff mutants at each level, function part on the committed testbenches | met |
+| Coverage | 90% of lines and branches | top 98.9% and 97.8%, walker 100% and 100%, bank 100% and 98.6%; final revision top 98.9% and 97.8%, bank 100% and 98.7% | signoff coverage at every level and revision | met |
 | Four-state reset run | no control output unknown after reset | none unknown over 148 cycles and 12 keys | `scripts/xcheck.sh` | met |
 
 ## Building
@@ -175,8 +176,11 @@ The project needs these installed tools:
 - The top grid meets its share only while the chip's grid above M9 joins
   every M9 strap of each rail at least every 21.6 um; that pitch is a
   requirement on the chip (`flow/FLOORPLAN.rst`).
-- The final revision's layout (bank-16f) is placed only. Its RTL, model and
-  testbench are described in [doc/verification.rst](doc/verification.rst).
+- The final revision's layout (bank-16f) is placed only, and its stash's
+  stage-7 timing has no routed run. Its RTL (`make ... REVISION=final`, the
+  `CLS_FINAL` define), model and testbench pass bench, coverage and mutants
+  at the top and the bank ([doc/verification.rst](doc/verification.rst));
+  the base netlists stay identical to the frozen ones.
 - The locked limits' rows for `rst_n`, `aresetn` and the scan ports are
   gone with the new top limits; no top run has checked them yet.
 - The early stop relies on software listing each leaf's subtables by
