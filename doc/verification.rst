@@ -452,3 +452,20 @@ Open items
   left to the bank testbench. The top testbench's ECC table flips data bits 0 to 175 once each, in one way of
   one bank, and its check-bit rows flip value bit 64 in every way.
 * Bank 2's staging word 6, which the draw did not pick, is caught only by the bank testbench (see above).
+
+Traffic keys by build
+=====================
+
+The runs with free-running traffic do not apply the same keys in every build of the top testbench. At the freeze
+RTL, ``test=stop_merge`` accepts 5,239 keys in 44,669 cycles in signoff's bench build and in 44,651 cycles in its
+coverage build, and ``test=backpressure`` accepts 1,836 and 1,820 keys in the same 17,091 cycles. A cycle trace of
+both builds agrees at every port and in the testbench's random state up to the first key from ``traffic_key()``
+(cycle 39,236 of ``stop_merge``), and ``feed_random`` differs from that cycle on, before any output of the design
+does. In the bench build Verilator merges the two arms of the choice in ``traffic_key()`` into one conditional on the
+128-bit key and evaluates both, so both index draws are made and each traffic key takes three numbers from
+``feed_random`` instead of two. The coverage counters in each arm keep the branches apart in the coverage build,
+which draws as written. No fault is hidden, because every result is checked against the walk of the key that was
+presented, both builds pass every check, and one key in five is still a repeat. The key and cycle counts of these
+runs depend on the build, however, and coverage is measured on slightly different traffic from the one that the
+bench and the mutants apply. Drawing the numbers into variables before the choice would give every build the same
+stimulus. The mutant and gate-level builds accept a third count (5,254 keys in 43,835 cycles), which was not traced.

@@ -3,13 +3,35 @@
 # the fast view the slow corner's clock-to-output, which hides hold misses
 # at the top, so each Liberty corner runs alone. A routed partition comes
 # with its extracted parasitics; a placed one gets a tree in the session.
+# A synthesized one (ABSTRACT_NETLIST) keeps ideal clocks, and its LEF has
+# the outline of its floorplan with pins where the pin placer puts them, so
+# the top can be synthesized before any partition is placed.
 
 set view $::env(ABSTRACT_VIEW)
-set odb $::env(ABSTRACT_ODB)
 set output $::env(ABSTRACT_OUTPUT)
 
+proc read_partition {} {
+  if {![info exists ::env(ABSTRACT_NETLIST)]} {
+    read_db $::env(ABSTRACT_ODB)
+    return
+  }
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $::env(ABSTRACT_NETLIST)
+  link_design $::env(DESIGN_NAME)
+}
+
 if {$view eq "lef"} {
-  read_db $odb
+  read_partition
+  if {[info exists ::env(ABSTRACT_NETLIST)]} {
+    initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA) \
+      -site $::env(PLACE_SITE)
+    source $::env(MAKE_TRACKS)
+    place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+  }
   write_abstract_lef -bloat_occupied_layers $output
   exit
 }
@@ -21,7 +43,7 @@ define_corners $corner
 foreach lib [concat $::env(${corner}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty -corner $corner $lib
 }
-read_db $odb
+read_partition
 
 # CONSTRAINTS
 # The views are written from the partition SDC without its driving cell,
@@ -50,7 +72,7 @@ if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
 } elseif {$::env(ABSTRACT_TREE) eq "built"} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-} else {
+} elseif {$::env(ABSTRACT_TREE) eq "session"} {
   # CLOCK TREE OF THE SESSION
   # The placed partition has no clock tree, and its unbuffered gated clock
   # nets would put over a nanosecond into every arc. A tree is built in this

@@ -124,7 +124,7 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | `make ci` | the test command: the checks that `.ci/run` runs on every landing |
 | `make bank-place`, `make walker-place`, `make top-place` | each level through placement |
 | `make bank-final`, `make walker-final`, `make top-final` | each level through the clock tree, routing and GDS (the top reads the partitions' abstracts) |
-| `make top-abstracts` | LEF and one Liberty view a corner of each routed partition (`ABSTRACT_STAGE=place` or `cts` for earlier databases) |
+| `make top-abstracts` | LEF and one Liberty view a corner of each routed partition (`ABSTRACT_STAGE=place` or `cts` for earlier databases, `synth` for the synthesized netlists; `ABSTRACT_STAGE_cls_bank` or `ABSTRACT_STAGE_cls_walker` gives one partition its own stage) |
 | `make signoff` | every level to GDS, then signoff at each level and the project's own checks on the routed layouts (`scripts/signoff_step.sh`, `scripts/signoff_summary.sh`); the bank and walker parts run side by side, and the top part waits for both; run from a clean checkout as release-1 |
 | `make bank-eco`, `make walker-eco` | a level's timing ECO on its routed database, with parasitics from signoff's own extraction of it (`flow/scripts/eco_timing.tcl`); bank-16's resized one cell and routed clean, the walker's has not run |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level under `build/handoff/` |
@@ -137,7 +137,7 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | `make images LEVEL=...` | the level's picture of blocks, placement density and global-route congestion from its placed database (`doc/cls_bank_layout.png`) |
 | `make ... REVISION=final` | the final revision, with the banks' stash, into `build/final` (signoff configurations `signoff/*_final.toml`) |
 
-The test command is `make ci` (called by `.ci/run`). `scripts/flat_timing.sh`
+The test command is `make ci` (called by `.ci/run`). Its flow part takes the bank through placement and its checks, and synthesizes the walker and the top, the top against the bank's placed views and the walker's synthesized ones; its function part runs the four signoff function runs with at most three testbench compiles at a time. A fresh clone on 4 CPUs took 2,789 s with 18 checks passing (the last landed CI took 3,250 s). `scripts/flat_timing.sh`
 times the whole block flat from every level's final netlist and parasitics.
 
 ## Tools
