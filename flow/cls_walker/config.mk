@@ -50,6 +50,11 @@ export HOLD_SLACK_MARGIN = 6
 # (walker-15: 113.5 ps of clock-pin slew at TT on 79 pins).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -sink_clustering_size 12 -sink_clustering_max_diameter 20 -buf_list "$(CTS_BUF_LIST)"
+# The SRAM clock step moved all 21 SRAM buffers to the tree's root and
+# spread the registers' clock arrivals from 95 to 188 ps (walker-16, tree
+# stage -44.0 ps): the SRAMs stay beside their nearest leaf, as in walker-15
+# (SRAMs 16 ps after the registers' mean at signoff).
+export CLS_SRAM_CLOCK_STEP = 0
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
@@ -60,6 +65,10 @@ export MAX_ROUTING_LAYER = M6
 # minutes after the tree, so it gets 10 rather than 30.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cls_walker/grt_pre.tcl
+# walker-16's detailed route was at 6 violations by round 31 and held one
+# short for the last 17 rounds, some of 15 minutes: the router stops after
+# round 30, and the ECO stage routes again the nets of what is left.
+export DETAILED_ROUTE_END_ITERATION = 30
 # walker-11's repair after the global route ended with a detailed placement
 # that found no site within 27 um for three cells beside the configuration
 # registers (DPL-0036), and walker-12 to walker-14 skipped it. The soft

@@ -129,11 +129,20 @@ proc late_arrival {pin_name corner} {
   return $latest
 }
 
+# In the walker the step moved all 21 SRAM buffers to the root of the
+# register tree, whose added load spread the registers' arrivals from 95 to
+# 188 ps (walker-16): a level sets CLS_SRAM_CLOCK_STEP = 0 to keep its
+# SRAMs beside their nearest leaf.
 set corner [lindex $::env(CORNERS) 0]
-if {[llength $sram_buffers] > 0} {
+set step_buffers $sram_buffers
+if {[info exists ::env(CLS_SRAM_CLOCK_STEP)] && !$::env(CLS_SRAM_CLOCK_STEP)} {
+  set step_buffers {}
+  utl::info FLW 960 "SRAM clock step skipped (CLS_SRAM_CLOCK_STEP = 0): [llength $sram_buffers] SRAMs stay beside their nearest leaf."
+}
+if {[llength $step_buffers] > 0} {
   set target [expr {[mean_clock_arrival clk $corner] * 1e-12}]
 }
-foreach buffer_name $sram_buffers {
+foreach buffer_name $step_buffers {
   set buffer [$block findInst $buffer_name]
   # the SRAM's own name is escaped, so its pin is found from the buffer's net
   set sram_pin [get_full_name [lindex [get_pins -of_objects [get_nets ${buffer_name}_net] \
