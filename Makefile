@@ -137,7 +137,7 @@ $(if $(wildcard flow/cls_top/config.mk),$(eval $(call level,top,cls_top)))
 .PHONY: FORCE
 FORCE:
 
-# SIGNOFF AND HAND-OFF
+# SIGNOFF
 # signoff rebuilds every level to GDS, then runs signoff at each level and
 # the project's own checks; it fails while any of them fails. Each part
 # records its verdict and the make goes on, so that one failing part does not
@@ -176,21 +176,63 @@ signoff-top: top-final signoff-bank signoff-walker
 	$(step) flat_timing scripts/flat_timing.sh
 	$(step) ir_sum scripts/ir_sum.sh build/signoff/cls_top build/signoff/cls_bank build/signoff/cls_walker
 
-# The views a chip team takes: GDS, LEF, Liberty at each corner, netlist,
-# SPEF and SDC of every level, under build/handoff/.
-handoff: bank-final walker-final top-final top-abstracts
-	rm -rf $(BUILD)/handoff
-	for level in cls_bank cls_walker cls_top; do \
-	  mkdir -p $(BUILD)/handoff/$$level; \
-	  base=$(BUILD)/$$level/results/asap7/$$level/base; \
-	  cp $$base/6_final.gds $(BUILD)/handoff/$$level/$$level.gds; \
-	  cp $$base/6_final.v $(BUILD)/handoff/$$level/$$level.v; \
-	  cp $$base/6_final.spef $(BUILD)/handoff/$$level/$$level.spef; \
-	  cp $$base/6_final.sdc $(BUILD)/handoff/$$level/$$level.sdc; \
+# HAND-OFF
+# The views a chip team takes, for each level: GDS, LEF, Liberty at SS and
+# FF, netlist, SPEF, and SDC by mode, under HANDOFF_DIR/LEVEL/ with a
+# MANIFEST. Every view comes from the level's final database, the ECO's
+# where the level has one. The target builds no level: the levels and their
+# ECOs are run first, and a missing database stops it.
+HANDOFF_DIR    ?= $(BUILD)/handoff
+HANDOFF_LEVELS ?= cls_bank cls_walker cls_top
+HANDOFF_CORES  ?= 3
+
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/MANIFEST)
+
+# One OpenROAD session with a level's flow settings: level, corner (SS or
+# FF), script, log. The top reads its partitions' hand-off views of the
+# session's corner in place of the abstracts that its configuration names.
+handoff_session = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(abspath $(HANDOFF_DIR))/work/$(1) \
+  NUM_CORES=$(HANDOFF_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+  $(if $(filter cls_top,$(1)),$(top_overrides) \
+    ADDITIONAL_LIBS="$(foreach level,cls_bank cls_walker,$(abspath $(HANDOFF_DIR))/$(level)/$(level)_$(2).lib)") \
+  run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(3) RUN_LOG_NAME_STEM=$(4)
+
+define handoff
+$$(HANDOFF_DIR)/$(1)/MANIFEST: $$(BUILD)/$(1)/final.odb $$(BUILD)/$(1)/final.gds \
+  flow/$(1)/$(1).func.sdc flow/$(1)/$(1).shift.sdc flow/scripts/abstract_view.tcl \
+  flow/scripts/handoff_layout.tcl flow/scripts/handoff_sdc.tcl scripts/handoff_inputs.sh \
+  scripts/handoff_liberty.py scripts/handoff_manifest.sh $(foreach level,$(2),$$(HANDOFF_DIR)/$(level)/MANIFEST)
+	scripts/handoff_inputs.sh $(1) $$(BUILD) $(2)
+	rm -rf $$(@D) $$(HANDOFF_DIR)/work/$(1)
+	mkdir -p $$(@D)
+	cp $$(BUILD)/$(1)/final.gds $$(@D)/$(1).gds
+
+	$$(call handoff_session,$(1),SS,handoff_layout.tcl,layout) HANDOFF_ODB=$$(abspath $$(BUILD)/$(1)/final.odb) \
+	  HANDOFF_NETLIST=$$(abspath $$(@D))/$(1).v HANDOFF_SPEF=$$(abspath $$(@D))/$(1).spef
+	$$(call handoff_session,$(1),SS,abstract_view.tcl,lef) ABSTRACT_VIEW=lef \
+	  ABSTRACT_ODB=$$(abspath $$(BUILD)/$(1)/final.odb) ABSTRACT_OUTPUT=$$(abspath $$(@D))/$(1).lef
+
+	$$(call handoff_session,$(1),SS,abstract_view.tcl,liberty_SS) ABSTRACT_VIEW=WC ABSTRACT_NAME=$(1)_SS \
+	  ABSTRACT_ODB=$$(abspath $$(BUILD)/$(1)/final.odb) ABSTRACT_SPEF=$$(abspath $$(@D))/$(1).spef \
+	  ABSTRACT_TREE=built ABSTRACT_OUTPUT=$$(abspath $$(@D))/$(1)_SS.lib
+	$$(call handoff_session,$(1),FF,abstract_view.tcl,liberty_FF) ABSTRACT_VIEW=BC ABSTRACT_NAME=$(1)_FF \
+	  ABSTRACT_ODB=$$(abspath $$(BUILD)/$(1)/final.odb) ABSTRACT_SPEF=$$(abspath $$(@D))/$(1).spef \
+	  ABSTRACT_TREE=built ABSTRACT_OUTPUT=$$(abspath $$(@D))/$(1)_FF.lib
+	scripts/handoff_liberty.py $$(@D)/$(1)_SS.lib $$(@D)/$(1)_FF.lib
+
+	for mode in func shift; do \
+	  $$(call handoff_session,$(1),SS,handoff_sdc.tcl,sdc_$$$$mode) HANDOFF_ODB=$$(abspath $$(BUILD)/$(1)/final.odb) \
+	    HANDOFF_SPEF=$$(abspath $$(@D))/$(1).spef HANDOFF_MODE_SDC=$$(CURDIR)/flow/$(1)/$(1).$$$$mode.sdc \
+	    HANDOFF_SDC=$$(abspath $$(@D))/$(1).$$$$mode.sdc; \
 	done
-	for level in cls_bank cls_walker; do \
-	  cp $(BUILD)/abstracts/$$level.lef $(BUILD)/abstracts/$${level}_*.lib $(BUILD)/handoff/$$level/; \
-	done
+
+	scripts/handoff_manifest.sh $(1) $$(BUILD) $$(HANDOFF_DIR)
+endef
+
+$(eval $(call handoff,cls_bank))
+$(eval $(call handoff,cls_walker))
+$(eval $(call handoff,cls_top,cls_bank cls_walker))
 
 # BANK PIN TABLE
 # The walker's bank-facing pins follow the placed bank's pins. The table is
@@ -266,6 +308,7 @@ $(1)_eco_orfs    = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$$(CURDIR)/flow/$(2)/config.mk WORK_HOME=$$(CURDIR)/$$($(1)_eco_home) \
   NUM_CORES=$$($(1)_CORES) DONT_USE_CELLS='$$(DONT_USE)' $$($(1)_eco_settings) \
   ECO_ODB=$$(CURDIR)/$$(BUILD)/$(2)/results/asap7/$(2)/base/6_final.odb \
+  ECO_ROUTE_DRC=$$(CURDIR)/$$(BUILD)/$(2)/reports/asap7/$(2)/base/5_route_drc.rpt \
   ECO_SPEF="WC $$(CURDIR)/$$($(1)_eco_spef)/SS.spef BC $$(CURDIR)/$$($(1)_eco_spef)/FF.spef"
 
 .PHONY: $(1)-eco

@@ -10,6 +10,9 @@ set_case_analysis 0 [get_ports scan_en]
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+# The data slew limit at SS (0.32 ns), which the flow's repairs otherwise
+# leave to the library's own limit (bank-16: 22 pins up to 0.360 ns).
+set_max_transition 320 [current_design]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

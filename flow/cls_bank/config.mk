@@ -31,6 +31,10 @@ export PLACE_DENSITY = 0.62
 # spanned up to 80 um and their clock pins read 238 ps of slew at TT.
 export CTS_CLUSTER_SIZE     = 12
 export CTS_CLUSTER_DIAMETER = 20
+# Port registers more than this early against the mean arrival get buffers
+# on their clock pins after the tree (port_skew.tcl), in ps; the limit is
+# 41.65 ps (bank-16: 24 of 607 up to 65.6 ps, early).
+export PORT_SKEW_TARGET = 15
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -29,6 +29,16 @@ export PDN_TCL   = $(FLOW_DIR)/scripts/pdn_partition.tcl
 # a VSS strap across each of the six channels under 12 um wide (read off
 # walker-14's floorplan); the middle one is taken.
 export PDN_M5_OFFSET = 2.928
+# A register file is 8.36 um wide and meets one or two straps of a net, so
+# the key row dropped 13.4 to 13.7 mV (1.9 to 2.0%) on walker-15's database
+# with the stack-column feeds. Straps at 1.08 um over the register files
+# take the macros to 3.4 mV.
+export PDN_SRAM_M5_PITCH = 1.08
+export PDN_SRAM_M5_CELLS = fakeregfile_64x64
+# The SRAM clock buffers at the far side of a register file channel then
+# dropped 8.3 mV on VDD through the rails. A second strap pair at that side
+# takes them to 3.0 mV.
+export PDN_CHANNEL_STRAP_CELLS = fakeregfile_64x64
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan_dont_use.tcl
 
 # PLACEMENT
@@ -55,6 +65,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 # stage -44.0 ps): the SRAMs stay beside their nearest leaf, as in walker-15
 # (SRAMs 16 ps after the registers' mean at signoff).
 export CLS_SRAM_CLOCK_STEP = 0
+# Port registers more than this early against the mean arrival get buffers
+# on their clock pins after the tree (port_skew.tcl), in ps; the limit is
+# 41.65 ps (walker-15: 20 of 1,386 up to 45.8 ps).
+export PORT_SKEW_TARGET = 15
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

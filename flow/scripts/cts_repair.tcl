@@ -174,6 +174,16 @@ foreach buffer_name $step_buffers {
     [expr {$arrival * 1e12}] [expr {$target * 1e12}] [[[$buffer findITerm A] getNet] getName]]
 }
 
+# PORT REGISTERS
+# A level that sets PORT_SKEW_TARGET delays its early port registers
+# (port_skew.tcl), and the port budgets are read again from the new mean.
+if {[info exists ::env(PORT_SKEW_TARGET)] && $::env(PORT_SKEW_TARGET) ne ""} {
+  source $::env(FLOW_DIR)/scripts/port_skew.tcl
+  read_sdc $::env(CLS_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
 sta::redirect_file_begin $::env(REPORTS_DIR)/4_cts_before_repair.rpt
 report_clock_skew
 report_clock_latency

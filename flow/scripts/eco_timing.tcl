@@ -127,11 +127,28 @@ foreach inst [$block getInsts] {
     dict set changed_cells $name 1
   }
 }
+# Nets that the detailed router left with a violation (ECO_ROUTE_DRC, its
+# report) are routed again too: walker-16 held one short for 17 rounds.
+set marked {}
+if {[info exists ::env(ECO_ROUTE_DRC)] && $::env(ECO_ROUTE_DRC) ne ""} {
+  set channel [open $::env(ECO_ROUTE_DRC)]
+  foreach line [split [read $channel] \n] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      if {[$block findNet $name] eq "NULL"} {
+        utl::error FLW 1010 "Net $name of $::env(ECO_ROUTE_DRC) is not in the database."
+      }
+      dict set marked $name 1
+    }
+  }
+  close $channel
+  utl::info FLW 1011 "[dict size $marked] nets with routing violations are routed again."
+}
 set rerouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  set changed [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
+  set changed [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]
+    || [dict exists $marked $name]}]
   foreach iterm [$net getITerms] {
     if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
       set changed 1
