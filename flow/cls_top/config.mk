@@ -41,11 +41,11 @@ export MACRO_ROWS_HALO_Y   = 1.0
 export PDN_TCL     = $(FLOW_DIR)/cls_top/pdn.tcl
 
 # PLACEMENT
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/top_scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/cls_top/pins.tcl
 export IO_PLACER_H   = M4 M6
 export IO_PLACER_V   = M5
 export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/cls_top/place_skip_io.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/cls_top/regions.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/top_channel_crossings.tcl
 # Timing-driven placement is off: its virtual repair stops on the scan

@@ -109,6 +109,24 @@ foreach net [$block getNets] {
   }
 }
 
+# PARTITION INSERTION
+# The mean over each partition's registers in its clock figures.
+foreach level {cls_bank cls_walker} {
+  set figures $::env(CLS_BUILD)/$level/clock_figures.txt
+  if {![file exists $figures]} {
+    utl::error FLW 1001 "No clock figures of $level ($figures)."
+  }
+  set stream [open $figures]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(\S+) clk register \d+ \S+ (\S+) \S+$} $line -> figure_corner mean]} {
+      set partition_insertion($level,$figure_corner) $mean
+    }
+  }
+  close $stream
+  if {![info exists partition_insertion($level,$corner)]} {
+    utl::error FLW 1002 "$figures has no register figure at $corner."
+  }
+}
 set moved 0
 set reach [expr {120 * [$block getDbUnitsPerMicron]}]
 foreach entry $crossing {
@@ -120,6 +138,7 @@ foreach entry $crossing {
   }
   lassign [pin_point $iterm] x y
   set best ""
+  set near {}
   foreach candidate $candidates {
     lassign $candidate other other_side other_root point other_arrival
     if {$other_side ne $side || $other_root ne $root || $other_arrival eq ""} continue
@@ -127,15 +146,45 @@ foreach entry $crossing {
     if {abs($cx - $x) + abs($cy - $y) > $reach} continue
     set miss [expr {abs($other_arrival - $arrival)}]
     if {$best eq "" || $miss < [lindex $best 1]} {
-      set best [list $other $miss]
+      set best [list $other $miss $other_arrival]
     }
+    lappend near [list [expr {abs($cx - $x) + abs($cy - $y)}] $other]
+  }
+  # A partition clock pin is tried on the twelve nearest nets and takes the
+  # latest arrival that still lets its registers meet the top's mean, or
+  # else the earliest: the alignment below can add delay but not take it
+  # away. Moved by the arrival at the driver alone, bank 0's pin came 130
+  # ps late in top-18 and 83 ps late in top-19.
+  if {[[$iterm getInst] isBlock] && [llength $near] > 0} {
+    set level [[[$iterm getInst] getMaster] getName]
+    set desired [expr {([mean_clock_arrival clk $corner] - $partition_insertion($level,$corner)) * 1e-12}]
+    set trials {}
+    foreach nearby [lrange [lsort -real -index 0 $near] 0 11] {
+      $iterm connect [lindex $nearby 1]
+      estimate_parasitics -placement
+      lappend trials [list [lindex $nearby 1] [late_arrival [iterm_name $iterm] $corner]]
+    }
+    set fitting {}
+    foreach trial $trials {
+      if {[lindex $trial 1] <= $desired} {
+        lappend fitting $trial
+      }
+    }
+    if {[llength $fitting] > 0} {
+      set chosen [lindex [lsort -real -index 1 $fitting] end]
+    } else {
+      set chosen [lindex [lsort -real -index 1 $trials] 0]
+    }
+    set best [list [lindex $chosen 0] 0 [lindex $chosen 1]]
+    utl::info FLW 1014 [format "%s: %d nets tried, %.1f ps at the pin against %.1f ps wanted." \
+      [iterm_name $iterm] [llength $trials] [expr {[lindex $chosen 1] * 1e12}] [expr {$desired * 1e12}]]
   }
   if {$best eq ""} {
     utl::error FLW 986 "No clock net of root $root on the $side side near [iterm_name $iterm], which [$net getName] drives across the walker."
   }
   set target [lindex $best 0]
   utl::info FLW 987 [format "%s moves from %s across the walker to %s (arrival %.1f ps off)." \
-    [iterm_name $iterm] [$net getName] [$target getName] [expr {[lindex $best 1] * 1e12}]]
+    [iterm_name $iterm] [$net getName] [$target getName] [expr {abs([lindex $best 2] - $arrival) * 1e12}]]
   $iterm connect $target
   incr moved
 }
@@ -173,38 +222,25 @@ if {$moved > 0} {
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set stage_delay 24.0
 set dbu [$block getDbUnitsPerMicron]
-foreach level {cls_bank cls_walker} {
-  set figures $::env(CLS_BUILD)/$level/clock_figures.txt
-  if {![file exists $figures]} {
-    utl::error FLW 1001 "No clock figures of $level ($figures)."
+# Buffers go in one at a time, each legalized and timed before the next,
+# since a buffer's delay depends on where legalization puts it (top-19:
+# four buffers took the walker 148 ps later rather than the 96 ps planned).
+proc partition_late {inst insertion corner} {
+  set arrival [late_arrival [$inst getName]/clk $corner]
+  if {$arrival eq ""} {
+    utl::error FLW 1008 "No clock arrival at [$inst getName]/clk at $corner."
   }
-  set stream [open $figures]
-  foreach line [split [read $stream] "\n"] {
-    if {[regexp {^(\S+) clk register \d+ \S+ (\S+) \S+$} $line -> figure_corner mean]} {
-      set partition_insertion($level,$figure_corner) $mean
-    }
-  }
-  close $stream
-  if {![info exists partition_insertion($level,$corner)]} {
-    utl::error FLW 1002 "$figures has no register figure at $corner."
-  }
+  return [expr {$arrival * 1e12 + $insertion}]
 }
+
 set target [mean_clock_arrival clk $corner]
 foreach inst [$block getInsts] {
   set level [[$inst getMaster] getName]
   if {$level ni {cls_bank cls_walker}} continue
   set name [$inst getName]
   set pin [$inst findITerm clk]
-  set arrival [late_arrival $name/clk $corner]
-  if {$arrival eq ""} {
-    utl::error FLW 1008 "No clock arrival at $name/clk at $corner."
-  }
-  set arrival [expr {$arrival * 1e12}]
-  set late [expr {$arrival + $partition_insertion($level,$corner)}]
-  set stages [expr {max(0, int(round(($target - $late) / $stage_delay)))}]
-  utl::info FLW 1003 [format "%s: clock pin at %.1f ps, registers at %.1f ps against %.1f ps: %d buffers." \
-    $name $arrival $late $target $stages]
-  if {$stages == 0} continue
+  set late [partition_late $inst $partition_insertion($level,$corner) $corner]
+  utl::info FLW 1003 [format "%s: registers at %.1f ps against %.1f ps." $name $late $target]
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -220,23 +256,36 @@ foreach inst [$block getInsts] {
   } else {
     set step_x $dbu
   }
-  set input_net [$pin getNet]
-  $pin disconnect
-  for {set stage 0} {$stage < $stages} {incr stage} {
+  for {set stage 0} {$stage < 16 && $target - $late > $stage_delay / 2} {incr stage} {
+    set input_net [$pin getNet]
     set buffer [odb::dbInst_create $block $buffer_master "${name}_clk_align_$stage"]
     set output_net [odb::dbNet_create $block "${name}_clk_align_net_$stage"]
     $output_net setSigType CLOCK
+    $pin disconnect
     [$buffer findITerm A] connect $input_net
     [$buffer findITerm Y] connect $output_net
+    $pin connect $output_net
     $buffer setLocation [expr {$x + 2 * $step_x + $stage * $step_x * 3 / 10}] \
       [expr {$y + 2 * $step_y + $stage * $step_y * 3 / 10}]
     $buffer setPlacementStatus PLACED
-    set input_net $output_net
+    detailed_placement
+    estimate_parasitics -placement
+    set previous $late
+    set late [partition_late $inst $partition_insertion($level,$corner) $corner]
+    # A buffer that overshoots by more than it closes comes out again.
+    if {$late - $target > $target - $previous} {
+      $pin disconnect
+      $pin connect $input_net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output_net
+      detailed_placement
+      estimate_parasitics -placement
+      set late $previous
+      break
+    }
   }
-  $pin connect $input_net
+  utl::info FLW 1013 [format "%s: %d buffers, registers at %.1f ps." $name $stage $late]
 }
-detailed_placement
-estimate_parasitics -placement
 foreach inst [$block getInsts] {
   set level [[$inst getMaster] getName]
   if {$level ni {cls_bank cls_walker}} continue
@@ -277,7 +326,5 @@ if {$stages > 0} {
 }
 detailed_placement
 estimate_parasitics -placement
-
-source $::env(FLOW_DIR)/scripts/port_skew.tcl
 
 source $::env(FLOW_DIR)/scripts/cts_repair.tcl

@@ -140,8 +140,15 @@ proc group_area {pattern} {
   return $area
 }
 
-# Fan-out and return registers of each bank, in the channel segment that
-# faces it, over the height that the bank and the walker share.
+# The copy of the core reset register that serves a region (cls_top_reset)
+# joins that region. Its name escapes the brackets of its index.
+proc reset_copy {index} {
+  return [format {^u_reset\.region_rst_n\\?\[%d\\?\]} $index]
+}
+
+# Fan-out and return registers of each bank, with the reset copy of that
+# bank, in the channel segment that faces it, over the height that the bank
+# and the walker share.
 foreach {bank side} {0 west 1 east 2 west 3 east} {
   lassign $bounds(u_bank$bank) bank_left bank_bottom bank_right bank_top
   lassign $bounds(walker) walker_left walker_bottom walker_right walker_top
@@ -154,7 +161,7 @@ foreach {bank side} {0 west 1 east 2 west 3 east} {
   }
   add_region bank${bank}_channel \
     [list $left [expr {max($bank_bottom, $walker_bottom)}] $right [expr {min($bank_top, $walker_top)}]] \
-    "^u_(fanout|return)$bank\\."
+    "^u_(fanout|return)$bank\\.|[reset_copy $bank]"
 }
 
 # Key and result slices at the mouths of the middle channel, each as long
@@ -172,7 +179,7 @@ foreach row [$block getRows] {
   }
 }
 foreach {slice side} {key west result east} {
-  set pattern "^u_${slice}_slice\\."
+  set pattern "^u_${slice}_slice\\.|[reset_copy [expr {$slice eq "key" ? 4 : 5}]]"
   set length [expr {max(10.0, [group_area $pattern] / $slice_density / $middle_height)}]
   if {$side eq "west"} {
     set region_box [list $core_left $middle_bottom [expr {$core_left + $length}] $middle_top]
@@ -184,12 +191,53 @@ foreach {slice side} {key west result east} {
   add_region ${slice}_slice $region_box $pattern 1 3
 }
 
-# AXI4-Lite slave, configuration master and error counters under the
-# walker, between the south banks. The reset pipeline is left where the
-# placer puts it, among the loads of its core reset across the die: held
-# under the walker, its last register stood at the region's corner and its
-# buffered net missed setup by 233 ps at the key slice (top-18's first
-# placement).
+# AXI4-Lite slave, configuration master, error counters and the reset
+# pipeline under the walker, between the south banks. Each region has its
+# own copy of the core reset register, so the pipeline's own net reaches
+# only the copies, the walker and the hold term of the ports. Left to the
+# placer, the hold term stood between the key slice and the slave, and
+# rst_n missed setup into the slave's ready registers by 88.9 ps (top-19).
+# The members are spread over the whole region: clamped where the placer
+# had pulled them, the error counters filled the region's east corner and
+# 90 of them stood in the east channel after legalization, where the
+# global route overflowed most (top-19, 8,954 overflows).
 add_region under_walker \
   [list [lindex $bounds(u_bank2) 2] $core_bottom [lindex $bounds(u_bank3) 0] [lindex $bounds(walker) 1]] \
-  {^u_(axi|config|errors)\.}
+  "^u_(axi|config|errors)\\.|^u_reset\\.(stage_n|core_rst_n)|[reset_copy 6]" 1
+
+# HOLD TERM OF THE PORTS
+# The gates that the rst_n pin drives, through buffers up to the first
+# gate of the hold term of the ports, stand at the pin, under the walker.
+# The key slice's hold multiplexers otherwise pulled the term to the middle
+# channel, 116 um up, and rst_n missed setup into the slave's ready
+# registers by 87.6 ps (top-19). The pins are placed after the first global
+# placement, so this waits for the second.
+set reset_pins [[$block findBTerm rst_n] getBPins]
+if {[llength $reset_pins] > 0 && [[lindex $reset_pins 0] getPlacementStatus] in {PLACED FIRM LOCKED COVER}} {
+  set pin_box [[lindex $reset_pins 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set under_top [expr {round([lindex $bounds(walker) 1] * $dbu)}]
+  set front [list [[$block findBTerm rst_n] getNet]]
+  set moved 0
+  for {set level 0} {$level < 3} {incr level} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst isFixed] || [[$inst getMaster] isBlock] || [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+        incr moved [clamp $inst $pin_x [expr {[$pin_box yMax] + round(2 * $dbu)}] \
+          [expr {round($core_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+          [expr {round($core_right * $dbu)}] $under_top]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  utl::info FLW 1012 "$moved gates behind rst_n moved to its pin."
+}

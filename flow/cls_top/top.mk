@@ -57,7 +57,7 @@ top_overrides = MAKE_TRACKS=$(CURDIR)/flow/cls_top/tracks.tcl CLS_BUILD=$(CURDIR
 $(BUILD)/cls_top/synth.done: $(BUILD)/cls_top/partition_stubs.v $(abstract_files)
 $(BUILD)/cls_top/floorplan.done: flow/cls_top/tracks.tcl flow/cls_top/pdn.tcl \
   flow/scripts/floorplan_dont_use.tcl
-$(BUILD)/cls_top/place.done: flow/scripts/top_scan_stitch.tcl flow/cls_top/regions.tcl \
+$(BUILD)/cls_top/place.done: flow/scripts/top_scan_stitch.tcl flow/cls_top/regions.tcl flow/cls_top/place_skip_io.tcl \
   flow/scripts/top_channel_crossings.tcl
 
 # PARTITION CLOCK FIGURES

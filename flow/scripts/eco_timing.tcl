@@ -83,7 +83,8 @@ log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
 
 # Hold repair can stop with endpoints left (RSZ-0064). Each gets a delay
 # cell of its own in front of the endpoint pin.
-set delay_cell [get_lib_cells $::env(ECO_DELAY_CELL)]
+# The cell comes once a corner; insert_buffer takes one.
+set delay_cell [lindex [get_lib_cells $::env(ECO_DELAY_CELL)] 0]
 set added 0
 foreach pin [failing_ends $fast min 0] {
   set net [get_nets -of_objects [get_pins $pin]]

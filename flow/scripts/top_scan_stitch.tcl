@@ -3,7 +3,7 @@
 # the RTL leaves unread. A chain never changes clock, so the clk and aclk
 # flops get chains of their own, shared out by flop count. Within a clock
 # the flops are cut into one vertical slab a chain by x, and a chain runs up
-# or down its slab. SDFH has only QN, so every link inverts.
+# its slab and back down. SDFH has only QN, so every link inverts.
 
 set block [ord::get_db_block]
 set max_chain_length 300
@@ -131,8 +131,19 @@ dict for {clock flops} $domains {
   for {set slab 0} {$slab < $count} {incr slab} {
     set first [expr {$slab * $total / $count}]
     set last [expr {($slab + 1) * $total / $count - 1}]
-    set order [expr {$slab % 2 ? "-decreasing" : "-increasing"}]
-    set members [lsort -integer -index 1 $order [lrange $flops $first $last]]
+    # Up the slab through every other flop and down through the rest, so
+    # that both ends of the chain lie at the slab's south end, near the
+    # scan ports.
+    set rising [lsort -integer -index 1 [lrange $flops $first $last]]
+    set up {}
+    set down {}
+    foreach {even odd} $rising {
+      lappend up $even
+      if {$odd ne ""} {
+        set down [linsert $down 0 $odd]
+      }
+    }
+    set members [concat $up $down]
     set chain [lindex $chains $next]
     stitch $block $chain $members
     lappend lengths [llength $members]

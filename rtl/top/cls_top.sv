@@ -50,8 +50,16 @@ module cls_top
   localparam int BANK_SCAN   = TOP_CHAINS + WALKER_CHAINS;
 
   // CORE RESET
-  logic core_rst_n;
-  logic core_hold;
+  // Copies of the core reset register by placement region: the channel beside each bank (0 to 3), the key slice
+  // (4), the result slice (5) and the region under the walker (6).
+  localparam int RESET_REGIONS = 7;
+  localparam int RESET_KEY     = 4;
+  localparam int RESET_RESULT  = 5;
+  localparam int RESET_UNDER   = 6;
+
+  logic                     core_rst_n;
+  logic [RESET_REGIONS-1:0] region_rst_n;
+  logic                     core_hold;
 
   // KEY AND RESULT STREAMS
   logic                   walker_key_valid;
@@ -125,17 +133,18 @@ module cls_top
   assign scan_out[TOP_CHAINS-1:0] = '0;
 
   // RESET PIPELINE
-  cls_top_reset u_reset (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .core_rst_n (core_rst_n),
-    .core_hold  (core_hold)
+  cls_top_reset #(.REGIONS(RESET_REGIONS)) u_reset (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .core_rst_n   (core_rst_n),
+    .region_rst_n (region_rst_n),
+    .core_hold    (core_hold)
   );
 
   // KEY SLICE
   cls_top_slice #(.WIDTH(KEY_SLICE_W)) u_key_slice (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (region_rst_n[RESET_KEY]),
     .hold      (core_hold),
     .in_valid  (key_valid),
     .in_ready  (key_ready),
@@ -148,7 +157,7 @@ module cls_top
   // RESULT SLICE
   cls_top_slice #(.WIDTH(RES_SLICE_W)) u_result_slice (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (region_rst_n[RESET_RESULT]),
     .hold      (1'b0),
     .in_valid  (walker_res_valid),
     .in_ready  (walker_res_ready),
@@ -200,7 +209,7 @@ module cls_top
   // BANK 0
   cls_top_fanout u_fanout0 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (region_rst_n[0]),
     .scan_en      (scan_en),
     .walker_valid (fanout_valid_in[0*PORTS +: PORTS]),
     .walker_data  (req_data[0*PORTS*REQ_W +: PORTS*REQ_W]),
@@ -210,7 +219,7 @@ module cls_top
 
   cls_bank u_bank0 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (region_rst_n[0]),
     .req_valid   (bank_req_valid[0*PORTS +: PORTS]),
     .req_data    (bank_req_data[0*PORTS*REQ_W +: PORTS*REQ_W]),
     .crd_return  (bank_crd_return[0*PORTS +: PORTS]),
@@ -235,7 +244,7 @@ module cls_top
 
   cls_top_return u_return0 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (region_rst_n[0]),
     .bank_rsp_valid   (bank_rsp_valid[0]),
     .bank_rsp_data    (bank_rsp_data[0*RSP_W +: RSP_W]),
     .bank_crd_return  (bank_crd_return[0*PORTS +: PORTS]),
@@ -257,7 +266,7 @@ module cls_top
   // BANK 1
   cls_top_fanout u_fanout1 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (region_rst_n[1]),
     .scan_en      (scan_en),
     .walker_valid (fanout_valid_in[1*PORTS +: PORTS]),
     .walker_data  (req_data[1*PORTS*REQ_W +: PORTS*REQ_W]),
@@ -267,7 +276,7 @@ module cls_top
 
   cls_bank u_bank1 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (region_rst_n[1]),
     .req_valid   (bank_req_valid[1*PORTS +: PORTS]),
     .req_data    (bank_req_data[1*PORTS*REQ_W +: PORTS*REQ_W]),
     .crd_return  (bank_crd_return[1*PORTS +: PORTS]),
@@ -292,7 +301,7 @@ module cls_top
 
   cls_top_return u_return1 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (region_rst_n[1]),
     .bank_rsp_valid   (bank_rsp_valid[1]),
     .bank_rsp_data    (bank_rsp_data[1*RSP_W +: RSP_W]),
     .bank_crd_return  (bank_crd_return[1*PORTS +: PORTS]),
@@ -314,7 +323,7 @@ module cls_top
   // BANK 2
   cls_top_fanout u_fanout2 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (region_rst_n[2]),
     .scan_en      (scan_en),
     .walker_valid (fanout_valid_in[2*PORTS +: PORTS]),
     .walker_data  (req_data[2*PORTS*REQ_W +: PORTS*REQ_W]),
@@ -324,7 +333,7 @@ module cls_top
 
   cls_bank u_bank2 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (region_rst_n[2]),
     .req_valid   (bank_req_valid[2*PORTS +: PORTS]),
     .req_data    (bank_req_data[2*PORTS*REQ_W +: PORTS*REQ_W]),
     .crd_return  (bank_crd_return[2*PORTS +: PORTS]),
@@ -349,7 +358,7 @@ module cls_top
 
   cls_top_return u_return2 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (region_rst_n[2]),
     .bank_rsp_valid   (bank_rsp_valid[2]),
     .bank_rsp_data    (bank_rsp_data[2*RSP_W +: RSP_W]),
     .bank_crd_return  (bank_crd_return[2*PORTS +: PORTS]),
@@ -371,7 +380,7 @@ module cls_top
   // BANK 3
   cls_top_fanout u_fanout3 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (region_rst_n[3]),
     .scan_en      (scan_en),
     .walker_valid (fanout_valid_in[3*PORTS +: PORTS]),
     .walker_data  (req_data[3*PORTS*REQ_W +: PORTS*REQ_W]),
@@ -381,7 +390,7 @@ module cls_top
 
   cls_bank u_bank3 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (region_rst_n[3]),
     .req_valid   (bank_req_valid[3*PORTS +: PORTS]),
     .req_data    (bank_req_data[3*PORTS*REQ_W +: PORTS*REQ_W]),
     .crd_return  (bank_crd_return[3*PORTS +: PORTS]),
@@ -406,7 +415,7 @@ module cls_top
 
   cls_top_return u_return3 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (region_rst_n[3]),
     .bank_rsp_valid   (bank_rsp_valid[3]),
     .bank_rsp_data    (bank_rsp_data[3*RSP_W +: RSP_W]),
     .bank_crd_return  (bank_crd_return[3*PORTS +: PORTS]),
@@ -428,7 +437,7 @@ module cls_top
   // ERROR COUNTERS
   cls_top_errors u_errors (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (region_rst_n[RESET_UNDER]),
     .clear         (err_clear),
     .rsp_valid     (rsp_valid),
     .evt_row_ce    (evt_row_ce),
@@ -447,7 +456,7 @@ module cls_top
   // CORE-SIDE REGISTERS AND CONFIGURATION MASTER
   cls_top_config u_config (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (region_rst_n[RESET_UNDER]),
     .op_req        (op_req),
     .op_code       (op_code),
     .op_index      (op_index),
