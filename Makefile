@@ -111,6 +111,7 @@ $$(BUILD)/$(2)/final.done: $$(BUILD)/$(2)/final.key $$(BUILD)/$(2)/route.done
 	$$($(1)_orfs) do-finish do-gds
 	ln -sf results/asap7/$(2)/base/6_final.odb $$(BUILD)/$(2)/final.odb
 	ln -sf results/asap7/$(2)/base/6_final.gds $$(BUILD)/$(2)/final.gds
+	ln -sf results/asap7/$(2)/base/6_final.spef $$(BUILD)/$(2)/final.spef
 	cp $$< $$@
 
 $$(BUILD)/$(2)/congestion.key: $$(BUILD)/$(2)/place.key FORCE
@@ -124,6 +125,8 @@ endef
 # Scripts that a level's tree and routing settings name, beyond the shared
 # ones.
 cls_top_cts_inputs      = flow/scripts/port_skew.tcl
+cls_bank_cts_inputs     = flow/scripts/port_skew.tcl
+cls_walker_cts_inputs   = flow/scripts/port_skew.tcl
 cls_bank_route_inputs   = flow/scripts/grt_hold_margin.tcl
 cls_walker_route_inputs = flow/scripts/grt_allow_congestion.tcl flow/scripts/grt_hold_margin.tcl \
                           flow/cls_walker/grt_pre.tcl
@@ -141,40 +144,50 @@ FORCE:
 # signoff rebuilds every level to GDS, then runs signoff at each level and
 # the project's own checks; it fails while any of them fails. Each part
 # records its verdict and the make goes on, so that one failing part does not
-# hide the others. A level's part starts once that level is routed; the top's
-# waits for the partitions' runs, which its levels check reads.
+# hide the others. A partition's part starts once its timing ECO has run on
+# the routed database, and its checks read the ECO's database and
+# parasitics; the top's part waits for the partitions' runs, which its
+# levels check reads.
 .PHONY: signoff signoff-bank signoff-walker signoff-top handoff
 step = scripts/signoff_step.sh
+# The final revision's parts sign off its own configurations and record
+# their verdicts under names of their own.
+revision_suffix = $(if $(filter final,$(REVISION)),_final)
 
+# make signoff takes the base revision and then the final one.
 signoff: signoff-bank signoff-walker signoff-top
+ifeq ($(REVISION),base)
+	$(MAKE) --no-print-directory REVISION=final signoff-bank signoff-walker signoff-top
+endif
 	scripts/signoff_summary.sh
 
-signoff-bank: bank-final
-	$(step) signoff_cls_bank signoff run signoff/cls_bank.toml -j $(SIGNOFF_CORES)
-	$(step) check_layout_cls_bank scripts/check_layout.sh cls_bank $(BUILD)/cls_bank/final.odb
-	$(step) scan_flush_cls_bank scripts/scan_flush.sh cls_bank $(BUILD)/cls_bank/final.odb
-	$(step) clock_report_cls_bank scripts/clock_report.sh cls_bank $(BUILD)/cls_bank/final.odb \
-	  --spef $(BUILD)/cls_bank/results/asap7/cls_bank/base/6_final.spef \
+signoff-bank: bank-eco
+	$(step) signoff_cls_bank$(revision_suffix) signoff run signoff/cls_bank$(revision_suffix).toml -j $(SIGNOFF_CORES)
+	$(step) check_layout_cls_bank$(revision_suffix) scripts/check_layout.sh cls_bank $(BUILD)/cls_bank/final.odb
+	$(step) scan_flush_cls_bank$(revision_suffix) scripts/scan_flush.sh cls_bank $(BUILD)/cls_bank/final.odb
+	$(step) clock_report_cls_bank$(revision_suffix) scripts/clock_report.sh cls_bank $(BUILD)/cls_bank/final.odb \
+	  --spef $(BUILD)/cls_bank/final.spef \
 	  --skew WC:41.65 --skew BC:41.65 --write $(BUILD)/cls_bank/clock_figures.txt
 
-signoff-walker: walker-final
-	$(step) signoff_cls_walker signoff run signoff/cls_walker.toml -j $(SIGNOFF_CORES)
-	$(step) check_layout_cls_walker scripts/check_layout.sh cls_walker $(BUILD)/cls_walker/final.odb
-	$(step) scan_flush_cls_walker scripts/scan_flush.sh cls_walker $(BUILD)/cls_walker/final.odb
-	$(step) clock_report_cls_walker scripts/clock_report.sh cls_walker $(BUILD)/cls_walker/final.odb \
-	  --spef $(BUILD)/cls_walker/results/asap7/cls_walker/base/6_final.spef \
+signoff-walker: walker-eco
+	$(step) signoff_cls_walker$(revision_suffix) signoff run signoff/cls_walker$(revision_suffix).toml -j $(SIGNOFF_CORES)
+	$(step) check_layout_cls_walker$(revision_suffix) scripts/check_layout.sh cls_walker $(BUILD)/cls_walker/final.odb
+	$(step) scan_flush_cls_walker$(revision_suffix) scripts/scan_flush.sh cls_walker $(BUILD)/cls_walker/final.odb
+	$(step) clock_report_cls_walker$(revision_suffix) scripts/clock_report.sh cls_walker $(BUILD)/cls_walker/final.odb \
+	  --spef $(BUILD)/cls_walker/final.spef \
 	  --skew WC:41.65 --skew BC:41.65 --write $(BUILD)/cls_walker/clock_figures.txt
 
 signoff-top: top-final signoff-bank signoff-walker
-	$(step) signoff_cls_top signoff run signoff/cls_top.toml -j $(top_CORES)
-	$(step) check_layout_cls_top scripts/check_layout.sh cls_top $(BUILD)/cls_top/final.odb
-	$(step) scan_flush_cls_top scripts/scan_flush.sh cls_top $(BUILD)/cls_top/final.odb
-	$(step) clock_report_cls_top scripts/clock_report.sh cls_top $(BUILD)/cls_top/final.odb \
+	$(step) signoff_cls_top$(revision_suffix) signoff run signoff/cls_top$(revision_suffix).toml -j $(top_CORES)
+	$(step) check_layout_cls_top$(revision_suffix) scripts/check_layout.sh cls_top $(BUILD)/cls_top/final.odb
+	$(step) scan_flush_cls_top$(revision_suffix) scripts/scan_flush.sh cls_top $(BUILD)/cls_top/final.odb
+	$(step) clock_report_cls_top$(revision_suffix) scripts/clock_report.sh cls_top $(BUILD)/cls_top/final.odb \
 	  --spef $(BUILD)/cls_top/results/asap7/cls_top/base/6_final.spef --skew WC:41.65 --skew BC:41.65 \
 	  --partition cls_bank=$(BUILD)/cls_bank/clock_figures.txt \
 	  --partition cls_walker=$(BUILD)/cls_walker/clock_figures.txt --hierarchy-skew WC:41.65
-	$(step) flat_timing scripts/flat_timing.sh
-	$(step) ir_sum scripts/ir_sum.sh build/signoff/cls_top build/signoff/cls_bank build/signoff/cls_walker
+	$(step) flat_timing$(revision_suffix) env FLAT_BUILD=$(BUILD) scripts/flat_timing.sh
+	$(step) ir_sum$(revision_suffix) scripts/ir_sum.sh build/signoff/cls_top$(revision_suffix) \
+	  build/signoff/cls_bank$(revision_suffix) build/signoff/cls_walker$(revision_suffix)
 
 # HAND-OFF
 # The views a chip team takes, for each level: GDS, LEF, Liberty at SS and
@@ -296,9 +309,10 @@ clean:
 # it, and the changed nets lose their wires before the router runs again.
 # The ECO's database and GDS then take the place of the routed ones as the
 # level's final views.
-bank_eco_settings   = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R
+bank_eco_settings   = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
+                      ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1
 walker_eco_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
-                      ECO_REPAIR_DESIGN=1
+                      ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1
 
 define eco
 $(1)_eco_home    = $$(BUILD)/$(2)_eco
@@ -315,7 +329,7 @@ $(1)_eco_orfs    = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
 $(1)-eco: $$($(1)_eco_home)/eco.done
 
 $$($(1)_eco_home)/eco.key: $$(BUILD)/$(2)/final.key FORCE
-	@scripts/stage_key.sh $$@ $$< flow/scripts/eco_timing.tcl "=$$(DONT_USE)" "=$$($(1)_eco_settings)"
+	@scripts/stage_key.sh $$@ $$< flow/scripts/eco_timing.tcl flow/scripts/port_skew.tcl "=$$(DONT_USE)" "=$$($(1)_eco_settings)"
 
 # Signoff extracts the routed level first, so the level's final views point
 # at the routed database until the ECO has passed. The script writes
@@ -323,7 +337,8 @@ $$($(1)_eco_home)/eco.key: $$(BUILD)/$(2)/final.key FORCE
 $$($(1)_eco_home)/eco.done: $$($(1)_eco_home)/eco.key $$(BUILD)/$(2)/final.done
 	ln -sfn results/asap7/$(2)/base/6_final.odb $$(BUILD)/$(2)/final.odb
 	ln -sfn results/asap7/$(2)/base/6_final.gds $$(BUILD)/$(2)/final.gds
-	signoff run signoff/$(2).toml --only parasitics -j $$($(1)_CORES) --out $$(BUILD)/so_$(1)_routed
+	ln -sfn results/asap7/$(2)/base/6_final.spef $$(BUILD)/$(2)/final.spef
+	signoff run signoff/$(2)$$(revision_suffix).toml --only parasitics -j $$($(1)_CORES) --out $$(BUILD)/so_$(1)_routed
 	rm -f $$($(1)_eco_results)/6_1_fill.odb
 	$$($(1)_eco_orfs) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco
 	test -f $$($(1)_eco_results)/6_1_fill.odb
@@ -331,6 +346,7 @@ $$($(1)_eco_home)/eco.done: $$($(1)_eco_home)/eco.key $$(BUILD)/$(2)/final.done
 	$$($(1)_eco_orfs) do-6_report do-gds
 	ln -sfn ../$(2)_eco/results/asap7/$(2)/base/6_final.odb $$(BUILD)/$(2)/final.odb
 	ln -sfn ../$(2)_eco/results/asap7/$(2)/base/6_final.gds $$(BUILD)/$(2)/final.gds
+	ln -sfn ../$(2)_eco/results/asap7/$(2)/base/6_final.spef $$(BUILD)/$(2)/final.spef
 	cp $$< $$@
 endef
 

@@ -1151,15 +1151,16 @@ The M8 straps run parallel to the partitions' M6 pins, between their pairs, and 
 so current spreads from the straps that carry a feed to all the stacks. The top's own regions (channels and the area
 under the walker) also get M5 and M6 straps.
 
-The static IR-drop limit is 3% per rail. A partition cell sees the top's drop and its own in series, so we give
-2.5% to the top, which carries the whole block's current, and 0.5% to each partition, which is fed over its M6 pins
-and drops little. The macros draw 27 mW in each bank (six 256x128 at 4 mW, one 256x64 at 3 mW) and 18 mW in the
-walker (three 64x256 at 3 mW, nine 64x64 at 1 mW), 126 mW in all. The logic's power comes from the activity of the
-sustained-workload run, and the real feed points are given to sign-off. At the top they are the chip's bumps, one
-for each rail every four M9 strap pairs (43.008 um) across and every 52 um up. A partition is fed by the top's via
-stacks from the M9 straps onto its M6 pins, and those crossings, taken from the top's floorplan, are the partition's
-sources (about 630 for a bank and 830 for the walker). The M9 straps are placed so that every stack lands between
-two of the M7 tracks kept for chip nets, including the stacks at the partitions' pin ends.
+The static IR-drop limit is 3% per rail. A partition cell sees the top's drop and its own in series, so the limit
+is shared as 2.0% in the top, which carries the whole block's current, and 1.0% in each partition, which is fed over
+its M6 pins. The macros draw 27 mW in each bank (six 256x128 at 4 mW, one 256x64 at 3 mW) and 18 mW in the walker
+(three 64x256 at 3 mW, nine 64x64 at 1 mW), 126 mW in all. The logic's power comes from the activity of the
+sustained-workload run, and the real feed points are given to sign-off. At the top they are the crossings of the
+chip's own supply straps above M9, a strap of each rail every 21.6 um, with the top's M9 straps (the integration
+notes state that pitch as a requirement on the chip). A partition is fed by the top's via stacks from the M9 straps
+onto its M6 pins. Each stack has up to seven cut columns, and each column, taken from the top's floorplan, is one of
+the partition's sources. The M9 straps are placed so that every column stands on one of the M7 tracks that the top
+gives up to its grid, and the tracks kept for chip nets stay free.
 
 Final revision
 ==============

@@ -452,6 +452,10 @@ Open items
   left to the bank testbench. The top testbench's ECC table flips data bits 0 to 175 once each, in one way of
   one bank, and its check-bit rows flip value bit 64 in every way.
 * Bank 2's staging word 6, which the draw did not pick, is caught only by the bank testbench (see above).
+* The top's core reset register has a copy for each placement region (``cls_top_reset``, seven copies of the
+  second stage). The top testbench passes on the copies in both revisions with the same coverage and mutant
+  scores as before (16 of 16 runs, 28 of 30 and 19 of 20 caught), but the draw put no mutant on a copy, so no run
+  has shown that a copy stuck in one region is caught.
 
 Traffic keys by build
 =====================

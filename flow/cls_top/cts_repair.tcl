@@ -127,6 +127,82 @@ foreach level {cls_bank cls_walker} {
     utl::error FLW 1002 "$figures has no register figure at $corner."
   }
 }
+# A chain of buffers from the clock port to a partition clock pin, one
+# every 40 um, along the foot of the die to the channel beside the walker
+# and up its middle. It returns the chain's last net.
+proc port_chain {iterm side} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port_net [[$block findBTerm clk] getNet]
+  set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set walker_box $::walker_box
+  lassign [pin_point $iterm] pin_x pin_y
+  set channel_x [expr {$side eq "west" ? [$walker_box xMin] - 6 * $dbu : [$walker_box xMax] + 6 * $dbu}]
+  if {$side eq "open"} {
+    set channel_x $pin_x
+  }
+  set start_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set foot_y [expr {[$port_box yMax] + 3 * $dbu}]
+  set points {}
+  set step [expr {40 * $dbu}]
+  set direction [expr {$channel_x > $start_x ? 1 : -1}]
+  for {set x $start_x} {($channel_x - $x) * $direction > 0} {incr x [expr {$direction * $step}]} {
+    lappend points [list $x $foot_y]
+  }
+  for {set y $foot_y} {$y < $pin_y} {incr y $step} {
+    lappend points [list $channel_x $y]
+  }
+  lappend points [list $channel_x $pin_y]
+  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set name [regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]
+  set net $port_net
+  set index 0
+  foreach point $points {
+    set buffer [odb::dbInst_create $block $master "${name}_clk_chain_$index"]
+    set output [odb::dbNet_create $block "${name}_clk_chain_net_$index"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}$point
+    $buffer setPlacementStatus PLACED
+    set net $output
+    incr index
+  }
+  detailed_placement
+  return $net
+}
+
+# A partition clock pin is tried on the twelve nearest clock nets of its
+# side and takes the latest arrival that still lets its registers meet the
+# top's mean, or else the earliest: the alignment below can add delay but
+# not take it away. Moved by the arrival at the driver alone, bank 0's pin
+# came 130 ps late in top-18 and 83 ps late in top-19. Where every such net
+# is too late (top-19: channel leaves at 666 ps against 363 ps wanted), the
+# pin gets a chain of its own from the clock port. It returns the net.
+proc partition_net {iterm side desired corner near} {
+  set trials {}
+  foreach nearby [lrange [lsort -real -index 0 $near] 0 11] {
+    $iterm connect [lindex $nearby 1]
+    estimate_parasitics -placement
+    lappend trials [list [lindex $nearby 1] [late_arrival [iterm_name $iterm] $corner]]
+  }
+  set fitting {}
+  foreach trial $trials {
+    if {[lindex $trial 1] <= $desired} {
+      lappend fitting $trial
+    }
+  }
+  if {[llength $fitting] > 0} {
+    set chosen [lindex [lsort -real -index 1 $fitting] end]
+    utl::info FLW 1014 [format "%s: %d nets tried, %.1f ps at the pin against %.1f ps wanted." \
+      [iterm_name $iterm] [llength $trials] [expr {[lindex $chosen 1] * 1e12}] [expr {$desired * 1e12}]]
+    return [lindex $chosen 0]
+  }
+  utl::info FLW 1015 [format "%s: %d nets tried against %.1f ps wanted, so a chain from the port." \
+    [iterm_name $iterm] [llength $trials] [expr {$desired * 1e12}]]
+  return [port_chain $iterm $side]
+}
+
 set moved 0
 set reach [expr {120 * [$block getDbUnitsPerMicron]}]
 foreach entry $crossing {
@@ -150,34 +226,10 @@ foreach entry $crossing {
     }
     lappend near [list [expr {abs($cx - $x) + abs($cy - $y)}] $other]
   }
-  # A partition clock pin is tried on the twelve nearest nets and takes the
-  # latest arrival that still lets its registers meet the top's mean, or
-  # else the earliest: the alignment below can add delay but not take it
-  # away. Moved by the arrival at the driver alone, bank 0's pin came 130
-  # ps late in top-18 and 83 ps late in top-19.
-  if {[[$iterm getInst] isBlock] && [llength $near] > 0} {
+  if {[[$iterm getInst] isBlock]} {
     set level [[[$iterm getInst] getMaster] getName]
     set desired [expr {([mean_clock_arrival clk $corner] - $partition_insertion($level,$corner)) * 1e-12}]
-    set trials {}
-    foreach nearby [lrange [lsort -real -index 0 $near] 0 11] {
-      $iterm connect [lindex $nearby 1]
-      estimate_parasitics -placement
-      lappend trials [list [lindex $nearby 1] [late_arrival [iterm_name $iterm] $corner]]
-    }
-    set fitting {}
-    foreach trial $trials {
-      if {[lindex $trial 1] <= $desired} {
-        lappend fitting $trial
-      }
-    }
-    if {[llength $fitting] > 0} {
-      set chosen [lindex [lsort -real -index 1 $fitting] end]
-    } else {
-      set chosen [lindex [lsort -real -index 1 $trials] 0]
-    }
-    set best [list [lindex $chosen 0] 0 [lindex $chosen 1]]
-    utl::info FLW 1014 [format "%s: %d nets tried, %.1f ps at the pin against %.1f ps wanted." \
-      [iterm_name $iterm] [llength $trials] [expr {[lindex $chosen 1] * 1e12}] [expr {$desired * 1e12}]]
+    set best [list [partition_net $iterm $side $desired $corner $near] 0 0]
   }
   if {$best eq ""} {
     utl::error FLW 986 "No clock net of root $root on the $side side near [iterm_name $iterm], which [$net getName] drives across the walker."
@@ -241,6 +293,27 @@ foreach inst [$block getInsts] {
   set pin [$inst findITerm clk]
   set late [partition_late $inst $partition_insertion($level,$corner) $corner]
   utl::info FLW 1003 [format "%s: registers at %.1f ps against %.1f ps." $name $late $target]
+  # A partition that the tree clocks late is reconnected first (top-20: bank
+  # 3 came 46 ps late).
+  if {$late - $target > $stage_delay / 2} {
+    set side [walker_side [pin_point $pin]]
+    set near {}
+    foreach candidate $candidates {
+      lassign $candidate other other_side other_root point other_arrival
+      if {$other_side ne $side || $other_arrival eq ""} continue
+      lassign $point cx cy
+      lassign [pin_point $pin] x y
+      if {abs($cx - $x) + abs($cy - $y) > $reach} continue
+      lappend near [list [expr {abs($cx - $x) + abs($cy - $y)}] $other]
+    }
+    set original [$pin getNet]
+    $pin connect [partition_net $pin $side \
+      [expr {($target - $partition_insertion($level,$corner)) * 1e-12}] $corner $near]
+    estimate_parasitics -placement
+    set late [partition_late $inst $partition_insertion($level,$corner) $corner]
+    utl::info FLW 1016 [format "%s: reconnected from %s to %s, registers at %.1f ps." \
+      $name [$original getName] [[$pin getNet] getName] $late]
+  }
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]

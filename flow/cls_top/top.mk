@@ -13,7 +13,7 @@ abstract_corners = WC BC TC
 abstract_files = $(foreach level,cls_bank cls_walker,$(BUILD)/abstracts/$(level).lef \
   $(foreach corner,$(abstract_corners),$(BUILD)/abstracts/$(level)_$(corner).lib))
 abstract_odb = $(if $(filter final,$(call abstract_stage,$(1))),final.odb,$(if $(filter cts,$(call abstract_stage,$(1))),results/asap7/$(1)/base/4_cts.odb,placed.odb))
-abstract_spef = $(if $(filter final,$(call abstract_stage,$(1))),$$(CURDIR)/$$(BUILD)/$(1)/results/asap7/$(1)/base/6_final.spef)
+abstract_spef = $(if $(filter final,$(call abstract_stage,$(1))),$$(CURDIR)/$$(BUILD)/$(1)/final.spef)
 abstract_tree = $(if $(filter synth,$(call abstract_stage,$(1))),ideal,$(if $(filter place,$(call abstract_stage,$(1))),session,built))
 abstract_input = $(if $(filter synth,$(call abstract_stage,$(1))),ABSTRACT_NETLIST=$$(CURDIR)/$$(BUILD)/$(1)/synth.v,ABSTRACT_ODB=$$(CURDIR)/$$(BUILD)/$(1)/$(call abstract_odb,$(1)))
 
@@ -28,6 +28,11 @@ $$(BUILD)/abstracts/$(3): $$(BUILD)/$(1)/$(call abstract_stage,$(1)).done flow/s
 	  ABSTRACT_NAME=$(basename $(3)) ABSTRACT_OUTPUT=$$(CURDIR)/$$@.tmp
 	mv $$@.tmp $$@
 endef
+
+# A final-stage view is written from the level's ECO database.
+$(foreach level,cls_bank cls_walker,$(if $(filter final,$(call abstract_stage,$(level))),\
+  $(eval $(BUILD)/abstracts/$(level).lef $(foreach corner,$(abstract_corners),$(BUILD)/abstracts/$(level)_$(corner).lib): \
+    $(BUILD)/$(level)_eco/eco.done)))
 
 $(foreach level,cls_bank cls_walker,\
   $(eval $(call abstract,$(level),lef,$(level).lef)) \
@@ -63,9 +68,8 @@ $(BUILD)/cls_top/place.done: flow/scripts/top_scan_stitch.tcl flow/cls_top/regio
 # PARTITION CLOCK FIGURES
 # The top's tree aligns each partition's registers with its own, from the
 # insertion that the partition's routed database gives (cts_repair.tcl).
-$(BUILD)/%/clock_figures.txt: $(BUILD)/%/final.done scripts/clock_report.sh scripts/clock_report.tcl
-	scripts/clock_report.sh $* $(BUILD)/$*/final.odb \
-	  --spef $(BUILD)/$*/results/asap7/$*/base/6_final.spef --write $@
+$(BUILD)/%/clock_figures.txt: $(BUILD)/%_eco/eco.done scripts/clock_report.sh scripts/clock_report.tcl
+	scripts/clock_report.sh $* $(BUILD)/$*/final.odb --spef $(BUILD)/$*/final.spef --write $@
 
 $(BUILD)/cls_top/cts.done: $(BUILD)/cls_bank/clock_figures.txt $(BUILD)/cls_walker/clock_figures.txt
 

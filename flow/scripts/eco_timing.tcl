@@ -71,6 +71,14 @@ unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 
+# PORT REGISTERS
+# Early port registers get buffers on their clock pins as after the tree,
+# here on the extracted parasitics (ECO_PORT_SKEW = 1): bank-17's tree
+# stage found none early, and its routed layout had 24 up to 63 ps early.
+if {[env_var_equals ECO_PORT_SKEW 1]} {
+  source $::env(FLOW_DIR)/scripts/port_skew.tcl
+}
+
 # A level with slew misses repairs them first (ECO_REPAIR_DESIGN = 1).
 if {[env_var_equals ECO_REPAIR_DESIGN 1]} {
   log_cmd repair_design -verbose

@@ -47,6 +47,7 @@ set port_pins [port_register_clock_pins]
 utl::info FLW 990 "[llength $port_pins] port register clock pins."
 
 set inserted 0
+set serial 0
 for {set round 0} {$round < 8} {incr round} {
   set early {}
   set late 0
@@ -71,8 +72,12 @@ for {set round 0} {$round < 8} {incr round} {
 
   dict for {net_name iterms} $early {
     set net [$block findNet $net_name]
-    set buffer [odb::dbInst_create $block $port_skew_buffer "port_skew_$inserted"]
-    set output [odb::dbNet_create $block "port_skew_net_$inserted"]
+    # An ECO finds the tree stage's buffers already there.
+    while {[$block findInst "port_skew_$serial"] ne "NULL" || [$block findNet "port_skew_net_$serial"] ne "NULL"} {
+      incr serial
+    }
+    set buffer [odb::dbInst_create $block $port_skew_buffer "port_skew_$serial"]
+    set output [odb::dbNet_create $block "port_skew_net_$serial"]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
@@ -89,6 +94,13 @@ for {set round 0} {$round < 8} {incr round} {
     incr inserted
   }
   detailed_placement
-  estimate_parasitics -placement
+  # In an ECO the other nets keep their extracted parasitics.
+  if {[info exists ::env(ECO_SPEF)]} {
+    foreach {spef_corner spef} $::env(ECO_SPEF) {
+      read_spef -corner $spef_corner $spef
+    }
+  } else {
+    estimate_parasitics -placement
+  }
 }
 utl::info FLW 992 "$inserted buffers added on the clock pins of early port registers."
