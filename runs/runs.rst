@@ -78,7 +78,7 @@ release-1  walker 6   133.00 x 174.69 routed               8,205          -59.3 
 release-1  top    5   537.46 x 211.14 routed                                                              259
 bank-16    bank   4   165.24 x 111.51 placed        20,839 3,599    49.8% +128.5 0       -14.4   0        not run
 bank-16    bank   4   165.24 x 111.51 clock tree                          +1.5   0       +28.3            not run
-bank-16    bank   4   165.24 x 111.51 routed                              BANKSETUP       BANKHOLD 0        BANKDRC
+bank-16    bank   4   165.24 x 111.51 routed                              +2.2   0       +6.4    0        clean
 bank-16f   bank   F   165.24 x 111.51 placed               3,939    54.5% +82.7  0       -17.3            not run
 walker-16  walker 6   133.00 x 174.69 placed               7,409    52.9% +9.6   0       -14.2            not run
 walker-16  walker 6   133.00 x 174.69 clock tree                          -44.0  -1,661  -21.6            not run
@@ -86,6 +86,25 @@ walker-16  walker 6   133.00 x 174.69 global route                        -74.4 
 top-18     top    7   489.51 x 239.22 placed                              -315.4 -31,869 -10.2            not run
 top-18     top    7   489.51 x 239.22 clock tree                          -426.0 -48,378 +5.9             not run
 top-18     top    7   489.51 x 239.22 global route                                               30,779   not run
+walker-17  walker 6   133.00 x 174.69 clock tree                          -0.96  -1      -6.1             not run
+walker-17  walker 6   133.00 x 174.69 global route                        -0.77                  544      not run
+walker-17  walker 6   133.00 x 174.69 routed                              -49.4  -2,630          544      1
+walker-18  walker 6   133.00 x 174.69 placed                              0.0    0                        not run
+walker-18  walker 6   133.00 x 174.69 clock tree                          -30.1  -1,310  -28.3            not run
+walker-18  walker 6   133.00 x 174.69 global route                        -65.1                  455      not run
+walker-18  walker 6   133.00 x 174.69 routed                              -63.2  -4,244          455      1
+bank-17    bank   4   165.24 x 111.51 placed                              0.0    0                        not run
+bank-17    bank   4   165.24 x 111.51 clock tree                          +0.95  0       +26.1            not run
+bank-17    bank   4   165.24 x 111.51 routed        26,903 4,527          -0.8   -1      +13.3   0        clean
+top-19b    top    8   489.51 x 239.22 global route                        -141.9 -330            206      not run
+top-19h    top    8   489.51 x 239.22 placed                              -59.7  -2,034                   not run
+top-19h    top    8   489.51 x 239.22 clock tree                          +0.2   0       +4.3             not run
+top-19h    top    8   489.51 x 239.22 global route                                               739      not run
+top-20     top    8   489.51 x 239.22 placed                              -61.7  -748                     not run
+top-20     top    8   489.51 x 239.22 clock tree                          -14.2  -77     -0.1             not run
+top-20     top    8   489.51 x 239.22 global route                        -5.9   -6              685      not run
+top-20     top    8   489.51 x 239.22 routed                              -25.1  -336            685      241
+bank-17f   bank   F   165.24 x 111.51 routed                              -4.7   -8              0        clean
 ========== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
 
 top-1      the first placed top on the walker-4 and bank-10 abstracts, in the die that
@@ -155,6 +174,16 @@ and run again from the global route. bank-16f is the final revision's bank
 base revision's pins, as a trial of its utilization. top-18 was placed and
 built on the partitions' tree-stage views and stopped in its global
 route's repair.
+
+bank-17, walker-17, walker-18, top-19 and top-20 are this revision's runs of
+the near-2:1 die (``runs/bank-17.rst``, ``runs/walker-17.rst``,
+``runs/walker-18.rst``, ``runs/top-19.rst``, ``runs/top-20.rst``). bank-17's
+routed figures are signoff's after its second ECO; walker-17's and
+walker-18's routed figures are the flow's after routing, since neither ECO
+routed clean; top-20's are the flow's own extraction, and its DRC column the
+router's violations. bank-17f is the final revision's bank routed with the
+same flow; its routed figures are signoff's timing groups on the routed
+database, without an ECO. Top RTL 8 adds the core reset copies.
 
 RTL numbers count the netlists of each level. Walker RTL 3 has one best rule
 ID lookup a port pass, and RTL 4 of both levels is the package with a queue
