@@ -221,13 +221,13 @@ give it. Each level's drop is analysed on its power in the stated workload at TT
    * - bank
      - 1.0%
      - 0.55%
-     - 0.71%
-     - bank-16, signoff, fed from the new top grid
+     - 0.73%
+     - bank-17, signoff, fed at every stack column
    * - walker
      - 1.0%
-     - 2.34%
-     - 2.51%
-     - walker-15, signoff, old die and grid
+     - 0.48%
+     - 0.86%
+     - walker-18, signoff, register-file grid, fed at every stack column
    * - top
      - 2.0%
      - 1.51%
