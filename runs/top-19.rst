@@ -82,7 +82,7 @@ Run       Change                            Placed WNS Tree WNS   Tree hold     
 ========= ================================= ========== ========== ============== ========
 top-18    (before)                          -315.4     -426.0     +5.9           30,779
 top-19b   reset copies, chains after GP     -33.9      0.0        +5.5           206
-top-19c   chains on the first placement     -88.9      not run                 8,954
+top-19c   chains on the first placement     -88.9      not run    not run        8,954
 top-19h   region spread, rst_n gate, pins   -59.7      +0.2       +4.3           739
 ========= ================================= ========== ========== ============== ========
 
