@@ -69,7 +69,7 @@ $$(BUILD)/$(2)/floorplan.key: $$(BUILD)/$(2)/synth.key FORCE
 $$(BUILD)/$(2)/place.key: $$(BUILD)/$(2)/floorplan.key FORCE
 	@scripts/stage_key.sh $$@ $$< flow/common.mk@PLACEMENT flow/$(2)/config.mk@PLACEMENT \
 	  flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/$(2)/pins.tcl \
-	  $$(wildcard flow/$(2)/bank_pins.txt)
+	  $$(wildcard flow/$(2)/pins_spread.tcl flow/$(2)/bank_pins.txt)
 
 $$(BUILD)/$(2)/synth.done: $$(BUILD)/$(2)/synth.key
 	$$($(1)_orfs) do-yosys-canonicalize do-yosys do-1_synth
@@ -177,12 +177,12 @@ signoff-walker: walker-eco
 	  --spef $(BUILD)/cls_walker/final.spef \
 	  --skew WC:41.65 --skew BC:41.65 --write $(BUILD)/cls_walker/clock_figures.txt
 
-signoff-top: top-final signoff-bank signoff-walker
+signoff-top: top-eco signoff-bank signoff-walker
 	$(step) signoff_cls_top$(revision_suffix) signoff run signoff/cls_top$(revision_suffix).toml -j $(top_CORES)
 	$(step) check_layout_cls_top$(revision_suffix) scripts/check_layout.sh cls_top $(BUILD)/cls_top/final.odb
 	$(step) scan_flush_cls_top$(revision_suffix) scripts/scan_flush.sh cls_top $(BUILD)/cls_top/final.odb
 	$(step) clock_report_cls_top$(revision_suffix) scripts/clock_report.sh cls_top $(BUILD)/cls_top/final.odb \
-	  --spef $(BUILD)/cls_top/results/asap7/cls_top/base/6_final.spef --skew WC:41.65 --skew BC:41.65 \
+	  --spef $(BUILD)/cls_top/final.spef --skew WC:41.65 --skew BC:41.65 \
 	  --partition cls_bank=$(BUILD)/cls_bank/clock_figures.txt \
 	  --partition cls_walker=$(BUILD)/cls_walker/clock_figures.txt --hierarchy-skew WC:41.65
 	$(step) flat_timing$(revision_suffix) env FLAT_BUILD=$(BUILD) scripts/flat_timing.sh
@@ -306,21 +306,27 @@ clean:
 
 # TIMING ECO
 # A routed level is repaired on the parasitics that signoff extracts from
-# it, and the changed nets lose their wires before the router runs again.
+# it, and the changed nets lose their wires before the router runs again
+# (every net in the walker, ECO_REROUTE_ALL). The bank's setup margin is
+# 10 ps: bank-17's ECO read its cfg_op[0] input path as met at a margin of
+# 5, and signoff read it 0.8 ps short.
 # The ECO's database and GDS then take the place of the routed ones as the
 # level's final views.
-bank_eco_settings   = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
+bank_eco_settings   = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
                       ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1
 walker_eco_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
+                      ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1 ECO_REROUTE_ALL=1
+top_eco_settings    = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
                       ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1
 
 define eco
 $(1)_eco_home    = $$(BUILD)/$(2)_eco
 $(1)_eco_results = $$($(1)_eco_home)/results/asap7/$(2)/base
+$(1)_eco_objects = $$($(1)_eco_home)/objects/asap7/$(2)/base
 $(1)_eco_spef    = $$(BUILD)/so_$(1)_routed/parasitics
 $(1)_eco_orfs    = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$$(CURDIR)/flow/$(2)/config.mk WORK_HOME=$$(CURDIR)/$$($(1)_eco_home) \
-  NUM_CORES=$$($(1)_CORES) DONT_USE_CELLS='$$(DONT_USE)' $$($(1)_eco_settings) \
+  NUM_CORES=$$($(1)_CORES) DONT_USE_CELLS='$$(DONT_USE)' $$($(1)_eco_settings) $$($(1)_overrides) \
   ECO_ODB=$$(CURDIR)/$$(BUILD)/$(2)/results/asap7/$(2)/base/6_final.odb \
   ECO_ROUTE_DRC=$$(CURDIR)/$$(BUILD)/$(2)/reports/asap7/$(2)/base/5_route_drc.rpt \
   ECO_SPEF="WC $$(CURDIR)/$$($(1)_eco_spef)/SS.spef BC $$(CURDIR)/$$($(1)_eco_spef)/FF.spef"
@@ -333,14 +339,20 @@ $$($(1)_eco_home)/eco.key: $$(BUILD)/$(2)/final.key FORCE
 
 # Signoff extracts the routed level first, so the level's final views point
 # at the routed database until the ECO has passed. The script writes
-# 6_1_fill.odb only once placement and routing are clean.
+# 6_1_fill.odb only once placement and routing are clean. An attempt whose
+# router stops on a pin without an access point leaves a retry mark, and
+# the next attempt routes that pin's net again too.
 $$($(1)_eco_home)/eco.done: $$($(1)_eco_home)/eco.key $$(BUILD)/$(2)/final.done
 	ln -sfn results/asap7/$(2)/base/6_final.odb $$(BUILD)/$(2)/final.odb
 	ln -sfn results/asap7/$(2)/base/6_final.gds $$(BUILD)/$(2)/final.gds
 	ln -sfn results/asap7/$(2)/base/6_final.spef $$(BUILD)/$(2)/final.spef
 	signoff run signoff/$(2)$$(revision_suffix).toml --only parasitics -j $$($(1)_CORES) --out $$(BUILD)/so_$(1)_routed
-	rm -f $$($(1)_eco_results)/6_1_fill.odb
-	$$($(1)_eco_orfs) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco
+	rm -f $$($(1)_eco_results)/6_1_fill.odb $$($(1)_eco_objects)/eco_access_nets.txt
+	for attempt in 1 2 3; do \
+	  rm -f $$($(1)_eco_objects)/eco_retry; \
+	  if $$($(1)_eco_orfs) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco; then break; fi; \
+	  test -f $$($(1)_eco_objects)/eco_retry; \
+	done
 	test -f $$($(1)_eco_results)/6_1_fill.odb
 	cp $$($(1)_eco_results)/6_1_fill.sdc $$($(1)_eco_results)/6_final.sdc
 	$$($(1)_eco_orfs) do-6_report do-gds
@@ -352,3 +364,4 @@ endef
 
 $(eval $(call eco,bank,cls_bank))
 $(eval $(call eco,walker,cls_walker))
+$(if $(wildcard flow/cls_top/config.mk),$(eval $(call eco,top,cls_top)))

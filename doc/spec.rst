@@ -712,10 +712,15 @@ one ``clk`` period in each direction, without exceptions. The slave handles one 
 Each partition has its own clock tree, built in LVT with no SLVT cell on it. The tree builder gives the clock gates a
 tree of their own and delays the free registers by a chain of balancing buffers to match them. The SRAM clock pins are
 taken off the clock net before the tree is built, because the builder would otherwise put them on a macro tree that
-clocks them early, and each then gets a BUFx16f of its own at its clock pin, driven from the net that feeds the
-nearest leaf buffer of the free register tree. The buffer's input then moves up the tree, one level a step, while that
-brings the SRAM nearer the mean register arrival: an SRAM clocked after the registers that write it needs the skew
-again in hold cells on every input. Leaf clusters hold at most 12 registers within 20 um. Hold is repaired with the kit's delay cells (``HB*xp67``, LVT and RVT) and a 6 ps margin, and a
+clocks them early, and each then gets a BUFx16f of its own, driven from the net that feeds the nearest leaf buffer of
+the free register tree. In the bank the buffer stands at the SRAM's clock pin, and its input then moves up the tree,
+one level a step, while that brings the SRAM nearer the mean register arrival: an SRAM clocked after the registers
+that write it needs the skew again in hold cells on every input. In the walker the buffer stands beside that leaf
+buffer and drives the wire to the SRAM itself, so that the tree's level-2 nets carry no SRAM wiring. A register that
+the builder leaves on a net that also drives clock buffers moves to the nearest of their leaf nets. In the walker the
+balancing buffers ahead of the free register tree are taken out one at a time while that brings the free registers'
+mean arrival nearer the mean of all registers (walker-18's free registers came 45 ps after it). Leaf clusters hold at
+most 12 registers within 20 um. Hold is repaired with the kit's delay cells (``HB*xp67``, LVT and RVT) and a 6 ps margin, and a
 last ECO on the routed database repairs what extraction still shows, moving only the new cells.
 
 Every port register of the block is clocked at one insertion delay, the mean arrival at the top's own registers at
@@ -728,7 +733,9 @@ corner.
 ``aclk`` arrival to the mean ``clk`` arrival. Over the walker only the vertical M7 is free, so no clock net may join
 the two channels beside it. A load that the tree builder hangs on a buffer across the walker moves to the clock net
 on its own side whose arrival is nearest its own. The port budgets count from the mean register arrival, so a port
-register that the tree clocks more than 15 ps early gets buffers on its clock pin until it is within 15 ps. A flat
+register that the tree clocks more than 15 ps early gets buffers on its clock pin until it is within 15 ps, a BUFx4
+for every six such registers of a leaf net. The port registers are those on paths from the data and scan inputs and
+to the data and scan outputs, the clock ports and ``scan_en`` aside. A flat
 timing run across the hierarchy checks the paths that cross partition edges.
 
 Clock gates are ``cls_clock_gate``, an ICG with its test enable on ``scan_en``. They gate the queue entries, the slot
@@ -882,7 +889,9 @@ along it.
   bank, each at the height and on the layer of the bank pin that its net reaches, so these nets cross the channel
   straight. Each bank's fan-out and return registers sit in the channel segment facing it. Only the
   configuration bus, scan, clock and reset of a bank (about 100 nets) climb a channel.
-* Every bank pin is on the bank's inner edge, on M4 and M6, in the half of that edge nearest the middle channel. The
+* Every bank pin is on the bank's inner edge, on M4 and M6, in the 62 um of that edge nearest the middle channel, at
+  an even pitch (about 0.1 um, the two layers by turns): the walker-facing pins (request valids and data, credits,
+  responses) in the 50 um nearest the channel, the configuration, event, scan, clock and reset pins beyond them. The
   copies are placed mirrored, so the pins of all four face the walker.
 * Inside a bank the six 256x128 macros and the 256x64 (16.72 um wide, 84 um and 42 um tall) stand side by side in one
   row along the edge away from the middle channel, in facing pairs, because each has all its pins on one long edge

@@ -21,9 +21,16 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64 fakeram7_64x256}
 }
 
 # NETLISTS
+# A level's final views are those of the database that final.odb links to,
+# its ECO's where it has one.
 proc final {level suffix} {
   global build
-  return $build/$level/results/asap7/$level/base/6_final.$suffix
+  set link $build/$level/final.odb
+  if {[catch {file readlink $link} target]} {
+    puts "FAIL flat timing: $link is not a link to a final database"
+    exit 1
+  }
+  return [file rootname [file join [file dirname $link] $target]].$suffix
 }
 foreach level {cls_bank cls_walker cls_top} {
   if {![file exists [final $level v]] || ![file exists [final $level spef]]} {

@@ -124,11 +124,15 @@ proc check_macro_orientation {level macros} {
 # PINS
 # An expected side per pin and, on the side edges, a height range in um.
 # The top's key and result pins lie at the mouths of the middle channel,
-# whose heights the caller puts in middle_low and middle_high.
+# whose heights the caller puts in middle_low and middle_high. The bank's
+# pins stand in the band of its east edge from 0 to 62 um above its south
+# edge (flow/cls_bank/pins_spread.tcl), and the walker's copies of them in
+# the same band measured from the middle channel.
+set bank_pin_band 62.0
 proc pin_rule {level name} {
-  global die_height walker_base bank_height middle_channel middle_low middle_high
+  global die_height walker_base bank_height middle_channel middle_low middle_high bank_pin_band
   if {$level eq "cls_bank"} {
-    return [list right 0 [expr {$die_height / 2.0}]]
+    return [list right 0 $bank_pin_band]
   }
   if {$level eq "cls_top"} {
     switch -glob $name {
@@ -152,9 +156,9 @@ proc pin_rule {level name} {
   }
   set side [expr {$bank % 2 ? "right" : "left"}]
   if {$bank < 2} {
-    return [list $side $high [expr {$high + $bank_height / 2.0}]]
+    return [list $side $high [expr {$high + $bank_pin_band}]]
   }
-  return [list $side [expr {$low - $bank_height / 2.0}] $low]
+  return [list $side [expr {$low - $bank_pin_band}] $low]
 }
 
 proc check_pins {level block} {

@@ -1,6 +1,6 @@
 # PINS
 # Every pin is on the east edge, which faces the walker in the unmirrored
-# copy, and in the lower half of it, which is nearest the middle channel.
+# copy, in the band of it nearest the middle channel.
 # The mirrored copies in the top turn the same edge to the walker.
 
 set block [ord::get_db_block]
@@ -15,13 +15,21 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# The final revision keeps the base revision's pins, which the walker's
-# pins and the top follow: each goes where the base bank's pin placer put
-# it, as the bank pin table records.
+# In the base revision the pin placer orders the pins along the lower half
+# of the edge, and pins_spread.tcl then spreads them over the pin band at an
+# even pitch. The flow's own pin placer, which runs after this script,
+# leaves the placed pins where they are.
 if {![info exists ::env(REVISION)] || $::env(REVISION) ne "final"} {
   set_io_pin_constraint -region "right:0-$half" -pin_names $pins
+  place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+  clear_io_pin_constraints
+  source $::env(FLOW_DIR)/cls_bank/pins_spread.tcl
   return
 }
+
+# The final revision keeps the base revision's pins, which the walker's
+# pins and the top follow: each goes where the base revision placed it, as
+# the bank pin table records.
 set east [expr {[$die xMax] / double($dbu)}]
 set table [open $::env(FLOW_DIR)/cls_walker/bank_pins.txt]
 set placed 0

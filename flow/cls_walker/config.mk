@@ -65,6 +65,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 # stage -44.0 ps): the SRAMs stay beside their nearest leaf, as in walker-15
 # (SRAMs 16 ps after the registers' mean at signoff).
 export CLS_SRAM_CLOCK_STEP = 0
+# Each SRAM's clock buffer stands beside the leaf buffer whose net it joins
+# and drives the wire to the SRAM itself (walker-18: a register file's
+# buffer at its pin loaded a level-2 net with the wire to it, 218 ps of slew,
+# and clocked the register file 140 ps after the hash registers).
+export CLS_SRAM_BUFFER_AT_TAP = 1
+# Delay buffers ahead of the register tree's root come out while the
+# ungated registers stand more than 15 ps after the mean of all registers
+# (walker-18: 45 ps after, with 118 late port registers among them).
+export CLS_UNGATED_BALANCE = 1
 # Port registers more than this early against the mean arrival get buffers
 # on their clock pins after the tree (port_skew.tcl), in ps; the limit is
 # 41.65 ps (walker-15: 20 of 1,386 up to 45.8 ps).

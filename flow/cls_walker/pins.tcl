@@ -1,7 +1,7 @@
 # PINS
 # The walker is centred on the middle channel, so heights on the side edges
 # follow from the bank height (111.51 um) and the 11.88 um channel. Every bank has its pins
-# on the half of its inner edge nearest that channel. Each bank's request
+# in the 62 um of its inner edge nearest that channel. Each bank's request
 # valids, request data copy, credits and responses face it: banks 0 and 2 on
 # the west edge, 1 and 3 on the east, the north banks above the channel and
 # the south banks below it. A pin beside the register file tier leaves on M5

@@ -29,6 +29,49 @@ proc ungated {net} {
   return $result
 }
 
+# REGISTERS ON TRUNK NETS
+# A register that the tree builder left on a net that also drives clock
+# buffers moves to the nearest of those buffers' leaf nets: walker-18 had
+# one on a level-2 net, at 181.5 ps of clock-pin slew at TT.
+proc drives_register {net} {
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [regexp {^(DFF|SDF)} [[[$load getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set trunk_moves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set registers {}
+  set leaf_nets {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|SDF)} $master]} {
+      lappend registers $iterm
+    } elseif {[regexp {^BUF} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [drives_register $output]} {
+        lappend leaf_nets [list {*}[$inst getLocation] $output]
+      }
+    }
+  }
+  if {[llength $registers] == 0 || [llength $leaf_nets] == 0} continue
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] register_x register_y
+    set nearest [lindex [lsort -real -index 0 [lmap leaf $leaf_nets {
+      lassign $leaf x y output
+      list [expr {abs($x - $register_x) + abs($y - $register_y)}] $output
+    }]] 0 1]
+    $iterm connect $nearest
+    incr trunk_moves
+  }
+}
+utl::info FLW 1027 "$trunk_moves register clock pins moved from trunk nets onto leaf nets."
+
 # Leaf buffers are listed with their input nets.
 set leaves {}
 foreach inst [$block getInsts] {
@@ -78,6 +121,7 @@ foreach entry $::sram_clock_pins {
       set best_distance $distance
       set best $net
       set best_buffer $buffer
+      set best_location [list $x $y]
     }
   }
   set buffer_name "sram_clkbuf_[regsub -all {[^A-Za-z0-9]+} $name _]_$pin"
@@ -87,8 +131,19 @@ foreach entry $::sram_clock_pins {
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $sram_net
   $iterm connect $sram_net
-  set offset [expr {([$inst getOrient] eq "MY" ? 3 : -3) * [$block getDbUnitsPerMicron]}]
-  $buffer setLocation [expr {$pin_x + $offset}] $pin_y
+  # A level that sets CLS_SRAM_BUFFER_AT_TAP = 1 stands the buffer beside
+  # the leaf buffer whose input net it joins, so that the buffer, not that
+  # net, drives the wire to the SRAM: in walker-18 a register file's buffer
+  # at its pin hung the wire to the SRAM on a level-2 net, which read 218 ps
+  # of slew and clocked the register file 140 ps after the registers that
+  # its read data reaches.
+  if {[info exists ::env(CLS_SRAM_BUFFER_AT_TAP)] && $::env(CLS_SRAM_BUFFER_AT_TAP)} {
+    lassign $best_location tap_x tap_y
+    $buffer setLocation [expr {$tap_x + [$block getDbUnitsPerMicron]}] $tap_y
+  } else {
+    set offset [expr {([$inst getOrient] eq "MY" ? 3 : -3) * [$block getDbUnitsPerMicron]}]
+    $buffer setLocation [expr {$pin_x + $offset}] $pin_y
+  }
   $buffer setPlacementStatus PLACED
   lappend sram_buffers $buffer_name
   utl::info FLW 954 "$name $pin gets $buffer_name on [$best getName], beside $best_buffer (was $original)."
@@ -172,6 +227,70 @@ foreach buffer_name $step_buffers {
   }
   utl::info FLW 957 [format "%s at %.1f ps, registers' mean %.1f ps, on %s." $sram_pin \
     [expr {$arrival * 1e12}] [expr {$target * 1e12}] [[[$buffer findITerm A] getNet] getName]]
+}
+
+# UNGATED TREE BALANCE
+# The tree builder balances the register tree against the clock gates'
+# tree with a chain of delay buffers ahead of the register tree's root, on
+# its own estimate. walker-18's ungated registers came 45 ps after the mean
+# of all registers and were most of its late port registers. A level that
+# sets CLS_UNGATED_BALANCE = 1 takes delay buffers out of that chain, one at
+# a time, while that brings the ungated registers' mean nearer the mean of
+# all registers.
+proc ungated_offset {corner} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set sum 0.0
+  set count 0
+  dict for {pin corners} $pins {
+    if {![dict exists $corners $corner]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} continue
+    if {![ungated [$iterm getNet]]} continue
+    set sum [expr {$sum + [dict get $corners $corner]}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 1028 "No ungated register found for the tree balance."
+  }
+  return [expr {$sum / $count - [dict get $means $corner]}]
+}
+if {[info exists ::env(CLS_UNGATED_BALANCE)] && $::env(CLS_UNGATED_BALANCE)} {
+  # the buffer that drives the register tree's root net, behind the chain
+  set root_net [$block findNet clk_regs]
+  set root ""
+  if {$root_net ne "NULL"} {
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set root [$iterm getInst]
+      }
+    }
+  }
+  if {$root eq ""} {
+    utl::error FLW 1029 "No driver of the register tree's root net clk_regs."
+  }
+  set offset [ungated_offset $corner]
+  set bypassed 0
+  while {$offset > 15e-12} {
+    set input [[$root findITerm A] getNet]
+    set driver [lindex [lmap iterm [$input getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq "" || ![string match delaybuf_* [[$driver getInst] getName]]
+        || [llength [$input getITerms]] != 2} break
+    set delay_buffer [$driver getInst]
+    [$root findITerm A] connect [[$delay_buffer findITerm A] getNet]
+    estimate_parasitics -placement
+    set moved [ungated_offset $corner]
+    if {abs($moved) >= abs($offset)} {
+      [$root findITerm A] connect $input
+      estimate_parasitics -placement
+      break
+    }
+    odb::dbInst_destroy $delay_buffer
+    odb::dbNet_destroy $input
+    set offset $moved
+    incr bypassed
+  }
+  utl::info FLW 1030 [format "Ungated registers %.1f ps from the mean of all registers, %d delay buffers taken out." \
+    [expr {$offset * 1e12}] $bypassed]
 }
 
 # PORT REGISTERS

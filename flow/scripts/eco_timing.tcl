@@ -152,6 +152,22 @@ if {[info exists ::env(ECO_ROUTE_DRC)] && $::env(ECO_ROUTE_DRC) ne ""} {
   close $channel
   utl::info FLW 1011 "[dict size $marked] nets with routing violations are routed again."
 }
+# Nets of pins that an earlier attempt's router found without an access
+# point (DRT-1231) lose their wires too: bank-17f's ECO stopped on the scan
+# input of a register whose net it had not touched.
+set access_file $::env(OBJECTS_DIR)/eco_access_nets.txt
+if {[file exists $access_file]} {
+  set channel [open $access_file]
+  foreach name [split [string trim [read $channel]] \n] {
+    if {$name eq ""} continue
+    if {[$block findNet $name] eq "NULL"} {
+      utl::error FLW 1023 "Net $name of $access_file is not in the database."
+    }
+    dict set marked $name 1
+  }
+  close $channel
+  utl::info FLW 1024 "[dict size $marked] nets routed again, with those of pins that had no access point."
+}
 set rerouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -171,6 +187,19 @@ foreach net [$block getNets] {
   lappend rerouted $net
 }
 utl::info FLW 982 "[dict size $changed_cells] cells added or changed, [expr {[llength [$block getInsts]] - $cells_before}] cells added, [llength $rerouted] nets to route again."
+# A level that sets ECO_REROUTE_ALL = 1 routes every net again on the
+# global route's guides, which only the changed nets get anew: walker-18's
+# ECO rerouted 2,406 nets among the kept wires and its router stood at 1,000
+# violations after eight rounds of up to ten minutes.
+if {[env_var_equals ECO_REROUTE_ALL 1]} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  utl::info FLW 1022 "ECO_REROUTE_ALL: $destroyed more nets lose their wires and are routed again on their guides."
+}
 log_cmd global_route -end_incremental
 
 # ROUTING
@@ -193,9 +222,38 @@ utl::info FLW 993 "[expr {[llength $kept_rules] / 2}] nets keep their wires and 
 # reading. Routing again in the same session would start from the router's
 # own state of the failed run, not from the database.
 set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
+set route_log $::env(LOG_DIR)/6_eco_route.log
 set route [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]
-if {[catch {tee -file $::env(LOG_DIR)/6_eco_route.log $route} message]} {
+if {[catch {tee -file $route_log $route} message]} {
   write_db $::env(RESULTS_DIR)/6_eco_failed.odb
+  # A pin without an access point names a net for the next attempt, which
+  # the make recipe starts when it finds the retry mark.
+  set channel [open $route_log]
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  set added {}
+  foreach {- pin} $pins {
+    set slash [string last / $pin]
+    set name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::warn FLW 1026 "Pin $pin of the router's log is not in the database."
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend added [[$iterm getNet] getName]
+  }
+  if {[llength $added] > 0} {
+    set channel [open $access_file a]
+    puts $channel [join $added \n]
+    close $channel
+    close [open $::env(OBJECTS_DIR)/eco_retry w]
+    utl::warn FLW 1025 "Pins without an access point on nets $added: they lose their wires in the next attempt."
+  }
   error $message
 }
 foreach {net rule} $kept_rules {

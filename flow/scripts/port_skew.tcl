@@ -2,12 +2,15 @@
 # The port budgets count from each clock's mean register arrival, so a port
 # register that the tree clocks early loses that time on its port path and
 # fails the port skew limit. Each such register gets a chain of buffers on
-# its clock pin, shared with the early port registers of its leaf net, one
-# stage a round until it lies within the target of the mean. Registers that
+# its clock pin, shared with up to five other early port registers of its
+# leaf net, one stage a round until it lies within the target of the mean. Registers that
 # are late are only reported, since a clock pin cannot be made earlier
 # without moving it up the tree.
 set port_skew_target [expr {$::env(PORT_SKEW_TARGET) * 1e-12}]
-set port_skew_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+# A BUFx2 driving ten registers read up to 86 ps of clock-pin slew at TT
+# (walker-18), so each buffer takes at most six registers and is a BUFx4.
+set port_skew_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set port_skew_group 6
 set port_skew_corner [lindex $::env(CORNERS) 0]
 set block [ord::get_db_block]
 
@@ -22,9 +25,13 @@ proc port_register_clock_pins {} {
   foreach pin [sta::all_registers -clock_pins] {
     dict set register_clock [get_full_name [$pin instance]] [get_full_name $pin]
   }
-  set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] {^scan_}]
+  # Scan ports count: the last register of each chain drives its scan_out
+  # port under an output budget in func mode too (bank-17: 24 such
+  # registers up to 63.5 ps early). scan_en is held by case analysis, so no
+  # path starts from it.
+  set data_inputs [lmap port [all_inputs] {get_full_name $port}]
   set data_inputs [lmap name $data_inputs {expr {$name in $clock_ports ? [continue] : $name}}]
-  set data_outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_full_name $port}] {^scan_}]
+  set data_outputs [lmap port [all_outputs] {get_full_name $port}]
   set pins {}
   foreach path_end [find_timing_paths -from [get_ports $data_inputs] -path_delay max \
       -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
@@ -72,26 +79,31 @@ for {set round 0} {$round < 8} {incr round} {
 
   dict for {net_name iterms} $early {
     set net [$block findNet $net_name]
-    # An ECO finds the tree stage's buffers already there.
-    while {[$block findInst "port_skew_$serial"] ne "NULL" || [$block findNet "port_skew_net_$serial"] ne "NULL"} {
-      incr serial
+    set located [lmap iterm $iterms {list [lindex [[$iterm getInst] getLocation] 0] $iterm}]
+    set sorted [lmap entry [lsort -integer -index 0 $located] {lindex $entry 1}]
+    for {set first 0} {$first < [llength $sorted]} {incr first $port_skew_group} {
+      set group [lrange $sorted $first [expr {$first + $port_skew_group - 1}]]
+      # An ECO finds the tree stage's buffers already there.
+      while {[$block findInst "port_skew_$serial"] ne "NULL" || [$block findNet "port_skew_net_$serial"] ne "NULL"} {
+        incr serial
+      }
+      set buffer [odb::dbInst_create $block $port_skew_buffer "port_skew_$serial"]
+      set output [odb::dbNet_create $block "port_skew_net_$serial"]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        $iterm connect $output
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr inserted
     }
-    set buffer [odb::dbInst_create $block $port_skew_buffer "port_skew_$serial"]
-    set output [odb::dbNet_create $block "port_skew_net_$serial"]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $iterms {
-      $iterm connect $output
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
-    $buffer setPlacementStatus PLACED
-    incr inserted
   }
   detailed_placement
   # In an ECO the other nets keep their extracted parasitics.
