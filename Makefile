@@ -13,6 +13,23 @@ $(error REVISION is base or final, not $(REVISION))
 endif
 BUILD       := build$(if $(filter final,$(REVISION)),/final)
 export REVISION
+
+# The walker's RTL reads neither the final revision's define nor the
+# package parameters that it sets, so the final revision takes the base
+# revision's walker, its ECO and their extraction through links in its
+# build folder rather than building the same netlist again.
+walker_revision_parts := cls_walker cls_walker_eco so_walker_routed
+ifeq ($(REVISION),final)
+ifneq ($(shell grep -l -E 'CLS_FINAL|REVISION|STASH' rtl/walker/*.sv),)
+$(error the walker's RTL reads the revision, so the final revision cannot take the base walker)
+endif
+walker_link_error := $(shell mkdir -p $(BUILD) build && for part in $(walker_revision_parts); do \
+  if [ -e $(BUILD)/$$part ] && [ ! -L $(BUILD)/$$part ]; then echo $$part; continue; fi; \
+  ln -sfn ../$$part $(BUILD)/$$part; done)
+ifneq ($(walker_link_error),)
+$(error $(BUILD)/$(walker_link_error) is a folder of its own, not a link to the base walker's)
+endif
+endif
 NUM_CORES   ?= 4
 
 # Thread counts of the routed runs, pinned, since the router's result
@@ -56,7 +73,7 @@ $(1)-place: $$(BUILD)/$(2)/place.done
 $(1)-congestion: $$(BUILD)/$(2)/congestion.done
 
 $$(BUILD)/$(2)/synth.key: FORCE
-	@scripts/stage_key.sh $$@ "=$$(DONT_USE)" $$(if $$(filter final,$$(REVISION)),=final) $$($(2)_sources) \
+	@scripts/stage_key.sh $$@ "=$$(DONT_USE)" $$(if $$(filter final,$$(REVISION)),$$(if $$(filter cls_walker,$(2)),,=final)) $$($(2)_sources) \
 	  flow/common.mk@DESIGN flow/common.mk@CORNERS flow/common.mk@SYNTHESIS \
 	  flow/$(2)/config.mk@DESIGN flow/$(2)/sources.mk
 
@@ -69,7 +86,8 @@ $$(BUILD)/$(2)/floorplan.key: $$(BUILD)/$(2)/synth.key FORCE
 $$(BUILD)/$(2)/place.key: $$(BUILD)/$(2)/floorplan.key FORCE
 	@scripts/stage_key.sh $$@ $$< flow/common.mk@PLACEMENT flow/$(2)/config.mk@PLACEMENT \
 	  flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/$(2)/pins.tcl \
-	  $$(wildcard flow/$(2)/pins_spread.tcl flow/$(2)/bank_pins.txt)
+	  $$(wildcard flow/$(2)/pins_spread.tcl flow/$(2)/bank_pins.txt) \
+	  $$(if $$(filter final,$$(REVISION)),$$(if $$(filter cls_bank,$(2)),flow/cls_walker/bank_pins.txt))
 
 $$(BUILD)/$(2)/synth.done: $$(BUILD)/$(2)/synth.key
 	$$($(1)_orfs) do-yosys-canonicalize do-yosys do-1_synth
