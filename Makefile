@@ -327,12 +327,14 @@ clean:
 # it, and the changed nets lose their wires before the router runs again
 # (every net in the walker, ECO_REROUTE_ALL). The bank's setup margin is
 # 10 ps: bank-17's ECO read its cfg_op[0] input path as met at a margin of
-# 5, and signoff read it 0.8 ps short.
+# 5, and signoff read it 0.8 ps short. The partitions keep 8 ps of hold,
+# since hold inside a block can read 4 to 6 ps worse in flat timing across
+# the hierarchy than in the block alone.
 # The ECO's database and GDS then take the place of the routed ones as the
 # level's final views.
-bank_eco_settings   = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
+bank_eco_settings   = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
                       ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1
-walker_eco_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
+walker_eco_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
                       ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1 ECO_REROUTE_ALL=1
 top_eco_settings    = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
                       ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1
