@@ -203,10 +203,37 @@ proc partition_net {iterm side desired corner near} {
   return [port_chain $iterm $side]
 }
 
+# The nets below a clock buffer, which a load of that buffer must not take:
+# top-21's repair buffer wire1232 took its own output net, which closed a
+# loop and left bank 1 without a clock.
+proc downstream_nets {inst} {
+  set nets {}
+  if {[$inst isBlock]} {
+    return $nets
+  }
+  set pending [list $inst]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set output [$iterm getNet]
+      if {[dict exists $nets [$output getName]]} continue
+      dict set nets [$output getName] 1
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal] && [regexp {^(BUF|HB|INV)} [[[$load getInst] getMaster] getName]]} {
+          lappend pending [$load getInst]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 set moved 0
 set reach [expr {120 * [$block getDbUnitsPerMicron]}]
 foreach entry $crossing {
   lassign $entry iterm net side
+  set below [downstream_nets [$iterm getInst]]
   set root [clock_root $net]
   set arrival [late_arrival [iterm_name $iterm] $corner]
   if {$arrival eq ""} {
@@ -218,6 +245,7 @@ foreach entry $crossing {
   foreach candidate $candidates {
     lassign $candidate other other_side other_root point other_arrival
     if {$other_side ne $side || $other_root ne $root || $other_arrival eq ""} continue
+    if {[dict exists $below [$other getName]]} continue
     lassign $point cx cy
     if {abs($cx - $x) + abs($cy - $y) > $reach} continue
     set miss [expr {abs($other_arrival - $arrival)}]
@@ -260,6 +288,11 @@ while {$changed} {
 utl::info FLW 988 "$moved clock loads moved off nets across the walker, $removed buffers removed."
 if {$moved > 0} {
   estimate_parasitics -placement
+}
+if {[info exists ::env(CLS_TOP_DIAGNOSE)]} {
+  write_db $::env(RESULTS_DIR)/4_1_diagnose.odb
+  write_sdc $::env(RESULTS_DIR)/4_1_diagnose.sdc
+  exit
 }
 
 # PARTITION CLOCK PINS
