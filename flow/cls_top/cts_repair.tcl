@@ -258,6 +258,13 @@ foreach entry $crossing {
     set level [[[$iterm getInst] getMaster] getName]
     set desired [expr {([mean_clock_arrival clk $corner] - $partition_insertion($level,$corner)) * 1e-12}]
     set best [list [partition_net $iterm $side $desired $corner $near] 0 0]
+  } elseif {$best ne "" && [lindex $best 1] > 30e-12} {
+    # A buffer high in the tree finds only leaf nets on its side (top-21:
+    # the long-wire buffer wire1232 on a level-1 net, 347 ps off), so it
+    # gets a chain of its own from the clock port.
+    utl::info FLW 1031 [format "%s: nearest arrival on its side %.1f ps off, so a chain from the port." \
+      [iterm_name $iterm] [expr {[lindex $best 1] * 1e12}]]
+    set best [list [port_chain $iterm $side] 0 $arrival]
   }
   if {$best eq ""} {
     utl::error FLW 986 "No clock net of root $root on the $side side near [iterm_name $iterm], which [$net getName] drives across the walker."
