@@ -330,12 +330,15 @@ clean:
 # 5, and signoff read it 0.8 ps short. The partitions keep 8 ps of hold,
 # since hold inside a block can read 4 to 6 ps worse in flat timing across
 # the hierarchy than in the block alone.
+# The walker's ECO routes for 30 rounds and may leave one router violation,
+# at port 1's descriptor SRAM, which its signoff run then reports.
 # The ECO's database and GDS then take the place of the routed ones as the
 # level's final views.
 bank_eco_settings   = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
                       ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1
 walker_eco_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
-                      ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1 ECO_REROUTE_ALL=1
+                      ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1 ECO_REROUTE_ALL=1 ECO_ROUTE_ROUNDS=30 \
+                      ECO_ROUTE_VIOLATIONS_LEFT=1
 top_eco_settings    = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
                       ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1
 

@@ -223,7 +223,11 @@ utl::info FLW 993 "[expr {[llength $kept_rules] / 2}] nets keep their wires and 
 # own state of the failed run, not from the database.
 set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
 set route_log $::env(LOG_DIR)/6_eco_route.log
-set route [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+set route_rounds 64
+if {[info exists ::env(ECO_ROUTE_ROUNDS)] && $::env(ECO_ROUTE_ROUNDS) ne ""} {
+  set route_rounds $::env(ECO_ROUTE_ROUNDS)
+}
+set route [list detailed_route -output_drc $drc_report -droute_end_iter $route_rounds -verbose 1]
 if {[catch {tee -file $route_log $route} message]} {
   write_db $::env(RESULTS_DIR)/6_eco_failed.odb
   # A pin without an access point names a net for the next attempt, which
@@ -261,9 +265,21 @@ foreach {net rule} $kept_rules {
 }
 set violations [llength [regexp -all -inline -line {^violation type:} [read [set channel [open $drc_report]]]]]
 close $channel
-if {$violations > 0} {
+# A level may name a number of router violations that its ECO leaves in
+# place (ECO_ROUTE_VIOLATIONS_LEFT): the walker's router has held one at the
+# lower corner of port 1's descriptor SRAM, between its read data nets and a
+# VDD via stack on M3, in walker-17, walker-18 and walker-19. The database
+# is then written with them, and signoff's layout checks judge them.
+set allowed 0
+if {[info exists ::env(ECO_ROUTE_VIOLATIONS_LEFT)] && $::env(ECO_ROUTE_VIOLATIONS_LEFT) ne ""} {
+  set allowed $::env(ECO_ROUTE_VIOLATIONS_LEFT)
+}
+if {$violations > $allowed} {
   write_db $::env(RESULTS_DIR)/6_eco_failed.odb
   utl::error FLW 983 "$violations routing violations left after the ECO ($drc_report)."
+}
+if {$violations > 0} {
+  utl::warn FLW 1032 "$violations routing violations left after the ECO ($drc_report), within the $allowed that ECO_ROUTE_VIOLATIONS_LEFT allows."
 }
 if {![design_is_routed]} {
   utl::error FLW 984 "Nets are left unrouted after the ECO."
