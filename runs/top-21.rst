@@ -49,9 +49,15 @@ compare. With the bank's request pins spread, the global route of the
 channels beside the walker has no overflow, where top-20 had 685 and its
 router left 211 violations at bank 3's request pins.
 
+The detailed router then finished clean in 7 rounds and 11.5 minutes,
+where top-20 took 24 rounds and 2 h 29 min and left 241 violations:
+
+::
+
+   violations by round: 10346 1066 892 7 1 1 0
+
 Not run
 -------
 
-The detailed route of top-21 was started but was not finished when these
-figures were written (see the runs table). Signoff was not run on top-21,
-since its partition views are the tree stage's.
+The finish stage and signoff were not run on top-21, since its partition
+views are the tree stage's.
