@@ -69,7 +69,6 @@ log_cmd global_route -start_incremental
 
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 
 # PORT REGISTERS
 # Early port registers get buffers on their clock pins as after the tree,
@@ -86,6 +85,11 @@ if {[env_var_equals ECO_REPAIR_DESIGN 1]} {
 
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
   -max_buffer_percent 2 -verbose
+# The delay cells are freed for hold repair alone: freed before the slew
+# and setup repair, they were its buffers too, and two HB1xp67 cells put
+# 250 ps into the final bank's reset path to the stash's clock gate
+# (bank-18f, -71.5 ps at SS).
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
   -max_buffer_percent 2 -verbose
 
@@ -187,10 +191,12 @@ foreach net [$block getNets] {
   lappend rerouted $net
 }
 utl::info FLW 982 "[dict size $changed_cells] cells added or changed, [expr {[llength [$block getInsts]] - $cells_before}] cells added, [llength $rerouted] nets to route again."
+log_cmd global_route -end_incremental
 # A level that sets ECO_REROUTE_ALL = 1 routes every net again on the
 # global route's guides, which only the changed nets get anew: walker-18's
 # ECO rerouted 2,406 nets among the kept wires and its router stood at 1,000
-# violations after eight rounds of up to ten minutes.
+# violations after eight rounds of up to ten minutes. The wires go after the
+# incremental global route, so that it routes only the changed nets again.
 if {[env_var_equals ECO_REROUTE_ALL 1]} {
   set destroyed 0
   foreach net [$block getNets] {
@@ -200,7 +206,6 @@ if {[env_var_equals ECO_REROUTE_ALL 1]} {
   }
   utl::info FLW 1022 "ECO_REROUTE_ALL: $destroyed more nets lose their wires and are routed again on their guides."
 }
-log_cmd global_route -end_incremental
 
 # ROUTING
 # The router checks a clock net's wires read from the database against the

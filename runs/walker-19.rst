@@ -1,0 +1,74 @@
+walker-19: bank pins, the register tree's balance and the SRAM taps
+====================================================================
+
+walker-19 reruns the walker from its placement on the bank pin table of
+bank-18, with three changes to its clock tree:
+
+* each SRAM's clock buffer stands beside the leaf buffer whose input net it
+  joins and drives the wire to the SRAM itself (``CLS_SRAM_BUFFER_AT_TAP``).
+  In walker-18 the buffer stood at the SRAM pin, the wire to it hung on a
+  level-2 net of the register tree, which read 218 ps of slew, and the
+  register files were clocked 140 ps after the hash registers that their
+  read data reaches,
+* the balancing buffers that the tree builder puts ahead of the free
+  register tree come out one at a time while that brings the free
+  registers' mean arrival nearer the mean of all registers
+  (``CLS_UNGATED_BALANCE``; walker-18's free registers came 45 ps after it
+  and were most of its 121 late port registers),
+* a register on a net that also drives clock buffers moves to the nearest
+  leaf net (walker-18 had one on a level-2 net, at 181.5 ps of clock-pin
+  slew at TT), and the port skew pass uses the scan ports' registers and a
+  BUFx4 for every six early registers, as in bank-18.
+
+The ECO routes every net again on its guides (``ECO_REROUTE_ALL``), since
+walker-18's ECO, which rerouted 2,406 changed nets among the kept wires,
+stood at 1,000 violations after eight rounds. ``make`` on 8 threads.
+
+Tree trial
+----------
+
+The tree changes were first tried on walker-18's placed database (old
+pins) in a folder of its own: the tree stage went from -30.1 to +0.03 ps of
+setup and from -28.3 to +5.2 ps of hold. One register moved off a trunk
+net, and the first trial's balance found the chain's head one buffer
+further up than the script looked, took no buffer out and left the free
+registers 22.5 ps after the mean; with that fixed it took one out and left
+them 2.7 ps after it.
+
+Stages
+------
+
+======================== ============ ============
+Stage                    walker-18    walker-19
+======================== ============ ============
+Placed WNS (ps)          0.0          -33.1 (TNS -74)
+Tree setup / hold (ps)   -30.1 / -28.3 -36.7 / +0.2
+Free registers vs mean                +11.8 ps, no buffer out
+Port skew buffers        89           124
+Global route overflow    455          710 (M5 533)
+After its repair (ps)    -65.1        -84.1 (TNS -935)
+Detailed route           30 rounds, 1 29 rounds, 4 left (70 min)
+On signoff's SPEF (ps)   -63.2        -79.8 (TNS -5.4 ns), hold +2.2
+======================== ============ ============
+
+The worst paths after the tree are a port register (``u_intake.alloc_key``)
+behind a 166 ps hold cell into a key register file's write data, and the
+slot clock gates' enables. After the global route and after routing the
+worst is again a register file's read into ``hash_partial``: the read data
+net ``rdata[4]`` of port 0's key register file runs 221 ps of wire to its
+first gate on the global route's estimate (walker-18: 141 ps). The SRAM
+buffer's own arrival improved (its input now sees the level-2 net beside
+the leaf buffer, not at the far end of a wire to the SRAM), but the wire
+from the register file to the hash logic is the larger part of the path,
+and it is set by where the placer puts the hash logic.
+
+The router's violations all stand within 2.5 um of the lower west corner of
+port 1's descriptor SRAM, on M3, between the SRAM's read data nets and a VDD
+shape: the same spot as walker-17's short and, within a few um, walker-18's
+last violation.
+
+::
+
+   violation type: Short
+           srcs: net:VDD net:g_port\[1\].u_port.desc\[81\]
+           bbox = (79.7550, 126.6130) - (79.7580, 126.6470) on Layer M3
