@@ -105,6 +105,23 @@ top-20     top    8   489.51 x 239.22 clock tree                          -14.2 
 top-20     top    8   489.51 x 239.22 global route                        -5.9   -6              685      not run
 top-20     top    8   489.51 x 239.22 routed                              -25.1  -336            685      241
 bank-17f   bank   F   165.24 x 111.51 routed                              -4.7   -8              0        clean
+bank-18    bank   4   165.24 x 111.51 placed                              +100.9 0                        not run
+bank-18    bank   4   165.24 x 111.51 clock tree                          -10.4  -37     +25.2            not run
+bank-18    bank   4   165.24 x 111.51 global route                        +0.1   0               0        not run
+bank-18    bank   4   165.24 x 111.51 routed        27,198 4,560          +8.2   0       +10.7   0        clean
+walker-19  walker 6   133.00 x 174.69 placed                              -33.1  -74                      not run
+walker-19  walker 6   133.00 x 174.69 clock tree                          -36.7  -905    +0.2             not run
+walker-19  walker 6   133.00 x 174.69 global route                        -84.1  -935            710      not run
+walker-19  walker 6   133.00 x 174.69 routed                              -79.8  -5,444  +2.2    710      4
+top-21     top    8   489.51 x 239.22 placed                              -49.6  -1,497                   not run
+top-21     top    8   489.51 x 239.22 clock tree                          -19.5  -167    +4.1             not run
+top-21     top    8   489.51 x 239.22 global route                        -20.8  -278            0        not run
+top-21     top    8   489.51 x 239.22 routed                                                     0        0
+top-22     top    8   489.51 x 239.22 placed                              -45.5  -1,355                   not run
+top-22     top    8   489.51 x 239.22 clock tree                          -16.0  -75     +2.6             not run
+top-22     top    8   489.51 x 239.22 global route                        +0.2   0               0        not run
+top-22     top    8   489.51 x 239.22 routed                              -3.1   -3      -0.2    0        clean
+bank-18f   bank   F   165.24 x 111.51 routed        29,076 4,909          -71.5  -167    +9.1    0        clean
 ========== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
 
 top-1      the first placed top on the walker-4 and bank-10 abstracts, in the die that
@@ -184,6 +201,16 @@ routed clean; top-20's are the flow's own extraction, and its DRC column the
 router's violations. bank-17f is the final revision's bank routed with the
 same flow; its routed figures are signoff's timing groups on the routed
 database, without an ECO. Top RTL 8 adds the core reset copies.
+
+bank-18, walker-19, top-21, top-22 and bank-18f run the spread bank pins
+(``runs/bank-18.rst``, ``runs/walker-19.rst``, ``runs/top-21.rst``,
+``runs/top-22.rst``). bank-18's and bank-18f's routed figures are signoff's
+whole runs after their ECOs; walker-19's are signoff's timing on its routed
+database before the ECO (its DRC column the router's violations). top-21
+ran on the partitions' tree databases and was routed for its congestion
+only; its routed row gives the router's violations. top-22's routed figures
+are signoff's timing groups after the top's own ECO, on bank-18's ECO views
+and walker-19's routed views.
 
 RTL numbers count the netlists of each level. Walker RTL 3 has one best rule
 ID lookup a port pass, and RTL 4 of both levels is the package with a queue

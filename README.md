@@ -26,44 +26,45 @@ The block is not signed off. The die is near 2:1: the bank is 165.24 x
 macro row, so the die derived from the partitions is 489.51 x 239.22 um
 (2.05:1, 117,100 um2; `flow/FLOORPLAN.rst`).
 
-- bank-17 is the bank with the partitions' slew limit, port skew pass and
-  stack-column feeds. It is routed clean, and after its ECO (which now also
-  repairs slew and delays early port registers on extracted parasitics) its
-  whole signoff run ends SIGNOFF FAIL on one input path 0.8 ps short of setup
-  at SS (`cfg_op[0]`), with IR (0.73%), DRC, LVS, routing, equivalence and
-  the function checks passing and hold +13.3 ps at FF. It stays open on 24
-  port registers up to 63.5 ps from the mean, 2 data pins over the 0.32 ns
-  slew limit (bank-16: 22) and 7 clock pins over 60 ps at TT
-  (`runs/bank-17.rst`).
-- walker-17 (the SRAM clock step off) routed to one short at a descriptor
-  SRAM's pin edge, -49.4 ps after routing; its ECO made setup +5.0 ps and
-  stopped on the same short (`runs/walker-17.rst`). walker-18 adds the
-  register-file power grid (own analysis: 0.48% / 0.89% against 1.0%), the
-  slew limit and the port skew pass. It routed to one violation, -63.2 ps
-  at SS after routing from the register files' reads; its ECO made setup
-  +5.0 ps on signoff's parasitics but did not route clean and was stopped
-  (`runs/walker-18.rst`). Its static IR drop now meets the walker's share:
-  0.48% and 0.86% against 1.0% (walker-15: 2.51%).
-- top-19 took the top's causes in turn: a reset register copy for each
-  placement region (RTL), scan chains stitched after the regions, the region
-  under the walker spread, and partition clock pins on chains of their own
-  where the tree clocked them from across the walker. The global route went
-  from 30,779 overflows (top-18) to 206 to 739 (`runs/top-19.rst`). top-20
-  is the first top of the new die routed to GDS, on bank-16's and
-  walker-17's routed views: -5.9 ps after its global route and 241 router
-  violations left, 211 of them at bank 3's request pins (`runs/top-20.rst`).
-- The final revision's bank (with the stash) is routed clean in the same
-  outline and pins (bank-17f). Signoff's timing and layout groups on it read
-  setup -4.7 ps at SS on two reset fan-out paths (none of the five worst
-  touches the stash), IR, routing and parasitics passing, and its stash
-  registers early and with slow clock pins (24 port registers up to 88.4 ps,
-  65 clock pins up to 105.7 ps at TT). Its ECO stopped on a pin without an
-  access point (DRT-1231).
+- The bank's pins now stand at an even pitch over the 62 um of its edge
+  nearest the middle channel (the request data over 43 um instead of 28),
+  and the walker's pins follow them. With them the top's global route has
+  no overflow and its router finishes clean in 7 rounds and about 12
+  minutes (top-21 and top-22), where top-20 left 241 violations at bank 3's
+  request pins after 2 h 29 min (`runs/top-21.rst`).
+- bank-18 (spread pins, scan ports' registers in the port skew pass, ECO
+  with hold margin and an access-point retry) is routed clean, and its whole
+  signoff run meets every slack item: setup +8.2 ps at SS, hold +10.7 ps at
+  FF; IR 0.80% and 0.77%, DRC, LVS, routing and the function checks pass.
+  Open: 4 of 607 port registers up to 44.6 ps late, 16 clock pins up to
+  83.4 ps at TT on leaf nets of gated branches, 6 data pins up to 0.351 ns
+  (`runs/bank-18.rst`).
+- walker-19 (SRAM clock buffers at their tap, the register tree's balance,
+  spread bank pins) routed to 4 violations at the lower corner of port 1's
+  descriptor SRAM, the spot where walker-17 and walker-18 also stopped, and
+  read -79.8 ps at SS on signoff's parasitics from the register files' reads
+  into `hash_partial`; its ECO (setup repair to -12.8 ps) is rerouting every
+  net (`runs/walker-19.rst`).
+- top-22 is the first top of the near-2:1 die with a clean route, on
+  bank-18's ECO views and walker-19's routed views, and the first with the
+  top's own ECO stage. Signoff's groups (all but the function groups, the
+  levels check and DRC) read setup -3.1 ps at SS on one endpoint, output
+  setup -2.7 ps on four, hold -0.2 ps at FF on one, and 20 slew pins; port
+  skew, clock-pin slew, routing, LVS and IR (1.40% and 1.49% against 2.0%)
+  pass. Flat timing on the same views reads -108.1 ps of setup and -43.5 ps
+  of hold, with the top's registers about 80 ps after the partitions'
+  (`runs/top-22.rst`).
+- The final revision's bank (bank-18f) is routed in the same outline and
+  pins. Its signoff run read -71.5 ps at SS on the reset register's paths
+  into the stage-6 clock gates of the stash and two ways, through two delay
+  cells that the ECO's slew repair had used as buffers; the ECO now frees
+  the delay cells for hold repair only. The stash's compare paths meet
+  (+15.7 ps into `u_pick.rsp_data`, review finding R7).
 
-The walker and top rows of the table below still come from the old die
-(walker-15, top-17, 537.46 x 211.14 um) where no run of the new die has
-reached signoff; each row names its run. Figures come from the runs in
-[runs/runs.rst](runs/runs.rst) on the commit that carries this README.
+Each row of the table below names the run that gave its figures; the walker's
+clock row still comes from walker-18, since walker-19 has no signoff run of
+its own yet. Figures come from the runs in [runs/runs.rst](runs/runs.rst)
+on the commit that carries this README.
 
 ### Release run
 
@@ -104,29 +105,29 @@ differs from before only while its valid bit marks it empty
 The outlines at the freeze are bank 189.22 x 97.47 um, walker
 133.00 x 174.69 um and die 537.46 x 211.14 um.
 
-![Routed top of the near-2:1 die (top-20): the four banks at the corners, the walker in the middle column with its SRAM tiers, the fan-out and return registers in the side channels and the slices at the mouths of the middle channel](doc/top_routed.png)
+![Routed top of the near-2:1 die (top-22): the four banks at the corners, the walker in the middle column with its SRAM tiers, the fan-out and return registers in the side channels and the slices at the mouths of the middle channel](doc/top_routed.png)
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput, stated workload | 600 Mkeys/s or more | 688 Mkeys/s | testbench `workload` (signoff bench, cls_top) | met |
 | Single flow, four flows | line rate | 1,165.8 and 807.4 Mkeys/s | testbench `flows` | met |
 | Throughput at `QUEUE_DEPTH` 8 | stated beside depth 6 | 686.8 Mkeys/s (688.0 at depth 6) | `tb/depth_rate.sh 8`, testbench `workload` on a depth-8 build | stated |
-| Bank placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | +128.5 ps, TNS 0; final revision +82.7 ps | bank-16, bank-16f | met |
+| Bank placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | +100.9 ps, TNS 0; final revision +82.7 ps | bank-18, bank-16f | met |
 | Walker placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | +27.8 ps, TNS 0 | walker-15 | met |
-| Top placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | -61.7 ps in the new die, inside the configuration master (top-20); -0.6 ps in the old | top-20, top-17 | open |
+| Top placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | -45.5 ps in the new die (top-22), repaired to -16.0 ps by the tree stage; -0.6 ps in the old | top-22, top-17 | open |
 | Bank utilization (placed, before the tree) | 50%; final revision at most 56% | 49.8% in 165.24 x 111.51 um; final revision 54.5% | bank-16, bank-16f | met |
 | Walker utilization | 53% | 52.9% in 133.00 x 174.69 um | walker-16 | met |
 | Die outline | 1.8:1 to 2.2:1, at most 120,000 um2, channels at most 12 um | 489.51 x 239.22 um (2.05:1, 117,100 um2), 11.92 to 11.95 um channels | top-18 floorplan | met |
-| Global route after the tree | no overflow | bank 0 (bank-17), walker 455 (walker-18), top 685 (top-20; top-18: 30,779) | bank-17, walker-18, top-20 | walker and top open |
+| Global route after the tree | no overflow | bank 0 (bank-18), walker 710 (walker-19), top 0 (top-21, top-22; top-20: 685) | bank-18, walker-19, top-22 | walker open |
 | Placed cells, whole block | about 118,000 | about 149,900 | bank-10, walker-5, top-6 | over, estimate corrected in the specification |
 | Scan chains | at most 300 flops, within each level | flushed on the routed layouts: bank 23 chains of 266 to 267; walker 31 of 289 to 290; top 136 through the hierarchy, its own 13 of 96 to 254 | bank-14, walker-15, top-17 | met |
-| Signoff setup at SS | 0 or more | bank -0.8 ps on one input path (bank-17); walker -63.2 ps (231 endpoints) on its routed database before the ECO (walker-18); top not signed off in the new die (old die: -53.7 ps, top-17) | bank-17, walker-18, top-17 | open |
-| Signoff hold | 0 or more | bank +13.3 ps at FF, +30.7 ps at SS (bank-17); walker -19.4 ps at FF (6 endpoints, walker-18); top -15.9 ps at SS in the old die (top-17) | bank-17, walker-18, top-17 | bank met, walker and top open |
-| Flat timing, whole block | 0 or more | func SS setup -119.6 ps, hold -57.6 ps; func FF setup +71.8 ps, hold -25.2 ps; shift hold -18.9 ps (SS) and -13.3 ps (FF) | top-17 on walker-15 and bank-14 | open |
+| Signoff setup at SS | 0 or more | bank +8.2 ps (bank-18); walker -79.8 ps on its routed database before the ECO (walker-19); top -3.1 ps on 1 endpoint after its ECO, and output setup -2.7 ps on 4 (top-22); final bank -71.5 ps (bank-18f) | bank-18, walker-19, top-22, bank-18f | bank met, walker, top and final bank open |
+| Signoff hold | 0 or more | bank +10.7 ps at FF, +31.8 ps at SS (bank-18); walker +2.2 ps at FF before its ECO (walker-19); top -0.2 ps at FF on 1 endpoint (top-22); final bank +9.1 ps (bank-18f) | bank-18, walker-19, top-22, bank-18f | top open |
+| Flat timing, whole block | 0 or more | func SS setup -108.1 ps, hold -38.1 ps; func FF setup +122.0 ps, hold -43.5 ps; shift SS hold -10.5 ps; the top's registers come about 80 ps after the partitions' | top-22 on bank-18 (ECO) and walker-19 (routed) | open |
 | Clock skew across the hierarchy | reported; port registers within 41.65 ps of the mean | 222 ps across the partitions and 273 ps with the top's registers at SS; registers within each level spread 113 ps (walker), 153 ps (bank) and 202 ps (top) | top-17 | open |
-| IR drop | 1.0% in each partition, 2.0% at the top, 3% summed per rail | bank 0.73% (bank-17); walker 0.48% (VDD) and 0.86% (VSS) with the register-file grid (walker-18; walker-15: 2.51%); top 7.84% with the old grid (top-17), 1.51% and 1.49% with the new grid on a trial route of the new die; sum by `scripts/ir_sum.sh` not run in the new die | bank-17, walker-18, top-17 | bank and walker met, top open |
-| Clocks | clock-pin slew at TT at most 60 ps, port registers within 41.65 ps of the mean | bank 68.2 ps on 7 of 6,129 pins and 63.5 ps on 24 of 607 port registers (bank-17); walker 181.5 ps on 88 of 8,962 pins and 74.5 ps on 121 of 1,386 (walker-18); top 120.8 ps and 92.6 ps in the old die (top-17) | bank-17, walker-18, top-17 | open |
-| Routing, DRC, LVS | clean | bank clean (bank-17); walker routed to 1 router violation (walker-18), LVS clean; top routed to 241 router violations at bank 3's request pins (top-20) | bank-17, walker-18, top-20 | walker and top open |
+| IR drop | 1.0% in each partition, 2.0% at the top, 3% summed per rail | bank 0.80% and 0.77% (bank-18); walker 0.48% and 0.86% (walker-18); top 1.40% and 1.49% (top-22); sum by `scripts/ir_sum.sh` not run, since the walker's current signoff run has not finished | bank-18, walker-18, top-22 | each level met, sum open |
+| Clocks | clock-pin slew at TT at most 60 ps, port registers within 41.65 ps of the mean | bank 83.4 ps on 16 of 6,129 pins and 44.6 ps on 4 of 607 port registers (bank-18); walker 181.5 ps on 88 of 8,962 pins and 74.5 ps on 121 of 1,386 (walker-18); top met, 23.7 ps and 39.7 ps (top-22) | bank-18, walker-18, top-22 | bank and walker open |
+| Routing, DRC, LVS | clean | bank clean, DRC and LVS pass (bank-18); walker routed to 4 router violations at port 1's descriptor SRAM (walker-19); top routed clean, LVS pass, DRC not run (top-22) | bank-18, walker-19, top-22 | walker and top DRC open |
 | Reserved M7 tracks on the routed top | every third track free | 2,799 reserved tracks, none of 1,544 signal and 7,794 supply M7 shapes on them | top-17 (`scripts/check_layout.sh`, 37 of 37) | met |
 | Mutants (26 of 30, 14 of 20 control) | every level | top 28 of 30 and 19 of 20 (top RTL 7), walker 29 of 30 and 19 of 20, bank 29 of 30 and 20 of 20 (28 of 30 by the top testbench alone, as at a release); final revision top 28 of 30 and 19 of 20, bank 29 of 30 and 20 of 20; every survivor has a test or an equivalence argument ([doc/verification.rst](doc/verification.rst)) | signoff mutants at each level, function part on the committed testbenches | met |
 | Coverage | 90% of lines and branches | top 98.9% and 97.8%, walker 100% and 100%, bank 100% and 98.6%; final revision top 98.9% and 97.8%, bank 100% and 98.7% | signoff coverage at every level and revision | met |
@@ -169,38 +170,36 @@ The project needs these installed tools:
 
 ## Open items
 
-- Walker (walker-18): the register-file grid is in, but the route is not
-  closed. After routing it reads -63.2 ps at SS (231 endpoints), from the
-  key register files' read data into `hash_partial`: the register files'
-  clock buffers hang on a level-2 net of the tree and come about 140 ps
-  after the gated hash registers. Its ECO made setup +5.0 ps on signoff's
-  parasitics but routed 2,406 nets again and stood at 1,000 router
-  violations for three rounds, so it was stopped. walker-18 also reads 150
-  slew pins over 0.32 ns at SS, 121 of 1,386 port registers up to 74.5 ps
-  from the mean and 88 clock pins up to 181 ps at TT; its IR drop passes
-  (0.48% and 0.86%) (`runs/walker-18.rst`).
-  walker-17's detailed route and ECO kept one short at port 1's descriptor
-  SRAM pin edge (`runs/walker-17.rst`).
-- Top (new die): top-20 is placed, treed and routed on bank-16's and
-  walker-17's routed views; the router ended with about 270 violations,
-  nearly all in the east channel at the height of bank 3's request pins,
-  where 447 `req_data` pins stand within 28 um of the bank's edge on
-  consecutive tracks (`runs/top-20.rst`). The bank's request pins need to be
-  spread over more of its edge, which moves the walker's bank pins with them.
-  No top has been signed off in the new die, so there is no flat timing, IR
-  sum, hierarchy clock report or top DRC and LVS for it.
-- Bank (bank-17): one input path 0.8 ps short of setup at SS, 24 way-pipeline
-  port registers up to 63.5 ps early (the project's port skew pass does not
-  find the same port registers as signoff), 7 clock pins up to 68.2 ps at TT
-  and 2 data pins over the slew limit.
-- Final revision: the bank is routed (bank-17f) but not through its ECO,
-  the walker is the base revision's, and no final top has been built;
-  hand-off, the final revision's signoff and release 1.0 are open.
+- Walker (walker-19): the route stops at one spot, the lower west corner of
+  port 1's descriptor SRAM, where the register file's read data nets meet a
+  VDD shape on M3 (walker-17, walker-18 and walker-19 alike); the ECO now
+  leaves up to one violation there for signoff to report. Setup after
+  routing is -79.8 ps at SS from the key register files' read data into
+  `hash_partial`, whose wire to its first gate the global route reads at
+  221 ps; the ECO's repair reaches -12.8 ps, on the receipt gates' enables.
+  Clock-pin slew and late port registers are walker-18's figures until the
+  walker's next signoff run (`runs/walker-19.rst`).
+- Top: top-22 routes clean and its own signoff groups are within 3.1 ps of
+  closing, but it ran on walker-19's routed views (before the walker's ECO),
+  and DRC was not run. Flat timing reads -108.1 ps of setup and -43.5 ps of
+  hold: the top's registers come about 80 ps after the partitions' although
+  the tree aligned them on the partitions' clock figures
+  (`runs/top-22.rst`). The IR sum waits for the walker's signoff run.
+- Bank (bank-18): 4 port registers up to 44.6 ps late, 16 clock pins up to
+  83.4 ps at TT on leaf nets of gated branches wider than the 20 um cluster
+  limit, and 6 data pins up to 0.351 ns over the slew limit.
+- Final revision: the bank (bank-18f) is routed in the base outline and
+  pins with the stash; its signoff run read -71.5 ps on the reset paths into
+  the stage-6 clock gates, through delay cells that the ECO had used as
+  buffers (fixed in the ECO script; its ECO is being run again). The walker
+  is the base revision's, taken through links. No final top has been built;
+  hand-off of the walker and the top and release 1.0 are open.
 - The top grid meets its share only while the chip's grid above M9 joins
   every M9 strap of each rail at least every 21.6 um; that pitch is a
   requirement on the chip (`doc/integration.rst`).
-- `make signoff` now signs off the base and then the final revision; it has
-  not been run end to end since those changes, so release 1.0 has no
+- `make signoff` signs off the base and then the final revision; a full
+  run takes longer than a working session (the walker alone took about 3 h
+  to its ECO in walker-19 on a shared machine), so release 1.0 has no
   clean-checkout record yet.
 - Flow identifiers: some FLW message numbers are used by more than one
   script (941 to 944, 951 to 956, 961, 971, 972, 981, 986).
