@@ -77,6 +77,7 @@ Mode and corner      Setup (ps)   Hold (ps)
 func SS              -108.1       -38.1
 func FF              +122.0       -43.5
 shift SS             +6,699.0     -10.5
+shift FF             +7,097.7     -25.4
 ==================== ============ ============
 
 At SS the top's own registers are clocked at 859.3 ps on average, the
