@@ -338,23 +338,24 @@ not been routed in the current die.
 What the block leaves open
 ==========================
 
-The block is not signed off at any level. The figures below come from the runs named, and the current die's walker
-and top have not reached a clean route.
+The block is not signed off at any level. The figures below come from the runs named.
 
-* The bank (bank-17) is routed clean in the current die and its whole signoff run after its second ECO passes IR
-  drop (0.73%), DRC, LVS, routing and the function checks, with hold +13.3 ps at FF. It misses setup by 0.8 ps on
-  the ``cfg_op[0]`` input path and is open on 24 port registers up to 63.5 ps from the mean (limit 41.65 ps), 2
-  data pins over 0.32 ns at SS and 7 clock pins over 60 ps at TT (``runs/bank-17.rst``).
-* The walker of the current die (walker-18, with the register-file power grid) is routed to one router violation
-  and reads -63.2 ps of setup at SS and -19.4 ps of hold at FF before its ECO, which did not route clean
-  (``runs/walker-18.rst``).
-* The top of the current die (top-20) is placed and routed on bank-16's and walker-17's routed views, with 241
-  router violations left at bank 3's request pins and -25.1 ps of setup at SS on the flow's own extraction
-  (``runs/top-20.rst``). There is no signoff run, flat timing, IR sum, hierarchy clock report, DRC or LVS of a top
-  in the current die.
+* The bank (bank-18) is routed clean, and its whole signoff run after its ECO meets every slack item (setup +8.2 ps
+  at SS, hold +10.7 ps at FF) and passes IR drop (0.80% and 0.77%), DRC, LVS, routing and the function checks. It is
+  open on 4 port registers up to 44.6 ps late (limit 41.65 ps), 16 clock pins up to 83.4 ps at TT and 6 data pins
+  up to 0.351 ns at SS (``runs/bank-18.rst``). Its pins stand at an even pitch over the 62 um of its inner edge
+  nearest the middle channel.
+* The walker (walker-19) is routed to 4 router violations at the lower corner of one descriptor SRAM and reads
+  -79.8 ps of setup at SS before its ECO (``runs/walker-19.rst``).
+* The top (top-22) routes clean on bank-18's and walker-19's views; after its own ECO signoff reads setup -3.1 ps
+  at SS, output setup -2.7 ps and hold -0.2 ps at FF, with port skew, clock-pin slew, routing, LVS and IR (1.40% and
+  1.49%) passing. DRC was not run. Flat timing across the hierarchy reads -108.1 ps of setup and -43.5 ps of hold,
+  with the top's registers about 80 ps after the partitions' (``runs/top-22.rst``).
 * The pin positions, strap positions and clock figures of the current die come from top-18's placement and tree
   stage. They stand until a routed top replaces them.
-* The final revision's bank, with the stash, is routed clean in the same outline and pins (bank-17f) but has not
-  been through its ECO; there is no final top, and no hand-off set of the final revision.
+* The final revision's bank, with the stash, is routed clean in the same outline and pins (bank-18f); its first
+  signoff run missed setup by 71.5 ps on reset paths through delay cells that its ECO had used as buffers, and the
+  stash's compare paths met by 15.7 ps (``runs/bank-18f.rst``). There is no final top, and no hand-off set of the
+  final revision.
 * The early stop relies on software listing each leaf's subtables by ascending best rule ID
   (``doc/interface.rst``, Driver sequences).
