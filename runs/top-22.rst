@@ -84,7 +84,13 @@ At SS the top's own registers are clocked at 859.3 ps on average, the
 banks' at 770.9 to 781.3 ps and the walker's at 752.5 ps, so the top's
 registers still come about 80 ps after the partitions' in flat timing,
 although the top's tree aligned each partition to the top's mean on the
-partitions' clock figures. That offset is the cause to find before the
-flat misses can close; the top's own signoff, which times the partitions
-through their views, reads -3.1 ps.
+partitions' clock figures. At the tree stage, on the placement estimate,
+the top's mean was 818.8 ps and the partitions were brought to 812.5 to
+819.3 ps through chains from the clock port; on the routed parasitics the
+top's registers came 40 ps later and the partitions' 40 to 60 ps earlier,
+so the chains are faster and the top's own tree slower than the estimate.
+The alignment is made on the tree stage's estimate only; the next step is
+to align the partitions again in the top's ECO, on the extracted
+parasitics. The top's own signoff, which times the partitions through their
+views, reads -3.1 ps.
 
