@@ -72,3 +72,24 @@ last violation.
    violation type: Short
            srcs: net:VDD net:g_port\[1\].u_port.desc\[81\]
            bbox = (79.7550, 126.6130) - (79.7580, 126.6470) on Layer M3
+
+ECO
+---
+
+The ECO ran on signoff's parasitics of the routed database. Its port skew
+pass delayed 187 early port registers (51 buffers; 452 port registers stay
+more than 15 ps late), its slew repair and setup repair took the walker from
+-79.8 ps to -12.8 ps on its own timing (852 cells resized), the worst left on
+the receipt gates' enables, and hold repair added 321 delay cells (+6.2 ps,
+short of the 8 ps margin). 1,657 cells were added or changed and 3,816 nets
+had to be routed again.
+
+It did not finish. The first attempt destroyed every wire before the
+incremental global route, which then routed every net again and had not
+ended after 50 minutes; it was stopped. The script now destroys the wires
+after the incremental global route, which then took a few minutes. The
+second attempt's detailed route read 76,969 violations after its first pass
+(25 minutes on a machine shared with two signoff runs and the top) and was
+stopped at the end of the session. walker-19 therefore has no ECO database
+and no signoff run of its own; its open items in the pending list remain
+walker-18's figures.
