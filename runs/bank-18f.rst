@@ -48,5 +48,10 @@ Second ECO
 
 Run again with the fixed script on the same routed database, the ECO's own
 timing after its route reads +14.8 ps, on the stash's compare paths into
-``u_pick.rsp_data``. Its signoff run was started at the end of the session
-(see the runs table for whether it finished).
+``u_pick.rsp_data``. Its whole signoff run (``make REVISION=final
+signoff-bank``) had written its timing reports but not its verdict when the
+session ended. Those reports read setup +14.8 ps at SS, the worst path the
+stash's ``probe_key_s7[74]`` into ``u_pick.rsp_data[4]`` (review finding
+R7), and hold +9.1 ps at FF. The reset paths into the clock gates no longer
+miss, so the final bank's setup row is taken off the pending list; its
+clock, slew and record rows stay until a finished run reads them.

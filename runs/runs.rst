@@ -122,6 +122,7 @@ top-22     top    8   489.51 x 239.22 clock tree                          -16.0 
 top-22     top    8   489.51 x 239.22 global route                        +0.2   0               0        not run
 top-22     top    8   489.51 x 239.22 routed                              -3.1   -3      -0.2    0        clean
 bank-18f   bank   F   165.24 x 111.51 routed        29,076 4,909          -71.5  -167    +9.1    0        clean
+bank-18f   bank   F   165.24 x 111.51 second ECO                          +14.8  0       +9.1    0        clean
 ========== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
 
 top-1      the first placed top on the walker-4 and bank-10 abstracts, in the die that

@@ -55,11 +55,14 @@ macro row, so the die derived from the partitions is 489.51 x 239.22 um
   of hold, with the top's registers about 80 ps after the partitions'
   (`runs/top-22.rst`).
 - The final revision's bank (bank-18f) is routed in the same outline and
-  pins. Its signoff run read -71.5 ps at SS on the reset register's paths
-  into the stage-6 clock gates of the stash and two ways, through two delay
-  cells that the ECO's slew repair had used as buffers; the ECO now frees
-  the delay cells for hold repair only. The stash's compare paths meet
-  (+15.7 ps into `u_pick.rsp_data`, review finding R7).
+  pins. Its first signoff run read -71.5 ps at SS on the reset register's
+  paths into the stage-6 clock gates of the stash and two ways, through two
+  delay cells that the ECO's slew repair had used as buffers; the ECO now
+  frees the delay cells for hold repair only. After the second ECO the
+  signoff timing reports read setup +14.8 ps at SS, on the stash's compare
+  path into `u_pick.rsp_data` (review finding R7), and hold +9.1 ps at FF;
+  that whole run had not given its verdict when these figures were written
+  (`runs/bank-18f.rst`).
 
 Each row of the table below names the run that gave its figures; the walker's
 clock row still comes from walker-18, since walker-19 has no signoff run of
@@ -121,7 +124,7 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | Global route after the tree | no overflow | bank 0 (bank-18), walker 710 (walker-19), top 0 (top-21, top-22; top-20: 685) | bank-18, walker-19, top-22 | walker open |
 | Placed cells, whole block | about 118,000 | about 149,900 | bank-10, walker-5, top-6 | over, estimate corrected in the specification |
 | Scan chains | at most 300 flops, within each level | flushed on the routed layouts: bank 23 chains of 266 to 267; walker 31 of 289 to 290; top 136 through the hierarchy, its own 13 of 96 to 254 | bank-14, walker-15, top-17 | met |
-| Signoff setup at SS | 0 or more | bank +8.2 ps (bank-18); walker -79.8 ps on its routed database before the ECO (walker-19); top -3.1 ps on 1 endpoint after its ECO, and output setup -2.7 ps on 4 (top-22); final bank -71.5 ps (bank-18f) | bank-18, walker-19, top-22, bank-18f | bank met, walker, top and final bank open |
+| Signoff setup at SS | 0 or more | bank +8.2 ps (bank-18); walker -79.8 ps on its routed database before the ECO (walker-19); top -3.1 ps on 1 endpoint after its ECO, and output setup -2.7 ps on 4 (top-22); final bank +14.8 ps after its second ECO (timing reports of an unfinished run; -71.5 ps after the first) | bank-18, walker-19, top-22, bank-18f | bank and final bank met, walker and top open |
 | Signoff hold | 0 or more | bank +10.7 ps at FF, +31.8 ps at SS (bank-18); walker +2.2 ps at FF before its ECO (walker-19); top -0.2 ps at FF on 1 endpoint (top-22); final bank +9.1 ps (bank-18f) | bank-18, walker-19, top-22, bank-18f | top open |
 | Flat timing, whole block | 0 or more | func SS setup -108.1 ps, hold -38.1 ps; func FF setup +122.0 ps, hold -43.5 ps; shift SS hold -10.5 ps; the top's registers come about 80 ps after the partitions' | top-22 on bank-18 (ECO) and walker-19 (routed) | open |
 | Clock skew across the hierarchy | reported; port registers within 41.65 ps of the mean | 222 ps across the partitions and 273 ps with the top's registers at SS; registers within each level spread 113 ps (walker), 153 ps (bank) and 202 ps (top) | top-17 | open |
@@ -189,11 +192,12 @@ The project needs these installed tools:
   83.4 ps at TT on leaf nets of gated branches wider than the 20 um cluster
   limit, and 6 data pins up to 0.351 ns over the slew limit.
 - Final revision: the bank (bank-18f) is routed in the base outline and
-  pins with the stash; its signoff run read -71.5 ps on the reset paths into
-  the stage-6 clock gates, through delay cells that the ECO had used as
-  buffers (fixed in the ECO script; its ECO is being run again). The walker
-  is the base revision's, taken through links. No final top has been built;
-  hand-off of the walker and the top and release 1.0 are open.
+  pins with the stash; after its second ECO its timing meets (+14.8 ps
+  setup, +9.1 ps hold), but its whole signoff run has no verdict yet, and
+  its first run was open on 26 port registers (rst_n_q up to 65.9 ps late),
+  36 clock pins up to 87.5 ps and 3 slew pins. The walker is the base
+  revision's, taken through links. No final top has been built; hand-off of
+  the walker and the top and release 1.0 are open.
 - The top grid meets its share only while the chip's grid above M9 joins
   every M9 strap of each rail at least every 21.6 um; that pitch is a
   requirement on the chip (`doc/integration.rst`).
