@@ -206,7 +206,8 @@ database, without an ECO. Top RTL 8 adds the core reset copies.
 bank-18, walker-19, top-21, top-22 and bank-18f run the spread bank pins
 (``runs/bank-18.rst``, ``runs/walker-19.rst``, ``runs/top-21.rst``,
 ``runs/top-22.rst``). bank-18's and bank-18f's routed figures are signoff's
-whole runs after their ECOs; walker-19's are signoff's timing on its routed
+whole runs after their ECOs, bank-18f's second ECO row the timing reports
+of a whole run that had not finished; walker-19's are signoff's timing on its routed
 database before the ECO (its DRC column the router's violations). top-21
 ran on the partitions' tree databases and was routed for its congestion
 only; its routed row gives the router's violations. top-22's routed figures
