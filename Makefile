@@ -108,7 +108,8 @@ $$(BUILD)/$(2)/place.done: $$(BUILD)/$(2)/place.key $$(BUILD)/$(2)/floorplan.don
 
 $$(BUILD)/$(2)/cts.key: $$(BUILD)/$(2)/place.key FORCE
 	@scripts/stage_key.sh $$@ $$< flow/common.mk@CLOCK\ TREE flow/$(2)/config.mk@CLOCK\ TREE \
-	  flow/scripts/cts_sram_detach.tcl flow/scripts/cts_repair.tcl $$(wildcard flow/$(2)/cts_repair.tcl) \
+	  flow/scripts/cts_sram_detach.tcl flow/scripts/cts_repair.tcl flow/scripts/ungated_balance.tcl \
+	  $$(wildcard flow/$(2)/cts_repair.tcl) \
 	  $$($(2)_cts_inputs)
 
 $$(BUILD)/$(2)/route.key: $$(BUILD)/$(2)/cts.key FORCE
@@ -330,17 +331,27 @@ clean:
 # 5, and signoff read it 0.8 ps short. The partitions keep 8 ps of hold,
 # since hold inside a block can read 4 to 6 ps worse in flat timing across
 # the hierarchy than in the block alone.
-# The walker's ECO routes for 30 rounds and may leave one router violation,
-# at port 1's descriptor SRAM, which its signoff run then reports.
+# The walker's ECO routes for 30 rounds and may leave four router
+# violations, at the lower corner of port 1's descriptor SRAM, where
+# walker-17 to walker-19 held them; its signoff run then reports them.
+# The partitions' ECOs also take delay buffers out ahead of the ungated
+# register tree while its registers lie more than 15 ps after the mean
+# (bank-18: ungated leaf nets 27 to 45 ps late, and its late port
+# registers with them), split clock nets whose pins read over 62 ps at SS
+# (clock_slew.tcl; signoff's limit is 60 ps at TT), move port registers
+# more than 30 ps late to earlier leaf nets (port_late.tcl), and repair
+# slew to 10% under the limit.
 # The ECO's database and GDS then take the place of the routed ones as the
 # level's final views.
 bank_eco_settings   = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
-                      ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1
+                      ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1 ECO_UNGATED_BALANCE=1 \
+                      ECO_CLOCK_SLEW_LIMIT=62 ECO_PORT_LATE=30 ECO_SLEW_MARGIN=10
 walker_eco_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
                       ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1 ECO_REROUTE_ALL=1 ECO_ROUTE_ROUNDS=30 \
-                      ECO_ROUTE_VIOLATIONS_LEFT=1
+                      ECO_ROUTE_VIOLATIONS_LEFT=4 ECO_UNGATED_BALANCE=1 \
+                      ECO_CLOCK_SLEW_LIMIT=62 ECO_PORT_LATE=30 ECO_SLEW_MARGIN=10
 top_eco_settings    = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
-                      ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1
+                      ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1 ECO_SLEW_MARGIN=10
 
 define eco
 $(1)_eco_home    = $$(BUILD)/$(2)_eco
@@ -358,7 +369,9 @@ $(1)_eco_orfs    = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
 $(1)-eco: $$($(1)_eco_home)/eco.done
 
 $$($(1)_eco_home)/eco.key: $$(BUILD)/$(2)/final.key FORCE
-	@scripts/stage_key.sh $$@ $$< flow/scripts/eco_timing.tcl flow/scripts/port_skew.tcl "=$$(DONT_USE)" "=$$($(1)_eco_settings)"
+	@scripts/stage_key.sh $$@ $$< flow/scripts/eco_timing.tcl flow/scripts/port_skew.tcl \
+	  flow/scripts/port_late.tcl flow/scripts/clock_slew.tcl flow/scripts/ungated_balance.tcl \
+	  "=$$(DONT_USE)" "=$$($(1)_eco_settings)"
 
 # Signoff extracts the routed level first, so the level's final views point
 # at the routed database until the ECO has passed. The script writes

@@ -3,31 +3,8 @@
 # nearest leaf buffer, so that it is clocked with the registers around it.
 set block [ord::get_db_block]
 
-proc ungated {net} {
-  global ungated_net
-  set name [$net getName]
-  if {[info exists ungated_net($name)]} {
-    return $ungated_net($name)
-  }
-  set result 0
-  if {[llength [$net getBTerms]] > 0} {
-    set result 1
-  } else {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
-        foreach input [[$iterm getInst] getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-            set result [ungated [$input getNet]]
-          }
-        }
-      }
-    }
-  }
-  set ungated_net($name) $result
-  return $result
-}
+# The test for the ungated tree, and its balance, are shared with the ECO.
+source $::env(FLOW_DIR)/scripts/ungated_balance.tcl
 
 # REGISTERS ON TRUNK NETS
 # A register that the tree builder left on a net that also drives clock
@@ -234,63 +211,10 @@ foreach buffer_name $step_buffers {
 # tree with a chain of delay buffers ahead of the register tree's root, on
 # its own estimate. walker-18's ungated registers came 45 ps after the mean
 # of all registers and were most of its late port registers. A level that
-# sets CLS_UNGATED_BALANCE = 1 takes delay buffers out of that chain, one at
-# a time, while that brings the ungated registers' mean nearer the mean of
-# all registers.
-proc ungated_offset {corner} {
-  lassign [::clock_arrival::measure clk] name pins means
-  set sum 0.0
-  set count 0
-  dict for {pin corners} $pins {
-    if {![dict exists $corners $corner]} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} continue
-    if {![ungated [$iterm getNet]]} continue
-    set sum [expr {$sum + [dict get $corners $corner]}]
-    incr count
-  }
-  if {$count == 0} {
-    utl::error FLW 1028 "No ungated register found for the tree balance."
-  }
-  return [expr {$sum / $count - [dict get $means $corner]}]
-}
+# sets CLS_UNGATED_BALANCE = 1 takes delay buffers out of that chain
+# (ungated_balance.tcl).
 if {[info exists ::env(CLS_UNGATED_BALANCE)] && $::env(CLS_UNGATED_BALANCE)} {
-  # the buffer that drives the register tree's root net, behind the chain
-  set root_net [$block findNet clk_regs]
-  set root ""
-  if {$root_net ne "NULL"} {
-    foreach iterm [$root_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set root [$iterm getInst]
-      }
-    }
-  }
-  if {$root eq ""} {
-    utl::error FLW 1029 "No driver of the register tree's root net clk_regs."
-  }
-  set offset [ungated_offset $corner]
-  set bypassed 0
-  while {$offset > 15e-12} {
-    set input [[$root findITerm A] getNet]
-    set driver [lindex [lmap iterm [$input getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    if {$driver eq "" || ![string match delaybuf_* [[$driver getInst] getName]]
-        || [llength [$input getITerms]] != 2} break
-    set delay_buffer [$driver getInst]
-    [$root findITerm A] connect [[$delay_buffer findITerm A] getNet]
-    estimate_parasitics -placement
-    set moved [ungated_offset $corner]
-    if {abs($moved) >= abs($offset)} {
-      [$root findITerm A] connect $input
-      estimate_parasitics -placement
-      break
-    }
-    odb::dbInst_destroy $delay_buffer
-    odb::dbNet_destroy $input
-    set offset $moved
-    incr bypassed
-  }
-  utl::info FLW 1030 [format "Ungated registers %.1f ps from the mean of all registers, %d delay buffers taken out." \
-    [expr {$offset * 1e12}] $bypassed]
+  ungated_balance $corner
 }
 
 # PORT REGISTERS

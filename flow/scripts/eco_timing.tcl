@@ -70,17 +70,45 @@ log_cmd global_route -start_incremental
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# CLOCK NETS
+# A level that sets ECO_UNGATED_BALANCE = 1 takes delay buffers out of the
+# chain ahead of the ungated register tree, as the tree stage may, here on
+# the extracted parasitics: bank-18's ungated leaf nets came 27 to 45 ps
+# after the mean of all registers at SS, and with them its late port
+# registers, since the tree stage had not balanced them.
+if {[env_var_equals ECO_UNGATED_BALANCE 1]} {
+  source $::env(FLOW_DIR)/scripts/ungated_balance.tcl
+  ungated_balance $slow
+}
+# A level that sets ECO_CLOCK_SLEW_LIMIT splits clock nets whose clock pins
+# read more than that slew at the slow corner (clock_slew.tcl).
+if {[info exists ::env(ECO_CLOCK_SLEW_LIMIT)] && $::env(ECO_CLOCK_SLEW_LIMIT) ne ""} {
+  source $::env(FLOW_DIR)/scripts/clock_slew.tcl
+}
+
 # PORT REGISTERS
 # Early port registers get buffers on their clock pins as after the tree,
 # here on the extracted parasitics (ECO_PORT_SKEW = 1): bank-17's tree
 # stage found none early, and its routed layout had 24 up to 63 ps early.
 if {[env_var_equals ECO_PORT_SKEW 1]} {
   source $::env(FLOW_DIR)/scripts/port_skew.tcl
+  # Late port registers move to earlier leaf nets of their branch
+  # (ECO_PORT_LATE, in ps after the mean; port_late.tcl).
+  if {[info exists ::env(ECO_PORT_LATE)] && $::env(ECO_PORT_LATE) ne ""} {
+    source $::env(FLOW_DIR)/scripts/port_late.tcl
+  }
 }
 
-# A level with slew misses repairs them first (ECO_REPAIR_DESIGN = 1).
+# A level with slew misses repairs them first (ECO_REPAIR_DESIGN = 1),
+# to ECO_SLEW_MARGIN percent under the limit where that is set: repaired to
+# the limit itself on the extracted parasitics, bank-18 still read 6 pins up
+# to 0.351 ns against 0.32 at SS once routed again.
 if {[env_var_equals ECO_REPAIR_DESIGN 1]} {
-  log_cmd repair_design -verbose
+  set slew_margin {}
+  if {[info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne ""} {
+    set slew_margin [list -slew_margin $::env(ECO_SLEW_MARGIN)]
+  }
+  log_cmd repair_design -verbose {*}$slew_margin
 }
 
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
