@@ -143,7 +143,7 @@ endef
 
 # Scripts that a level's tree and routing settings name, beyond the shared
 # ones.
-cls_top_cts_inputs      = flow/scripts/port_skew.tcl
+cls_top_cts_inputs      = flow/scripts/port_skew.tcl flow/cls_top/clock_pins.tcl
 cls_bank_cts_inputs     = flow/scripts/port_skew.tcl
 cls_walker_cts_inputs   = flow/scripts/port_skew.tcl
 cls_bank_route_inputs   = flow/scripts/grt_hold_margin.tcl
@@ -351,7 +351,7 @@ walker_eco_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_DELAY_CELL=HB1xp6
                       ECO_ROUTE_VIOLATIONS_LEFT=4 ECO_UNGATED_BALANCE=1 \
                       ECO_CLOCK_SLEW_LIMIT=62 ECO_PORT_LATE=30 ECO_SLEW_MARGIN=10
 top_eco_settings    = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
-                      ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1 ECO_SLEW_MARGIN=10
+                      ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1 ECO_SLEW_MARGIN=10 ECO_PARTITION_ALIGN=1
 
 define eco
 $(1)_eco_home    = $$(BUILD)/$(2)_eco
@@ -371,6 +371,7 @@ $(1)-eco: $$($(1)_eco_home)/eco.done
 $$($(1)_eco_home)/eco.key: $$(BUILD)/$(2)/final.key FORCE
 	@scripts/stage_key.sh $$@ $$< flow/scripts/eco_timing.tcl flow/scripts/port_skew.tcl \
 	  flow/scripts/port_late.tcl flow/scripts/clock_slew.tcl flow/scripts/ungated_balance.tcl \
+	  $$(wildcard flow/$(2)/partition_align.tcl flow/$(2)/clock_pins.tcl) \
 	  "=$$(DONT_USE)" "=$$($(1)_eco_settings)"
 
 # Signoff extracts the routed level first, so the level's final views point

@@ -5,6 +5,7 @@
 # aclk tree, so a chain of buffers at the aclk port takes up the difference.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
+source $::env(FLOW_DIR)/cls_top/clock_pins.tcl
 read_sdc $::env(CLS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -65,23 +66,6 @@ proc clock_root {net} {
   return [clock_root [$input getNet]]
 }
 
-proc late_arrival {pin_name corner} {
-  sta::find_timing_cmd 1
-  set latest ""
-  foreach vertex [[get_pins $pin_name] vertices] {
-    set paths [$vertex path_iterator rise max]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[lindex [$path tag] 1] ne $corner} continue
-      set value [$path arrival]
-      if {$latest eq "" || $value > $latest} {
-        set latest $value
-      }
-    }
-    $paths finish
-  }
-  return $latest
-}
 
 proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -111,22 +95,8 @@ foreach net [$block getNets] {
 
 # PARTITION INSERTION
 # The mean over each partition's registers in its clock figures.
-foreach level {cls_bank cls_walker} {
-  set figures $::env(CLS_BUILD)/$level/clock_figures.txt
-  if {![file exists $figures]} {
-    utl::error FLW 1001 "No clock figures of $level ($figures)."
-  }
-  set stream [open $figures]
-  foreach line [split [read $stream] "\n"] {
-    if {[regexp {^(\S+) clk register \d+ \S+ (\S+) \S+$} $line -> figure_corner mean]} {
-      set partition_insertion($level,$figure_corner) $mean
-    }
-  }
-  close $stream
-  if {![info exists partition_insertion($level,$corner)]} {
-    utl::error FLW 1002 "$figures has no register figure at $corner."
-  }
-}
+read_partition_insertion $corner
+
 # A chain of buffers from the clock port to a partition clock pin, one
 # every 40 um, along the foot of the die to the channel beside the walker
 # and up its middle. It returns the chain's last net.
@@ -256,7 +226,7 @@ foreach entry $crossing {
   }
   if {[[$iterm getInst] isBlock]} {
     set level [[[$iterm getInst] getMaster] getName]
-    set desired [expr {([mean_clock_arrival clk $corner] - $partition_insertion($level,$corner)) * 1e-12}]
+    set desired [expr {([mean_clock_arrival clk $corner] - $::partition_insertion($level,$corner)) * 1e-12}]
     set best [list [partition_net $iterm $side $desired $corner $near] 0 0]
   } elseif {$best ne "" && [lindex $best 1] > 30e-12} {
     # A buffer high in the tree finds only leaf nets on its side (top-21:
@@ -316,22 +286,15 @@ set stage_delay 24.0
 set dbu [$block getDbUnitsPerMicron]
 # Buffers go in one at a time, each legalized and timed before the next,
 # since a buffer's delay depends on where legalization puts it (top-19:
-# four buffers took the walker 148 ps later rather than the 96 ps planned).
-proc partition_late {inst insertion corner} {
-  set arrival [late_arrival [$inst getName]/clk $corner]
-  if {$arrival eq ""} {
-    utl::error FLW 1008 "No clock arrival at [$inst getName]/clk at $corner."
-  }
-  return [expr {$arrival * 1e12 + $insertion}]
-}
-
+# four buffers took the walker 148 ps later rather than the 96 ps planned;
+# align_partition_pin in clock_pins.tcl).
 set target [mean_clock_arrival clk $corner]
 foreach inst [$block getInsts] {
   set level [[$inst getMaster] getName]
   if {$level ni {cls_bank cls_walker}} continue
   set name [$inst getName]
   set pin [$inst findITerm clk]
-  set late [partition_late $inst $partition_insertion($level,$corner) $corner]
+  set late [partition_late $inst $::partition_insertion($level,$corner) $corner]
   utl::info FLW 1003 [format "%s: registers at %.1f ps against %.1f ps." $name $late $target]
   # A partition that the tree clocks late is reconnected first (top-20: bank
   # 3 came 46 ps late).
@@ -348,55 +311,15 @@ foreach inst [$block getInsts] {
     }
     set original [$pin getNet]
     $pin connect [partition_net $pin $side \
-      [expr {($target - $partition_insertion($level,$corner)) * 1e-12}] $corner $near]
+      [expr {($target - $::partition_insertion($level,$corner)) * 1e-12}] $corner $near]
     estimate_parasitics -placement
-    set late [partition_late $inst $partition_insertion($level,$corner) $corner]
+    set late [partition_late $inst $::partition_insertion($level,$corner) $corner]
     utl::info FLW 1016 [format "%s: reconnected from %s to %s, registers at %.1f ps." \
       $name [$original getName] [[$pin getNet] getName] $late]
   }
-  set box [$pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set inst_box [$inst getBBox]
-  set step_x 0
-  set step_y 0
-  if {$y <= [$inst_box yMin]} {
-    set step_y -$dbu
-  } elseif {$y >= [$inst_box yMax]} {
-    set step_y $dbu
-  } elseif {$x <= [$inst_box xMin]} {
-    set step_x -$dbu
-  } else {
-    set step_x $dbu
-  }
-  for {set stage 0} {$stage < 16 && $target - $late > $stage_delay / 2} {incr stage} {
-    set input_net [$pin getNet]
-    set buffer [odb::dbInst_create $block $buffer_master "${name}_clk_align_$stage"]
-    set output_net [odb::dbNet_create $block "${name}_clk_align_net_$stage"]
-    $output_net setSigType CLOCK
-    $pin disconnect
-    [$buffer findITerm A] connect $input_net
-    [$buffer findITerm Y] connect $output_net
-    $pin connect $output_net
-    $buffer setLocation [expr {$x + 2 * $step_x + $stage * $step_x * 3 / 10}] \
-      [expr {$y + 2 * $step_y + $stage * $step_y * 3 / 10}]
-    $buffer setPlacementStatus PLACED
-    detailed_placement
-    estimate_parasitics -placement
-    set previous $late
-    set late [partition_late $inst $partition_insertion($level,$corner) $corner]
-    # A buffer that overshoots by more than it closes comes out again.
-    if {$late - $target > $target - $previous} {
-      $pin disconnect
-      $pin connect $input_net
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output_net
-      detailed_placement
-      estimate_parasitics -placement
-      set late $previous
-      break
-    }
-  }
+  set aligned [align_partition_pin $inst $::partition_insertion($level,$corner) $target $corner \
+    ${name}_clk_align $late]
+  lassign $aligned stage late
   utl::info FLW 1013 [format "%s: %d buffers, registers at %.1f ps." $name $stage $late]
 }
 foreach inst [$block getInsts] {
@@ -404,7 +327,7 @@ foreach inst [$block getInsts] {
   if {$level ni {cls_bank cls_walker}} continue
   set arrival [expr {[late_arrival [$inst getName]/clk $corner] * 1e12}]
   utl::info FLW 1004 [format "%s: registers at %.1f ps against the top's %.1f ps after alignment." \
-    [$inst getName] [expr {$arrival + $partition_insertion($level,$corner)}] [mean_clock_arrival clk $corner]]
+    [$inst getName] [expr {$arrival + $::partition_insertion($level,$corner)}] [mean_clock_arrival clk $corner]]
 }
 
 set difference [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival aclk $corner]}]

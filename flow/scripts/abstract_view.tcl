@@ -85,3 +85,36 @@ if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
 }
 
 write_timing_model -library_name $::env(ABSTRACT_NAME) $output
+
+# INPUT SLEW
+# write_timing_model gives each input's setup and hold as one number, taken
+# at the ideal transition of the view's SDC, while the first cell inside may
+# be a hold buffer whose delay follows its input's slew: top-22 drove bank
+# 1's cfg_data[6] with 294 ps of slew at SS, the bank's HB4xp67 there took
+# 279 ps against 86 ps in the bank's own run, and flat timing read -100.5 ps
+# where the top's signoff through the view read +13.8 ps. Each data input
+# of the view therefore carries a max_transition of 80 ps (HB4xp67 is then
+# within about 25 ps of its delay at 20 ps), which the top's repair and
+# signoff's electrical checks hold the top to.
+set input_slew 80
+set channel [open $output]
+set lines [split [read $channel] \n]
+close $channel
+set limited 0
+set edited {}
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  set line [lindex $lines $index]
+  lappend edited $line
+  if {[string trim $line] ne "direction : input;"} continue
+  if {[string trim [lindex $lines [expr {$index + 1}]]] eq "clock : true;"} continue
+  regexp {^(\s*)} $line -> indent
+  lappend edited "${indent}max_transition : $input_slew;"
+  incr limited
+}
+if {$limited == 0} {
+  utl::error FLW 1045 "No data input found in $output for its max_transition."
+}
+set channel [open $output w]
+puts -nonewline $channel [join $edited \n]
+close $channel
+utl::info FLW 1046 "$limited data inputs of $output limited to $input_slew ps of transition."

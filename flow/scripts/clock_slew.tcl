@@ -153,8 +153,8 @@ dict for {name slew} $offending {
 utl::info FLW 1038 "$split clock nets split for clock-pin slew."
 if {$split > 0} {
   detailed_placement
-  # Nets whose pins changed get estimates; the rest keep their extraction.
-  estimate_parasitics -placement
+  # The extraction is read again; the new nets have no parasitics until the
+  # ECO routes them (an estimate here mixes the two sources, EST-0104).
   foreach {spef_corner spef} $::env(ECO_SPEF) {
     read_spef -corner $spef_corner $spef
   }

@@ -71,6 +71,11 @@ unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # CLOCK NETS
+# The top aligns its partitions' clock pins again on the extraction
+# (ECO_PARTITION_ALIGN = 1, cls_top/partition_align.tcl).
+if {[env_var_equals ECO_PARTITION_ALIGN 1]} {
+  source $::env(FLOW_DIR)/cls_top/partition_align.tcl
+}
 # A level that sets ECO_UNGATED_BALANCE = 1 takes delay buffers out of the
 # chain ahead of the ungated register tree, as the tree stage may, here on
 # the extracted parasitics: bank-18's ungated leaf nets came 27 to 45 ps
@@ -79,11 +84,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 if {[env_var_equals ECO_UNGATED_BALANCE 1]} {
   source $::env(FLOW_DIR)/scripts/ungated_balance.tcl
   ungated_balance $slow
-}
-# A level that sets ECO_CLOCK_SLEW_LIMIT splits clock nets whose clock pins
-# read more than that slew at the slow corner (clock_slew.tcl).
-if {[info exists ::env(ECO_CLOCK_SLEW_LIMIT)] && $::env(ECO_CLOCK_SLEW_LIMIT) ne ""} {
-  source $::env(FLOW_DIR)/scripts/clock_slew.tcl
 }
 
 # PORT REGISTERS
@@ -97,6 +97,14 @@ if {[env_var_equals ECO_PORT_SKEW 1]} {
   if {[info exists ::env(ECO_PORT_LATE)] && $::env(ECO_PORT_LATE) ne ""} {
     source $::env(FLOW_DIR)/scripts/port_late.tcl
   }
+}
+
+# A level that sets ECO_CLOCK_SLEW_LIMIT splits clock nets whose clock pins
+# read more than that slew at the slow corner (clock_slew.tcl). It comes
+# after the port passes, since a split net has no extracted parasitics
+# until it is routed, and its registers would read early there.
+if {[info exists ::env(ECO_CLOCK_SLEW_LIMIT)] && $::env(ECO_CLOCK_SLEW_LIMIT) ne ""} {
+  source $::env(FLOW_DIR)/scripts/clock_slew.tcl
 }
 
 # A level with slew misses repairs them first (ECO_REPAIR_DESIGN = 1),

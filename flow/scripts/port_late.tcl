@@ -123,8 +123,8 @@ foreach clock [all_clocks] {
 }
 utl::info FLW 1041 "$moved late port registers moved to earlier leaf nets, $stuck left."
 if {$moved > 0} {
-  # Nets whose pins changed get estimates; the rest keep their extraction.
-  estimate_parasitics -placement
+  # The extraction is read again; the new nets have no parasitics until the
+  # ECO routes them (an estimate here mixes the two sources, EST-0104).
   foreach {spef_corner spef} $::env(ECO_SPEF) {
     read_spef -corner $spef_corner $spef
   }

@@ -50,14 +50,16 @@ proc ungated_offset {corner} {
 }
 
 # Parasitics after a change: the tree stage estimates them; an ECO (with
-# ECO_SPEF) estimates the changed nets and reads its extraction again for
-# the rest.
+# ECO_SPEF) reads its extraction again, which leaves new nets without
+# parasitics. Estimating in an ECO mixes the two sources, and the repair
+# after it stops (EST-0104, or GRT-0703 in the incremental global route).
 proc ungated_parasitics {} {
-  estimate_parasitics -placement
   if {[info exists ::env(ECO_SPEF)]} {
     foreach {spef_corner spef} $::env(ECO_SPEF) {
       read_spef -corner $spef_corner $spef
     }
+  } else {
+    estimate_parasitics -placement
   }
 }
 
