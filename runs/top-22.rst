@@ -80,17 +80,31 @@ shift SS             +6,699.0     -10.5
 shift FF             +7,097.7     -25.4
 ==================== ============ ============
 
-At SS the top's own registers are clocked at 859.3 ps on average, the
-banks' at 770.9 to 781.3 ps and the walker's at 752.5 ps, so the top's
-registers still come about 80 ps after the partitions' in flat timing,
-although the top's tree aligned each partition to the top's mean on the
-partitions' clock figures. At the tree stage, on the placement estimate,
-the top's mean was 818.8 ps and the partitions were brought to 812.5 to
-819.3 ps through chains from the clock port; on the routed parasitics the
-top's registers came 40 ps later and the partitions' 40 to 60 ps earlier,
-so the chains are faster and the top's own tree slower than the estimate.
-The alignment is made on the tree stage's estimate only; the next step is
-to align the partitions again in the top's ECO, on the extracted
-parasitics. The top's own signoff, which times the partitions through their
-views, reads -3.1 ps.
+At SS the flat script's top group was clocked at 859.3 ps on average, the
+banks' at 770.9 to 781.3 ps and the walker's at 752.5 ps. That top group
+counted the AXI registers on ``aclk`` with the ``clk`` registers, and the
+``aclk`` registers stand behind the aclk alignment chain; the script now
+groups registers by clock too. On signoff's extraction of the routed top,
+the top's ECO measures the ``clk`` registers' mean at 812.9 ps and the
+partitions' registers (arrival at their clock pins plus their clock
+figures) at 796.4 to 810.1 ps, so the tree's alignment holds to within
+17 ps (the test ECO on top-22, below).
+
+The flat misses come from the partitions' inputs instead. The worst
+register path, -100.5 ps from the top's ``u_config.cfg_data[6]`` into
+bank 1's ``u_config.stage_data[6]``, reaches the bank pin with 294 ps of
+slew (a BUFx2 driving 32 fF), and the bank's hold cell at that input, an
+HB4xp67, then takes 279 ps, against 86 ps in the bank's own signoff run
+with the ideal input transition at which the bank's view was written.
+The view gives the pin's setup as one number (10.9 ps rising), so the
+top's signoff, through the views, read +13.8 ps on the same path. The
+worst path, -108.1 ps from ``scan_in[44]`` into bank 0, goes through two
+such cells. The partition views now carry a max_transition of 80 ps on
+every data input (``flow/scripts/abstract_view.tcl``), which the top's
+repair and signoff's electrical checks hold the top to.
+
+A test of the top's ECO on top-22 with the views so limited (in a copy of
+the build folder, ``ECO_PARTITION_ALIGN`` on) found 968 slew violations
+and added about 1,100 buffers and 191 hold cells (2,500 nets routed again);
+it was a trial of the scripts, not a release of top-22.
 

@@ -24,8 +24,8 @@ for mode in func shift; do
       echo "FAIL flat timing $mode $corner: setup $setup ps, hold $hold ps"
       status=1
     fi
-    if grep -q "has no arrival" "$FLAT_REPORT"; then
-      echo "FAIL flat timing $mode $corner: registers without a clock arrival ($FLAT_REPORT)"
+    if grep -q -E "has no (arrival|clock)" "$FLAT_REPORT"; then
+      echo "FAIL flat timing $mode $corner: registers without a clock or its arrival ($FLAT_REPORT)"
       status=1
     fi
     grep '^clock .* registers' "$FLAT_REPORT" | sed "s/^/  $mode $corner /"

@@ -63,11 +63,20 @@ puts $report [format "flat %s %s setup_slack_ps %.1f hold_slack_ps %.1f" $mode $
   [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
 
 # CLOCK ARRIVALS ACROSS THE HIERARCHY
-# Register clock pins are grouped by the level that holds them.
+# Register clock pins are grouped by the level that holds them and by their
+# clock: the top's AXI registers on aclk stand behind the aclk alignment
+# chain, and counted with the clk registers they raised top-22's top mean
+# from about 813 to 859 ps.
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
   set level top
   regexp {^(u_walker|u_bank[0-3])/} $name -> level
+  set clocks [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
+  if {[llength $clocks] == 0} {
+    puts $report "clock $name has no clock"
+    continue
+  }
+  set level "$level [join $clocks ,]"
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival]} {
     puts $report "clock $name has no arrival"

@@ -83,7 +83,7 @@ if {[env_var_equals ECO_PARTITION_ALIGN 1]} {
 # registers, since the tree stage had not balanced them.
 if {[env_var_equals ECO_UNGATED_BALANCE 1]} {
   source $::env(FLOW_DIR)/scripts/ungated_balance.tcl
-  ungated_balance $slow
+  ungated_balance $slow 1
 }
 
 # PORT REGISTERS

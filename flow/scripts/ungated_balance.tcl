@@ -67,8 +67,12 @@ proc ungated_parasitics {} {
 # tree with a chain of delay buffers ahead of the register tree's root.
 # Buffers come out of that chain one at a time while the ungated registers
 # lie more than 15 ps after the mean of all registers and each one taken
-# out brings them nearer.
-proc ungated_balance {corner} {
+# out brings them nearer. The tree stage stops at a chain net with other
+# loads. With SHARED = 1 (the ECO) the root moves up past such a buffer
+# too, which then keeps its other loads: the final bank's chain had SRAM
+# and register loads on its last two nets, and its ungated registers came
+# 62.9 ps after the mean.
+proc ungated_balance {corner {shared 0}} {
   set block [ord::get_db_block]
   # the buffer that drives the register tree's root net, behind the chain
   set root_net [$block findNet clk_regs]
@@ -88,8 +92,9 @@ proc ungated_balance {corner} {
   while {$offset > 15e-12} {
     set input [[$root findITerm A] getNet]
     set driver [lindex [lmap iterm [$input getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    if {$driver eq "" || ![string match delaybuf_* [[$driver getInst] getName]]
-        || [llength [$input getITerms]] != 2} break
+    if {$driver eq "" || ![string match delaybuf_* [[$driver getInst] getName]]} break
+    set alone [expr {[llength [$input getITerms]] == 2}]
+    if {!$alone && !$shared} break
     set delay_buffer [$driver getInst]
     [$root findITerm A] connect [[$delay_buffer findITerm A] getNet]
     ungated_parasitics
@@ -99,8 +104,10 @@ proc ungated_balance {corner} {
       ungated_parasitics
       break
     }
-    odb::dbInst_destroy $delay_buffer
-    odb::dbNet_destroy $input
+    if {$alone} {
+      odb::dbInst_destroy $delay_buffer
+      odb::dbNet_destroy $input
+    }
     set offset $moved
     incr bypassed
   }
