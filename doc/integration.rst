@@ -332,7 +332,10 @@ into each arc from the clock port. The target fails unless every FF clock-to-out
 table. ``scan_en`` is left free, so that one view serves both modes. The top's views read the partitions' hand-off
 views of the same corner. The SRAMs have a typical view only, which stands in at all corners, so timing through them
 is an estimate in these views. The port budgets in the SDCs count from the register nearest the mean clock arrival
-at SS. The set has been written for the bank alone so far (bank-16 with its ECO), since the walker and the top have
+at SS. A view gives each input's setup and hold as one number, taken at the ideal input transition, while the first
+cell behind several inputs is a hold buffer whose delay follows its input's slew (an HB4xp67 took 279 ps at 294 ps of
+input slew against 86 ps at 15 ps, top-22). Each data input of a partition's view therefore carries a max_transition
+of 80 ps, and a design that instantiates the partition must meet it for the view's numbers to hold. The set has been written for the bank alone so far (bank-16 with its ECO), since the walker and the top have
 not been routed in the current die.
 
 What the block leaves open

@@ -30,7 +30,14 @@ digest() {
         ;;
       *)
         [ -f "$item" ] || { echo "stage_key: missing $item" >&2; exit 1; }
-        printf 'file %s\n' "$item"
+        # A stage's key names the key of the stage before it. The final
+        # revision's build folder holds the base walker's stages through a
+        # link, so a key file is named as the base's, and the walker's keys
+        # are the same in both revisions.
+        case $item in
+          *.key) printf 'file %s\n' "${item/\/final\//\/}" ;;
+          *) printf 'file %s\n' "$item" ;;
+        esac
         cat "$item"
         ;;
     esac

@@ -116,7 +116,13 @@ if {[env_var_equals ECO_REPAIR_DESIGN 1]} {
   if {[info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne ""} {
     set slew_margin [list -slew_margin $::env(ECO_SLEW_MARGIN)]
   }
+  # scan_en is held at 0 by case analysis in the functional SDC, and the
+  # repair leaves a net with a constant value as it is, while signoff's
+  # electrical checks still judge its slew (the final bank's clock gates'
+  # SE pins read 0.322 ns against 0.32 at SS). The repair sees it free.
+  unset_case_analysis [get_ports scan_en]
   log_cmd repair_design -verbose {*}$slew_margin
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
