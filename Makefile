@@ -378,14 +378,16 @@ $$($(1)_eco_home)/eco.key: $$(BUILD)/$(2)/final.key FORCE
 # at the routed database until the ECO has passed. The script writes
 # 6_1_fill.odb only once placement and routing are clean. An attempt whose
 # router stops on a pin without an access point leaves a retry mark, and
-# the next attempt routes that pin's net again too.
+# the next attempt routes that pin's net again too, with every net of the
+# cells within 2 um of the pin's cell; four attempts at most.
 $$($(1)_eco_home)/eco.done: $$($(1)_eco_home)/eco.key $$(BUILD)/$(2)/final.done
 	ln -sfn results/asap7/$(2)/base/6_final.odb $$(BUILD)/$(2)/final.odb
 	ln -sfn results/asap7/$(2)/base/6_final.gds $$(BUILD)/$(2)/final.gds
 	ln -sfn results/asap7/$(2)/base/6_final.spef $$(BUILD)/$(2)/final.spef
 	signoff run signoff/$(2)$$(revision_suffix).toml --only parasitics -j $$($(1)_CORES) --out $$(BUILD)/so_$(1)_routed
-	rm -f $$($(1)_eco_results)/6_1_fill.odb $$($(1)_eco_objects)/eco_access_nets.txt
-	for attempt in 1 2 3; do \
+	rm -f $$($(1)_eco_results)/6_1_fill.odb $$($(1)_eco_objects)/eco_access_nets.txt \
+	  $$($(1)_eco_objects)/eco_access_cells.txt
+	for attempt in 1 2 3 4; do \
 	  rm -f $$($(1)_eco_objects)/eco_retry; \
 	  if $$($(1)_eco_orfs) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco; then break; fi; \
 	  test -f $$($(1)_eco_objects)/eco_retry; \

@@ -214,6 +214,37 @@ if {[file exists $access_file]} {
   close $channel
   utl::info FLW 1024 "[dict size $marked] nets routed again, with those of pins that had no access point."
 }
+# The cells of such pins name a neighbourhood too: every net of a cell
+# within 2 um of one loses its wires as well. bank-19's ECO stopped three
+# times, each time on another pin of the same dense patch of compare
+# registers and hold cells, after the failing pin's net alone was rerouted.
+set access_cells_file $::env(OBJECTS_DIR)/eco_access_cells.txt
+if {[file exists $access_cells_file]} {
+  set channel [open $access_cells_file]
+  set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+  set near_cells 0
+  foreach name [split [string trim [read $channel]] \n] {
+    if {$name eq ""} continue
+    set cell [$block findInst $name]
+    if {$cell eq "NULL"} {
+      utl::error FLW 1047 "Cell $name of $access_cells_file is not in the database."
+    }
+    set box [$cell getBBox]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
+          || [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
+      incr near_cells
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set marked [$net getName] 1
+      }
+    }
+  }
+  close $channel
+  utl::info FLW 1048 "[dict size $marked] nets routed again, with those of the $near_cells cells around pins that had no access point."
+}
 set rerouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -283,6 +314,7 @@ if {[catch {tee -file $route_log $route} message]} {
   set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
   close $channel
   set added {}
+  set cells {}
   foreach {- pin} $pins {
     set slash [string last / $pin]
     set name [string range $pin 0 [expr {$slash - 1}]]
@@ -294,6 +326,7 @@ if {[catch {tee -file $route_log $route} message]} {
       utl::warn FLW 1026 "Pin $pin of the router's log is not in the database."
       continue
     }
+    lappend cells [$inst getName]
     set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     lappend added [[$iterm getNet] getName]
@@ -301,6 +334,9 @@ if {[catch {tee -file $route_log $route} message]} {
   if {[llength $added] > 0} {
     set channel [open $access_file a]
     puts $channel [join $added \n]
+    close $channel
+    set channel [open $access_cells_file a]
+    puts $channel [join $cells \n]
     close $channel
     close [open $::env(OBJECTS_DIR)/eco_retry w]
     utl::warn FLW 1025 "Pins without an access point on nets $added: they lose their wires in the next attempt."
