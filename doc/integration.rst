@@ -353,7 +353,8 @@ The block is not signed off at any level. The figures below come from the runs n
 * The top (top-22) routes clean on bank-18's and walker-19's views; after its own ECO signoff reads setup -3.1 ps
   at SS, output setup -2.7 ps and hold -0.2 ps at FF, with port skew, clock-pin slew, routing, LVS and IR (1.40% and
   1.49%) passing. DRC was not run. Flat timing across the hierarchy reads -108.1 ps of setup and -43.5 ps of hold,
-  with the top's registers about 80 ps after the partitions' (``runs/top-22.rst``).
+  mostly on partition inputs that the top drives with slow slews, which the partitions' views do not see
+  (``runs/top-22.rst``).
 * The pin positions, strap positions and clock figures of the current die come from top-18's placement and tree
   stage. They stand until a routed top replaces them.
 * The final revision's bank, with the stash, is routed clean in the same outline and pins (bank-18f); its first

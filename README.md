@@ -52,8 +52,8 @@ macro row, so the die derived from the partitions is 489.51 x 239.22 um
   setup -2.7 ps on four, hold -0.2 ps at FF on one, and 20 slew pins; port
   skew, clock-pin slew, routing, LVS and IR (1.40% and 1.49% against 2.0%)
   pass. Flat timing on the same views reads -108.1 ps of setup and -43.5 ps
-  of hold, with the top's registers about 80 ps after the partitions'
-  (`runs/top-22.rst`).
+  of hold, mostly on partition inputs that the top drives with slow slews,
+  which the partitions' views do not see (`runs/top-22.rst`).
 - The final revision's bank (bank-18f) is routed in the same outline and
   pins. Its first signoff run read -71.5 ps at SS on the reset register's
   paths into the stage-6 clock gates of the stash and two ways, through two
@@ -126,7 +126,7 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | Scan chains | at most 300 flops, within each level | flushed on the routed layouts: bank 23 chains of 266 to 267; walker 31 of 289 to 290; top 136 through the hierarchy, its own 13 of 96 to 254 | bank-14, walker-15, top-17 | met |
 | Signoff setup at SS | 0 or more | bank +8.2 ps (bank-18); walker -79.8 ps on its routed database before the ECO (walker-19); top -3.1 ps on 1 endpoint after its ECO, and output setup -2.7 ps on 4 (top-22); final bank +14.8 ps after its second ECO (timing reports of an unfinished run; -71.5 ps after the first) | bank-18, walker-19, top-22, bank-18f | bank and final bank met, walker and top open |
 | Signoff hold | 0 or more | bank +10.7 ps at FF, +31.8 ps at SS (bank-18); walker +2.2 ps at FF before its ECO (walker-19); top -0.2 ps at FF on 1 endpoint (top-22); final bank +9.1 ps (bank-18f) | bank-18, walker-19, top-22, bank-18f | top open |
-| Flat timing, whole block | 0 or more | func SS setup -108.1 ps, hold -38.1 ps; func FF setup +122.0 ps, hold -43.5 ps; shift SS hold -10.5 ps; the top's registers come about 80 ps after the partitions' | top-22 on bank-18 (ECO) and walker-19 (routed) | open |
+| Flat timing, whole block | 0 or more | func SS setup -108.1 ps, hold -38.1 ps; func FF setup +122.0 ps, hold -43.5 ps; shift SS hold -10.5 ps; mostly partition inputs driven with slow slews that the views do not see | top-22 on bank-18 (ECO) and walker-19 (routed) | open |
 | Clock skew across the hierarchy | reported; port registers within 41.65 ps of the mean | 222 ps across the partitions and 273 ps with the top's registers at SS; registers within each level spread 113 ps (walker), 153 ps (bank) and 202 ps (top) | top-17 | open |
 | IR drop | 1.0% in each partition, 2.0% at the top, 3% summed per rail | bank 0.80% and 0.77% (bank-18); walker 0.48% and 0.86% (walker-18); top 1.40% and 1.49% (top-22); sum by `scripts/ir_sum.sh` not run, since the walker's current signoff run has not finished | bank-18, walker-18, top-22 | each level met, sum open |
 | Clocks | clock-pin slew at TT at most 60 ps, port registers within 41.65 ps of the mean | bank 83.4 ps on 16 of 6,129 pins and 44.6 ps on 4 of 607 port registers (bank-18); walker 181.5 ps on 88 of 8,962 pins and 74.5 ps on 121 of 1,386 (walker-18); top met, 23.7 ps and 39.7 ps (top-22) | bank-18, walker-18, top-22 | bank and walker open |
@@ -185,9 +185,10 @@ The project needs these installed tools:
 - Top: top-22 routes clean and its own signoff groups are within 3.1 ps of
   closing, but it ran on walker-19's routed views (before the walker's ECO),
   and DRC was not run. Flat timing reads -108.1 ps of setup and -43.5 ps of
-  hold: the top's registers come about 80 ps after the partitions' although
-  the tree aligned them on the partitions' clock figures
-  (`runs/top-22.rst`). The IR sum waits for the walker's signoff run.
+  hold, mostly on partition inputs that the top drives with slow slews
+  (a bank's input hold cell took 279 ps at 294 ps of slew against 86 ps in
+  the bank's own run), which the partitions' views, with one number a
+  pin, do not see (`runs/top-22.rst`). The IR sum waits for the walker's signoff run.
 - Bank (bank-18): 4 port registers up to 44.6 ps late, 16 clock pins up to
   83.4 ps at TT on leaf nets of gated branches wider than the 20 um cluster
   limit, and 6 data pins up to 0.351 ns over the slew limit.
