@@ -93,3 +93,34 @@ second attempt's detailed route read 76,969 violations after its first pass
 stopped at the end of the session. walker-19 therefore has no ECO database
 and no signoff run of its own; its open items in the pending list remain
 walker-18's figures.
+
+Third ECO attempt (with the clock passes)
+-----------------------------------------
+
+The ECO was run again with the passes that bank-19 brought in
+(``runs/bank-19.rst``). An earlier start of it stopped at
+``eco_timing.tcl`` line 118 on a command name that the script does not
+contain ("setld"): the script had been edited while the run was reading
+it. Runs now start from a checkout of a fixed commit of their own.
+
+On signoff's extraction of walker-19's routed database the ECO took one
+delay buffer out ahead of the ungated tree (ungated registers -0.3 ps from
+the mean after it), delayed early port registers with 52 buffers, moved no
+late port register (22 stay more than 30 ps late, with no earlier leaf net
+of their branch within 40 um), and split 21 of the 24 clock nets with
+pins over 62 ps at SS; the other three are the SRAM clock nets of the
+three descriptor SRAMs, one sink each (78.5 to 104.1 ps), which a split
+cannot help. Setup repair reached -12.8 ps on its own timing (504 cells
+resized), hold repair left -25.0 ps at one scan input, which got a delay
+cell. 1,582 cells were added or changed and 3,496 nets changed; with
+``ECO_REROUTE_ALL`` all 42,846 other nets lost their wires too.
+
+The detailed route did not converge: 79,610 violations after the first
+round, then 34,617, 31,389, 17,964, 15,037, 13,455, 12,432 and 11,987
+after round eight, at about nine to fifteen minutes a round on a shared
+machine. walker-19's own route from the global route's guides stood at
+1,247 after its fourth round and at 4 after its 23rd. The ECO was stopped
+after round eight, 1 h 40 min into its route, so that the tops and the
+banks' signoff runs had the machine. walker-19 therefore still has no
+ECO database; its routed database stands as the walker's final views, and
+the tops of this session are built on it.

@@ -68,8 +68,14 @@ $(BUILD)/cls_top/place.done: flow/scripts/top_scan_stitch.tcl flow/cls_top/regio
 # PARTITION CLOCK FIGURES
 # The top's tree aligns each partition's registers with its own, from the
 # insertion that the partition's routed database gives (cts_repair.tcl).
+# Only the figures are wanted here: the report's checks, which fail with no
+# limits given, are judged in the partition's signoff step. The figures
+# must have been written.
 $(BUILD)/%/clock_figures.txt: $(BUILD)/%_eco/eco.done scripts/clock_report.sh scripts/clock_report.tcl
-	scripts/clock_report.sh $* $(BUILD)/$*/final.odb --spef $(BUILD)/$*/final.spef --write $@
+	rm -f $@.tmp
+	-scripts/clock_report.sh $* $(BUILD)/$*/final.odb --spef $(BUILD)/$*/final.spef --write $@.tmp
+	test -s $@.tmp
+	mv $@.tmp $@
 
 $(BUILD)/cls_top/cts.done: $(BUILD)/cls_bank/clock_figures.txt $(BUILD)/cls_walker/clock_figures.txt
 
