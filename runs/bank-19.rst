@@ -58,3 +58,34 @@ Hold cells                      8                  12
 Cells added or changed          193                277
 Nets routed again               651 (2nd attempt)  496
 =============================== ================== ==================
+
+Signoff: SIGNOFF PASS
+---------------------
+
+bank-19's whole signoff run (``signoff run signoff/cls_bank.toml -j 3
+--record``, on commit 5daaeb1) ended **SIGNOFF PASS cls_bank**: 26 groups
+passed, and lock, frozen, antenna, rebuilt, levels, goals, faults and record
+had nothing to judge. The lock group is not applicable in a checkout with no
+locked limits beside it; run on its own in the project's checkout it
+passed (2 of 2). The run wrote its 22 figures to ``runs/signoff.csv``.
+
+================================ =========================================
+Item                             bank-19
+================================ =========================================
+Setup, func (ps)                 +3.5 SS, +149.7 TT, +223.9 FF
+Hold, func (ps)                  +34.6 SS, +24.0 TT, +10.0 FF
+Worst setup path                 ``u_config.refused`` to row 1's SRAM address
+Port skew (of 607 registers)     31.4 ps SS, 26.8 TT, 23.9 FF (limit 41.65)
+Clock-pin slew at TT             50.7 ps (limit 60)
+Data slew                        0.310 ns SS (limit 0.32), 0 pins over
+IR drop                          0.80% VDD, 0.77% VSS (limit 1.0%)
+DRC, LVS, routing                clean (0 deck violations, 0 shorts, 0 opens)
+Placed cells, cell area          27,212, 4,561.8 um2 (+14 cells on bank-18)
+Function                         bench 15 of 15, lines 100%, branches 98.6%,
+                                 mutants 29 of 30 and 20 of 20
+Power (SS, workload)             52.9 mW, 50.5 mW of it in the SRAMs
+================================ =========================================
+
+The project's layout check, scan flush and clock report, the other steps
+of ``make signoff``'s bank part, were run on the same database by hand
+with the same commands (their results below, in the runs table's notes).

@@ -9,15 +9,15 @@ cls_bank,bench_probe_latency_cycles,22
 cls_bank,bench_single_flow_mkeys_per_s,1165.8
 cls_bank,bench_traffic_end_ns,35680
 cls_bank,bench_traffic_start_ns,29439
-cls_bank,cell_area_um2,4563.23
+cls_bank,cell_area_um2,4561.82
 cls_bank,core_area_um2,17832.8
 cls_bank,die_area_um2,18425.9
 cls_bank,excepted_endpoints,0
 cls_bank,exceptions,2
-cls_bank,hold_slack_ns,0.006394
+cls_bank,hold_slack_ns,0.010017
 cls_bank,period_ns,0.833
-cls_bank,power_mw,53.0757
-cls_bank,setup_slack_ns,0.002215
+cls_bank,power_mw,52.8964
+cls_bank,setup_slack_ns,0.003498
 cls_bank,synth_cells,16979
 cls_bank,timed_endpoints,26676
-cls_bank,wire_length_um,219823
+cls_bank,wire_length_um,216336
