@@ -46,18 +46,18 @@ of that pin's cell (247 nets), and that attempt routed clean.
 ECO figures
 -----------
 
-=============================== ================== ==================
-Pass                            bank-19            bank-19f
-=============================== ================== ==================
-Delay buffers out (ungated)     2 (-10.0 ps left)  1 (+16.4 ps left)
-Clock nets split                1 (90.4 ps)        5 (66.8 to 93.5 ps)
-Early port registers delayed    2 buffers          2 buffers
-Late port registers moved       1 (25 left >30 ps) 0 (4 left >30 ps)
+=============================== ====================== ======================
+Pass                            bank-19                bank-19f
+=============================== ====================== ======================
+Delay buffers out (ungated)     2 (-10.0 ps left)      1 (+16.4 ps left)
+Clock nets split                1 (90.4 ps)            5 (66.8 to 93.5 ps)
+Early port registers delayed    2 buffers              2 buffers
+Late port registers moved       1 (25 left >30 ps)     0 (4 left >30 ps)
 Slew repair                     13 buffers, 6 resized  6 buffers, 8 resized
-Hold cells                      8                  12
-Cells added or changed          193                277
-Nets routed again               651 (2nd attempt)  496
-=============================== ================== ==================
+Hold cells                      8                      12
+Cells added or changed          193                    277
+Nets routed again               651 (2nd attempt)      496
+=============================== ====================== ======================
 
 Signoff: SIGNOFF PASS
 ---------------------

@@ -123,6 +123,17 @@ top-22     top    8   489.51 x 239.22 global route                        +0.2  
 top-22     top    8   489.51 x 239.22 routed                              -3.1   -3      -0.2    0        clean
 bank-18f   bank   F   165.24 x 111.51 routed        29,076 4,909          -71.5  -167    +9.1    0        clean
 bank-18f   bank   F   165.24 x 111.51 second ECO                          +14.8  0       +9.1    0        clean
+walker-19  walker 6   133.00 x 174.69 third ECO                           -12.8                           11,987
+bank-19    bank   4   165.24 x 111.51 ECO           27,212 4,562          +3.5   0       +10.0   0        clean
+bank-19f   bank   F   165.24 x 111.51 ECO           29,095 4,911          +23.4  0       +7.8    0        clean
+top-23     top    8   489.51 x 239.22 placed                              -44.2  -1,336                   not run
+top-23     top    8   489.51 x 239.22 clock tree                          -37.0  -6,608  +6.0             not run
+top-23     top    8   489.51 x 239.22 global route                        +0.2   0       +6.0    0        not run
+top-23     top    8   489.51 x 239.22 routed        18,810 2,711          -22.4  -77     +0.9    0        clean
+top-23f    top    F   489.51 x 239.22 placed                              -126.8 -2,342                   not run
+top-23f    top    F   489.51 x 239.22 clock tree                          -43.3  -6,538  +6.0             not run
+top-23f    top    F   489.51 x 239.22 global route                        +0.7   0       +6.0    0        not run
+top-23f    top    F   489.51 x 239.22 routed                              -13.5  -34     -11.9   0        clean
 ========== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
 
 top-1      the first placed top on the walker-4 and bank-10 abstracts, in the die that
@@ -202,6 +213,16 @@ routed clean; top-20's are the flow's own extraction, and its DRC column the
 router's violations. bank-17f is the final revision's bank routed with the
 same flow; its routed figures are signoff's timing groups on the routed
 database, without an ECO. Top RTL 8 adds the core reset copies.
+
+bank-19 and bank-19f are bank-18's and bank-18f's routed databases with
+the timing ECO run again with its clock passes (``runs/bank-19.rst``); their
+rows are signoff's whole runs, bank-19 SIGNOFF PASS and bank-19f SIGNOFF
+OPEN. walker-19's third ECO row gives the ECO's own setup repair and the
+router's violations when it was stopped after eight rounds. top-23 and
+top-23f are the tops built by make on those banks' views and walker-19's
+routed views (``runs/top-23.rst``): their routed rows are signoff's timing
+groups after the top's ECO, their other rows the flow's reports (the tree
+row after the tree stage's repair).
 
 bank-18, walker-19, top-21, top-22 and bank-18f run the spread bank pins
 (``runs/bank-18.rst``, ``runs/walker-19.rst``, ``runs/top-21.rst``,

@@ -80,17 +80,24 @@ shift SS             +6,699.0     -10.5
 shift FF             +7,097.7     -25.4
 ==================== ============ ============
 
-At SS the flat script's top group was clocked at 859.3 ps on average, the
-banks' at 770.9 to 781.3 ps and the walker's at 752.5 ps. That top group
-counted the AXI registers on ``aclk`` with the ``clk`` registers, and the
-``aclk`` registers stand behind the aclk alignment chain; the script now
-groups registers by clock too. On signoff's extraction of the routed top,
-the top's ECO measures the ``clk`` registers' mean at 812.9 ps and the
-partitions' registers (arrival at their clock pins plus their clock
-figures) at 796.4 to 810.1 ps, so the tree's alignment holds to within
-17 ps (the test ECO on top-22, below).
+At SS the top's own registers are clocked at 859.3 ps on average, the
+banks' at 770.9 to 781.3 ps and the walker's at 752.5 ps. Grouped by clock
+(the script now does so; top-23's figures), the top's 96 ``aclk``
+registers barely move that mean, so the offset between the top and the
+partitions is real in flat timing. Its cause is in the alignment's two
+measures: the flat script and the partitions' clock figures take the late
+arrival, while the top's tree (and now its ECO) aligns each partition's
+late arrival, its pin's late arrival plus its figures' late insertion,
+with ``mean_clock_arrival``, which signoff's helper takes midway between
+early and late. With the 5% derates that midway mean lies about 5%
+(some 40 ps at SS) under the late one, so the partitions are aligned about
+that much early, and the rest of the offset comes from the partitions'
+pins, which flat timing on the flow's own extraction reads up to about
+40 ps earlier than the ECO's measure on signoff's extraction. An earlier
+version of this record put the offset down to the ``aclk`` registers; that
+was wrong, as top-23's flat run grouped by clock shows (``runs/top-23.rst``).
 
-The flat misses come from the partitions' inputs instead. The worst
+The partitions' inputs add to the misses. The worst
 register path, -100.5 ps from the top's ``u_config.cfg_data[6]`` into
 bank 1's ``u_config.stage_data[6]``, reaches the bank pin with 294 ps of
 slew (a BUFx2 driving 32 fF), and the bank's hold cell at that input, an

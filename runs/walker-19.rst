@@ -38,18 +38,18 @@ them 2.7 ps after it.
 Stages
 ------
 
-======================== ============ ============
-Stage                    walker-18    walker-19
-======================== ============ ============
-Placed WNS (ps)          0.0          -33.1 (TNS -74)
-Tree setup / hold (ps)   -30.1 / -28.3 -36.7 / +0.2
-Free registers vs mean                +11.8 ps, no buffer out
-Port skew buffers        89           124
-Global route overflow    455          710 (M5 533)
-After its repair (ps)    -65.1        -84.1 (TNS -935)
-Detailed route           30 rounds, 1 29 rounds, 4 left (70 min)
-On signoff's SPEF (ps)   -63.2        -79.8 (TNS -5.4 ns), hold +2.2
-======================== ============ ============
+======================== ================ ====================================
+Stage                    walker-18        walker-19
+======================== ================ ====================================
+Placed WNS (ps)          0.0              -33.1 (TNS -74)
+Tree setup / hold (ps)   -30.1 / -28.3    -36.7 / +0.2
+Free registers vs mean                    +11.8 ps, no buffer out
+Port skew buffers        89               124
+Global route overflow    455              710 (M5 533)
+After its repair (ps)    -65.1            -84.1 (TNS -935)
+Detailed route           30 rounds, 1     29 rounds, 4 left (70 min)
+On signoff's SPEF (ps)   -63.2            -79.8 (TNS -5.4 ns), hold +2.2
+======================== ================ ====================================
 
 The worst paths after the tree are a port register (``u_intake.alloc_key``)
 behind a 166 ps hold cell into a key register file's write data, and the

@@ -21,53 +21,62 @@ The integration notes for the chip team are
 
 ## Status
 
-The block is not signed off. The die is near 2:1: the bank is 165.24 x
-111.51 um, with 10 um SRAM channels and the way logic in the strip under the
-macro row, so the die derived from the partitions is 489.51 x 239.22 um
-(2.05:1, 117,100 um2; `flow/FLOORPLAN.rst`).
+The bank of the base revision is signed off: bank-19's whole signoff run
+ends **SIGNOFF PASS cls_bank** (`runs/bank-19.rst`). The walker, the final
+revision's bank and both tops are not. The die is near 2:1: the bank is
+165.24 x 111.51 um, with 10 um SRAM channels and the way logic in the strip
+under the macro row, so the die derived from the partitions is 489.51 x
+239.22 um (2.05:1, 117,100 um2; `flow/FLOORPLAN.rst`).
 
-- The bank's pins now stand at an even pitch over the 62 um of its edge
-  nearest the middle channel (the request data over 43 um instead of 28),
-  and the walker's pins follow them. With them the top's global route has
-  no overflow and its router finishes clean in 7 rounds and about 12
-  minutes (top-21 and top-22), where top-20 left 241 violations at bank 3's
-  request pins after 2 h 29 min (`runs/top-21.rst`).
-- bank-18 (spread pins, scan ports' registers in the port skew pass, ECO
-  with hold margin and an access-point retry) is routed clean, and its whole
-  signoff run meets every slack item: setup +8.2 ps at SS, hold +10.7 ps at
-  FF; IR 0.80% and 0.77%, DRC, LVS, routing and the function checks pass.
-  Open: 4 of 607 port registers up to 44.6 ps late, 16 clock pins up to
-  83.4 ps at TT on leaf nets of gated branches, 6 data pins up to 0.351 ns
-  (`runs/bank-18.rst`).
-- walker-19 (SRAM clock buffers at their tap, the register tree's balance,
-  spread bank pins) routed to 4 violations at the lower corner of port 1's
-  descriptor SRAM, the spot where walker-17 and walker-18 also stopped, and
-  read -79.8 ps at SS on signoff's parasitics from the register files' reads
-  into `hash_partial`; its ECO (setup repair to -12.8 ps) is rerouting every
-  net (`runs/walker-19.rst`).
-- top-22 is the first top of the near-2:1 die with a clean route, on
-  bank-18's ECO views and walker-19's routed views, and the first with the
-  top's own ECO stage. Signoff's groups (all but the function groups, the
-  levels check and DRC) read setup -3.1 ps at SS on one endpoint, output
-  setup -2.7 ps on four, hold -0.2 ps at FF on one, and 20 slew pins; port
-  skew, clock-pin slew, routing, LVS and IR (1.40% and 1.49% against 2.0%)
-  pass. Flat timing on the same views reads -108.1 ps of setup and -43.5 ps
-  of hold, mostly on partition inputs that the top drives with slow slews,
-  which the partitions' views do not see (`runs/top-22.rst`).
-- The final revision's bank (bank-18f) is routed in the same outline and
-  pins. Its first signoff run read -71.5 ps at SS on the reset register's
-  paths into the stage-6 clock gates of the stash and two ways, through two
-  delay cells that the ECO's slew repair had used as buffers; the ECO now
-  frees the delay cells for hold repair only. After the second ECO the
-  signoff timing reports read setup +14.8 ps at SS, on the stash's compare
-  path into `u_pick.rsp_data` (review finding R7), and hold +9.1 ps at FF;
-  that whole run had not given its verdict when these figures were written
-  (`runs/bank-18f.rst`).
+- Bank, base (bank-19: bank-18's routed database with the timing ECO run
+  again): SIGNOFF PASS, 26 groups passed. Setup +3.5 ps at SS, hold
+  +10.0 ps at FF, port skew 31.4 ps of 41.65, clock-pin slew 50.7 ps of
+  60 at TT, data slew 0.310 ns of 0.32, IR 0.80% and 0.77% of 1.0%, DRC,
+  LVS and routing clean; bench, coverage (100% lines, 98.6% branches) and
+  mutants (29 of 30, 20 of 20) pass. The ECO's new clock passes closed
+  bank-18's three open items: delay buffers out ahead of the ungated
+  register tree (its leaf nets had come 27 to 45 ps after the mean), a
+  split of the one leaf net with 90.4 ps of clock-pin slew at SS, and slew
+  repair 10% under the limit. The project's layout check (28 of 28) and
+  scan flush (23 chains of 266 to 267) pass; its clock report fails on its
+  register spread item (145.1 ps at SS against 41.65), as in every run.
+- Bank, final revision (bank-19f, the stash in the same outline and pins):
+  SIGNOFF OPEN, 25 groups passed; open are 1 of 614 port registers at
+  49.3 ps (a staging word register behind its gate, late) and the record.
+  Setup +23.4 ps at SS on the stash's compare path into `u_pick.rsp_data`
+  (review finding R7), hold +7.8 ps at FF, clock-pin slew 55.5 ps, IR
+  0.53% and 0.59%.
+- Walker (walker-19, routed): its ECO with the same passes did not route
+  (11,987 violations after eight rounds of a full reroute, where the
+  walker's own route had 1,247 after four) and was stopped, so its routed
+  database stands. Its signoff run reads setup -79.8 ps at SS from the key
+  register files' read data into `hash_partial`, hold -2.4 ps at FF, 148
+  slew pins, 9 of 1,386 port registers up to 82.0 ps off, clock-pin slew
+  131.9 ps, and 4 router violations (3 shorts) at the lower west corner of
+  port 1's descriptor SRAM, where its `rtl` group now also fails
+  (`runs/walker-19.rst`).
+- Tops (top-23, top-23f): built by make on the banks' ECO views and the
+  walker's routed views, with the partitions' data inputs held to 80 ps of
+  transition, then repaired by the top's ECO, which also aligns the
+  partitions' clock pins on signoff's extraction. Both route clean. top-23's
+  signoff groups (all but the function groups, DRC and levels) read setup
+  -22.4 ps at SS on 5 endpoints (the key slice into the walker's key
+  inputs), hold +0.9 ps, 3 slew pins, 11 of 374 port registers 42.7 ps off
+  at FF, IR 1.40% and 1.49% of 2.0%, LVS pass; top-23f reads setup -13.5 ps,
+  hold -11.9 ps at FF on 3 scan inputs and 12 slew pins, with its clocks
+  passing (`runs/top-23.rst`).
+- Flat timing of top-23 with both partitions (every netlist and its
+  parasitics) reads setup -105.4 ps and hold -36.8 ps at SS, hold -39.8 ps
+  at FF: the worst setup paths are `scan_in` ports into the banks' queue
+  registers' scan inputs, timed in the functional mode. The top's
+  alignment of the partitions compares their late arrival with signoff's
+  mean, which lies midway between early and late, so the partitions are
+  aligned about 5% (some 40 ps at SS) early; this is not yet corrected
+  (`runs/top-22.rst`, `runs/top-23.rst`).
 
-Each row of the table below names the run that gave its figures; the walker's
-clock row still comes from walker-18, since walker-19 has no signoff run of
-its own yet. Figures come from the runs in [runs/runs.rst](runs/runs.rst)
-on the commit that carries this README.
+Each row of the table below names the run that gave its figures. Figures
+come from the runs in [runs/runs.rst](runs/runs.rst) on the commit that
+carries this README.
 
 ### Release run
 
@@ -117,20 +126,20 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | Throughput at `QUEUE_DEPTH` 8 | stated beside depth 6 | 686.8 Mkeys/s (688.0 at depth 6) | `tb/depth_rate.sh 8`, testbench `workload` on a depth-8 build | stated |
 | Bank placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | +100.9 ps, TNS 0; final revision +82.7 ps | bank-18, bank-16f | met |
 | Walker placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | +27.8 ps, TNS 0 | walker-15 | met |
-| Top placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | -45.5 ps in the new die (top-22), repaired to -16.0 ps by the tree stage; -0.6 ps in the old | top-22, top-17 | open |
+| Top placed setup slack at SS | within 5% of 0.833 ns (-42 ps) | -44.2 ps (top-23), repaired to -37.0 ps by the tree stage; final revision -126.8 ps (top-23f), -43.3 ps after the tree | top-23, top-23f | open |
 | Bank utilization (placed, before the tree) | 50%; final revision at most 56% | 49.8% in 165.24 x 111.51 um; final revision 54.5% | bank-16, bank-16f | met |
 | Walker utilization | 53% | 52.9% in 133.00 x 174.69 um | walker-16 | met |
 | Die outline | 1.8:1 to 2.2:1, at most 120,000 um2, channels at most 12 um | 489.51 x 239.22 um (2.05:1, 117,100 um2), 11.92 to 11.95 um channels | top-18 floorplan | met |
-| Global route after the tree | no overflow | bank 0 (bank-18), walker 710 (walker-19), top 0 (top-21, top-22; top-20: 685) | bank-18, walker-19, top-22 | walker open |
+| Global route after the tree | no overflow | bank 0 (bank-18), walker 710 (walker-19), top 0 (top-23, top-23f; top-20: 685) | bank-18, walker-19, top-23 | walker open |
 | Placed cells, whole block | about 118,000 | about 149,900 | bank-10, walker-5, top-6 | over, estimate corrected in the specification |
-| Scan chains | at most 300 flops, within each level | flushed on the routed layouts: bank 23 chains of 266 to 267; walker 31 of 289 to 290; top 136 through the hierarchy, its own 13 of 96 to 254 | bank-14, walker-15, top-17 | met |
-| Signoff setup at SS | 0 or more | bank +8.2 ps (bank-18); walker -79.8 ps on its routed database before the ECO (walker-19); top -3.1 ps on 1 endpoint after its ECO, and output setup -2.7 ps on 4 (top-22); final bank +14.8 ps after its second ECO (timing reports of an unfinished run; -71.5 ps after the first) | bank-18, walker-19, top-22, bank-18f | bank and final bank met, walker and top open |
-| Signoff hold | 0 or more | bank +10.7 ps at FF, +31.8 ps at SS (bank-18); walker +2.2 ps at FF before its ECO (walker-19); top -0.2 ps at FF on 1 endpoint (top-22); final bank +9.1 ps (bank-18f) | bank-18, walker-19, top-22, bank-18f | top open |
-| Flat timing, whole block | 0 or more | func SS setup -108.1 ps, hold -38.1 ps; func FF setup +122.0 ps, hold -43.5 ps; shift SS hold -10.5 ps; mostly partition inputs driven with slow slews that the views do not see | top-22 on bank-18 (ECO) and walker-19 (routed) | open |
-| Clock skew across the hierarchy | reported; port registers within 41.65 ps of the mean | 222 ps across the partitions and 273 ps with the top's registers at SS; registers within each level spread 113 ps (walker), 153 ps (bank) and 202 ps (top) | top-17 | open |
-| IR drop | 1.0% in each partition, 2.0% at the top, 3% summed per rail | bank 0.80% and 0.77% (bank-18); walker 0.48% and 0.86% (walker-18); top 1.40% and 1.49% (top-22); sum by `scripts/ir_sum.sh` not run, since the walker's current signoff run has not finished | bank-18, walker-18, top-22 | each level met, sum open |
-| Clocks | clock-pin slew at TT at most 60 ps, port registers within 41.65 ps of the mean | bank 83.4 ps on 16 of 6,129 pins and 44.6 ps on 4 of 607 port registers (bank-18); walker 181.5 ps on 88 of 8,962 pins and 74.5 ps on 121 of 1,386 (walker-18); top met, 23.7 ps and 39.7 ps (top-22) | bank-18, walker-18, top-22 | bank and walker open |
-| Routing, DRC, LVS | clean | bank clean, DRC and LVS pass (bank-18); walker routed to 4 router violations at port 1's descriptor SRAM (walker-19); top routed clean, LVS pass, DRC not run (top-22) | bank-18, walker-19, top-22 | walker and top DRC open |
+| Scan chains | at most 300 flops, within each level | flushed on the routed layouts: bank 23 chains of 266 to 267 (bank-19); walker 31 of 289 to 290; top 136 through the hierarchy, its own 13 of 96 to 254 | bank-19, walker-15, top-17 | met |
+| Signoff setup at SS | 0 or more | bank +3.5 ps (bank-19, SIGNOFF PASS); final bank +23.4 ps on the stash's compare path (bank-19f); walker -79.8 ps on 283 endpoints (walker-19, routed); top -22.4 ps on 5 endpoints (top-23); final top -13.5 ps on 5 (top-23f) | bank-19, bank-19f, walker-19, top-23, top-23f | bank and final bank met, walker and tops open |
+| Signoff hold | 0 or more | bank +10.0 ps at FF, +34.6 ps at SS (bank-19); final bank +7.8 ps (bank-19f); walker -2.4 ps at FF on 1 endpoint (walker-19); top +0.9 ps (top-23); final top -11.9 ps at FF on 3 (top-23f) | bank-19, bank-19f, walker-19, top-23, top-23f | walker and final top open |
+| Flat timing, whole block | 0 or more | func SS setup -105.4 ps, hold -36.8 ps; func FF setup +115.2 ps, hold -39.8 ps; shift SS hold -25.0 ps; worst setup from `scan_in` ports into the banks' scan inputs in the functional mode | top-23 on bank-19 (ECO) and walker-19 (routed) | open |
+| Clock skew across the hierarchy | reported; port registers within 41.65 ps of the mean | late arrival at SS in flat timing: top's clk registers 859.8 ps on average, banks 764.9 to 782.4 ps, walker 751.5 ps; earliest to latest register: top 748.3 to 979.1 ps, banks 705.1 to 817.5 ps, walker 682.2 to 853.9 ps | top-23 flat | open |
+| IR drop | 1.0% in each partition, 2.0% at the top, 3% summed per rail | bank 0.80% and 0.77% (bank-19); final bank 0.53% and 0.59% (bank-19f); walker 0.48% and 0.86% (walker-18); top 1.40% and 1.49% (top-23); sum by `scripts/ir_sum.sh` below | bank-19, bank-19f, walker-18, top-23 | each level met |
+| Clocks | clock-pin slew at TT at most 60 ps, port registers within 41.65 ps of the mean | bank 50.7 ps and 31.4 ps (bank-19); final bank 55.5 ps, and 49.3 ps on 1 of 614 (bank-19f); walker 131.9 ps on 38 of 8,962 pins and 82.0 ps on 9 of 1,386 (walker-19); top 25.5 ps, and 42.7 ps at FF on 11 of 374 (top-23); final top met (top-23f) | bank-19, bank-19f, walker-19, top-23, top-23f | bank and final top met; final bank, walker and top open |
+| Routing, DRC, LVS | clean | bank and final bank clean, DRC and LVS pass (bank-19, bank-19f); walker 4 router violations and 3 LVS shorts at port 1's descriptor SRAM (walker-19); tops routed clean, LVS pass on top-23, DRC not run (top-23, top-23f) | bank-19, bank-19f, walker-19, top-23 | walker and top DRC open |
 | Reserved M7 tracks on the routed top | every third track free | 2,799 reserved tracks, none of 1,544 signal and 7,794 supply M7 shapes on them | top-17 (`scripts/check_layout.sh`, 37 of 37) | met |
 | Mutants (26 of 30, 14 of 20 control) | every level | top 28 of 30 and 19 of 20 (top RTL 7), walker 29 of 30 and 19 of 20, bank 29 of 30 and 20 of 20 (28 of 30 by the top testbench alone, as at a release); final revision top 28 of 30 and 19 of 20, bank 29 of 30 and 20 of 20; every survivor has a test or an equivalence argument ([doc/verification.rst](doc/verification.rst)) | signoff mutants at each level, function part on the committed testbenches | met |
 | Coverage | 90% of lines and branches | top 98.9% and 97.8%, walker 100% and 100%, bank 100% and 98.6%; final revision top 98.9% and 97.8%, bank 100% and 98.7% | signoff coverage at every level and revision | met |
@@ -173,32 +182,35 @@ The project needs these installed tools:
 
 ## Open items
 
-- Walker (walker-19): the route stops at one spot, the lower west corner of
-  port 1's descriptor SRAM, where the register file's read data nets meet a
-  VDD shape on M3 (walker-17, walker-18 and walker-19 alike); the ECO now
-  leaves up to one violation there for signoff to report. Setup after
-  routing is -79.8 ps at SS from the key register files' read data into
-  `hash_partial`, whose wire to its first gate the global route reads at
-  221 ps; the ECO's repair reaches -12.8 ps, on the receipt gates' enables.
-  Clock-pin slew and late port registers are walker-18's figures until the
-  walker's next signoff run (`runs/walker-19.rst`).
-- Top: top-22 routes clean and its own signoff groups are within 3.1 ps of
-  closing, but it ran on walker-19's routed views (before the walker's ECO),
-  and DRC was not run. Flat timing reads -108.1 ps of setup and -43.5 ps of
-  hold, mostly on partition inputs that the top drives with slow slews
-  (a bank's input hold cell took 279 ps at 294 ps of slew against 86 ps in
-  the bank's own run), which the partitions' views, with one number a
-  pin, do not see (`runs/top-22.rst`). The IR sum waits for the walker's signoff run.
-- Bank (bank-18): 4 port registers up to 44.6 ps late, 16 clock pins up to
-  83.4 ps at TT on leaf nets of gated branches wider than the 20 um cluster
-  limit, and 6 data pins up to 0.351 ns over the slew limit.
-- Final revision: the bank (bank-18f) is routed in the base outline and
-  pins with the stash; after its second ECO its timing meets (+14.8 ps
-  setup, +9.1 ps hold), but its whole signoff run has no verdict yet, and
-  its first run was open on 26 port registers (rst_n_q up to 65.9 ps late),
-  36 clock pins up to 87.5 ps and 3 slew pins. The walker is the base
-  revision's, taken through links. No final top has been built; hand-off of
-  the walker and the top and release 1.0 are open.
+- Walker (walker-19): its ECO does not route. With every net rerouted on
+  its guides the router stood at 11,987 violations after eight rounds and
+  was stopped; walker-18's incremental ECO stood at 1,000 after eight. Its
+  routed database keeps the 4 router violations at the lower west corner of
+  port 1's descriptor SRAM (walker-17 to walker-19 alike), which are also
+  3 LVS shorts and, it is taken, the cause of its `rtl` group's new
+  failure. Setup is -79.8 ps at SS from the key register files' read data
+  into `hash_partial`, whose wire to its first gate the global route reads
+  at 221 ps; three descriptor SRAM clock nets with one sink each read 78.5
+  to 104.1 ps of slew at SS, which a split cannot help. The next walker run
+  needs room at that SRAM corner and the hash logic nearer the register
+  files, from placement (`runs/walker-19.rst`).
+- Tops (top-23, top-23f): setup -22.4 ps and -13.5 ps on the key slice's
+  paths into the walker's key inputs, 11 port registers 42.7 ps off at FF
+  (top-23), hold -11.9 ps on 3 scan inputs and 12 slew pins on scan
+  outputs (top-23f); DRC not run. Both are built on the walker's routed
+  views, not an ECO's. The alignment of the partitions' clocks compares
+  their late arrival with signoff's midway mean and leaves them about
+  40 ps early at SS; flat timing reads -105.4 ps of setup, worst on
+  `scan_in` into the banks' scan inputs in the functional mode
+  (`runs/top-23.rst`).
+- Final bank (bank-19f): 1 of 614 port registers 49.3 ps late at SS, on a
+  leaf net of a staging word's gate with no earlier leaf of that gate in
+  reach; the record waits for it.
+- The ECOs of bank-19, top-23 and top-23f each stopped on a pin without
+  an access point (DRT-1231) in a dense patch of cells; rerouting the nets
+  of the cells within 2 um of that pin got each through on its next
+  attempt. The final bank's ECO did not stop.
+- Hand-off of the walker and the tops, and release 1.0, are open.
 - The top grid meets its share only while the chip's grid above M9 joins
   every M9 strap of each rail at least every 21.6 um; that pitch is a
   requirement on the chip (`doc/integration.rst`).
