@@ -341,25 +341,25 @@ not been routed in the current die.
 What the block leaves open
 ==========================
 
-The block is not signed off at any level. The figures below come from the runs named.
+The block is signed off at one level only, the base revision's bank. The figures below come from the runs named.
 
-* The bank (bank-18) is routed clean, and its whole signoff run after its ECO meets every slack item (setup +8.2 ps
-  at SS, hold +10.7 ps at FF) and passes IR drop (0.80% and 0.77%), DRC, LVS, routing and the function checks. It is
-  open on 4 port registers up to 44.6 ps late (limit 41.65 ps), 16 clock pins up to 83.4 ps at TT and 6 data pins
-  up to 0.351 ns at SS (``runs/bank-18.rst``). Its pins stand at an even pitch over the 62 um of its inner edge
+* The bank (bank-19) is signed off: its whole signoff run ends SIGNOFF PASS, with setup +3.5 ps at SS, hold +10.0 ps
+  at FF, port skew 31.4 ps, clock-pin slew 50.7 ps at TT, IR drop 0.80% and 0.77%, and DRC, LVS, routing and the
+  function checks passing (``runs/bank-19.rst``). Its pins stand at an even pitch over the 62 um of its inner edge
   nearest the middle channel.
-* The walker (walker-19) is routed to 4 router violations at the lower corner of one descriptor SRAM and reads
-  -79.8 ps of setup at SS before its ECO (``runs/walker-19.rst``).
-* The top (top-22) routes clean on bank-18's and walker-19's views; after its own ECO signoff reads setup -3.1 ps
-  at SS, output setup -2.7 ps and hold -0.2 ps at FF, with port skew, clock-pin slew, routing, LVS and IR (1.40% and
-  1.49%) passing. DRC was not run. Flat timing across the hierarchy reads -108.1 ps of setup and -43.5 ps of hold,
-  mostly on partition inputs that the top drives with slow slews, which the partitions' views do not see
-  (``runs/top-22.rst``).
+* The walker (walker-19) is routed to 4 router violations (3 shorts) at the lower corner of one descriptor SRAM and
+  reads -79.8 ps of setup at SS; its ECO did not route (``runs/walker-19.rst``).
+* The tops (top-23 and top-23f) route clean on the banks' ECO views and the walker's routed views. After its own ECO
+  top-23's signoff reads setup -22.4 ps at SS on 5 endpoints, hold +0.9 ps, IR 1.40% and 1.49%, LVS passing, 11 port
+  registers 42.7 ps off at FF and 3 slew pins; DRC was not run. Flat timing across the hierarchy reads -105.4 ps of
+  setup and -39.8 ps of hold, worst from ``scan_in`` into the banks' scan inputs in the functional mode; the
+  partitions' clocks are aligned about 40 ps early at SS, since the alignment compares their late arrival with a
+  mean taken midway between early and late (``runs/top-23.rst``).
 * The pin positions, strap positions and clock figures of the current die come from top-18's placement and tree
   stage. They stand until a routed top replaces them.
-* The final revision's bank, with the stash, is routed clean in the same outline and pins (bank-18f); its first
-  signoff run missed setup by 71.5 ps on reset paths through delay cells that its ECO had used as buffers, and the
-  stash's compare paths met by 15.7 ps (``runs/bank-18f.rst``). There is no final top, and no hand-off set of the
-  final revision.
+* The final revision's bank (bank-19f), with the stash, is routed clean in the same outline and pins; its whole
+  signoff run ends SIGNOFF OPEN, on 1 of 614 port registers 49.3 ps late and its record, with setup +23.4 ps on the
+  stash's compare path and hold +7.8 ps (``runs/bank-19.rst``). The final top (top-23f) reads setup -13.5 ps, hold
+  -11.9 ps and 12 slew pins. There is no hand-off set of the final revision.
 * The early stop relies on software listing each leaf's subtables by ascending best rule ID
   (``doc/interface.rst``, Driver sequences).

@@ -46,3 +46,77 @@ one long-wire buffer moved across the walker to a net far off their own
 arrival (u_bank1's clk 444.8 ps off in top-23, 359.7 ps in top-23f), and
 the partition alignment then brought every partition to within 9.2 ps of
 the top's mean (812.2 ps at SS in top-23).
+
+ECO
+---
+
+``make top-eco`` on signoff's extraction of each routed top
+(``ECO_PARTITION_ALIGN`` on, slew repaired to 10% under the limit):
+
+=================================== =================== ===================
+Item                                top-23              top-23f
+=================================== =================== ===================
+Top's clk mean (midway), SS         807.8 ps            804.8 ps
+Partitions before alignment         789.6 to 805.8 ps   784.5 to 800.8 ps
+Alignment buffers                   1 (bank 0)          2 (banks 1 and 2)
+Slew misses repaired (at 72 ps)     300: 309 buffers    365: 406 buffers
+Hold cells                          43                  36
+Router stops on DRT-1231            1, then clean       1, then clean
+=================================== =================== ===================
+
+Most slew misses were on the nets into the partitions' data inputs, which
+their views now hold to 80 ps.
+
+Signoff
+-------
+
+Both tops were run through signoff's groups other than the function groups,
+DRC and levels (``--only``, so the verdict is PARTIAL by design; DRC is most
+of a top's run and waits until the rest passes).
+
+=============================== ============================== ==============================
+Item                            top-23                         top-23f
+=============================== ============================== ==============================
+Setup at SS                     -22.4 ps, 5 of 8,645 endpoints -13.5 ps, 5 endpoints
+                                (key slice into the walker's   (the same paths)
+                                ``key_data``)
+Hold                            +0.9 ps                        -11.9 ps at FF on 3 scan inputs
+                                                               (``u_config.cfg_valid[3]`` into
+                                                               ``select_kind[2]`` SI)
+Slew                            3 pins, 0.353 ns at            12 pins at SS, 0.517 ns at
+                                ``scan_out[1]``                ``scan_out[83]``
+Clocks                          11 of 374 port registers       pass
+                                42.7 ps off at FF (limit
+                                41.65), clock-pin slew 25.5 ps
+IR drop                         1.40% VDD, 1.49% VSS (2.0%)    see the runs table notes
+LVS, routing                    pass                           routing pass
+=============================== ============================== ==============================
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` on top-23 with bank-19 (ECO) and walker-19
+(routed), every netlist with its own parasitics, registers now grouped by
+clock:
+
+==================== ============ ============
+Mode and corner      Setup (ps)   Hold (ps)
+==================== ============ ============
+func SS              -105.4       -36.8
+func FF              +115.2       -39.8
+shift SS             +6,735.0     -25.0
+==================== ============ ============
+
+The worst setup paths are ``scan_in`` ports into the banks' queue
+registers' scan inputs, timed in the functional mode (-105.4 ps from
+``scan_in[73]`` into bank 1). The top-to-bank configuration paths of
+top-22's flat run (-100.5 ps) are no longer among the worst, since the
+top now drives the banks' inputs within 80 ps of slew. Late arrivals at
+SS: the top's 3,052 clk registers 859.8 ps on average, its 96 aclk
+registers 808.0 ps, the banks 764.9 to 782.4 ps, the walker 751.5 ps. The
+partitions are aligned to signoff's mean of the top's registers, which is
+taken midway between early and late arrival, while the partitions' own
+figure is their late arrival: with the 5% derates the partitions end about
+40 ps early. The fix is to align late arrival with late arrival (or midway
+with midway); it changes the top's tree stage and ECO and was not made in
+this session.
