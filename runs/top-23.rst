@@ -105,6 +105,7 @@ Mode and corner      Setup (ps)   Hold (ps)
 func SS              -105.4       -36.8
 func FF              +115.2       -39.8
 shift SS             +6,735.0     -25.0
+shift FF             +7,110.8     -30.2
 ==================== ============ ============
 
 The worst setup paths are ``scan_in`` ports into the banks' queue
@@ -117,6 +118,12 @@ registers 808.0 ps, the banks 764.9 to 782.4 ps, the walker 751.5 ps. The
 partitions are aligned to signoff's mean of the top's registers, which is
 taken midway between early and late arrival, while the partitions' own
 figure is their late arrival: with the 5% derates the partitions end about
-40 ps early. The fix is to align late arrival with late arrival (or midway
-with midway); it changes the top's tree stage and ECO and was not made in
-this session.
+40 ps early. The tree stage and the top's ECO now align late arrival with
+late arrival (``top_late_mean`` in ``flow/cls_top/clock_pins.tcl``). Tried
+on top-23's routed database with signoff's extraction, it gives the top's
+clk registers a late mean of 859.8 ps, as flat timing does, against 808.8 ps
+midway, and the partitions' late arrival at 795.1 to 813.4 ps, so the next
+top would add about 50 to 65 ps in front of each partition. Flat timing
+puts the partitions' registers another 30 to 45 ps earlier than that
+estimate (751.5 to 782.4 ps), which is not yet explained. No top has been
+built with the change.

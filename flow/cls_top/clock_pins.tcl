@@ -7,8 +7,13 @@
 # The latest rising arrival at a pin at one corner, in seconds.
 proc late_arrival {pin_name corner} {
   sta::find_timing_cmd 1
+  return [pin_late_arrival [get_pins $pin_name] $corner]
+}
+
+# The same for a pin object, on timing already found.
+proc pin_late_arrival {pin corner} {
   set latest ""
-  foreach vertex [[get_pins $pin_name] vertices] {
+  foreach vertex [$pin vertices] {
     set paths [$vertex path_iterator rise max]
     while {[$paths has_next]} {
       set path [$paths next]
@@ -21,6 +26,32 @@ proc late_arrival {pin_name corner} {
     $paths finish
   }
   return $latest
+}
+
+# The mean late arrival of a clock at the top's own registers, in ps, with
+# the partitions and SRAMs (blocks) and the other clock's registers left
+# out. A partition's registers are clocked at its pin's late arrival plus
+# the late insertion of its clock figures, so this, not signoff's
+# mean_clock_arrival (taken midway between early and late), is what they
+# are aligned with: against the midway mean, top-23's partitions ended
+# about 5% (some 40 ps at SS) early in flat timing.
+proc top_late_mean {clock corner} {
+  sta::find_timing_cmd 1
+  set sum 0.0
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    if {$clock ni [lmap other [get_property $pin clocks] {get_name $other}]} continue
+    set arrival [pin_late_arrival $pin $corner]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 1049 "No register of $clock with an arrival at $corner."
+  }
+  return [expr {$sum / $count * 1e12}]
 }
 
 # The mean over each partition's registers in its clock figures, into

@@ -226,7 +226,7 @@ foreach entry $crossing {
   }
   if {[[$iterm getInst] isBlock]} {
     set level [[[$iterm getInst] getMaster] getName]
-    set desired [expr {([mean_clock_arrival clk $corner] - $::partition_insertion($level,$corner)) * 1e-12}]
+    set desired [expr {([top_late_mean clk $corner] - $::partition_insertion($level,$corner)) * 1e-12}]
     set best [list [partition_net $iterm $side $desired $corner $near] 0 0]
   } elseif {$best ne "" && [lindex $best 1] > 30e-12} {
     # A buffer high in the tree finds only leaf nets on its side (top-21:
@@ -288,7 +288,7 @@ set dbu [$block getDbUnitsPerMicron]
 # since a buffer's delay depends on where legalization puts it (top-19:
 # four buffers took the walker 148 ps later rather than the 96 ps planned;
 # align_partition_pin in clock_pins.tcl).
-set target [mean_clock_arrival clk $corner]
+set target [top_late_mean clk $corner]
 foreach inst [$block getInsts] {
   set level [[$inst getMaster] getName]
   if {$level ni {cls_bank cls_walker}} continue
@@ -327,7 +327,7 @@ foreach inst [$block getInsts] {
   if {$level ni {cls_bank cls_walker}} continue
   set arrival [expr {[late_arrival [$inst getName]/clk $corner] * 1e12}]
   utl::info FLW 1004 [format "%s: registers at %.1f ps against the top's %.1f ps after alignment." \
-    [$inst getName] [expr {$arrival + $::partition_insertion($level,$corner)}] [mean_clock_arrival clk $corner]]
+    [$inst getName] [expr {$arrival + $::partition_insertion($level,$corner)}] [top_late_mean clk $corner]]
 }
 
 set difference [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival aclk $corner]}]

@@ -7,10 +7,11 @@
 # = 1) aligns them again on the extraction: a partition whose registers
 # come early gets more buffers in front of its clock pin; one that comes
 # late is reported, since the ECO does not take delay out of the tree.
+# Both sides are late arrivals (top_late_mean, clock_pins.tcl).
 source $::env(FLOW_DIR)/cls_top/clock_pins.tcl
 set align_corner [lindex $::env(CORNERS) 0]
 read_partition_insertion $align_corner
-set align_target [mean_clock_arrival clk $align_corner]
+set align_target [top_late_mean clk $align_corner]
 foreach inst [[ord::get_db_block] getInsts] {
   set level [[$inst getMaster] getName]
   if {$level ni {cls_bank cls_walker}} continue
