@@ -354,7 +354,8 @@ The block is signed off at one level only, the base revision's bank. The figures
   registers 42.7 ps off at FF and 3 slew pins; DRC was not run. Flat timing across the hierarchy reads -105.4 ps of
   setup and -39.8 ps of hold, worst from ``scan_in`` into the banks' scan inputs in the functional mode; the
   partitions' clocks are aligned about 40 ps early at SS, since the alignment compares their late arrival with a
-  mean taken midway between early and late (``runs/top-23.rst``).
+  mean taken midway between early and late; the flow now compares late with late, and no top has been built with it yet
+  (``runs/top-23.rst``).
 * The pin positions, strap positions and clock figures of the current die come from top-18's placement and tree
   stage. They stand until a routed top replaces them.
 * The final revision's bank (bank-19f), with the stash, is routed clean in the same outline and pins; its whole

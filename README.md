@@ -71,7 +71,8 @@ under the macro row, so the die derived from the partitions is 489.51 x
   registers' scan inputs, timed in the functional mode. The top's
   alignment of the partitions compares their late arrival with signoff's
   mean, which lies midway between early and late, so the partitions are
-  aligned about 5% (some 40 ps at SS) early; this is not yet corrected
+  aligned about 5% (some 40 ps at SS) early. The flow now aligns late
+  arrival with late arrival; no top has been built with that yet
   (`runs/top-22.rst`, `runs/top-23.rst`).
 
 Each row of the table below names the run that gave its figures. Figures
@@ -135,7 +136,7 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | Scan chains | at most 300 flops, within each level | flushed on the routed layouts: bank 23 chains of 266 to 267 (bank-19); walker 31 of 289 to 290; top 136 through the hierarchy, its own 13 of 96 to 254 | bank-19, walker-15, top-17 | met |
 | Signoff setup at SS | 0 or more | bank +3.5 ps (bank-19, SIGNOFF PASS); final bank +23.4 ps on the stash's compare path (bank-19f); walker -79.8 ps on 283 endpoints (walker-19, routed); top -22.4 ps on 5 endpoints (top-23); final top -13.5 ps on 5 (top-23f) | bank-19, bank-19f, walker-19, top-23, top-23f | bank and final bank met, walker and tops open |
 | Signoff hold | 0 or more | bank +10.0 ps at FF, +34.6 ps at SS (bank-19); final bank +7.8 ps (bank-19f); walker -2.4 ps at FF on 1 endpoint (walker-19); top +0.9 ps (top-23); final top -11.9 ps at FF on 3 (top-23f) | bank-19, bank-19f, walker-19, top-23, top-23f | walker and final top open |
-| Flat timing, whole block | 0 or more | func SS setup -105.4 ps, hold -36.8 ps; func FF setup +115.2 ps, hold -39.8 ps; shift SS hold -25.0 ps; worst setup from `scan_in` ports into the banks' scan inputs in the functional mode | top-23 on bank-19 (ECO) and walker-19 (routed) | open |
+| Flat timing, whole block | 0 or more | func SS setup -105.4 ps, hold -36.8 ps; func FF setup +115.2 ps, hold -39.8 ps; shift SS hold -25.0 ps, FF -30.2 ps; worst setup from `scan_in` ports into the banks' scan inputs in the functional mode | top-23 on bank-19 (ECO) and walker-19 (routed) | open |
 | Clock skew across the hierarchy | reported; port registers within 41.65 ps of the mean | late arrival at SS in flat timing: top's clk registers 859.8 ps on average, banks 764.9 to 782.4 ps, walker 751.5 ps; earliest to latest register: top 748.3 to 979.1 ps, banks 705.1 to 817.5 ps, walker 682.2 to 853.9 ps | top-23 flat | open |
 | IR drop | 1.0% in each partition, 2.0% at the top, 3% summed per rail | bank 0.80% and 0.77% (bank-19); final bank 0.53% and 0.59% (bank-19f); walker 0.48% and 0.86% (walker-18); top 1.40% and 1.49% (top-23); sum by `scripts/ir_sum.sh` below | bank-19, bank-19f, walker-18, top-23 | each level met |
 | Clocks | clock-pin slew at TT at most 60 ps, port registers within 41.65 ps of the mean | bank 50.7 ps and 31.4 ps (bank-19); final bank 55.5 ps, and 49.3 ps on 1 of 614 (bank-19f); walker 131.9 ps on 38 of 8,962 pins and 82.0 ps on 9 of 1,386 (walker-19); top 25.5 ps, and 42.7 ps at FF on 11 of 374 (top-23); final top met (top-23f) | bank-19, bank-19f, walker-19, top-23, top-23f | bank and final top met; final bank, walker and top open |
@@ -198,9 +199,9 @@ The project needs these installed tools:
   paths into the walker's key inputs, 11 port registers 42.7 ps off at FF
   (top-23), hold -11.9 ps on 3 scan inputs and 12 slew pins on scan
   outputs (top-23f); DRC not run. Both are built on the walker's routed
-  views, not an ECO's. The alignment of the partitions' clocks compares
-  their late arrival with signoff's midway mean and leaves them about
-  40 ps early at SS; flat timing reads -105.4 ps of setup, worst on
+  views, not an ECO's. Their alignment of the partitions' clocks compared
+  late arrival with signoff's midway mean and left them about 40 ps early
+  at SS (now late with late, not yet built); flat timing reads -105.4 ps of setup, worst on
   `scan_in` into the banks' scan inputs in the functional mode
   (`runs/top-23.rst`).
 - Final bank (bank-19f): 1 of 614 port registers 49.3 ps late at SS, on a
