@@ -88,9 +88,17 @@ Slew                            3 pins, 0.353 ns at            12 pins at SS, 0.
 Clocks                          11 of 374 port registers       pass
                                 42.7 ps off at FF (limit
                                 41.65), clock-pin slew 25.5 ps
-IR drop                         1.40% VDD, 1.49% VSS (2.0%)    see the runs table notes
+IR drop                         1.40% VDD, 1.49% VSS (2.0%),   0.44% and 0.45%, counting no
+                                without the walker's power     partition's power (see below)
 LVS, routing                    pass                           routing pass
 =============================== ============================== ==============================
+
+The tops' IR figures undercount. Signoff counts each partition at the
+power of its own run's report; top-23's IR ran while the walker's run was
+in progress and had emptied its folder, so its total power was 0.219 W,
+the four banks' and the top's own; top-23f's found no partition report
+at all (7.0 mW in all); why it did not find the final bank's and the
+walker's reports was not traced. Neither figure is used for an IR sum.
 
 Flat timing
 -----------
@@ -107,6 +115,10 @@ func FF              +115.2       -39.8
 shift SS             +6,735.0     -25.0
 shift FF             +7,110.8     -30.2
 ==================== ============ ============
+
+top-23f with bank-19f (ECO) and walker-19 (routed): func SS setup
+-64.1 ps and hold -11.2 ps, func FF setup +122.0 ps and hold -34.7 ps,
+shift SS hold +3.8 ps, shift FF hold -21.4 ps.
 
 The worst setup paths are ``scan_in`` ports into the banks' queue
 registers' scan inputs, timed in the functional mode (-105.4 ps from
