@@ -87,5 +87,10 @@ Power (SS, workload)             52.9 mW, 50.5 mW of it in the SRAMs
 ================================ =========================================
 
 The project's layout check, scan flush and clock report, the other steps
-of ``make signoff``'s bank part, were run on the same database by hand
-with the same commands (their results below, in the runs table's notes).
+of ``make signoff``'s bank part, were run on the same database by hand with
+the same commands (``scripts/signoff_step.sh``): the layout check passed 28
+of 28, the scan flush 23 chains of 266 to 267 flops, and the clock report 6
+of 8, failing, as in every run so far, on its register spread item (all
+registers' skew, 94.9 ps at SS and 64.2 ps at FF, against 41.65 ps;
+bank-19f's reads 145.1 ps and 84.6 ps); the specification's limit is on port
+registers, which signoff's port skew item judges).
