@@ -39,7 +39,7 @@ under the macro row, so the die derived from the partitions is 489.51 x
   split of the one leaf net with 90.4 ps of clock-pin slew at SS, and slew
   repair 10% under the limit. The project's layout check (28 of 28) and
   scan flush (23 chains of 266 to 267) pass; its clock report fails on its
-  register spread item (145.1 ps at SS against 41.65), as in every run.
+  register spread item (94.9 ps at SS against 41.65), as in every run.
 - Bank, final revision (bank-19f, the stash in the same outline and pins):
   SIGNOFF OPEN, 25 groups passed; open are 1 of 614 port registers at
   49.3 ps (a staging word register behind its gate, late) and the record.
