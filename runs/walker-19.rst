@@ -124,3 +124,37 @@ after round eight, 1 h 40 min into its route, so that the tops and the
 banks' signoff runs had the machine. walker-19 therefore still has no
 ECO database; its routed database stands as the walker's final views, and
 the tops of this session are built on it.
+
+Signoff run on the routed database
+----------------------------------
+
+With its ECO stopped, walker-19's routed database had its whole signoff
+run (``signoff run signoff/cls_walker.toml -j 2``, commit 5daaeb1, whose
+pending list still held walker-18's rows). It ended **SIGNOFF FAIL**: 20
+groups passed; rtl, routing, lvs and slack failed; clocks, electrical and
+record were open. The pending list now carries walker-19's figures for each
+miss, and slack's failure was in part walker-18's output setup row, under
+which nothing failed any more.
+
+=============================== ===========================================
+Item                            walker-19 (routed)
+=============================== ===========================================
+Setup at SS                     -79.8 ps, 283 of 19,664 endpoints, TNS
+                                -5.58 ns (register file read into
+                                ``hash_partial``)
+Hold at FF                      -2.4 ps on one scan input
+Slew                            148 pins over 0.32 ns at SS (0.417 ns)
+Port skew                       9 of 1,386 over 41.65 ps at SS (82.0 ps)
+Clock-pin slew at TT            131.9 ps on 38 of 8,962 pins
+Routing, LVS                    4 router violations, 3 shorts, at port 1's
+                                descriptor SRAM corner
+rtl                             2,089 of 8,745 registers and 20 macro
+                                inputs differ from the RTL (walker-18's run
+                                passed this group)
+IR drop                         0.50% VDD, 0.46% VSS
+DRC (deck), equivalence         pass
+Function                        bench, coverage (100%, 100%), mutants (29 of
+                                30, 19 of 20), gate simulation pass
+Placed cells, area              52,741, 8,139.6 um2
+Power                           97.6 mW
+=============================== ===========================================
