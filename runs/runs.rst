@@ -112,7 +112,7 @@ bank-18    bank   4   165.24 x 111.51 routed        27,198 4,560          +8.2  
 walker-19  walker 6   133.00 x 174.69 placed                              -33.1  -74                      not run
 walker-19  walker 6   133.00 x 174.69 clock tree                          -36.7  -905    +0.2             not run
 walker-19  walker 6   133.00 x 174.69 global route                        -84.1  -935            710      not run
-walker-19  walker 6   133.00 x 174.69 routed                              -79.8  -5,444  +2.2    710      4
+walker-19  walker 6   133.00 x 174.69 routed        52,741 8,140          -79.8  -5,582  -2.4    710      4
 top-21     top    8   489.51 x 239.22 placed                              -49.6  -1,497                   not run
 top-21     top    8   489.51 x 239.22 clock tree                          -19.5  -167    +4.1             not run
 top-21     top    8   489.51 x 239.22 global route                        -20.8  -278            0        not run
@@ -217,7 +217,8 @@ database, without an ECO. Top RTL 8 adds the core reset copies.
 bank-19 and bank-19f are bank-18's and bank-18f's routed databases with
 the timing ECO run again with its clock passes (``runs/bank-19.rst``); their
 rows are signoff's whole runs, bank-19 SIGNOFF PASS and bank-19f SIGNOFF
-OPEN. walker-19's third ECO row gives the ECO's own setup repair and the
+OPEN; walker-19's routed row is now its own whole signoff run on the
+routed database (SIGNOFF FAIL). walker-19's third ECO row gives the ECO's own setup repair and the
 router's violations when it was stopped after eight rounds. top-23 and
 top-23f are the tops built by make on those banks' views and walker-19's
 routed views (``runs/top-23.rst``): their routed rows are signoff's timing
