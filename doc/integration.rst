@@ -335,8 +335,9 @@ is an estimate in these views. The port budgets in the SDCs count from the regis
 at SS. A view gives each input's setup and hold as one number, taken at the ideal input transition, while the first
 cell behind several inputs is a hold buffer whose delay follows its input's slew (an HB4xp67 took 279 ps at 294 ps of
 input slew against 86 ps at 15 ps, top-22). Each data input of a partition's view therefore carries a max_transition
-of 80 ps, and a design that instantiates the partition must meet it for the view's numbers to hold. The set has been written for the bank alone so far (bank-16 with its ECO), since the walker and the top have
-not been routed in the current die.
+of 80 ps, and a design that instantiates the partition must meet it for the view's numbers to hold. The set has been written for the signed-off bank (bank-19, commit 38b2d54, ``make handoff HANDOFF_LEVELS=cls_bank``):
+its SS and FF Liberty carry the 80 ps input transition on 529 data inputs. The walker and the tops have no set yet,
+since the walker has no closed database.
 
 What the block leaves open
 ==========================
