@@ -98,7 +98,24 @@ power of its own run's report; top-23's IR ran while the walker's run was
 in progress and had emptied its folder, so its total power was 0.219 W,
 the four banks' and the top's own; top-23f's found no partition report
 at all (7.0 mW in all); why it did not find the final bank's and the
-walker's reports was not traced. Neither figure is used for an IR sum.
+walker's reports was not traced.
+
+top-23's IR group was run again once the walker's run had finished
+(``--only ir``, 0.316 W in all): 1.50% VDD at the walker and 1.49% VSS at
+bank 2, against 2.0%. ``scripts/ir_sum.sh`` on that run, bank-19's and
+walker-19's gives **IR SUM PASS**: the worst sums are 2.20% of VDD at
+bank 1 (1.40% at the top, 0.80% in the bank) and 2.27% of VSS at bank 2
+(1.49% and 0.77%), against 3%.
+
+Trial of the late-arrival alignment
+-----------------------------------
+
+The tree stage with ``top_late_mean`` was tried on top-23's placed
+database in a folder of its own (a trial, not a new top): the target rose
+from 815.2 ps (midway) to 865.7 ps (late), the partitions came to 859.0 to
+880.3 ps against the top's 863.7 ps after alignment, and the stage's
+repair ended at setup -2.9 ps and hold +6.0 ps (2,439 hold cells), against
+-37.0 ps and +6.0 ps in top-23's own tree stage.
 
 Flat timing
 -----------
