@@ -62,7 +62,8 @@ under the macro row, so the die derived from the partitions is 489.51 x
   signoff groups (all but the function groups, DRC and levels) read setup
   -22.4 ps at SS on 5 endpoints (the key slice into the walker's key
   inputs), hold +0.9 ps, 3 slew pins, 11 of 374 port registers 42.7 ps off
-  at FF, IR 1.40% and 1.49% of 2.0%, LVS pass; top-23f reads setup -13.5 ps,
+  at FF, IR 1.50% and 1.49% of 2.0% (summed with the partitions 2.20%
+  and 2.27% of 3%, IR SUM PASS), LVS pass; top-23f reads setup -13.5 ps,
   hold -11.9 ps at FF on 3 scan inputs and 12 slew pins, with its clocks
   passing (`runs/top-23.rst`).
 - Flat timing of top-23 with both partitions (every netlist and its
@@ -201,7 +202,8 @@ The project needs these installed tools:
   outputs (top-23f); DRC not run. Both are built on the walker's routed
   views, not an ECO's. Their alignment of the partitions' clocks compared
   late arrival with signoff's midway mean and left them about 40 ps early
-  at SS (now late with late, not yet built); flat timing reads -105.4 ps of setup, worst on
+  at SS (now late with late: a trial of the tree stage on top-23's
+  placement repaired to -2.9 ps of setup against -37.0); flat timing reads -105.4 ps of setup, worst on
   `scan_in` into the banks' scan inputs in the functional mode
   (`runs/top-23.rst`).
 - Final bank (bank-19f): 1 of 614 port registers 49.3 ps late at SS, on a
