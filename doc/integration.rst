@@ -206,8 +206,8 @@ about 150 um apart it reads 47.7% (``flow/FLOORPLAN.rst``, Feed points). The sig
 the crossings of those straps with the M9 straps as its sources (1,001 for VDD and 910 for VSS).
 
 The static drop limit of 3% per rail is shared as 1.0% in each partition and 2.0% at the top, as the locked limits
-give it. Each level's drop is analysed on its power in the stated workload at TT, which is 52.9 mW a bank (bank-16),
-98.0 mW for the walker (walker-15) and 316.3 mW for the whole block (top-17, old die).
+give it. Each level's drop is analysed on its power in the stated workload at TT, which is 52.9 mW a bank (bank-19),
+97.6 mW for the walker (walker-19) and 316 mW for the whole block (top-23).
 
 .. list-table::
    :header-rows: 1
@@ -220,20 +220,19 @@ give it. Each level's drop is analysed on its power in the stated workload at TT
      - Run
    * - bank
      - 1.0%
-     - 0.55%
-     - 0.73%
-     - bank-17, signoff, fed at every stack column
+     - 0.80%
+     - 0.77%
+     - bank-19, signoff (SIGNOFF PASS), fed at every stack column
    * - walker
      - 1.0%
-     - 0.48%
-     - 0.86%
-     - walker-18, signoff, register-file grid, fed at every stack column
+     - 0.50%
+     - 0.46%
+     - walker-19, signoff, register-file grid, fed at every stack column
    * - top
      - 2.0%
-     - 1.51%
+     - 1.50%
      - 1.49%
-     - signoff's analysis of a trial placement and route of the new die, without a clock tree
-       (``flow/FLOORPLAN.rst``, Feed points)
+     - top-23, signoff's IR group, with every partition's power
    * - top, old grid
      - 2.0%
      - 5.85%
@@ -241,9 +240,9 @@ give it. Each level's drop is analysed on its power in the stated workload at TT
      - top-17, signoff, with feed points 43 x 52 um apart
    * - sum per rail
      - 3%
-     -
-     -
-     - not run in the new die (``scripts/ir_sum.sh``)
+     - 2.20%
+     - 2.27%
+     - top-23 with bank-19 and walker-19, ``scripts/ir_sum.sh`` (IR SUM PASS), worst at bank 1 (VDD) and bank 2 (VSS)
 
 Routing over the block
 ======================
@@ -351,7 +350,7 @@ The block is signed off at one level only, the base revision's bank. The figures
 * The walker (walker-19) is routed to 4 router violations (3 shorts) at the lower corner of one descriptor SRAM and
   reads -79.8 ps of setup at SS; its ECO did not route (``runs/walker-19.rst``).
 * The tops (top-23 and top-23f) route clean on the banks' ECO views and the walker's routed views. After its own ECO
-  top-23's signoff reads setup -22.4 ps at SS on 5 endpoints, hold +0.9 ps, IR 1.40% and 1.49%, LVS passing, 11 port
+  top-23's signoff reads setup -22.4 ps at SS on 5 endpoints, hold +0.9 ps, IR 1.50% and 1.49% (2.20% and 2.27% summed with the partitions, against 3%), LVS passing, 11 port
   registers 42.7 ps off at FF and 3 slew pins; DRC was not run. Flat timing across the hierarchy reads -105.4 ps of
   setup and -39.8 ps of hold, worst from ``scan_in`` into the banks' scan inputs in the functional mode; the
   partitions' clocks are aligned about 40 ps early at SS, since the alignment compares their late arrival with a
