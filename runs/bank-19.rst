@@ -83,7 +83,7 @@ DRC, LVS, routing                clean (0 deck violations, 0 shorts, 0 opens)
 Placed cells, cell area          27,212, 4,561.8 um2 (+14 cells on bank-18)
 Function                         bench 15 of 15, lines 100%, branches 98.6%,
                                  mutants 29 of 30 and 20 of 20
-Power (SS, workload)             52.9 mW, 50.5 mW of it in the SRAMs
+Power (TT, workload)             52.9 mW, 50.5 mW of it in the SRAMs
 ================================ =========================================
 
 The project's layout check, scan flush and clock report, the other steps
