@@ -242,7 +242,8 @@ give it. Each level's drop is analysed on its power in the stated workload at TT
      - 3%
      - 2.20%
      - 2.27%
-     - top-23 with bank-19 and walker-19, ``scripts/ir_sum.sh`` (IR SUM PASS), worst at bank 1 (VDD) and bank 2 (VSS)
+     - top-23 with bank-19 and walker-19, ``scripts/ir_sum.sh`` (IR SUM PASS), worst at bank 1 (VDD) and bank 2 (VSS);
+       the final revision (top-23f with bank-19f) sums to 2.01% and 2.08%
 
 Routing over the block
 ======================

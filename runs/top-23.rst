@@ -89,7 +89,8 @@ Clocks                          11 of 374 port registers       pass
                                 42.7 ps off at FF (limit
                                 41.65), clock-pin slew 25.5 ps
 IR drop                         1.40% VDD, 1.49% VSS (2.0%),   0.44% and 0.45%, counting no
-                                without the walker's power     partition's power (see below)
+                                without the walker's power;    partition's power; run again:
+                                run again: 1.50% and 1.49%     1.50% and 1.50%
 LVS, routing                    pass                           routing pass
 =============================== ============================== ==============================
 
@@ -106,6 +107,14 @@ bank 2, against 2.0%. ``scripts/ir_sum.sh`` on that run, bank-19's and
 walker-19's gives **IR SUM PASS**: the worst sums are 2.20% of VDD at
 bank 1 (1.40% at the top, 0.80% in the bank) and 2.27% of VSS at bank 2
 (1.49% and 0.77%), against 3%.
+
+top-23f's IR group, run again the same way, found every partition's power
+this time (0.317 W): 1.50% VDD at the walker and 1.50% VSS at bank 2. Its
+sum with bank-19f's and walker-19's runs is **IR SUM PASS** at 2.01% VDD
+(walker) and 2.08% VSS (bank 2). ``scripts/ir_sum.sh`` now matches a
+partition's report by its design's top module, since the final bank's run
+is named ``cls_bank_final``; it had stopped with "no partition report for
+cls_bank".
 
 Trial of the late-arrival alignment
 -----------------------------------

@@ -75,7 +75,9 @@ def main():
         levels = {}
         for folder in args.partitions:
             report = read_json(folder / "report.json")
-            levels[report.get("name")] = (folder, rail_drops(report, folder / "report.json"))
+            # A partition's cell is its design's top module; the final
+            # revision's runs carry another name (cls_bank_final).
+            levels[report.get("top") or report.get("name")] = (folder, rail_drops(report, folder / "report.json"))
 
         cells = instance_cells(args.top / "power" / "instances.tsv")
         partitions = sorted(name for name, cell in cells.items() if cell in levels)

@@ -65,7 +65,8 @@ under the macro row, so the die derived from the partitions is 489.51 x
   at FF, IR 1.50% and 1.49% of 2.0% (summed with the partitions 2.20%
   and 2.27% of 3%, IR SUM PASS), LVS pass; top-23f reads setup -13.5 ps,
   hold -11.9 ps at FF on 3 scan inputs and 12 slew pins, with its clocks
-  passing (`runs/top-23.rst`).
+  passing and IR 1.50% and 1.50% (summed 2.01% and 2.08%, IR SUM PASS)
+  (`runs/top-23.rst`).
 - Flat timing of top-23 with both partitions (every netlist and its
   parasitics) reads setup -105.4 ps and hold -36.8 ps at SS, hold -39.8 ps
   at FF: the worst setup paths are `scan_in` ports into the banks' queue
@@ -139,7 +140,7 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | Signoff hold | 0 or more | bank +10.0 ps at FF, +34.6 ps at SS (bank-19); final bank +7.8 ps (bank-19f); walker -2.4 ps at FF on 1 endpoint (walker-19); top +0.9 ps (top-23); final top -11.9 ps at FF on 3 (top-23f) | bank-19, bank-19f, walker-19, top-23, top-23f | walker and final top open |
 | Flat timing, whole block | 0 or more | func SS setup -105.4 ps, hold -36.8 ps; func FF setup +115.2 ps, hold -39.8 ps; shift SS hold -25.0 ps, FF -30.2 ps; worst setup from `scan_in` ports into the banks' scan inputs in the functional mode ; final revision: func SS setup -64.1 ps, hold -11.2 ps, FF hold -34.7 ps, shift FF hold -21.4 ps | top-23 on bank-19 (ECO) and walker-19 (routed); top-23f on bank-19f | open |
 | Clock skew across the hierarchy | reported; port registers within 41.65 ps of the mean | late arrival at SS in flat timing: top's clk registers 859.8 ps on average, banks 764.9 to 782.4 ps, walker 751.5 ps; earliest to latest register: top 748.3 to 979.1 ps, banks 705.1 to 817.5 ps, walker 682.2 to 853.9 ps | top-23 flat | open |
-| IR drop | 1.0% in each partition, 2.0% at the top, 3% summed per rail | bank 0.80% and 0.77% (bank-19); final bank 0.53% and 0.59% (bank-19f); walker 0.50% and 0.46% (walker-19); top 1.50% and 1.49% with every partition's power (top-23, its IR group run again once the walker's report was in); sum by `scripts/ir_sum.sh` 2.20% VDD at bank 1 and 2.27% VSS at bank 2, IR SUM PASS; final top 0.44% and 0.45% with no partition's power found (top-23f), no sum | bank-19, bank-19f, walker-19, top-23 | base met; final top's open |
+| IR drop | 1.0% in each partition, 2.0% at the top, 3% summed per rail | bank 0.80% and 0.77% (bank-19); final bank 0.53% and 0.59% (bank-19f); walker 0.50% and 0.46% (walker-19); top 1.50% and 1.49% with every partition's power (top-23, its IR group run again once the walker's report was in); sum by `scripts/ir_sum.sh` 2.20% VDD at bank 1 and 2.27% VSS at bank 2, IR SUM PASS; final top 1.50% and 1.50% (top-23f, its IR group run again: its first run found no partition's power), summed 2.01% VDD at the walker and 2.08% VSS at bank 2, IR SUM PASS | bank-19, bank-19f, walker-19, top-23, top-23f | met |
 | Clocks | clock-pin slew at TT at most 60 ps, port registers within 41.65 ps of the mean | bank 50.7 ps and 31.4 ps (bank-19); final bank 55.5 ps, and 49.3 ps on 1 of 614 (bank-19f); walker 131.9 ps on 38 of 8,962 pins and 82.0 ps on 9 of 1,386 (walker-19); top 25.5 ps, and 42.7 ps at FF on 11 of 374 (top-23); final top met (top-23f) | bank-19, bank-19f, walker-19, top-23, top-23f | bank and final top met; final bank, walker and top open |
 | Routing, DRC, LVS | clean | bank and final bank clean, DRC and LVS pass (bank-19, bank-19f); walker 4 router violations and 3 LVS shorts at port 1's descriptor SRAM (walker-19); tops routed clean, LVS pass on top-23, DRC not run (top-23, top-23f) | bank-19, bank-19f, walker-19, top-23 | walker and top DRC open |
 | Reserved M7 tracks on the routed top | every third track free | 2,799 reserved tracks, none of 1,544 signal and 7,794 supply M7 shapes on them | top-17 (`scripts/check_layout.sh`, 37 of 37) | met |
@@ -169,7 +170,7 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | `make images LEVEL=...` | the level's picture of blocks, placement density and global-route congestion from its placed database (`doc/cls_bank_layout.png`) |
 | `make ... REVISION=final` | the final revision, with the banks' stash, into `build/final` (signoff configurations `signoff/*_final.toml`) |
 
-The test command is `make ci` (called by `.ci/run`). Its flow part takes the bank through placement and its checks, and synthesizes the walker and the top, the top against the bank's placed views and the walker's synthesized ones; its function part runs the four signoff function runs with at most three testbench compiles at a time. A fresh clone on 4 CPUs took 2,789 s with 18 checks passing (the last landed CI took 3,250 s). `scripts/flat_timing.sh`
+The test command is `make ci` (called by `.ci/run`). Its flow part takes the bank through placement and its checks, and synthesizes the walker and the top, the top against the bank's placed views and the walker's synthesized ones; its function part runs the four signoff function runs with at most three testbench compiles at a time. A fresh clone of commit 09bca8f took 1,882 s on this machine, shared with the flow's runs, with 18 of 18 checks passing (the last landed CI took 1,854 s). `scripts/flat_timing.sh`
 times the whole block flat from every level's final netlist and parasitics.
 
 ## Tools
