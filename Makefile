@@ -81,7 +81,7 @@ $$(BUILD)/$(2)/floorplan.key: $$(BUILD)/$(2)/synth.key FORCE
 	@scripts/stage_key.sh $$@ $$< flow/$(2)/$(2).func.sdc \
 	  flow/common.mk@FLOORPLAN flow/$(2)/config.mk@FLOORPLAN \
 	  flow/scripts/scan_swap.tcl flow/scripts/pdn_partition.tcl flow/$(2)/macros.tcl \
-	  flow/scripts/floorplan_dont_use.tcl
+	  flow/scripts/floorplan_dont_use.tcl $$($(2)_floorplan_inputs)
 
 $$(BUILD)/$(2)/place.key: $$(BUILD)/$(2)/floorplan.key FORCE
 	@scripts/stage_key.sh $$@ $$< flow/common.mk@PLACEMENT flow/$(2)/config.mk@PLACEMENT \
@@ -141,8 +141,9 @@ $$(BUILD)/$(2)/congestion.done: $$(BUILD)/$(2)/congestion.key $$(BUILD)/$(2)/pla
 	cp $$< $$@
 endef
 
-# Scripts that a level's tree and routing settings name, beyond the shared
-# ones.
+# Scripts that a level's floorplan, tree and routing settings name, beyond
+# the shared ones.
+cls_walker_floorplan_inputs = flow/scripts/pdn_escape.tcl
 cls_top_cts_inputs      = flow/scripts/port_skew.tcl flow/cls_top/clock_pins.tcl
 cls_bank_cts_inputs     = flow/scripts/port_skew.tcl
 cls_walker_cts_inputs   = flow/scripts/port_skew.tcl

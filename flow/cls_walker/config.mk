@@ -40,8 +40,25 @@ export PDN_SRAM_M5_CELLS = fakeregfile_64x64
 # takes them to 3.0 mV.
 export PDN_CHANNEL_STRAP_CELLS = fakeregfile_64x64
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan_dont_use.tcl
+# The descriptor SRAMs' read pins, all in the lowest 12.3 um of their pin
+# edge, leave on M4 and turn down on M3 between the edge and the first strap
+# pair's via stacks, 2.0 to 2.6 um away: walker-17 to walker-19 ended their
+# route with shorts to those stacks at port 1's lowest read pins, where
+# walker-19's global route overflowed most. The stacks below M5 leave a
+# zone 5 um deep beside the read pins (pdn_escape.tcl).
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/pdn_escape.tcl
+export PDN_ESCAPE_CELLS = fakeram7_64x256
+export PDN_ESCAPE_DEPTH = 5.0
+export PDN_ESCAPE_PIN_HEIGHT = 13.3
 
 # PLACEMENT
+# Repeaters on every wire over 100 um before setup repair (place_repair.tcl):
+# walker-19's key register files drove their read data 100 to 120 um north
+# to the hash logic unbuffered, 221 ps of wire on the worst path. On its
+# placed database 100 um gave 794 repeaters, one on each of those nets, and
+# 60 um gave 2,901 and a worse placed slack (the resizer's own estimate puts
+# the best repeater spacing at 151 um, on the placement's wire model).
+export CLS_MAX_WIRE_LENGTH = 100
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/cls_walker/pins.tcl
 export IO_PLACER_H   = M4 M6
 export IO_PLACER_V   = M5
@@ -63,8 +80,16 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 # The SRAM clock step moved all 21 SRAM buffers to the tree's root and
 # spread the registers' clock arrivals from 95 to 188 ps (walker-16, tree
 # stage -44.0 ps): the SRAMs stay beside their nearest leaf, as in walker-15
-# (SRAMs 16 ps after the registers' mean at signoff).
+# (SRAMs 16 ps after the registers' mean at signoff). With the buffers
+# beside their taps (walker-19's placement, the tree stage of walker-20's
+# settings) the step again took all 21 to the register tree's root, where
+# the added load made each next SRAM later: port 2's came at 382 to 395 ps
+# against a mean of 348.6 ps.
 export CLS_SRAM_CLOCK_STEP = 0
+# An SRAM whose clock pin lies over 30 um from its tap gets a second buffer
+# at the pin (walker-19: the descriptor SRAMs' one-sink clock nets read
+# 78.5 to 104.1 ps of slew at SS; their pins are 61 to 71 um from the taps).
+export CLS_SRAM_CLOCK_SPLIT = 30
 # Each SRAM's clock buffer stands beside the leaf buffer whose net it joins
 # and drives the wire to the SRAM itself (walker-18: a register file's
 # buffer at its pin loaded a level-2 net with the wire to it, 218 ps of slew,

@@ -114,11 +114,33 @@ foreach entry $::sram_clock_pins {
   # at its pin hung the wire to the SRAM on a level-2 net, which read 218 ps
   # of slew and clocked the register file 140 ps after the registers that
   # its read data reaches.
+  set offset [expr {([$inst getOrient] eq "MY" ? 3 : -3) * [$block getDbUnitsPerMicron]}]
   if {[info exists ::env(CLS_SRAM_BUFFER_AT_TAP)] && $::env(CLS_SRAM_BUFFER_AT_TAP)} {
     lassign $best_location tap_x tap_y
     $buffer setLocation [expr {$tap_x + [$block getDbUnitsPerMicron]}] $tap_y
+    # A level that sets CLS_SRAM_CLOCK_SPLIT (um) gives an SRAM whose pin
+    # lies farther than that from the tap a second buffer 3 um from its pin,
+    # driven by the first: walker-19's descriptor SRAMs, one sink a net at
+    # the far end of the wire from the tap, read 78.5 to 104.1 ps of clock
+    # pin slew at SS, which splitting the net by a copy of its driver cannot
+    # mend.
+    set split ""
+    if {[info exists ::env(CLS_SRAM_CLOCK_SPLIT)] && $::env(CLS_SRAM_CLOCK_SPLIT) ne ""} {
+      set split [expr {$::env(CLS_SRAM_CLOCK_SPLIT) * [$block getDbUnitsPerMicron]}]
+    }
+    if {$split ne "" && abs($tap_x - $pin_x) + abs($tap_y - $pin_y) > $split} {
+      set near [odb::dbInst_create $block $buffer_master "${buffer_name}_near"]
+      set far_net [odb::dbNet_create $block "${buffer_name}_far_net"]
+      $far_net setSigType CLOCK
+      [$buffer findITerm Y] connect $far_net
+      [$near findITerm A] connect $far_net
+      [$near findITerm Y] connect $sram_net
+      $near setLocation [expr {$pin_x + $offset}] $pin_y
+      $near setPlacementStatus PLACED
+      utl::info FLW 1054 [format "%s %s: %.1f um from its tap, second buffer %s_near at its pin." \
+        $name $pin [expr {(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / double([$block getDbUnitsPerMicron])}] $buffer_name]
+    }
   } else {
-    set offset [expr {([$inst getOrient] eq "MY" ? 3 : -3) * [$block getDbUnitsPerMicron]}]
     $buffer setLocation [expr {$pin_x + $offset}] $pin_y
   }
   $buffer setPlacementStatus PLACED

@@ -7,6 +7,18 @@
 set_dont_use $::env(DONT_USE_CELLS)
 
 estimate_parasitics -placement
+
+# LONG WIRES
+# A level that sets CLS_MAX_WIRE_LENGTH (um) gets repeaters on every longer
+# wire before setup repair. In walker-19 the key register files, in the
+# south tier, drove their read data 100 to 120 um north to the hash logic
+# unbuffered: 221 ps of wire on the worst path after the global route, which
+# neither the slew repair (34 ps of slew) nor the setup repair split.
+if {[info exists ::env(CLS_MAX_WIRE_LENGTH)] && $::env(CLS_MAX_WIRE_LENGTH) ne ""} {
+  repair_design -max_wire_length $::env(CLS_MAX_WIRE_LENGTH) -verbose
+  estimate_parasitics -placement
+}
+
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
 
 # SCAN ENABLE
