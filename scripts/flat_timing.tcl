@@ -55,6 +55,18 @@ foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
 set ::clock_tree_built 1
 read_sdc flow/cls_top/cls_top.$mode.sdc
 set_propagated_clock [all_clocks]
+# The func SDC takes the setup check away from the scan_in ports to the
+# partitions' scan inputs. Here those are hierarchical pins, which end no
+# path, so the exception did not hold (top-23: scan_in into a bank's queue
+# SI pins at -105.4 ps), and it is set again through them.
+if {$mode eq "func"} {
+  set partition_scan_inputs [get_pins -quiet {u_bank*/scan_in* u_walker/scan_in*}]
+  if {[llength $partition_scan_inputs] == 0} {
+    puts "FAIL flat timing: no partition scan input found for the func exception"
+    exit 1
+  }
+  set_false_path -setup -from [get_ports scan_in*] -through $partition_scan_inputs
+}
 
 set report [open $::env(FLAT_REPORT) w]
 set setup [sta::worst_slack_cmd max]

@@ -77,24 +77,20 @@ export HOLD_SLACK_MARGIN = 6
 # (walker-15: 113.5 ps of clock-pin slew at TT on 79 pins).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -sink_clustering_size 12 -sink_clustering_max_diameter 20 -buf_list "$(CTS_BUF_LIST)"
-# The SRAM clock step moved all 21 SRAM buffers to the tree's root and
-# spread the registers' clock arrivals from 95 to 188 ps (walker-16, tree
-# stage -44.0 ps): the SRAMs stay beside their nearest leaf, as in walker-15
-# (SRAMs 16 ps after the registers' mean at signoff). With the buffers
-# beside their taps (walker-19's placement, the tree stage of walker-20's
-# settings) the step again took all 21 to the register tree's root, where
-# the added load made each next SRAM later: port 2's came at 382 to 395 ps
-# against a mean of 348.6 ps.
-export CLS_SRAM_CLOCK_STEP = 0
-# An SRAM whose clock pin lies over 30 um from its tap gets a second buffer
-# at the pin (walker-19: the descriptor SRAMs' one-sink clock nets read
-# 78.5 to 104.1 ps of slew at SS; their pins are 61 to 71 um from the taps).
-export CLS_SRAM_CLOCK_SPLIT = 30
-# Each SRAM's clock buffer stands beside the leaf buffer whose net it joins
-# and drives the wire to the SRAM itself (walker-18: a register file's
-# buffer at its pin loaded a level-2 net with the wire to it, 218 ps of slew,
-# and clocked the register file 140 ps after the hash registers).
-export CLS_SRAM_BUFFER_AT_TAP = 1
+# The SRAMs take their clock from the register tree's root through one
+# buffer a macro tier, each with its own buffer beside its pin
+# (CLS_SRAM_TIER_CLOCK, cts_repair.tcl). walker-17 to walker-19 hung each
+# SRAM on its nearest leaf's input net: walker-19's signoff clocked them at
+# 439.5 ps against the registers' 392.2 ps (SS), and its descriptor SRAMs'
+# one-sink clock nets, 61 to 71 um long from the tap, read 78.5 to 104.1 ps
+# of slew. The SRAM clock step, which moves each SRAM up the tree toward
+# the registers' mean, took all 21 to the register tree's root in walker-16
+# and spread the registers' arrivals from 95 to 188 ps; tried again on
+# walker-19's placement with the buffers at their taps, it took all 21 to
+# the root again, and each next SRAM came later (port 2's at 382 to 395 ps
+# against a mean of 348.6 ps). The tier clock, on the same placement, put
+# the 21 SRAMs at 357.1 to 374.6 ps against a mean of 349.8 ps.
+export CLS_SRAM_TIER_CLOCK = 1
 # Delay buffers ahead of the register tree's root come out while the
 # ungated registers stand more than 15 ps after the mean of all registers
 # (walker-18: 45 ps after, with 118 late port registers among them).

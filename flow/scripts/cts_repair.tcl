@@ -114,38 +114,69 @@ foreach entry $::sram_clock_pins {
   # at its pin hung the wire to the SRAM on a level-2 net, which read 218 ps
   # of slew and clocked the register file 140 ps after the registers that
   # its read data reaches.
-  set offset [expr {([$inst getOrient] eq "MY" ? 3 : -3) * [$block getDbUnitsPerMicron]}]
   if {[info exists ::env(CLS_SRAM_BUFFER_AT_TAP)] && $::env(CLS_SRAM_BUFFER_AT_TAP)} {
     lassign $best_location tap_x tap_y
     $buffer setLocation [expr {$tap_x + [$block getDbUnitsPerMicron]}] $tap_y
-    # A level that sets CLS_SRAM_CLOCK_SPLIT (um) gives an SRAM whose pin
-    # lies farther than that from the tap a second buffer 3 um from its pin,
-    # driven by the first: walker-19's descriptor SRAMs, one sink a net at
-    # the far end of the wire from the tap, read 78.5 to 104.1 ps of clock
-    # pin slew at SS, which splitting the net by a copy of its driver cannot
-    # mend.
-    set split ""
-    if {[info exists ::env(CLS_SRAM_CLOCK_SPLIT)] && $::env(CLS_SRAM_CLOCK_SPLIT) ne ""} {
-      set split [expr {$::env(CLS_SRAM_CLOCK_SPLIT) * [$block getDbUnitsPerMicron]}]
-    }
-    if {$split ne "" && abs($tap_x - $pin_x) + abs($tap_y - $pin_y) > $split} {
-      set near [odb::dbInst_create $block $buffer_master "${buffer_name}_near"]
-      set far_net [odb::dbNet_create $block "${buffer_name}_far_net"]
-      $far_net setSigType CLOCK
-      [$buffer findITerm Y] connect $far_net
-      [$near findITerm A] connect $far_net
-      [$near findITerm Y] connect $sram_net
-      $near setLocation [expr {$pin_x + $offset}] $pin_y
-      $near setPlacementStatus PLACED
-      utl::info FLW 1054 [format "%s %s: %.1f um from its tap, second buffer %s_near at its pin." \
-        $name $pin [expr {(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / double([$block getDbUnitsPerMicron])}] $buffer_name]
-    }
   } else {
+    set offset [expr {([$inst getOrient] eq "MY" ? 3 : -3) * [$block getDbUnitsPerMicron]}]
     $buffer setLocation [expr {$pin_x + $offset}] $pin_y
   }
   $buffer setPlacementStatus PLACED
   lappend sram_buffers $buffer_name
   utl::info FLW 954 "$name $pin gets $buffer_name on [$best getName], beside $best_buffer (was $original)."
+}
+
+# SRAM TIER CLOCK
+# A level that sets CLS_SRAM_TIER_CLOCK = 1 feeds its SRAMs from the root of
+# the ungated register tree through one strong buffer for each macro tier,
+# and each SRAM's own buffer stands 3 um from its clock pin. In walker-19
+# the SRAMs hung on the input nets of their nearest leaves, six register
+# files on one level-2 net of 21 loads (145 ps of slew at their buffers),
+# and signoff clocked the SRAMs at 439.5 ps against the registers' 392.2
+# (SS); the worst path after the global route, a register file's read into
+# the hash registers, had 127 ps of that skew against it. Moved onto the
+# tree's upper nets one by one (the SRAM clock step), the SRAM wires loaded
+# those nets and each next SRAM came later (walker-16; walker-19's placement
+# again). A tier's buffer adds one load to the root net, and the long wire
+# along the tier hangs on that buffer alone.
+if {[info exists ::env(CLS_SRAM_TIER_CLOCK)] && $::env(CLS_SRAM_TIER_CLOCK)} {
+  set root_net [$block findNet clk_regs]
+  if {$root_net eq "NULL"} {
+    utl::error FLW 1055 "No net clk_regs, the ungated register tree's root, for the SRAM tier clock."
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set tiers {}
+  foreach entry $::sram_clock_pins buffer_name $sram_buffers {
+    lassign $entry name pin
+    set inst [$block findInst $name]
+    set buffer [$block findInst $buffer_name]
+    set box [[$inst findITerm $pin] getBBox]
+    set offset [expr {([$inst getOrient] eq "MY" ? 3 : -3) * $dbu}]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2 + $offset}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend tiers [[$inst getBBox] yMin] $buffer_name
+  }
+  set index 0
+  dict for {tier_y names} $tiers {
+    set tier_buffer [odb::dbInst_create $block $buffer_master sram_tier_clkbuf_$index]
+    set tier_net [odb::dbNet_create $block sram_tier_clk_$index]
+    $tier_net setSigType CLOCK
+    [$tier_buffer findITerm A] connect $root_net
+    [$tier_buffer findITerm Y] connect $tier_net
+    set sum_x 0
+    set sum_y 0
+    foreach buffer_name $names {
+      set buffer [$block findInst $buffer_name]
+      [$buffer findITerm A] connect $tier_net
+      lassign [$buffer getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $tier_buffer setLocation [expr {$sum_x / [llength $names]}] [expr {$sum_y / [llength $names]}]
+    $tier_buffer setPlacementStatus PLACED
+    utl::info FLW 1056 [format "SRAM tier at %.2f um: %d SRAM clock buffers on sram_tier_clk_%d, driven from clk_regs." \
+      [expr {$tier_y / double($dbu)}] [llength $names] $index]
+    incr index
+  }
 }
 
 # TIMING REPAIR ON THE BUILT TREE
@@ -189,12 +220,27 @@ proc late_arrival {pin_name corner} {
 # SRAMs beside their nearest leaf.
 set corner [lindex $::env(CORNERS) 0]
 set step_buffers $sram_buffers
-if {[info exists ::env(CLS_SRAM_CLOCK_STEP)] && !$::env(CLS_SRAM_CLOCK_STEP)} {
+if {[info exists ::env(CLS_SRAM_TIER_CLOCK)] && $::env(CLS_SRAM_TIER_CLOCK)} {
+  set step_buffers {}
+} elseif {[info exists ::env(CLS_SRAM_CLOCK_STEP)] && !$::env(CLS_SRAM_CLOCK_STEP)} {
   set step_buffers {}
   utl::info FLW 960 "SRAM clock step skipped (CLS_SRAM_CLOCK_STEP = 0): [llength $sram_buffers] SRAMs stay beside their nearest leaf."
 }
 if {[llength $step_buffers] > 0} {
   set target [expr {[mean_clock_arrival clk $corner] * 1e-12}]
+}
+if {[info exists ::env(CLS_SRAM_TIER_CLOCK)] && $::env(CLS_SRAM_TIER_CLOCK)} {
+  set target [expr {[mean_clock_arrival clk $corner] * 1e-12}]
+  foreach buffer_name $sram_buffers {
+    set sram_pin [get_full_name [lindex [get_pins -of_objects [get_nets ${buffer_name}_net] \
+      -filter "direction == input"] 0]]
+    set arrival [late_arrival $sram_pin $corner]
+    if {$arrival eq ""} {
+      utl::error FLW 1057 "No clock arrival at $sram_pin."
+    }
+    utl::info FLW 1058 [format "%s at %.1f ps on its tier's clock, registers' mean %.1f ps." $sram_pin \
+      [expr {$arrival * 1e12}] [expr {$target * 1e12}]]
+  }
 }
 foreach buffer_name $step_buffers {
   set buffer [$block findInst $buffer_name]
