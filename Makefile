@@ -347,6 +347,11 @@ clean:
 bank_eco_settings   = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
                       ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1 ECO_UNGATED_BALANCE=1 \
                       ECO_CLOCK_SLEW_LIMIT=62 ECO_PORT_LATE=30 ECO_SLEW_MARGIN=10
+# The final bank's one late staging register sits behind delay buffers ahead
+# of its clock gate (port_late.tcl, ECO_PORT_LATE_BYPASS).
+ifeq ($(REVISION),final)
+bank_eco_settings  += ECO_PORT_LATE_BYPASS=1
+endif
 walker_eco_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
                       ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1 ECO_REROUTE_ALL=1 ECO_ROUTE_ROUNDS=30 \
                       ECO_ROUTE_VIOLATIONS_LEFT=4 ECO_UNGATED_BALANCE=1 \

@@ -50,9 +50,105 @@ proc port_late_root {net} {
   return [$net getName]
 }
 
+# DELAY BUFFER BYPASS
+# A late port register with no earlier leaf net of its branch may sit behind
+# a delay buffer that the tree builder put ahead of its clock gate. With
+# ECO_PORT_LATE_BYPASS = 1 the nearest such buffer up its clock path (a
+# delaybuf_* with one load) is bypassed, and kept out if the register then
+# lies nearer the mean and no more port registers lie beyond ECO_PORT_LATE
+# either side of it than before. bank-19f's signoff had one staging register
+# 49.3 ps late (limit 41.65), behind three delay buffers ahead of its gate.
+proc port_late_outside {clock port_pins} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean [dict get $means $::port_late_corner]
+  set outside 0
+  dict for {pin corners} $pins {
+    if {![dict exists $corners $::port_late_corner] || [get_full_name $pin] ni $port_pins} continue
+    if {abs([dict get $corners $::port_late_corner] - $mean) > $::port_late_limit} {
+      incr outside
+    }
+  }
+  return [list $outside $mean]
+}
+proc port_late_offset {iterm clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean [dict get $means $::port_late_corner]
+  dict for {pin corners} $pins {
+    if {[sta::sta_to_db_pin $pin] eq $iterm && [dict exists $corners $::port_late_corner]} {
+      return [expr {[dict get $corners $::port_late_corner] - $mean}]
+    }
+  }
+  return ""
+}
+proc port_late_reread {} {
+  foreach {spef_corner spef} $::env(ECO_SPEF) {
+    read_spef -corner $spef_corner $spef
+  }
+}
+proc port_late_bypass {iterm offset clock} {
+  set register [[$iterm getInst] getName]
+  set net [$iterm getNet]
+  set delay_buffer ""
+  for {set depth 0} {$depth < 32 && $delay_buffer eq ""} {incr depth} {
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match delaybuf_* [$inst getName]] && [llength [$net getITerms]] == 2} {
+      set delay_buffer $inst
+      break
+    }
+    # up through buffers and through a clock gate's clock input
+    set input NULL
+    if {[string match ICG* $master]} {
+      set input [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set input [[$inst findITerm A] getNet]
+    }
+    if {$input eq "NULL"} break
+    set net $input
+  }
+  if {$delay_buffer eq ""} {
+    return 0
+  }
+  lassign [port_late_outside $clock $::port_pins] outside_before
+  set output [[$delay_buffer findITerm Y] getNet]
+  set load ""
+  foreach candidate [$output getITerms] {
+    if {![$candidate isOutputSignal]} {
+      set load $candidate
+    }
+  }
+  set input [[$delay_buffer findITerm A] getNet]
+  $load connect $input
+  port_late_reread
+  set moved [port_late_offset $iterm $clock]
+  lassign [port_late_outside $clock $::port_pins] outside_after
+  if {$moved eq "" || abs($moved) >= abs($offset) || $outside_after > $outside_before} {
+    $load connect $output
+    port_late_reread
+    utl::warn FLW 1059 [format "Port register %s (%.1f ps late): bypassing %s gave %s ps and %d port registers outside, against %d; it stays." \
+      $register [expr {$offset * 1e12}] [$delay_buffer getName] \
+      [expr {$moved eq "" ? "no arrival" : [format %.1f [expr {$moved * 1e12}]]}] $outside_after $outside_before]
+    return 0
+  }
+  utl::info FLW 1060 [format "Port register %s (%.1f ps late): %s bypassed, now %.1f ps; %d port registers outside, %d before." \
+    $register [expr {$offset * 1e12}] [$delay_buffer getName] [expr {$moved * 1e12}] $outside_after $outside_before]
+  odb::dbInst_destroy $delay_buffer
+  odb::dbNet_destroy $output
+  return 1
+}
+
 set port_pins [port_register_clock_pins]
 set moved 0
 set stuck 0
+set bypassed 0
 foreach clock [all_clocks] {
   lassign [::clock_arrival::measure [get_property $clock name]] name pins means
   if {![dict exists $means $port_late_corner]} continue
@@ -112,6 +208,11 @@ foreach clock [all_clocks] {
     }
     set register [[$iterm getInst] getName]
     if {$best eq ""} {
+      if {[info exists ::env(ECO_PORT_LATE_BYPASS)] && $::env(ECO_PORT_LATE_BYPASS)
+          && [port_late_bypass $iterm $offset [get_property $clock name]]} {
+        incr bypassed
+        continue
+      }
       utl::warn FLW 1039 "Port register $register ([format %.1f [expr {$offset * 1e12}]] ps late) has no leaf net of its branch within reach and the target; it stays."
       incr stuck
       continue
@@ -121,7 +222,7 @@ foreach clock [all_clocks] {
     incr moved
   }
 }
-utl::info FLW 1041 "$moved late port registers moved to earlier leaf nets, $stuck left."
+utl::info FLW 1041 "$moved late port registers moved to earlier leaf nets, $bypassed behind a bypassed delay buffer, $stuck left."
 if {$moved > 0} {
   # The extraction is read again; the new nets have no parasitics until the
   # ECO routes them (an estimate here mixes the two sources, EST-0104).
