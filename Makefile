@@ -326,8 +326,11 @@ clean:
 
 # TIMING ECO
 # A routed level is repaired on the parasitics that signoff extracts from
-# it, and the changed nets lose their wires before the router runs again
-# (every net in the walker, ECO_REROUTE_ALL). The bank's setup margin is
+# it, and the changed nets lose their wires before the router runs again.
+# walker-19's ECO routed every net again on its guides (ECO_REROUTE_ALL) and
+# stood at 11,987 violations after eight rounds, where walker-18's, which
+# rerouted the changed nets among the kept wires, had stood at 1,000: the
+# walker reroutes the changed nets only, as the bank. The bank's setup margin is
 # 10 ps: bank-17's ECO read its cfg_op[0] input path as met at a margin of
 # 5, and signoff read it 0.8 ps short. The partitions keep 8 ps of hold,
 # since hold inside a block can read 4 to 6 ps worse in flat timing across
@@ -353,7 +356,7 @@ ifeq ($(REVISION),final)
 bank_eco_settings  += ECO_PORT_LATE_BYPASS=1
 endif
 walker_eco_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
-                      ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1 ECO_REROUTE_ALL=1 ECO_ROUTE_ROUNDS=30 \
+                      ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1 ECO_ROUTE_ROUNDS=30 ECO_PORT_LATE_BYPASS=1 \
                       ECO_ROUTE_VIOLATIONS_LEFT=4 ECO_UNGATED_BALANCE=1 \
                       ECO_CLOCK_SLEW_LIMIT=62 ECO_PORT_LATE=30 ECO_SLEW_MARGIN=10
 top_eco_settings    = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
