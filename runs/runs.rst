@@ -134,6 +134,17 @@ top-23f    top    F   489.51 x 239.22 placed                              -126.8
 top-23f    top    F   489.51 x 239.22 clock tree                          -43.3  -6,538  +6.0             not run
 top-23f    top    F   489.51 x 239.22 global route                        +0.7   0       +6.0    0        not run
 top-23f    top    F   489.51 x 239.22 routed                              -13.5  -34     -11.9   0        clean
+walker-20  walker 6   133.00 x 174.69 placed                              +2.6   0       -12.0            not run
+walker-20  walker 6   133.00 x 174.69 clock tree                          -36.7  -886    +5.4             not run
+walker-20  walker 6   133.00 x 174.69 global route                        -25.7  -127            664      not run
+walker-20  walker 6   133.00 x 174.69 routed        53,314 8,360                                 664      0
+bank-20f   bank   F   165.24 x 111.51 ECO           29,093 4,911          +23.5  0       +7.6    0        clean
+top-24     top    8   489.51 x 239.22 clock tree                          -3.3   -23     +3.5             not run
+top-24     top    8   489.51 x 239.22 global route                        +0.5   0               0        not run
+top-24     top    8   489.51 x 239.22 ECO           18,037 2,634          -40.3  -47     +1.7    0        clean
+top-24f    top    F   489.51 x 239.22 clock tree                          -15.5  -151    +3.6             not run
+top-24f    top    F   489.51 x 239.22 global route                        +0.7   0               0        not run
+top-24f    top    F   489.51 x 239.22 ECO           18,065 2,640          -41.6  -66     -14.1   0        clean
 ========== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
 
 top-1      the first placed top on the walker-4 and bank-10 abstracts, in the die that
@@ -213,6 +224,17 @@ routed clean; top-20's are the flow's own extraction, and its DRC column the
 router's violations. bank-17f is the final revision's bank routed with the
 same flow; its routed figures are signoff's timing groups on the routed
 database, without an ECO. Top RTL 8 adds the core reset copies.
+
+walker-20 is walker-19's placement (the same netlist and placer) with the
+read pin escape beside the descriptor SRAMs, repeaters on wires over
+100 um and the SRAM tier clock (``runs/walker-20.rst``); its routed row is
+the router's (0 violations), its timing signoff's after the ECO (see the
+record). bank-20f is bank-19f's ECO run again with the delay buffer bypass
+for late port registers; its row is its whole signoff run
+(``runs/bank-20f.rst``). top-24 and top-24f were run stage by stage in a
+folder of their own from top-23's and top-23f's placements, with the
+late-to-late partition alignment; their ECO rows are signoff's groups
+without the function groups, DRC and levels (``runs/top-24.rst``).
 
 bank-19 and bank-19f are bank-18's and bank-18f's routed databases with
 the timing ECO run again with its clock passes (``runs/bank-19.rst``); their

@@ -1,0 +1,78 @@
+walker-20: the read pin escape, long-wire repeaters and the SRAM tier clock
+===========================================================================
+
+walker-20 reruns the walker from its floorplan (``make walker-final``, then
+``make walker-eco``, 8 threads) with three changes, each at a cause that
+walker-19's runs showed:
+
+* **Read pin escape** (``flow/scripts/pdn_escape.tcl``, the walker's
+  ``POST_PDN_TCL``). A descriptor SRAM has all its read data pins in the
+  lowest 12.3 um of its pin edge, on M4 at the 48 nm pitch, and the first
+  core strap pair stands 2.0 to 2.6 um from that edge, with an M2-to-M5 via
+  stack on every rail. walker-17 to walker-19 all ended their route with
+  shorts between read data nets and those stacks at port 1's lowest read
+  pins (walker-19: ``VDD`` to ``desc[81]`` on M3 at 79.76, 126.61 um), and
+  walker-19's global route overflowed most there. The stacks below M5 now
+  leave a zone 5 um deep beside the read pins, from 5 um below the macro to
+  1 um above its last read pin (180, 185 and 272 shapes beside the three
+  SRAMs); the straps stay, and the rails in the zone draw from the next
+  stacks one strap pitch away.
+* **Long-wire repeaters** (``CLS_MAX_WIRE_LENGTH`` = 100 um, in
+  ``flow/scripts/place_repair.tcl`` before setup repair). walker-19's key
+  register files, in the south tier, drove their read data 100 to 120 um
+  north to the hash logic unbuffered: 221 ps of wire on the worst path
+  after the global route. On the placed database 100 um gave 794
+  repeaters, one on each such net; 60 um gave 2,901 and a worse placed
+  slack.
+* **SRAM tier clock** (``CLS_SRAM_TIER_CLOCK``, in
+  ``flow/scripts/cts_repair.tcl``). walker-19 hung each SRAM on its nearest
+  leaf's input net, six register files on one level-2 net of 21 loads (145
+  ps of slew at their buffers); its signoff clocked the SRAMs at 439.5 ps
+  against the registers' 392.2 ps (SS), and its worst path after the global
+  route had 127 ps of that skew against it. Each macro tier's SRAMs now
+  take their clock from the ungated register tree's root through one
+  BUFx16f, and each SRAM's own buffer stands 3 um from its clock pin. The
+  other route, moving each SRAM's buffer up the tree toward the registers'
+  mean (the SRAM clock step), was tried first on walker-19's placement:
+  it took all 21 SRAMs to the root again, as in walker-16, and each next
+  SRAM came later (port 2's at 382 to 395 ps against a mean of 348.6 ps).
+  The tier clock on the same placement put them at 357.1 to 374.6 ps
+  against 349.8 ps.
+
+The netlist, the macro placement and the placer's settings are walker-19's,
+so its global placement is taken to repeat walker-19's (not compared cell by
+cell); the repair after it found the same 794 wires over 100 um as the
+trial on walker-19's placed database.
+
+Stages
+------
+
+======================== ==================== ====================
+Stage                    walker-19            walker-20
+======================== ==================== ====================
+Placed WNS (ps)          -33.1 (TNS -74)      +2.6 (TNS 0)
+Repeaters on long wires                       794
+Tree setup / hold (ps)   -36.7 / +0.2         -36.7 / +5.4
+Hold cells at the tree                        371
+SRAMs against the mean   (signoff) +47 ps     +7 to +25 ps (tree)
+Global route overflow    710 (M5 533)         664 (M5 523)
+After its repair (ps)    -84.1 (TNS -935)     -25.7 (TNS -127)
+Detailed route           29 rounds, 4 left    20 rounds, 0 left (54 min)
+Cells after the route    52,741               53,314 (8,360 um2)
+======================== ==================== ====================
+
+The route is clean for the first time since walker-16: 45,947 violations
+after its first round, 1,778 after its fourth and 0 after its twentieth.
+The global route's overflow did not move at port 1's SRAM corner (its
+estimate does not see the stacks), but the detailed router found its way
+there.
+
+The worst path after the global route is ``pick_onehot`` into port 0's
+descriptor SRAM address (-25.7 ps). After the route, the stock final
+report (one extraction read for both corners) gives -104.8 ps on the same
+path, where a BUFx2 from the placement's repair drives 32 fF of wire with
+79.6 ps of wire delay and 285 ps of slew at its load; the register
+tree's root net now carries the two tier buffers' wires (45.3 fF, 80.9 ps
+of slew on the net at SS), which the ungated balance absorbs in the
+registers' mean but which slows every ungated register's arrival by some
+20 ps.
