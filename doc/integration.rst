@@ -342,26 +342,28 @@ since the walker has no closed database.
 What the block leaves open
 ==========================
 
-The block is signed off at one level only, the base revision's bank. The figures below come from the runs named.
+The block is signed off at the bank level of both revisions (bank-19 and bank-20f); the walker and the tops are not.
+The figures below come from the runs named.
 
 * The bank (bank-19) is signed off: its whole signoff run ends SIGNOFF PASS, with setup +3.5 ps at SS, hold +10.0 ps
   at FF, port skew 31.4 ps, clock-pin slew 50.7 ps at TT, IR drop 0.80% and 0.77%, and DRC, LVS, routing and the
   function checks passing (``runs/bank-19.rst``). Its pins stand at an even pitch over the 62 um of its inner edge
   nearest the middle channel.
-* The walker (walker-19) is routed to 4 router violations (3 shorts) at the lower corner of one descriptor SRAM and
-  reads -79.8 ps of setup at SS; its ECO did not route (``runs/walker-19.rst``).
-* The tops (top-23 and top-23f) route clean on the banks' ECO views and the walker's routed views. After its own ECO
-  top-23's signoff reads setup -22.4 ps at SS on 5 endpoints, hold +0.9 ps, IR 1.50% and 1.49% (2.20% and 2.27% summed with the partitions, against 3%), LVS passing, 11 port
-  registers 42.7 ps off at FF and 3 slew pins; DRC was not run. Flat timing across the hierarchy reads -105.4 ps of
-  setup and -39.8 ps of hold, worst from ``scan_in`` into the banks' scan inputs in the functional mode; the
-  partitions' clocks are aligned about 40 ps early at SS, since the alignment compares their late arrival with a
-  mean taken midway between early and late; the flow now compares late with late, and no top has been built with it yet
-  (``runs/top-23.rst``).
+* The final revision's bank (bank-20f), with the stash, is routed clean in the same outline and pins and signed off:
+  its whole signoff run ends SIGNOFF PASS, with setup +23.5 ps at SS on the stash's compare path, hold +7.6 ps at FF,
+  port skew 34.8 ps, clock-pin slew 55.5 ps and IR 0.59% on the worse rail (``runs/bank-20f.rst``).
+* The walker (walker-20) routes clean and its LVS has no shorts, but before an ECO it reads -104.8 ps of setup at SS
+  on 309 endpoints, -4.2 ps of hold at FF, 141 slew pins and 48 clock pins over 60 ps at TT; its ECO did not route in
+  the session (``runs/walker-20.rst``).
+* The tops (top-24 and top-24f, run stage by stage on walker-19's routed views and the banks' ECO views) route clean.
+  Their partitions' clocks are aligned late to late with the top's registers: flat timing puts the levels' mean
+  arrivals within 65 ps (top-24) and 39 ps (top-24f) of each other at SS. Their signoff groups read setup -40.3 ps and
+  -41.6 ps at SS, hold +1.7 ps and -14.1 ps at FF, port skew and clock-pin slew passing, IR 1.50% (2.20% and 2.27%
+  summed with the partitions, against 3%), LVS passing and 5 and 17 slew pins on ``scan_out`` ports; top DRC has not
+  finished a run (``runs/top-24.rst``).
 * The pin positions, strap positions and clock figures of the current die come from top-18's placement and tree
   stage. They stand until a routed top replaces them.
-* The final revision's bank (bank-19f), with the stash, is routed clean in the same outline and pins; its whole
-  signoff run ends SIGNOFF OPEN, on 1 of 614 port registers 49.3 ps late and its record, with setup +23.4 ps on the
-  stash's compare path and hold +7.8 ps (``runs/bank-19.rst``). The final top (top-23f) reads setup -13.5 ps, hold
-  -11.9 ps and 12 slew pins. There is no hand-off set of the final revision.
+* There is no hand-off set of the walker or the tops; the final bank's is written by ``make REVISION=final handoff
+  HANDOFF_LEVELS=cls_bank``.
 * The early stop relies on software listing each leaf's subtables by ascending best rule ID
   (``doc/interface.rst``, Driver sequences).

@@ -62,7 +62,14 @@ commit 2dbc30e) ended SIGNOFF FAIL on one item: nothing failed any more
 under the pending row for the final bank's port skew, which signoff then
 fails as stale. Every other group passed, and the record was open. The row
 was taken out with the record's row, and the run was repeated with
-``--record`` (commit 06cfc61; see below).
+``--record`` (``signoff run signoff/cls_bank_final.toml -j 3 --record``,
+commit 06cfc61, on the same database). It ended **SIGNOFF PASS
+cls_bank_final**: 26 groups passed, and lock, frozen, antenna, rebuilt,
+levels, goals, faults and record had nothing to judge; it wrote its 22
+figures to ``runs/signoff.csv``. The lock group is not applicable in a
+checkout with no locked limits beside it; run on its own in the project's
+checkout it passed (1 of 1). The figures below are the first run's; the
+second read the same database.
 
 ================================ =========================================
 Item                             bank-20f (first run)
@@ -80,3 +87,16 @@ Function                         lines 100%, branches 98.7%, mutants 29 of
                                  24 of 24
 Power (TT, workload)             53.0 mW, 50.5 mW of it in the SRAMs
 ================================ =========================================
+
+The project's own checks of ``make signoff``'s bank part were run on the
+same database with the same commands: the layout check passed 28 of 28,
+the scan flush 23 chains of 291 to 292 flops, and the clock report 6 of 8,
+failing, as in every run so far, on its register spread item (all
+registers' skew, 121.6 ps at SS and 70.7 ps at FF, against 41.65 ps;
+bank-19f's read 145.1 ps and 84.6 ps). The specification's limit is on port
+registers, which signoff's port skew item judges.
+
+The final bank's hand-off set was written from the same database
+(``make REVISION=final handoff HANDOFF_LEVELS=cls_bank``, commit 06cfc61):
+GDS, LEF, Liberty at SS and FF (one corner a session), netlist, SPEF, and
+SDC of both modes, with its MANIFEST.

@@ -137,7 +137,8 @@ top-23f    top    F   489.51 x 239.22 routed                              -13.5 
 walker-20  walker 6   133.00 x 174.69 placed                              +2.6   0       -12.0            not run
 walker-20  walker 6   133.00 x 174.69 clock tree                          -36.7  -886    +5.4             not run
 walker-20  walker 6   133.00 x 174.69 global route                        -25.7  -127            664      not run
-walker-20  walker 6   133.00 x 174.69 routed        53,314 8,360                                 664      0
+walker-20  walker 6   133.00 x 174.69 routed        53,314 8,360          -104.8 -7,611  -4.2    664      0
+walker-20  walker 6   133.00 x 174.69 ECO, stopped                        -19.1                           89,786
 bank-20f   bank   F   165.24 x 111.51 ECO           29,093 4,911          +23.5  0       +7.6    0        clean
 top-24     top    8   489.51 x 239.22 clock tree                          -3.3   -23     +3.5             not run
 top-24     top    8   489.51 x 239.22 global route                        +0.5   0               0        not run
@@ -228,8 +229,9 @@ database, without an ECO. Top RTL 8 adds the core reset copies.
 walker-20 is walker-19's placement (the same netlist and placer) with the
 read pin escape beside the descriptor SRAMs, repeaters on wires over
 100 um and the SRAM tier clock (``runs/walker-20.rst``); its routed row is
-the router's (0 violations), its timing signoff's after the ECO (see the
-record). bank-20f is bank-19f's ECO run again with the delay buffer bypass
+the router's (0 violations) with signoff's timing on the routed database;
+its ECO row gives the ECO's own setup repair and the violations of its
+route's first round at 90%, when it stopped (``runs/walker-20.rst``). bank-20f is bank-19f's ECO run again with the delay buffer bypass
 for late port registers; its row is its whole signoff run
 (``runs/bank-20f.rst``). top-24 and top-24f were run stage by stage in a
 folder of their own from top-23's and top-23f's placements, with the

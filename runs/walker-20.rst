@@ -76,3 +76,72 @@ tree's root net now carries the two tier buffers' wires (45.3 fF, 80.9 ps
 of slew on the net at SS), which the ungated balance absorbs in the
 registers' mean but which slows every ungated register's arrival by some
 20 ps.
+
+Signoff on the routed database
+------------------------------
+
+``signoff run signoff/cls_walker.toml -j 8`` on the routed database
+(commit 33f78e4, whose pending list still held walker-19's rows), while the
+ECO was set aside:
+
+=============================== ================================ ================================
+Item                            walker-19 (routed)               walker-20 (routed)
+=============================== ================================ ================================
+Setup at SS                     -79.8 ps, 283 endpoints,         -104.8 ps, 309 endpoints,
+                                TNS -5.58 ns                     TNS -7.61 ns
+Worst setup path                key register file read into      ``pick_onehot[0]`` into port 0's
+                                ``hash_partial``                 descriptor SRAM ``addr_in[5]``
+Hold at FF                      -2.4 ps, 1 endpoint              -4.2 ps, 3 endpoints
+Slew pins over 0.32 ns at SS    148 (0.417 ns)                   141 (0.471 ns at ``place12559/A``)
+Clock-pin slew at TT            131.9 ps on 38 pins              152.5 ps on 48 pins
+                                                                 (``u_config.g_word[7].word[18]``)
+Port skew at SS                 82.0 ps, 9 of 1,386              76.2 ps, 21 of 1,386
+LVS                             3 shorts                         no shorts (fails only on the
+                                                                 stale pending row)
+=============================== ================================ ================================
+
+The register files' read into ``hash_partial``, walker-19's worst path,
+no longer leads. The new worst path runs through a BUFx2 that the
+placement's repair put on a long net: on the routed wire it drives 32 fF
+with 79.6 ps of wire delay and 285 ps of slew at its load, where the
+global route's estimate had read the whole path at -25.7 ps. The worst
+slew pin is likewise a placement repeater's input. The repeaters that the
+long-wire repair chose on the placement's wire model are too weak for the
+routed wires, and the global route's repair did not see it (its slews lay
+under the limit).
+
+ECO
+---
+
+``make walker-eco`` (commit 33f78e4; the walker's ECO now reroutes only the
+changed nets, as the bank's) on signoff's extraction of the routed
+database:
+
+=============================== ======================================
+Pass                            walker-20
+=============================== ======================================
+Delay buffers out (ungated)     1 (-3.4 ps left)
+Early port registers delayed    40 buffers
+Late port registers             1 delay buffer bypassed
+                                (``delaybuf_57_clk``: 95 port registers
+                                beyond 30 ps before, 8 after)
+Clock nets split                27 (pins over 62 ps at SS)
+Slew repair                     73 misses, 49 buffers in 68 nets
+Setup repair                    -120.2 to -19.1 ps on its own timing
+                                (5 ps margin), 828 cells resized
+Hold cells                      3
+Cells added or changed          1,795 (662 added)
+Nets routed again               4,066
+=============================== ======================================
+
+The late-register pass listed 94 more registers as left: it had measured
+them before the first bypass, which took most of them inside the limit.
+
+The incremental route read 89,786 violations at 90% of its first round
+(walker-18's had stood at 1,000 after eight rounds with 2,406 nets,
+walker-19's full reroute at 11,987 after eight) and then stopped on a pin
+without an access point (DRT-1231, ``g_port[2].u_port.hash_sub[2]`` SE).
+Its retry, with the nets of the cells around that pin, was stopped at the
+end of the session, so walker-20 has no ECO database. The walker's own
+route from a fresh global route converged from 45,947 to 0 in 20 rounds;
+an ECO that routes from a fresh global route is the next thing to try.
