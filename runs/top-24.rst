@@ -85,8 +85,9 @@ The worst setup paths are now elsewhere than in top-23:
   (-11.9 ps): the ECO's hold repair did not take it.
 * The slew misses are all on ``scan_out`` ports. The ECO's slew repair
   found 270 (top-24) and 369 (top-24f) misses at 10% under the limit and,
-  in top-24, resized 7 cells and buffered none on these nets; why it left
-  them is not traced.
+  in top-24, inserted 275 buffers in 270 nets and resized 7 cells; the
+  ``scan_out`` ports still read over the limit on signoff's extraction of
+  the ECO's route. Whether the repair reached those nets is not traced.
 
 Flat timing
 -----------

@@ -73,9 +73,10 @@ report (one extraction read for both corners) gives -104.8 ps on the same
 path, where a BUFx2 from the placement's repair drives 32 fF of wire with
 79.6 ps of wire delay and 285 ps of slew at its load; the register
 tree's root net now carries the two tier buffers' wires (45.3 fF, 80.9 ps
-of slew on the net at SS), which the ungated balance absorbs in the
-registers' mean but which slows every ungated register's arrival by some
-20 ps.
+of slew on the net at SS, in the stock final report): its driver took 38.5 ps
+there, against 24.8 ps for 1.2 fF on walker-19's global route, ahead of every
+ungated register, which the ungated balance then absorbs in the
+registers' mean.
 
 Signoff on the routed database
 ------------------------------
@@ -98,7 +99,28 @@ Clock-pin slew at TT            131.9 ps on 38 pins              152.5 ps on 48 
 Port skew at SS                 82.0 ps, 9 of 1,386              76.2 ps, 21 of 1,386
 LVS                             3 shorts                         no shorts (fails only on the
                                                                  stale pending row)
+Routing, ``rtl``                4 violations; ``rtl`` fails      clean; ``rtl`` passes (both fail
+                                                                 only on stale pending rows)
+IR drop (VDD, VSS)              0.50%, 0.46%                     0.48%, **1.49%** (limit 1.0%)
+Cells, cell area                52,741                           53,314, 8,261.0 um2
+Power (TT, workload)            97.6 mW                          97.8 mW
+Function                                                         coverage 100% and 100%, mutants
+                                                                 29 of 30 and 19 of 20
 =============================== ================================ ================================
+
+The run ended SIGNOFF FAIL: 19 groups passed; rtl, routing and lvs failed
+only on walker-19's rows in the pending list, under which nothing fails any
+more, and ir failed on a new miss. slack, clocks and electrical were open
+on their rows, and the record open.
+
+The VSS drop of 1.49% (10.4 mV) lies at ``sram_tier_clkbuf_0``, the north
+tier's clock buffer (a BUFx16f), at 80.30, 173.34 um: in the top row of the
+channel between ports 1 and 2, beside port 1's own SRAM clock buffer. The
+tier buffer was placed at the centre of its three SRAM buffers, which lies
+over port 1's SRAM, and legalization moved it to the nearest free site,
+beside that SRAM's buffer at the core's north edge. walker-19, with no tier
+buffer, read 0.46% on VSS. The tier buffer belongs lower, away from the
+edge row and from the other strong buffers.
 
 The register files' read into ``hash_partial``, walker-19's worst path,
 no longer leads. The new worst path runs through a BUFx2 that the

@@ -54,8 +54,10 @@ derived from the partitions is 489.51 x 239.22 um (2.05:1, 117,100 um2;
   signoff on the routed database reads setup -104.8 ps at SS on 309
   endpoints (TNS -7.61 ns; walker-19 -79.8 ps), worst from `pick_onehot`
   into port 0's descriptor SRAM address through a placement repeater that
-  drives 32 fF of routed wire, hold -4.2 ps at FF, and 141 slew pins
-  (0.471 ns). Its ECO reached -19.1 ps on its own timing with 1,795 cells
+  drives 32 fF of routed wire, hold -4.2 ps at FF, 141 slew pins
+  (0.471 ns), and a new IR miss: 1.49% on VSS at the north tier's clock
+  buffer, which legalization put in the core's top row beside port 1's
+  SRAM clock buffer (VDD 0.48%). Its ECO reached -19.1 ps on its own timing with 1,795 cells
   changed and 4,066 nets to reroute; the incremental route read 89,786
   violations at 90% of its first round, stopped on a pin without an access
   point, and its retry was stopped at the end of the session
@@ -143,7 +145,7 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | Signoff hold | 0 or more | bank +10.0 ps at FF, +34.6 ps at SS (bank-19); final bank +7.6 ps at FF, +31.4 ps at SS (bank-20f); walker -4.2 ps at FF on 3 endpoints (walker-20); top +1.7 ps (top-24); final top -14.1 ps at FF on 2 (top-24f) | bank-19, bank-20f, walker-20, top-24, top-24f | walker and final top open |
 | Flat timing, whole block | 0 or more | func SS setup -64.1 ps (inside walker-19), hold +1.6 ps; func FF setup +121.9 ps, hold -12.6 ps; shift SS hold -1.0 ps, FF -18.6 ps; final revision: func SS hold +15.7 ps, FF -14.1 ps, shift SS +11.4 ps, FF -14.9 ps | top-24 on bank-19 (ECO) and walker-19 (routed); top-24f on bank-20f | open |
 | Clock skew across the hierarchy | reported; port registers within 41.65 ps of the mean | late arrival at SS in flat timing: top's clk registers 866.5 ps on average, banks 820.9 to 847.0 ps, walker 801.5 ps (top-23: 859.8, 764.9 to 782.4 and 751.5 ps); final revision top 856.7 ps, banks 820.2 to 839.3 ps, walker 817.6 ps | top-24, top-24f flat | open |
-| IR drop | 1.0% in each partition, 2.0% at the top, 3% summed per rail | bank 0.80% and 0.77% (bank-19); final bank 0.59% on the worse rail (bank-20f); walker 0.50% and 0.46% (walker-19); top 1.50% and 1.49% with every partition's power (top-24), summed by `scripts/ir_sum.sh` 2.20% VDD at bank 1 and 2.27% VSS at bank 2, IR SUM PASS; final top 1.50% and 1.50% (top-24f), summed 2.01% VDD at the walker and 2.08% VSS at bank 2, IR SUM PASS | bank-19, bank-20f, walker-19, top-24, top-24f | met |
+| IR drop | 1.0% in each partition, 2.0% at the top, 3% summed per rail | bank 0.80% and 0.77% (bank-19); final bank 0.59% on the worse rail (bank-20f); walker 0.48% and 1.49% (walker-20: VSS over 1.0% at the north tier's SRAM clock buffer; walker-19 0.50% and 0.46%); top 1.50% and 1.49% with every partition's power (top-24, summed with walker-19's drop), summed by `scripts/ir_sum.sh` 2.20% VDD at bank 1 and 2.27% VSS at bank 2, IR SUM PASS; final top 1.50% and 1.50% (top-24f), summed 2.01% VDD at the walker and 2.08% VSS at bank 2, IR SUM PASS | bank-19, bank-20f, walker-20, walker-19, top-24, top-24f | walker open |
 | Clocks | clock-pin slew at TT at most 60 ps, port registers within 41.65 ps of the mean | bank 50.7 ps and 31.4 ps (bank-19); final bank 55.5 ps and 34.8 ps (bank-20f); walker 152.5 ps on 48 of 8,962 pins and 76.2 ps on 21 of 1,386 (walker-20, before its ECO); top 26.2 ps and 35.8 ps (top-24); final top 33.0 ps and 24.1 ps (top-24f) | bank-19, bank-20f, walker-20, top-24, top-24f | bank, final bank and tops met; walker open |
 | Routing, DRC, LVS | clean | bank and final bank clean, DRC and LVS pass (bank-19, bank-20f); walker routed clean, LVS with no shorts (walker-20; walker-17 to walker-19 held shorts at port 1's descriptor SRAM); tops routed clean, LVS pass (top-24, top-24f), top DRC not finished in the session | bank-19, bank-20f, walker-20, top-24 | top DRC open |
 | Reserved M7 tracks on the routed top | every third track free | 2,799 reserved tracks, none of 1,544 signal and 7,794 supply M7 shapes on them | top-17 (`scripts/check_layout.sh`, 37 of 37) | met |
@@ -194,7 +196,8 @@ The project needs these installed tools:
   repeater (BUFx2) that drives 32 fF of routed wire (the global route's
   estimate read the path at -25.7 ps); 141 slew pins, the worst at such
   repeaters' loads; 48 clock pins over 60 ps at TT (the configuration
-  word registers, 152.5 ps); 21 port registers up to 76.2 ps off. Its ECO
+  word registers, 152.5 ps); 21 port registers up to 76.2 ps off; VSS drop
+  1.49% at the north tier's SRAM clock buffer, in the core's top row. Its ECO
   repaired setup to -19.1 ps on its own timing, with 1,795 cells changed,
   but the incremental route of 4,066 nets read 89,786 violations at 90% of
   its first round and stopped on a pin without an access point; its retry
@@ -209,8 +212,8 @@ The project needs these installed tools:
   register is clocked 112 ps before the input budget's reference) and
   -41.6 ps (`u_config.state` into `u_config.op_err`); hold -14.1 ps at FF
   on one scan input of the final top; 5 and 17 slew pins on `scan_out`
-  ports, which the ECO's slew repair left unbuffered, for a reason not yet
-  traced; top DRC has not finished a run. Both tops are built on walker-19's
+  ports, still over the limit after the ECO's slew repair (275 buffers in
+  270 nets in top-24), for a reason not yet traced; top DRC has not finished a run. Both tops are built on walker-19's
   routed views and are built again by make on the walker's ECO views
   (`runs/top-24.rst`).
 - The ECOs of bank-19, top-23 and top-23f each stopped on a pin without
