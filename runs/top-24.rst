@@ -116,3 +116,16 @@ descriptor SRAM address from ``pick_onehot`` and its register files' read
 into ``hash_partial``, which walker-19's own run fails), and the worst flat
 holds are the key inputs into the key slice at FF and a scan input into
 ``u_axi.axi_rresp[1]``'s scan input.
+
+DRC
+---
+
+top-24's DRC group ran on its own (``signoff run signoff/cls_top.toml
+--only drc -j 3``, 73 minutes): the deck sampled 236 of the die's 1,176
+windows and found 23 ``V6.S.1-2-3`` markers (V6 cuts under 45 nm apart), in
+the channels on both sides of the walker (x = 167 to 172 and 312 to 322 um,
+y = 74 to 105 um); the other three items passed. top-17, the last top whose
+DRC ran, had 5 such markers in the grid's via stacks beside the south
+banks. Whether the new markers are the grid's vias or the router's is not
+yet traced. top-24f's DRC was started as well; see the README for whether
+it finished.
