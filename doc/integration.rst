@@ -359,8 +359,9 @@ The figures below come from the runs named.
   Their partitions' clocks are aligned late to late with the top's registers: flat timing puts the levels' mean
   arrivals within 65 ps (top-24) and 39 ps (top-24f) of each other at SS. Their signoff groups read setup -40.3 ps and
   -41.6 ps at SS, hold +1.7 ps and -14.1 ps at FF, port skew and clock-pin slew passing, IR 1.50% (2.20% and 2.27%
-  summed with the partitions, against 3%), LVS passing and 5 and 17 slew pins on ``scan_out`` ports; top-24's DRC reads
-  23 V6 cut spacing markers in the channels beside the walker (``runs/top-24.rst``).
+  summed with the partitions, against 3%), LVS passing and 5 and 17 slew pins on ``scan_out`` ports; top-24's and top-24f's
+  DRC read 23 and 16 V6 cut spacing markers in the channels beside the walker (at the one site read, the router's
+  M6-to-M7 vias 40 nm apart) (``runs/top-24.rst``).
 * The pin positions, strap positions and clock figures of the current die come from top-18's placement and tree
   stage. They stand until a routed top replaces them.
 * There is no hand-off set of the walker or the tops; the final bank's is written by ``make REVISION=final handoff

@@ -126,6 +126,11 @@ windows and found 23 ``V6.S.1-2-3`` markers (V6 cuts under 45 nm apart), in
 the channels on both sides of the walker (x = 167 to 172 and 312 to 322 um,
 y = 74 to 105 um); the other three items passed. top-17, the last top whose
 DRC ran, had 5 such markers in the grid's via stacks beside the south
-banks. Whether the new markers are the grid's vias or the router's is not
-yet traced. top-24f's DRC was started as well; see the README for whether
-it finished.
+banks. The new markers are the router's: at 319.36, 77.95 to 78.06 um the
+GDS holds two of the router's M6-to-M7 vias (``VIA_VIA67``) on one signal
+track 40 nm apart, against the deck's 45 nm, and the grid has no V6 cut
+in that place; the other marker sites were not each read.
+
+top-24f's DRC group (``-j 6``, 42 minutes) found 16 such markers on the
+same 236 windows, in the same channels (x = 167 to 169 and 312 to 323 um,
+y = 55 to 105 um), the other three items passing.

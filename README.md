@@ -57,8 +57,9 @@ derived from the partitions is 489.51 x 239.22 um (2.05:1, 117,100 um2;
   drives 32 fF of routed wire, hold -4.2 ps at FF, 141 slew pins
   (0.471 ns), and a new IR miss: 1.49% on VSS at the north tier's clock
   buffer, which legalization put in the core's top row beside port 1's
-  SRAM clock buffer (VDD 0.48%). Its ECO reached -19.1 ps on its own timing with 1,795 cells
-  changed and 4,066 nets to reroute; the incremental route read 89,786
+  SRAM clock buffer (VDD 0.48%). Its ECO reached -19.1 ps on its own
+  timing with 1,795 cells changed and 4,066 nets to reroute; the
+  incremental route read 89,786
   violations at 90% of its first round, stopped on a pin without an access
   point, and its retry was stopped at the end of the session
   (`runs/walker-20.rst`).
@@ -72,9 +73,10 @@ derived from the partitions is 489.51 x 239.22 um (2.05:1, 117,100 um2;
   hold +1.7 ps and -14.1 ps at FF (one scan input, as in top-23f), port
   skew and clocks pass in both, 5 and 17 slew pins on `scan_out` ports,
   LVS pass, IR 1.50% of 2.0% (summed with the partitions 2.20% and 2.27%,
-  and 2.01% and 2.08%, of 3%, IR SUM PASS). top-24's DRC group, run on
-  its own, reads 23 V6 cut spacing markers in the channels beside the
-  walker (`runs/top-24.rst`). A make build of the tops waits for the
+  and 2.01% and 2.08%, of 3%, IR SUM PASS). Their DRC groups, run on
+  their own, read 23 and 16 V6 cut spacing markers in the channels beside
+  the walker; at the one site read, two of the router's M6-to-M7 vias
+  stand 40 nm apart against the deck's 45 (`runs/top-24.rst`). A make build of the tops waits for the
   walker's ECO.
 - Flat timing of top-24 with its partitions reads setup -64.1 ps at SS
   (inside walker-19), hold +1.6 ps at SS and -12.6 ps at FF (key inputs
@@ -84,9 +86,12 @@ derived from the partitions is 489.51 x 239.22 um (2.05:1, 117,100 um2;
   SDC's scan input exception through the partitions' scan inputs, which
   had not held on the hierarchical pins and gave top-23's -105.4 ps.
 
-Each row of the table below names the run that gave its figures. Figures
-come from the runs in [runs/runs.rst](runs/runs.rst) on the commit that
-carries this README.
+Each row of the table below names the run that gave its figures, recorded
+in [runs/runs.rst](runs/runs.rst). The runs named above ran on these
+commits: bank-19 on 5daaeb1, bank-20f's ECO on 2dbc30e and its recorded
+signoff run on 06cfc61, walker-20 to its route on 99218fb and a965f27 and
+its ECO and signoff run on 33f78e4, top-24 and top-24f on 99218fb (flat
+timing with a965f27's script), top-24's DRC on 99218fb.
 
 ### Release run
 
@@ -149,7 +154,7 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | Clock skew across the hierarchy | reported; port registers within 41.65 ps of the mean | late arrival at SS in flat timing: top's clk registers 866.5 ps on average, banks 820.9 to 847.0 ps, walker 801.5 ps (top-23: 859.8, 764.9 to 782.4 and 751.5 ps); final revision top 856.7 ps, banks 820.2 to 839.3 ps, walker 817.6 ps | top-24, top-24f flat | open |
 | IR drop | 1.0% in each partition, 2.0% at the top, 3% summed per rail | bank 0.80% and 0.77% (bank-19); final bank 0.59% on the worse rail (bank-20f); walker 0.48% and 1.49% (walker-20: VSS over 1.0% at the north tier's SRAM clock buffer; walker-19 0.50% and 0.46%); top 1.50% and 1.49% with every partition's power (top-24, summed with walker-19's drop), summed by `scripts/ir_sum.sh` 2.20% VDD at bank 1 and 2.27% VSS at bank 2, IR SUM PASS; final top 1.50% and 1.50% (top-24f), summed 2.01% VDD at the walker and 2.08% VSS at bank 2, IR SUM PASS | bank-19, bank-20f, walker-20, walker-19, top-24, top-24f | walker open |
 | Clocks | clock-pin slew at TT at most 60 ps, port registers within 41.65 ps of the mean | bank 50.7 ps and 31.4 ps (bank-19); final bank 55.5 ps and 34.8 ps (bank-20f); walker 152.5 ps on 48 of 8,962 pins and 76.2 ps on 21 of 1,386 (walker-20, before its ECO); top 26.2 ps and 35.8 ps (top-24); final top 33.0 ps and 24.1 ps (top-24f) | bank-19, bank-20f, walker-20, top-24, top-24f | bank, final bank and tops met; walker open |
-| Routing, DRC, LVS | clean | bank and final bank clean, DRC and LVS pass (bank-19, bank-20f); walker routed clean, LVS with no shorts (walker-20; walker-17 to walker-19 held shorts at port 1's descriptor SRAM); tops routed clean, LVS pass (top-24, top-24f); top-24's DRC: 23 V6 cut spacing markers in the channels beside the walker, on 236 of 1,176 windows | bank-19, bank-20f, walker-20, top-24 | top DRC open |
+| Routing, DRC, LVS | clean | bank and final bank clean, DRC and LVS pass (bank-19, bank-20f); walker routed clean, LVS with no shorts (walker-20; walker-17 to walker-19 held shorts at port 1's descriptor SRAM); tops routed clean, LVS pass (top-24, top-24f); DRC of top-24 and top-24f: 23 and 16 V6 cut spacing markers in the channels beside the walker, on 236 of 1,176 windows (at the one site read, the router's M6-to-M7 vias 40 nm apart) | bank-19, bank-20f, walker-20, top-24 | top DRC open |
 | Reserved M7 tracks on the routed top | every third track free | 2,799 reserved tracks, none of 1,544 signal and 7,794 supply M7 shapes on them | top-17 (`scripts/check_layout.sh`, 37 of 37) | met |
 | Mutants (26 of 30, 14 of 20 control) | every level | top 28 of 30 and 19 of 20 (top RTL 7), walker 29 of 30 and 19 of 20, bank 29 of 30 and 20 of 20 (28 of 30 by the top testbench alone, as at a release); final revision top 28 of 30 and 19 of 20, bank 29 of 30 and 20 of 20; every survivor has a test or an equivalence argument ([doc/verification.rst](doc/verification.rst)) | signoff mutants at each level, function part on the committed testbenches | met |
 | Coverage | 90% of lines and branches | top 98.9% and 97.8%, walker 100% and 100%, bank 100% and 98.6%; final revision top 98.9% and 97.8%, bank 100% and 98.7% | signoff coverage at every level and revision | met |
@@ -215,7 +220,7 @@ The project needs these installed tools:
   -41.6 ps (`u_config.state` into `u_config.op_err`); hold -14.1 ps at FF
   on one scan input of the final top; 5 and 17 slew pins on `scan_out`
   ports, still over the limit after the ECO's slew repair (275 buffers in
-  270 nets in top-24), for a reason not yet traced; top-24's DRC reads 23 V6 cut spacing markers in the channels beside the walker, not yet traced to the grid or the router. Both tops are built on walker-19's
+  270 nets in top-24), for a reason not yet traced; top-24's and top-24f's DRC read 23 and 16 V6 cut spacing markers in the channels beside the walker (at the one site read, the router's M6-to-M7 vias 40 nm apart where the deck wants 45). Both tops are built on walker-19's
   routed views and are built again by make on the walker's ECO views
   (`runs/top-24.rst`).
 - The ECOs of bank-19, top-23 and top-23f each stopped on a pin without
