@@ -94,3 +94,13 @@ of 8, failing, as in every run so far, on its register spread item (all
 registers' skew, 94.9 ps at SS and 64.2 ps at FF, against 41.65 ps;
 bank-19f's reads 145.1 ps and 84.6 ps); the specification's limit is on port
 registers, which signoff's port skew item judges).
+
+Repeated run
+------------
+
+bank-19's whole signoff run was repeated on the same database with commit
+5bb11de's configuration (``signoff run signoff/cls_bank.toml -j 4``), after
+the flow's shared scripts had gained the walker's new passes, which the
+bank does not set: **SIGNOFF PASS cls_bank**, 27 groups passed, its record
+group now comparing the run's 24 figures with ``runs/signoff.csv`` and
+finding them equal.

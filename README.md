@@ -37,6 +37,8 @@ derived from the partitions is 489.51 x 239.22 um (2.05:1, 117,100 um2;
   mutants (29 of 30, 20 of 20) pass. The project's layout check (28 of 28)
   and scan flush (23 chains of 266 to 267) pass; its clock report fails on
   its register spread item (94.9 ps at SS against 41.65), as in every run.
+  The whole run was repeated on commit 5bb11de's configuration: SIGNOFF
+  PASS, its figures equal to those recorded.
 - Bank, final revision (bank-20f, the stash in the same outline and pins:
   bank-19f's ECO run again with a delay buffer bypass for late port
   registers): SIGNOFF PASS. Setup +23.5 ps at SS on the stash's compare
@@ -88,7 +90,7 @@ derived from the partitions is 489.51 x 239.22 um (2.05:1, 117,100 um2;
 
 Each row of the table below names the run that gave its figures, recorded
 in [runs/runs.rst](runs/runs.rst). The runs named above ran on these
-commits: bank-19 on 5daaeb1, bank-20f's ECO on 2dbc30e and its recorded
+commits: bank-19 on 5daaeb1 (repeated on 5bb11de), bank-20f's ECO on 2dbc30e and its recorded
 signoff run on 06cfc61, walker-20 to its route on 99218fb and a965f27 and
 its ECO and signoff run on 33f78e4, top-24 and top-24f on 99218fb (flat
 timing with a965f27's script), top-24's DRC on 99218fb.
