@@ -101,6 +101,6 @@ Repeated run
 bank-19's whole signoff run was repeated on the same database with commit
 5bb11de's configuration (``signoff run signoff/cls_bank.toml -j 4``), after
 the flow's shared scripts had gained the walker's new passes, which the
-bank does not set: **SIGNOFF PASS cls_bank**, 27 groups passed, its record
-group now comparing the run's 24 figures with ``runs/signoff.csv`` and
-finding them equal.
+bank does not set: **SIGNOFF PASS cls_bank**, 27 groups passed, among them
+the record group, which read the run against ``runs/signoff.csv`` (24 of 24
+items passed).

@@ -38,7 +38,7 @@ derived from the partitions is 489.51 x 239.22 um (2.05:1, 117,100 um2;
   and scan flush (23 chains of 266 to 267) pass; its clock report fails on
   its register spread item (94.9 ps at SS against 41.65), as in every run.
   The whole run was repeated on commit 5bb11de's configuration: SIGNOFF
-  PASS, its figures equal to those recorded.
+  PASS, its record group passing against `runs/signoff.csv`.
 - Bank, final revision (bank-20f, the stash in the same outline and pins:
   bank-19f's ECO run again with a delay buffer bypass for late port
   registers): SIGNOFF PASS. Setup +23.5 ps at SS on the stash's compare
