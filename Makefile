@@ -356,11 +356,28 @@ ifeq ($(REVISION),final)
 bank_eco_settings  += ECO_PORT_LATE_BYPASS=1
 endif
 walker_eco_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
-                      ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1 ECO_ROUTE_ROUNDS=30 ECO_PORT_LATE_BYPASS=1 \
-                      ECO_ROUTE_VIOLATIONS_LEFT=4 ECO_UNGATED_BALANCE=1 \
-                      ECO_CLOCK_SLEW_LIMIT=62 ECO_PORT_LATE=30 ECO_SLEW_MARGIN=10
+                      ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1 ECO_PORT_LATE_BYPASS=1 \
+                      ECO_UNGATED_BALANCE=1 ECO_CLOCK_SLEW_LIMIT=62 ECO_PORT_LATE=30 ECO_SLEW_MARGIN=10 \
+                      ECO_FRESH_ROUTE=1 ECO_CLOCK_EDGE_KEEPOUT=5
 top_eco_settings    = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
                       ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1 ECO_SLEW_MARGIN=10 ECO_PARTITION_ALIGN=1
+
+# An ECO that routes its nets again among the kept wires writes 6_1_fill.odb
+# itself; one with ECO_FRESH_ROUTE = 1 writes its repaired placement without
+# wires as 4_cts.odb, and the flow's route and final stages run from it.
+# Their global route leaves out the flow's repair, since the ECO has just
+# repaired on the extracted parasitics.
+define eco_final
+test -f $($(1)_eco_results)/6_1_fill.odb
+	cp $($(1)_eco_results)/6_1_fill.sdc $($(1)_eco_results)/6_final.sdc
+	$($(1)_eco_orfs) do-6_report do-gds
+endef
+define eco_fresh_route
+test -f $($(1)_eco_results)/4_cts.odb
+	rm -f $($(1)_eco_results)/5_*.odb $($(1)_eco_results)/6_*.odb
+	$($(1)_eco_orfs) SKIP_INCREMENTAL_REPAIR=1 do-route
+	$($(1)_eco_orfs) do-finish do-gds
+endef
 
 define eco
 $(1)_eco_home    = $$(BUILD)/$(2)_eco
@@ -394,16 +411,14 @@ $$($(1)_eco_home)/eco.done: $$($(1)_eco_home)/eco.key $$(BUILD)/$(2)/final.done
 	ln -sfn results/asap7/$(2)/base/6_final.gds $$(BUILD)/$(2)/final.gds
 	ln -sfn results/asap7/$(2)/base/6_final.spef $$(BUILD)/$(2)/final.spef
 	signoff run signoff/$(2)$$(revision_suffix).toml --only parasitics -j $$($(1)_CORES) --out $$(BUILD)/so_$(1)_routed
-	rm -f $$($(1)_eco_results)/6_1_fill.odb $$($(1)_eco_objects)/eco_access_nets.txt \
+	rm -f $$($(1)_eco_results)/6_1_fill.odb $$($(1)_eco_results)/4_cts.odb $$($(1)_eco_objects)/eco_access_nets.txt \
 	  $$($(1)_eco_objects)/eco_access_cells.txt
 	for attempt in 1 2 3 4; do \
 	  rm -f $$($(1)_eco_objects)/eco_retry; \
 	  if $$($(1)_eco_orfs) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco; then break; fi; \
 	  test -f $$($(1)_eco_objects)/eco_retry; \
 	done
-	test -f $$($(1)_eco_results)/6_1_fill.odb
-	cp $$($(1)_eco_results)/6_1_fill.sdc $$($(1)_eco_results)/6_final.sdc
-	$$($(1)_eco_orfs) do-6_report do-gds
+	$$(if $$(filter ECO_FRESH_ROUTE=1,$$($(1)_eco_settings)),$$(call eco_fresh_route,$(1)),$$(call eco_final,$(1)))
 	ln -sfn ../$(2)_eco/results/asap7/$(2)/base/6_final.odb $$(BUILD)/$(2)/final.odb
 	ln -sfn ../$(2)_eco/results/asap7/$(2)/base/6_final.gds $$(BUILD)/$(2)/final.gds
 	ln -sfn ../$(2)_eco/results/asap7/$(2)/base/6_final.spef $$(BUILD)/$(2)/final.spef

@@ -149,9 +149,44 @@ foreach pin [failing_ends $fast min 0] {
 }
 utl::info FLW 981 "$added delay cells added where hold repair left endpoints."
 
+# STRONG CLOCK BUFFERS OFF THE CORE'S EDGE ROWS
+# A level that sets ECO_CLOCK_EDGE_KEEPOUT (um) moves each SRAM clock buffer
+# and SRAM tier clock buffer that stands nearer than that to the core's
+# north or south edge inward to that distance, and legalization places it.
+# The rails of the core's outermost rows are the weakest of the grid:
+# walker-20's signoff read 10.4 mV (1.49%) on VSS at the north tier's
+# BUFx16f, which legalization had put in the top row of a channel beside
+# port 1's SRAM buffer, 5.0 mV at port 0's SRAM buffer in the same row, and
+# under 0.5 mV two rails lower.
+set edge_moved 0
+if {[info exists ::env(ECO_CLOCK_EDGE_KEEPOUT)] && $::env(ECO_CLOCK_EDGE_KEEPOUT) ne ""} {
+  set dbu [$block getDbUnitsPerMicron]
+  set keepout [expr {round($::env(ECO_CLOCK_EDGE_KEEPOUT) * $dbu)}]
+  set core [$block getCoreArea]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match sram_clkbuf_* $name] && ![string match sram_tier_clkbuf_* $name]} continue
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    set new_y $y
+    if {[$box yMax] > [$core yMax] - $keepout} {
+      set new_y [expr {[$core yMax] - $keepout - ([$box yMax] - [$box yMin])}]
+    } elseif {[$box yMin] < [$core yMin] + $keepout} {
+      set new_y [expr {[$core yMin] + $keepout}]
+    }
+    if {$new_y == $y} continue
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $new_y
+    incr edge_moved
+    utl::info FLW 1061 [format "%s moved from %.2f to %.2f um, %.1f um from the core's edge." $name \
+      [expr {$y / double($dbu)}] [expr {$new_y / double($dbu)}] $::env(ECO_CLOCK_EDGE_KEEPOUT)]
+  }
+  utl::info FLW 1062 "$edge_moved SRAM clock buffers moved off the core's edge rows."
+}
+
 # PLACEMENT
-# Cells that were already placed are held, so only new and resized cells
-# move and few routed nets are disturbed.
+# Cells that were already placed are held, so only new, resized and moved
+# cells move and few routed nets are disturbed.
 if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
   set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -161,7 +196,7 @@ set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![info exists cell_before($name)]} continue
-  if {[lindex $cell_before($name) 0] ne [[$inst getMaster] getName]} continue
+  if {$cell_before($name) ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
   $inst setPlacementStatus LOCKED
   lappend held $inst
 }
@@ -170,6 +205,36 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# FRESH ROUTE
+# A level that sets ECO_FRESH_ROUTE = 1 routes every net again from a new
+# global route, through the flow's own route stages, in place of an
+# incremental route of the changed nets among the kept wires: walker-20's
+# ECO rerouted 4,066 changed nets so and read 89,786 violations at 90% of
+# the router's first round, where walker-20's own route from a global
+# route had gone from 45,947 violations to none in 20 rounds. The session
+# writes the repaired placement without wires as the ECO folder's tree
+# stage, and the make recipe runs the route and final stages from it.
+if {[env_var_equals ECO_FRESH_ROUTE 1]} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists cell_before($name)] || $cell_before($name) ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      incr changed
+    }
+  }
+  utl::info FLW 1063 "ECO_FRESH_ROUTE: $changed cells added or changed, [expr {[llength [$block getInsts]] - $cells_before}] cells added; $destroyed nets lose their wires and go to a new global route."
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/4_cts.sdc
+  write_db $::env(RESULTS_DIR)/4_cts.odb
+  report_slack $::env(REPORTS_DIR)/6_eco_after.rpt
+  exit
+}
 
 # NETS TO ROUTE AGAIN
 # A net loses its wires when its pins changed, or when one of its cells
