@@ -360,7 +360,8 @@ walker_eco_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_DELAY_CELL=HB1xp6
                       ECO_UNGATED_BALANCE=1 ECO_CLOCK_SLEW_LIMIT=62 ECO_PORT_LATE=30 ECO_SLEW_MARGIN=10 \
                       ECO_FRESH_ROUTE=1 ECO_CLOCK_EDGE_KEEPOUT=5
 top_eco_settings    = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
-                      ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1 ECO_SLEW_MARGIN=10 ECO_PARTITION_ALIGN=1
+                      ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1 ECO_SLEW_MARGIN=10 ECO_PARTITION_ALIGN=1 \
+                      ECO_HOLD_TRIM=1
 
 # An ECO that routes its nets again among the kept wires writes 6_1_fill.odb
 # itself; one with ECO_FRESH_ROUTE = 1 writes its repaired placement without
@@ -395,7 +396,7 @@ $(1)_eco_orfs    = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
 $(1)-eco: $$($(1)_eco_home)/eco.done
 
 $$($(1)_eco_home)/eco.key: $$(BUILD)/$(2)/final.key FORCE
-	@scripts/stage_key.sh $$@ $$< flow/scripts/eco_timing.tcl flow/scripts/port_skew.tcl \
+	@scripts/stage_key.sh $$@ $$< flow/scripts/eco_timing.tcl flow/scripts/hold_trim.tcl flow/scripts/port_skew.tcl \
 	  flow/scripts/port_late.tcl flow/scripts/clock_slew.tcl flow/scripts/ungated_balance.tcl \
 	  $$(wildcard flow/$(2)/partition_align.tcl flow/$(2)/clock_pins.tcl) \
 	  "=$$(DONT_USE)" "=$$($(1)_eco_settings)"

@@ -241,3 +241,27 @@ if {[llength $reset_pins] > 0 && [[lindex $reset_pins 0] getPlacementStatus] in 
   }
   utl::info FLW 1012 "$moved gates behind rst_n moved to its pin."
 }
+
+# OUTPUT PORT BUFFERS
+# The buffer that drives an output port stands at the port. Left to the
+# placer, which sees the same wire length anywhere on the line from the
+# driver to the port, scan_out[62]'s BUFx2 stood beside u_bank0's pin, 179
+# um from its port, and drove 34 fF of wire with 464 ps of slew at SS
+# (top-24; five scan outputs over the 320 ps limit, seventeen in top-24f).
+# At the port, the long wire is on the buffer's input net, which the
+# placement's repair buffers to the slew limit.
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0 || [[lindex $pins 0] getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[$inst isFixed] || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+  set pin_box [[lindex $pins 0] getBBox]
+  incr moved [clamp $inst [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] \
+    [expr {round($core_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+    [expr {round($core_right * $dbu)}] [expr {round([$core yMax])}]]
+}
+utl::info FLW 1064 "$moved output port buffers moved to their ports."

@@ -127,6 +127,9 @@ if {[env_var_equals ECO_REPAIR_DESIGN 1]} {
 
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
   -max_buffer_percent 2 -verbose
+if {[env_var_equals ECO_HOLD_TRIM 1]} {
+  source $::env(FLOW_DIR)/scripts/hold_trim.tcl
+}
 # The delay cells are freed for hold repair alone: freed before the slew
 # and setup repair, they were its buffers too, and two HB1xp67 cells put
 # 250 ps into the final bank's reset path to the stash's clock gate
