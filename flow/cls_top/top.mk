@@ -54,14 +54,22 @@ $(BUILD)/cls_top/partition_stubs.v: $(cls_top_partition_sources) flow/scripts/ab
 # The platform sets MAKE_TRACKS after the design's settings, so the top's
 # track script, which keeps every third M7 track free, is given on the
 # command line.
-top_overrides = MAKE_TRACKS=$(CURDIR)/flow/cls_top/tracks.tcl CLS_BUILD=$(CURDIR)/$(BUILD)
+# The top also reads a run-time copy of the technology LEF whose V6 cuts
+# keep the DRC deck's 45 nm (tech_lef.sh).
+top_tech_lef  = $(BUILD)/cls_top/tech_v6.lef
+top_overrides = MAKE_TRACKS=$(CURDIR)/flow/cls_top/tracks.tcl CLS_BUILD=$(CURDIR)/$(BUILD) \
+                TECH_LEF=$(CURDIR)/$(top_tech_lef)
+
+$(top_tech_lef): flow/cls_top/tech_lef.sh
+	mkdir -p $(@D)
+	flow/cls_top/tech_lef.sh $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $@
 
 # TOP STAGES
 # The stage keys hash the top's own sources and scripts. The partitions come
 # in through their stubs and abstracts, which are files of the build.
 $(BUILD)/cls_top/synth.done: $(BUILD)/cls_top/partition_stubs.v $(abstract_files)
 $(BUILD)/cls_top/floorplan.done: flow/cls_top/tracks.tcl flow/cls_top/pdn.tcl \
-  flow/scripts/floorplan_dont_use.tcl
+  flow/scripts/floorplan_dont_use.tcl $(top_tech_lef)
 $(BUILD)/cls_top/place.done: flow/scripts/top_scan_stitch.tcl flow/cls_top/regions.tcl flow/cls_top/place_skip_io.tcl \
   flow/scripts/top_channel_crossings.tcl
 
