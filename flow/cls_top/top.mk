@@ -67,9 +67,11 @@ $(top_tech_lef): flow/cls_top/tech_lef.sh
 # TOP STAGES
 # The stage keys hash the top's own sources and scripts. The partitions come
 # in through their stubs and abstracts, which are files of the build.
-$(BUILD)/cls_top/synth.done: $(BUILD)/cls_top/partition_stubs.v $(abstract_files)
+# The technology LEF is read from synthesis on, where the flow writes its
+# first database.
+$(BUILD)/cls_top/synth.done: $(BUILD)/cls_top/partition_stubs.v $(abstract_files) $(top_tech_lef)
 $(BUILD)/cls_top/floorplan.done: flow/cls_top/tracks.tcl flow/cls_top/pdn.tcl \
-  flow/scripts/floorplan_dont_use.tcl $(top_tech_lef)
+  flow/scripts/floorplan_dont_use.tcl
 $(BUILD)/cls_top/place.done: flow/scripts/top_scan_stitch.tcl flow/cls_top/regions.tcl flow/cls_top/place_skip_io.tcl \
   flow/scripts/top_channel_crossings.tcl
 
