@@ -365,9 +365,12 @@ top_eco_settings    = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp6
 
 # An ECO that routes its nets again among the kept wires writes 6_1_fill.odb
 # itself; one with ECO_FRESH_ROUTE = 1 writes its repaired placement without
-# wires as 4_cts.odb, and the flow's route and final stages run from it.
-# Their global route leaves out the flow's repair, since the ECO has just
-# repaired on the extracted parasitics.
+# wires as 4_cts.odb, and the flow's route and final stages run from it,
+# the global route's repair too. walker-21 left that repair out, since the
+# ECO had just repaired on the extracted parasitics: its new global route
+# took other paths, one net of eight loads came out at 36 fF against 19
+# fF in walker-20, and the routed walker read -196.7 ps at SS in the
+# flow's own final report.
 define eco_final
 test -f $($(1)_eco_results)/6_1_fill.odb
 	cp $($(1)_eco_results)/6_1_fill.sdc $($(1)_eco_results)/6_final.sdc
@@ -376,7 +379,7 @@ endef
 define eco_fresh_route
 test -f $($(1)_eco_results)/4_cts.odb
 	rm -f $($(1)_eco_results)/5_*.odb $($(1)_eco_results)/6_*.odb
-	$($(1)_eco_orfs) SKIP_INCREMENTAL_REPAIR=1 do-route
+	$($(1)_eco_orfs) do-route
 	$($(1)_eco_orfs) do-finish do-gds
 endef
 
