@@ -189,7 +189,7 @@ signoff-bank: bank-eco
 	  --spef $(BUILD)/cls_bank/final.spef \
 	  --skew WC:41.65 --skew BC:41.65 --write $(BUILD)/cls_bank/clock_figures.txt
 
-signoff-walker: walker-eco
+signoff-walker: walker-eco2
 	$(step) signoff_cls_walker$(revision_suffix) signoff run signoff/cls_walker$(revision_suffix).toml -j $(SIGNOFF_CORES)
 	$(step) check_layout_cls_walker$(revision_suffix) scripts/check_layout.sh cls_walker $(BUILD)/cls_walker/final.odb
 	$(step) scan_flush_cls_walker$(revision_suffix) scripts/scan_flush.sh cls_walker $(BUILD)/cls_walker/final.odb
@@ -431,4 +431,59 @@ endef
 
 $(eval $(call eco,bank,cls_bank))
 $(eval $(call eco,walker,cls_walker))
+
+# SECOND ECO PASS
+# The walker's ECO routes every net again from a new global route, which
+# takes other paths than the route that the ECO repaired on, so the walker
+# is repaired once more on the extraction of that route (so_walker_eco),
+# and this time only the changed nets lose their wires and are routed again
+# among the kept ones (walker-22: the first pass ended with routed
+# violations on the new route's paths). Its database and GDS then become
+# the walker's final views.
+walker_eco2_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
+                       ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1 ECO_PORT_LATE=30 ECO_PORT_LATE_BYPASS=1 \
+                       ECO_CLOCK_SLEW_LIMIT=62 ECO_SLEW_MARGIN=10 ECO_ROUTE_ROUNDS=30
+
+define eco2
+$(1)_eco2_home    = $$(BUILD)/$(2)_eco2
+$(1)_eco2_results = $$($(1)_eco2_home)/results/asap7/$(2)/base
+$(1)_eco2_objects = $$($(1)_eco2_home)/objects/asap7/$(2)/base
+$(1)_eco2_spef    = $$(BUILD)/so_$(1)_eco/parasitics
+$(1)_eco2_orfs    = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$$(CURDIR)/flow/$(2)/config.mk WORK_HOME=$$(CURDIR)/$$($(1)_eco2_home) \
+  NUM_CORES=$$($(1)_CORES) DONT_USE_CELLS='$$(DONT_USE)' $$($(1)_eco2_settings) $$($(1)_overrides) \
+  ECO_ODB=$$(CURDIR)/$$($(1)_eco_results)/6_final.odb \
+  ECO_ROUTE_DRC=$$(CURDIR)/$$($(1)_eco_home)/reports/asap7/$(2)/base/5_route_drc.rpt \
+  ECO_SPEF="WC $$(CURDIR)/$$($(1)_eco2_spef)/SS.spef BC $$(CURDIR)/$$($(1)_eco2_spef)/FF.spef"
+
+.PHONY: $(1)-eco2
+$(1)-eco2: $$($(1)_eco2_home)/eco.done
+
+$$($(1)_eco2_home)/eco.key: $$($(1)_eco_home)/eco.key FORCE
+	@scripts/stage_key.sh $$@ $$< flow/scripts/eco_timing.tcl flow/scripts/hold_trim.tcl flow/scripts/port_skew.tcl \
+	  flow/scripts/port_late.tcl flow/scripts/clock_slew.tcl flow/scripts/ungated_balance.tcl \
+	  "=$$(DONT_USE)" "=$$($(1)_eco2_settings)"
+
+$$($(1)_eco2_home)/eco.done: $$($(1)_eco2_home)/eco.key $$($(1)_eco_home)/eco.done
+	ln -sfn ../$(2)_eco/results/asap7/$(2)/base/6_final.odb $$(BUILD)/$(2)/final.odb
+	ln -sfn ../$(2)_eco/results/asap7/$(2)/base/6_final.gds $$(BUILD)/$(2)/final.gds
+	ln -sfn ../$(2)_eco/results/asap7/$(2)/base/6_final.spef $$(BUILD)/$(2)/final.spef
+	signoff run signoff/$(2)$$(revision_suffix).toml --only parasitics -j $$($(1)_CORES) --out $$(BUILD)/so_$(1)_eco
+	rm -f $$($(1)_eco2_results)/6_1_fill.odb $$($(1)_eco2_objects)/eco_access_nets.txt \
+	  $$($(1)_eco2_objects)/eco_access_cells.txt
+	for attempt in 1 2 3 4; do \
+	  rm -f $$($(1)_eco2_objects)/eco_retry; \
+	  if $$($(1)_eco2_orfs) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco; then break; fi; \
+	  test -f $$($(1)_eco2_objects)/eco_retry; \
+	done
+	test -f $$($(1)_eco2_results)/6_1_fill.odb
+	cp $$($(1)_eco2_results)/6_1_fill.sdc $$($(1)_eco2_results)/6_final.sdc
+	$$($(1)_eco2_orfs) do-6_report do-gds
+	ln -sfn ../$(2)_eco2/results/asap7/$(2)/base/6_final.odb $$(BUILD)/$(2)/final.odb
+	ln -sfn ../$(2)_eco2/results/asap7/$(2)/base/6_final.gds $$(BUILD)/$(2)/final.gds
+	ln -sfn ../$(2)_eco2/results/asap7/$(2)/base/6_final.spef $$(BUILD)/$(2)/final.spef
+	cp $$< $$@
+endef
+
+$(eval $(call eco2,walker,cls_walker))
 $(if $(wildcard flow/cls_top/config.mk),$(eval $(call eco,top,cls_top)))

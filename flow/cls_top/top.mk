@@ -29,10 +29,12 @@ $$(BUILD)/abstracts/$(3): $$(BUILD)/$(1)/$(call abstract_stage,$(1)).done flow/s
 	mv $$@.tmp $$@
 endef
 
-# A final-stage view is written from the level's ECO database.
+# A final-stage view is written from the level's last ECO database: the
+# walker has a second ECO pass (the Makefile's SECOND ECO PASS).
+last_eco = $(BUILD)/$(1)_eco$(if $(filter cls_walker,$(1)),2)/eco.done
 $(foreach level,cls_bank cls_walker,$(if $(filter final,$(call abstract_stage,$(level))),\
   $(eval $(BUILD)/abstracts/$(level).lef $(foreach corner,$(abstract_corners),$(BUILD)/abstracts/$(level)_$(corner).lib): \
-    $(BUILD)/$(level)_eco/eco.done)))
+    $(call last_eco,$(level)))))
 
 $(foreach level,cls_bank cls_walker,\
   $(eval $(call abstract,$(level),lef,$(level).lef)) \
@@ -81,7 +83,9 @@ $(BUILD)/cls_top/place.done: flow/scripts/top_scan_stitch.tcl flow/cls_top/regio
 # Only the figures are wanted here: the report's checks, which fail with no
 # limits given, are judged in the partition's signoff step. The figures
 # must have been written.
-$(BUILD)/%/clock_figures.txt: $(BUILD)/%_eco/eco.done scripts/clock_report.sh scripts/clock_report.tcl
+$(BUILD)/cls_bank/clock_figures.txt: $(call last_eco,cls_bank)
+$(BUILD)/cls_walker/clock_figures.txt: $(call last_eco,cls_walker)
+$(BUILD)/%/clock_figures.txt: scripts/clock_report.sh scripts/clock_report.tcl
 	rm -f $@.tmp
 	-scripts/clock_report.sh $* $(BUILD)/$*/final.odb --spef $(BUILD)/$*/final.spef --write $@.tmp
 	test -s $@.tmp

@@ -427,6 +427,37 @@ if {[info exists ::env(ECO_ROUTE_VIOLATIONS_LEFT)] && $::env(ECO_ROUTE_VIOLATION
 }
 if {$violations > $allowed} {
   write_db $::env(RESULTS_DIR)/6_eco_failed.odb
+  # The nets of the violations left, and every net of the standard cells
+  # on them, lose their wires in the next attempt, as for a pin without an
+  # access point: top-25's ECO ended with two spacing violations between
+  # a scan net and bank 1's edge, and the router had stood at two for its
+  # last rounds.
+  set channel [open $drc_report]
+  set nets {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    if {[$block findNet $name] ne "NULL" && $name ni $nets} {
+      lappend nets $name
+    }
+  }
+  close $channel
+  set cells {}
+  foreach name $nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      lappend cells [$inst getName]
+    }
+  }
+  if {[llength $nets] > 0} {
+    set channel [open $access_file a]
+    puts $channel [join $nets \n]
+    close $channel
+    set channel [open $access_cells_file a]
+    puts $channel [join [lsort -unique $cells] \n]
+    close $channel
+    close [open $::env(OBJECTS_DIR)/eco_retry w]
+    utl::warn FLW 1067 "Nets $nets keep routing violations: they and the nets around their cells lose their wires in the next attempt."
+  }
   utl::error FLW 983 "$violations routing violations left after the ECO ($drc_report)."
 }
 if {$violations > 0} {
