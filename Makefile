@@ -197,7 +197,7 @@ signoff-walker: walker-eco2
 	  --spef $(BUILD)/cls_walker/final.spef \
 	  --skew WC:41.65 --skew BC:41.65 --write $(BUILD)/cls_walker/clock_figures.txt
 
-signoff-top: top-eco signoff-bank signoff-walker
+signoff-top: top-eco2 signoff-bank signoff-walker
 	$(step) signoff_cls_top$(revision_suffix) signoff run signoff/cls_top$(revision_suffix).toml -j $(top_CORES)
 	$(step) check_layout_cls_top$(revision_suffix) scripts/check_layout.sh cls_top $(BUILD)/cls_top/final.odb
 	$(step) scan_flush_cls_top$(revision_suffix) scripts/scan_flush.sh cls_top $(BUILD)/cls_top/final.odb
@@ -433,7 +433,9 @@ $(eval $(call eco,bank,cls_bank))
 $(eval $(call eco,walker,cls_walker))
 
 # SECOND ECO PASS
-# The walker's ECO routes every net again from a new global route, which
+# A level's second ECO pass repairs on the extraction of its first pass's
+# route, and routes only the changed nets again. The walker's first ECO
+# routes every net again from a new global route, which
 # takes other paths than the route that the ECO repaired on, so the walker
 # is repaired once more on the extraction of that route (so_walker_eco),
 # and this time only the changed nets lose their wires and are routed again
@@ -486,4 +488,15 @@ $$($(1)_eco2_home)/eco.done: $$($(1)_eco2_home)/eco.key $$($(1)_eco_home)/eco.do
 endef
 
 $(eval $(call eco2,walker,cls_walker))
+
+# The top's first ECO moves its port registers' clocks and aligns its
+# partitions, and repairs setup and hold on clock nets that have no
+# extraction yet: the flow's own extraction after top-25f's ECO read -23.4
+# ps of hold at FF into the key slice, as signoff then did, where the
+# repair had left +4.0. Its second pass repairs on the extraction of the
+# first, with the clock passes left out.
 $(if $(wildcard flow/cls_top/config.mk),$(eval $(call eco,top,cls_top)))
+
+top_eco2_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
+                    ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=10 ECO_HOLD_TRIM=1
+$(if $(wildcard flow/cls_top/config.mk),$(eval $(call eco2,top,cls_top)))
