@@ -455,7 +455,7 @@ $(1)_eco2_orfs    = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile 
   DESIGN_CONFIG=$$(CURDIR)/flow/$(2)/config.mk WORK_HOME=$$(CURDIR)/$$($(1)_eco2_home) \
   NUM_CORES=$$($(1)_CORES) DONT_USE_CELLS='$$(DONT_USE)' $$($(1)_eco2_settings) $$($(1)_overrides) \
   ECO_ODB=$$(CURDIR)/$$($(1)_eco_results)/6_final.odb \
-  ECO_ROUTE_DRC=$$(CURDIR)/$$($(1)_eco_home)/reports/asap7/$(2)/base/5_route_drc.rpt \
+  ECO_ROUTE_DRC=$$(CURDIR)/$$($(1)_eco_home)/reports/asap7/$(2)/base/$$(if $$(filter ECO_FRESH_ROUTE=1,$$($(1)_eco_settings)),5_route_drc.rpt,6_eco_drc.rpt) \
   ECO_SPEF="WC $$(CURDIR)/$$($(1)_eco2_spef)/SS.spef BC $$(CURDIR)/$$($(1)_eco2_spef)/FF.spef"
 
 .PHONY: $(1)-eco2
