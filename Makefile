@@ -441,10 +441,11 @@ $(eval $(call eco,walker,cls_walker))
 # and this time only the changed nets lose their wires and are routed again
 # among the kept ones (walker-22: the first pass ended with routed
 # violations on the new route's paths). Its database and GDS then become
-# the walker's final views.
+# the walker's final views. A second pass repairs setup by sizing alone
+# (ECO_SETUP_SIZING_ONLY), so that no net goes without its extraction.
 walker_eco2_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
                        ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1 ECO_PORT_LATE=30 ECO_PORT_LATE_BYPASS=1 \
-                       ECO_CLOCK_SLEW_LIMIT=62 ECO_SLEW_MARGIN=10 ECO_ROUTE_ROUNDS=30
+                       ECO_CLOCK_SLEW_LIMIT=62 ECO_SLEW_MARGIN=10 ECO_ROUTE_ROUNDS=30 ECO_SETUP_SIZING_ONLY=1
 
 define eco2
 $(1)_eco2_home    = $$(BUILD)/$(2)_eco2
@@ -498,5 +499,5 @@ $(eval $(call eco2,walker,cls_walker))
 $(if $(wildcard flow/cls_top/config.mk),$(eval $(call eco,top,cls_top)))
 
 top_eco2_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
-                    ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=10 ECO_HOLD_TRIM=1
+                    ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=10 ECO_HOLD_TRIM=1 ECO_SETUP_SIZING_ONLY=1
 $(if $(wildcard flow/cls_top/config.mk),$(eval $(call eco2,top,cls_top)))

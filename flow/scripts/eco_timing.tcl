@@ -125,8 +125,18 @@ if {[env_var_equals ECO_REPAIR_DESIGN 1]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# A level that sets ECO_SETUP_SIZING_ONLY = 1 repairs setup by sizing, Vt
+# and pin swaps alone, which keep every net and its extracted parasitics.
+# A new net has none in this session, so the repair reads it as pin loads
+# only: in top-25f's second pass a cloned NOR2x1 drove 17 fF of routed wire
+# with 275 ps of slew, and the flow's extraction after the route read
+# -56.2 ps where the repair had left +6.0.
+set setup_moves {}
+if {[env_var_equals ECO_SETUP_SIZING_ONLY 1]} {
+  set setup_moves {-skip_gate_cloning -skip_buffering -skip_buffer_removal}
+}
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
-  -max_buffer_percent 2 -verbose
+  -max_buffer_percent 2 -verbose {*}$setup_moves
 if {[env_var_equals ECO_HOLD_TRIM 1]} {
   source $::env(FLOW_DIR)/scripts/hold_trim.tcl
 }
