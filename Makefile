@@ -18,7 +18,7 @@ export REVISION
 # package parameters that it sets, so the final revision takes the base
 # revision's walker, its ECO and their extraction through links in its
 # build folder rather than building the same netlist again.
-walker_revision_parts := cls_walker cls_walker_eco so_walker_routed
+walker_revision_parts := cls_walker cls_walker_eco so_walker_routed cls_walker_eco2 so_walker_eco
 ifeq ($(REVISION),final)
 ifneq ($(shell grep -l -E 'CLS_FINAL|REVISION|STASH' rtl/walker/*.sv),)
 $(error the walker's RTL reads the revision, so the final revision cannot take the base walker)
