@@ -361,7 +361,7 @@ walker_eco_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_DELAY_CELL=HB1xp6
                       ECO_FRESH_ROUTE=1 ECO_CLOCK_EDGE_KEEPOUT=5
 top_eco_settings    = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
                       ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1 ECO_SLEW_MARGIN=10 ECO_PARTITION_ALIGN=1 \
-                      ECO_HOLD_TRIM=1
+                      ECO_HOLD_TRIM=1 ECO_ROUTE_ROUNDS=12
 
 # An ECO that routes its nets again among the kept wires writes 6_1_fill.odb
 # itself; one with ECO_FRESH_ROUTE = 1 writes its repaired placement without
@@ -490,6 +490,10 @@ endef
 
 $(eval $(call eco2,walker,cls_walker))
 
+# The top's ECO routes stop after 12 rounds, and a pass that ends with
+# violations then routes those nets and their cells' nets again: top-26's
+# first pass stood at one violation from its fourth round on, of the 64
+# that the script allows by default.
 # The top's first ECO moves its port registers' clocks and aligns its
 # partitions, and repairs setup and hold on clock nets that have no
 # extraction yet: the flow's own extraction after top-25f's ECO read -23.4
@@ -499,5 +503,6 @@ $(eval $(call eco2,walker,cls_walker))
 $(if $(wildcard flow/cls_top/config.mk),$(eval $(call eco,top,cls_top)))
 
 top_eco2_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
-                    ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=10 ECO_HOLD_TRIM=1 ECO_SETUP_SIZING_ONLY=1
+                    ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=10 ECO_HOLD_TRIM=1 ECO_SETUP_SIZING_ONLY=1 \
+                    ECO_ROUTE_ROUNDS=12
 $(if $(wildcard flow/cls_top/config.mk),$(eval $(call eco2,top,cls_top)))
