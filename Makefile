@@ -383,17 +383,40 @@ test -f $($(1)_eco_results)/4_cts.odb
 	$($(1)_eco_orfs) do-finish do-gds
 endef
 
+# The flow's command for an ECO pass of a level: the level, the pass's
+# folder, its settings, the database it starts from, the router report
+# whose nets are routed again, and the folder of the extraction that it
+# repairs on.
+eco_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(2) \
+  NUM_CORES=$(3) DONT_USE_CELLS='$(DONT_USE)' $(4) \
+  ECO_ODB=$(CURDIR)/$(5) \
+  ECO_ROUTE_DRC=$(CURDIR)/$(6) \
+  ECO_SPEF="WC $(CURDIR)/$(7)/SS.spef BC $(CURDIR)/$(7)/FF.spef"
+
+# The level's final views point at a pass's results (level, the pass's
+# folder as seen from the level's folder), and a pass's ECO script runs up
+# to four times while its router leaves a retry mark (ORFS command, the
+# pass's objects folder).
+define link_final_views
+ln -sfn $(2)/results/asap7/$(1)/base/6_final.odb $(BUILD)/$(1)/final.odb
+	ln -sfn $(2)/results/asap7/$(1)/base/6_final.gds $(BUILD)/$(1)/final.gds
+	ln -sfn $(2)/results/asap7/$(1)/base/6_final.spef $(BUILD)/$(1)/final.spef
+endef
+define eco_attempts
+for attempt in 1 2 3 4; do \
+	  rm -f $(2)/eco_retry; \
+	  if $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco; then break; fi; \
+	  test -f $(2)/eco_retry; \
+	done
+endef
+
 define eco
 $(1)_eco_home    = $$(BUILD)/$(2)_eco
 $(1)_eco_results = $$($(1)_eco_home)/results/asap7/$(2)/base
 $(1)_eco_objects = $$($(1)_eco_home)/objects/asap7/$(2)/base
 $(1)_eco_spef    = $$(BUILD)/so_$(1)_routed/parasitics
-$(1)_eco_orfs    = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$$(CURDIR)/flow/$(2)/config.mk WORK_HOME=$$(CURDIR)/$$($(1)_eco_home) \
-  NUM_CORES=$$($(1)_CORES) DONT_USE_CELLS='$$(DONT_USE)' $$($(1)_eco_settings) $$($(1)_overrides) \
-  ECO_ODB=$$(CURDIR)/$$(BUILD)/$(2)/results/asap7/$(2)/base/6_final.odb \
-  ECO_ROUTE_DRC=$$(CURDIR)/$$(BUILD)/$(2)/reports/asap7/$(2)/base/5_route_drc.rpt \
-  ECO_SPEF="WC $$(CURDIR)/$$($(1)_eco_spef)/SS.spef BC $$(CURDIR)/$$($(1)_eco_spef)/FF.spef"
+$(1)_eco_orfs    = $$(call eco_orfs,$(2),$$($(1)_eco_home),$$($(1)_CORES),$$($(1)_eco_settings) $$($(1)_overrides),$$(BUILD)/$(2)/results/asap7/$(2)/base/6_final.odb,$$(BUILD)/$(2)/reports/asap7/$(2)/base/5_route_drc.rpt,$$($(1)_eco_spef))
 
 .PHONY: $(1)-eco
 $(1)-eco: $$($(1)_eco_home)/eco.done
@@ -411,21 +434,13 @@ $$($(1)_eco_home)/eco.key: $$(BUILD)/$(2)/final.key FORCE
 # the next attempt routes that pin's net again too, with every net of the
 # cells within 2 um of the pin's cell; four attempts at most.
 $$($(1)_eco_home)/eco.done: $$($(1)_eco_home)/eco.key $$(BUILD)/$(2)/final.done
-	ln -sfn results/asap7/$(2)/base/6_final.odb $$(BUILD)/$(2)/final.odb
-	ln -sfn results/asap7/$(2)/base/6_final.gds $$(BUILD)/$(2)/final.gds
-	ln -sfn results/asap7/$(2)/base/6_final.spef $$(BUILD)/$(2)/final.spef
+	$$(call link_final_views,$(2),.)
 	signoff run signoff/$(2)$$(revision_suffix).toml --only parasitics -j $$($(1)_CORES) --out $$(BUILD)/so_$(1)_routed
 	rm -f $$($(1)_eco_results)/6_1_fill.odb $$($(1)_eco_results)/4_cts.odb $$($(1)_eco_objects)/eco_access_nets.txt \
 	  $$($(1)_eco_objects)/eco_access_cells.txt
-	for attempt in 1 2 3 4; do \
-	  rm -f $$($(1)_eco_objects)/eco_retry; \
-	  if $$($(1)_eco_orfs) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco; then break; fi; \
-	  test -f $$($(1)_eco_objects)/eco_retry; \
-	done
+	$$(call eco_attempts,$$($(1)_eco_orfs),$$($(1)_eco_objects))
 	$$(if $$(filter ECO_FRESH_ROUTE=1,$$($(1)_eco_settings)),$$(call eco_fresh_route,$(1)),$$(call eco_final,$(1)))
-	ln -sfn ../$(2)_eco/results/asap7/$(2)/base/6_final.odb $$(BUILD)/$(2)/final.odb
-	ln -sfn ../$(2)_eco/results/asap7/$(2)/base/6_final.gds $$(BUILD)/$(2)/final.gds
-	ln -sfn ../$(2)_eco/results/asap7/$(2)/base/6_final.spef $$(BUILD)/$(2)/final.spef
+	$$(call link_final_views,$(2),../$(2)_eco)
 	cp $$< $$@
 endef
 
@@ -452,12 +467,7 @@ $(1)_eco2_home    = $$(BUILD)/$(2)_eco2
 $(1)_eco2_results = $$($(1)_eco2_home)/results/asap7/$(2)/base
 $(1)_eco2_objects = $$($(1)_eco2_home)/objects/asap7/$(2)/base
 $(1)_eco2_spef    = $$(BUILD)/so_$(1)_eco/parasitics
-$(1)_eco2_orfs    = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$$(CURDIR)/flow/$(2)/config.mk WORK_HOME=$$(CURDIR)/$$($(1)_eco2_home) \
-  NUM_CORES=$$($(1)_CORES) DONT_USE_CELLS='$$(DONT_USE)' $$($(1)_eco2_settings) $$($(1)_overrides) \
-  ECO_ODB=$$(CURDIR)/$$($(1)_eco_results)/6_final.odb \
-  ECO_ROUTE_DRC=$$(CURDIR)/$$($(1)_eco_home)/reports/asap7/$(2)/base/$$(if $$(filter ECO_FRESH_ROUTE=1,$$($(1)_eco_settings)),5_route_drc.rpt,6_eco_drc.rpt) \
-  ECO_SPEF="WC $$(CURDIR)/$$($(1)_eco2_spef)/SS.spef BC $$(CURDIR)/$$($(1)_eco2_spef)/FF.spef"
+$(1)_eco2_orfs    = $$(call eco_orfs,$(2),$$($(1)_eco2_home),$$($(1)_CORES),$$($(1)_eco2_settings) $$($(1)_overrides),$$($(1)_eco_results)/6_final.odb,$$($(1)_eco_home)/reports/asap7/$(2)/base/$$(if $$(filter ECO_FRESH_ROUTE=1,$$($(1)_eco_settings)),5_route_drc.rpt,6_eco_drc.rpt),$$($(1)_eco2_spef))
 
 .PHONY: $(1)-eco2
 $(1)-eco2: $$($(1)_eco2_home)/eco.done
@@ -468,23 +478,15 @@ $$($(1)_eco2_home)/eco.key: $$($(1)_eco_home)/eco.key FORCE
 	  "=$$(DONT_USE)" "=$$($(1)_eco2_settings)"
 
 $$($(1)_eco2_home)/eco.done: $$($(1)_eco2_home)/eco.key $$($(1)_eco_home)/eco.done
-	ln -sfn ../$(2)_eco/results/asap7/$(2)/base/6_final.odb $$(BUILD)/$(2)/final.odb
-	ln -sfn ../$(2)_eco/results/asap7/$(2)/base/6_final.gds $$(BUILD)/$(2)/final.gds
-	ln -sfn ../$(2)_eco/results/asap7/$(2)/base/6_final.spef $$(BUILD)/$(2)/final.spef
+	$$(call link_final_views,$(2),../$(2)_eco)
 	signoff run signoff/$(2)$$(revision_suffix).toml --only parasitics -j $$($(1)_CORES) --out $$(BUILD)/so_$(1)_eco
 	rm -f $$($(1)_eco2_results)/6_1_fill.odb $$($(1)_eco2_objects)/eco_access_nets.txt \
 	  $$($(1)_eco2_objects)/eco_access_cells.txt
-	for attempt in 1 2 3 4; do \
-	  rm -f $$($(1)_eco2_objects)/eco_retry; \
-	  if $$($(1)_eco2_orfs) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco; then break; fi; \
-	  test -f $$($(1)_eco2_objects)/eco_retry; \
-	done
+	$$(call eco_attempts,$$($(1)_eco2_orfs),$$($(1)_eco2_objects))
 	test -f $$($(1)_eco2_results)/6_1_fill.odb
 	cp $$($(1)_eco2_results)/6_1_fill.sdc $$($(1)_eco2_results)/6_final.sdc
 	$$($(1)_eco2_orfs) do-6_report do-gds
-	ln -sfn ../$(2)_eco2/results/asap7/$(2)/base/6_final.odb $$(BUILD)/$(2)/final.odb
-	ln -sfn ../$(2)_eco2/results/asap7/$(2)/base/6_final.gds $$(BUILD)/$(2)/final.gds
-	ln -sfn ../$(2)_eco2/results/asap7/$(2)/base/6_final.spef $$(BUILD)/$(2)/final.spef
+	$$(call link_final_views,$(2),../$(2)_eco2)
 	cp $$< $$@
 endef
 

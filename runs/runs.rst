@@ -146,6 +146,20 @@ top-24     top    8   489.51 x 239.22 ECO           18,037 2,634          -40.3 
 top-24f    top    F   489.51 x 239.22 clock tree                          -15.5  -151    +3.6             not run
 top-24f    top    F   489.51 x 239.22 global route                        +0.7   0               0        not run
 top-24f    top    F   489.51 x 239.22 ECO           18,065 2,640          -41.6  -66     -14.1   0        clean
+walker-21  walker 6   133.00 x 174.69 ECO, fresh                          -19.1                  834
+walker-21  walker 6   133.00 x 174.69 routed        53,976 8,344          -196.7 -5,414  -17.1   834      0
+walker-22  walker 6   133.00 x 174.69 global route                        -5.2                   834      not run
+walker-22  walker 6   133.00 x 174.69 routed                              -76.3  -2,672          834      1
+top-25     top    8   489.51 x 239.22 clock tree                          -4.0           +6.0             not run
+top-25     top    8   489.51 x 239.22 global route                        +0.1                   0        not run
+top-25     top    8   489.51 x 239.22 routed                              -21.7  -28             0        0
+top-25     top    8   489.51 x 239.22 ECO, stopped                        +5.9           +4.1             2
+top-25f    top    F   489.51 x 239.22 clock tree                          -7.4           +6.0             not run
+top-25f    top    F   489.51 x 239.22 global route                        +0.3                   0        not run
+top-25f    top    F   489.51 x 239.22 routed                              -33.2  -375            0        0
+top-25f    top    F   489.51 x 239.22 ECO                                 -29.2  -105    -23.4   0        clean
+top-26f    top    F   489.51 x 239.22 ECO                                 -24.5                  0        clean
+top-26f    top    F   489.51 x 239.22 second ECO                          -1.6   -2      +18.8   0        clean
 ========== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
 
 top-1      the first placed top on the walker-4 and bank-10 abstracts, in the die that
@@ -237,6 +251,20 @@ for late port registers; its row is its whole signoff run
 folder of their own from top-23's and top-23f's placements, with the
 late-to-late partition alignment; their ECO rows are signoff's groups
 without the function groups, DRC and levels (``runs/top-24.rst``).
+
+walker-21 and walker-22 are walker-20's routed database with the ECO
+routed from a fresh global route: walker-21's ECO row is the ECO's own
+setup repair and the new global route's overflow, its routed row
+signoff's run; walker-22 keeps the global route's repair, its rows are the
+repair's estimate and the flow's own final report, with the router's one
+violation (``runs/walker-21.rst``, ``runs/walker-22.rst``). top-25 and
+top-25f are make builds from synthesis on walker-20's routed views; their
+tree, global route and routed rows are the flow's own reports, top-25's
+ECO row its own timing when the route stopped on two violations, top-25f's
+ECO row signoff's groups without function and levels (``runs/top-25.rst``).
+top-26f's rows are its two ECO passes on walker-22's views: the first
+pass's row is the flow's extraction after its route, the second's its
+signoff run, whose worst setup is an output path (``runs/top-26.rst``).
 
 bank-19 and bank-19f are bank-18's and bank-18f's routed databases with
 the timing ECO run again with its clock passes (``runs/bank-19.rst``); their

@@ -228,13 +228,18 @@ check_placement -verbose
 # route had gone from 45,947 violations to none in 20 rounds. The session
 # writes the repaired placement without wires as the ECO folder's tree
 # stage, and the make recipe runs the route and final stages from it.
-if {[env_var_equals ECO_FRESH_ROUTE 1]} {
+# Every signal net with wires loses them; the count comes back.
+proc destroy_signal_wires {block} {
   set destroyed 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
+  return $destroyed
+}
+if {[env_var_equals ECO_FRESH_ROUTE 1]} {
+  set destroyed [destroy_signal_wires $block]
   set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -349,12 +354,7 @@ log_cmd global_route -end_incremental
 # violations after eight rounds of up to ten minutes. The wires go after the
 # incremental global route, so that it routes only the changed nets again.
 if {[env_var_equals ECO_REROUTE_ALL 1]} {
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
+  set destroyed [destroy_signal_wires $block]
   utl::info FLW 1022 "ECO_REROUTE_ALL: $destroyed more nets lose their wires and are routed again on their guides."
 }
 

@@ -46,54 +46,56 @@ derived from the partitions is 489.51 x 239.22 um (2.05:1, 117,100 um2;
   49.3 ps on one staging register behind three delay buffers ahead of its
   gate), clock-pin slew 55.5 ps, IR 0.59% on the worse rail, DRC, LVS and
   routing clean, 29,093 cells.
-- Walker (walker-20, routed; its ECO did not finish in the session): the
-  via stacks below M5 now leave the descriptor SRAMs' read pins a 5 um
-  zone, and the route is clean after 20 rounds (walker-17 to walker-19 kept
-  shorts there); its LVS has no shorts. Long wires get repeaters at
-  placement, and the SRAMs take their clock through one buffer a macro tier
-  from the register tree's root (357 to 375 ps against a mean of 350 ps at
-  the tree stage). After its global route's repair it read -25.7 ps, but
-  signoff on the routed database reads setup -104.8 ps at SS on 309
-  endpoints (TNS -7.61 ns; walker-19 -79.8 ps), worst from `pick_onehot`
-  into port 0's descriptor SRAM address through a placement repeater that
-  drives 32 fF of routed wire, hold -4.2 ps at FF, 141 slew pins
-  (0.471 ns), and a new IR miss: 1.49% on VSS at the north tier's clock
-  buffer, which legalization put in the core's top row beside port 1's
-  SRAM clock buffer (VDD 0.48%). Its ECO reached -19.1 ps on its own
-  timing with 1,795 cells changed and 4,066 nets to reroute; the
-  incremental route read 89,786
-  violations at 90% of its first round, stopped on a pin without an access
-  point, and its retry was stopped at the end of the session
-  (`runs/walker-20.rst`).
-- Tops (top-24, top-24f): run stage by stage in a folder of their own from
-  top-23's and top-23f's placements, on bank-19's (bank-20f's) ECO views
-  and walker-19's routed views, with the partitions' clocks aligned late to
-  late. The tree stage reads -3.3 and -15.5 ps (top-23: -37.0 and -43.3).
-  Signoff's groups other than function, DRC and levels: setup -40.3 ps at
-  SS on 2 endpoints (an input into the key slice behind two input hold
-  cells) and -41.6 ps on 7 (a path inside the top's configuration block),
-  hold +1.7 ps and -14.1 ps at FF (one scan input, as in top-23f), port
-  skew and clocks pass in both, 5 and 17 slew pins on `scan_out` ports,
-  LVS pass, IR 1.50% of 2.0% (summed with the partitions 2.20% and 2.27%,
-  and 2.01% and 2.08%, of 3%, IR SUM PASS). Their DRC groups, run on
-  their own, read 23 and 16 V6 cut spacing markers in the channels beside
-  the walker; at the one site read, two of the router's M6-to-M7 vias
-  stand 40 nm apart against the deck's 45 (`runs/top-24.rst`). A make build of the tops waits for the
-  walker's ECO.
-- Flat timing of top-24 with its partitions reads setup -64.1 ps at SS
-  (inside walker-19), hold +1.6 ps at SS and -12.6 ps at FF (key inputs
-  into the key slice); top-24f hold +15.7 ps at SS and -14.1 ps at FF. The
-  registers' mean late arrival at SS now lies within 65 ps across the
-  levels (top-24f: 39 ps; top-23: 108 ps). Flat timing now sets the func
-  SDC's scan input exception through the partitions' scan inputs, which
-  had not held on the hierarchical pins and gave top-23's -105.4 ps.
+- Walker (walker-21 and walker-22: walker-20's routed database and its
+  timing ECO, by make). The ECO now routes every net again from a fresh
+  global route through the flow's own route stages, since walker-20's
+  incremental ECO route of 4,066 nets had stopped at 89,786 violations; and
+  it moves the SRAM clock buffers 5 um off the core's edge rows. walker-21
+  (the global route's repair left out) routed clean in 43 min, and its
+  signoff run clears the IR miss (VDD 0.48%, VSS 0.52%, against walker-20's
+  1.49% at the north tier's buffer in the top row), takes port skew from 21
+  registers to 3 (68.5 ps) and clock-pin slew from 48 pins to 13 (120.9
+  ps), but reads setup -196.7 ps at SS, hold -17.1 ps at FF and 75 slew
+  pins: the fresh global route sent nets on detours (one net of eight loads
+  486 um of guides against 150 um, 36 fF against 19 fF) and nothing
+  repaired them before the detailed route (`runs/walker-21.rst`).
+  walker-22 keeps the global route's repair: the flow's own final report
+  reads -76.3 ps (TNS -2.67 ns), one router violation left, not signed off
+  (`runs/walker-22.rst`). Its second ECO pass (walker-23, on signoff's
+  extraction of walker-22, setup repaired by sizing alone to +5.1 ps on its
+  own timing, 1,756 nets to reroute among the kept wires) stopped twice on
+  a pin without an access point and was then run out of memory once; it
+  did not route in the session.
+- Tops (top-25, top-25f, then top-26, top-26f: by make, from synthesis, on
+  bank-19's and bank-20f's ECO views and walker-20's routed views; their
+  ECO passes on walker-22's views). Output port buffers now stand at their
+  ports, which cleared the scan-output slew misses (top-24f: 17 pins; top-25f
+  and top-26f: none over at a port); the top reads a run-time copy of the
+  technology LEF whose V6 cuts keep the DRC deck's 45 nm, which cleared the
+  V6 markers (top-25f's DRC: none on the 236 sampled windows, against 16 in
+  top-24f); and a second ECO pass repairs on the extraction of the first,
+  setup by sizing alone. top-26f's signoff run: setup and hold met at every
+  corner in both modes, data slew, clocks, IR, LVS, routing, power and bench
+  pass; it fails on output setup (-1.6 ps on 2 outputs, `res_tag[21]`), on
+  the walker's LEF (the layout was floorplanned with walker-20's abstract,
+  whose obstructions end 36 nm higher than walker-22's), and on the levels
+  check (the walker fails). Flat timing of top-26f with bank-20f and
+  walker-22 reads setup -68.2 ps at SS (inside walker-22) and hold -21.1 ps
+  at FF (`key_data[83]` into the key slice); the levels' mean arrivals lie
+  within 62 ps at SS. top-26's first ECO pass stood on one router violation;
+  the pass now stops its route after 12 rounds and retries with the
+  violating nets and their cells' nets routed again (`runs/top-25.rst`,
+  `runs/top-26.rst`).
 
 Each row of the table below names the run that gave its figures, recorded
 in [runs/runs.rst](runs/runs.rst). The runs named above ran on these
 commits: bank-19 on 5daaeb1 (repeated on 5bb11de), bank-20f's ECO on 2dbc30e and its recorded
-signoff run on 06cfc61, walker-20 to its route on 99218fb and a965f27 and
-its ECO and signoff run on 33f78e4, top-24 and top-24f on 99218fb (flat
-timing with a965f27's script), top-24's DRC on 99218fb.
+signoff run on 06cfc61, walker-20 to its route on 99218fb and a965f27,
+walker-21 on ccf4f6d (its signoff run on 6642f35's configuration),
+walker-22 on bfc9b53, top-25 and top-25f on a95b634 (top-25f's signoff
+groups and its first trial of the second pass on ea70cac), top-26f's two
+ECO passes on 6642f35, its signoff run and flat timing on 6642f35's
+configuration, and top-26's ECO passes on b825657.
 
 ### Release run
 
@@ -173,7 +175,8 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | `make bank-final`, `make walker-final`, `make top-final` | each level through the clock tree, routing and GDS (the top reads the partitions' abstracts) |
 | `make top-abstracts` | LEF and one Liberty view a corner of each routed partition (`ABSTRACT_STAGE=place` or `cts` for earlier databases, `synth` for the synthesized netlists; `ABSTRACT_STAGE_cls_bank` or `ABSTRACT_STAGE_cls_walker` gives one partition its own stage) |
 | `make signoff` | every level of the base and then the final revision to GDS and through its ECO, then signoff at each level with that revision's configurations and the project's own checks on the routed layouts (`scripts/signoff_step.sh`, `scripts/signoff_summary.sh`); not yet run end to end in this form |
-| `make bank-eco`, `make walker-eco` | a level's timing ECO on its routed database, with parasitics from signoff's own extraction of it (`flow/scripts/eco_timing.tcl`): delay buffers out ahead of the ungated tree, clock nets split for clock-pin slew, early port registers delayed and late ones moved, slew repair 10% under the limit, setup and hold repair, and the router's leftover nets routed again; bank-19's and bank-19f's routed clean, walker-19's did not |
+| `make bank-eco`, `make walker-eco` | a level's timing ECO on its routed database, with parasitics from signoff's own extraction of it (`flow/scripts/eco_timing.tcl`): delay buffers out ahead of the ungated tree, clock nets split for clock-pin slew, early port registers delayed and late ones moved, slew repair 10% under the limit, setup and hold repair, and the router's leftover nets routed again; the walker's routes every net again from a fresh global route through the flow's route stages (`ECO_FRESH_ROUTE`) and moves the SRAM clock buffers off the core's edge rows; bank-19's and bank-19f's routed clean, walker-22's left one violation |
+| `make walker-eco2`, `make top-eco2` | the second ECO pass, on signoff's extraction of the first pass's database: setup repaired by sizing alone, and only the changed nets routed again; the walker's and the top's final views come from it |
 | `make handoff` | GDS, LEF, Liberty at SS and FF (one session a corner), netlist, SPEF and SDC of both modes of every level, from its final database (the ECO's where there is one), under `build/handoff/LEVEL/` with a MANIFEST (`HANDOFF_LEVELS`, `HANDOFF_DIR`); builds no level, and has been run on the banks only (bank-19 and, with `REVISION=final`, bank-20f, both signed off) |
 | `make partition-feeds` | the partitions' signoff feed points from the top's grid |
 | `make xcheck` | the four-state reset run and its planted fault |
@@ -199,32 +202,23 @@ The project needs these installed tools:
 
 ## Open items
 
-- Walker (walker-20): routed clean, but its timing, slew and clocks are
-  open before an ECO: setup -104.8 ps at SS on 309 endpoints, worst from
-  `pick_onehot` into port 0's descriptor SRAM address through a placement
-  repeater (BUFx2) that drives 32 fF of routed wire (the global route's
-  estimate read the path at -25.7 ps); 141 slew pins, the worst at such
-  repeaters' loads; 48 clock pins over 60 ps at TT (the configuration
-  word registers, 152.5 ps); 21 port registers up to 76.2 ps off; VSS drop
-  1.49% at the north tier's SRAM clock buffer, in the core's top row. Its ECO
-  repaired setup to -19.1 ps on its own timing, with 1,795 cells changed,
-  but the incremental route of 4,066 nets read 89,786 violations at 90% of
-  its first round and stopped on a pin without an access point; its retry
-  was stopped at the end of the session. The walker's own route, from a
-  fresh global route, went from 45,947 to 0 in 20 rounds, so the next ECO
-  should route from a fresh global route rather than among the kept wires.
-  The placed density picture (`doc/cls_walker_layout.png`) shows the
-  logic packed in the middle and the side strips nearly empty
-  (`runs/walker-20.rst`).
-- Tops (top-24, top-24f, not make builds): setup -40.3 ps (the input
-  `key_data[1]` into the key slice behind two input hold cells: that
-  register is clocked 112 ps before the input budget's reference) and
-  -41.6 ps (`u_config.state` into `u_config.op_err`); hold -14.1 ps at FF
-  on one scan input of the final top; 5 and 17 slew pins on `scan_out`
-  ports, still over the limit after the ECO's slew repair (275 buffers in
-  270 nets in top-24), for a reason not yet traced; top-24's and top-24f's DRC read 23 and 16 V6 cut spacing markers in the channels beside the walker (at the one site read, the router's M6-to-M7 vias 40 nm apart where the deck wants 45). Both tops are built on walker-19's
-  routed views and are built again by make on the walker's ECO views
-  (`runs/top-24.rst`).
+- Walker: not signed off. walker-22 (the ECO from a fresh global route,
+  with the global route's repair) reads -76.3 ps at SS in the flow's own
+  final report, through nets that the detailed route made longer than the
+  global route's estimate (a BUFx5 on 49 fF, a NAND2x2 on 31 fF into a
+  clock gate's enable), and keeps one router violation. walker-21's signoff
+  run, the last on the walker, adds hold -17.1 ps at FF, 75 slew pins,
+  13 clock pins over 60 ps at TT and 3 port registers up to 68.5 ps late.
+  The second ECO pass (incremental, setup by sizing alone) stopped on pins
+  without an access point (DRT-1231) in both of its attempts; the walker's
+  incremental routes have stopped so since walker-20, while its routes from
+  a fresh global route converge (`runs/walker-21.rst`, `runs/walker-22.rst`).
+- Tops: top-26f fails on output setup (-1.6 ps), on its walker LEF (the top
+  is floorplanned again once the walker's final abstract exists, since every
+  walker ECO moves the LEF's obstruction edge), and on levels; flat timing
+  reads setup -68.2 ps at SS inside walker-22 and hold -21.1 ps at FF on
+  the key inputs into the key slice. The base top (top-26) was in its ECO
+  passes at the end of the session (`runs/top-26.rst`).
 - The ECOs of bank-19, top-23 and top-23f each stopped on a pin without
   an access point (DRT-1231) in a dense patch of cells; rerouting the nets
   of the cells within 2 um of that pin got each through on its next
