@@ -159,7 +159,7 @@ top-25f    top    F   489.51 x 239.22 global route                        +0.3  
 top-25f    top    F   489.51 x 239.22 routed                              -33.2  -375            0        0
 top-25f    top    F   489.51 x 239.22 ECO                                 -29.2  -105    -23.4   0        clean
 top-26f    top    F   489.51 x 239.22 ECO                                 -24.5                  0        clean
-top-26f    top    F   489.51 x 239.22 second ECO                          -1.6   -2      +18.8   0        clean
+top-26f    top    F   489.51 x 239.22 second ECO    18,041 2,642          -1.6   -2      +0.5    0        clean
 ========== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
 
 top-1      the first placed top on the walker-4 and bank-10 abstracts, in the die that

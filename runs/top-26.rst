@@ -36,21 +36,33 @@ Signoff of top-26f
 ------------------
 
 ``signoff run signoff/cls_top_final.toml -j 4`` (every group) on 6642f35's
-configuration:
+configuration, SIGNOFF FAIL with 24 groups passed. It read the pending list
+as it stood before this record, whose rows for top-24f's setup, hold, slew
+and V6 markers no longer failed, and failed those groups on them too (the
+rows are now removed):
 
 =============================== ======================================
 Item                            top-26f
 =============================== ======================================
-Setup                           +11.3 ps at SS, +197.2 at TT, +272.4
+Setup                           +2.5 ps at SS, +188.2 at TT, +251.6
                                 at FF (func); shift +6,675 ps at SS
-Hold                            +49.9 ps at SS, +31.1 at TT, +18.8 at
-                                FF (func and shift)
+Hold                            +19.6 ps at SS, +9.8 at TT, +0.5 at FF
+                                (``key_data[83]`` into the key slice;
+                                func and shift)
 Output setup at SS              -1.6 ps on 2 of 211 outputs,
                                 ``u_result_slice.out_data[38]`` into
                                 ``res_tag[21]``
 Electrical (slew, capacitance)  pass
-Clocks, IR, LVS, routing        pass
-Power, bench                    pass
+Clocks                          pass: port skew 27.4 ps, clock-pin
+                                slew 42.3 ps at TT
+IR                              1.40% on VDD, 1.50% on VSS (of 2.0%)
+DRC (236 of 1,176 windows)      no marker; the group fails only on the
+                                pending row of top-24f's V6 markers,
+                                which the run read and which is now
+                                removed
+LVS, routing, equivalence, rtl  pass
+Power, bench, coverage,         pass (bench 688 Mkeys/s)
+mutants, gate-level simulation
 Macros                          fail: the walker's LEF in the layout
                                 (walker-20's abstract, obstructions to
                                 174.353 um) against walker-22's
@@ -88,8 +100,32 @@ top-26
 ------
 
 ``make top-eco2`` at commit b825657 on top-25's routed database, with
-walker-22's views. The first pass's route first stood at one violation
-from its fourth round on, of the 64 rounds that the script allowed; the
-top's ECO routes now stop after 12 rounds, and a pass that ends with
-violations retries with those nets and every net of their cells routed
-again (FLW 1067).
+walker-22's views. A first try (at 6642f35) stood at one router violation
+from its fourth round on, of the 64 rounds that the script allowed, and
+was stopped; the top's ECO routes now stop after 12 rounds, and a pass that
+ends with violations retries with those nets and every net of their cells
+routed again (FLW 1067).
+
+=============================== ======================================
+Attempt                         First pass at b825657
+=============================== ======================================
+1                               1,355 nets rerouted; one M4 spacing
+                                violation, ``net5022`` against
+                                ``u_bank1``'s obstruction
+2                               1,489 nets; one, ``u_return1.
+                                bank_rsp_data[61]`` against
+                                ``u_bank1``
+3                               2,026 nets (902 of them around the
+                                cells of the earlier attempts' nets);
+                                the same violation
+=============================== ======================================
+
+Every violation lies on M4 between x = 323.123 and 323.190 um, the last
+67 nm before bank 1's west edge (323.19 um). The cause was not traced on
+the layout. The bank's abstract marks M4 as obstructed up to its edge
+outside its pins, so a wire that reaches a pin there may stand closer to
+the obstruction beside the pin than the spacing allows; that is a guess
+to check first. top-25's ECO had ended on two violations of the same kind
+at the same edge (y = 163.4 and 171.3 um); top-25f's and top-26f's routes,
+on the final bank's abstract, ended clean. The base top has no ECO database from this
+session; its last signoff figures stay top-24's.

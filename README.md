@@ -74,18 +74,25 @@ derived from the partitions is 489.51 x 239.22 um (2.05:1, 117,100 um2;
   technology LEF whose V6 cuts keep the DRC deck's 45 nm, which cleared the
   V6 markers (top-25f's DRC: none on the 236 sampled windows, against 16 in
   top-24f); and a second ECO pass repairs on the extraction of the first,
-  setup by sizing alone. top-26f's signoff run: setup and hold met at every
-  corner in both modes, data slew, clocks, IR, LVS, routing, power and bench
-  pass; it fails on output setup (-1.6 ps on 2 outputs, `res_tag[21]`), on
+  setup by sizing alone. top-26f's signoff run (every group): setup +2.5 ps
+  at SS and hold +0.5 ps at FF, met at every corner in both modes; data
+  slew, clocks (port skew 27.4 ps, clock-pin slew 42.3 ps), IR (1.40% and
+  1.50% of 2.0%), LVS, routing, power, bench, coverage, mutants and
+  gate-level simulation pass, and DRC finds no marker on its sampled
+  windows. The run ends SIGNOFF FAIL: its DRC, slack and electrical groups
+  also failed on top-24f's pending rows, which no longer matched a miss
+  and are now removed; it fails on output setup (-1.6 ps on 2 outputs,
+  `res_tag[21]`), on
   the walker's LEF (the layout was floorplanned with walker-20's abstract,
   whose obstructions end 36 nm higher than walker-22's), and on the levels
   check (the walker fails). Flat timing of top-26f with bank-20f and
   walker-22 reads setup -68.2 ps at SS (inside walker-22) and hold -21.1 ps
   at FF (`key_data[83]` into the key slice); the levels' mean arrivals lie
-  within 62 ps at SS. top-26's first ECO pass stood on one router violation;
-  the pass now stops its route after 12 rounds and retries with the
-  violating nets and their cells' nets routed again (`runs/top-25.rst`,
-  `runs/top-26.rst`).
+  within 62 ps at SS. The base top's ECO (top-26) ended each of its three
+  attempts on one M4 spacing violation against bank 1's obstruction in the
+  last 67 nm before its west edge, where top-25's had ended too; it has no
+  ECO database from the session, and its last signoff figures stay
+  top-24's (`runs/top-25.rst`, `runs/top-26.rst`).
 
 Each row of the table below names the run that gave its figures, recorded
 in [runs/runs.rst](runs/runs.rst). The runs named above ran on these
@@ -217,8 +224,9 @@ The project needs these installed tools:
   is floorplanned again once the walker's final abstract exists, since every
   walker ECO moves the LEF's obstruction edge), and on levels; flat timing
   reads setup -68.2 ps at SS inside walker-22 and hold -21.1 ps at FF on
-  the key inputs into the key slice. The base top (top-26) was in its ECO
-  passes at the end of the session (`runs/top-26.rst`).
+  the key inputs into the key slice. The base top's ECO (top-26) stops on
+  one M4 spacing violation at bank 1's west edge in every attempt, a cause
+  not yet traced (`runs/top-26.rst`).
 - The ECOs of bank-19, top-23 and top-23f each stopped on a pin without
   an access point (DRT-1231) in a dense patch of cells; rerouting the nets
   of the cells within 2 um of that pin got each through on its next
