@@ -64,13 +64,14 @@ derived from the partitions is 489.51 x 239.22 um (2.05:1, 117,100 um2;
   (`runs/walker-22.rst`). Its second ECO pass (walker-23, on signoff's
   extraction of walker-22, setup repaired by sizing alone to +5.1 ps on its
   own timing, 1,756 nets to reroute among the kept wires) stopped twice on
-  a pin without an access point and was then run out of memory once; it
-  did not route in the session.
+  a pin without an access point, and one run of it was killed by the
+  machine's memory limit; it did not route in the session.
 - Tops (top-25, top-25f, then top-26, top-26f: by make, from synthesis, on
   bank-19's and bank-20f's ECO views and walker-20's routed views; their
   ECO passes on walker-22's views). Output port buffers now stand at their
-  ports, which cleared the scan-output slew misses (top-24f: 17 pins; top-25f
-  and top-26f: none over at a port); the top reads a run-time copy of the
+  ports, which cleared the scan-output slew misses (top-24f: 17 scan outputs
+  over 0.32 ns; top-25f: 2 inner pins at 0.323 ns and no port; top-26f:
+  none); the top reads a run-time copy of the
   technology LEF whose V6 cuts keep the DRC deck's 45 nm, which cleared the
   V6 markers (top-25f's DRC: none on the 236 sampled windows, against 16 in
   top-24f); and a second ECO pass repairs on the extraction of the first,
