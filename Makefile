@@ -396,7 +396,7 @@ eco_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # The level's final views point at a pass's results (level, the pass's
 # folder as seen from the level's folder), and a pass's ECO script runs up
-# to four times while its router leaves a retry mark (ORFS command, the
+# to six times while its router leaves a retry mark (ORFS command, the
 # pass's objects folder).
 define link_final_views
 ln -sfn $(2)/results/asap7/$(1)/base/6_final.odb $(BUILD)/$(1)/final.odb
@@ -404,7 +404,7 @@ ln -sfn $(2)/results/asap7/$(1)/base/6_final.odb $(BUILD)/$(1)/final.odb
 	ln -sfn $(2)/results/asap7/$(1)/base/6_final.spef $(BUILD)/$(1)/final.spef
 endef
 define eco_attempts
-for attempt in 1 2 3 4; do \
+for attempt in 1 2 3 4 5 6; do \
 	  rm -f $(2)/eco_retry; \
 	  if $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco; then break; fi; \
 	  test -f $(2)/eco_retry; \
@@ -432,7 +432,7 @@ $$($(1)_eco_home)/eco.key: $$(BUILD)/$(2)/final.key FORCE
 # 6_1_fill.odb only once placement and routing are clean. An attempt whose
 # router stops on a pin without an access point leaves a retry mark, and
 # the next attempt routes that pin's net again too, with every net of the
-# cells within 2 um of the pin's cell; four attempts at most.
+# cells within 2 um of the pin's cell; six attempts at most.
 $$($(1)_eco_home)/eco.done: $$($(1)_eco_home)/eco.key $$(BUILD)/$(2)/final.done
 	$$(call link_final_views,$(2),.)
 	signoff run signoff/$(2)$$(revision_suffix).toml --only parasitics -j $$($(1)_CORES) --out $$(BUILD)/so_$(1)_routed
@@ -458,9 +458,14 @@ $(eval $(call eco,walker,cls_walker))
 # violations on the new route's paths). Its database and GDS then become
 # the walker's final views. A second pass repairs setup by sizing alone
 # (ECO_SETUP_SIZING_ONLY), so that no net goes without its extraction.
-walker_eco2_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
+# The walker's second pass keeps 10 ps of setup margin for the changed
+# nets' new wires, and routes again the nets of every cell within 2 um of a
+# changed one (ECO_REROUTE_NEAR): walker-23's route stopped twice on pins
+# without an access point, on registers that it had not touched.
+walker_eco2_settings = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
                        ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1 ECO_PORT_LATE=30 ECO_PORT_LATE_BYPASS=1 \
-                       ECO_CLOCK_SLEW_LIMIT=62 ECO_SLEW_MARGIN=10 ECO_ROUTE_ROUNDS=30 ECO_SETUP_SIZING_ONLY=1
+                       ECO_CLOCK_SLEW_LIMIT=62 ECO_SLEW_MARGIN=10 ECO_ROUTE_ROUNDS=30 ECO_SETUP_SIZING_ONLY=1 \
+                       ECO_REROUTE_NEAR=2
 
 define eco2
 $(1)_eco2_home    = $$(BUILD)/$(2)_eco2

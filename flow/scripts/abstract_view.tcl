@@ -33,6 +33,48 @@ if {$view eq "lef"} {
     place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
   }
   write_abstract_lef -bloat_occupied_layers $output
+  # Each obstruction covers the whole outline of its layer. The writer takes
+  # the extent of the shapes there, which moves with each route: the base
+  # bank's obstructions began 1.08 um inside its west edge, where its pins
+  # stand, and the walker's top edge lay at 174.353 um in walker-20 and at
+  # 174.317 um in walker-22, inside an outline 174.69 um high, so a top laid
+  # out on one route's LEF no longer matched the next route's.
+  set channel [open $output]
+  set lines [split [read $channel] \n]
+  close $channel
+  set size {}
+  set edited {}
+  set in_obs 0
+  set covered 0
+  foreach line $lines {
+    set word [lindex [string trim $line] 0]
+    if {$word eq "SIZE"} {
+      if {![regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $line -> width height]} {
+        utl::error FLW 1070 "Unparsed SIZE line in $output: $line"
+      }
+      set size [list $width $height]
+    } elseif {$word eq "OBS"} {
+      set in_obs 1
+    } elseif {$in_obs && $word eq "END"} {
+      set in_obs 0
+    } elseif {$in_obs && $word eq "RECT"} {
+      if {$size eq "" || ![regexp {^(\s*)RECT\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s*;\s*$} $line -> indent]} {
+        utl::error FLW 1071 "Unparsed obstruction in $output: $line"
+      }
+      set line "${indent}RECT  0 0 [lindex $size 0] [lindex $size 1] ;"
+      incr covered
+    } elseif {$in_obs && $word ne "LAYER"} {
+      utl::error FLW 1072 "Unexpected line in the obstructions of $output: $line"
+    }
+    lappend edited $line
+  }
+  if {$covered == 0} {
+    utl::error FLW 1073 "No obstruction found in $output."
+  }
+  set channel [open $output w]
+  puts -nonewline $channel [join $edited \n]
+  close $channel
+  utl::info FLW 1074 "$covered obstructions of $output cover the outline [lindex $size 0] by [lindex $size 1] um."
   exit
 }
 

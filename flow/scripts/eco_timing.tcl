@@ -328,6 +328,60 @@ if {[file exists $access_cells_file]} {
   close $channel
   utl::info FLW 1048 "[dict size $marked] nets routed again, with those of the $near_cells cells around pins that had no access point."
 }
+# A level that sets ECO_REROUTE_NEAR (um) routes again every net of every
+# cell within that reach of an added or changed cell. The router chooses
+# its access points for a run of abutting cells together, so a cell that
+# the ECO left in place can get other access points beside a changed one,
+# and its kept wires then end where the router finds no access point:
+# walker-23's incremental route stopped so on a scan enable pin, then on a
+# data pin, of registers that it had not touched (DRT-1231).
+if {[info exists ::env(ECO_REROUTE_NEAR)] && $::env(ECO_REROUTE_NEAR) ne ""} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($::env(ECO_REROUTE_NEAR) * $dbu)}]
+  set bin [expr {10 * $dbu}]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+  }
+  set near_marked 0
+  set near_cells [dict create]
+  foreach name [dict keys $changed_cells] {
+    set cell [$block findInst $name]
+    if {$cell eq "NULL"} continue
+    set box [$cell getBBox]
+    set x0 [expr {([$box xMin] - $reach) / $bin - 1}]
+    set x1 [expr {([$box xMax] + $reach) / $bin}]
+    set y0 [expr {([$box yMin] - $reach) / $bin - 1}]
+    set y1 [expr {([$box yMax] + $reach) / $bin}]
+    for {set bx $x0} {$bx <= $x1} {incr bx} {
+      for {set by $y0} {$by <= $y1} {incr by} {
+        if {![dict exists $bins "$bx,$by"]} continue
+        foreach other [dict get $bins "$bx,$by"] {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
+              || [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
+          dict set near_cells [$other getName] 1
+        }
+      }
+    }
+  }
+  foreach name [dict keys $near_cells] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {![dict exists $marked [$net getName]]} {
+        dict set marked [$net getName] 1
+        incr near_marked
+      }
+    }
+  }
+  if {[dict size $changed_cells] > 0 && [dict size $near_cells] == 0} {
+    utl::error FLW 1068 "ECO_REROUTE_NEAR found no cell near the [dict size $changed_cells] changed cells."
+  }
+  utl::info FLW 1069 "ECO_REROUTE_NEAR: $near_marked more nets routed again, those of the [dict size $near_cells] cells within $::env(ECO_REROUTE_NEAR) um of a changed cell."
+}
 set rerouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
