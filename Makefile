@@ -459,9 +459,10 @@ $(eval $(call eco,walker,cls_walker))
 # the walker's final views. A second pass repairs setup by sizing alone
 # (ECO_SETUP_SIZING_ONLY), so that no net goes without its extraction.
 # The walker's second pass keeps 10 ps of setup margin for the changed
-# nets' new wires, and routes again the nets of every cell within 2 um of a
-# changed one (ECO_REROUTE_NEAR): walker-23's route stopped twice on pins
-# without an access point, on registers that it had not touched.
+# nets' new wires, and routes again on their guides the nets of every cell
+# in a changed cell's row within 2 um of it (ECO_REROUTE_NEAR): walker-23's
+# route stopped twice on pins without an access point, on registers that it
+# had not touched.
 walker_eco2_settings = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
                        ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1 ECO_PORT_LATE=30 ECO_PORT_LATE_BYPASS=1 \
                        ECO_CLOCK_SLEW_LIMIT=62 ECO_SLEW_MARGIN=10 ECO_ROUTE_ROUNDS=30 ECO_SETUP_SIZING_ONLY=1 \

@@ -329,12 +329,16 @@ if {[file exists $access_cells_file]} {
   utl::info FLW 1048 "[dict size $marked] nets routed again, with those of the $near_cells cells around pins that had no access point."
 }
 # A level that sets ECO_REROUTE_NEAR (um) routes again every net of every
-# cell within that reach of an added or changed cell. The router chooses
-# its access points for a run of abutting cells together, so a cell that
-# the ECO left in place can get other access points beside a changed one,
-# and its kept wires then end where the router finds no access point:
-# walker-23's incremental route stopped so on a scan enable pin, then on a
-# data pin, of registers that it had not touched (DRT-1231).
+# cell in the row of an added or changed cell and within that reach of it.
+# The router chooses its access points for a run of abutting cells in a
+# row together, so a cell that the ECO left in place can get other access
+# points beside a changed one, and its kept wires then end where the router
+# finds no access point: walker-23's incremental route stopped so on a scan
+# enable pin, then on a data pin, of registers that it had not touched
+# (DRT-1231). These nets keep their guides: their wires go after the
+# incremental global route, which would otherwise route them all again
+# (walker-24's first start, with the rows above and below counted too,
+# marked 35,976 nets and was still in the global route after 25 minutes).
 if {[info exists ::env(ECO_REROUTE_NEAR)] && $::env(ECO_REROUTE_NEAR) ne ""} {
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {round($::env(ECO_REROUTE_NEAR) * $dbu)}]
@@ -347,6 +351,7 @@ if {[info exists ::env(ECO_REROUTE_NEAR)] && $::env(ECO_REROUTE_NEAR) ne ""} {
   }
   set near_marked 0
   set near_cells [dict create]
+  set near_nets [dict create]
   foreach name [dict keys $changed_cells] {
     set cell [$block findInst $name]
     if {$cell eq "NULL"} continue
@@ -361,26 +366,27 @@ if {[info exists ::env(ECO_REROUTE_NEAR)] && $::env(ECO_REROUTE_NEAR) ne ""} {
         foreach other [dict get $bins "$bx,$by"] {
           set other_box [$other getBBox]
           if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
-              || [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
+              || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
           dict set near_cells [$other getName] 1
         }
       }
     }
   }
   foreach name [dict keys $near_cells] {
+    if {[dict exists $changed_cells $name]} continue
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
-      if {![dict exists $marked [$net getName]]} {
-        dict set marked [$net getName] 1
+      if {![dict exists $marked [$net getName]] && ![dict exists $near_nets [$net getName]]} {
+        dict set near_nets [$net getName] 1
         incr near_marked
       }
     }
   }
-  if {[dict size $changed_cells] > 0 && [dict size $near_cells] == 0} {
-    utl::error FLW 1068 "ECO_REROUTE_NEAR found no cell near the [dict size $changed_cells] changed cells."
+  if {[dict size $changed_cells] > 0 && $near_marked == 0} {
+    utl::error FLW 1068 "ECO_REROUTE_NEAR found no net of a cell near the [dict size $changed_cells] changed cells."
   }
-  utl::info FLW 1069 "ECO_REROUTE_NEAR: $near_marked more nets routed again, those of the [dict size $near_cells] cells within $::env(ECO_REROUTE_NEAR) um of a changed cell."
+  utl::info FLW 1069 "ECO_REROUTE_NEAR: $near_marked more nets to route again on their guides, those of the [dict size $near_cells] cells in a changed cell's row within $::env(ECO_REROUTE_NEAR) um of it."
 }
 set rerouted {}
 foreach net [$block getNets] {
@@ -402,6 +408,17 @@ foreach net [$block getNets] {
 }
 utl::info FLW 982 "[dict size $changed_cells] cells added or changed, [expr {[llength [$block getInsts]] - $cells_before}] cells added, [llength $rerouted] nets to route again."
 log_cmd global_route -end_incremental
+if {[info exists near_nets]} {
+  set destroyed 0
+  foreach name [dict keys $near_nets] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 1075 "ECO_REROUTE_NEAR: $destroyed nets near changed cells lose their wires and are routed again on their guides."
+}
 # A level that sets ECO_REROUTE_ALL = 1 routes every net again on the
 # global route's guides, which only the changed nets get anew: walker-18's
 # ECO rerouted 2,406 nets among the kept wires and its router stood at 1,000
