@@ -360,7 +360,7 @@ walker_eco_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_DELAY_CELL=HB1xp6
                       ECO_UNGATED_BALANCE=1 ECO_CLOCK_SLEW_LIMIT=62 ECO_PORT_LATE=30 ECO_SLEW_MARGIN=10 \
                       ECO_FRESH_ROUTE=1 ECO_CLOCK_EDGE_KEEPOUT=5
 top_eco_settings    = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
-                      ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1 ECO_SLEW_MARGIN=10 ECO_PARTITION_ALIGN=1 \
+                      ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1 ECO_PORT_LATE=30 ECO_SLEW_MARGIN=10 ECO_PARTITION_ALIGN=1 \
                       ECO_HOLD_TRIM=1 ECO_ROUTE_ROUNDS=12
 
 # An ECO that routes its nets again among the kept wires writes 6_1_fill.odb
@@ -371,16 +371,17 @@ top_eco_settings    = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp6
 # took other paths, one net of eight loads came out at 36 fF against 19
 # fF in walker-20, and the routed walker read -196.7 ps at SS in the
 # flow's own final report.
+# (level, pass: eco or eco2)
 define eco_final
-test -f $($(1)_eco_results)/6_1_fill.odb
-	cp $($(1)_eco_results)/6_1_fill.sdc $($(1)_eco_results)/6_final.sdc
-	$($(1)_eco_orfs) do-6_report do-gds
+test -f $($(1)_$(2)_results)/6_1_fill.odb
+	cp $($(1)_$(2)_results)/6_1_fill.sdc $($(1)_$(2)_results)/6_final.sdc
+	$($(1)_$(2)_orfs) do-6_report do-gds
 endef
 define eco_fresh_route
-test -f $($(1)_eco_results)/4_cts.odb
-	rm -f $($(1)_eco_results)/5_*.odb $($(1)_eco_results)/6_*.odb
-	$($(1)_eco_orfs) do-route
-	$($(1)_eco_orfs) do-finish do-gds
+test -f $($(1)_$(2)_results)/4_cts.odb
+	rm -f $($(1)_$(2)_results)/5_*.odb $($(1)_$(2)_results)/6_*.odb
+	$($(1)_$(2)_orfs) do-route
+	$($(1)_$(2)_orfs) do-finish do-gds
 endef
 
 # The flow's command for an ECO pass of a level: the level, the pass's
@@ -439,7 +440,7 @@ $$($(1)_eco_home)/eco.done: $$($(1)_eco_home)/eco.key $$(BUILD)/$(2)/final.done
 	rm -f $$($(1)_eco_results)/6_1_fill.odb $$($(1)_eco_results)/4_cts.odb $$($(1)_eco_objects)/eco_access_nets.txt \
 	  $$($(1)_eco_objects)/eco_access_cells.txt
 	$$(call eco_attempts,$$($(1)_eco_orfs),$$($(1)_eco_objects))
-	$$(if $$(filter ECO_FRESH_ROUTE=1,$$($(1)_eco_settings)),$$(call eco_fresh_route,$(1)),$$(call eco_final,$(1)))
+	$$(if $$(filter ECO_FRESH_ROUTE=1,$$($(1)_eco_settings)),$$(call eco_fresh_route,$(1),eco),$$(call eco_final,$(1),eco))
 	$$(call link_final_views,$(2),../$(2)_eco)
 	cp $$< $$@
 endef
@@ -458,15 +459,21 @@ $(eval $(call eco,walker,cls_walker))
 # violations on the new route's paths). Its database and GDS then become
 # the walker's final views. A second pass repairs setup by sizing alone
 # (ECO_SETUP_SIZING_ONLY), so that no net goes without its extraction.
-# The walker's second pass keeps 10 ps of setup margin for the changed
-# nets' new wires, and routes again on their guides the nets of every cell
-# in a changed cell's row within 2 um of it (ECO_REROUTE_NEAR): walker-23's
-# route stopped twice on pins without an access point, on registers that it
-# had not touched.
+# The walker's second pass keeps 10 ps of setup margin, and it too routes
+# every net again through the flow's own route stages from a new global
+# route, whose repair keeps 20 ps of setup margin on the global route's
+# estimate (SETUP_SLACK_MARGIN; walker-22's route read -76.3 ps where its
+# global route had read -5.2). Routed among the kept wires, the walker does
+# not converge: walker-24's pass routed 7,765 nets again on their guides
+# (ECO_REROUTE_NEAR, the nets of every cell in a changed cell's row within
+# 2 um of it, against pins without an access point) and its router went
+# from 98,892 violations to 11,452 in six rounds of about seven minutes,
+# where the flow's own route of walker-22 had stood at 2,131 after four;
+# walker-19's ECO had stalled so too.
 walker_eco2_settings = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
                        ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1 ECO_PORT_LATE=30 ECO_PORT_LATE_BYPASS=1 \
-                       ECO_CLOCK_SLEW_LIMIT=62 ECO_SLEW_MARGIN=10 ECO_ROUTE_ROUNDS=30 ECO_SETUP_SIZING_ONLY=1 \
-                       ECO_REROUTE_NEAR=2
+                       ECO_CLOCK_SLEW_LIMIT=62 ECO_SLEW_MARGIN=10 ECO_SETUP_SIZING_ONLY=1 \
+                       ECO_FRESH_ROUTE=1 SETUP_SLACK_MARGIN=20
 
 define eco2
 $(1)_eco2_home    = $$(BUILD)/$(2)_eco2
@@ -486,12 +493,10 @@ $$($(1)_eco2_home)/eco.key: $$($(1)_eco_home)/eco.key FORCE
 $$($(1)_eco2_home)/eco.done: $$($(1)_eco2_home)/eco.key $$($(1)_eco_home)/eco.done
 	$$(call link_final_views,$(2),../$(2)_eco)
 	signoff run signoff/$(2)$$(revision_suffix).toml --only parasitics -j $$($(1)_CORES) --out $$(BUILD)/so_$(1)_eco
-	rm -f $$($(1)_eco2_results)/6_1_fill.odb $$($(1)_eco2_objects)/eco_access_nets.txt \
+	rm -f $$($(1)_eco2_results)/6_1_fill.odb $$($(1)_eco2_results)/4_cts.odb $$($(1)_eco2_objects)/eco_access_nets.txt \
 	  $$($(1)_eco2_objects)/eco_access_cells.txt
 	$$(call eco_attempts,$$($(1)_eco2_orfs),$$($(1)_eco2_objects))
-	test -f $$($(1)_eco2_results)/6_1_fill.odb
-	cp $$($(1)_eco2_results)/6_1_fill.sdc $$($(1)_eco2_results)/6_final.sdc
-	$$($(1)_eco2_orfs) do-6_report do-gds
+	$$(if $$(filter ECO_FRESH_ROUTE=1,$$($(1)_eco2_settings)),$$(call eco_fresh_route,$(1),eco2),$$(call eco_final,$(1),eco2))
 	$$(call link_final_views,$(2),../$(2)_eco2)
 	cp $$< $$@
 endef
@@ -502,6 +507,9 @@ $(eval $(call eco2,walker,cls_walker))
 # violations then routes those nets and their cells' nets again: top-26's
 # first pass stood at one violation from its fourth round on, of the 64
 # that the script allows by default.
+# The top's first ECO also moves port registers more than 30 ps late at
+# SS to earlier leaf nets (port_late.tcl): top-27f's signoff read one result
+# slice register 41.7 ps after the mean at FF, against 41.65.
 # The top's first ECO moves its port registers' clocks and aligns its
 # partitions, and repairs setup and hold on clock nets that have no
 # extraction yet: the flow's own extraction after top-25f's ECO read -23.4
