@@ -64,7 +64,9 @@ Signoff groups
 ``signoff run`` of every group but function and levels (placement, size,
 structure, design, grid, parasitics, routing, slack, electrical, corners,
 constrained, clocks, exceptions, sdc, lvs, ir, drc), 3 threads, on
-3bdcf08's configuration, and then the macros group alone:
+3bdcf08's configuration, and then the macros group alone. Setup at SS
++5.8 ps in both, hold at FF +2.5 ps (top-27) and +4.2 ps (top-27f); DRC
+took about an hour of each run:
 
 =============================== ======================= =======================
 Group                           top-27                  top-27f
@@ -86,7 +88,9 @@ routing, LVS, IR, grid, sdc,    pass                    pass
 corners, constrained,
 exceptions, placement, size,
 structure, design, parasitics
-drc                             see below               see below
+drc (sampled windows)           no marker; failed only  pass, no marker
+                                on top-24's stale V6
+                                row
 =============================== ======================= =======================
 
 The stale rows are removed from the pending list, and the final top's port
