@@ -160,6 +160,13 @@ top-25f    top    F   489.51 x 239.22 routed                              -33.2 
 top-25f    top    F   489.51 x 239.22 ECO                                 -29.2  -105    -23.4   0        clean
 top-26f    top    F   489.51 x 239.22 ECO                                 -24.5                  0        clean
 top-26f    top    F   489.51 x 239.22 second ECO    18,041 2,642          -1.6   -2      +0.5    0        clean
+walker-24  walker 6   133.00 x 174.69 second ECO, stopped                 +10.0          +8.0             11,452
+top-27     top    8   489.51 x 239.22 global route                        -0.03                  0        not run
+top-27     top    8   489.51 x 239.22 routed                              -9.5   -15             0        0
+top-27     top    8   489.51 x 239.22 second ECO                          +5.8   0       +2.5    0        clean
+top-27f    top    F   489.51 x 239.22 global route                        +0.4                   0        not run
+top-27f    top    F   489.51 x 239.22 routed                              -79.8  -915            0        0
+top-27f    top    F   489.51 x 239.22 second ECO                          +5.8   0       +4.2    0        clean
 ========== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
 
 top-1      the first placed top on the walker-4 and bank-10 abstracts, in the die that
@@ -265,6 +272,13 @@ ECO row signoff's groups without function and levels (``runs/top-25.rst``).
 top-26f's rows are its two ECO passes on walker-22's views: the first
 pass's row is the flow's extraction after its route, the second's its
 signoff run, whose worst setup is an output path (``runs/top-26.rst``).
+walker-24's row is its second ECO pass on signoff's extraction of
+walker-22, routed among the kept wires: the pass's own setup and hold, and
+the router's violations when it was stopped after six rounds
+(``runs/walker-24.rst``). top-27 and top-27f are make builds from synthesis
+on whole-outline abstracts of bank-19, bank-20f and walker-22: their global
+route and routed rows are the flow's reports, their second ECO rows
+signoff's groups without function and levels (``runs/top-27.rst``).
 
 bank-19 and bank-19f are bank-18's and bank-18f's routed databases with
 the timing ECO run again with its clock passes (``runs/bank-19.rst``); their
