@@ -109,6 +109,9 @@ export MAX_ROUTING_LAYER = M6
 # minutes after the tree, so it gets 10 rather than 30.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cls_walker/grt_pre.tcl
+# Capacitance of the global route's estimate, times the factor that signoff's
+# extraction of walker-25 gave (grt_pre.tcl, ESTIMATE CORRELATION).
+export CLS_ROUTE_CAP_SCALE = 1.19
 # walker-16's detailed route was at 6 violations by round 31 and held one
 # short for the last 17 rounds, some of 15 minutes: the router stops after
 # round 30, and the ECO stage routes again the nets of what is left.
