@@ -10,6 +10,19 @@
 set view $::env(ABSTRACT_VIEW)
 set output $::env(ABSTRACT_OUTPUT)
 
+# A written view is edited as a list of its lines.
+proc view_lines {path} {
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+  return $lines
+}
+proc write_view_lines {path lines} {
+  set channel [open $path w]
+  puts -nonewline $channel [join $lines \n]
+  close $channel
+}
+
 proc read_partition {} {
   if {![info exists ::env(ABSTRACT_NETLIST)]} {
     read_db $::env(ABSTRACT_ODB)
@@ -39,9 +52,7 @@ if {$view eq "lef"} {
   # stand, and the walker's top edge lay at 174.353 um in walker-20 and at
   # 174.317 um in walker-22, inside an outline 174.69 um high, so a top laid
   # out on one route's LEF no longer matched the next route's.
-  set channel [open $output]
-  set lines [split [read $channel] \n]
-  close $channel
+  set lines [view_lines $output]
   set size {}
   set edited {}
   set in_obs 0
@@ -71,9 +82,7 @@ if {$view eq "lef"} {
   if {$covered == 0} {
     utl::error FLW 1073 "No obstruction found in $output."
   }
-  set channel [open $output w]
-  puts -nonewline $channel [join $edited \n]
-  close $channel
+  write_view_lines $output $edited
   utl::info FLW 1074 "$covered obstructions of $output cover the outline [lindex $size 0] by [lindex $size 1] um."
   exit
 }
@@ -139,9 +148,7 @@ write_timing_model -library_name $::env(ABSTRACT_NAME) $output
 # within about 25 ps of its delay at 20 ps), which the top's repair and
 # signoff's electrical checks hold the top to.
 set input_slew 80
-set channel [open $output]
-set lines [split [read $channel] \n]
-close $channel
+set lines [view_lines $output]
 set limited 0
 set edited {}
 for {set index 0} {$index < [llength $lines]} {incr index} {
@@ -156,7 +163,5 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
 if {$limited == 0} {
   utl::error FLW 1045 "No data input found in $output for its max_transition."
 }
-set channel [open $output w]
-puts -nonewline $channel [join $edited \n]
-close $channel
+write_view_lines $output $edited
 utl::info FLW 1046 "$limited data inputs of $output limited to $input_slew ps of transition."
