@@ -32,6 +32,37 @@ state and step registers and clock gate enables
 an OA221x2 on that path drives 37.7 fF to seven loads, 98.7 ps of wire
 delay to the farthest.
 
+Signoff of walker-25
+--------------------
+
+``signoff run signoff/cls_walker.toml -j 3`` (every group) at 6704f67's
+configuration, on a copy of walker-25's database, GDS and netlist (``-D
+build=``), so that the next pass could start: SIGNOFF FAIL, 23 groups
+passed. Its clocks group failed on the pending row of walker-21's clock-pin
+slew, under which nothing failed any more (the row is removed); the other
+misses were open under their rows, which now carry these figures:
+
+=============================== ===========================================
+Item                            walker-25
+=============================== ===========================================
+Setup                           -51.9 ps at SS on 71 of 19,664 endpoints
+                                (TNS -1.12 ns); +122.6 at TT, +174.0 at FF
+Hold                            -1.6 ps at FF on one endpoint
+                                (``u_config.g_word[0].word[2]`` into
+                                ``u_config.in_data[25]`` SI); +2.4 at SS
+Slew                            31 pins at SS (worst 0.365 ns at
+                                ``scan_out[1]``), 3 at TT, 5 at FF
+Port skew                       71.5 ps at SS on 19 of 1,386 port
+                                registers (``u_config.g_best[10].best[15]``,
+                                late), 3 at TT, 1 at FF
+Clock-pin slew                  pass (55.9 ps at TT; walker-21: 120.9)
+IR                              0.52% (3.6 mV), pass
+Routing, DRC, LVS, equivalence  pass
+Bench, coverage, mutants,       pass
+gate-level simulation, power
+Cells, power                    54,498 placed; 97.9 mW
+=============================== ===========================================
+
 Estimate against extraction
 ---------------------------
 
