@@ -96,7 +96,7 @@ drc (sampled windows)           no marker; failed only  pass, no marker
 The stale rows are removed from the pending list, and the final top's port
 skew miss is listed. The top's first ECO now moves port registers more than
 30 ps late at SS to earlier leaf nets (``ECO_PORT_LATE = 30``), which it had
-not done.
+not done; no top has been run with it yet.
 
 Both tops stand on walker-22's views, and walker-22 is not signed off, so
 neither top can pass its levels check; the tops are repaired again on the

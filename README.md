@@ -46,64 +46,55 @@ derived from the partitions is 489.51 x 239.22 um (2.05:1, 117,100 um2;
   49.3 ps on one staging register behind three delay buffers ahead of its
   gate), clock-pin slew 55.5 ps, IR 0.59% on the worse rail, DRC, LVS and
   routing clean, 29,093 cells.
-- Walker (walker-21 and walker-22: walker-20's routed database and its
-  timing ECO, by make). The ECO now routes every net again from a fresh
-  global route through the flow's own route stages, since walker-20's
-  incremental ECO route of 4,066 nets had stopped at 89,786 violations; and
-  it moves the SRAM clock buffers 5 um off the core's edge rows. walker-21
-  (the global route's repair left out) routed clean in 43 min, and its
-  signoff run clears the IR miss (VDD 0.48%, VSS 0.52%, against walker-20's
-  1.49% at the north tier's buffer in the top row), takes port skew from 21
-  registers to 3 (68.5 ps) and clock-pin slew from 48 pins to 13 (120.9
-  ps), but reads setup -196.7 ps at SS, hold -17.1 ps at FF and 75 slew
-  pins: the fresh global route sent nets on detours (one net of eight loads
-  486 um of guides against 150 um, 36 fF against 19 fF) and nothing
-  repaired them before the detailed route (`runs/walker-21.rst`).
-  walker-22 keeps the global route's repair: the flow's own final report
-  reads -76.3 ps (TNS -2.67 ns), one router violation left, not signed off
-  (`runs/walker-22.rst`). Its second ECO pass (walker-23, on signoff's
-  extraction of walker-22, setup repaired by sizing alone to +5.1 ps on its
-  own timing, 1,756 nets to reroute among the kept wires) stopped twice on
-  a pin without an access point, and one run of it was killed by the
-  machine's memory limit; it did not route in the session.
-- Tops (top-25, top-25f, then top-26, top-26f: by make, from synthesis, on
-  bank-19's and bank-20f's ECO views and walker-20's routed views; their
-  ECO passes on walker-22's views). Output port buffers now stand at their
-  ports, which cleared the scan-output slew misses (top-24f: 17 scan outputs
-  over 0.32 ns; top-25f: 2 inner pins at 0.323 ns and no port; top-26f:
-  none); the top reads a run-time copy of the
-  technology LEF whose V6 cuts keep the DRC deck's 45 nm, which cleared the
-  V6 markers (top-25f's DRC: none on the 236 sampled windows, against 16 in
-  top-24f); and a second ECO pass repairs on the extraction of the first,
-  setup by sizing alone. top-26f's signoff run (every group): setup +2.5 ps
-  at SS and hold +0.5 ps at FF, met at every corner in both modes; data
-  slew, clocks (port skew 27.4 ps, clock-pin slew 42.3 ps), IR (1.40% and
-  1.50% of 2.0%), LVS, routing, power, bench, coverage, mutants and
-  gate-level simulation pass, and DRC finds no marker on its sampled
-  windows. The run ends SIGNOFF FAIL: its DRC, slack and electrical groups
-  also failed on top-24f's pending rows, which no longer matched a miss
-  and are now removed; it fails on output setup (-1.6 ps on 2 outputs,
-  `res_tag[21]`), on
-  the walker's LEF (the layout was floorplanned with walker-20's abstract,
-  whose obstructions end 36 nm higher than walker-22's), and on the levels
-  check (the walker fails). Flat timing of top-26f with bank-20f and
-  walker-22 reads setup -68.2 ps at SS (inside walker-22) and hold -21.1 ps
-  at FF (`key_data[83]` into the key slice); the levels' mean arrivals lie
-  within 62 ps at SS. The base top's ECO (top-26) ended each of its three
-  attempts on one M4 spacing violation against bank 1's obstruction in the
-  last 67 nm before its west edge, where top-25's had ended too; it has no
-  ECO database from the session, and its last signoff figures stay
-  top-24's (`runs/top-25.rst`, `runs/top-26.rst`).
+- Walker: not signed off. Its ECO passes run from walker-20's routed
+  database. A route among the kept wires does not converge on the walker:
+  walker-24's second pass rerouted 7,765 nets and its router went from
+  98,892 violations to 11,452 in six rounds (`runs/walker-24.rst`), where a
+  bank's or a top's ECO reads a few thousand in its first round and
+  converges. Both passes therefore route every net again from a fresh
+  global route through the flow's own stages, which routes clean in about
+  42 minutes. walker-25 (the second pass, setup by sizing alone on
+  signoff's extraction of walker-22, 20 ps of margin in the global route's
+  repair) reads in signoff: setup -51.9 ps at SS on 71 of 19,664
+  endpoints (walker-22: -76.3 ps in the flow's report), hold -1.6 ps at FF
+  on one endpoint, 31 slew pins at SS (worst 0.365 ns at `scan_out[1]`),
+  port skew 71.5 ps on 19 port registers at SS; clock-pin slew, IR,
+  routing, LVS, DRC and the function groups pass
+  (`runs/walker-25.rst`). Signoff's extraction read its wire capacitance at
+  1.18 to 1.19 times the global route's estimate (median of the nets of 5
+  to 40 fF; the worst path's nets 1.26 to 1.34 times), so the
+  walker's global route repair now reads capacitance 1.19 times the
+  platform's (`CLS_ROUTE_CAP_SCALE`). walker-26 is that pass again: on
+  the corrected estimate its global route read -128.4 ps before the repair
+  and -25.1 ps after it, so these paths do not close by repair on the
+  walker's placement; its detailed route had not finished when this was
+  written (`runs/walker-26.rst`).
+- Tops (top-27, top-27f: by make from synthesis through both ECO passes,
+  on bank-19's, bank-20f's and walker-22's views). The partitions'
+  abstracts now obstruct their whole outline on each layer: the extent of
+  the shapes, which the LEF writer takes, moved with each route (the
+  walker's top edge by 36 nm from walker-20 to walker-22, which failed
+  top-26f's macros check; the base bank's began 1.08 um inside its west
+  edge, where the base top's ECO had ended on an M4 spacing violation in
+  every attempt). Both tops then route clean with no overflow and pass
+  every signoff group that was run (all but function and levels): setup
+  +5.8 ps at SS, hold +2.5 ps (top-27) and +4.2 ps (top-27f) at FF, slew,
+  routing, LVS, IR, DRC with no marker, macros. top-27f's port skew at FF
+  reads 41.7 ps on one result slice register against 41.65; the top's
+  first ECO now moves port registers more than 30 ps late, a setting not
+  yet run on a top (`runs/top-27.rst`). Neither top can pass its levels check while the
+  walker fails, and both are repaired again on the walker's final views.
+  top-26f's earlier whole run (bench, coverage, mutants, gate-level
+  simulation and power pass) is in `runs/top-26.rst`.
 
 Each row of the table below names the run that gave its figures, recorded
 in [runs/runs.rst](runs/runs.rst). The runs named above ran on these
-commits: bank-19 on 5daaeb1 (repeated on 5bb11de), bank-20f's ECO on 2dbc30e and its recorded
-signoff run on 06cfc61, walker-20 to its route on 99218fb and a965f27,
-walker-21 on ccf4f6d (its signoff run on 6642f35's configuration),
-walker-22 on bfc9b53, top-25 and top-25f on a95b634 (top-25f's signoff
-groups and its first trial of the second pass on ea70cac), top-26f's two
-ECO passes on 6642f35, its signoff run and flat timing on 6642f35's
-configuration, and top-26's ECO passes on b825657.
+commits: bank-19 on 5daaeb1 (repeated on 5bb11de), bank-20f's ECO on
+2dbc30e and its recorded signoff run on 06cfc61, walker-22 on bfc9b53,
+walker-24 on 3bdcf08, walker-25 on b27efe9 (its signoff run on 6704f67's
+configuration, on a copy of its views), walker-26 on b54ac24, top-27 and
+top-27f on 47bfbb2 (their signoff groups on 3bdcf08's configuration), and
+top-26f on 6642f35.
 
 ### Release run
 
@@ -184,7 +175,7 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | `make top-abstracts` | LEF and one Liberty view a corner of each routed partition (`ABSTRACT_STAGE=place` or `cts` for earlier databases, `synth` for the synthesized netlists; `ABSTRACT_STAGE_cls_bank` or `ABSTRACT_STAGE_cls_walker` gives one partition its own stage) |
 | `make signoff` | every level of the base and then the final revision to GDS and through its ECO, then signoff at each level with that revision's configurations and the project's own checks on the routed layouts (`scripts/signoff_step.sh`, `scripts/signoff_summary.sh`); not yet run end to end in this form |
 | `make bank-eco`, `make walker-eco` | a level's timing ECO on its routed database, with parasitics from signoff's own extraction of it (`flow/scripts/eco_timing.tcl`): delay buffers out ahead of the ungated tree, clock nets split for clock-pin slew, early port registers delayed and late ones moved, slew repair 10% under the limit, setup and hold repair, and the router's leftover nets routed again; the walker's routes every net again from a fresh global route through the flow's route stages (`ECO_FRESH_ROUTE`) and moves the SRAM clock buffers off the core's edge rows; bank-19's and bank-19f's routed clean, walker-22's left one violation |
-| `make walker-eco2`, `make top-eco2` | the second ECO pass, on signoff's extraction of the first pass's database: setup repaired by sizing alone, and only the changed nets routed again; the walker's and the top's final views come from it |
+| `make walker-eco2`, `make top-eco2` | the second ECO pass, on signoff's extraction of the first pass's database: setup repaired by sizing alone; the top routes only the changed nets again, the walker every net from a fresh global route whose repair reads the corrected wire capacitance (`CLS_ROUTE_CAP_SCALE`); the walker's and the top's final views come from it |
 | `make handoff` | GDS, LEF, Liberty at SS and FF (one session a corner), netlist, SPEF and SDC of both modes of every level, from its final database (the ECO's where there is one), under `build/handoff/LEVEL/` with a MANIFEST (`HANDOFF_LEVELS`, `HANDOFF_DIR`); builds no level, and has been run on the banks only (bank-19 and, with `REVISION=final`, bank-20f, both signed off) |
 | `make partition-feeds` | the partitions' signoff feed points from the top's grid |
 | `make xcheck` | the four-state reset run and its planted fault |
@@ -210,28 +201,31 @@ The project needs these installed tools:
 
 ## Open items
 
-- Walker: not signed off. walker-22 (the ECO from a fresh global route,
-  with the global route's repair) reads -76.3 ps at SS in the flow's own
-  final report, through nets that the detailed route made longer than the
-  global route's estimate (a BUFx5 on 49 fF, a NAND2x2 on 31 fF into a
-  clock gate's enable), and keeps one router violation. walker-21's signoff
-  run, the last on the walker, adds hold -17.1 ps at FF, 75 slew pins,
-  13 clock pins over 60 ps at TT and 3 port registers up to 68.5 ps late.
-  The second ECO pass (incremental, setup by sizing alone) stopped on pins
-  without an access point (DRT-1231) in both of its attempts; the walker's
-  incremental routes have stopped so since walker-20, while its routes from
-  a fresh global route converge (`runs/walker-21.rst`, `runs/walker-22.rst`).
-- Tops: top-26f fails on output setup (-1.6 ps), on its walker LEF (the top
-  is floorplanned again once the walker's final abstract exists, since every
-  walker ECO moves the LEF's obstruction edge), and on levels; flat timing
-  reads setup -68.2 ps at SS inside walker-22 and hold -21.1 ps at FF on
-  the key inputs into the key slice. The base top's ECO (top-26) stops on
-  one M4 spacing violation at bank 1's west edge in every attempt, a cause
-  not yet traced (`runs/top-26.rst`).
-- The ECOs of bank-19, top-23 and top-23f each stopped on a pin without
-  an access point (DRT-1231) in a dense patch of cells; rerouting the nets
-  of the cells within 2 um of that pin got each through on its next
-  attempt. The final bank's ECOs (bank-19f, bank-20f) did not stop.
+- Walker: not signed off (walker-25's and walker-26's figures above). Its
+  worst paths run from the receipt banks' match registers into the far
+  slots' state and step registers and clock gate enables, with about ten
+  levels of logic and long fan-out wires; on the corrected estimate
+  walker-26's global route repair stopped at -25.1 ps. The placement and
+  tree stages still read the platform's RC, so their repairs see the
+  same low wire loads; the global route overflows by 795 to 839, most on
+  M5 in a band at y = 120 to 130 um; and a route among kept wires does not
+  converge on the walker, so no pass can repair the routed walker and keep
+  its wires. Not yet tried: the corrected capacitance from placement on,
+  less overflow in that band, and the match broadcast's placement against
+  the slots.
+- Tops: both pass every group that was run on walker-22's views except
+  top-27f's port skew at FF (41.7 ps against 41.65, one register); their
+  levels checks fail while the walker does, and they are repaired again on
+  the walker's final views. Flat timing of top-26f (walker-22) read hold
+  -21.1 ps at FF on the key inputs into the key slice, where flat timing
+  counts the input budget from the mean of every register of the block and
+  the top's own run from the top's registers; not run on top-27.
+- ECO routes among kept wires stop on pins without an access point
+  (DRT-1231) in dense patches of cells: top-27's first pass stopped twice,
+  and rerouting the nets of the cells near each pin got it through on its
+  third attempt. `ECO_REROUTE_NEAR` routes again, before the first attempt,
+  the nets of the cells in a changed cell's row within a reach of it;
+  walker-24's route then passed the point where walker-23's had stopped.
 - Hand-off of the walker and the tops, and release 1.0, are open; the banks of both revisions have theirs (bank-19, bank-20f).
 - The top grid meets its share only while the chip's grid above M9 joins
   every M9 strap of each rail at least every 21.6 um; that pitch is a
