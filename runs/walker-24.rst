@@ -56,7 +56,7 @@ Round       walker-24          walker-22's own route (flow, fresh guides)
 5           11,452
 =========== ================== ===========================================
 
-Rounds took about seven minutes on 8 threads, and the session used 23 to
+Rounds took about seven minutes on 8 threads, and the OpenROAD process used 23 to
 24 GB. walker-19's ECO, with every net routed again on its guides
 (``ECO_REROUTE_ALL``), had stalled the same way (12,432 and 11,987 after
 rounds seven and eight), so a route among or after the kept wires does not
