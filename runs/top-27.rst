@@ -101,3 +101,31 @@ not done; no top has been run with it yet.
 Both tops stand on walker-22's views, and walker-22 is not signed off, so
 neither top can pass its levels check; the tops are repaired again on the
 walker's final views.
+
+Flat timing of top-27f
+----------------------
+
+``scripts/flat_timing.tcl`` in sta, one mode and corner a run, on
+top-27f's second ECO pass with bank-20f's and walker-22's final netlists
+and extractions (the final top's view links were set back to its second
+pass, which a stopped ECO start had pointed at its routed database):
+
+=============== ============ ============ =================================
+Mode, corner    Setup (ps)   Hold (ps)    Worst
+=============== ============ ============ =================================
+func, SS        -67.7        +14.8        setup inside the walker,
+                                          ``g_receipt[0].g_bank[0].match[20]``
+                                          into ``g_slot[60]``'s clock gate
+func, FF        +155.7       -13.2        hold, ``key_data[47]`` into the
+                                          key slice
+shift, SS       +6,704.6     +22.7
+shift, FF       +7,050.5     -15.9
+=============== ============ ============ =================================
+
+The mean register arrivals at SS lie between 806.2 ps (walker) and
+858.6 ps (the top's own registers), 52.4 ps apart. Flat timing counts the
+input budget of ``key_data`` from the mean of every register of the block,
+and the top's own signoff from the top's registers, whose mean is later:
+the key slice's hold, met by +4.2 ps in signoff, reads -13.2 ps flat
+(top-26f: -21.1 ps).
+

@@ -216,10 +216,11 @@ The project needs these installed tools:
 - Tops: both pass every group that was run on walker-22's views except
   top-27f's port skew at FF (41.7 ps against 41.65, one register); their
   levels checks fail while the walker does, and they are repaired again on
-  the walker's final views. Flat timing of top-26f (walker-22) read hold
-  -21.1 ps at FF on the key inputs into the key slice, where flat timing
+  the walker's final views. Flat timing of top-27f (walker-22, bank-20f)
+  reads setup -67.7 ps at SS inside the walker and hold -13.2 ps at FF on
+  the key inputs into the key slice (top-26f: -21.1 ps), where flat timing
   counts the input budget from the mean of every register of the block and
-  the top's own run from the top's registers; not run on top-27.
+  the top's own run from the top's registers (`runs/top-27.rst`).
 - ECO routes among kept wires stop on pins without an access point
   (DRT-1231) in dense patches of cells: top-27's first pass stopped twice,
   and rerouting the nets of the cells near each pin got it through on its
