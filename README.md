@@ -93,8 +93,8 @@ commits: bank-19 on 5daaeb1 (repeated on 5bb11de), bank-20f's ECO on
 2dbc30e and its recorded signoff run on 06cfc61, walker-22 on bfc9b53,
 walker-24 on 3bdcf08, walker-25 on b27efe9 (its signoff run on 6704f67's
 configuration, on a copy of its views), walker-26 on b54ac24, top-27 and
-top-27f on 47bfbb2 (their signoff groups on 3bdcf08's configuration), and
-top-26f on 6642f35.
+top-27f on 47bfbb2 (their signoff groups on 3bdcf08's configuration,
+top-27f's flat timing with e09c019's scripts), and top-26f on 6642f35.
 
 ### Release run
 
