@@ -163,6 +163,7 @@ top-26f    top    F   489.51 x 239.22 second ECO    18,041 2,642          -1.6  
 walker-24  walker 6   133.00 x 174.69 second ECO, stopped                 +10.0          +8.0             11,452
 walker-25  walker 6   133.00 x 174.69 second ECO    54,498 8,410          -51.9  -1,122  -1.6    839      0
 walker-26  walker 6   133.00 x 174.69 global route                        -25.1                  795      not run
+walker-26  walker 6   133.00 x 174.69 routed                              -27.0  -168            795      5
 top-27     top    8   489.51 x 239.22 global route                        -0.03                  0        not run
 top-27     top    8   489.51 x 239.22 routed                              -9.5   -15             0        0
 top-27     top    8   489.51 x 239.22 second ECO                          +5.8   0       +2.5    0        clean
@@ -280,7 +281,8 @@ the router's violations when it was stopped after six rounds
 (``runs/walker-24.rst``). walker-25's row is its second pass through a
 fresh route, signoff's whole run (``runs/walker-25.rst``); walker-26's
 the same pass's global route with the corrected wire capacitance, after
-its repair (``runs/walker-26.rst``). top-27 and top-27f are make builds from synthesis
+its repair, and the flow's own final report of its route
+(``runs/walker-26.rst``). top-27 and top-27f are make builds from synthesis
 on whole-outline abstracts of bank-19, bank-20f and walker-22: their global
 route and routed rows are the flow's reports, their second ECO rows
 signoff's groups without function and levels (``runs/top-27.rst``).

@@ -67,8 +67,10 @@ derived from the partitions is 489.51 x 239.22 um (2.05:1, 117,100 um2;
   platform's (`CLS_ROUTE_CAP_SCALE`). walker-26 is that pass again: on
   the corrected estimate its global route read -128.4 ps before the repair
   and -25.1 ps after it, so these paths do not close by repair on the
-  walker's placement; its detailed route had not finished when this was
-  written (`runs/walker-26.rst`).
+  walker's placement. Routed, the flow's own final report reads -27.0 ps
+  (TNS -168 ps, 14 endpoints): the estimate now lies within 1.9 ps of the
+  routed walker, against 72 ps in walker-25. Its router left 5 violations
+  near the west edge, and it has no signoff run (`runs/walker-26.rst`).
 - Tops (top-27, top-27f: by make from synthesis through both ECO passes,
   on bank-19's, bank-20f's and walker-22's views). The partitions'
   abstracts now obstruct their whole outline on each layer: the extent of
