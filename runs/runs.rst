@@ -160,7 +160,7 @@ top-25f    top    F   489.51 x 239.22 routed                              -33.2 
 top-25f    top    F   489.51 x 239.22 ECO                                 -29.2  -105    -23.4   0        clean
 top-26f    top    F   489.51 x 239.22 ECO                                 -24.5                  0        clean
 top-26f    top    F   489.51 x 239.22 second ECO    18,041 2,642          -1.6   -2      +0.5    0        clean
-walker-24  walker 6   133.00 x 174.69 second ECO, stopped                 +10.0          +8.0             11,452
+walker-24  walker 6   133.00 x 174.69 second ECO                          +10.0          +8.0             11,452
 walker-25  walker 6   133.00 x 174.69 second ECO    54,498 8,410          -51.9  -1,122  -1.6    839      0
 walker-26  walker 6   133.00 x 174.69 global route                        -25.1                  795      not run
 walker-26  walker 6   133.00 x 174.69 routed                              -27.0  -168            795      5
