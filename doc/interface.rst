@@ -140,7 +140,8 @@ Every output is driven by a flop and every input is captured by a flop at the pa
      - one-cycle pulse when a commit or a clear has been performed, with ``cfg_err`` for a refused commit
    * - ``evt_depth``
      - out
-     - one-cycle pulse when a key whose own walk ended at the maximum depth retires
+     - one-cycle pulse when a key whose own walk ended with the error result at the depth limit (an internal node after
+       ``MAX_DEPTH`` fetches) retires
    * - ``evt_error``
      - out
      - one-cycle pulse when an error result retires, merged keys included
@@ -293,7 +294,8 @@ Addresses are byte addresses on 16 bits, and every register is 32 bits wide.
    * - 0x0250
      - ERR_DEPTH
      - RO
-     - [15:0] saturating count of keys whose own walk ended at the maximum depth
+     - [15:0] saturating count of keys whose own walk ended with the error result at the depth limit (an internal
+       node after ``MAX_DEPTH`` fetches)
    * - 0x0254
      - ERR_RESULTS
      - RO
@@ -320,8 +322,8 @@ STATUS
 Bit 0 is 1 after an AXI reset and is set in every ``aclk`` cycle in which the slave sees the core reset. Writing 1
 clears it. Writing 0 leaves it as it is. Software reads it to learn that the root has been reset to the empty root.
 
-Bit 1 is 1 while the ``clk`` side holds an operation. Because the slave takes one transfer at a time, a read of
-STATUS normally returns 0 here.
+Bit 1 is 1 while the ``clk`` side holds an operation. The slave takes a transfer only while the ``clk`` side is idle,
+so a read of STATUS returns 0 here.
 
 SELECT
 ------
@@ -365,7 +367,8 @@ SELECT
      -
      -
 
-Index bits above those listed are ignored. SELECT is read back through the pair. After a core reset it holds kind 7,
+Index bits above those listed are ignored by the item, and SELECT reads back [18:16] and [9:0] as written.
+SELECT is read back through the pair. After a core reset it holds kind 7,
 so DATA and COMMIT answer SLVERR until software writes SELECT again.
 
 DATA and COMMIT
@@ -462,7 +465,8 @@ the 64-bit node with its check bits. A descriptor is eight words. The root is tw
 bits. A stash entry is six words, one rule way. The driver computes every check bit. Rows and nodes cannot be read back, so the driver keeps its own copy of the
 tables.
 
-Keys accepted after the COMMIT's write response see the new item. To keep keys in flight consistent, the driver
+Keys accepted after the first ``clk`` edge at which the COMMIT's ``axi_bvalid`` is high see the new item; this is
+what "after the write response" means in the rest of this document. To keep keys in flight consistent, the driver
 orders its commits:
 
 * A subtable is added by writing its rows, then its descriptor, then the leaves that list it. It is removed in the
@@ -492,7 +496,8 @@ after power-up. The driver must initialise them before the first root write:
 #. Write ERR_CLEAR, then write 1 to STATUS bit 0.
 #. Write the root last.
 
-Until the root is written, every key misses (hit 0, rule ID 0) because the root is empty.
+Until the root is written, every key misses (hit 0, rule ID 0) because the root is empty. If ``rst_n`` ends before
+``aresetn`` is asserted, SELECT is unknown until software writes it.
 
 After a core reset
 ------------------
@@ -574,7 +579,9 @@ Core reset alone
   after F, up to and including the first ``aclk`` edge at or after R+2. A transfer can therefore be accepted at that
   first edge, before any logic is in reset, and none is accepted while any level is in reset.
 * STATUS bit 0 is set.
-* A transfer in progress when the core reset starts is held by the slave and performed after the reset ends. If the
+* The ``clk`` side enters reset at edge F+2. A transfer that it finished before then may be answered during the
+  reset with its outcome before the reset.
+* Any other transfer in progress when the core reset starts is held by the slave and performed after the reset ends. If the
   ``clk`` side had already performed it but the slave had not yet seen the acknowledge, it is performed again. A
   SELECT write takes effect after the reset. A DATA write answers SLVERR unless SELECT has been written after the
   reset. A read returns the value after the reset (0 for a counter). A COMMIT finds SELECT invalid and the staging

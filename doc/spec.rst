@@ -133,7 +133,8 @@ The head slot retires when its walk is complete and the result output is free. I
 result. The tag, merge flag and distance are read from the third key-store register file of the slot's own port, whose
 read port is used only at retirement, so no port pass is spent on them. A merged slot returns the result of the key at
 its recorded distance, taken from four registers that hold the last four results retired. At most one result retires a
-cycle. ``evt_depth`` pulses when a key whose own walk ended at the maximum depth retires, and ``evt_error`` pulses for
+cycle. ``evt_depth`` pulses when a key whose own walk ended with the error result at the depth limit (an internal node
+after ``MAX_DEPTH`` fetches) retires, and ``evt_error`` pulses for
 every error result retired, merged ones included.
 
 The bank
@@ -495,7 +496,7 @@ At retirement the walker keeps the results of the last four keys retired. Becaus
 the key at distance ``d`` retired exactly ``d`` results before the merged key, so the merged key reads its result from
 those registers. It never reads the earlier key's slot, which may already hold a newer key.
 
-The window is cleared by a core reset and by every commit, in this order:
+The window is cleared by a core reset and by every commit that reaches a partition, in this order:
 
 #. The bank reports the row or node write performed (``cfg_done``), or the walker has written the descriptor or the
    root.
@@ -505,9 +506,10 @@ The window is cleared by a core reset and by every commit, in this order:
 
 A key that reaches intake after the cycle of the clear is never merged with a key accepted before it, so it walks the
 new content. A key at intake in the cycle of the clear was compared with the window before the clear and may merge,
-but it does not stay in the window. Keys accepted after the COMMIT's write response therefore see the new content,
-whether they are merged or not. A refused commit clears the window too. Nothing was written, so no result changes,
-although keys that would have merged now walk and are counted on their own.
+but it does not stay in the window. Keys accepted after the COMMIT's write response (interface, Driver sequences) therefore see the new content,
+whether they are merged or not. A commit refused by its partition clears the window too. Nothing was written, so no
+result changes, although keys that would have merged now walk and are counted on their own. A COMMIT with an invalid
+kind reaches no partition and leaves the window as it is.
 
 Throughput
 ==========
@@ -571,7 +573,8 @@ and the flow runs at the intake rate of one key a cycle.
 Few flows. A key merges whenever its flow appears among the four keys before it. Up to four flows in strict rotation
 merge completely. In random order a key of one of n flows walks with probability ((n - 1)/n)^4, which is
 6%, 20% and 32% for two, three and four flows. Even if every walk of those flows lands on one bank, that bank then
-sees at most 0.8 accesses a cycle, so up to four flows in any order keep 600 Mkeys/s.
+sees at most 0.8 accesses a cycle, so up to four flows in random order keep 600 Mkeys/s. An order in which half the
+keys walk, such as A B A B C D C D, falls to 480 Mkeys/s when every walk lands on one bank.
 
 Five to sixteen flows in strict rotation never merge, and their fixed banks add up. We computed the busiest bank's
 load over the five accesses of each flow in one rotation for random flow sets:
@@ -595,7 +598,7 @@ load over the five accesses of each flow in one rotation for random flow sets:
      - 0.4%
      - 600 Mkeys/s
 
-We state the throughput for many flows and for one to four flows. Five to about sixteen flows in strict rotation are
+We state the throughput for many flows and for one to four flows in random order. Five to about sixteen flows in strict rotation are
 the weak spot, where an unlucky flow set loses up to a few percent on average and more in the worst case. These
 figures are static bounds from bank load alone.
 
