@@ -143,7 +143,7 @@ endef
 
 # Scripts that a level's floorplan, tree and routing settings name, beyond
 # the shared ones.
-cls_walker_floorplan_inputs = flow/scripts/pdn_escape.tcl
+cls_walker_floorplan_inputs = flow/scripts/pdn_escape.tcl flow/cls_walker/layer_rc.tcl
 cls_top_cts_inputs      = flow/scripts/port_skew.tcl flow/cls_top/clock_pins.tcl
 cls_bank_cts_inputs     = flow/scripts/port_skew.tcl
 cls_walker_cts_inputs   = flow/scripts/port_skew.tcl

@@ -40,6 +40,11 @@ export PDN_SRAM_M5_CELLS = fakeregfile_64x64
 # takes them to 3.0 mV.
 export PDN_CHANNEL_STRAP_CELLS = fakeregfile_64x64
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan_dont_use.tcl
+# Wire capacitance in every estimate from here on, placement's, the tree's
+# and the global route's, times the factor that signoff's extraction of
+# walker-25 gave against the platform's values (layer_rc.tcl).
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/cls_walker/layer_rc.tcl
+export CLS_WIRE_CAP_SCALE = 1.19
 # The descriptor SRAMs' read pins, all in the lowest 12.3 um of their pin
 # edge, leave on M4 and turn down on M3 between the edge and the first strap
 # pair's via stacks, 2.0 to 2.6 um away: walker-17 to walker-19 ended their
@@ -109,9 +114,6 @@ export MAX_ROUTING_LAYER = M6
 # minutes after the tree, so it gets 10 rather than 30.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cls_walker/grt_pre.tcl
-# Capacitance of the global route's estimate, times the factor that signoff's
-# extraction of walker-25 gave (grt_pre.tcl, ESTIMATE CORRELATION).
-export CLS_ROUTE_CAP_SCALE = 1.19
 # walker-16's detailed route was at 6 violations by round 31 and held one
 # short for the last 17 rounds, some of 15 minutes: the router stops after
 # round 30, and the ECO stage routes again the nets of what is left.
