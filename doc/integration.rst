@@ -96,9 +96,11 @@ Clocks
 ``clk`` runs at 1.20 GHz (0.833 ns) and clocks everything except the AXI4-Lite slave and its STATUS register, which
 run on ``aclk`` at 600 MHz (1.666 ns). ``aclk`` is divided from ``clk`` outside the block, and the block expects each
 rising edge of ``aclk`` to reach its pin together with a rising edge of ``clk``. Which of the two ``clk`` edges it
-pairs with is free, because the transfers between the domains use a request and acknowledge pair. Both clocks have
-zero source latency in the constraints and are timed together as one synchronous pair with 25 ps of setup and 10 ps
-of hold uncertainty, so an offset between them at the pins is outside the block's sign-off. The AXI4-Lite ports and
+pairs with is free, because the transfers between the domains use a request and acknowledge pair. The chip must
+deliver each rising edge of ``aclk`` to its pin within 40 ps before or after the rising edge of ``clk`` that it pairs
+with, at every corner. Both clocks are timed together as one synchronous pair with 25 ps of setup and 10 ps of hold
+uncertainty, and the paths between them, in both directions, with 40 ps more of each (65 ps and 50 ps), so the
+block's sign-off covers any offset up to that bound. The AXI4-Lite ports and
 ``aresetn`` are timed on ``aclk`` itself, so the chip drives them from ``aclk`` or a clock in its phase. In shift mode
 both clocks run at 10 ns with their edges together.
 

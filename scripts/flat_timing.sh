@@ -12,6 +12,12 @@ for mode in func shift; do
     export FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_REPORT=$out/$mode.$corner.txt
     rm -f "$FLAT_REPORT"
     timeout 1800 sta -no_splash -exit scripts/flat_timing.tcl > $out/$mode.$corner.log 2>&1
+    rc=$?
+    if [ $rc -ne 0 ] || grep -q '^FAIL' $out/$mode.$corner.log; then
+      echo "FAIL flat timing $mode $corner: sta ended with status $rc ($out/$mode.$corner.log)"
+      grep '^FAIL' $out/$mode.$corner.log
+      status=1
+    fi
     if [ ! -s "$FLAT_REPORT" ]; then
       echo "FAIL flat timing $mode $corner: no result ($out/$mode.$corner.log)"
       status=1

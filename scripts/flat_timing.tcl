@@ -55,6 +55,33 @@ foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
 set ::clock_tree_built 1
 read_sdc flow/cls_top/cls_top.$mode.sdc
 set_propagated_clock [all_clocks]
+# The top's derates are 5% on every cell, since on the partitions' abstracts
+# no instance of the top has a typical view only. Here the SRAMs inside the
+# walker and the banks are instances again, and they take the 10% derates
+# of their partition's SDC of the mode, read from those lines themselves.
+set sram_derates 0
+set sram_cells {}
+foreach level {cls_bank cls_walker} {
+  set sdc [open flow/$level/$level.$mode.sdc]
+  foreach line [split [read $sdc] \n] {
+    if {[regexp {^\s*set_timing_derate\s.*\[get_lib_cells\s+\{([^\}]*)\}\]\s*$} $line -> cells]} {
+      eval $line
+      incr sram_derates
+      foreach cell $cells { lappend sram_cells [file tail $cell] }
+    }
+  }
+  close $sdc
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64 fakeram7_64x256} {
+  if {[lsearch -exact $sram_cells $macro] < 0} {
+    puts "FAIL flat timing: no SRAM derate for $macro in the partitions' $mode SDC"
+    exit 1
+  }
+}
+if {$sram_derates != 4} {
+  puts "FAIL flat timing: $sram_derates SRAM derate lines in the partitions' $mode SDC, not 4 (early and late of each)"
+  exit 1
+}
 # The func SDC takes the setup check away from the scan_in ports to the
 # partitions' scan inputs. Here those are hierarchical pins, which end no
 # path, so the exception did not hold (top-23: scan_in into a bank's queue
@@ -107,3 +134,21 @@ close $report
 report_tns
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
+
+# SRAM DERATES SHOWN
+# One read path from an SRAM of each type, with the partitions' derate and
+# then with the SRAM's late derate at 1.0 for reference: the SRAM's own arc
+# differs by the factor. Nothing is timed after this section.
+foreach macro {fakeram7_64x256 fakeregfile_64x64 fakeram_256x128 fakeram_256x64} {
+  set instances [get_cells -hierarchical -quiet -filter "ref_name == $macro" *]
+  if {[llength $instances] == 0} {
+    puts "FAIL flat timing: no instance of $macro in the flat netlist"
+    exit 1
+  }
+  set instance [get_cells [lindex [lsort [lmap cell $instances {get_full_name $cell}]] 0]]
+  puts "SRAM read path of $macro ([get_full_name $instance]), with the partitions' derates"
+  report_checks -path_delay max -from $instance -format full -digits 1
+  set_timing_derate -late 1.0 -cell_delay [get_lib_cells */$macro]
+  puts "SRAM read path of $macro ([get_full_name $instance]), SRAM late derate 1.0 (reference only)"
+  report_checks -path_delay max -from $instance -format full -digits 1
+}

@@ -7,6 +7,20 @@ create_clock -name aclk -period 10000 [get_ports aclk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# OFFSET BETWEEN THE CLOCK PINS
+# The chip may deliver each aclk edge up to 40 ps before or after the clk
+# edge that it pairs with (integration notes, Clocks). The paths between
+# the two clocks, the request and acknowledge pair and their data, are
+# timed as one-period synchronous paths in both directions: an aclk that is
+# late takes the offset off the setup of the paths from aclk and off the
+# hold of the paths into it, and an early one the reverse. The uncertainty
+# of the paths between the clocks, in each direction, carries it on top of
+# the clock's own.
+set_clock_uncertainty -from clk -to aclk -setup 65
+set_clock_uncertainty -from clk -to aclk -hold 50
+set_clock_uncertainty -from aclk -to clk -setup 65
+set_clock_uncertainty -from aclk -to clk -hold 50
+
 # MODE
 # Scan enable is held high while the chains shift.
 set_case_analysis 1 [get_ports scan_en]
