@@ -20,6 +20,35 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64 fakeram7_64x256}
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 
+# SRAM DERATES OF THE PARTITIONS
+# The top's derates are 5% on every cell, since on the partitions' abstracts
+# no instance of the top has a typical view only. Here the SRAMs inside the
+# walker and the banks are instances again, and they take the 10% derates
+# of their partition's SDC of the mode, read from those lines themselves
+# and applied after the top's SDC.
+set sram_derate_lines {}
+set sram_cells {}
+foreach level {cls_bank cls_walker} {
+  set sdc [open flow/$level/$level.$mode.sdc]
+  foreach line [split [read $sdc] \n] {
+    if {[regexp {^\s*set_timing_derate\s.*\[get_lib_cells\s+\{([^\}]*)\}\]\s*$} $line -> cells]} {
+      lappend sram_derate_lines $line
+      foreach cell $cells { lappend sram_cells [file tail $cell] }
+    }
+  }
+  close $sdc
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64 fakeram7_64x256} {
+  if {[lsearch -exact $sram_cells $macro] < 0} {
+    puts "FAIL flat timing: no SRAM derate for $macro in the partitions' $mode SDC"
+    exit 1
+  }
+}
+if {[llength $sram_derate_lines] != 4} {
+  puts "FAIL flat timing: [llength $sram_derate_lines] SRAM derate lines in the partitions' $mode SDC, not 4 (early and late of each)"
+  exit 1
+}
+
 # NETLISTS
 # A level's final views are those of the database that final.odb links to,
 # its ECO's where it has one.
@@ -55,33 +84,7 @@ foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
 set ::clock_tree_built 1
 read_sdc flow/cls_top/cls_top.$mode.sdc
 set_propagated_clock [all_clocks]
-# The top's derates are 5% on every cell, since on the partitions' abstracts
-# no instance of the top has a typical view only. Here the SRAMs inside the
-# walker and the banks are instances again, and they take the 10% derates
-# of their partition's SDC of the mode, read from those lines themselves.
-set sram_derates 0
-set sram_cells {}
-foreach level {cls_bank cls_walker} {
-  set sdc [open flow/$level/$level.$mode.sdc]
-  foreach line [split [read $sdc] \n] {
-    if {[regexp {^\s*set_timing_derate\s.*\[get_lib_cells\s+\{([^\}]*)\}\]\s*$} $line -> cells]} {
-      eval $line
-      incr sram_derates
-      foreach cell $cells { lappend sram_cells [file tail $cell] }
-    }
-  }
-  close $sdc
-}
-foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64 fakeram7_64x256} {
-  if {[lsearch -exact $sram_cells $macro] < 0} {
-    puts "FAIL flat timing: no SRAM derate for $macro in the partitions' $mode SDC"
-    exit 1
-  }
-}
-if {$sram_derates != 4} {
-  puts "FAIL flat timing: $sram_derates SRAM derate lines in the partitions' $mode SDC, not 4 (early and late of each)"
-  exit 1
-}
+foreach line $sram_derate_lines { eval $line }
 # The func SDC takes the setup check away from the scan_in ports to the
 # partitions' scan inputs. Here those are hierarchical pins, which end no
 # path, so the exception did not hold (top-23: scan_in into a bank's queue
