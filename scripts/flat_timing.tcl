@@ -85,6 +85,18 @@ set ::clock_tree_built 1
 read_sdc flow/cls_top/cls_top.$mode.sdc
 set_propagated_clock [all_clocks]
 foreach line $sram_derate_lines { eval $line }
+# In shift the SDC holds scan_en at 1, and OpenSTA passes no rising edge
+# through a clock gate whose SE is held at 1, so the registers behind the
+# gates had no clock arrival (34,200 in top-28's flat netlist) and no check.
+# Here scan_en is left free in shift: every register is clocked, and both
+# the scan and the functional input of each scan flop are timed, which
+# holds the shift paths and more. scan_en itself stays at 1 for the whole
+# of shift, the premise of the SDC's case analysis, so no path starts at
+# it: its own paths, into SE and clock gate pins, are taken out.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
 # The func SDC takes the setup check away from the scan_in ports to the
 # partitions' scan inputs. Here those are hierarchical pins, which end no
 # path, so the exception did not hold (top-23: scan_in into a bank's queue
@@ -120,7 +132,7 @@ foreach pin [all_registers -clock_pins] {
   }
   set level "$level [join $clocks ,]"
   set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival]} {
+  if {![string is double -strict $arrival] || abs($arrival) > 1e30} {
     puts $report "clock $name has no arrival"
     continue
   }
