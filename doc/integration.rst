@@ -106,42 +106,34 @@ both clocks run at 10 ns with their edges together.
 
 Each port budget counts from the mean arrival of its clock at the block's registers, not from the clock pin. The
 chip's registers that talk to the block must therefore be clocked at about that arrival. The table gives the insertion
-delay from the clock pins to the registers (mean, late rising edge, in ps).
+delay from the clock pins to the registers of each level (late rising edge, in ps: mean, and the earliest and latest
+register).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 30
+   :widths: 40 30 30
 
-   * - Figure
-     - top-17, SS
-     - top-17, FF
-     - top-20, SS
-   * - ``clk`` to the top's registers
-     - 721.8
-     - 425.1
-     - 783.9
-   * - ``clk`` to the registers of each partition
-     - 631.0 to 686.1
-     - 386.7 to 416.7
-     - 792.6 to 830.0 (``u_bank3`` the latest)
-   * - ``aclk`` to its registers
-     - 693.4
-     - 409.1
-     - brought to the ``clk`` mean by 28 buffers at the ``aclk`` port, not reported
-   * - Spread of the top's ``clk`` registers
-     - 202.4
-     - 116.4
-     - not measured
-   * - Skew across the hierarchy
-     - 272.5
-     - 152.2
-     - not measured
+   * - Registers
+     - SS (0.63 V, 100 C)
+     - FF
+   * - ``clk``, the top's own
+     - 798.4 (675.3 to 918.9)
+     - 465.5 (393.7 to 528.4)
+   * - ``aclk``, the top's own (the AXI4-Lite slave and STATUS)
+     - 733.8 (729.2 to 735.9)
+     - 433.3 (429.2 to 435.5)
+   * - ``clk``, walker
+     - 762.9 (687.2 to 817.8)
+     - 446.9 (398.8 to 483.7)
+   * - ``clk``, banks 0 to 3
+     - 748.1 to 786.7 (688.2 to 822.0)
+     - 436.5 to 471.5 (397.9 to 497.1)
 
-top-17 is the last routed top, in the old die of 537.46 x 211.14 um, and its figures come from the project's clock
-report on the flow's extracted parasitics. top-20 is the current die after its clock tree, on placement parasitics,
-from the tree stage's report. top-20 is routed, but its clock figures were not reported after routing. The
-specification asks for each port register within 41.65 ps of the mean at each corner, which top-17 missed (54 of
-376 port registers at SS, worst 92.6 ps).
+The figures come from the flat timing of top-28 (``scripts/flat_timing.sh``, functional mode) on its routed netlist
+and extracted parasitics, with walker-27's routed views before its ECO and bank-21's. top-28 was built on the walker's
+clock-tree views; the top that is handed off is built again on the walker's final views, and these figures are taken
+again from it. The specification asks for each port register within 41.65 ps of the mean at each corner, which
+top-28's own signoff run meets (28.2 ps).
 
 Resets
 ======

@@ -170,7 +170,29 @@ top-27     top    8   489.51 x 239.22 second ECO                          +5.8  
 top-27f    top    F   489.51 x 239.22 global route                        +0.4                   0        not run
 top-27f    top    F   489.51 x 239.22 routed                              -79.8  -915            0        0
 top-27f    top    F   489.51 x 239.22 second ECO                          +5.8   0       +4.2    0        clean
+bank-21    bank   4   165.24 x 111.51 ECO                  4,562          +13.8  0       +9.8    0        clean
+bank-21f   bank   F   165.24 x 111.51 ECO                  4,911          +25.0  0       +7.6    0        clean
+walker-27  walker 6   133.00 x 174.69 placed               7,486          +14.7  0       -11.1            not run
+walker-27  walker 6   133.00 x 174.69 clock tree                          -31.6                           not run
+walker-27  walker 6   133.00 x 174.69 global route                        -91.2  -1,005  -20.3   677      not run
+walker-27  walker 6   133.00 x 174.69 routed                              -77.3  -1,218  +0.3    677      0
+top-28     top    8   489.51 x 239.22 placed                              -44.1  -1,366                   not run
+top-28     top    8   489.51 x 239.22 global route                        +1.4   0       +6.1    0        not run
+top-28     top    8   489.51 x 239.22 routed                              -26.1  -53     -5.5    0        0
+top-28     top    8   489.51 x 239.22 second ECO           2,583          +5.5   0       +1.0    0        clean
+top-28f    top    F   489.51 x 239.22 placed                              -124.5 -2,323                   not run
+top-28f    top    F   489.51 x 239.22 global route                        +0.1   0       +6.0    0        not run
+top-28f    top    F   489.51 x 239.22 routed                              -52.3  -861    -9.3    0        0
+top-28f    top    F   489.51 x 239.22 second ECO           2,552          -2.3   -6      +0.1    0        clean
 ========== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
+
+bank-21 and bank-21f are the banks built by make from an empty build folder
+and their figures are signoff's (``runs/bank-21.rst``). walker-27 reads
+every wire capacitance 1.19 times the platform's from placement on; its
+figures are the flow's own (``runs/walker-27.rst``). top-28 and top-28f ran
+on walker-27's clock-tree views with the 40 ps clock offset; their second
+ECO rows are signoff's timing at SS and hold at FF, with the cell area of
+the top's own cells (``runs/top-28.rst``).
 
 top-1      the first placed top on the walker-4 and bank-10 abstracts, in the die that
 flow/cls_top/config.mk derives from them (11,391 cells at synthesis); its

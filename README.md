@@ -21,82 +21,74 @@ The integration notes for the chip team are
 
 ## Status
 
-Both revisions' banks are signed off: bank-19's whole signoff run ends
-**SIGNOFF PASS cls_bank** (`runs/bank-19.rst`) and bank-20f's **SIGNOFF
-PASS cls_bank_final** (`runs/bank-20f.rst`). The walker and both tops are
-not. The die is near 2:1: the bank is 165.24 x 111.51 um, with 10 um SRAM
-channels and the way logic in the strip under the macro row, so the die
-derived from the partitions is 489.51 x 239.22 um (2.05:1, 117,100 um2;
+Both revisions' banks are signed off, and the walker and both tops are
+not. The banks were built again by make from an empty build folder
+(bank-21, bank-21f): their whole signoff runs end **SIGNOFF PASS
+cls_bank** and **SIGNOFF PASS cls_bank_final** (`runs/bank-21.rst`). The
+die is near 2:1: the bank is 165.24 x 111.51 um, with 10 um SRAM channels
+and the way logic in the strip under the macro row, so the die derived
+from the partitions is 489.51 x 239.22 um (2.05:1, 117,100 um2;
 `flow/FLOORPLAN.rst`).
 
-- Bank, base (bank-19: bank-18's routed database with the timing ECO run
-  again): SIGNOFF PASS, 26 groups passed. Setup +3.5 ps at SS, hold
-  +10.0 ps at FF, port skew 31.4 ps of 41.65, clock-pin slew 50.7 ps of
-  60 at TT, data slew 0.310 ns of 0.32, IR 0.80% and 0.77% of 1.0%, DRC,
-  LVS and routing clean; bench, coverage (100% lines, 98.6% branches) and
-  mutants (29 of 30, 20 of 20) pass. The project's layout check (28 of 28)
-  and scan flush (23 chains of 266 to 267) pass; its clock report fails on
-  its register spread item (94.9 ps at SS against 41.65), as in every run.
-  The whole run was repeated on commit 5bb11de's configuration: SIGNOFF
-  PASS, its record group passing against `runs/signoff.csv`.
-- Bank, final revision (bank-20f, the stash in the same outline and pins:
-  bank-19f's ECO run again with a delay buffer bypass for late port
-  registers): SIGNOFF PASS. Setup +23.5 ps at SS on the stash's compare
-  path (review finding R7), hold +7.6 ps at FF, port skew 34.8 ps (bank-19f:
-  49.3 ps on one staging register behind three delay buffers ahead of its
-  gate), clock-pin slew 55.5 ps, IR 0.59% on the worse rail, DRC, LVS and
-  routing clean, 29,093 cells.
-- Walker: not signed off. Its ECO passes run from walker-20's routed
-  database. A route among the kept wires does not converge on the walker:
-  walker-24's second pass rerouted 7,765 nets and its router went from
-  98,892 violations to 11,452 in six rounds (`runs/walker-24.rst`), where a
-  bank's or a top's ECO reads a few thousand in its first round and
-  converges. Both passes therefore route every net again from a fresh
-  global route through the flow's own stages, which routes clean in about
-  42 minutes. walker-25 (the second pass, setup by sizing alone on
-  signoff's extraction of walker-22, 20 ps of margin in the global route's
-  repair) reads in signoff: setup -51.9 ps at SS on 71 of 19,664
-  endpoints (walker-22: -76.3 ps in the flow's report), hold -1.6 ps at FF
-  on one endpoint, 31 slew pins at SS (worst 0.365 ns at `scan_out[1]`),
-  port skew 71.5 ps on 19 port registers at SS; clock-pin slew, IR,
-  routing, LVS, DRC and the function groups pass
-  (`runs/walker-25.rst`). Signoff's extraction read its wire capacitance at
-  1.18 to 1.19 times the global route's estimate (median of the nets of 5
-  to 40 fF; the worst path's nets 1.26 to 1.34 times), so the
-  walker's global route repair now reads capacitance 1.19 times the
-  platform's (`CLS_ROUTE_CAP_SCALE`). walker-26 is that pass again: on
-  the corrected estimate its global route read -128.4 ps before the repair
-  and -25.1 ps after it, so these paths do not close by repair on the
-  walker's placement. Routed, the flow's own final report reads -27.0 ps
-  (TNS -168 ps, 14 endpoints): the estimate now lies within 1.9 ps of the
-  routed walker, against 72 ps in walker-25. Its router left 5 violations
-  near the west edge, and it has no signoff run (`runs/walker-26.rst`).
-- Tops (top-27, top-27f: by make from synthesis through both ECO passes,
-  on bank-19's, bank-20f's and walker-22's views). The partitions'
-  abstracts now obstruct their whole outline on each layer: the extent of
-  the shapes, which the LEF writer takes, moved with each route (the
-  walker's top edge by 36 nm from walker-20 to walker-22, which failed
-  top-26f's macros check; the base bank's began 1.08 um inside its west
-  edge, where the base top's ECO had ended on an M4 spacing violation in
-  every attempt). Both tops then route clean with no overflow and pass
-  every signoff group that was run (all but function and levels): setup
-  +5.8 ps at SS, hold +2.5 ps (top-27) and +4.2 ps (top-27f) at FF, slew,
-  routing, LVS, IR, DRC with no marker, macros. top-27f's port skew at FF
-  reads 41.7 ps on one result slice register against 41.65; the top's
-  first ECO now moves port registers more than 30 ps late, a setting not
-  yet run on a top (`runs/top-27.rst`). Neither top can pass its levels check while the
-  walker fails, and both are repaired again on the walker's final views.
-  top-26f's earlier whole run (bench, coverage, mutants, gate-level
-  simulation and power pass) is in `runs/top-26.rst`.
+- Bank, base (bank-21): SIGNOFF PASS, 28 groups passed. Setup +13.8 ps at
+  SS, hold +9.8 ps at FF, port skew 31.3 ps of 41.65, clock-pin slew
+  50.6 ps of 60 at TT, IR 0.83% of 1.0%, DRC, LVS and routing clean;
+  bench, coverage and mutants pass, and the record group passes against
+  `runs/signoff.csv`. The project's layout check (28 of 28) and scan flush
+  (23 chains of 266 to 267) pass; its clock report fails on its register
+  spread item, as in every run. bank-19, the earlier signed-off base bank,
+  was an earlier routed database with the ECO run again.
+- Bank, final revision (bank-21f, the stash in the same outline and pins):
+  SIGNOFF PASS. Setup +25.0 ps at SS on the stash's compare path (review
+  finding R7), hold +7.6 ps at FF, port skew 34.8 ps, clock-pin slew
+  55.7 ps, IR 0.59%, DRC, LVS and routing clean.
+- Walker: not signed off. Its last signoff run, walker-25's, reads setup
+  -51.9 ps at SS on 71 endpoints, hold -1.6 ps at FF on one, 31 slew pins
+  at SS and port skew 71.5 ps on 19 port registers (`runs/walker-25.rst`).
+  Signoff's extraction read its wire capacitance at 1.18 to 1.19 times the
+  global route's estimate, so the walker's estimates now read 1.19 times the
+  platform's capacitance from placement on (`CLS_WIRE_CAP_SCALE`,
+  `flow/cls_walker/layer_rc.tcl`). walker-27, built so from an empty build
+  folder, reads in the flow's own reports +14.7 ps placed, -31.6 ps after
+  the tree, -91.2 ps after the global route's repair and -77.3 ps routed
+  (TNS -1,218 ps, 63 endpoints, route clean): the estimate now lies near
+  the routed figure, but the routed walker is no faster than walker-22
+  (-76.3 ps). Its worst path runs from `rsp_data[63]` into the clock gate
+  of port 2's receipt registers for bank 0, which is clocked 184 ps before
+  the register that the input budget counts from, through an OAI21x1 that
+  drives the enable at 191 ps of slew (`runs/walker-27.rst`). Its first ECO
+  pass repaired that path from -83.0 to -80.4 ps on signoff's extraction,
+  and the pass's fresh global route read -127.3 ps after its repair; the
+  pass was still routing when the work of this record ended.
+- Tops (top-28, top-28f: by make from synthesis through both ECO passes,
+  on bank-21's and bank-21f's views and walker-27's clock-tree views, with
+  the 40 ps clock offset below). Both route clean with no overflow.
+  top-28's signoff groups that were run (logic, timing and layout) all
+  pass: setup +5.5 ps at SS, hold +1.0 ps at FF, port skew 28.2 ps, IR
+  0.42%. top-28f passes all but two: output setup -2.3 ps at SS on 4 of
+  211 result outputs, and 4 slew pins at 0.337 ns against 0.32 at SS; its
+  port skew, 41.7 ps in top-27f, is now 25.2 ps, since the first ECO moves
+  port registers more than 30 ps late (`runs/top-28.rst`). Function, decks
+  and project groups were not run on these tops. Neither top can pass its
+  levels check while the walker fails, and both are built again on the
+  walker's final views.
+- Clock offset: the chip must deliver each `aclk` edge within 40 ps of its
+  `clk` edge (`doc/integration.rst`, Clocks). Both top SDCs time the paths
+  between the clocks with 40 ps more setup and hold uncertainty in each
+  direction. On top-28 the worst such path reads +3.0 ps of hold at FF
+  (`rst_n` into `u_axi`'s ready flags) and +29.1 ps of setup at SS; on
+  top-28f +5.6 ps and +9.5 ps.
+- Flat timing (`scripts/flat_timing.sh`) now applies the partitions' SRAM
+  derates (1.10 late, 0.90 early), which it had left at the top's 1.05 and
+  0.95, and in shift it times the 34,200 registers behind clock gates that
+  OpenSTA had left without a clock (`runs/top-28.rst`).
 
 Each row of the table below names the run that gave its figures, recorded
 in [runs/runs.rst](runs/runs.rst). The runs named above ran on these
-commits: bank-19 on 5daaeb1 (repeated on 5bb11de), bank-20f's ECO on
-2dbc30e and its recorded signoff run on 06cfc61, walker-22 on bfc9b53,
-walker-24 on 3bdcf08, walker-25 on b27efe9 (its signoff run on 6704f67's
-configuration, on a copy of its views), walker-26 on b54ac24, top-27 and
-top-27f on 47bfbb2 (their signoff groups on 3bdcf08's configuration,
-top-27f's flat timing with e09c019's scripts), and top-26f on 6642f35.
+commits: bank-21 and bank-21f on 441496c (their signoff runs on dcd3214),
+walker-25 on b27efe9 (its signoff run on 6704f67's configuration),
+walker-27 on 441496c, top-28 and top-28f on dcd3214 (their signoff groups
+on dcd3214's configuration, top-28's flat timing with c4be642's scripts).
 
 ### Release run
 
@@ -153,13 +145,13 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | Global route after the tree | no overflow | bank 0 (bank-18), walker 664 (walker-20; 710 in walker-19), top 0 (top-24, top-24f) | bank-18, walker-20, top-24 | walker open |
 | Placed cells, whole block | about 118,000 | about 149,900 | bank-10, walker-5, top-6 | over, estimate corrected in the specification |
 | Scan chains | at most 300 flops, within each level | flushed on the routed layouts: bank 23 chains of 266 to 267 (bank-19); walker 31 of 289 to 290; top 136 through the hierarchy, its own 13 of 96 to 254 | bank-19, walker-15, top-17 | met |
-| Signoff setup at SS | 0 or more | bank +3.5 ps (bank-19, SIGNOFF PASS); final bank +23.5 ps on the stash's compare path (bank-20f, SIGNOFF PASS); walker -104.8 ps on 309 endpoints, TNS -7.61 ns (walker-20, routed, no ECO); top -40.3 ps on 2 endpoints (top-24); final top -41.6 ps on 7 (top-24f) | bank-19, bank-20f, walker-20, top-24, top-24f | bank and final bank met, walker and tops open |
-| Signoff hold | 0 or more | bank +10.0 ps at FF, +34.6 ps at SS (bank-19); final bank +7.6 ps at FF, +31.4 ps at SS (bank-20f); walker -4.2 ps at FF on 3 endpoints (walker-20); top +1.7 ps (top-24); final top -14.1 ps at FF on 2 (top-24f) | bank-19, bank-20f, walker-20, top-24, top-24f | walker and final top open |
-| Flat timing, whole block | 0 or more | func SS setup -64.1 ps (inside walker-19), hold +1.6 ps; func FF setup +121.9 ps, hold -12.6 ps; shift SS hold -1.0 ps, FF -18.6 ps; final revision: func SS hold +15.7 ps, FF -14.1 ps, shift SS +11.4 ps, FF -14.9 ps | top-24 on bank-19 (ECO) and walker-19 (routed); top-24f on bank-20f | open |
-| Clock skew across the hierarchy | reported; port registers within 41.65 ps of the mean | late arrival at SS in flat timing: top's clk registers 866.5 ps on average, banks 820.9 to 847.0 ps, walker 801.5 ps (top-23: 859.8, 764.9 to 782.4 and 751.5 ps); final revision top 856.7 ps, banks 820.2 to 839.3 ps, walker 817.6 ps | top-24, top-24f flat | open |
-| IR drop | 1.0% in each partition, 2.0% at the top, 3% summed per rail | bank 0.80% and 0.77% (bank-19); final bank 0.59% on the worse rail (bank-20f); walker 0.48% and 1.49% (walker-20: VSS over 1.0% at the north tier's SRAM clock buffer; walker-19 0.50% and 0.46%); top 1.50% and 1.49% with every partition's power (top-24, summed with walker-19's drop), summed by `scripts/ir_sum.sh` 2.20% VDD at bank 1 and 2.27% VSS at bank 2, IR SUM PASS; final top 1.50% and 1.50% (top-24f), summed 2.01% VDD at the walker and 2.08% VSS at bank 2, IR SUM PASS | bank-19, bank-20f, walker-20, walker-19, top-24, top-24f | walker open |
-| Clocks | clock-pin slew at TT at most 60 ps, port registers within 41.65 ps of the mean | bank 50.7 ps and 31.4 ps (bank-19); final bank 55.5 ps and 34.8 ps (bank-20f); walker 152.5 ps on 48 of 8,962 pins and 76.2 ps on 21 of 1,386 (walker-20, before its ECO); top 26.2 ps and 35.8 ps (top-24); final top 33.0 ps and 24.1 ps (top-24f) | bank-19, bank-20f, walker-20, top-24, top-24f | bank, final bank and tops met; walker open |
-| Routing, DRC, LVS | clean | bank and final bank clean, DRC and LVS pass (bank-19, bank-20f); walker routed clean, LVS with no shorts (walker-20; walker-17 to walker-19 held shorts at port 1's descriptor SRAM); tops routed clean, LVS pass (top-24, top-24f); DRC of top-24 and top-24f: 23 and 16 V6 cut spacing markers in the channels beside the walker, on 236 of 1,176 windows (at the one site read, the router's M6-to-M7 vias 40 nm apart) | bank-19, bank-20f, walker-20, top-24 | top DRC open |
+| Signoff setup at SS | 0 or more | bank +13.8 ps (bank-21, SIGNOFF PASS); final bank +25.0 ps on the stash's compare path (bank-21f, SIGNOFF PASS); walker -51.9 ps on 71 endpoints (walker-25; walker-27 routed reads -77.3 ps in the flow's report); top +5.5 ps (top-28); final top -2.3 ps on 4 result outputs (top-28f) | bank-21, bank-21f, walker-25, walker-27, top-28, top-28f | banks and top met on the walker's clock-tree views; walker and final top open |
+| Signoff hold | 0 or more | bank +9.8 ps at FF (bank-21); final bank +7.6 ps at FF (bank-21f); walker -1.6 ps at FF on 1 endpoint (walker-25); top +1.0 ps, final top +0.1 ps at FF, with the 40 ps clock offset (top-28, top-28f) | bank-21, bank-21f, walker-25, top-28, top-28f | walker open |
+| Flat timing, whole block | 0 or more | top-28 with walker-27 routed (before its ECO) and bank-21, SRAMs at the partitions' derates: func SS setup -55.6 ps inside the walker, hold +1.7 ps; func FF setup +166.2 ps, hold -11.9 ps on the key inputs into the key slice (the input budget counted from the mean of every register of the block); shift SS hold -8.0 ps, shift FF -23.1 ps (`rst_n` into `u_axi`'s ready flags), with the registers behind clock gates timed | top-28 flat (`runs/top-28.rst`) | open |
+| Clock skew across the hierarchy | reported; port registers within 41.65 ps of the mean | late arrival at SS in flat timing: top's clk registers 798.4 ps on average (675.3 to 918.9), aclk registers 733.8 ps, banks 748.1 to 786.7 ps, walker 762.9 ps; port skew in each level's signoff 31.3 ps (bank-21), 28.2 ps (top-28), 25.2 ps (top-28f) | top-28 flat, bank-21, top-28, top-28f | tops and banks met; walker open (walker-25: 71.5 ps) |
+| IR drop | 1.0% in each partition, 2.0% at the top, 3% summed per rail | bank 0.83% (bank-21); final bank 0.59% (bank-21f); walker 0.52% (walker-25); top 0.42% and final top 0.43% alone (top-28, top-28f); the sum across the levels (`scripts/ir_sum.sh`) was not run on these | bank-21, bank-21f, walker-25, top-28, top-28f | met at each level; sum not run |
+| Clocks | clock-pin slew at TT at most 60 ps, port registers within 41.65 ps of the mean | bank 50.6 ps and 31.3 ps (bank-21); final bank 55.7 ps and 34.8 ps (bank-21f); walker passes clock-pin slew, port skew 71.5 ps on 19 registers (walker-25); top 25.7 ps and 28.2 ps (top-28); final top 40.2 ps and 25.2 ps (top-28f) | bank-21, bank-21f, walker-25, top-28, top-28f | banks and tops met; walker open |
+| Routing, DRC, LVS | clean | banks of both revisions clean, DRC and LVS pass (bank-21, bank-21f); walker routed clean, DRC and LVS pass (walker-25; walker-27 routed clean, not run through signoff); tops routed clean and pass signoff's routing group (top-28, top-28f), DRC and LVS not run on them (top-27 and top-27f: DRC with no marker, LVS pass) | bank-21, bank-21f, walker-25, top-28, top-27 | met where run; tops' decks not run on top-28 |
 | Reserved M7 tracks on the routed top | every third track free | 2,799 reserved tracks, none of 1,544 signal and 7,794 supply M7 shapes on them | top-17 (`scripts/check_layout.sh`, 37 of 37) | met |
 | Mutants (26 of 30, 14 of 20 control) | every level | top 28 of 30 and 19 of 20 (top RTL 7), walker 29 of 30 and 19 of 20, bank 29 of 30 and 20 of 20 (28 of 30 by the top testbench alone, as at a release); final revision top 28 of 30 and 19 of 20, bank 29 of 30 and 20 of 20; every survivor has a test or an equivalence argument ([doc/verification.rst](doc/verification.rst)) | signoff mutants at each level, function part on the committed testbenches | met |
 | Coverage | 90% of lines and branches | top 98.9% and 97.8%, walker 100% and 100%, bank 100% and 98.6%; final revision top 98.9% and 97.8%, bank 100% and 98.7% | signoff coverage at every level and revision | met |
@@ -177,8 +169,8 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | `make top-abstracts` | LEF and one Liberty view a corner of each routed partition (`ABSTRACT_STAGE=place` or `cts` for earlier databases, `synth` for the synthesized netlists; `ABSTRACT_STAGE_cls_bank` or `ABSTRACT_STAGE_cls_walker` gives one partition its own stage) |
 | `make signoff` | every level of the base and then the final revision to GDS and through its ECO, then signoff at each level with that revision's configurations and the project's own checks on the routed layouts (`scripts/signoff_step.sh`, `scripts/signoff_summary.sh`); not yet run end to end in this form |
 | `make bank-eco`, `make walker-eco` | a level's timing ECO on its routed database, with parasitics from signoff's own extraction of it (`flow/scripts/eco_timing.tcl`): delay buffers out ahead of the ungated tree, clock nets split for clock-pin slew, early port registers delayed and late ones moved, slew repair 10% under the limit, setup and hold repair, and the router's leftover nets routed again; the walker's routes every net again from a fresh global route through the flow's route stages (`ECO_FRESH_ROUTE`) and moves the SRAM clock buffers off the core's edge rows; bank-19's and bank-19f's routed clean, walker-22's left one violation |
-| `make walker-eco2`, `make top-eco2` | the second ECO pass, on signoff's extraction of the first pass's database: setup repaired by sizing alone; the top routes only the changed nets again, the walker every net from a fresh global route whose repair reads the corrected wire capacitance (`CLS_ROUTE_CAP_SCALE`); the walker's and the top's final views come from it |
-| `make handoff` | GDS, LEF, Liberty at SS and FF (one session a corner), netlist, SPEF and SDC of both modes of every level, from its final database (the ECO's where there is one), under `build/handoff/LEVEL/` with a MANIFEST (`HANDOFF_LEVELS`, `HANDOFF_DIR`); builds no level, and has been run on the banks only (bank-19 and, with `REVISION=final`, bank-20f, both signed off) |
+| `make walker-eco2`, `make top-eco2` | the second ECO pass, on signoff's extraction of the first pass's database: setup repaired by sizing alone; the top routes only the changed nets again, the walker every net from a fresh global route (the walker's estimates read the corrected wire capacitance from placement on, `CLS_WIRE_CAP_SCALE`); the walker's and the top's final views come from it |
+| `make handoff` | GDS, LEF, Liberty at SS and FF (one session a corner), netlist, SPEF and SDC of both modes of every level, from its final database (the ECO's where there is one), under `build/handoff/LEVEL/` with a MANIFEST (`HANDOFF_LEVELS`, `HANDOFF_DIR`); builds no level, and has been run on the banks only (bank-19 and, with `REVISION=final`, bank-20f, both signed off; not yet on bank-21) |
 | `make partition-feeds` | the partitions' signoff feed points from the top's grid |
 | `make xcheck` | the four-state reset run and its planted fault |
 | `make bench-check-faults` | the top testbench's staging refusal, flow-rate bound and retirement time limit, each on a planted RTL fault |
@@ -203,33 +195,37 @@ The project needs these installed tools:
 
 ## Open items
 
-- Walker: not signed off (walker-25's and walker-26's figures above). Its
-  worst paths run from the receipt banks' match registers into the far
-  slots' state and step registers and clock gate enables, with about ten
-  levels of logic and long fan-out wires; on the corrected estimate
-  walker-26's global route repair stopped at -25.1 ps. The placement and
-  tree stages still read the platform's RC, so their repairs see the
-  same low wire loads; the global route overflows by 795 to 839, most on
-  M5 in a band at y = 120 to 130 um; and a route among kept wires does not
-  converge on the walker, so no pass can repair the routed walker and keep
-  its wires. Not yet tried: the corrected capacitance from placement on,
-  less overflow in that band, and the match broadcast's placement against
-  the slots.
-- Tops: both pass every group that was run on walker-22's views except
-  top-27f's port skew at FF (41.7 ps against 41.65, one register); their
-  levels checks fail while the walker does, and they are repaired again on
-  the walker's final views. Flat timing of top-27f (walker-22, bank-20f)
-  reads setup -67.7 ps at SS inside the walker and hold -13.2 ps at FF on
-  the key inputs into the key slice (top-26f: -21.1 ps), where flat timing
-  counts the input budget from the mean of every register of the block and
-  the top's own run from the top's registers (`runs/top-27.rst`).
+- Walker: not signed off (walker-25's signoff and walker-27's figures
+  above). With the corrected capacitance from placement on, its worst
+  paths at the global route end in clock gate enables: `rsp_data` into
+  the receipt registers' gates, which are clocked up to 184 ps before the
+  register that the input budget counts from, and the receipt banks'
+  match and payload registers into the far slots' gates. Repair cannot
+  buffer the input's own net (RSZ-0075 on `input1037`), and OAI21x1 is the
+  largest OAI21 that the don't-use list leaves. The global route overflows
+  by 677, most on M5; a route among kept wires does not converge on the
+  walker, so each ECO pass routes every net again. Not yet tried: the
+  clock gates' own clock arrival (a later gate, or the gate nearer its
+  registers' tree level), and the enable logic's placement against the
+  gates.
+- Tops: top-28 passes every group that was run on the walker's clock-tree
+  views; top-28f misses output setup (-2.3 ps at SS on 4 result outputs)
+  and slew (4 pins at 0.337 ns). Both are built again on the walker's
+  final views, and their clock arrival table in the integration notes is
+  taken again then. Flat timing of top-28 reads setup -55.6 ps at SS
+  inside the walker and hold -11.9 ps (func) and -23.1 ps (shift) at FF
+  at the top's inputs, where flat timing counts the input budget from the
+  mean of every register of the block and the top's own run from the
+  top's registers. The sum of the levels' IR drop was not run on these
+  tops, and neither was the flat timing of top-28f to completion in this
+  record.
 - ECO routes among kept wires stop on pins without an access point
   (DRT-1231) in dense patches of cells: top-27's first pass stopped twice,
   and rerouting the nets of the cells near each pin got it through on its
   third attempt. `ECO_REROUTE_NEAR` routes again, before the first attempt,
   the nets of the cells in a changed cell's row within a reach of it;
   walker-24's route then passed the point where walker-23's had stopped.
-- Hand-off of the walker and the tops, and release 1.0, are open; the banks of both revisions have theirs (bank-19, bank-20f).
+- Hand-off of the walker and the tops, and release 1.0, are open. The banks' hand-off views were written from bank-19 and bank-20f; bank-21's and bank-21f's have not been written.
 - The top grid meets its share only while the chip's grid above M9 joins
   every M9 strap of each rail at least every 21.6 um; that pitch is a
   requirement on the chip (`doc/integration.rst`).
