@@ -59,7 +59,10 @@ of port 2's receipt registers for bank 0
   the budget counts from.
 
 The clock gate stands near the root of its own branch, so its enable has
-184 ps less than a register's data would. The far-slot paths of walker-25
+184 ps less than a register's data would. On the tree stage's estimate
+the gate's clock pin reads 261.3 ps and its 52 receipt registers 365.4 to
+410.3 ps, against a mean of all registers of 399.1 ps: about 100 ps of
+the branch lies below the gate. The far-slot paths of walker-25
 (``g_receipt[*].g_bank[*].match`` into ``g_slot[60]``'s state) were
 repaired to +89.5 ps by the same repair on this placement.
 

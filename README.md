@@ -204,10 +204,11 @@ The project needs these installed tools:
   buffer the input's own net (RSZ-0075 on `input1037`), and OAI21x1 is the
   largest OAI21 that the don't-use list leaves. The global route overflows
   by 677, most on M5; a route among kept wires does not converge on the
-  walker, so each ECO pass routes every net again. Not yet tried: the
-  clock gates' own clock arrival (a later gate, or the gate nearer its
-  registers' tree level), and the enable logic's placement against the
-  gates.
+  walker, so each ECO pass routes every net again. On the tree's estimate a receipt
+  gate's clock pin reads 261 ps and its registers 365 to 410 ps. Not yet
+  tried: the gates' own clock arrival (a gate moved down its branch, or
+  delay ahead of the gate rather than on each early port register after
+  it), and the enable logic's placement against the gates.
 - Tops: top-28 passes every group that was run on the walker's clock-tree
   views; top-28f misses output setup (-2.3 ps at SS on 4 result outputs)
   and slew (4 pins at 0.337 ns). Both are built again on the walker's
