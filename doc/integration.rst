@@ -130,7 +130,9 @@ register).
      - 436.5 to 471.5 (397.9 to 497.1)
 
 The figures come from the flat timing of top-28 (``scripts/flat_timing.sh``, functional mode) on its routed netlist
-and extracted parasitics, with walker-27's routed views before its ECO and bank-21's. top-28 was built on the walker's
+and extracted parasitics, with walker-27's routed views before its ECO and bank-21's. In the final revision (top-28f,
+with bank-21f's views) the means are 774.4 ps (``clk``, top), 717.9 ps (``aclk``), 756.2 ps (walker) and 734.7 to
+751.2 ps (banks) at SS, and 453.8, 424.8, 444.2 and 430.0 to 435.9 ps at FF. top-28 was built on the walker's
 clock-tree views; the top that is handed off is built again on the walker's final views, and these figures are taken
 again from it. The specification asks for each port register within 41.65 ps of the mean at each corner, which
 top-28's own signoff run meets (28.2 ps).

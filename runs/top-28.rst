@@ -110,5 +110,28 @@ of them): OpenSTA passes no rising edge through a gate whose SE is held at
 1. scan_en is now left free in the flat shift run, with its own paths taken
 out, and the figures below include those registers.
 
-The flat figures are given in the README's target table and the
-integration notes' clock table.
+=============================== ======================= =======================
+Flat run                        top-28                  top-28f
+=============================== ======================= =======================
+func SS setup                   -55.6 ps (walker:       -55.6 ps (the same
+                                ``pick_onehot[11]``     path)
+                                into port 0's
+                                descriptor SRAM)
+func SS hold                    +1.7 ps                 -9.6 ps (walker
+                                                        requests into the
+                                                        fan-out registers)
+func FF hold                    -11.9 ps (key inputs    -13.2 ps (walker
+                                into the key slice)     requests into the
+                                                        fan-out registers)
+shift SS hold                   -8.0 ps (``scan_in``    -9.6 ps (walker
+                                into the walker)        requests)
+shift FF hold                   -23.1 ps (``rst_n``     -13.8 ps (key
+                                into ``u_axi``'s ready  inputs)
+                                flags)
+=============================== ======================= =======================
+
+The walker's paths and the walker-to-fan-out hold come from timing the
+tops, built on the walker's clock-tree views, with its routed netlist. The
+key and reset inputs are timed here against the mean of every register of
+the block, and in the top's own run against the top's registers. The
+clock arrivals are in the integration notes' clock table.

@@ -147,7 +147,7 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | Scan chains | at most 300 flops, within each level | flushed on the routed layouts: bank 23 chains of 266 to 267 (bank-19); walker 31 of 289 to 290; top 136 through the hierarchy, its own 13 of 96 to 254 | bank-19, walker-15, top-17 | met |
 | Signoff setup at SS | 0 or more | bank +13.8 ps (bank-21, SIGNOFF PASS); final bank +25.0 ps on the stash's compare path (bank-21f, SIGNOFF PASS); walker -51.9 ps on 71 endpoints (walker-25; walker-27 routed reads -77.3 ps in the flow's report); top +5.5 ps (top-28); final top -2.3 ps on 4 result outputs (top-28f) | bank-21, bank-21f, walker-25, walker-27, top-28, top-28f | banks and top met on the walker's clock-tree views; walker and final top open |
 | Signoff hold | 0 or more | bank +9.8 ps at FF (bank-21); final bank +7.6 ps at FF (bank-21f); walker -1.6 ps at FF on 1 endpoint (walker-25); top +1.0 ps, final top +0.1 ps at FF, with the 40 ps clock offset (top-28, top-28f) | bank-21, bank-21f, walker-25, top-28, top-28f | walker open |
-| Flat timing, whole block | 0 or more | top-28 with walker-27 routed (before its ECO) and bank-21, SRAMs at the partitions' derates: func SS setup -55.6 ps inside the walker, hold +1.7 ps; func FF setup +166.2 ps, hold -11.9 ps on the key inputs into the key slice (the input budget counted from the mean of every register of the block); shift SS hold -8.0 ps, shift FF -23.1 ps (`rst_n` into `u_axi`'s ready flags), with the registers behind clock gates timed | top-28 flat (`runs/top-28.rst`) | open |
+| Flat timing, whole block | 0 or more | top-28 with walker-27 routed (before its ECO) and bank-21, SRAMs at the partitions' derates: func SS setup -55.6 ps inside the walker, hold +1.7 ps; func FF setup +166.2 ps, hold -11.9 ps on the key inputs into the key slice (the input budget counted from the mean of every register of the block); shift SS hold -8.0 ps, shift FF -23.1 ps (`rst_n` into `u_axi`'s ready flags), with the registers behind clock gates timed; final revision (top-28f, bank-21f): func SS setup -55.6 ps, hold -9.6 ps (walker requests into the fan-out registers), func FF hold -13.2 ps, shift SS -9.6 ps, shift FF -13.8 ps (key inputs) | top-28 and top-28f flat (`runs/top-28.rst`) | open |
 | Clock skew across the hierarchy | reported; port registers within 41.65 ps of the mean | late arrival at SS in flat timing: top's clk registers 798.4 ps on average (675.3 to 918.9), aclk registers 733.8 ps, banks 748.1 to 786.7 ps, walker 762.9 ps; port skew in each level's signoff 31.3 ps (bank-21), 28.2 ps (top-28), 25.2 ps (top-28f) | top-28 flat, bank-21, top-28, top-28f | tops and banks met; walker open (walker-25: 71.5 ps) |
 | IR drop | 1.0% in each partition, 2.0% at the top, 3% summed per rail | bank 0.83% (bank-21); final bank 0.59% (bank-21f); walker 0.52% (walker-25); top 0.42% and final top 0.43% alone (top-28, top-28f); the sum across the levels (`scripts/ir_sum.sh`) was not run on these | bank-21, bank-21f, walker-25, top-28, top-28f | met at each level; sum not run |
 | Clocks | clock-pin slew at TT at most 60 ps, port registers within 41.65 ps of the mean | bank 50.6 ps and 31.3 ps (bank-21); final bank 55.7 ps and 34.8 ps (bank-21f); walker passes clock-pin slew, port skew 71.5 ps on 19 registers (walker-25); top 25.7 ps and 28.2 ps (top-28); final top 40.2 ps and 25.2 ps (top-28f) | bank-21, bank-21f, walker-25, top-28, top-28f | banks and tops met; walker open |
@@ -218,8 +218,7 @@ The project needs these installed tools:
   at the top's inputs, where flat timing counts the input budget from the
   mean of every register of the block and the top's own run from the
   top's registers. The sum of the levels' IR drop was not run on these
-  tops, and neither was the flat timing of top-28f to completion in this
-  record.
+  tops.
 - ECO routes among kept wires stop on pins without an access point
   (DRT-1231) in dense patches of cells: top-27's first pass stopped twice,
   and rerouting the nets of the cells near each pin got it through on its
