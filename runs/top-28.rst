@@ -1,5 +1,5 @@
 top-28 and top-28f: both tops with the 40 ps clock offset, on the walker's clock-tree views
-==========================================================================================
+===========================================================================================
 
 Both tops are built by ``make top-eco2`` from synthesis through both ECO
 passes, at commit dcd3214, 8 threads each, side by side with walker-27's
@@ -85,10 +85,10 @@ Path                            top-28                  top-28f
 =============================== ======================= =======================
 Hold at FF, ``rst_n`` into      +3.0 ps                 +10.5 ps
 ``u_axi``'s ready flags         (``axi_awready``)       (``status_reset``)
-Hold at FF, ``u_config.op_ack`` +7.2 ps                 +5.6 ps
-into ``u_axi``
-Setup at SS, ``u_config.op_ack`` +29.1 ps               +9.5 ps
-into ``u_axi``'s read data
+Hold at FF, ``op_ack`` into     +7.2 ps                 +5.6 ps
+``u_axi``
+Setup at SS, ``op_ack`` into    +29.1 ps                +9.5 ps
+``u_axi``'s read data
 =============================== ======================= =======================
 
 No path from ``aclk`` into ``clk`` is among the worst paths of either
