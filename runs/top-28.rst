@@ -91,8 +91,8 @@ Setup at SS, ``op_ack`` into    +29.1 ps                +9.5 ps
 ``u_axi``'s read data
 =============================== ======================= =======================
 
-No path from ``aclk`` into ``clk`` is among the worst paths of either
-report.
+``op_ack`` is ``u_config.op_ack``. No path from ``aclk`` into ``clk`` is
+among the worst paths of either report.
 
 Flat timing of top-28
 ---------------------

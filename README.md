@@ -180,7 +180,7 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | `make images LEVEL=...` | the level's picture of blocks, placement density and global-route congestion from its placed database (`doc/cls_bank_layout.png`) |
 | `make ... REVISION=final` | the final revision, with the banks' stash, into `build/final` (signoff configurations `signoff/*_final.toml`) |
 
-The test command is `make ci` (called by `.ci/run`). Its flow part takes the bank through placement and its checks, and synthesizes the walker and the top, the top against the bank's placed views and the walker's synthesized ones; its function part runs the four signoff function runs with at most three testbench compiles at a time. A fresh clone of commit 6e57cda took 1,476 s on this machine, shared with the flow's runs, with 18 of 18 checks passing (the last landed CI took 1,921 s). `scripts/flat_timing.sh`
+The test command is `make ci` (called by `.ci/run`). Its flow part takes the bank through placement and its checks, and synthesizes the walker and the top, the top against the bank's placed views and the walker's synthesized ones; its function part runs the four signoff function runs with at most three testbench compiles at a time. A fresh clone of commit dcd3214 with an empty HOME took 2,561 s on this machine, shared with two tops' routes, the walker's and the banks' runs, with 18 of 18 checks passing (the last landed CI took 1,004 s). `scripts/flat_timing.sh`
 times the whole block flat from every level's final netlist and parasitics.
 
 ## Tools
