@@ -176,6 +176,7 @@ walker-27  walker 6   133.00 x 174.69 placed               7,486          +14.7 
 walker-27  walker 6   133.00 x 174.69 clock tree                          -31.6                           not run
 walker-27  walker 6   133.00 x 174.69 global route                        -91.2  -1,005  -20.3   677      not run
 walker-27  walker 6   133.00 x 174.69 routed                              -77.3  -1,218  +0.3    677      0
+walker-27  walker 6   133.00 x 174.69 ECO                                 -77.7  -589    -2.0    904      0
 top-28     top    8   489.51 x 239.22 placed                              -44.1  -1,366                   not run
 top-28     top    8   489.51 x 239.22 global route                        +1.4   0       +6.1    0        not run
 top-28     top    8   489.51 x 239.22 routed                              -26.1  -53     -5.5    0        0

@@ -88,11 +88,16 @@ Setup on signoff's extraction   -83.0 ps before the repair (91 endpoints),
 Hold                            497 endpoints, repaired to -2.0 ps at
                                 ``u_config.g_best[33].best[0]``'s scan input
 Fresh global route's repair     -127.3 ps after the repair (144 endpoints
-                                before it), at the same clock gate enable
+                                before it), at the same clock gate enable;
+                                overflow 904
+Detailed route (53 min)         clean
+Flow's final report             -77.7 ps at SS, TNS -589 ps, 35 endpoints;
+                                hold -2.0 ps on 5; 42 slew pins
 =============================== =============================================
 
-The pass was still in its detailed route when the work of this record
-ended, and has no result. The receipt clock gate's enable, fed from an
+The first pass halved the walker's TNS and left its worst path where it
+was; it has no signoff run. The second pass was starting (signoff's
+extraction of the first) when the work of this record ended. The receipt clock gate's enable, fed from an
 input port and clocked near the root of its branch, does not close by
 repair: the next walker run has to change the gate's clock arrival or the
 placement of its enable logic.

@@ -58,8 +58,9 @@ from the partitions is 489.51 x 239.22 um (2.05:1, 117,100 um2;
   the register that the input budget counts from, through an OAI21x1 that
   drives the enable at 191 ps of slew (`runs/walker-27.rst`). Its first ECO
   pass repaired that path from -83.0 to -80.4 ps on signoff's extraction,
-  and the pass's fresh global route read -127.3 ps after its repair; the
-  pass was still routing when the work of this record ended.
+  and the pass's fresh global route read -127.3 ps after its repair;
+  routed clean, it reads -77.7 ps (TNS -589 ps, 35 endpoints) in the
+  flow's report, and has no signoff run.
 - Tops (top-28, top-28f: by make from synthesis through both ECO passes,
   on bank-21's and bank-21f's views and walker-27's clock-tree views, with
   the 40 ps clock offset below). Both route clean with no overflow.
