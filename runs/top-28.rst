@@ -70,6 +70,10 @@ IR drop                         0.42%                   0.43%
 Power                           6.83 mW                 6.81 mW
 =============================== ======================= =======================
 
+top-28's decks group (``--only decks -j 4``) was run after the others: LVS
+passes (7 of 7 items, 1,061 s); its DRC had not finished when the work of
+this record ended. top-28f's decks were not run.
+
 top-28f's clocks group failed only on its pending row for port skew, which
 no longer misses; the row is removed. Its output setup and slew misses are
 listed as pending.
@@ -89,6 +93,8 @@ Hold at FF, ``op_ack`` into     +7.2 ps                 +5.6 ps
 ``u_axi``
 Setup at SS, ``op_ack`` into    +29.1 ps                +9.5 ps
 ``u_axi``'s read data
+Setup at SS, ``rst_n`` into     +24.2 ps                not among the worst
+``status_reset``                                        (above +25.7 ps)
 =============================== ======================= =======================
 
 ``op_ack`` is ``u_config.op_ack``. No path from ``aclk`` into ``clk`` is
