@@ -71,8 +71,9 @@ Power                           6.83 mW                 6.81 mW
 =============================== ======================= =======================
 
 top-28's decks group (``--only decks -j 4``) was run after the others: LVS
-passes (7 of 7 items, 1,061 s); its DRC had not finished when the work of
-this record ended. top-28f's decks were not run.
+passes (7 of 7 items, 1,061 s) and DRC passes (3 of 3 items, 3,789 s). With
+the other groups, every group of top-28 but function and project has passed
+on these views. top-28f's decks were not run.
 
 top-28f's clocks group failed only on its pending row for port skew, which
 no longer misses; the row is removed. Its output setup and slew misses are

@@ -66,11 +66,11 @@ from the partitions is 489.51 x 239.22 um (2.05:1, 117,100 um2;
   the 40 ps clock offset below). Both route clean with no overflow.
   top-28's signoff groups that were run (logic, timing and layout) all
   pass: setup +5.5 ps at SS, hold +1.0 ps at FF, port skew 28.2 ps, IR
-  0.42%. top-28f passes all but two: output setup -2.3 ps at SS on 4 of
+  0.42%, and its DRC and LVS pass. top-28f passes all but two: output setup -2.3 ps at SS on 4 of
   211 result outputs, and 4 slew pins at 0.337 ns against 0.32 at SS; its
   port skew, 41.7 ps in top-27f, is now 25.2 ps, since the first ECO moves
-  port registers more than 30 ps late (`runs/top-28.rst`). Function, decks
-  and project groups were not run on these tops. Neither top can pass its
+  port registers more than 30 ps late (`runs/top-28.rst`). Function and
+  project groups were not run on these tops, nor decks on top-28f. Neither top can pass its
   levels check while the walker fails, and both are built again on the
   walker's final views.
 - Clock offset: the chip must deliver each `aclk` edge within 40 ps of its
@@ -152,7 +152,7 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | Clock skew across the hierarchy | reported; port registers within 41.65 ps of the mean | late arrival at SS in flat timing: top's clk registers 798.4 ps on average (675.3 to 918.9), aclk registers 733.8 ps, banks 748.1 to 786.7 ps, walker 762.9 ps; port skew in each level's signoff 31.3 ps (bank-21), 28.2 ps (top-28), 25.2 ps (top-28f) | top-28 flat, bank-21, top-28, top-28f | tops and banks met; walker open (walker-25: 71.5 ps) |
 | IR drop | 1.0% in each partition, 2.0% at the top, 3% summed per rail | bank 0.83% (bank-21); final bank 0.59% (bank-21f); walker 0.52% (walker-25); top 0.42% and final top 0.43% alone (top-28, top-28f); the sum across the levels (`scripts/ir_sum.sh`) was not run on these | bank-21, bank-21f, walker-25, top-28, top-28f | met at each level; sum not run |
 | Clocks | clock-pin slew at TT at most 60 ps, port registers within 41.65 ps of the mean | bank 50.6 ps and 31.3 ps (bank-21); final bank 55.7 ps and 34.8 ps (bank-21f); walker passes clock-pin slew, port skew 71.5 ps on 19 registers (walker-25); top 25.7 ps and 28.2 ps (top-28); final top 40.2 ps and 25.2 ps (top-28f) | bank-21, bank-21f, walker-25, top-28, top-28f | banks and tops met; walker open |
-| Routing, DRC, LVS | clean | banks of both revisions clean, DRC and LVS pass (bank-21, bank-21f); walker routed clean, DRC and LVS pass (walker-25; walker-27 routed clean, not run through signoff); tops routed clean and pass signoff's routing group (top-28, top-28f), top-28's LVS passes, its DRC did not finish in this record and top-28f's decks were not run (top-27 and top-27f: DRC with no marker, LVS pass) | bank-21, bank-21f, walker-25, top-28, top-27 | met where run; top-28's DRC and top-28f's decks not run to the end |
+| Routing, DRC, LVS | clean | banks of both revisions clean, DRC and LVS pass (bank-21, bank-21f); walker routed clean, DRC and LVS pass (walker-25; walker-27 routed clean, not run through signoff); tops routed clean and pass signoff's routing group (top-28, top-28f), top-28's DRC and LVS pass, top-28f's decks were not run (top-27 and top-27f: DRC with no marker, LVS pass) | bank-21, bank-21f, walker-25, top-28, top-27 | met where run; top-28f's decks not run |
 | Reserved M7 tracks on the routed top | every third track free | 2,799 reserved tracks, none of 1,544 signal and 7,794 supply M7 shapes on them | top-17 (`scripts/check_layout.sh`, 37 of 37) | met |
 | Mutants (26 of 30, 14 of 20 control) | every level | top 28 of 30 and 19 of 20 (top RTL 7), walker 29 of 30 and 19 of 20, bank 29 of 30 and 20 of 20 (28 of 30 by the top testbench alone, as at a release); final revision top 28 of 30 and 19 of 20, bank 29 of 30 and 20 of 20; every survivor has a test or an equivalence argument ([doc/verification.rst](doc/verification.rst)) | signoff mutants at each level, function part on the committed testbenches | met |
 | Coverage | 90% of lines and branches | top 98.9% and 97.8%, walker 100% and 100%, bank 100% and 98.6%; final revision top 98.9% and 97.8%, bank 100% and 98.7% | signoff coverage at every level and revision | met |
