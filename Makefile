@@ -424,7 +424,7 @@ $(1)-eco: $$($(1)_eco_home)/eco.done
 
 $$($(1)_eco_home)/eco.key: $$(BUILD)/$(2)/final.key FORCE
 	@scripts/stage_key.sh $$@ $$< flow/scripts/eco_timing.tcl flow/scripts/hold_trim.tcl flow/scripts/port_skew.tcl \
-	  flow/scripts/port_late.tcl flow/scripts/clock_slew.tcl flow/scripts/ungated_balance.tcl \
+	  flow/scripts/port_late.tcl flow/scripts/clock_slew.tcl flow/scripts/ungated_balance.tcl flow/scripts/gate_late.tcl \
 	  $$(wildcard flow/$(2)/partition_align.tcl flow/$(2)/clock_pins.tcl) \
 	  "=$$(DONT_USE)" "=$$($(1)_eco_settings)"
 
@@ -470,10 +470,17 @@ $(eval $(call eco,walker,cls_walker))
 # from 98,892 violations to 11,452 in six rounds of about seven minutes,
 # where the flow's own route of walker-22 had stood at 2,131 after four;
 # walker-19's ECO had stalled so too.
+# The walker's second pass also swaps each clock gate whose enable has less
+# than 25 ps of setup slack with the buffer below it (ECO_GATE_LATE,
+# gate_late.tcl): 24 of walker-27's 35 misses after its first pass were
+# clock gate enables, the gates clocked 60 to 160 ps ahead of their
+# registers.
 walker_eco2_settings = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
                        ECO_REPAIR_DESIGN=1 ECO_PORT_SKEW=1 ECO_PORT_LATE=30 ECO_PORT_LATE_BYPASS=1 \
                        ECO_CLOCK_SLEW_LIMIT=62 ECO_SLEW_MARGIN=10 ECO_SETUP_SIZING_ONLY=1 \
-                       ECO_FRESH_ROUTE=1 SETUP_SLACK_MARGIN=20
+                       ECO_FRESH_ROUTE=1 SETUP_SLACK_MARGIN=20 \
+                       ECO_GATE_LATE=25 ECO_GATE_LATE_CELL=ICGx4_ASAP7_75t_R \
+                       ECO_GATE_LATE_SINKS=24 ECO_GATE_ENABLE_SLEW=80 ECO_GATE_ENABLE_BUFFER=BUFx4f_ASAP7_75t_SL
 
 define eco2
 $(1)_eco2_home    = $$(BUILD)/$(2)_eco2
@@ -487,7 +494,7 @@ $(1)-eco2: $$($(1)_eco2_home)/eco.done
 
 $$($(1)_eco2_home)/eco.key: $$($(1)_eco_home)/eco.key FORCE
 	@scripts/stage_key.sh $$@ $$< flow/scripts/eco_timing.tcl flow/scripts/hold_trim.tcl flow/scripts/port_skew.tcl \
-	  flow/scripts/port_late.tcl flow/scripts/clock_slew.tcl flow/scripts/ungated_balance.tcl \
+	  flow/scripts/port_late.tcl flow/scripts/clock_slew.tcl flow/scripts/ungated_balance.tcl flow/scripts/gate_late.tcl \
 	  "=$$(DONT_USE)" "=$$($(1)_eco2_settings)"
 
 $$($(1)_eco2_home)/eco.done: $$($(1)_eco2_home)/eco.key $$($(1)_eco_home)/eco.done

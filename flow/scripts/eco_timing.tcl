@@ -107,6 +107,13 @@ if {[info exists ::env(ECO_CLOCK_SLEW_LIMIT)] && $::env(ECO_CLOCK_SLEW_LIMIT) ne
   source $::env(FLOW_DIR)/scripts/clock_slew.tcl
 }
 
+# A level that sets ECO_GATE_LATE swaps each clock gate whose enable has
+# less setup slack than that with the buffer below it (gate_late.tcl). It
+# comes after the clock passes, which read every clock net's extraction.
+if {[info exists ::env(ECO_GATE_LATE)] && $::env(ECO_GATE_LATE) ne ""} {
+  source $::env(FLOW_DIR)/scripts/gate_late.tcl
+}
+
 # A level with slew misses repairs them first (ECO_REPAIR_DESIGN = 1),
 # to ECO_SLEW_MARGIN percent under the limit where that is set: repaired to
 # the limit itself on the extracted parasitics, bank-18 still read 6 pins up
