@@ -177,6 +177,8 @@ walker-27  walker 6   133.00 x 174.69 clock tree                          -31.6 
 walker-27  walker 6   133.00 x 174.69 global route                        -91.2  -1,005  -20.3   677      not run
 walker-27  walker 6   133.00 x 174.69 routed                              -77.3  -1,218  +0.3    677      0
 walker-27  walker 6   133.00 x 174.69 ECO                                 -77.7  -589    -2.0    904      0
+walker-28  walker 6   133.00 x 174.69 global route                        -61.2  -320            924      not run
+walker-28  walker 6   133.00 x 174.69 second ECO    55,092                -44.3  -145    +0.2    924      0
 top-28     top    8   489.51 x 239.22 placed                              -44.1  -1,366                   not run
 top-28     top    8   489.51 x 239.22 global route                        +1.4   0       +6.1    0        not run
 top-28     top    8   489.51 x 239.22 routed                              -26.1  -53     -5.5    0        0
@@ -190,7 +192,9 @@ top-28f    top    F   489.51 x 239.22 second ECO           2,552          -2.3  
 bank-21 and bank-21f are the banks built by make from an empty build folder
 and their figures are signoff's (``runs/bank-21.rst``). walker-27 reads
 every wire capacitance 1.19 times the platform's from placement on; its
-figures are the flow's own (``runs/walker-27.rst``). top-28 and top-28f ran
+figures are the flow's own (``runs/walker-27.rst``). walker-28 is its second
+ECO pass, with clock gates whose enables missed moved below their branch's
+buffers; its figures are the flow's own (``runs/walker-28.rst``). top-28 and top-28f ran
 on walker-27's clock-tree views with the 40 ps clock offset; their second
 ECO rows are signoff's timing at SS and hold at FF, with the cell area of
 the top's own cells (``runs/top-28.rst``).

@@ -72,6 +72,10 @@ $(top_tech_lef): flow/cls_top/tech_lef.sh
 # The technology LEF is read from synthesis on, where the flow writes its
 # first database.
 $(BUILD)/cls_top/synth.done: $(BUILD)/cls_top/partition_stubs.v $(abstract_files) $(top_tech_lef)
+# The first ECO pass times the top on the abstracts again, so it names them
+# too: a top that is repaired on new partition views without being laid out
+# again (make -o on its synthesis) still gets them.
+$(BUILD)/cls_top_eco/eco.done: $(abstract_files)
 $(BUILD)/cls_top/floorplan.done: flow/cls_top/tracks.tcl flow/cls_top/pdn.tcl \
   flow/scripts/floorplan_dont_use.tcl
 $(BUILD)/cls_top/place.done: flow/scripts/top_scan_stitch.tcl flow/cls_top/regions.tcl flow/cls_top/place_skip_io.tcl \
