@@ -18,7 +18,8 @@ export REVISION
 # package parameters that it sets, so the final revision takes the base
 # revision's walker, its ECO and their extraction through links in its
 # build folder rather than building the same netlist again.
-walker_revision_parts := cls_walker cls_walker_eco so_walker_routed cls_walker_eco2 so_walker_eco
+walker_revision_parts := cls_walker cls_walker_eco so_walker_routed cls_walker_eco2 so_walker_eco \
+                         cls_walker_eco3 so_walker_eco2
 ifeq ($(REVISION),final)
 ifneq ($(shell grep -l -E 'CLS_FINAL|REVISION|STASH' rtl/walker/*.sv),)
 $(error the walker's RTL reads the revision, so the final revision cannot take the base walker)
@@ -189,7 +190,7 @@ signoff-bank: bank-eco
 	  --spef $(BUILD)/cls_bank/final.spef \
 	  --skew WC:41.65 --skew BC:41.65 --write $(BUILD)/cls_bank/clock_figures.txt
 
-signoff-walker: walker-eco2
+signoff-walker: walker-eco3
 	$(step) signoff_cls_walker$(revision_suffix) signoff run signoff/cls_walker$(revision_suffix).toml -j $(SIGNOFF_CORES)
 	$(step) check_layout_cls_walker$(revision_suffix) scripts/check_layout.sh cls_walker $(BUILD)/cls_walker/final.odb
 	$(step) scan_flush_cls_walker$(revision_suffix) scripts/scan_flush.sh cls_walker $(BUILD)/cls_walker/final.odb
@@ -482,33 +483,55 @@ walker_eco2_settings = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8 ECO_DELAY_CELL=HB1x
                        ECO_GATE_LATE=25 ECO_GATE_LATE_CELL=ICGx4_ASAP7_75t_R \
                        ECO_GATE_LATE_SINKS=24 ECO_GATE_ENABLE_SLEW=80 ECO_GATE_ENABLE_BUFFER=BUFx4f_ASAP7_75t_SL
 
-define eco2
-$(1)_eco2_home    = $$(BUILD)/$(2)_eco2
-$(1)_eco2_results = $$($(1)_eco2_home)/results/asap7/$(2)/base
-$(1)_eco2_objects = $$($(1)_eco2_home)/objects/asap7/$(2)/base
-$(1)_eco2_spef    = $$(BUILD)/so_$(1)_eco/parasitics
-$(1)_eco2_orfs    = $$(call eco_orfs,$(2),$$($(1)_eco2_home),$$($(1)_CORES),$$($(1)_eco2_settings) $$($(1)_overrides),$$($(1)_eco_results)/6_final.odb,$$($(1)_eco_home)/reports/asap7/$(2)/base/$$(if $$(filter ECO_FRESH_ROUTE=1,$$($(1)_eco_settings)),5_route_drc.rpt,6_eco_drc.rpt),$$($(1)_eco2_spef))
+# A later ECO pass of a level (level, design, pass, the pass before it, the
+# scripts of its key): it starts from the earlier pass's database and
+# repairs on signoff's extraction of it (so_LEVEL_EARLIER).
+define eco_next
+$(1)_$(3)_home    = $$(BUILD)/$(2)_$(3)
+$(1)_$(3)_results = $$($(1)_$(3)_home)/results/asap7/$(2)/base
+$(1)_$(3)_objects = $$($(1)_$(3)_home)/objects/asap7/$(2)/base
+$(1)_$(3)_spef    = $$(BUILD)/so_$(1)_$(4)/parasitics
+$(1)_$(3)_orfs    = $$(call eco_orfs,$(2),$$($(1)_$(3)_home),$$($(1)_CORES),$$($(1)_$(3)_settings) $$($(1)_overrides),$$($(1)_$(4)_results)/6_final.odb,$$($(1)_$(4)_home)/reports/asap7/$(2)/base/$$(if $$(filter ECO_FRESH_ROUTE=1,$$($(1)_$(4)_settings)),5_route_drc.rpt,6_eco_drc.rpt),$$($(1)_$(3)_spef))
 
-.PHONY: $(1)-eco2
-$(1)-eco2: $$($(1)_eco2_home)/eco.done
+.PHONY: $(1)-$(3)
+$(1)-$(3): $$($(1)_$(3)_home)/eco.done
 
-$$($(1)_eco2_home)/eco.key: $$($(1)_eco_home)/eco.key FORCE
-	@scripts/stage_key.sh $$@ $$< flow/scripts/eco_timing.tcl flow/scripts/hold_trim.tcl flow/scripts/port_skew.tcl \
-	  flow/scripts/port_late.tcl flow/scripts/clock_slew.tcl flow/scripts/ungated_balance.tcl flow/scripts/gate_late.tcl \
-	  "=$$(DONT_USE)" "=$$($(1)_eco2_settings)"
+$$($(1)_$(3)_home)/eco.key: $$($(1)_$(4)_home)/eco.key FORCE
+	@scripts/stage_key.sh $$@ $$< $(5) "=$$(DONT_USE)" "=$$($(1)_$(3)_settings)"
 
-$$($(1)_eco2_home)/eco.done: $$($(1)_eco2_home)/eco.key $$($(1)_eco_home)/eco.done
-	$$(call link_final_views,$(2),../$(2)_eco)
-	signoff run signoff/$(2)$$(revision_suffix).toml --only parasitics -j $$($(1)_CORES) --out $$(BUILD)/so_$(1)_eco
-	rm -f $$($(1)_eco2_results)/6_1_fill.odb $$($(1)_eco2_results)/4_cts.odb $$($(1)_eco2_objects)/eco_access_nets.txt \
-	  $$($(1)_eco2_objects)/eco_access_cells.txt
-	$$(call eco_attempts,$$($(1)_eco2_orfs),$$($(1)_eco2_objects))
-	$$(if $$(filter ECO_FRESH_ROUTE=1,$$($(1)_eco2_settings)),$$(call eco_fresh_route,$(1),eco2),$$(call eco_final,$(1),eco2))
-	$$(call link_final_views,$(2),../$(2)_eco2)
+$$($(1)_$(3)_home)/eco.done: $$($(1)_$(3)_home)/eco.key $$($(1)_$(4)_home)/eco.done
+	$$(call link_final_views,$(2),../$(2)_$(4))
+	signoff run signoff/$(2)$$(revision_suffix).toml --only parasitics -j $$($(1)_CORES) --out $$(BUILD)/so_$(1)_$(4)
+	rm -f $$($(1)_$(3)_results)/6_1_fill.odb $$($(1)_$(3)_results)/4_cts.odb $$($(1)_$(3)_objects)/eco_access_nets.txt \
+	  $$($(1)_$(3)_objects)/eco_access_cells.txt
+	$$(call eco_attempts,$$($(1)_$(3)_orfs),$$($(1)_$(3)_objects))
+	$$(if $$(filter ECO_FRESH_ROUTE=1,$$($(1)_$(3)_settings)),$$(call eco_fresh_route,$(1),$(3)),$$(call eco_final,$(1),$(3)))
+	$$(call link_final_views,$(2),../$(2)_$(3))
 	cp $$< $$@
 endef
+eco2_key_scripts = flow/scripts/eco_timing.tcl flow/scripts/hold_trim.tcl flow/scripts/port_skew.tcl \
+  flow/scripts/port_late.tcl flow/scripts/clock_slew.tcl flow/scripts/ungated_balance.tcl flow/scripts/gate_late.tcl
 
-$(eval $(call eco2,walker,cls_walker))
+$(eval $(call eco_next,walker,cls_walker,eco2,eco,$(eco2_key_scripts)))
+
+# THIRD ECO PASS
+# The walker's third pass repairs on signoff's extraction of its second
+# pass's route (so_walker_eco2) and routes only the changed nets again
+# among the kept wires, with no fresh route: walker-28's second pass,
+# routed from a new global route, read -44.3 ps at SS in signoff on 6
+# endpoints and 89 clock pins over 60 ps at TT, 16 of them under each of
+# the clock gates that the pass had moved down to drive their registers
+# directly. It splits clock nets whose pins read over 62 ps at SS, which
+# copies a clock gate as it copies a buffer, repairs slew, repairs setup by
+# sizing alone with 5 ps of margin, and hold with 4 ps. It moves no port
+# register and no clock gate, since walker-28's port skew (40.6 ps of
+# 41.65) and hold (+1.2 ps at FF) meet.
+walker_eco3_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
+                       ECO_REPAIR_DESIGN=1 ECO_CLOCK_SLEW_LIMIT=62 ECO_SLEW_MARGIN=10 \
+                       ECO_SETUP_SIZING_ONLY=1 ECO_ROUTE_ROUNDS=16
+
+
+$(eval $(call eco_next,walker,cls_walker,eco3,eco2,flow/scripts/eco_timing.tcl flow/scripts/hold_trim.tcl flow/scripts/clock_slew.tcl))
 
 # The top's ECO routes stop after 12 rounds, and a pass that ends with
 # violations then routes those nets and their cells' nets again: top-26's
@@ -525,7 +548,11 @@ $(eval $(call eco2,walker,cls_walker))
 # first, with the clock passes left out.
 $(if $(wildcard flow/cls_top/config.mk),$(eval $(call eco,top,cls_top)))
 
-top_eco2_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
+# The top's second pass keeps 12 ps of setup margin: top-29f's pass read
+# +5.4 ps at res_tag[18] on signoff's extraction of its first pass, under
+# its 5 ps margin, so left it, and signoff then read -2.3 ps there on 4
+# result outputs after the changed nets' new route.
+top_eco2_settings = ECO_SETUP_MARGIN=12 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
                     ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=10 ECO_HOLD_TRIM=1 ECO_SETUP_SIZING_ONLY=1 \
                     ECO_ROUTE_ROUNDS=12
-$(if $(wildcard flow/cls_top/config.mk),$(eval $(call eco2,top,cls_top)))
+$(if $(wildcard flow/cls_top/config.mk),$(eval $(call eco_next,top,cls_top,eco2,eco,$(eco2_key_scripts))))

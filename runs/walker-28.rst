@@ -99,3 +99,49 @@ worst hold path of the report runs from another match register into
 hold delay in front of each short-path endpoint, as the ECO already does
 for endpoints that hold repair leaves (FLW 981), and take the shared ones
 out of the match registers' fan-out.
+
+Signoff
+-------
+
+``make signoff-walker`` on walker-28's final views (signoff 1.6d, 4
+threads, 66 min): **SIGNOFF FAIL cls_walker**, 24 groups passed, slack
+and clocks failed, electrical and record open.
+
+* Setup at SS: -44.3 ps on 6 of 19,664 endpoints (TNS -132.6 ps), the
+  path above; four of the six are slot best-rule gate enables (slots 23,
+  2, 20 and 52, down to -11.0 ps), one is ``g_slot[30].u_slot.step[1]``
+  (-7.4 ps). Slot 2's path carries three hold buffers in series on the
+  receipt match register's fan-out. TT and FF met (+121.7 and
+  +176.7 ps). walker-25: -51.9 ps on 71 endpoints.
+* Hold: +1.2 ps at FF, +8.0 ps at SS; met (walker-25: -1.6 ps on one
+  endpoint).
+* Port skew: 40.6 ps at SS of 41.65 (``g_receipt[1].g_bank[1].payload[2]``,
+  late), 30.4 ps at TT, 29.1 ps at FF; met (walker-25: 71.5 ps on 19
+  registers).
+* Clock-pin slew at TT: 89 of 8,962 pins over 60 ps, worst 81.4 ps at
+  ``u_config.g_word[7].word[27]``. A probe on the final database with
+  signoff's TT extraction (``get_property slew_max`` on every register
+  clock pin) put 85 of them under seven slot best-rule gates that the
+  pass had moved down to drive their registers directly (ICGx4, 6 to 16
+  pins over, 70 to 72 ps), 3 on a split leaf net of
+  ``u_config.g_word[7]`` and 1 on a leaf net of ``u_config.g_best[19]``.
+  The step moved the gates after the clock-net split (``clock_slew.tcl``)
+  had run, so the split never saw them.
+* Slew: 9 pins over 0.32 ns at SS (worst 0.339 ns at ``scan_out[16]``),
+  2 at TT and 5 at FF (0.327 ns at ``_41750_/B1``).
+* IR drop 0.48%, power 98.9 mW, DRC, LVS, routing, equivalence, bench,
+  coverage (100% and 100%) and mutants pass.
+* The project's own checks: scan flush passes (31 chains of 289 to 290).
+  The layout check fails 1 of 37 items, no SLVT cell in the clock
+  network: 15 of its 2,590 cells are SLVT (``clkbuf_0_clk``, a BUFx8, and
+  leaf and branch buffers such as ``clkbuf_2_0_0_clk``). A probe of the
+  databases finds four of the five that the check names already SLVT in
+  walker-27's tree stage (``4_cts.odb``), so the tree stage's repair put
+  them there, not an ECO. The clock report fails its register spread
+  items (150.3 ps at WC and 103.0 ps at BC against 41.65), as in every
+  run of every level.
+
+The pending rows for the walker's hold and port skew were taken out, and
+those for setup and slew carry these figures, with a new one for
+clock-pin slew. The third ECO pass (walker-29) repairs these on this
+run's extraction.
