@@ -516,19 +516,22 @@ $(eval $(call eco_next,walker,cls_walker,eco2,eco,$(eco2_key_scripts)))
 
 # THIRD ECO PASS
 # The walker's third pass repairs on signoff's extraction of its second
-# pass's route (so_walker_eco2) and routes only the changed nets again
-# among the kept wires, with no fresh route: walker-28's second pass,
-# routed from a new global route, read -44.3 ps at SS in signoff on 6
-# endpoints and 89 clock pins over 60 ps at TT, 16 of them under each of
-# the clock gates that the pass had moved down to drive their registers
-# directly. It splits clock nets whose pins read over 62 ps at SS, which
-# copies a clock gate as it copies a buffer, repairs slew, repairs setup by
-# sizing alone with 5 ps of margin, and hold with 4 ps. It moves no port
-# register and no clock gate, since walker-28's port skew (40.6 ps of
-# 41.65) and hold (+1.2 ps at FF) meet.
+# pass's route (so_walker_eco2): walker-28's second pass read -44.3 ps at
+# SS in signoff on 6 endpoints and 89 clock pins over 60 ps at TT, 85 of
+# them under seven clock gates that the pass had moved down to drive their
+# registers directly. It splits clock nets whose pins read over 62 ps at
+# SS, which copies a clock gate as it copies a buffer, repairs slew,
+# repairs setup by sizing alone with 5 ps of margin, and hold with 4 ps.
+# It moves no port register and no clock gate, since walker-28's port skew
+# (40.6 ps of 41.65) and hold (+1.2 ps at FF) meet. Like the second pass
+# it routes every net again from a new global route, whose repair keeps
+# 20 ps of setup margin: walker-29's first start routed its 1,553 changed
+# and nearby nets among the kept wires, and the router stood at 6,354
+# violations after seven rounds of about eight minutes (74,583 after the
+# first), where walker-28's fresh route had stood at 870 after four.
 walker_eco3_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R \
                        ECO_REPAIR_DESIGN=1 ECO_CLOCK_SLEW_LIMIT=62 ECO_SLEW_MARGIN=10 \
-                       ECO_SETUP_SIZING_ONLY=1 ECO_ROUTE_ROUNDS=16
+                       ECO_SETUP_SIZING_ONLY=1 ECO_FRESH_ROUTE=1 SETUP_SLACK_MARGIN=20
 
 
 $(eval $(call eco_next,walker,cls_walker,eco3,eco2,flow/scripts/eco_timing.tcl flow/scripts/hold_trim.tcl flow/scripts/clock_slew.tcl))

@@ -42,37 +42,31 @@ from the partitions is 489.51 x 239.22 um (2.05:1, 117,100 um2;
   SIGNOFF PASS. Setup +25.0 ps at SS on the stash's compare path (review
   finding R7), hold +7.6 ps at FF, port skew 34.8 ps, clock-pin slew
   55.7 ps, IR 0.59%, DRC, LVS and routing clean.
-- Walker: not signed off. Its last signoff run, walker-25's, reads setup
-  -51.9 ps at SS on 71 endpoints, hold -1.6 ps at FF on one, 31 slew pins
-  at SS and port skew 71.5 ps on 19 port registers (`runs/walker-25.rst`).
-  Signoff's extraction read its wire capacitance at 1.18 to 1.19 times the
-  global route's estimate, so the walker's estimates now read 1.19 times the
-  platform's capacitance from placement on (`CLS_WIRE_CAP_SCALE`,
-  `flow/cls_walker/layer_rc.tcl`). walker-27, built so from an empty build
-  folder, reads in the flow's own reports +14.7 ps placed, -31.6 ps after
-  the tree, -91.2 ps after the global route's repair and -77.3 ps routed
-  (TNS -1,218 ps, 63 endpoints, route clean): the estimate now lies near
-  the routed figure, but the routed walker is no faster than walker-22
-  (-76.3 ps). Its worst path runs from `rsp_data[63]` into the clock gate
-  of port 2's receipt registers for bank 0, which is clocked 184 ps before
-  the register that the input budget counts from, through an OAI21x1 that
-  drives the enable at 191 ps of slew (`runs/walker-27.rst`). Its first ECO
-  pass repaired that path from -83.0 to -80.4 ps on signoff's extraction,
-  and the pass's fresh global route read -127.3 ps after its repair;
-  routed clean, it reads -77.7 ps (TNS -589 ps, 35 endpoints) in the
-  flow's report, and has no signoff run.
-- Tops (top-28, top-28f: by make from synthesis through both ECO passes,
-  on bank-21's and bank-21f's views and walker-27's clock-tree views, with
-  the 40 ps clock offset below). Both route clean with no overflow.
-  top-28's signoff groups that were run (logic, timing and layout) all
-  pass: setup +5.5 ps at SS, hold +1.0 ps at FF, port skew 28.2 ps, IR
-  0.42%, and its DRC and LVS pass. top-28f passes all but two: output setup -2.3 ps at SS on 4 of
-  211 result outputs, and 4 slew pins at 0.337 ns against 0.32 at SS; its
-  port skew, 41.7 ps in top-27f, is now 25.2 ps, since the first ECO moves
-  port registers more than 30 ps late (`runs/top-28.rst`). Function and
-  project groups were not run on these tops, nor decks on top-28f. Neither top can pass its
-  levels check while the walker fails, and both are built again on the
-  walker's final views.
+- Walker: not signed off. Its last signoff run, walker-28's (the second
+  ECO pass, with clock gates whose enables missed moved below their
+  branch's buffers, `flow/scripts/gate_late.tcl`), reads setup -44.3 ps
+  at SS on 6 of 19,664 endpoints (TNS -132.6 ps; walker-25: -51.9 ps on
+  71), hold +1.2 ps at FF and port skew 40.6 ps of 41.65 (both met), 89
+  clock pins over 60 ps at TT and 9 slew pins at SS (`runs/walker-28.rst`).
+  The worst path runs from a receipt match register through two hold
+  buffers on its shared fan-out into slot 23's best-rule gate enable; 85
+  of the 89 clock pins lie under seven slot gates that the pass moved down
+  to drive their registers directly. Its layout check fails one item, 15
+  SLVT cells in the clock network, which the tree stage's repair put
+  there. The walker's estimates read 1.19 times the platform's wire
+  capacitance from placement on (`CLS_WIRE_CAP_SCALE`,
+  `flow/cls_walker/layer_rc.tcl`). A third ECO pass (`make walker-eco3`)
+  repairs walker-28's misses on its extraction.
+- Tops (top-29, top-29f: both ECO passes again from top-28's and
+  top-28f's routes, on walker-28's and the banks' final views, with the
+  40 ps clock offset below; `runs/top-29.rst`). Both route clean. top-29's
+  whole signoff run passes 28 groups and is open only on levels and
+  record: setup +0.3 ps at SS, hold +1.0 ps at FF, port skew 28.7 ps,
+  clock-pin slew 25.5 ps, IR 1.49%, DRC, LVS, bench, coverage and mutants
+  pass. top-29f passes 26 groups and misses output setup by 2.3 ps at SS
+  on 4 of 211 result outputs, which the second pass's setup margin, now
+  12 ps, had left at +5.4 ps. Neither top can pass its levels check while
+  the walker fails, and both are built again on the walker's final views.
 - Clock offset: the chip must deliver each `aclk` edge within 40 ps of its
   `clk` edge (`doc/integration.rst`, Clocks). Both top SDCs time the paths
   between the clocks with 40 ps more setup and hold uncertainty in each
@@ -171,8 +165,8 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | `make signoff` | every level of the base and then the final revision to GDS and through its ECO, then signoff at each level with that revision's configurations and the project's own checks on the routed layouts (`scripts/signoff_step.sh`, `scripts/signoff_summary.sh`); not yet run end to end in this form |
 | `make bank-eco`, `make walker-eco` | a level's timing ECO on its routed database, with parasitics from signoff's own extraction of it (`flow/scripts/eco_timing.tcl`): delay buffers out ahead of the ungated tree, clock nets split for clock-pin slew, early port registers delayed and late ones moved, slew repair 10% under the limit, setup and hold repair, and the router's leftover nets routed again; the walker's routes every net again from a fresh global route through the flow's route stages (`ECO_FRESH_ROUTE`) and moves the SRAM clock buffers off the core's edge rows; bank-19's and bank-19f's routed clean, walker-22's left one violation |
 | `make walker-eco2`, `make top-eco2` | the second ECO pass, on signoff's extraction of the first pass's database: setup repaired by sizing alone; the top routes only the changed nets again, the walker every net from a fresh global route (the walker's estimates read the corrected wire capacitance from placement on, `CLS_WIRE_CAP_SCALE`); the top's final views come from it |
-| `make walker-eco3` | the walker's third ECO pass, on signoff's extraction of the second: clock nets over 62 ps of clock-pin slew at SS split (a clock gate copied as a buffer is), slew, setup by sizing alone and hold repaired, and only the changed nets routed again among the kept wires; the walker's final views come from it |
-| `make handoff` | GDS, LEF, Liberty at SS and FF (one session a corner), netlist, SPEF and SDC of both modes of every level, from its final database (the ECO's where there is one), under `build/handoff/LEVEL/` with a MANIFEST (`HANDOFF_LEVELS`, `HANDOFF_DIR`); builds no level, and has been run on the banks only (bank-19 and, with `REVISION=final`, bank-20f, both signed off; not yet on bank-21) |
+| `make walker-eco3` | the walker's third ECO pass, on signoff's extraction of the second: clock nets over 62 ps of clock-pin slew at SS split (a clock gate copied as a buffer is), slew, setup by sizing alone and hold repaired, and every net routed again from a fresh global route; the walker's final views come from it |
+| `make handoff` | GDS, LEF, Liberty at SS and FF (one session a corner), netlist, SPEF and SDC of both modes of every level, from its final database (the ECO's where there is one), under `build/handoff/LEVEL/` with a MANIFEST (`HANDOFF_LEVELS`, `HANDOFF_DIR`); builds no level, and has been run on the banks only (last on bank-21 and, with `REVISION=final`, bank-21f, both signed off) |
 | `make partition-feeds` | the partitions' signoff feed points from the top's grid |
 | `make xcheck` | the four-state reset run and its planted fault |
 | `make bench-check-faults` | the top testbench's staging refusal, flow-rate bound and retirement time limit, each on a planted RTL fault |
@@ -197,37 +191,35 @@ The project needs these installed tools:
 
 ## Open items
 
-- Walker: not signed off (walker-25's signoff and walker-27's figures
-  above). With the corrected capacitance from placement on, its worst
-  paths at the global route end in clock gate enables: `rsp_data` into
-  the receipt registers' gates, which are clocked up to 184 ps before the
-  register that the input budget counts from, and the receipt banks'
-  match and payload registers into the far slots' gates. Repair cannot
-  buffer the input's own net (RSZ-0075 on `input1037`), and OAI21x1 is the
-  largest OAI21 that the don't-use list leaves. The global route overflows
-  by 677, most on M5; a route among kept wires does not converge on the
-  walker, so each ECO pass routes every net again. On the tree's estimate a receipt
-  gate's clock pin reads 261 ps and its registers 365 to 410 ps. Not yet
-  tried: the gates' own clock arrival (a gate moved down its branch, or
-  delay ahead of the gate rather than on each early port register after
-  it), and the enable logic's placement against the gates.
-- Tops: top-28 passes every group that was run on the walker's clock-tree
-  views; top-28f misses output setup (-2.3 ps at SS on 4 result outputs)
-  and slew (4 pins at 0.337 ns). Both are built again on the walker's
-  final views, and their clock arrival table in the integration notes is
-  taken again then. Flat timing of top-28 reads setup -55.6 ps at SS
-  inside the walker and hold -11.9 ps (func) and -23.1 ps (shift) at FF
-  at the top's inputs, where flat timing counts the input budget from the
-  mean of every register of the block and the top's own run from the
-  top's registers. The sum of the levels' IR drop was not run on these
-  tops.
+- Walker: not signed off (walker-28's signoff above). Moving clock
+  gates down their branch took the gate enables from -81.0 to within
+  -44.3 ps on signoff's extraction; what is left runs through hold
+  buffers on the receipt match registers' shared fan-out. The walker's
+  global route overflows (924 in walker-28, most on M5), and a route
+  among kept wires does not converge on it (walker-29's first start:
+  6,354 router violations after seven rounds), so each ECO pass routes
+  every net again from a new global route, and its timing moves with
+  that route. 15 clock network cells are SLVT, against the project's
+  layout check.
+- Tops: top-29 passes every group but levels and record; top-29f misses
+  output setup (-2.3 ps at SS on 4 result outputs). Both are built again
+  on the walker's final views, and their clock arrival table in the
+  integration notes is taken again then. Flat timing of top-28 reads
+  setup -55.6 ps at SS inside the walker and hold -11.9 ps (func) and
+  -23.1 ps (shift) at FF at the top's inputs, where flat timing counts
+  the input budget from the mean of every register of the block and the
+  top's own run from the top's registers; it was not run on top-29. The
+  sum of the levels' IR drop was not run on these tops.
 - ECO routes among kept wires stop on pins without an access point
   (DRT-1231) in dense patches of cells: top-27's first pass stopped twice,
   and rerouting the nets of the cells near each pin got it through on its
   third attempt. `ECO_REROUTE_NEAR` routes again, before the first attempt,
   the nets of the cells in a changed cell's row within a reach of it;
   walker-24's route then passed the point where walker-23's had stopped.
-- Hand-off of the walker and the tops, and release 1.0, are open. The banks' hand-off views were written from bank-19 and bank-20f; bank-21's and bank-21f's have not been written.
+- Hand-off of the walker and the tops, and release 1.0, are open. The
+  banks' hand-off views were written from bank-21 and bank-21f (`make
+  handoff`, one Liberty session a corner); they are build results, not
+  committed.
 - The top grid meets its share only while the chip's grid above M9 joins
   every M9 strap of each rail at least every 21.6 um; that pitch is a
   requirement on the chip (`doc/integration.rst`).
