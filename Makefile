@@ -19,7 +19,7 @@ export REVISION
 # revision's walker, its ECO and their extraction through links in its
 # build folder rather than building the same netlist again.
 walker_revision_parts := cls_walker cls_walker_eco so_walker_routed cls_walker_eco2 so_walker_eco \
-                         cls_walker_eco3 so_walker_eco2
+                         cls_walker_eco3 so_walker_eco2 cls_walker_eco4 so_walker_eco3
 ifeq ($(REVISION),final)
 ifneq ($(shell grep -l -E 'CLS_FINAL|REVISION|STASH' rtl/walker/*.sv),)
 $(error the walker's RTL reads the revision, so the final revision cannot take the base walker)
@@ -190,7 +190,7 @@ signoff-bank: bank-eco
 	  --spef $(BUILD)/cls_bank/final.spef \
 	  --skew WC:41.65 --skew BC:41.65 --write $(BUILD)/cls_bank/clock_figures.txt
 
-signoff-walker: walker-eco3
+signoff-walker: walker-eco4
 	$(step) signoff_cls_walker$(revision_suffix) signoff run signoff/cls_walker$(revision_suffix).toml -j $(SIGNOFF_CORES)
 	$(step) check_layout_cls_walker$(revision_suffix) scripts/check_layout.sh cls_walker $(BUILD)/cls_walker/final.odb
 	$(step) scan_flush_cls_walker$(revision_suffix) scripts/scan_flush.sh cls_walker $(BUILD)/cls_walker/final.odb
@@ -408,7 +408,7 @@ endef
 define eco_attempts
 for attempt in 1 2 3 4 5 6; do \
 	  rm -f $(2)/eco_retry; \
-	  if $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco; then break; fi; \
+	  if $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(or $(3),eco_timing.tcl) RUN_LOG_NAME_STEM=6_eco; then break; fi; \
 	  test -f $(2)/eco_retry; \
 	done
 endef
@@ -484,8 +484,9 @@ walker_eco2_settings = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8 ECO_DELAY_CELL=HB1x
                        ECO_GATE_LATE_SINKS=24 ECO_GATE_ENABLE_SLEW=80 ECO_GATE_ENABLE_BUFFER=BUFx4f_ASAP7_75t_SL
 
 # A later ECO pass of a level (level, design, pass, the pass before it, the
-# scripts of its key): it starts from the earlier pass's database and
-# repairs on signoff's extraction of it (so_LEVEL_EARLIER).
+# scripts of its key, and its ECO script if not eco_timing.tcl): it starts
+# from the earlier pass's database and repairs on signoff's extraction of
+# it (so_LEVEL_EARLIER).
 define eco_next
 $(1)_$(3)_home    = $$(BUILD)/$(2)_$(3)
 $(1)_$(3)_results = $$($(1)_$(3)_home)/results/asap7/$(2)/base
@@ -504,7 +505,7 @@ $$($(1)_$(3)_home)/eco.done: $$($(1)_$(3)_home)/eco.key $$($(1)_$(4)_home)/eco.d
 	signoff run signoff/$(2)$$(revision_suffix).toml --only parasitics -j $$($(1)_CORES) --out $$(BUILD)/so_$(1)_$(4)
 	rm -f $$($(1)_$(3)_results)/6_1_fill.odb $$($(1)_$(3)_results)/4_cts.odb $$($(1)_$(3)_objects)/eco_access_nets.txt \
 	  $$($(1)_$(3)_objects)/eco_access_cells.txt
-	$$(call eco_attempts,$$($(1)_$(3)_orfs),$$($(1)_$(3)_objects))
+	$$(call eco_attempts,$$($(1)_$(3)_orfs),$$($(1)_$(3)_objects),$(6))
 	$$(if $$(filter ECO_FRESH_ROUTE=1,$$($(1)_$(3)_settings)),$$(call eco_fresh_route,$(1),$(3)),$$(call eco_final,$(1),$(3)))
 	$$(call link_final_views,$(2),../$(2)_$(3))
 	cp $$< $$@
@@ -535,6 +536,22 @@ walker_eco3_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp
 
 
 $(eval $(call eco_next,walker,cls_walker,eco3,eco2,flow/scripts/eco_timing.tcl flow/scripts/hold_trim.tcl flow/scripts/clock_slew.tcl))
+
+# FOURTH ECO PASS
+# The walker's fourth pass repairs setup by threshold-voltage swaps alone,
+# on signoff's extraction of the third pass (so_walker_eco3), and moves
+# no cell and no wire (flow/scripts/eco_vt.tcl): each routed pass routes
+# every net of the walker again, and its timing moves with that route
+# (walker-29's third pass read -45.6 ps after its global route's repair,
+# where its session had left +5.1 ps). A cell's Vt variants have the same
+# size, pins and routing obstructions, so the extraction stays true, and
+# the pass writes nothing if hold then misses. Tried on walker-28's
+# database and signoff's extraction of it, the pass went from -44.3 to
+# +8.4 ps of setup at SS with 19 cells swapped, two of 21 taken back for
+# hold at FF (a receipt match register and payload register, swapped to
+# LVT, had left -3.5 ps into a slot's best-rule register).
+walker_eco4_settings = ECO_SETUP_MARGIN=5
+$(eval $(call eco_next,walker,cls_walker,eco4,eco3,flow/scripts/eco_vt.tcl,eco_vt.tcl))
 
 # The top's ECO routes stop after 12 rounds, and a pass that ends with
 # violations then routes those nets and their cells' nets again: top-26's

@@ -187,6 +187,11 @@ top-28f    top    F   489.51 x 239.22 placed                              -124.5
 top-28f    top    F   489.51 x 239.22 global route                        +0.1   0       +6.0    0        not run
 top-28f    top    F   489.51 x 239.22 routed                              -52.3  -861    -9.3    0        0
 top-28f    top    F   489.51 x 239.22 second ECO           2,552          -2.3   -6      +0.1    0        clean
+walker-28  walker 6   133.00 x 174.69 signoff       55,092 8,462          -44.3  -133    +1.2    924      clean
+walker-29  walker 6   133.00 x 174.69 third ECO,                          +5.1                            6,354
+                                      stopped
+top-29     top    8   489.51 x 239.22 second ECO    17,507 2,584          +0.3   0       +1.0    0        clean
+top-29f    top    F   489.51 x 239.22 second ECO    17,113 2,553          -2.3   -7      +1.5    0        clean
 ========== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
 
 bank-21 and bank-21f are the banks built by make from an empty build folder
@@ -197,7 +202,14 @@ ECO pass, with clock gates whose enables missed moved below their branch's
 buffers; its figures are the flow's own (``runs/walker-28.rst``). top-28 and top-28f ran
 on walker-27's clock-tree views with the 40 ps clock offset; their second
 ECO rows are signoff's timing at SS and hold at FF, with the cell area of
-the top's own cells (``runs/top-28.rst``).
+the top's own cells (``runs/top-28.rst``). walker-28's signoff row is signoff's whole
+run (setup at SS, TNS at SS, hold at FF, the placed cells and their area,
+DRC from signoff's deck). walker-29's stopped row is its first start,
+which routed the changed nets among the kept wires: its WNS is the ECO
+session's own after the setup repair, and its DRC column the router's
+violations when it was stopped (``runs/walker-29.rst``). top-29 and top-29f
+ran both ECO passes again from top-28's and top-28f's routes on walker-28's
+views; their rows are signoff's whole runs (``runs/top-29.rst``).
 
 top-1      the first placed top on the walker-4 and bank-10 abstracts, in the die that
 flow/cls_top/config.mk derives from them (11,391 cells at synthesis); its

@@ -35,9 +35,9 @@ Verdict                         SIGNOFF OPEN: 28 groups SIGNOFF FAIL: 26 groups
                                 pass; open: levels,     pass; failed:
                                 record                  electrical; open:
                                                         slack, levels, record
-Setup at SS                     +0.3 ps (``key_data[8]``-2.3 ps on 4 of 211
-                                into the key slice)     output endpoints, TNS
-                                                        -6.5 ps
+Setup at SS                     +0.3 ps                 -2.3 ps on 4 of 211
+                                (``key_data[8]`` into   output endpoints, TNS
+                                the key slice)          -6.5 ps
                                                         (``out_data[35]`` to
                                                         ``res_tag[18]``)
 Output setup at SS              +10.2 ps                as above

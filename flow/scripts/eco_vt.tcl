@@ -1,0 +1,151 @@
+# THRESHOLD-VOLTAGE ECO
+# A pass that moves no cell and changes no wire: setup is repaired by
+# threshold-voltage swaps alone, on signoff's extraction of the level's
+# database. The R, L and SL variants of an ASAP7 cell have the same size,
+# pins and routing obstructions, and differ only in their Vt layers, so
+# every wire of the database stays valid and signoff's extraction stays
+# true of the result; each routed ECO pass of the walker, by contrast,
+# routes every net again and its timing moves with that route (walker-28's
+# second pass: -30.8 ps in its session, -44.3 ps routed).
+#
+# The pass stops, writing nothing, if the repair changed anything but a
+# cell's Vt (FLW 1092, 1093), or if hold then misses at any corner
+# (FLW 1095): a hold repair would add cells and wires. Swaps on a path
+# that misses hold are taken back first (FLW 1097).
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(ECO_ODB)
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(CLS_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+foreach {corner spef} $::env(ECO_SPEF) {
+  log_cmd read_spef -corner $corner $spef
+}
+set block [ord::get_db_block]
+
+proc eco_vt_report {file} {
+  sta::redirect_file_begin $file
+  foreach corner $::env(CORNERS) {
+    report_checks -scenes $corner -path_delay max -group_path_count 20 -format end
+    report_checks -scenes $corner -path_delay min -group_path_count 20 -format end
+  }
+  report_tns
+  sta::redirect_file_end
+}
+eco_vt_report $::env(REPORTS_DIR)/6_eco_before.rpt
+
+# A cell's name without its Vt suffix.
+proc eco_vt_base {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return $base
+}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set insts_before [llength [$block getInsts]]
+
+# The global router's callbacks follow every swapped cell (without an
+# incremental global route open, the first swap crashed in
+# GlobalRouter::addDirtyNet); the guides it redraws are not used, since
+# no net is routed again.
+log_cmd global_route -start_incremental
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The worst hold path over the corners, if it misses: {corner path}.
+proc eco_vt_hold_miss {} {
+  set worst {}
+  foreach corner $::env(CORNERS) {
+    set path [lindex [find_timing_paths -path_delay min -scenes $corner -group_path_count 1] 0]
+    if {$path eq ""} continue
+    set slack [get_property $path slack]
+    if {$slack < 0 && ($worst eq "" || $slack < [get_property [lindex $worst 1] slack])} {
+      set worst [list $corner $path]
+    }
+  }
+  return $worst
+}
+
+# A swap can speed a short path as well as the long one it was made for:
+# on walker-28's database the swaps left -3.5 ps of hold at FF into a slot
+# register. Each cell swapped on the worst missing hold path goes back to
+# its old Vt and is kept there, and setup is repaired again without it,
+# for up to four rounds.
+# ECO_VT_SEQUENCE replaces the repair's moves only to see the checks
+# below stop the pass (sizeup: FLW 1093).
+set vt_sequence vt_swap
+if {[info exists ::env(ECO_VT_SEQUENCE)] && $::env(ECO_VT_SEQUENCE) ne ""} {
+  set vt_sequence $::env(ECO_VT_SEQUENCE)
+}
+set kept_back 0
+for {set round 0} {$round < 4} {incr round} {
+  log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $vt_sequence \
+    -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal \
+    -skip_last_gasp -verbose
+  set reverted_this_round 0
+  for {set miss [eco_vt_hold_miss]} {$miss ne ""} {set miss [eco_vt_hold_miss]} {
+    lassign $miss corner path
+    set reverted 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} continue
+      set cell [get_cells -of_objects $pin]
+      # The database's names escape the brackets that STA's do not.
+      set name [[sta::sta_to_db_inst $cell] getName]
+      if {![info exists before($name)]} continue
+      set old [lindex $before($name) 0]
+      if {[get_property $cell ref_name] eq $old} continue
+      log_cmd replace_cell $cell [lindex [get_lib_cells */$old] 0]
+      set_dont_touch $cell
+      incr reverted
+    }
+    if {$reverted == 0} {
+      utl::error FLW 1095 "Hold misses at $corner ([format %.1f [get_property $path slack]] ps at [get_full_name [get_property $path endpoint]]) on a path with no swapped cell; the pass writes nothing."
+    }
+    utl::info FLW 1097 "$reverted swapped cells back to their old Vt on the hold path at $corner into [get_full_name [get_property $path endpoint]]."
+    incr reverted_this_round $reverted
+    incr kept_back $reverted
+  }
+  if {$reverted_this_round == 0} break
+}
+utl::info FLW 1098 "$kept_back cells kept at their old Vt for hold."
+
+log_cmd global_route -end_incremental
+
+# Nothing but Vt may have changed.
+if {[llength [$block getInsts]] != $insts_before} {
+  utl::error FLW 1092 "The repair added or removed cells ([llength [$block getInsts]] against $insts_before)."
+}
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)]} {
+    utl::error FLW 1092 "The repair added cell $name."
+  }
+  lassign $before($name) master location orient
+  set now [[$inst getMaster] getName]
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]
+      || [eco_vt_base $master] ne [eco_vt_base $now]} {
+    utl::error FLW 1093 "Cell $name changed from $master at $location to $now at [$inst getLocation], not by its Vt alone."
+  }
+  if {$master ne $now} {
+    incr swapped
+    utl::info FLW 1094 "$name: $master to $now."
+  }
+}
+
+# Hold at every corner, on the same wires.
+foreach corner $::env(CORNERS) {
+  set path [lindex [find_timing_paths -path_delay min -scenes $corner -group_path_count 1] 0]
+  if {$path eq ""} continue
+  set slack [get_property $path slack]
+  if {$slack < 0} {
+    utl::error FLW 1095 "Hold misses at $corner after the Vt swaps ([format %.1f $slack] ps at [get_full_name [get_property $path endpoint]]); the pass writes nothing."
+  }
+}
+utl::info FLW 1096 "$swapped cells swapped to another Vt; no cell moved and no wire changed."
+
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+eco_vt_report $::env(REPORTS_DIR)/6_eco_after.rpt
