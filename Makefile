@@ -550,7 +550,12 @@ $(eval $(call eco_next,walker,cls_walker,eco3,eco2,flow/scripts/eco_timing.tcl f
 # +8.4 ps of setup at SS with 19 cells swapped, two of 21 taken back for
 # hold at FF (a receipt match register and payload register, swapped to
 # LVT, had left -3.5 ps into a slot's best-rule register).
-walker_eco4_settings = ECO_SETUP_MARGIN=5
+# It also swaps clock gates whose enables miss to LVT (ECO_VT_GATES),
+# which no repair touches, and the drivers of pins over their slew limit
+# to SLVT (ECO_VT_SLEW): on walker-29's extraction the four worst
+# endpoints were receipt gate enables whose paths were SLVT throughout,
+# and scan_out[16] read 383.6 ps behind a BUFx2 95 um from its pin.
+walker_eco4_settings = ECO_SETUP_MARGIN=5 ECO_VT_GATES=L ECO_VT_SLEW=1
 $(eval $(call eco_next,walker,cls_walker,eco4,eco3,flow/scripts/eco_vt.tcl,eco_vt.tcl))
 
 # The top's ECO routes stop after 12 rounds, and a pass that ends with

@@ -39,7 +39,38 @@ Second start: a fresh route
 
 The pass now routes every net again from a new global route, as the
 second pass does (``ECO_FRESH_ROUTE``, with the global route's repair at
-20 ps of setup margin).
+20 ps of setup margin), at commit 8cf31df; it ran from 16:20 to 17:21.
+Its session made the same changes as the first start's.
+
+=============================== =============================================
+Step                            walker-29, third pass
+=============================== =============================================
+Global route (5 min)            overflow 1,136 (M5 794, M3 264); walker-28:
+                                924
+Its repair                      -103.2 ps before (183 endpoints), -45.6 ps
+                                after (9 endpoints, TNS -217 ps): 289 cells
+                                resized (200 Vt swaps), 23 buffers, 48 hold
+                                buffers
+Detailed route (39 min, 12 GB)  clean after 14 rounds (41,811 ... 0 in
+                                walker-28; here 42,627 after the first)
+Flow's final report             setup +6.3 ps at SS, TNS 0; 4 slew pins,
+                                worst ``scan_out[16]`` at 383.6 ps against
+                                320 and two slot threshold registers' D
+                                pins at 323.6 ps
+=============================== =============================================
+
+On signoff's extraction of the routed pass (``so_walker_eco3``, read in
+the fourth pass's session) setup reads -29.5 ps at SS on 4 endpoints
+(TNS -72.1 ps), all of them receipt clock gate enables: port 0, 1 and 2's
+gates for bank 0 (-29.5, -21.7 and -18.6 ps) and port 0's for bank 3
+(-2.2 ps). The flow's own extraction had read these paths, which start
+at the ``rsp_data`` inputs, 36 ps faster. Hold meets at both corners
+(+5.1 ps at FF).
+
+``scan_out[16]`` is driven by its output buffer ``output2963`` (BUFx2),
+which stands at (98.2, 95.6) um beside the logic of its chain's last
+register, 95 um from its pin on the south edge; neither the ECO's slew
+repair nor the global route's repaired that wire.
 
 The threshold-voltage pass
 --------------------------
@@ -70,3 +101,14 @@ seen to stop the pass: FLW 1093 with the repair's moves set to sizing
 the first two tries, the first before the pass took swaps back and the
 second with a lookup of the swapped cells that missed their escaped
 names in the database.
+
+The fourth pass on walker-29
+----------------------------
+
+``make walker-eco4`` at commit ca3b1c2 on the third pass's database and
+``so_walker_eco3``: the repair found the 4 receipt gate enables and
+swapped no cell (FLW 1096: 0 swaps), since no cell on those paths has a
+faster variant that the don't-use list allows; the ICG itself is kept
+out of every repair (``ICG*``), and its setup time at ENA is 70 to 90 ps.
+The pass wrote the third pass's database unchanged as its own, so
+walker-29's final views are the third pass's wires and cells.

@@ -72,6 +72,89 @@ proc eco_vt_hold_miss {} {
 # register. Each cell swapped on the worst missing hold path goes back to
 # its old Vt and is kept there, and setup is repaired again without it,
 # for up to four rounds.
+# A swap of one instance to another Vt of the same cell, if that variant
+# exists and, unless free is 1, the don't-use list leaves it: returns 1 if
+# made.
+proc eco_vt_swap {cell vt {free 0}} {
+  set master [get_property $cell ref_name]
+  set target "[eco_vt_base $master]_ASAP7_75t_$vt"
+  if {$target eq $master} { return 0 }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {!$free && [string match $pattern $target]} { return 0 }
+  }
+  set lib_cell [lindex [get_lib_cells */$target] 0]
+  if {$lib_cell eq ""} { return 0 }
+  log_cmd replace_cell $cell $lib_cell
+  return 1
+}
+
+# CLOCK GATES
+# A level that sets ECO_VT_GATES swaps each clock gate whose enable has
+# less setup slack than ECO_SETUP_MARGIN to that Vt (L), which no repair
+# does, since the gate is the path's endpoint and every ICG is on the
+# don't-use list. The gate cells are never made SLVT (the project's layout
+# check). On walker-29's extraction the four worst endpoints were receipt
+# gate enables from rsp_data, every cell on their paths already SLVT; an
+# ICGx4's setup time at ENA reads about 60 ps in RVT at SS and 44 ps in
+# LVT.
+set gates_swapped 0
+if {[info exists ::env(ECO_VT_GATES)] && $::env(ECO_VT_GATES) ne ""} {
+  if {$::env(ECO_VT_GATES) eq "SL"} {
+    utl::error FLW 1099 "ECO_VT_GATES may not be SL: no clock gate is SLVT."
+  }
+  foreach path [find_timing_paths -path_delay max -group_path_count 10000 -slack_max $::env(ECO_SETUP_MARGIN)] {
+    set pin [get_property $path endpoint]
+    if {[$pin is_top_level_port]} continue
+    set cell [get_cells -of_objects $pin]
+    if {![string match ICG* [get_property $cell ref_name]]} continue
+    if {[eco_vt_swap $cell $::env(ECO_VT_GATES) 1]} {
+      incr gates_swapped
+      utl::info FLW 1100 "Clock gate [get_full_name $cell] to [get_property $cell ref_name] ([format %.1f [get_property $path slack]] ps at its enable)."
+    }
+  }
+}
+utl::info FLW 1101 "$gates_swapped clock gates swapped to another Vt."
+
+# SLEW
+# A level that sets ECO_VT_SLEW = 1 swaps the driver of each pin over its
+# slew limit to SLVT, unless the driver is a register, a clock gate or on
+# a clock net: walker-29's scan_out[16] read 383.6 ps against 320 behind a
+# BUFx2 that stands 95 um from its pin, and no repair that keeps every
+# wire can do more.
+set slew_swapped 0
+if {[env_var_equals ECO_VT_SLEW 1]} {
+  set file $::env(OBJECTS_DIR)/eco_vt_slew.rpt
+  unset_case_analysis [get_ports scan_en]
+  report_check_types -max_slew -violators > $file
+  set_case_analysis 0 [get_ports scan_en]
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      utl::error FLW 1102 "Slew violator $name of $file is not a pin or port of the design."
+    }
+    if {$net eq ""} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]
+        || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    if {[eco_vt_swap $cell SL]} {
+      incr slew_swapped
+      utl::info FLW 1103 "[get_full_name $cell] ($master) to SLVT for the slew at $name."
+    }
+  }
+}
+utl::info FLW 1104 "$slew_swapped drivers swapped to SLVT for slew."
+
 # ECO_VT_SEQUENCE replaces the repair's moves only to see the checks
 # below stop the pass (sizeup: FLW 1093).
 set vt_sequence vt_swap
