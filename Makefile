@@ -190,7 +190,7 @@ signoff-bank: bank-eco
 	  --spef $(BUILD)/cls_bank/final.spef \
 	  --skew WC:41.65 --skew BC:41.65 --write $(BUILD)/cls_bank/clock_figures.txt
 
-signoff-walker: walker-eco4
+signoff-walker: walker-eco3
 	$(step) signoff_cls_walker$(revision_suffix) signoff run signoff/cls_walker$(revision_suffix).toml -j $(SIGNOFF_CORES)
 	$(step) check_layout_cls_walker$(revision_suffix) scripts/check_layout.sh cls_walker $(BUILD)/cls_walker/final.odb
 	$(step) scan_flush_cls_walker$(revision_suffix) scripts/scan_flush.sh cls_walker $(BUILD)/cls_walker/final.odb
@@ -538,23 +538,22 @@ walker_eco3_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp
 $(eval $(call eco_next,walker,cls_walker,eco3,eco2,flow/scripts/eco_timing.tcl flow/scripts/hold_trim.tcl flow/scripts/clock_slew.tcl))
 
 # FOURTH ECO PASS
-# The walker's fourth pass repairs setup by threshold-voltage swaps alone,
-# on signoff's extraction of the third pass (so_walker_eco3), and moves
-# no cell and no wire (flow/scripts/eco_vt.tcl): each routed pass routes
-# every net of the walker again, and its timing moves with that route
-# (walker-29's third pass read -45.6 ps after its global route's repair,
-# where its session had left +5.1 ps). A cell's Vt variants have the same
-# size, pins and routing obstructions, so the extraction stays true, and
-# the pass writes nothing if hold then misses. Tried on walker-28's
-# database and signoff's extraction of it, the pass went from -44.3 to
-# +8.4 ps of setup at SS with 19 cells swapped, two of 21 taken back for
-# hold at FF (a receipt match register and payload register, swapped to
-# LVT, had left -3.5 ps into a slot's best-rule register).
-# It also swaps clock gates whose enables miss to LVT (ECO_VT_GATES),
-# which no repair touches, and the drivers of pins over their slew limit
-# to SLVT (ECO_VT_SLEW): on walker-29's extraction the four worst
-# endpoints were receipt gate enables whose paths were SLVT throughout,
-# and scan_out[16] read 383.6 ps behind a BUFx2 95 um from its pin.
+# The walker's fourth pass is meant to repair setup by threshold-voltage
+# swaps alone, on signoff's extraction of the third pass (so_walker_eco3),
+# moving no cell and no wire (flow/scripts/eco_vt.tcl): each routed pass
+# routes every net of the walker again, and its timing moves with that
+# route (walker-29's third pass read -45.6 ps after its global route's
+# repair, where its session had left +5.1 ps). A cell's Vt variants have
+# the same size, pins and routing obstructions. It also swaps clock gates
+# whose enables miss to LVT (ECO_VT_GATES), which no repair touches, and
+# the drivers of pins over their slew limit to SLVT (ECO_VT_SLEW): on
+# walker-29's extraction the worst endpoints were receipt gate enables
+# whose paths were SLVT throughout, and scan_out[16] read 383.6 ps behind
+# a BUFx2 95 um from its pin.
+# The pass is not part of the build: the swaps, made through the resizer
+# with an incremental global route open, take the wires of every net of a
+# swapped cell, and the pass stops on that (FLW 1105, 20 nets in
+# walker-29's last run). signoff-walker takes the third pass.
 walker_eco4_settings = ECO_SETUP_MARGIN=5 ECO_VT_GATES=L ECO_VT_SLEW=1
 $(eval $(call eco_next,walker,cls_walker,eco4,eco3,flow/scripts/eco_vt.tcl,eco_vt.tcl))
 

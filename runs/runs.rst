@@ -190,6 +190,8 @@ top-28f    top    F   489.51 x 239.22 second ECO           2,552          -2.3  
 walker-28  walker 6   133.00 x 174.69 signoff       55,092 8,462          -44.3  -133    +1.2    924      clean
 walker-29  walker 6   133.00 x 174.69 third ECO,                          +5.1                            6,354
                                       stopped
+walker-29  walker 6   133.00 x 174.69 global route                        -45.6  -217            1,136    not run
+walker-29  walker 6   133.00 x 174.69 signoff                             -8.8   -10     met     1,136    LVS pass
 top-29     top    8   489.51 x 239.22 second ECO    17,507 2,584          +0.3   0       +1.0    0        clean
 top-29f    top    F   489.51 x 239.22 second ECO    17,113 2,553          -2.3   -7      +1.5    0        clean
 ========== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
@@ -207,7 +209,9 @@ run (setup at SS, TNS at SS, hold at FF, the placed cells and their area,
 DRC from signoff's deck). walker-29's stopped row is its first start,
 which routed the changed nets among the kept wires: its WNS is the ECO
 session's own after the setup repair, and its DRC column the router's
-violations when it was stopped (``runs/walker-29.rst``). top-29 and top-29f
+violations when it was stopped; its global route row is the second
+start's (a fresh route), after the route's repair, and its signoff row
+that start's routed database in signoff (``runs/walker-29.rst``). top-29 and top-29f
 ran both ECO passes again from top-28's and top-28f's routes on walker-28's
 views; their rows are signoff's whole runs (``runs/top-29.rst``).
 

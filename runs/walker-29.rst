@@ -90,7 +90,8 @@ changed in any other way or if hold misses; a swap on a path that misses
 hold goes back to its old Vt first.
 
 Tried on walker-28's database with signoff's extraction of it (a scratch
-run, not a build result): -44.3 to +8.4 ps of setup at SS in the session,
+run, not a build result, whose figures after the swaps are void for the
+reason below): -44.3 to +8.4 ps of setup at SS in the session,
 20 cells swapped, of which a receipt match register and a payload
 register, swapped to LVT, had left -3.5 ps of hold at FF into slot 23's
 best-rule register and slot 30's receipt; both went back, and 19 swaps
@@ -105,10 +106,69 @@ names in the database.
 The fourth pass on walker-29
 ----------------------------
 
-``make walker-eco4`` at commit ca3b1c2 on the third pass's database and
-``so_walker_eco3``: the repair found the 4 receipt gate enables and
-swapped no cell (FLW 1096: 0 swaps), since no cell on those paths has a
-faster variant that the don't-use list allows; the ICG itself is kept
-out of every repair (``ICG*``), and its setup time at ENA is 70 to 90 ps.
-The pass wrote the third pass's database unchanged as its own, so
-walker-29's final views are the third pass's wires and cells.
+Three runs of ``make walker-eco4`` on the third pass's database and
+``so_walker_eco3``:
+
+1. At commit ca3b1c2: the repair found the 4 receipt gate enables and
+   swapped no cell (FLW 1096: 0 swaps). Signoff's own reports of the
+   third pass (read from a signoff run that was stopped for the next
+   run) put the two worst at -8.8 ps (port 0's gate for bank 0) and
+   -1.1 ps (port 2's), every cell on both paths already SLVT: the
+   ``rsp_data`` input buffer, the AND, AO and OR logic and the enable
+   buffer. The gate is clocked 129 ps before the register that the input
+   budget counts from, and its library setup at ENA is 70 ps. An ICGx4's
+   setup at ENA reads about 60 ps in RVT at SS and 44 ps in LVT, and no
+   repair touches a clock gate, since every ICG is on the don't-use list
+   and the gate is the path's endpoint.
+2. At commit 03307d2, with ``ECO_VT_GATES=L`` (gates whose enables miss
+   go to LVT, never SLVT) and ``ECO_VT_SLEW=1`` (drivers of pins over
+   their slew limit go to SLVT): 4 gates and 2 drivers swapped
+   (``output2963`` for ``scan_out[16]``, ``place11967`` for a slot
+   threshold register), the gates' enables at -10.1 ps in the session.
+   Signoff then found the 20 nets of those 6 cells open (LVS and routing
+   groups) and without parasitics: closing the incremental global route
+   that the pass had opened routes the marked nets again and takes their
+   wires, which a probe showed on ``scan_out[16]`` and its input net
+   (wires present after the swap, none after ``global_route
+   -end_incremental``). That run's timing (setup +8.9 ps, hold -16.7 ps
+   at SS from a receipt register behind port 1's bank 0 gate, whose
+   clock net had no parasitics) is void. The signoff run was stopped.
+3. At the commit that lands this record: the pass leaves the incremental
+   route open and stops if any net lost its wires (FLW 1105). It stopped
+   so: 20 nets had lost their wires again, so the resizer's own swap
+   (``replace_cell``, and the repair's Vt moves) takes them too, where
+   the probe's plain ``swapMaster`` had kept them. FLW 1105 was also seen
+   to stop a copy of the pass that closes the incremental route, on
+   walker-28's database (42 nets).
+
+The fourth pass is therefore left out of the build: ``signoff-walker``
+takes the third pass, whose database is walker-29's final one. Its swaps
+would have to be made without the resizer, and its in-session figures
+after a swap are not to be trusted, since the swapped cells' nets lost
+their extracted parasitics in the session as well; that holds for the
+trial on walker-28 above, too.
+
+Signoff of the third pass
+-------------------------
+
+``signoff run signoff/cls_walker.toml -j 6`` on walker-29's final views
+(the third pass's database), started at 18:48 on this record's commit's
+configuration:
+
+* Setup at SS: -8.8 ps on 2 of 19,714 endpoints (TNS -9.8 ps), the two
+  receipt gate enables above; TT and FF met. walker-28: -44.3 ps on 6.
+* Hold: met at every corner (the slack group's only miss is setup).
+* Slew: 4 pins over 0.32 ns at SS (``scan_out[16]`` 0.384 ns, a slot
+  threshold register's D 0.324 ns), none at TT or FF. walker-28: 9 at SS.
+* Clock-pin slew at TT: 1 pin at 62.0 ps
+  (``u_config.g_best[43].best[10]``); walker-28: 89 pins, 81.4 ps.
+* Port skew: 59.8 ps at SS on 34 of 1,386 port registers (worst
+  ``g_receipt[0].g_bank[0].payload[1]``, late, against a mean of
+  382.9 ps), 43.6 ps at TT on 6, met at FF. walker-28 met with 40.6 ps
+  and a mean of 400.6 ps: the 57 clock nets that the pass split arrive
+  earlier, the mean with them, and the pass ran no port pass after the
+  split.
+* LVS, parasitics, equivalence, macros, constraints and coverage pass.
+
+The pending rows for the walker's setup, slew, clock-pin slew and port
+skew carry these figures.

@@ -8,6 +8,12 @@
 # routes every net again and its timing moves with that route (walker-28's
 # second pass: -30.8 ps in its session, -44.3 ps routed).
 #
+# Not yet usable: a swap made through the resizer (repair_timing or
+# replace_cell) with the incremental global route open still takes the
+# wires of the swapped cell's nets (walker-29: 20 nets of 6 swapped
+# cells), and the pass stops on it (FLW 1105). A plain odb swapMaster
+# kept them in a probe until the incremental route was closed.
+#
 # The pass stops, writing nothing, if the repair changed anything but a
 # cell's Vt (FLW 1092, 1093), or if hold then misses at any corner
 # (FLW 1095): a hold repair would add cells and wires. Swaps on a path
@@ -45,11 +51,17 @@ foreach inst [$block getInsts] {
 }
 set insts_before [llength [$block getInsts]]
 
-# The global router's callbacks follow every swapped cell (without an
+# The global router's callbacks follow every swapped cell: without an
 # incremental global route open, the first swap crashed in
-# GlobalRouter::addDirtyNet); the guides it redraws are not used, since
-# no net is routed again.
+# GlobalRouter::addDirtyNet. The incremental route is opened and never
+# closed, since closing it routes the marked nets again and takes their
+# wires: walker-29's first fourth pass closed it, and signoff then found
+# the 20 nets of its 6 swapped cells open.
 log_cmd global_route -start_incremental
+set wired_before 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr wired_before }
+}
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -194,7 +206,14 @@ for {set round 0} {$round < 4} {incr round} {
 }
 utl::info FLW 1098 "$kept_back cells kept at their old Vt for hold."
 
-log_cmd global_route -end_incremental
+# Every net that had wires keeps them.
+set wired_after 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr wired_after }
+}
+if {$wired_after != $wired_before} {
+  utl::error FLW 1105 "[expr {$wired_before - $wired_after}] nets lost their wires in the pass; it writes nothing."
+}
 
 # Nothing but Vt may have changed.
 if {[llength [$block getInsts]] != $insts_before} {

@@ -42,21 +42,24 @@ from the partitions is 489.51 x 239.22 um (2.05:1, 117,100 um2;
   SIGNOFF PASS. Setup +25.0 ps at SS on the stash's compare path (review
   finding R7), hold +7.6 ps at FF, port skew 34.8 ps, clock-pin slew
   55.7 ps, IR 0.59%, DRC, LVS and routing clean.
-- Walker: not signed off. Its last signoff run, walker-28's (the second
-  ECO pass, with clock gates whose enables missed moved below their
-  branch's buffers, `flow/scripts/gate_late.tcl`), reads setup -44.3 ps
-  at SS on 6 of 19,664 endpoints (TNS -132.6 ps; walker-25: -51.9 ps on
-  71), hold +1.2 ps at FF and port skew 40.6 ps of 41.65 (both met), 89
-  clock pins over 60 ps at TT and 9 slew pins at SS (`runs/walker-28.rst`).
-  The worst path runs from a receipt match register through two hold
-  buffers on its shared fan-out into slot 23's best-rule gate enable; 85
-  of the 89 clock pins lie under seven slot gates that the pass moved down
-  to drive their registers directly. Its layout check fails one item, 15
-  SLVT cells in the clock network, which the tree stage's repair put
+- Walker: not signed off. Its last signoff run, walker-29's (a third ECO
+  pass on signoff's extraction of walker-28, `make walker-eco3`, routed
+  again from a fresh global route; `runs/walker-29.rst`), reads setup
+  -8.8 ps at SS on 2 of 19,714 endpoints (TNS -9.8 ps), hold met at every
+  corner, and 4 slew pins at SS, worst `scan_out[16]` at 0.384 ns against
+  0.32, whose output buffer stands 95 um from its pin; port skew 59.8 ps at SS on
+  34 of 1,386 port registers (the pass split 57 clock nets and moved no
+  port register after them) and one clock pin at 62.0 ps at TT.
+  walker-28 had read -44.3 ps on 6 endpoints and 89 clock pins over 60 ps
+  (`runs/walker-28.rst`). Both setup misses are receipt clock gate
+  enables from the `rsp_data` inputs, whose paths are SLVT throughout;
+  the ICG's own setup at ENA is 70 ps. A fourth pass that swaps Vt alone
+  (`make walker-eco4`) is not part of the build, since its swaps take
+  the wires of the swapped cells' nets. The layout check fails one item,
+  15 SLVT cells in the clock network, which the tree stage's repair put
   there. The walker's estimates read 1.19 times the platform's wire
   capacitance from placement on (`CLS_WIRE_CAP_SCALE`,
-  `flow/cls_walker/layer_rc.tcl`). A third ECO pass (`make walker-eco3`)
-  repairs walker-28's misses on its extraction.
+  `flow/cls_walker/layer_rc.tcl`).
 - Tops (top-29, top-29f: both ECO passes again from top-28's and
   top-28f's routes, on walker-28's and the banks' final views, with the
   40 ps clock offset below; `runs/top-29.rst`). Both route clean. top-29's
@@ -81,9 +84,12 @@ from the partitions is 489.51 x 239.22 um (2.05:1, 117,100 um2;
 Each row of the table below names the run that gave its figures, recorded
 in [runs/runs.rst](runs/runs.rst). The runs named above ran on these
 commits: bank-21 and bank-21f on 441496c (their signoff runs on dcd3214),
-walker-25 on b27efe9 (its signoff run on 6704f67's configuration),
-walker-27 on 441496c, top-28 and top-28f on dcd3214 (their signoff groups
-on dcd3214's configuration, top-28's flat timing with c4be642's scripts).
+walker-27 on 441496c, walker-28's second ECO pass on 99d1f35 (its signoff
+run on da835c4's configuration), walker-29's third pass on 8cf31df (its
+signoff run on this commit's configuration), top-28 and top-28f on
+dcd3214 (top-28's flat timing with c4be642's scripts), top-29 and top-29f
+on da835c4. CI on a fresh clone of d7d1afa with an empty HOME passed 18 of
+18 checks in 2,011 s.
 
 ### Release run
 
@@ -140,13 +146,13 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | Global route after the tree | no overflow | bank 0 (bank-18), walker 664 (walker-20; 710 in walker-19), top 0 (top-24, top-24f) | bank-18, walker-20, top-24 | walker open |
 | Placed cells, whole block | about 118,000 | about 149,900 | bank-10, walker-5, top-6 | over, estimate corrected in the specification |
 | Scan chains | at most 300 flops, within each level | flushed on the routed layouts: bank 23 chains of 266 to 267 (bank-19); walker 31 of 289 to 290; top 136 through the hierarchy, its own 13 of 96 to 254 | bank-19, walker-15, top-17 | met |
-| Signoff setup at SS | 0 or more | bank +13.8 ps (bank-21, SIGNOFF PASS); final bank +25.0 ps on the stash's compare path (bank-21f, SIGNOFF PASS); walker -51.9 ps on 71 endpoints (walker-25; walker-27 routed reads -77.3 ps in the flow's report); top +5.5 ps (top-28); final top -2.3 ps on 4 result outputs (top-28f) | bank-21, bank-21f, walker-25, walker-27, top-28, top-28f | banks and top met on the walker's clock-tree views; walker and final top open |
-| Signoff hold | 0 or more | bank +9.8 ps at FF (bank-21); final bank +7.6 ps at FF (bank-21f); walker -1.6 ps at FF on 1 endpoint (walker-25); top +1.0 ps, final top +0.1 ps at FF, with the 40 ps clock offset (top-28, top-28f) | bank-21, bank-21f, walker-25, top-28, top-28f | walker open |
+| Signoff setup at SS | 0 or more | bank +13.8 ps (bank-21, SIGNOFF PASS); final bank +25.0 ps on the stash's compare path (bank-21f, SIGNOFF PASS); walker -8.8 ps on 2 receipt gate enables (walker-29; walker-28: -44.3 ps on 6); top +0.3 ps (top-29); final top -2.3 ps on 4 result outputs (top-29f) | bank-21, bank-21f, walker-29, top-29, top-29f | banks and top met on walker-28's views; walker and final top open |
+| Signoff hold | 0 or more | bank +9.8 ps at FF (bank-21); final bank +7.6 ps at FF (bank-21f); walker met at every corner (walker-29; walker-28: +1.2 ps at FF); top +1.0 ps, final top +1.5 ps at FF, with the 40 ps clock offset (top-29, top-29f) | bank-21, bank-21f, walker-29, top-29, top-29f | met |
 | Flat timing, whole block | 0 or more | top-28 with walker-27 routed (before its ECO) and bank-21, SRAMs at the partitions' derates: func SS setup -55.6 ps inside the walker, hold +1.7 ps; func FF setup +166.2 ps, hold -11.9 ps on the key inputs into the key slice (the input budget counted from the mean of every register of the block); shift SS hold -8.0 ps, shift FF -23.1 ps (`rst_n` into `u_axi`'s ready flags), with the registers behind clock gates timed; final revision (top-28f, bank-21f): func SS setup -55.6 ps, hold -9.6 ps (walker requests into the fan-out registers), func FF hold -13.2 ps, shift SS -9.6 ps, shift FF -13.8 ps (key inputs) | top-28 and top-28f flat (`runs/top-28.rst`) | open |
-| Clock skew across the hierarchy | reported; port registers within 41.65 ps of the mean | late arrival at SS in flat timing: top's clk registers 798.4 ps on average (675.3 to 918.9), aclk registers 733.8 ps, banks 748.1 to 786.7 ps, walker 762.9 ps; port skew in each level's signoff 31.3 ps (bank-21), 28.2 ps (top-28), 25.2 ps (top-28f) | top-28 flat, bank-21, top-28, top-28f | tops and banks met; walker open (walker-25: 71.5 ps) |
-| IR drop | 1.0% in each partition, 2.0% at the top, 3% summed per rail | bank 0.83% (bank-21); final bank 0.59% (bank-21f); walker 0.52% (walker-25); top 0.42% and final top 0.43% alone (top-28, top-28f); the sum across the levels (`scripts/ir_sum.sh`) was not run on these | bank-21, bank-21f, walker-25, top-28, top-28f | met at each level; sum not run |
-| Clocks | clock-pin slew at TT at most 60 ps, port registers within 41.65 ps of the mean | bank 50.6 ps and 31.3 ps (bank-21); final bank 55.7 ps and 34.8 ps (bank-21f); walker passes clock-pin slew, port skew 71.5 ps on 19 registers (walker-25); top 25.7 ps and 28.2 ps (top-28); final top 40.2 ps and 25.2 ps (top-28f) | bank-21, bank-21f, walker-25, top-28, top-28f | banks and tops met; walker open |
-| Routing, DRC, LVS | clean | banks of both revisions clean, DRC and LVS pass (bank-21, bank-21f); walker routed clean, DRC and LVS pass (walker-25; walker-27 routed clean, not run through signoff); tops routed clean and pass signoff's routing group (top-28, top-28f), top-28's DRC and LVS pass, top-28f's decks were not run (top-27 and top-27f: DRC with no marker, LVS pass) | bank-21, bank-21f, walker-25, top-28, top-27 | met where run; top-28f's decks not run |
+| Clock skew across the hierarchy | reported; port registers within 41.65 ps of the mean | late arrival at SS in flat timing: top's clk registers 798.4 ps on average (675.3 to 918.9), aclk registers 733.8 ps, banks 748.1 to 786.7 ps, walker 762.9 ps; port skew in each level's signoff 31.3 ps (bank-21), 28.7 ps (top-29), 25.9 ps (top-29f), walker 59.8 ps (walker-29) | top-28 flat, bank-21, top-29, top-29f, walker-29 | tops and banks met; walker open |
+| IR drop | 1.0% in each partition, 2.0% at the top, 3% summed per rail | bank 0.83% (bank-21); final bank 0.59% (bank-21f); walker 0.48% (walker-28); top 1.49% and final top 1.49% with each bank at its own run's power (top-29, top-29f); the sum across the levels (`scripts/ir_sum.sh`) was not run on these | bank-21, bank-21f, walker-28, top-29, top-29f | met at each level; sum not run |
+| Clocks | clock-pin slew at TT at most 60 ps, port registers within 41.65 ps of the mean | bank 50.6 ps and 31.3 ps (bank-21); final bank 55.7 ps and 34.8 ps (bank-21f); walker 62.0 ps on 1 pin and port skew 59.8 ps on 34 registers at SS (walker-29; walker-28: 81.4 ps on 89 pins, port skew 40.6 ps); top 25.5 ps and 28.7 ps (top-29); final top 39.6 ps and 25.9 ps (top-29f) | bank-21, bank-21f, walker-29, top-29, top-29f | banks and tops met; walker open |
+| Routing, DRC, LVS | clean | banks of both revisions clean, DRC and LVS pass (bank-21, bank-21f); walker routed clean, DRC and LVS pass (walker-28; walker-29's LVS passes); tops routed clean, DRC and LVS pass (top-29, top-29f) | bank-21, bank-21f, walker-28, walker-29, top-29, top-29f | met |
 | Reserved M7 tracks on the routed top | every third track free | 2,799 reserved tracks, none of 1,544 signal and 7,794 supply M7 shapes on them | top-17 (`scripts/check_layout.sh`, 37 of 37) | met |
 | Mutants (26 of 30, 14 of 20 control) | every level | top 28 of 30 and 19 of 20 (top RTL 7), walker 29 of 30 and 19 of 20, bank 29 of 30 and 20 of 20 (28 of 30 by the top testbench alone, as at a release); final revision top 28 of 30 and 19 of 20, bank 29 of 30 and 20 of 20; every survivor has a test or an equivalence argument ([doc/verification.rst](doc/verification.rst)) | signoff mutants at each level, function part on the committed testbenches | met |
 | Coverage | 90% of lines and branches | top 98.9% and 97.8%, walker 100% and 100%, bank 100% and 98.6%; final revision top 98.9% and 97.8%, bank 100% and 98.7% | signoff coverage at every level and revision | met |
@@ -165,8 +171,8 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | `make signoff` | every level of the base and then the final revision to GDS and through its ECO, then signoff at each level with that revision's configurations and the project's own checks on the routed layouts (`scripts/signoff_step.sh`, `scripts/signoff_summary.sh`); not yet run end to end in this form |
 | `make bank-eco`, `make walker-eco` | a level's timing ECO on its routed database, with parasitics from signoff's own extraction of it (`flow/scripts/eco_timing.tcl`): delay buffers out ahead of the ungated tree, clock nets split for clock-pin slew, early port registers delayed and late ones moved, slew repair 10% under the limit, setup and hold repair, and the router's leftover nets routed again; the walker's routes every net again from a fresh global route through the flow's route stages (`ECO_FRESH_ROUTE`) and moves the SRAM clock buffers off the core's edge rows; bank-19's and bank-19f's routed clean, walker-22's left one violation |
 | `make walker-eco2`, `make top-eco2` | the second ECO pass, on signoff's extraction of the first pass's database: setup repaired by sizing alone; the top routes only the changed nets again, the walker every net from a fresh global route (the walker's estimates read the corrected wire capacitance from placement on, `CLS_WIRE_CAP_SCALE`); the top's final views come from it |
-| `make walker-eco3` | the walker's third ECO pass, on signoff's extraction of the second: clock nets over 62 ps of clock-pin slew at SS split (a clock gate copied as a buffer is), slew, setup by sizing alone and hold repaired, and every net routed again from a fresh global route |
-| `make walker-eco4` | the walker's fourth ECO pass, on signoff's extraction of the third: setup repaired by threshold-voltage swaps alone, which move no cell and no wire (`flow/scripts/eco_vt.tcl`), swaps on a path that then misses hold taken back; the walker's final views come from it |
+| `make walker-eco3` | the walker's third ECO pass, on signoff's extraction of the second: clock nets over 62 ps of clock-pin slew at SS split (a clock gate copied as a buffer is), slew, setup by sizing alone and hold repaired, and every net routed again from a fresh global route; the walker's final views come from it |
+| `make walker-eco4` | the walker's fourth ECO pass, on signoff's extraction of the third: setup repaired by threshold-voltage swaps alone, meant to move no cell and no wire (`flow/scripts/eco_vt.tcl`); not part of the build, since its swaps still take the wires of the swapped cells' nets and it stops on that (FLW 1105) |
 | `make handoff` | GDS, LEF, Liberty at SS and FF (one session a corner), netlist, SPEF and SDC of both modes of every level, from its final database (the ECO's where there is one), under `build/handoff/LEVEL/` with a MANIFEST (`HANDOFF_LEVELS`, `HANDOFF_DIR`); builds no level, and has been run on the banks only (last on bank-21 and, with `REVISION=final`, bank-21f, both signed off) |
 | `make partition-feeds` | the partitions' signoff feed points from the top's grid |
 | `make xcheck` | the four-state reset run and its planted fault |
@@ -177,7 +183,7 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | `make images LEVEL=...` | the level's picture of blocks, placement density and global-route congestion from its placed database (`doc/cls_bank_layout.png`) |
 | `make ... REVISION=final` | the final revision, with the banks' stash, into `build/final` (signoff configurations `signoff/*_final.toml`) |
 
-The test command is `make ci` (called by `.ci/run`). Its flow part takes the bank through placement and its checks, and synthesizes the walker and the top, the top against the bank's placed views and the walker's synthesized ones; its function part runs the four signoff function runs with at most three testbench compiles at a time. A fresh clone of commit dcd3214 with an empty HOME took 2,561 s on this machine, shared with two tops' routes, the walker's and the banks' runs, with 18 of 18 checks passing (the last landed CI took 1,004 s). `scripts/flat_timing.sh`
+The test command is `make ci` (called by `.ci/run`). Its flow part takes the bank through placement and its checks, and synthesizes the walker and the top, the top against the bank's placed views and the walker's synthesized ones; its function part runs the four signoff function runs with at most three testbench compiles at a time. A fresh clone of commit d7d1afa with an empty HOME took 2,011 s on this machine, shared with the walker's ECO route, with 18 of 18 checks passing (the last landed CI took 1,505 s). `scripts/flat_timing.sh`
 times the whole block flat from every level's final netlist and parasitics.
 
 ## Tools
@@ -192,16 +198,18 @@ The project needs these installed tools:
 
 ## Open items
 
-- Walker: not signed off (walker-28's signoff above). Moving clock
-  gates down their branch took the gate enables from -81.0 to within
-  -44.3 ps on signoff's extraction; what is left runs through hold
-  buffers on the receipt match registers' shared fan-out. The walker's
-  global route overflows (924 in walker-28, most on M5), and a route
-  among kept wires does not converge on it (walker-29's first start:
-  6,354 router violations after seven rounds), so each ECO pass routes
-  every net again from a new global route, and its timing moves with
-  that route. 15 clock network cells are SLVT, against the project's
-  layout check.
+- Walker: not signed off (walker-29's signoff above). What is left is
+  two receipt gate enables from `rsp_data` (-8.8 and -1.1 ps) and the
+  slew of `scan_out[16]` behind its far output buffer. Each routed ECO
+  pass routes every net again from a new global route, since a route
+  among kept wires does not converge on the walker (walker-29's first
+  start: 6,354 router violations after seven rounds), and its timing
+  moves with that route: walker-29's session left +5.1 ps, its global
+  route's repair -45.6 ps, and signoff read -8.8 ps. An LVT clock gate
+  (ENA setup about 44 ps against 60 in RVT at SS) would cover the gate
+  enables, and the fourth pass's swaps have to be made without the
+  resizer, which takes the swapped cells' wires. 15 clock network cells
+  are SLVT, against the project's layout check.
 - Tops: top-29 passes every group but levels and record; top-29f misses
   output setup (-2.3 ps at SS on 4 result outputs). Both are built again
   on the walker's final views, and their clock arrival table in the
