@@ -191,7 +191,7 @@ walker-28  walker 6   133.00 x 174.69 signoff       55,092 8,462          -44.3 
 walker-29  walker 6   133.00 x 174.69 third ECO,                          +5.1                            6,354
                                       stopped
 walker-29  walker 6   133.00 x 174.69 global route                        -45.6  -217            1,136    not run
-walker-29  walker 6   133.00 x 174.69 signoff                             -8.8   -10     met     1,136    LVS pass
+walker-29  walker 6   133.00 x 174.69 signoff       55,317 8,501          -8.8   -10     +5.1    1,136    clean
 top-29     top    8   489.51 x 239.22 second ECO    17,507 2,584          +0.3   0       +1.0    0        clean
 top-29f    top    F   489.51 x 239.22 second ECO    17,113 2,553          -2.3   -7      +1.5    0        clean
 ========== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======

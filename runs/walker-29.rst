@@ -153,7 +153,7 @@ Signoff of the third pass
 
 ``signoff run signoff/cls_walker.toml -j 6`` on walker-29's final views
 (the third pass's database), started at 18:48 on this record's commit's
-configuration:
+configuration, 61 minutes:
 
 * Setup at SS: -8.8 ps on 2 of 19,714 endpoints (TNS -9.8 ps), the two
   receipt gate enables above; TT and FF met. walker-28: -44.3 ps on 6.
@@ -168,7 +168,16 @@ configuration:
   and a mean of 400.6 ps: the 57 clock nets that the pass split arrive
   earlier, the mean with them, and the pass ran no port pass after the
   split.
-* LVS, parasitics, equivalence, macros, constraints and coverage pass.
+* Verdict: **SIGNOFF FAIL cls_walker**, 24 groups passed, clocks failed,
+  slack, electrical and record open. Hold +5.1 ps at FF. IR drop 0.48%,
+  power 99.1 mW, 55,317 placed cells; DRC, LVS, routing, parasitics,
+  equivalence, bench, coverage (100% and 100%), gate simulation and
+  mutants pass.
 
 The pending rows for the walker's setup, slew, clock-pin slew and port
 skew carry these figures.
+
+The project's own checks on the same database: scan flush passes (31
+chains of 289 to 290); the layout check fails its item on SLVT cells in
+the clock network (16 of 2,647; walker-28: 15 of 2,590); the clock report fails its register
+spread items, as in every run.

@@ -45,8 +45,9 @@ from the partitions is 489.51 x 239.22 um (2.05:1, 117,100 um2;
 - Walker: not signed off. Its last signoff run, walker-29's (a third ECO
   pass on signoff's extraction of walker-28, `make walker-eco3`, routed
   again from a fresh global route; `runs/walker-29.rst`), reads setup
-  -8.8 ps at SS on 2 of 19,714 endpoints (TNS -9.8 ps), hold met at every
-  corner, and 4 slew pins at SS, worst `scan_out[16]` at 0.384 ns against
+  SIGNOFF FAIL with 24 groups passed (DRC, LVS, IR 0.48%, bench,
+  coverage and mutants among them): setup -8.8 ps at SS on 2 of 19,714
+  endpoints (TNS -9.8 ps), hold +5.1 ps at FF, and 4 slew pins at SS, worst `scan_out[16]` at 0.384 ns against
   0.32, whose output buffer stands 95 um from its pin; port skew 59.8 ps at SS on
   34 of 1,386 port registers (the pass split 57 clock nets and moved no
   port register after them) and one clock pin at 62.0 ps at TT.
@@ -56,8 +57,8 @@ from the partitions is 489.51 x 239.22 um (2.05:1, 117,100 um2;
   the ICG's own setup at ENA is 70 ps. A fourth pass that swaps Vt alone
   (`make walker-eco4`) is not part of the build, since its swaps take
   the wires of the swapped cells' nets. The layout check fails one item,
-  15 SLVT cells in the clock network, which the tree stage's repair put
-  there. The walker's estimates read 1.19 times the platform's wire
+  16 SLVT cells in the clock network, most of which the tree stage's
+  repair put there. The walker's estimates read 1.19 times the platform's wire
   capacitance from placement on (`CLS_WIRE_CAP_SCALE`,
   `flow/cls_walker/layer_rc.tcl`).
 - Tops (top-29, top-29f: both ECO passes again from top-28's and
@@ -147,12 +148,12 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | Placed cells, whole block | about 118,000 | about 149,900 | bank-10, walker-5, top-6 | over, estimate corrected in the specification |
 | Scan chains | at most 300 flops, within each level | flushed on the routed layouts: bank 23 chains of 266 to 267 (bank-19); walker 31 of 289 to 290; top 136 through the hierarchy, its own 13 of 96 to 254 | bank-19, walker-15, top-17 | met |
 | Signoff setup at SS | 0 or more | bank +13.8 ps (bank-21, SIGNOFF PASS); final bank +25.0 ps on the stash's compare path (bank-21f, SIGNOFF PASS); walker -8.8 ps on 2 receipt gate enables (walker-29; walker-28: -44.3 ps on 6); top +0.3 ps (top-29); final top -2.3 ps on 4 result outputs (top-29f) | bank-21, bank-21f, walker-29, top-29, top-29f | banks and top met on walker-28's views; walker and final top open |
-| Signoff hold | 0 or more | bank +9.8 ps at FF (bank-21); final bank +7.6 ps at FF (bank-21f); walker met at every corner (walker-29; walker-28: +1.2 ps at FF); top +1.0 ps, final top +1.5 ps at FF, with the 40 ps clock offset (top-29, top-29f) | bank-21, bank-21f, walker-29, top-29, top-29f | met |
+| Signoff hold | 0 or more | bank +9.8 ps at FF (bank-21); final bank +7.6 ps at FF (bank-21f); walker +5.1 ps at FF (walker-29; walker-28: +1.2 ps); top +1.0 ps, final top +1.5 ps at FF, with the 40 ps clock offset (top-29, top-29f) | bank-21, bank-21f, walker-29, top-29, top-29f | met |
 | Flat timing, whole block | 0 or more | top-28 with walker-27 routed (before its ECO) and bank-21, SRAMs at the partitions' derates: func SS setup -55.6 ps inside the walker, hold +1.7 ps; func FF setup +166.2 ps, hold -11.9 ps on the key inputs into the key slice (the input budget counted from the mean of every register of the block); shift SS hold -8.0 ps, shift FF -23.1 ps (`rst_n` into `u_axi`'s ready flags), with the registers behind clock gates timed; final revision (top-28f, bank-21f): func SS setup -55.6 ps, hold -9.6 ps (walker requests into the fan-out registers), func FF hold -13.2 ps, shift SS -9.6 ps, shift FF -13.8 ps (key inputs) | top-28 and top-28f flat (`runs/top-28.rst`) | open |
 | Clock skew across the hierarchy | reported; port registers within 41.65 ps of the mean | late arrival at SS in flat timing: top's clk registers 798.4 ps on average (675.3 to 918.9), aclk registers 733.8 ps, banks 748.1 to 786.7 ps, walker 762.9 ps; port skew in each level's signoff 31.3 ps (bank-21), 28.7 ps (top-29), 25.9 ps (top-29f), walker 59.8 ps (walker-29) | top-28 flat, bank-21, top-29, top-29f, walker-29 | tops and banks met; walker open |
-| IR drop | 1.0% in each partition, 2.0% at the top, 3% summed per rail | bank 0.83% (bank-21); final bank 0.59% (bank-21f); walker 0.48% (walker-28); top 1.49% and final top 1.49% with each bank at its own run's power (top-29, top-29f); the sum across the levels (`scripts/ir_sum.sh`) was not run on these | bank-21, bank-21f, walker-28, top-29, top-29f | met at each level; sum not run |
+| IR drop | 1.0% in each partition, 2.0% at the top, 3% summed per rail | bank 0.83% (bank-21); final bank 0.59% (bank-21f); walker 0.48% (walker-28, walker-29); top 1.49% and final top 1.49% with each bank at its own run's power (top-29, top-29f); the sum across the levels (`scripts/ir_sum.sh`) was not run on these | bank-21, bank-21f, walker-28, top-29, top-29f | met at each level; sum not run |
 | Clocks | clock-pin slew at TT at most 60 ps, port registers within 41.65 ps of the mean | bank 50.6 ps and 31.3 ps (bank-21); final bank 55.7 ps and 34.8 ps (bank-21f); walker 62.0 ps on 1 pin and port skew 59.8 ps on 34 registers at SS (walker-29; walker-28: 81.4 ps on 89 pins, port skew 40.6 ps); top 25.5 ps and 28.7 ps (top-29); final top 39.6 ps and 25.9 ps (top-29f) | bank-21, bank-21f, walker-29, top-29, top-29f | banks and tops met; walker open |
-| Routing, DRC, LVS | clean | banks of both revisions clean, DRC and LVS pass (bank-21, bank-21f); walker routed clean, DRC and LVS pass (walker-28; walker-29's LVS passes); tops routed clean, DRC and LVS pass (top-29, top-29f) | bank-21, bank-21f, walker-28, walker-29, top-29, top-29f | met |
+| Routing, DRC, LVS | clean | banks of both revisions clean, DRC and LVS pass (bank-21, bank-21f); walker routed clean, DRC and LVS pass (walker-28, walker-29); tops routed clean, DRC and LVS pass (top-29, top-29f) | bank-21, bank-21f, walker-28, walker-29, top-29, top-29f | met |
 | Reserved M7 tracks on the routed top | every third track free | 2,799 reserved tracks, none of 1,544 signal and 7,794 supply M7 shapes on them | top-17 (`scripts/check_layout.sh`, 37 of 37) | met |
 | Mutants (26 of 30, 14 of 20 control) | every level | top 28 of 30 and 19 of 20 (top RTL 7), walker 29 of 30 and 19 of 20, bank 29 of 30 and 20 of 20 (28 of 30 by the top testbench alone, as at a release); final revision top 28 of 30 and 19 of 20, bank 29 of 30 and 20 of 20; every survivor has a test or an equivalence argument ([doc/verification.rst](doc/verification.rst)) | signoff mutants at each level, function part on the committed testbenches | met |
 | Coverage | 90% of lines and branches | top 98.9% and 97.8%, walker 100% and 100%, bank 100% and 98.6%; final revision top 98.9% and 97.8%, bank 100% and 98.7% | signoff coverage at every level and revision | met |
@@ -208,8 +209,8 @@ The project needs these installed tools:
   route's repair -45.6 ps, and signoff read -8.8 ps. An LVT clock gate
   (ENA setup about 44 ps against 60 in RVT at SS) would cover the gate
   enables, and the fourth pass's swaps have to be made without the
-  resizer, which takes the swapped cells' wires. 15 clock network cells
-  are SLVT, against the project's layout check.
+  resizer, which takes the swapped cells' wires. 16 clock network
+  cells are SLVT, against the project's layout check.
 - Tops: top-29 passes every group but levels and record; top-29f misses
   output setup (-2.3 ps at SS on 4 result outputs). Both are built again
   on the walker's final views, and their clock arrival table in the
