@@ -19,7 +19,8 @@ export REVISION
 # revision's walker, its ECO and their extraction through links in its
 # build folder rather than building the same netlist again.
 walker_revision_parts := cls_walker cls_walker_eco so_walker_routed cls_walker_eco2 so_walker_eco \
-                         cls_walker_eco3 so_walker_eco2 cls_walker_eco4 so_walker_eco3
+                         cls_walker_eco3 so_walker_eco2 cls_walker_eco4 so_walker_eco3 \
+                         cls_walker_eco5 so_walker_eco4
 ifeq ($(REVISION),final)
 ifneq ($(shell grep -l -E 'CLS_FINAL|REVISION|STASH' rtl/walker/*.sv),)
 $(error the walker's RTL reads the revision, so the final revision cannot take the base walker)
@@ -190,7 +191,7 @@ signoff-bank: bank-eco
 	  --spef $(BUILD)/cls_bank/final.spef \
 	  --skew WC:41.65 --skew BC:41.65 --write $(BUILD)/cls_bank/clock_figures.txt
 
-signoff-walker: walker-eco3
+signoff-walker: walker-eco5
 	$(step) signoff_cls_walker$(revision_suffix) signoff run signoff/cls_walker$(revision_suffix).toml -j $(SIGNOFF_CORES)
 	$(step) check_layout_cls_walker$(revision_suffix) scripts/check_layout.sh cls_walker $(BUILD)/cls_walker/final.odb
 	$(step) scan_flush_cls_walker$(revision_suffix) scripts/scan_flush.sh cls_walker $(BUILD)/cls_walker/final.odb
@@ -538,24 +539,30 @@ walker_eco3_settings = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_DELAY_CELL=HB1xp
 $(eval $(call eco_next,walker,cls_walker,eco3,eco2,flow/scripts/eco_timing.tcl flow/scripts/hold_trim.tcl flow/scripts/clock_slew.tcl))
 
 # FOURTH ECO PASS
-# The walker's fourth pass is meant to repair setup by threshold-voltage
-# swaps alone, on signoff's extraction of the third pass (so_walker_eco3),
-# moving no cell and no wire (flow/scripts/eco_vt.tcl): each routed pass
-# routes every net of the walker again, and its timing moves with that
-# route (walker-29's third pass read -45.6 ps after its global route's
-# repair, where its session had left +5.1 ps). A cell's Vt variants have
-# the same size, pins and routing obstructions. It also swaps clock gates
-# whose enables miss to LVT (ECO_VT_GATES), which no repair touches, and
-# the drivers of pins over their slew limit to SLVT (ECO_VT_SLEW): on
-# walker-29's extraction the worst endpoints were receipt gate enables
-# whose paths were SLVT throughout, and scan_out[16] read 383.6 ps behind
-# a BUFx2 95 um from its pin.
-# The pass is not part of the build: the swaps, made through the resizer
-# with an incremental global route open, take the wires of every net of a
-# swapped cell, and the pass stops on that (FLW 1105, 20 nets in
-# walker-29's last run). signoff-walker takes the third pass.
-walker_eco4_settings = ECO_SETUP_MARGIN=5 ECO_VT_GATES=L ECO_VT_SLEW=1
-$(eval $(call eco_next,walker,cls_walker,eco4,eco3,flow/scripts/eco_vt.tcl,eco_vt.tcl))
+# The walker's fourth pass swaps the Vt of the cells listed in
+# flow/cls_walker/eco_vt.list and nothing else (flow/scripts/eco_vt.tcl),
+# on signoff's extraction of the third pass (so_walker_eco3): no cell
+# moves and no wire changes. Each routed pass routes every net of the
+# walker again and its timing moves with that route (walker-29's third
+# pass read -45.6 ps after its global route's repair, where its session
+# had left +5.1 ps); a Vt swap keeps the extraction true. The swaps are
+# made by odb's swapMaster: the resizer's own swap took the wires of the
+# swapped cells' 20 nets in walker-29's first trial.
+walker_eco4_settings = ECO_VT_LIST=cls_walker/eco_vt.list
+$(eval $(call eco_next,walker,cls_walker,eco4,eco3,flow/scripts/eco_vt.tcl flow/cls_walker/eco_vt.list,eco_vt.tcl))
+
+# FIFTH ECO PASS
+# The walker's fifth pass makes the moves listed in
+# flow/cls_walker/eco_moves.list (flow/scripts/eco_moves.tcl), on
+# signoff's extraction of the fourth pass (so_walker_eco4), repairs hold
+# to 3 ps with delay cells, and routes only the nets whose pins changed,
+# among the kept wires. It splits no clock net: walker-30's first starts
+# split those over 68 ps at SS, among them g_slot[24]'s best gate (78.8 ps
+# at SS, 58.8 at TT), whose copy's enable then missed setup by 38.6 ps in
+# signoff; the one clock pin over 60 ps at TT moves to its gate's other
+# leaf net instead.
+walker_eco5_settings = ECO_MOVES_LIST=cls_walker/eco_moves.list ECO_HOLD_MARGIN=3
+$(eval $(call eco_next,walker,cls_walker,eco5,eco4,flow/scripts/eco_moves.tcl flow/scripts/clock_slew.tcl flow/cls_walker/eco_moves.list,eco_moves.tcl))
 
 # The top's ECO routes stop after 12 rounds, and a pass that ends with
 # violations then routes those nets and their cells' nets again: top-26's

@@ -114,3 +114,28 @@ and ``scripts/check_layout_faults.sh cls_top`` plants the fault
 the east channel), which fails it. On top-16 all 14 plants failed their
 items.
 
+
+The walker's fourth and fifth ECO passes (``flow/scripts/eco_vt.tcl``,
+``flow/scripts/eco_moves.tcl``) check their lists and their results. Each
+list check was run once on a bad list, on walker-29's database with
+signoff's extraction of it, in a scratch build folder, and stopped the
+pass with its message and nothing written:
+
+=================================================== ==========================================================
+Bad list entry                                      Stop
+=================================================== ==========================================================
+``no_such_cell BUFx2_ASAP7_75t_SL`` (Vt list)       FLW 1106, names no single cell
+``output2963 BUFx4_ASAP7_75t_SL`` (Vt list)         FLW 1106, no Vt variant of the cell's BUFx2
+``clkbuf_leaf_18_clk BUFx8_ASAP7_75t_SL`` (Vt list) FLW 1099, a clock network cell would be SLVT
+``connect no_such_cell CLK clock_slew_net_93``      FLW 1110, names no single cell or net
+``swap output2963 BUFx4_ASAP7_75t_SL`` (moves)      FLW 1110, no move
+=================================================== ==========================================================
+
+The fifth pass's timing checks stopped its real first starts: FLW 1111
+(hold -0.8 ps at FF after two clock net splits) and FLW 1117 (setup read
+with the SDC before the extraction; ``runs/walker-30.rst``). The checks
+that every net keeps its wires (FLW 1105) and that only Vt changed (FLW
+1092, 1093) were seen to stop the earlier form of the Vt pass
+(``runs/walker-29.rst``). The router checks of the fifth pass (FLW 1112,
+1113) have not been seen to fail on a planted fault; FLW 1112 stopped its
+first two real attempts on pins without an access point.

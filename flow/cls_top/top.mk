@@ -32,7 +32,7 @@ endef
 # A final-stage view is written from the level's last ECO database: the
 # walker has a second and a third ECO pass (the Makefile's SECOND ECO PASS
 # and THIRD ECO PASS); its fourth pass is outside the build.
-last_eco = $(BUILD)/$(1)_eco$(if $(filter cls_walker,$(1)),3)/eco.done
+last_eco = $(BUILD)/$(1)_eco$(if $(filter cls_walker,$(1)),5)/eco.done
 $(foreach level,cls_bank cls_walker,$(if $(filter final,$(call abstract_stage,$(level))),\
   $(eval $(BUILD)/abstracts/$(level).lef $(foreach corner,$(abstract_corners),$(BUILD)/abstracts/$(level)_$(corner).lib): \
     $(call last_eco,$(level)))))

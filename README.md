@@ -172,8 +172,9 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | `make signoff` | every level of the base and then the final revision to GDS and through its ECO, then signoff at each level with that revision's configurations and the project's own checks on the routed layouts (`scripts/signoff_step.sh`, `scripts/signoff_summary.sh`); not yet run end to end in this form |
 | `make bank-eco`, `make walker-eco` | a level's timing ECO on its routed database, with parasitics from signoff's own extraction of it (`flow/scripts/eco_timing.tcl`): delay buffers out ahead of the ungated tree, clock nets split for clock-pin slew, early port registers delayed and late ones moved, slew repair 10% under the limit, setup and hold repair, and the router's leftover nets routed again; the walker's routes every net again from a fresh global route through the flow's route stages (`ECO_FRESH_ROUTE`) and moves the SRAM clock buffers off the core's edge rows; bank-19's and bank-19f's routed clean, walker-22's left one violation |
 | `make walker-eco2`, `make top-eco2` | the second ECO pass, on signoff's extraction of the first pass's database: setup repaired by sizing alone; the top routes only the changed nets again, the walker every net from a fresh global route (the walker's estimates read the corrected wire capacitance from placement on, `CLS_WIRE_CAP_SCALE`); the top's final views come from it |
-| `make walker-eco3` | the walker's third ECO pass, on signoff's extraction of the second: clock nets over 62 ps of clock-pin slew at SS split (a clock gate copied as a buffer is), slew, setup by sizing alone and hold repaired, and every net routed again from a fresh global route; the walker's final views come from it |
-| `make walker-eco4` | the walker's fourth ECO pass, on signoff's extraction of the third: setup repaired by threshold-voltage swaps alone, meant to move no cell and no wire (`flow/scripts/eco_vt.tcl`); not part of the build, since its swaps still take the wires of the swapped cells' nets and it stops on that (FLW 1105) |
+| `make walker-eco3` | the walker's third ECO pass, on signoff's extraction of the second: clock nets over 62 ps of clock-pin slew at SS split (a clock gate copied as a buffer is), slew, setup by sizing alone and hold repaired, and every net routed again from a fresh global route |
+| `make walker-eco4` | the walker's fourth ECO pass, on signoff's extraction of the third: the Vt swaps listed in `flow/cls_walker/eco_vt.list`, made by odb's `swapMaster`, moving no cell and changing no wire (`flow/scripts/eco_vt.tcl`) |
+| `make walker-eco5` | the walker's fifth ECO pass, on signoff's extraction of the fourth: the moves listed in `flow/cls_walker/eco_moves.list`, clock nets over 68 ps of clock-pin slew at SS split and hold repaired, and only the changed nets routed again among the kept wires (`flow/scripts/eco_moves.tcl`); the walker's final views come from it |
 | `make handoff` | GDS, LEF, Liberty at SS and FF (one session a corner), netlist, SPEF and SDC of both modes of every level, from its final database (the ECO's where there is one), under `build/handoff/LEVEL/` with a MANIFEST (`HANDOFF_LEVELS`, `HANDOFF_DIR`); builds no level, and has been run on the banks only (last on bank-21 and, with `REVISION=final`, bank-21f, both signed off) |
 | `make partition-feeds` | the partitions' signoff feed points from the top's grid |
 | `make xcheck` | the four-state reset run and its planted fault |
