@@ -194,6 +194,11 @@ walker-29  walker 6   133.00 x 174.69 global route                        -45.6 
 walker-29  walker 6   133.00 x 174.69 signoff       55,317 8,501          -8.8   -10     +5.1    1,136    clean
 top-29     top    8   489.51 x 239.22 second ECO    17,507 2,584          +0.3   0       +1.0    0        clean
 top-29f    top    F   489.51 x 239.22 second ECO    17,113 2,553          -2.3   -7      +1.5    0        clean
+top-30     top    8   489.51 x 239.22 signoff part         2,584          +3.9   0       +3.4    0
+top-30f    top    F   489.51 x 239.22 signoff part         2,558          +2.2   0       +0.1    0
+walker-30  walker 6   133.00 x 174.69 fourth ECO                          +8.3                            0
+walker-30  walker 6   133.00 x 174.69 fifth ECO,                                                          1
+                                      stopped
 ========== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
 
 bank-21 and bank-21f are the banks built by make from an empty build folder
@@ -214,6 +219,18 @@ start's (a fresh route), after the route's repair, and its signoff row
 that start's routed database in signoff (``runs/walker-29.rst``). top-29 and top-29f
 ran both ECO passes again from top-28's and top-28f's routes on walker-28's
 views; their rows are signoff's whole runs (``runs/top-29.rst``).
+
+top-30 and top-30f are both tops' ECO passes again on walker-29's views
+(the top's second pass with 12 ps of setup margin), read by signoff's
+timing, electrical, clock and layout groups alone (``signoff run --only``;
+DRC, LVS, power and the bench not run): setup and hold are signoff's at SS
+and FF. top-30 passed every group run but levels (the walker's own run
+fails); top-30f too, but for its slack group, which failed only on the
+pending row for its output setup, since that no longer misses (the row is
+out). They are not the
+final tops: walker-30 changes the walker's views. walker-30's rows are its
+passes' own sessions (the fourth pass's on signoff's extraction, the fifth
+pass's router); it has no signoff run (``runs/walker-30.rst``).
 
 top-1      the first placed top on the walker-4 and bank-10 abstracts, in the die that
 flow/cls_top/config.mk derives from them (11,391 cells at synthesis); its

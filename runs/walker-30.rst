@@ -81,10 +81,10 @@ The fifth pass: listed moves
 
 ``flow/scripts/eco_moves.tcl`` makes the moves of
 ``flow/cls_walker/eco_moves.list`` (register 25's clock pin onto
-``clock_slew_net_93``; a BUFx4f in SLVT at (98.2, 45.0) um driving
-``scan_out[16]``), splits clock nets whose pins read over 68 ps at SS
-(``clock_slew.tcl``), repairs hold to 3 ps, and routes only the nets
-whose pins changed among the kept wires.
+``clock_slew_net_93``; ``u_config.g_best[43].best[10]``'s onto its
+gate's other leaf net; a BUFx4f in SLVT at (98.2, 45.0) um driving
+``scan_out[16]``), repairs hold to 3 ps, and routes only the nets whose
+pins changed among the kept wires.
 
 Starts:
 
@@ -106,3 +106,53 @@ Starts:
    ``u_config.g_best[42].best[1]``'s D, beside the split's new buffer).
    The pass now marks such cells, and its next attempt routes the nets of
    every cell within 2 um of them again.
+4. Routed clean on its third attempt (563 nets routed again: 14 changed
+   ones and the nets of the cells within 2 um of the two registers whose
+   pins had had no access point; 16 violations after the first round, 0
+   after the second). Signoff's timing of it (the run was stopped once
+   its slack group had reported) read setup -38.6 ps at SS into the
+   enable of ``clock_slew_94``: the pass had also split the clock nets
+   over 68 ps at SS (``clock_slew.tcl``), and one of them was below
+   ``g_slot[24]``'s best gate (78.8 ps at SS but 58.8 at TT, under the
+   limit), so the gate was copied 30 um away and its enable net with it.
+   The slew group passed. The pass now splits no clock net; the one clock
+   pin over 60 ps at TT, ``u_config.g_best[43].best[10]``, moves to its
+   gate's other leaf net, at the same depth below the gate (its eight
+   registers read 36 to 42 ps at SS).
+5. With the splits left out (6 nets changed: the two moved pins' old
+   and new nets, ``scan_out[16]`` and the new buffer's input; the hold
+   repair found nothing), the first two attempts stopped on pins without
+   an access point, on the same two registers as in the fourth start
+   (``u_config.g_best[42].best[1]`` and ``g_slot[50].u_slot.payload[7]``),
+   and the third (555 nets) ended its 16 rounds with one short on M3
+   between ``g_port[1].u_port.desc[0]`` and its descriptor SRAM's
+   obstruction at the SRAM's lower right corner, (77.58, 126.77) um.
+   The pass now hands the cells of a violation's nets to the next
+   attempt, as it does those of a pin without an access point.
+
+State at the end of the session
+-------------------------------
+
+The fourth pass is built (``build/cls_walker_eco4``), and signoff's
+extraction of it (``so_walker_eco4``) passed its parasitics group. The
+fifth pass was started again at the commit that lands this record, and
+had no result when the session ended; walker-30 has no signoff run.
+walker-29's signoff stays the walker's last, and the pending rows keep
+its figures.
+
+Figures of the runs above:
+
+========================= ============================================
+Item                      Read
+========================= ============================================
+Fourth pass               6 cells swapped (4 clock gates to LVT, 2
+                          buffers to SLVT), no wire lost (FLW 1096)
+Its session, SDC read     setup +8.3 ps at SS at port 0's receipt gate
+after the extraction      enable for bank 0 (signoff's order, in the
+                          probe session: +10.1 ps)
+Fifth pass, fourth start  563 nets routed again, clean after two rounds;
+                          signoff (stopped after its slack group): setup
+                          -38.6 ps at a copied gate's enable, slew met
+Fifth pass, fifth start   6 nets changed, 555 routed again on the third
+                          attempt, 1 short left after 16 rounds
+========================= ============================================

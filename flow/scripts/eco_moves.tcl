@@ -88,7 +88,11 @@ foreach line $lines {
     connect {
       lassign $line - name pin_name net_name
       set cell [get_cells -quiet $name]
+      # The database escapes the brackets of a name that STA's does not.
       set net [$block findNet $net_name]
+      if {$net eq "NULL" && [llength [get_nets -quiet $net_name]] == 1} {
+        set net [sta::sta_to_db_net [get_nets $net_name]]
+      }
       if {[llength $line] != 4 || [llength $cell] != 1 || $net eq "NULL"} {
         utl::error FLW 1110 "Entry '$line' of $list names no single cell or net."
       }
@@ -279,7 +283,27 @@ foreach {net rule} $kept_rules {
 set channel [open $drc_report]
 set violations [llength [regexp -all -inline -line {^violation type:} [read $channel]]]
 close $channel
+# Violations left name their nets' standard cells for the next attempt,
+# as a pin without an access point does: walker-30's third start ended
+# with one short on M3 between a descriptor read data net, routed again
+# among the neighbours of a pin without an access point, and its SRAM.
 if {$violations > 0} {
+  set channel [open $drc_report]
+  set cells {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} { lappend cells [[$iterm getInst] getName] }
+    }
+  }
+  close $channel
+  if {[llength $cells] > 0} {
+    set channel [open $access_cells a]
+    puts $channel [join [lsort -unique $cells] \n]
+    close $channel
+    close [open $::env(OBJECTS_DIR)/eco_retry w]
+  }
   utl::error FLW 1112 "$violations routing violations left after the moves ($drc_report)."
 }
 if {![design_is_routed]} {

@@ -42,24 +42,32 @@ from the partitions is 489.51 x 239.22 um (2.05:1, 117,100 um2;
   SIGNOFF PASS. Setup +25.0 ps at SS on the stash's compare path (review
   finding R7), hold +7.6 ps at FF, port skew 34.8 ps, clock-pin slew
   55.7 ps, IR 0.59%, DRC, LVS and routing clean.
-- Walker: not signed off. Its last signoff run, walker-29's (a third ECO
-  pass on signoff's extraction of walker-28, `make walker-eco3`, routed
-  again from a fresh global route; `runs/walker-29.rst`), reads setup
-  SIGNOFF FAIL with 24 groups passed (DRC, LVS, IR 0.48%, bench,
-  coverage and mutants among them): setup -8.8 ps at SS on 2 of 19,714
-  endpoints (TNS -9.8 ps), hold +5.1 ps at FF, and 4 slew pins at SS, worst `scan_out[16]` at 0.384 ns against
-  0.32, whose output buffer stands 95 um from its pin; port skew 59.8 ps at SS on
-  34 of 1,386 port registers (the pass split 57 clock nets and moved no
-  port register after them) and one clock pin at 62.0 ps at TT.
-  walker-28 had read -44.3 ps on 6 endpoints and 89 clock pins over 60 ps
-  (`runs/walker-28.rst`). Both setup misses are receipt clock gate
-  enables from the `rsp_data` inputs, whose paths are SLVT throughout;
-  the ICG's own setup at ENA is 70 ps. A fourth pass that swaps Vt alone
-  (`make walker-eco4`) is not part of the build, since its swaps take
-  the wires of the swapped cells' nets. The layout check fails one item,
-  16 SLVT cells in the clock network, most of which the tree stage's
-  repair put there. The walker's estimates read 1.19 times the platform's wire
-  capacitance from placement on (`CLS_WIRE_CAP_SCALE`,
+- Walker: not signed off. Its last signoff run is walker-29's (a third
+  ECO pass on signoff's extraction of walker-28, `make walker-eco3`,
+  routed again from a fresh global route; `runs/walker-29.rst`): SIGNOFF
+  FAIL with 24 groups passed (DRC, LVS, IR 0.48%, bench, coverage and
+  mutants among them); setup -8.8 ps at SS on 2 of 19,714 endpoints,
+  both receipt clock gate enables from `rsp_data`; hold +5.1 ps at FF;
+  4 slew pins at SS (worst `scan_out[16]`, 0.384 ns against 0.32); port
+  skew 59.8 ps at SS on 34 of 1,386 port registers; one clock pin at
+  62.0 ps at TT. walker-30 (`runs/walker-30.rst`) repairs these in two
+  passes that keep every other wire: a fourth pass swaps four clock gates
+  to LVT and two buffers to SLVT by odb's `swapMaster` (`make
+  walker-eco4`, the cells listed in `flow/cls_walker/eco_vt.list`), and a
+  fifth moves two registers' clock pins onto other nets of their own
+  gates and adds a buffer halfway down `scan_out[16]` (`make
+  walker-eco5`, `flow/cls_walker/eco_moves.list`). On signoff's
+  extraction of walker-29, sessions that load the walker as signoff's
+  timing step does read, with these changes, setup +8.6 ps and port skew
+  40.7 ps at SS, hold +5.1 ps at FF, no slew pin over its limit; the
+  moved pins' new wires are not in those figures. The fourth pass is
+  built; the fifth had not routed clean when the session ended (one
+  short left against a descriptor SRAM on its last attempt), and walker-30
+  has no signoff run. The layout check fails one item, 16 SLVT cells in
+  the clock network: swapped to LVT they moved the mean clock arrival
+  21 ps and put 114 port registers over the limit, since the tree was
+  balanced with them. The walker's estimates read 1.19 times the
+  platform's wire capacitance from placement on (`CLS_WIRE_CAP_SCALE`,
   `flow/cls_walker/layer_rc.tcl`).
 - Tops (top-29, top-29f: both ECO passes again from top-28's and
   top-28f's routes, on walker-28's and the banks' final views, with the
@@ -67,10 +75,14 @@ from the partitions is 489.51 x 239.22 um (2.05:1, 117,100 um2;
   whole signoff run passes 28 groups and is open only on levels and
   record: setup +0.3 ps at SS, hold +1.0 ps at FF, port skew 28.7 ps,
   clock-pin slew 25.5 ps, IR 1.49%, DRC, LVS, bench, coverage and mutants
-  pass. top-29f passes 26 groups and misses output setup by 2.3 ps at SS
-  on 4 of 211 result outputs, which the second pass's setup margin, now
-  12 ps, had left at +5.4 ps. Neither top can pass its levels check while
-  the walker fails, and both are built again on the walker's final views.
+  pass. top-29f missed output setup by 2.3 ps at SS on 4 result outputs.
+  top-30 and top-30f, both passes again on walker-29's views with 12 ps
+  of setup margin in the second, read setup +3.9 and +2.2 ps at SS and
+  hold +3.4 and +0.1 ps at FF in signoff's timing groups (`signoff run
+  --only`, no DRC, LVS or bench), and every group run passes but levels:
+  top-30f's output setup no longer misses. Neither top can pass its
+  levels check while the walker fails, and both are built again on the
+  walker's final views.
 - Clock offset: the chip must deliver each `aclk` edge within 40 ps of its
   `clk` edge (`doc/integration.rst`, Clocks). Both top SDCs time the paths
   between the clocks with 40 ps more setup and hold uncertainty in each
@@ -87,10 +99,13 @@ in [runs/runs.rst](runs/runs.rst). The runs named above ran on these
 commits: bank-21 and bank-21f on 441496c (their signoff runs on dcd3214),
 walker-27 on 441496c, walker-28's second ECO pass on 99d1f35 (its signoff
 run on da835c4's configuration), walker-29's third pass on 8cf31df (its
-signoff run on this commit's configuration), top-28 and top-28f on
-dcd3214 (top-28's flat timing with c4be642's scripts), top-29 and top-29f
-on da835c4. CI on a fresh clone of d7d1afa with an empty HOME passed 18 of
-18 checks in 2,011 s.
+signoff run on 557816a's configuration), walker-30's fourth pass on
+ab382ff and its fifth pass's starts on ab382ff and the commits that
+followed it, top-28 and top-28f on dcd3214 (top-28's flat timing with
+c4be642's scripts), top-29 and top-29f on da835c4, top-30 and top-30f on
+a573d98's configuration with their timing read on this commit's. CI on a
+fresh clone of ab382ff with an empty HOME passed 18 of 18 checks in
+1,678 s.
 
 ### Release run
 
@@ -200,27 +215,33 @@ The project needs these installed tools:
 
 ## Open items
 
-- Walker: not signed off (walker-29's signoff above). What is left is
-  two receipt gate enables from `rsp_data` (-8.8 and -1.1 ps) and the
-  slew of `scan_out[16]` behind its far output buffer. Each routed ECO
-  pass routes every net again from a new global route, since a route
-  among kept wires does not converge on the walker (walker-29's first
-  start: 6,354 router violations after seven rounds), and its timing
-  moves with that route: walker-29's session left +5.1 ps, its global
-  route's repair -45.6 ps, and signoff read -8.8 ps. An LVT clock gate
-  (ENA setup about 44 ps against 60 in RVT at SS) would cover the gate
-  enables, and the fourth pass's swaps have to be made without the
-  resizer, which takes the swapped cells' wires. 16 clock network
-  cells are SLVT, against the project's layout check.
-- Tops: top-29 passes every group but levels and record; top-29f misses
-  output setup (-2.3 ps at SS on 4 result outputs). Both are built again
-  on the walker's final views, and their clock arrival table in the
-  integration notes is taken again then. Flat timing of top-28 reads
-  setup -55.6 ps at SS inside the walker and hold -11.9 ps (func) and
-  -23.1 ps (shift) at FF at the top's inputs, where flat timing counts
+- Walker: not signed off (walker-29's signoff above). walker-30's fifth
+  pass is to route clean (its last attempt left one M3 short between
+  `g_port[1].u_port.desc[0]` and its descriptor SRAM, and the pass now
+  routes that net's cells' neighbourhood again in its next attempt), and
+  then to be signed off. Its port skew margin is thin: the session read
+  40.7 ps at SS against 41.65, on port 0's receipt registers for bank 0.
+- `flow/scripts/eco_timing.tcl`, which every earlier ECO pass of every
+  level ran, reads the SDC before signoff's extraction, so the SDC's
+  reference register for the port budgets (`-reference_pin`, the register
+  nearest the mean clock arrival) is picked on pin loads alone: a session
+  so ordered read port 0's receipt gate enable for bank 0 at -10.1 ps
+  where signoff's order reads +10.1 ps, so its repairs judged the input
+  and output paths against a register picked that way. The two new passes read the extraction
+  first; `eco_timing.tcl` is unchanged, since a change to it rebuilds
+  every ECO pass of every level.
+- `flow/scripts/eco_moves.tcl` repeats `eco_timing.tcl`'s routing block,
+  and `eco_vt.tcl` and `eco_moves.tcl` share their session set-up; they
+  are to share one file once `eco_timing.tcl` changes.
+- Tops: top-30 and top-30f (on walker-29's views) pass every timing,
+  electrical and clock group that was run, and are built again on
+  walker-30's views once it passes; their signoff, flat timing, the sum
+  of the levels' IR drop and the clock arrival table in the integration
+  notes (still from top-28's flat timing) follow. Flat timing of top-28
+  reads setup -55.6 ps at SS inside the walker and hold -11.9 ps (func)
+  and -23.1 ps (shift) at FF at the top's inputs, where flat timing counts
   the input budget from the mean of every register of the block and the
-  top's own run from the top's registers; it was not run on top-29. The
-  sum of the levels' IR drop was not run on these tops.
+  top's own run from the top's registers.
 - ECO routes among kept wires stop on pins without an access point
   (DRT-1231) in dense patches of cells: top-27's first pass stopped twice,
   and rerouting the nets of the cells near each pin got it through on its
