@@ -18,13 +18,14 @@ passes keep every wire but those of the nets that they change.
 Reading the misses
 ------------------
 
-The misses were read in OpenROAD sessions that load the walker as
-signoff's timing step does (its Liberty list, signoff's database and
-extraction of walker-29, the functional SDC read after the extraction,
-one corner a session), with Vt swaps made by odb's ``swapMaster``. On
-walker-29 as it was, such a session gave signoff's figures to the tenth
-of a ps: mean clock arrival 382.92 ps at SS, 34 of 1,386 port registers
-over 41.65 ps from it (worst 59.8 ps), setup -8.8 ps.
+The misses were read with ``scripts/what_if.sh``, which loads the walker
+as signoff's timing step does (that run's Liberty list, signoff's
+database and extraction of walker-29, ``so_walker_eco3``, the functional
+SDC read after the extraction, one corner a session), and makes Vt swaps
+by odb's ``swapMaster`` and pin moves in the session only. On walker-29 as
+it was it gives signoff's figures to the tenth of a ps: mean clock arrival
+382.92 ps at SS, 34 of 1,386 port registers over 41.65 ps from it (worst
+59.8 ps), setup -8.8 ps, the four slew pins.
 
 * All 31 late port registers but three sit behind port 0's receipt clock
   gate for bank 0 (``g_receipt[0].g_bank[0].u_gate_receipt``), the same
@@ -52,16 +53,24 @@ over 41.65 ps from it (worst 59.8 ps), setup -8.8 ps.
 * Clock-pin slew: ``u_config.g_best[43].best[10]`` (62.0 ps at TT,
   70.4 ps at SS) is one of eight registers on a leaf net 17 by 21 um
   across; its gate in LVT changes nothing, so the net is split.
-* Swapping the 16 SLVT cells of the clock network to LVT (the project's
-  layout check) moved the mean 21 ps later and put 114 port registers
-  over the limit (worst 84.7 ps), with setup -15.7 ps and hold -9.1 ps at
-  FF: the tree was balanced with them. They stay SLVT.
+* Swapping 14 of the 16 SLVT cells of the clock network to LVT (the
+  project's layout check; the trunk buffers from ``clkbuf_0_clk`` down to
+  the leaves, all but the two receipt leaf buffers) moved the mean 21 ps
+  later and put 114 port registers over the limit (worst 84.7 ps), with
+  setup -15.7 ps at SS and hold -9.1 ps at FF: the tree was balanced with
+  them. They stay SLVT.
 
-With the four gates in LVT, the two drivers in SLVT and register 25 moved,
-such a session read at SS: setup +8.6 ps, port skew 40.7 ps (0 over),
-hold +15.8 ps; at FF hold +5.1 ps and port skew 30.2 ps; at TT port skew
-33.0 ps; in shift the same hold. Those figures have no extraction of the
-moved pin's new wire.
+``scripts/what_if.sh cls_walker build/so_walker_eco3 CORNER func
+flow/cls_walker/eco_vt.list flow/cls_walker/eco_moves.list`` (the lists as
+landed; the buffer on ``scan_out[16]`` is not modelled) reads at SS: mean
+382.72 ps, port skew 0 over (earliest -15.8, latest 40.7 ps, port 0's
+receipt registers for bank 0), setup +8.6 ps, hold +15.8 ps,
+``scan_out[16]`` 0.355 ns; at FF hold +3.4 ps (from the moved
+``u_config.g_best[43].best[10]`` into a scan input) and port skew 30.2 ps;
+at TT port skew 33.0 ps and no clock pin over 58.8 ps. The moved pins'
+new wires have no extraction there, so the moved registers read early.
+An earlier form of the same session, with register 25 moved alone, read
+in shift the same hold as in func.
 
 The fourth pass: Vt swaps alone
 -------------------------------

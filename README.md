@@ -57,14 +57,15 @@ from the partitions is 489.51 x 239.22 um (2.05:1, 117,100 um2;
   fifth moves two registers' clock pins onto other nets of their own
   gates and adds a buffer halfway down `scan_out[16]` (`make
   walker-eco5`, `flow/cls_walker/eco_moves.list`). On signoff's
-  extraction of walker-29, sessions that load the walker as signoff's
-  timing step does read, with these changes, setup +8.6 ps and port skew
-  40.7 ps at SS, hold +5.1 ps at FF, no slew pin over its limit; the
-  moved pins' new wires are not in those figures. The fourth pass is
+  extraction of walker-29, `scripts/what_if.sh` (the walker loaded as
+  signoff's timing step does, the changes made in the session) reads
+  setup +8.6 ps and port skew 40.7 ps at SS, hold +3.4 ps at FF and no
+  clock pin over 58.8 ps at TT; the moved pins' new wires and the new
+  buffer on `scan_out[16]` are not in those figures. The fourth pass is
   built; the fifth had not routed clean when the session ended (one
   short left against a descriptor SRAM on its last attempt), and walker-30
   has no signoff run. The layout check fails one item, 16 SLVT cells in
-  the clock network: swapped to LVT they moved the mean clock arrival
+  the clock network: 14 of them swapped to LVT moved the mean clock arrival
   21 ps and put 114 port registers over the limit, since the tree was
   balanced with them. The walker's estimates read 1.19 times the
   platform's wire capacitance from placement on (`CLS_WIRE_CAP_SCALE`,
@@ -200,7 +201,7 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | `make images LEVEL=...` | the level's picture of blocks, placement density and global-route congestion from its placed database (`doc/cls_bank_layout.png`) |
 | `make ... REVISION=final` | the final revision, with the banks' stash, into `build/final` (signoff configurations `signoff/*_final.toml`) |
 
-The test command is `make ci` (called by `.ci/run`). Its flow part takes the bank through placement and its checks, and synthesizes the walker and the top, the top against the bank's placed views and the walker's synthesized ones; its function part runs the four signoff function runs with at most three testbench compiles at a time. A fresh clone of commit d7d1afa with an empty HOME took 2,011 s on this machine, shared with the walker's ECO route, with 18 of 18 checks passing (the last landed CI took 1,505 s). `scripts/flat_timing.sh`
+The test command is `make ci` (called by `.ci/run`). Its flow part takes the bank through placement and its checks, and synthesizes the walker and the top, the top against the bank's placed views and the walker's synthesized ones; its function part runs the four signoff function runs with at most three testbench compiles at a time. A fresh clone of commit ab382ff with an empty HOME took 1,678 s on this machine, shared with the walker's ECO route, with 18 of 18 checks passing (the last landed CI took 1,502 s). `scripts/flat_timing.sh`
 times the whole block flat from every level's final netlist and parasitics.
 
 ## Tools
