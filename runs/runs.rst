@@ -197,8 +197,8 @@ top-29f    top    F   489.51 x 239.22 second ECO    17,113 2,553          -2.3  
 top-30     top    8   489.51 x 239.22 signoff part         2,584          +3.9   0       +3.4    0
 top-30f    top    F   489.51 x 239.22 signoff part         2,558          +2.2   0       +0.1    0
 walker-30  walker 6   133.00 x 174.69 fourth ECO                          +8.3                            0
-walker-30  walker 6   133.00 x 174.69 fifth ECO,                                                          1
-                                      stopped
+walker-30  walker 6   133.00 x 174.69 fifth ECO                           +8.2   0                       0
+walker-30  walker 6   133.00 x 174.69 signoff part                        +8.2   0       +1.0
 ========== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
 
 bank-21 and bank-21f are the banks built by make from an empty build folder
@@ -229,8 +229,10 @@ fails); top-30f too, but for its slack group, which failed only on the
 pending row for its output setup, since that no longer misses (the row is
 out). They are not the
 final tops: walker-30 changes the walker's views. walker-30's rows are its
-passes' own sessions (the fourth pass's on signoff's extraction, the fifth
-pass's router); it has no signoff run (``runs/walker-30.rst``).
+passes' own figures (the fourth pass's session on signoff's extraction,
+the fifth pass's router and the flow's final report) and signoff's
+parasitics, slack and electrical groups alone (``signoff run --only``);
+it has no whole signoff run yet (``runs/walker-30.rst``).
 
 top-1      the first placed top on the walker-4 and bank-10 abstracts, in the die that
 flow/cls_top/config.mk derives from them (11,391 cells at synthesis); its

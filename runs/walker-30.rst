@@ -144,10 +144,26 @@ State at the end of the session
 
 The fourth pass is built (``build/cls_walker_eco4``), and signoff's
 extraction of it (``so_walker_eco4``) passed its parasitics group. The
-fifth pass was started again at the commit that lands this record, and
-had no result when the session ended; walker-30 has no signoff run.
-walker-29's signoff stays the walker's last, and the pending rows keep
-its figures.
+fifth pass was started again at commit 1c189cd: its first two attempts
+stopped on the same two pins without an access point, its third (555
+nets) again held the M3 short against port 1's descriptor SRAM through
+its 16 rounds, and its fourth, routing again the nets of the cells
+around those two registers and around the short's logic cell (799 nets),
+routed clean after 8 rounds. Its hold repair found nothing to repair.
+The flow's own final report of it reads setup +8.2 ps at SS, TNS 0 (with
+its own extraction, the SDC read before it). The walker's final views now
+come from the fifth pass; walker-30 has no whole signoff run yet, and
+walker-29's signoff stays the walker's last, whose figures the pending
+rows keep.
+
+Signoff's parasitics, slack and electrical groups alone (``signoff run
+signoff/cls_walker.toml --only parasitics,slack,electrical``, on 8ec890b's
+configuration) read setup +8.2 ps at SS and hold
++1.0 ps at FF (``g_receipt[2].g_bank[3].match[4]`` into
+``g_slot[14].u_slot.best[2]``; walker-29's worst hold was +5.1 ps),
+and no slew pin over its limit; both groups failed only on the
+pending rows for walker-29's setup and slew, which are out. Port skew and
+clock-pin slew (the clocks group) were not run.
 
 Figures of the runs above:
 
@@ -163,5 +179,7 @@ Fifth pass, fourth start  563 nets routed again, clean after two rounds;
                           signoff (stopped after its slack group): setup
                           -38.6 ps at a copied gate's enable, slew met
 Fifth pass, fifth start   6 nets changed, 555 routed again on the third
-                          attempt, 1 short left after 16 rounds
+                          attempt, 1 short left after 16 rounds; 799 on
+                          the fourth, clean after 8 rounds; flow's final
+                          report +8.2 ps at SS
 ========================= ============================================

@@ -61,10 +61,12 @@ from the partitions is 489.51 x 239.22 um (2.05:1, 117,100 um2;
   signoff's timing step does, the changes made in the session) reads
   setup +8.6 ps and port skew 40.7 ps at SS, hold +3.4 ps at FF and no
   clock pin over 58.8 ps at TT; the moved pins' new wires and the new
-  buffer on `scan_out[16]` are not in those figures. The fourth pass is
-  built; the fifth had not routed clean when the session ended (one
-  short left against a descriptor SRAM on its last attempt), and walker-30
-  has no signoff run. The layout check fails one item, 16 SLVT cells in
+  buffer on `scan_out[16]` are not in those figures. Both passes are
+  built: the fifth routed clean on its fourth attempt (799 nets routed
+  again among the kept wires), and signoff's slack and electrical
+  groups alone read setup +8.2 ps at SS, hold +1.0 ps at FF and no slew
+  pin over its limit. walker-30 has no whole signoff run yet; port skew
+  and clock-pin slew were not read on it. The layout check fails one item, 16 SLVT cells in
   the clock network: 14 of them swapped to LVT moved the mean clock arrival
   21 ps and put 114 port registers over the limit, since the tree was
   balanced with them. The walker's estimates read 1.19 times the
@@ -101,8 +103,7 @@ commits: bank-21 and bank-21f on 441496c (their signoff runs on dcd3214),
 walker-27 on 441496c, walker-28's second ECO pass on 99d1f35 (its signoff
 run on da835c4's configuration), walker-29's third pass on 8cf31df (its
 signoff run on 557816a's configuration), walker-30's fourth pass on
-ab382ff and its fifth pass's starts on ab382ff and the commits that
-followed it, top-28 and top-28f on dcd3214 (top-28's flat timing with
+ab382ff's configuration and its fifth pass on 1c189cd, top-28 and top-28f on dcd3214 (top-28's flat timing with
 c4be642's scripts), top-29 and top-29f on da835c4, top-30 and top-30f on
 a573d98's configuration with their timing read on this commit's. CI on a
 fresh clone of ab382ff with an empty HOME passed 18 of 18 checks in
@@ -216,12 +217,10 @@ The project needs these installed tools:
 
 ## Open items
 
-- Walker: not signed off (walker-29's signoff above). walker-30's fifth
-  pass is to route clean (its last attempt left one M3 short between
-  `g_port[1].u_port.desc[0]` and its descriptor SRAM, and the pass now
-  routes that net's cells' neighbourhood again in its next attempt), and
-  then to be signed off. Its port skew margin is thin: the session read
-  40.7 ps at SS against 41.65, on port 0's receipt registers for bank 0.
+- Walker: not signed off (walker-29's signoff above). walker-30, whose
+  passes are built, is to be signed off and recorded. Its port skew
+  margin is thin: `scripts/what_if.sh` read 40.7 ps at SS against 41.65,
+  on port 0's receipt registers for bank 0.
 - `flow/scripts/eco_timing.tcl`, which every earlier ECO pass of every
   level ran, reads the SDC before signoff's extraction, so the SDC's
   reference register for the port budgets (`-reference_pin`, the register
