@@ -153,8 +153,8 @@ routed clean after 8 rounds. Its hold repair found nothing to repair.
 The flow's own final report of it reads setup +8.2 ps at SS, TNS 0 (with
 its own extraction, the SDC read before it). The walker's final views now
 come from the fifth pass; walker-30 has no whole signoff run yet, and
-walker-29's signoff stays the walker's last, whose figures the pending
-rows keep.
+walker-29's signoff stays the walker's last whole run, whose figures the
+pending rows for clock-pin slew and port skew keep.
 
 Signoff's parasitics, slack and electrical groups alone (``signoff run
 signoff/cls_walker.toml --only parasitics,slack,electrical``, on 8ec890b's
