@@ -199,6 +199,10 @@ top-30f    top    F   489.51 x 239.22 signoff part         2,558          +2.2  
 walker-30  walker 6   133.00 x 174.69 fourth ECO                          +8.3                            0
 walker-30  walker 6   133.00 x 174.69 fifth ECO                           +8.2   0                       0
 walker-30  walker 6   133.00 x 174.69 signoff part                        +8.2   0       +1.0
+walker-31  walker 6   133.00 x 174.69 placed                              +14.7  0                        not run
+walker-31  walker 6   133.00 x 174.69 global route                        -91.2  -1,005          677      not run
+walker-31  walker 6   133.00 x 174.69 routed                              -77.3  -1,218          677      0
+bank-22    bank   4   165.24 x 111.51 ECO                                 +13.8  0                        0
 ========== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
 
 bank-21 and bank-21f are the banks built by make from an empty build folder
@@ -233,6 +237,11 @@ passes' own figures (the fourth pass's session on signoff's extraction,
 the fifth pass's router and the flow's final report) and signoff's
 parasitics, slack and electrical groups alone (``signoff run --only``);
 it has no whole signoff run yet (``runs/walker-30.rst``).
+
+walker-31 and bank-22 are the walker and the base bank built again by make
+from an empty build folder at commit 467664e; their figures are the flow's
+own, and walker-31's equal walker-27's at every stage. walker-31 stopped
+before its first ECO pass (``runs/walker-31.rst``).
 
 top-1      the first placed top on the walker-4 and bank-10 abstracts, in the die that
 flow/cls_top/config.mk derives from them (11,391 cells at synthesis); its

@@ -30,6 +30,19 @@ and the way logic in the strip under the macro row, so the die derived
 from the partitions is 489.51 x 239.22 um (2.05:1, 117,100 um2;
 `flow/FLOORPLAN.rst`).
 
+This machine's build folder was lost, with every database and signoff run
+of the runs below. make rebuilt from an empty build folder at commit
+467664e (`runs/walker-31.rst`): the walker through routing (walker-31,
+whose placement, tree, global route, 19 router rounds and final report
+repeat walker-27's figures exactly), the base bank through its ECO
+(bank-22, +13.84 ps in the flow's final report, bank-21's signoff +13.8
+ps), and the final bank and the base top (through placement, on
+walker-31's routed views) were still running when these figures were
+taken. The walker's five ECO passes, both tops' routes and ECOs, and
+every signoff run on the rebuilt levels are still to run, so every
+signoff figure below is from a database that no longer exists, and no
+top that is handed off has been timed flat.
+
 - Bank, base (bank-21): SIGNOFF PASS, 28 groups passed. Setup +13.8 ps at
   SS, hold +9.8 ps at FF, port skew 31.3 ps of 41.65, clock-pin slew
   50.6 ps of 60 at TT, IR 0.83% of 1.0%, DRC, LVS and routing clean;
@@ -166,7 +179,7 @@ The outlines at the freeze are bank 189.22 x 97.47 um, walker
 | Scan chains | at most 300 flops, within each level | flushed on the routed layouts: bank 23 chains of 266 to 267 (bank-19); walker 31 of 289 to 290; top 136 through the hierarchy, its own 13 of 96 to 254 | bank-19, walker-15, top-17 | met |
 | Signoff setup at SS | 0 or more | bank +13.8 ps (bank-21, SIGNOFF PASS); final bank +25.0 ps on the stash's compare path (bank-21f, SIGNOFF PASS); walker -8.8 ps on 2 receipt gate enables (walker-29; walker-28: -44.3 ps on 6); top +0.3 ps (top-29); final top -2.3 ps on 4 result outputs (top-29f) | bank-21, bank-21f, walker-29, top-29, top-29f | banks and top met on walker-28's views; walker and final top open |
 | Signoff hold | 0 or more | bank +9.8 ps at FF (bank-21); final bank +7.6 ps at FF (bank-21f); walker +5.1 ps at FF (walker-29; walker-28: +1.2 ps); top +1.0 ps, final top +1.5 ps at FF, with the 40 ps clock offset (top-29, top-29f) | bank-21, bank-21f, walker-29, top-29, top-29f | met |
-| Flat timing, whole block | 0 or more | top-28 with walker-27 routed (before its ECO) and bank-21, SRAMs at the partitions' derates: func SS setup -55.6 ps inside the walker, hold +1.7 ps; func FF setup +166.2 ps, hold -11.9 ps on the key inputs into the key slice (the input budget counted from the mean of every register of the block); shift SS hold -8.0 ps, shift FF -23.1 ps (`rst_n` into `u_axi`'s ready flags), with the registers behind clock gates timed; final revision (top-28f, bank-21f): func SS setup -55.6 ps, hold -9.6 ps (walker requests into the fan-out registers), func FF hold -13.2 ps, shift SS -9.6 ps, shift FF -13.8 ps (key inputs) | top-28 and top-28f flat (`runs/top-28.rst`) | open |
+| Flat timing, whole block | 0 or more | top-28 with walker-27 routed (before its ECO) and bank-21, SRAMs at the partitions' derates: func SS setup -55.6 ps inside the walker, hold +1.7 ps; func FF setup +166.2 ps, hold -11.9 ps on the key inputs into the key slice (the input budget counted from the mean of every register of the block); shift SS hold -8.0 ps, shift FF -23.1 ps (`rst_n` into `u_axi`'s ready flags), with the registers behind clock gates timed; final revision (top-28f, bank-21f): func SS setup -55.6 ps, hold -9.6 ps (walker requests into the fan-out registers), func FF hold -13.2 ps, shift SS -9.6 ps, shift FF -13.8 ps (key inputs) | top-28 and top-28f flat (`runs/top-28.rst`); each miss stands in `signoff/pending` (`flat_timing` rows); no later top has been timed flat | open |
 | Clock skew across the hierarchy | reported; port registers within 41.65 ps of the mean | late arrival at SS in flat timing: top's clk registers 798.4 ps on average (675.3 to 918.9), aclk registers 733.8 ps, banks 748.1 to 786.7 ps, walker 762.9 ps; port skew in each level's signoff 31.3 ps (bank-21), 28.7 ps (top-29), 25.9 ps (top-29f), walker 59.8 ps (walker-29) | top-28 flat, bank-21, top-29, top-29f, walker-29 | tops and banks met; walker open |
 | IR drop | 1.0% in each partition, 2.0% at the top, 3% summed per rail | bank 0.83% (bank-21); final bank 0.59% (bank-21f); walker 0.48% (walker-28, walker-29); top 1.49% and final top 1.49% with each bank at its own run's power (top-29, top-29f); the sum across the levels (`scripts/ir_sum.sh`) was not run on these | bank-21, bank-21f, walker-28, top-29, top-29f | met at each level; sum not run |
 | Clocks | clock-pin slew at TT at most 60 ps, port registers within 41.65 ps of the mean | bank 50.6 ps and 31.3 ps (bank-21); final bank 55.7 ps and 34.8 ps (bank-21f); walker 62.0 ps on 1 pin and port skew 59.8 ps on 34 registers at SS (walker-29; walker-28: 81.4 ps on 89 pins, port skew 40.6 ps); top 25.5 ps and 28.7 ps (top-29); final top 39.6 ps and 25.9 ps (top-29f) | bank-21, bank-21f, walker-29, top-29, top-29f | banks and tops met; walker open |
@@ -233,9 +246,10 @@ The project needs these installed tools:
 - `flow/scripts/eco_moves.tcl` repeats `eco_timing.tcl`'s routing block,
   and `eco_vt.tcl` and `eco_moves.tcl` share their session set-up; they
   are to share one file once `eco_timing.tcl` changes.
-- Tops: top-30 and top-30f (on walker-29's views) pass every timing,
-  electrical and clock group that was run, and are built again on
-  walker-30's views once it passes; their signoff, flat timing, the sum
+- Tops: top-30 and top-30f (on walker-29's views) passed every timing,
+  electrical and clock group that was run; their databases were lost with
+  the build folder. The tops are built again on the rebuilt walker's
+  final views once its ECO passes have run; their signoff, flat timing, the sum
   of the levels' IR drop and the clock arrival table in the integration
   notes (still from top-28's flat timing) follow. Flat timing of top-28
   reads setup -55.6 ps at SS inside the walker and hold -11.9 ps (func)
