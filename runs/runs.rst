@@ -203,6 +203,7 @@ walker-31  walker 6   133.00 x 174.69 placed                              +14.7 
 walker-31  walker 6   133.00 x 174.69 global route                        -91.2  -1,005          677      not run
 walker-31  walker 6   133.00 x 174.69 routed                              -77.3  -1,218          677      0
 bank-22    bank   4   165.24 x 111.51 ECO                                 +13.8  0                        0
+top-31     top    8   489.51 x 239.22 placed                              -44.9  -1,361                   not run
 ========== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
 
 bank-21 and bank-21f are the banks built by make from an empty build folder
@@ -241,7 +242,9 @@ it has no whole signoff run yet (``runs/walker-30.rst``).
 walker-31 and bank-22 are the walker and the base bank built again by make
 from an empty build folder at commit 467664e; their figures are the flow's
 own, and walker-31's equal walker-27's at every stage. walker-31 stopped
-before its first ECO pass (``runs/walker-31.rst``).
+before its first ECO pass. top-31 is the base top through placement on
+walker-31's routed views and bank-22's (top-28, on walker-27's: -44.1 ps,
+TNS -1,366 ps) (``runs/walker-31.rst``).
 
 top-1      the first placed top on the walker-4 and bank-10 abstracts, in the die that
 flow/cls_top/config.mk derives from them (11,391 cells at synthesis); its

@@ -57,7 +57,24 @@ walker-27 exactly, the passes are expected to repeat walker-28 to
 walker-30, and the fourth pass's own check (FLW 1106) stops it if a listed
 instance is missing.
 
+top-31
+------
+
+top-31, the base top on walker-31's routed views and bank-22's, reads
+-44.85 ps at SS after detailed placement, TNS -1,361 ps, 99,217 um2 in
+the die (top-28, on walker-27's routed views at commit dcd3214: -44.1 ps,
+TNS -1,366 ps). Its synthesis, floorplan and placement took 15 minutes.
+Its tree balances the partitions' registers from their final clock
+figures (``build/cls_walker/clock_figures.txt``), which come from the
+walker's last ECO pass, so it was not taken further.
+
 Status at the end of this record
 --------------------------------
 
-See the table in ``runs/runs.rst`` for the figures that each run reached.
+* walker-31: routed and finished; no ECO pass and no signoff run.
+* bank-22: ECO pass done; its whole signoff run (``make signoff-bank``)
+  was running and has no verdict here.
+* bank-22f: through its clock tree, and in detailed routing when this
+  record ended.
+* top-31: placed. The final top was not started, since it reads
+  bank-22f's views.

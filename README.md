@@ -36,10 +36,11 @@ of the runs below. make rebuilt from an empty build folder at commit
 whose placement, tree, global route, 19 router rounds and final report
 repeat walker-27's figures exactly), the base bank through its ECO
 (bank-22, +13.84 ps in the flow's final report, bank-21's signoff +13.8
-ps), and the final bank and the base top (through placement, on
-walker-31's routed views) were still running when these figures were
-taken. The walker's five ECO passes, both tops' routes and ECOs, and
-every signoff run on the rebuilt levels are still to run, so every
+ps), the final bank through its clock tree (bank-22f, then in detailed
+routing), and the base top through placement on walker-31's routed views
+(top-31, -44.85 ps at SS; top-28 -44.1 ps). The walker's five ECO
+passes, both tops' trees, routes and ECOs, and every signoff run on the
+rebuilt levels are still to run (bank-22's had no verdict yet), so every
 signoff figure below is from a database that no longer exists, and no
 top that is handed off has been timed flat.
 
