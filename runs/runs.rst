@@ -203,6 +203,7 @@ walker-31  walker 6   133.00 x 174.69 placed                              +14.7 
 walker-31  walker 6   133.00 x 174.69 global route                        -91.2  -1,005          677      not run
 walker-31  walker 6   133.00 x 174.69 routed                              -77.3  -1,218          677      0
 bank-22    bank   4   165.24 x 111.51 ECO                                 +13.8  0                        0
+bank-22    bank   4   165.24 x 111.51 signoff                             +13.8  0       +9.8             clean
 top-31     top    8   489.51 x 239.22 placed                              -44.9  -1,361                   not run
 ========== ====== === =============== ============= ====== ======== ===== ====== ======= ======= ======== =======
 

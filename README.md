@@ -40,9 +40,12 @@ ps), the final bank through its clock tree (bank-22f, then in detailed
 routing), and the base top through placement on walker-31's routed views
 (top-31, -44.85 ps at SS; top-28 -44.1 ps). The walker's five ECO
 passes, both tops' trees, routes and ECOs, and every signoff run on the
-rebuilt levels are still to run (bank-22's had no verdict yet), so every
-signoff figure below is from a database that no longer exists, and no
-top that is handed off has been timed flat.
+rebuilt levels but bank-22's are still to run, so every signoff figure
+below but bank-22's is from a database that no longer exists, and no top
+that is handed off has been timed flat. bank-22's whole signoff run ends
+**SIGNOFF PASS cls_bank** (28 passed) with bank-21's figures: setup
++13.8 ps at SS, hold +9.8 ps at FF, IR 0.83%; its layout check passes
+28 of 28.
 
 - Bank, base (bank-21): SIGNOFF PASS, 28 groups passed. Setup +13.8 ps at
   SS, hold +9.8 ps at FF, port skew 31.3 ps of 41.65, clock-pin slew
